@@ -1,0 +1,305 @@
+Hunedoara-TMU specification
+===========================
+
+Hunedoara-TMU is the MPI tag-matching unit of an HPC NIC. The NIC has two
+200 Gb/s ports and one unit per port. The unit keeps the posted-receive list
+and the unexpected-message list in MPI's non-overtaking order, holds the
+descriptors of their entries, and buffers eager payloads until a receive
+claims them. It is one flat block, top module ``tmu``, in the ASAP7 kit,
+clocked at 850 MHz at the slow corner (SS, 0.63 V, 100 C), with memory BIST
+and scan.
+
+What is seen at the ports and registers, including every field of the post
+command, header and result, is given in the Hunedoara-TMU interface
+document. This document covers the structure behind it, the floorplan and
+the clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``tmu``
+     - top: port registers, skid buffers, unit wiring
+   * - ``tmu_list_ctrl``
+     - orders the header and post of one cycle, decides match, insert or
+       return, reserves result places, drives the result queue
+   * - ``tmu_posted_list``
+     - ``ENTRIES`` posted receives: key, source wildcard and tag mask in
+       flops, compare against the header key
+   * - ``tmu_unexpected_list``
+     - ``ENTRIES`` unexpected messages: key and eager slot in flops, compare
+       against the post key with the post's wildcard and mask
+   * - ``tmu_age_matrix``
+     - one a list: pairwise older-than flops and the oldest-hit select
+   * - ``tmu_free_list``
+     - allocators for list entries (stage 2) and for the 32 eager slots
+       (stage 1)
+   * - ``tmu_desc_store``
+     - one a list: three 32x46 two-port macros, 128 descriptor bits, an 8-bit
+       sequence count and two parity bits an entry
+   * - ``tmu_eager_buffer``
+     - eight 64x256 single-port macros, payload-in write stream, holding
+       buffer, bank arbiter
+   * - ``tmu_payload_out``
+     - payload-out streams in result order, prefetch and output registers
+   * - ``tmu_result_queue``
+     - 12-entry result FIFO with two writes a cycle, and the result port
+   * - ``tmu_regs``
+     - register port and register file
+   * - ``tmu_mbist``
+     - March C- controller for all 14 macros at once
+   * - ``tmu_sram_collar_64x256``, ``tmu_rf_collar_32x46``
+     - one a macro: functional or BIST inputs, read compare, sticky fail
+       flag, macro disabled while ``scan_en`` is high
+   * - ``tmu_sram_64x256``, ``tmu_rf_32x46``, ``tmu_rf_64x64``,
+       ``tmu_clock_gate``
+     - wrappers of the macros and the clock gate cell
+
+The RTL above the wrappers names no library cell.
+
+Search pipeline
+---------------
+
+A header and a post can enter the search in every cycle. Both lists are
+searched in the same stage, and the header of a cycle counts as older than
+the post of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Header path (the post path is its mirror image)
+   * - 0
+     - port register; a transfer is accepted on ``header_valid`` and
+       ``header_ready``; a two-entry skid buffer behind the register lets the
+       registered ready run at full rate
+   * - 1
+     - the header leaves the skid buffer when a result place is reserved and,
+       for an eager header, a slot and a payload-owner place are free; the key
+       is copied into one register for each group of eight entries; the
+       sequence count is assigned
+   * - 2
+     - compare, hit vector, oldest-hit select, pair check against the post of
+       the same cycle, free-entry select from the registered valid bits, then
+       invalidation of the claimed entry or insertion into the other list
+   * - 3
+     - descriptor read of the claimed entry and descriptor write of an
+       inserted one, issued to the macros
+   * - 4
+     - descriptor read data, parity check, result formatted into the result
+       queue, payload-out stream queued
+   * - 5
+     - result on the port from the queue's output register
+
+Compare, oldest-hit select and invalidation close in stage 2, so a command in
+the next cycle never sees a claimed entry. An insert writes the key flops, the
+valid bit and the age row at the end of stage 2, so a search in the next
+cycle sees it. Its descriptor is written in stage 3, one cycle before the
+earliest read of that entry, which is the stage 3 of a command searched one
+cycle later.
+
+The free entry is chosen in stage 2 by a priority encoder on the registered
+valid bits, beside the compare. It therefore reflects the insert or claim of
+the cycle before: a claim in stage 2 frees its entry for the next cycle's
+insert, and two misses in consecutive cycles never take one entry.
+
+A header is accepted at the edge that ends stage 0 and its result is on the
+port five edges later, against the six cycles allowed. A post is the same.
+
+Pair check
+~~~~~~~~~~
+
+When the header of a cycle misses the posted list, the post of that cycle
+finds no unexpected entry, and the unit is not in overflow, the post is
+compared with that header. A match gives one ``PAIR_MATCH`` result and
+inserts neither command. The compare uses the same rule as the list, with
+the post's wildcard and mask, and runs beside the list compare.
+
+Oldest hit
+~~~~~~~~~~
+
+Entry *i* is the oldest hit when it hits and no older entry hits::
+
+   oldest[i] = hit[i] & ~|{ hit[j] & older[j][i] }   over all j
+
+On the insert of entry *i*, ``older[j][i]`` is set for every valid *j* and
+``older[i][j]`` is cleared. Only the upper triangle is stored,
+``ENTRIES*(ENTRIES-1)/2`` flops a list (496 at 32); the lower triangle is its
+complement. Freeing an entry needs no update, since a free entry never hits.
+
+Result queue and reservations
+-----------------------------
+
+Each command can give at most one result. A command leaves its skid buffer
+for stage 1 only when a place in the 12-entry result queue is reserved for
+it. The reservation count is the queue's occupancy plus the commands in
+stages 1 to 4. A command that is inserted, or pairs with the other command of
+its cycle, gives its reservation back at stage 4; the others write their
+result there. The queue takes two writes a cycle.
+
+Both ports move together: a header and a post leave their skid buffers in the
+same cycle only when two places are free, and a lone command needs one. With
+12 places and five stages of commands in flight, traffic that averages one
+result a cycle runs at full rate. The result port is a two-register output:
+``result_ready`` drives the load enable of the output register directly, and a
+prefetch register behind it keeps the queue's read off that path.
+
+Full lists and overflow
+-----------------------
+
+A full list never stalls its input, since only the other stream could drain
+it. A miss into a full list, or an eager miss while 31 slots are owned by
+unexpected entries, is returned and sets the sticky overflow bit. While it is
+set, every miss of either stream is returned and nothing is inserted, and the
+pair check is off, because a command inserted or paired after a returned one
+could otherwise be claimed ahead of it. Matches against entries already held
+stay correct, since every held entry is older than the first returned
+command and none of them matched it.
+
+The overflow clear is refused while any command or result is in flight, so
+that a returned command can never be overtaken by one that the unit accepted
+before software saw the return. The software sequence is given in the
+interface document.
+
+Eager slots and payloads
+------------------------
+
+32 slots of 512 bytes hold 16 beats of 256 bits each. Beat *i* of slot *s*
+is stored in bank ``(s + i) mod 8`` at row ``2s + (i div 8)``, so a stream
+walks all eight banks in turn and a write stream and a read stream can run
+together.
+
+An eager header takes a slot in stage 1. Unexpected entries may keep at most
+31 slots, so at least one slot is always owned by a header in flight or a
+payload-out stream. Those slots are freed by the payload-out streams, which
+depend only on ``payload_out_ready``, so a header never waits for software.
+
+Each eager header that owns a payload pushes an owner record (slot, beat
+count, or drop for a length over 512) into a 32-entry payload-owner queue in
+stage 1. The write stream takes the records in order. The read stream has
+priority, and each bank takes at most one access a cycle. A write beat whose
+bank is being read, or is taken by an older beat, waits in a two-beat holding
+buffer; each cycle every waiting or arriving beat whose bank is free is
+written, so up to three banks can be written in one cycle.
+``payload_in_ready`` is registered and is high only while at most one beat
+waits. When the two streams meet in a bank, the writes settle one cycle behind
+the reads and pass one beat a cycle.
+
+The payload-out stream of a result is queued in stage 4 in result order. It
+reads beat *i* of its slot only after beat *i* has been written, into a
+prefetch register ahead of the output register. ``payload_out_ready`` drives
+the output register's load enable directly. The slot is freed when its last
+beat has been read from the macro.
+
+Descriptor store
+----------------
+
+Each list has three 32x46 two-port macros side by side, 138 bits an entry:
+the 128-bit descriptor in bits 127:0, the 8-bit sequence count of the
+inserting command in bits 135:128, and two even-parity bits, bit 136 over bits
+67:0 and bit 137 over bits 135:68. A write and a read can happen in the same
+cycle. At ``ENTRIES`` from 33 to 40 the three macros are 64x64 two-port
+macros.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, with a period of 1.176 ns and no other domain.
+
+``rst_n`` is registered at the west edge and fanned out to the flops that
+hold control state. Flops that only hold data (keys, descriptors in flight,
+payload) have no reset. The reset rules seen at the ports are in the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Entered by
+     - Timed paths
+   * - ``func``
+     - 1.176 ns
+     - leaving reset
+     - functional; ``scan_en`` held at 0
+   * - ``bist``
+     - 1.176 ns
+     - ``BIST_CONTROL.start`` when idle
+     - BIST controller through the collars to the macros and compare logic
+   * - ``shift``
+     - 10 ns, same pin
+     - ``scan_en`` high
+     - scan chains only
+
+The BIST start check lowers every ready first, then waits two cycles for
+transfers that were under way, so that a header or beat accepted in the cycle
+of the write is seen by the idle check. March C- (10 operations an address)
+runs on all 14 macros at once; the 64x256 macros take 640 cycles, so the test
+ends under 700 cycles after the write.
+
+Every flop is a scan flop. 16 chains within 5% of each other in length are
+stitched by placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the
+west edge. The scan ports stand in the RTL, with the outputs tied low until
+stitching. Clock gates take ``scan_en`` on their test enable. Collars hold
+every macro's chip and write enables low while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The die is a rectangle 2.2 times as wide as tall, long side south, sized so
+that standard cells (synthesized, with scan flops) and macros fill 52% of the
+core at the first placement. The utilization is low because the key
+broadcast and the compare trees need routing room. With about 6,500 um2 of
+cells and 13,060 um2 of macros (eight 33.25 x 46.8 um and six 6.08 x 16.8 um)
+that is a core of about 37,600 um2, roughly 288 um by 131 um. The outline is
+set from the trial synthesis and frozen at RTL freeze.
+
+The south edge carries about 1,010 pins at a pitch near 0.28 um, in the order
+of the interface document. The west edge carries the clock near its middle,
+the reset, the register port and scan.
+
+The eight payload macros stand in a 4 x 2 array in the north-east, in
+mirrored pairs whose pin edges face a shared vertical channel, away from the
+pin strip. The payload write and read registers and the bank arbiter sit in
+the south-east strip beneath them, between the payload-in and payload-out
+pins. The match engine (both key stores, both age matrices, the free lists
+and the list controller) takes the south-west strip above the post and header
+pins, since its one-cycle search cannot afford distance, and the payload path
+can take pipeline stages. The six descriptor macros stand in a column between
+the match engine and the result pins. The BIST controller and the register
+block sit near the west edge, and each collar sits at its macro's pins.
+
+Signals use M1 to M7. M8 and M9 carry the chip's grid, which the block's grid
+reaches, with the supply pins on M9. Static IR drop is computed with 4 mW for
+each 64x256 macro and 1 mW for each 32x46 macro, and must stay within 3% on
+each rail.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - cells
+     - about 48,000
+   * - flops
+     - about 9,000, so chains of about 560
+   * - setup slack on every functional macro path, collars in
+     - 40 ps at SS
+   * - SLVT
+     - at most 32% of cells
+   * - static IR drop
+     - at most 3% a rail
+   * - header to result, post to result
+     - at most 6 cycles without contention (5 by design)
+   * - BIST
+     - at most 10,000 cycles from the start write (under 700 by design)
+   * - throughput
+     - a header and a post searched every cycle, 256 bits in and 256 out
+       every cycle (217.6 Gb/s each way)
