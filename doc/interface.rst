@@ -332,16 +332,20 @@ Operation
 Search order
 ~~~~~~~~~~~~
 
-Headers are handled in the order in which they are accepted, and posts
-likewise. A header and a post that enter the search in the same cycle are
-ordered header first. The unit keeps MPI's non-overtaking rule:
+Commands are searched in the order in which they are accepted at the ports.
+Headers keep their order among themselves, and posts likewise. A command
+never enters the search ahead of a command of the other stream that was
+accepted at an earlier edge. A header and a post accepted at the same edge
+are ordered header first, and they always enter the search together, in one
+cycle; such a pair waits until two result places are free. While one command
+waits (for a result place or an eager slot), every command accepted after it
+waits too. The unit keeps MPI's non-overtaking rule in this order:
 
 * A header claims the oldest posted receive that matches it.
 * A post claims the oldest unexpected message that matches it.
-* When the header of a cycle matches no posted receive, and the post of that
-  cycle matches no unexpected message, the post is compared with that header.
-  If they match, the post claims the header (``PAIR_MATCH``), unless the unit
-  is in overflow.
+* When a header and a post accepted at the same edge both match nothing in
+  the lists, the post is compared with that header. If they match, the post
+  claims the header (``PAIR_MATCH``), unless the unit is in overflow.
 * A header that matches nothing is inserted at the young end of the
   unexpected list. A post that matches nothing is inserted at the young end of
   the posted list.
@@ -510,16 +514,19 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A header and a post of one cycle could both claim entries
+   * - A header and a post accepted at one edge could both claim entries
      - Both claim; two results, header's first in the queue
-   * - A header and a post of one cycle match each other, nothing older
-       matches either
+   * - A header and a post accepted at one edge match each other, nothing
+       older matches either
      - ``PAIR_MATCH``; returned separately if the unit is in overflow
-   * - A post of one cycle matches an older unexpected message and the
-       header of its cycle
+   * - A post matches an older unexpected message and the header accepted
+       at its edge
      - The post claims the older message; the header is inserted or returned
    * - Two headers in consecutive cycles match the same posted receive
      - The first claims it; the second sees it gone
+   * - A header accepted one edge before a post that matches it, nothing
+       older matching either
+     - The header is inserted, and the post claims it (``POST_MATCH``)
    * - An insert and a search in the next cycle
      - The search sees the inserted entry
    * - A claim frees the last full entry, and a miss follows in the next cycle

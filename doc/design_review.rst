@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan of Hunedoara-TMU was reviewed before design work began, from the
+requirements and the plan alone. Each finding below was shown with a failing
+case. The specification carries every fix. The last column names the bench
+run (``+test=NAME`` of the testbench), model or flow run that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the unexpected list full, header H1 (key K) is returned, post P1
+       (K) is then inserted, and header H2 (K) claims P1, which belongs to H1.
+       The mirror case with the posted list full fails alike.
+     - serious
+     - One sticky overflow state. While it is set every miss of either stream
+       is returned and nothing is inserted. Matches go on. The clear acts only
+       when nothing is in flight.
+     - ``overflow`` run (both cases, checked against the reference model);
+       message model
+   * - DR-2
+     - 31 eager headers with no receive posted own 31 slots, and header 32
+       waits for the last slot, so every later header waits for software.
+     - serious
+     - A header waits only while all 32 slots are owned. Unexpected entries
+       keep at most 31. A further eager miss is returned.
+     - ``eager`` run; deadlock freedom in the message model
+   * - DR-3
+     - A payload's last beat waits on bank 7 behind the read stream while the
+       next payload's first beat also maps to bank 7, and a single holding
+       register loses a beat.
+     - serious
+     - Two-beat holding buffer, one access a bank a cycle,
+       ``payload_in_ready`` high only while at most one beat waits.
+     - ``banks`` run; assertion in the eager buffer that no bank takes two
+       accesses in a cycle
+   * - DR-4
+     - A free entry chosen in stage 1 ignores the insert or claim in stage 2:
+       two back-to-back misses take one entry, or a miss after the last
+       claim is returned ``full``.
+     - serious
+     - The free entry is chosen in stage 2 from the registered valid bits.
+       The descriptor is written in stage 3.
+     - ``entries`` run; stage-2 model
+   * - DR-5
+     - Registered ready inputs halve the result and payload-out ports.
+     - serious
+     - ``result_ready`` and ``payload_out_ready`` drive the output
+       registers' load enables, with a prefetch register behind each.
+     - ``workload`` figures ``payload_out_gbps`` and
+       ``searches_per_cycle``; ``random`` runs
+   * - DR-6
+     - Two results a cycle (each header and post hits an older entry) exceed
+       the one result port.
+     - serious
+     - The search rate is stated for traffic of at most one result a cycle
+       on average. A 12-entry result queue takes two a cycle and commands
+       reserve their result place before stage 1.
+     - ``workload``; ``burst`` run
+   * - DR-7
+     - A ``payload_in_last`` that disagrees with the header's length writes
+       into another slot or leaves payload-out waiting.
+     - serious
+     - The header's length sets the beat count. Extra beats are dropped and
+       missing ones count as written. A sticky bit and a counter record it.
+     - ``eager`` run (long, short and zero-length payloads)
+   * - DR-8
+     - BIST started during traffic hangs or drops held entries.
+     - serious
+     - The start is honoured only when the unit is idle, and otherwise sets
+       ``refused``.
+     - ``bist`` run
+   * - DR-9
+     - At ``ENTRIES`` = 40 six 64x64 macros stacked are 168 um tall, against
+       a core about 131 um tall.
+     - serious
+     - At 40 they stand in two columns of three and the outline is derived
+       again.
+     - trial synthesis that sets ``ENTRIES``; floorplan check
+   * - DR-10
+     - The flop estimate left out the result queue.
+     - minor
+     - About 9,000 flops, chains of about 560.
+     - first synthesis count
+   * - DR-11
+     - The BIST cycle budget left out the drain.
+     - minor
+     - The count starts at the start write, which is honoured only when idle.
+     - ``bist`` figure ``bist_cycles``
+
+Second review
+-------------
+
+A second reading of the plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A result did not say which header or post made it, so the message
+       engine could not tie a rendezvous header to the receive it claimed.
+     - serious
+     - Every result carries the 8-bit sequence counts of its command and of
+       the command that inserted the claimed entry.
+     - every bench run checks both counts on every result
+   * - SR-2
+     - With overflow set, a header and a post of one cycle paired although an
+       older returned header should have had the post.
+     - serious
+     - The pair check is off while overflow is set, and both commands are
+       returned, header first.
+     - ``overflow`` run; message model
+   * - SR-3
+     - Seven double hits with ``result_ready`` low give 14 results for 12
+       places.
+     - serious
+     - A result place is reserved when a command enters stage 1.
+     - ``burst`` run
+   * - SR-4
+     - An overflow clear while a returned header is still in the queue lets a
+       later post be claimed ahead of it.
+     - serious
+     - The clear is refused while any command or result is in flight, and
+       the interface document gives the software sequence.
+     - ``overflow`` run
+   * - SR-5
+     - A BIST start checked in the cycle a header is accepted, or while
+       payload-out beats wait in the output registers, loses them.
+     - serious
+     - The start lowers every ready, waits two cycles, and checks idle with
+       the port, skid, prefetch and output registers included.
+     - ``bist`` run
+   * - SR-6
+     - An eager header over 512 bytes owned no payload, so its beats went to
+       the next eager header and every later payload shifted.
+     - serious
+     - Such a header owns one payload without a slot, which is taken and
+       dropped.
+     - ``eager`` run
