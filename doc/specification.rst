@@ -186,14 +186,26 @@ bank is being read, or is taken by an older beat, waits in a two-beat holding
 buffer; each cycle every waiting or arriving beat whose bank is free is
 written, so up to three banks can be written in one cycle.
 ``payload_in_ready`` is registered and is high only while at most one beat
-waits. When the two streams meet in a bank, the writes settle one cycle behind
-the reads and pass one beat a cycle.
+waits. Because the ready is registered, one more beat can arrive after the
+second holding place fills (a last beat, a one-beat payload and the next
+payload's first beat all on the bank that the read stream holds for three
+cycles). Such a beat stays in the port register, which then takes no new
+beat, so no beat is ever lost. When the two streams meet in a bank, the
+writes settle one cycle behind the reads and pass one beat a cycle.
+
+A slot counts as written once its last owned beat is stored, or at an early
+``payload_in_last``. The slot being written also exposes how many of its beats
+are stored, so a read stream can follow a write stream into the same slot
+about two cycles behind it.
 
 The payload-out stream of a result is queued in stage 4 in result order. It
-reads beat *i* of its slot only after beat *i* has been written, into a
-prefetch register ahead of the output register. ``payload_out_ready`` drives
-the output register's load enable directly. The slot is freed when its last
-beat has been read from the macro.
+reads beat *i* of its slot only after beat *i* has been written.
+``payload_out_ready`` drives the output register's load enable directly. The
+read decision is registered and the macro has one cycle of read latency, so a
+single prefetch register would leave gaps; a three-beat prefetch buffer stands
+behind the output register, and read data loads the output register directly
+when that buffer is empty. The slot is freed in the cycle after its last beat
+has been read from the macro.
 
 Descriptor store
 ----------------
