@@ -1,0 +1,241 @@
+// Payload-out streams
+
+module tmu_payload_out (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [1:0]   stream_push,
+  input  logic [4:0]   stream_slot0,
+  input  logic [4:0]   stream_slot1,
+  input  logic [3:0]   stream_beats_m1_0,
+  input  logic [3:0]   stream_beats_m1_1,
+
+  output logic         payload_out_valid,
+  output logic [255:0] payload_out_data,
+  output logic         payload_out_last,
+  input  logic         payload_out_ready,
+
+  output logic         slot_release,
+  output logic [4:0]   slot_release_id,
+  output logic         idle,
+
+  output logic         read_enable,
+  output logic [7:0]   read_bank,
+  output logic [5:0]   read_row,
+  input  logic [255:0] read_data,
+
+  input  logic [31:0]  slot_written,
+  input  logic         fill_valid,
+  input  logic [4:0]   fill_slot,
+  input  logic [4:0]   fill_count
+);
+
+  localparam int QUEUE_DEPTH = 32;
+  localparam int BUFFER_DEPTH = 3;
+
+  // Four beats in flight cover the loop from a taken beat to its refill, so ready held high gives a beat every cycle
+  localparam logic [2:0] BEATS_AHEAD = 3'd4;
+
+  // Stream queue, {beats_m1, slot}
+  logic [8:0]   stream_queue [QUEUE_DEPTH];
+  logic [4:0]   queue_head;
+  logic [4:0]   queue_tail;
+  logic [5:0]   queue_count;
+
+  // Stream being read
+  logic         stream_valid;
+  logic [4:0]   stream_slot;
+  logic [3:0]   stream_beats_m1;
+  logic [3:0]   stream_beat;
+  logic [7:0]   stream_bank;
+
+  // Read pipeline
+  logic         read_last;
+  logic [4:0]   read_slot;
+  logic         return_valid;
+  logic         return_last;
+
+  // Prefetch buffer
+  logic [255:0] buffer_data [BUFFER_DEPTH];
+  logic         buffer_last [BUFFER_DEPTH];
+  logic [2:0]   buffer_head;
+  logic [2:0]   buffer_tail;
+  logic [1:0]   buffer_count;
+  logic [255:0] head_data;
+  logic         head_last;
+
+  logic [2:0]   beats_out;
+
+  logic         beat_written;
+  logic         issue;
+  logic         stream_end;
+  logic         stream_free;
+  logic         queue_pop;
+  logic [5:0]   push_count;
+  logic [8:0]   next_stream;
+  logic         output_load;
+  logic         buffer_empty;
+  logic         buffer_push;
+  logic         buffer_pop;
+  logic         output_taken;
+
+  // Queue the streams in result order
+  assign push_count = 6'(stream_push[0]) + 6'(stream_push[1]);
+
+  always_ff @(posedge clk) begin
+    if (stream_push[0]) begin
+      stream_queue[queue_tail] <= {stream_beats_m1_0, stream_slot0};
+    end
+    if (stream_push[1]) begin
+      stream_queue[queue_tail + 5'(stream_push[0])] <= {stream_beats_m1_1, stream_slot1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= 5'd0;
+      queue_tail  <= 5'd0;
+      queue_count <= 6'd0;
+    end else begin
+      queue_tail  <= queue_tail + push_count[4:0];
+      queue_head  <= queue_head + 5'(queue_pop);
+      queue_count <= queue_count + push_count - 6'(queue_pop);
+    end
+  end
+
+  // Issue a read once the beat is written and the buffers have room
+  assign beat_written = slot_written[stream_slot]
+                      | (fill_valid & (fill_slot == stream_slot) & ({1'b0, stream_beat} < fill_count));
+  assign issue        = stream_valid & beat_written & (beats_out != BEATS_AHEAD);
+  assign stream_end   = issue & (stream_beat == stream_beats_m1);
+  assign stream_free  = ~stream_valid | stream_end;
+  assign queue_pop    = stream_free & (queue_count != 6'd0);
+  assign next_stream  = stream_queue[queue_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+    end else if (stream_free) begin
+      stream_valid <= queue_count != 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_free) begin
+      stream_slot     <= next_stream[4:0];
+      stream_beats_m1 <= next_stream[8:5];
+      stream_beat     <= 4'd0;
+      stream_bank     <= 8'b1 << next_stream[2:0];
+    end else if (issue) begin
+      stream_beat <= stream_beat + 4'd1;
+      stream_bank <= {stream_bank[6:0], stream_bank[7]};
+    end
+  end
+
+  // Register the read request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_bank <= stream_bank;
+      read_row  <= {stream_slot, stream_beat[3]};
+      read_last <= stream_beat == stream_beats_m1;
+      read_slot <= stream_slot;
+    end
+  end
+
+  // Release the slot once its last beat has left the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      slot_release <= 1'b0;
+    end else begin
+      return_valid <= read_enable;
+      slot_release <= read_enable & read_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_last     <= read_last;
+    slot_release_id <= read_slot;
+  end
+
+  // Load the output register from the prefetch buffer, or straight from the macro when it is empty
+  assign output_load  = payload_out_ready | ~payload_out_valid;
+  assign output_taken = payload_out_valid & payload_out_ready;
+  assign buffer_empty = buffer_count == 2'd0;
+  assign buffer_push  = return_valid & ~(output_load & buffer_empty);
+  assign buffer_pop   = output_load & ~buffer_empty;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      if (return_valid && buffer_tail[k]) begin
+        buffer_data[k] <= read_data;
+        buffer_last[k] <= return_last;
+      end
+    end
+  end
+
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      head_data = head_data | ({256{buffer_head[k]}} & buffer_data[k]);
+      head_last = head_last | (buffer_head[k] & buffer_last[k]);
+    end
+  end
+
+  // Pointers are one-hot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head  <= 3'b001;
+      buffer_tail  <= 3'b001;
+      buffer_count <= 2'd0;
+    end else begin
+      if (buffer_push) begin
+        buffer_tail <= {buffer_tail[1:0], buffer_tail[2]};
+      end
+      if (buffer_pop) begin
+        buffer_head <= {buffer_head[1:0], buffer_head[2]};
+      end
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_out_valid <= 1'b0;
+    end else if (output_load) begin
+      payload_out_valid <= ~buffer_empty | return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      payload_out_data <= buffer_empty ? read_data : head_data;
+      payload_out_last <= buffer_empty ? return_last : head_last;
+    end
+  end
+
+  // Count beats between read request and output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_out <= 3'd0;
+    end else begin
+      beats_out <= beats_out + 3'(issue) - 3'(output_taken);
+    end
+  end
+
+  assign idle = ~stream_valid & (queue_count == 6'd0) & (beats_out == 3'd0);
+
+  // Neither queue overflows
+  assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_count != 2'(BUFFER_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count + push_count <= 6'(QUEUE_DEPTH));
+
+endmodule
