@@ -376,14 +376,31 @@ overflow is set:
 
 Overflow is cleared by writing 1 to ``CONTROL.clear_overflow``. The unit
 honours the write only when it holds no command in flight and no result:
-no command waiting behind a ready, none in the search pipeline, and the
-result queue and result port empty. Otherwise the write sets
+nothing in the post and header port registers or skid buffers, none in the
+search pipeline, and the result queue and result port empty. Payload streams
+do not block the clear. Otherwise the write sets
 ``STATUS.clear_refused`` and changes nothing else. The clear acts for every
 command that is accepted after the write's ``reg_ack``.
 
+The overflow state is a register. A return sets it at the end of the search
+cycle, and it acts from the next one; the other command of the same cycle is
+handled as without overflow. This is safe because the header goes first and a
+post that matched the returned header would have paired with it. A pair match
+wins over a return for a full list or for the slot limit, since a paired
+header is never inserted. Whether a list is full, and how many slots are kept,
+is taken from the state at the start of the cycle: a claim in that cycle makes
+room only for later cycles. A header returned with ``HEADER_LENGTH`` is not
+searched, takes no part in the pair check, never sets overflow, and is
+returned with ``HEADER_LENGTH`` during overflow too.
+
 To leave overflow, software must stop sending headers and posts, take every
-result, handle the returned commands, write the clear, and then send the
-returned commands again, in their original order, before any new ones.
+result, and write the clear. It then sends each stream's returned commands
+again, in their original order, before any new command of that stream. New
+commands of the other stream may go first, and must be allowed to, since with
+a full list the posts that drain it can stand behind the returned headers. A
+command that is sent again is a new command with a new sequence count. A
+header and a post first accepted at one edge may be sent again at different
+edges, and then give ``POST_MATCH`` where they gave ``PAIR_MATCH`` before.
 
 Eager payloads
 ~~~~~~~~~~~~~~

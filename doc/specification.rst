@@ -315,3 +315,50 @@ Budgets
    * - throughput
      - a header and a post searched every cycle, 256 bits in and 256 out
        every cycle (217.6 Gb/s each way)
+
+Protocol models
+---------------
+
+Two Murphi models check the matching protocol at the smallest size at which
+requests collide: two entries a list, two eager slots (so unexpected entries
+keep at most one), two key values, and three headers and three posts with one
+resend a stream. ``make model`` runs them with Rumur, outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - What it leaves out
+   * - ``model/tmu_messages.m``
+     - headers and posts against both lists, overflow and its clear, eager
+       slots and the 31-slot rule, beside an ideal in-order matcher; a
+       message that a state does not expect is an error
+     - tag masks (the source wildcard stands for them), payloads over one
+       beat, length mismatches, zero-length eager headers, sequence counts
+       past 255, reset, BIST and stage timing
+   * - ``model/tmu_stage2.m``
+     - the stage-2 pipeline cycle by cycle: both lists with valid bits, age
+       matrices and descriptor stores, stages 1 to 4, result places, slots,
+       overflow and the clear, with the stage-1 stall as the only stall
+     - tag masks, length errors, the payload buses (a stream may end in any
+       cycle), port registers and skid buffers, sequence counts past 255,
+       reset and BIST
+
+Both check ownership (an entry claimed once, a slot owned once), data (the
+descriptor and sequence counts of each result), order (against the ideal
+matcher) and deadlock. Neither found a fault in the design as specified.
+Each model also carries fault switches that ``make model`` turns on one at a
+time, and each is caught: the pair check left on during overflow, the clear
+honoured while busy, an overflow state that is not sticky, no 31-slot limit
+(deadlock), and the free entry chosen from stage-1 valid bits. Each of these
+counterexamples is a directed case of the testbench.
+
+Writing the models settled the rules now in the interface document: the
+overflow state acts from the cycle after the return, a pair wins over a
+return, full lists are judged on the state at the start of the cycle,
+length-error headers are not searched, payload streams do not block the
+clear, and returned commands are sent again before new commands of their own
+stream only. The stricter rule, all returned commands before any new command,
+can livelock with a full list, because the posts that would drain it stand
+behind the returned headers.
