@@ -12,15 +12,17 @@ Every port is synchronous to the rising edge of ``clk`` (850 MHz, period
 1.176 ns). There is no other clock domain.
 
 ``rst_n`` is active low and synchronous. It is sampled at every rising edge.
-If it is first sampled low at edge *e*, the unit is in reset from edge *e+1*.
-If it is first sampled high again at edge *f*, the unit leaves reset at edge
-*f+1*. A reset pulse of one cycle is enough.
+If it is first sampled low at edge *e*, the unit is reset at edge *e+1* and at
+every later edge up to and including *f*, the first edge that samples it
+high again. A reset pulse of one cycle is enough.
 
-While the unit is in reset, and in the cycle after it leaves reset, every
-ready output (``post_ready``, ``header_ready``, ``payload_in_ready``),
-``result_valid``, ``payload_out_valid`` and ``reg_ack`` are low. No port
-accepts a transfer while the logic behind it is in reset. The earliest edge
-at which a transfer can be accepted after reset is *f+2*.
+Every ready output (``post_ready``, ``header_ready``, ``payload_in_ready``)
+falls at edge *e* and stays low until edge *f+1*, so no port accepts a
+transfer at edges *e+1* to *f+1*, while the logic behind it is being reset.
+The earliest edge at which a transfer can be accepted after reset is *f+2*.
+``result_valid``, ``payload_out_valid`` and ``reg_ack`` are low after edge
+*e+1* until edge *f+1* at least. A transfer accepted at edge *e* or earlier is
+discarded by the reset.
 
 Reset discards every command, result and payload beat that the unit has
 accepted and not yet delivered, empties both lists, frees every eager slot,

@@ -50,7 +50,7 @@ module tmu_eager_buffer (
   logic [255:0] port_data;
   logic         port_last;
 
-  // Owner record of the payload at the port register
+  // Owner record of the beat at the port register
   logic         record_valid;
   logic [4:0]   record_slot;
   logic [3:0]   record_beats_m1;
@@ -65,34 +65,41 @@ module tmu_eager_buffer (
   logic [4:0]   queue_tail;
   logic [5:0]   queue_count;
 
-  // Holding buffer
+  // Holding buffer; every stored beat is written to its bank from here
   logic         held_valid [2];
   logic [255:0] held_data [2];
   logic [7:0]   held_bank [2];
   logic [4:0]   held_slot [2];
   logic [3:0]   held_index [2];
   logic         held_old;
+  logic         held_grant [2];
 
-  logic [31:0]  slot_finished;
-  logic [7:0]   read_bank_q;
+  // Bank accesses of this cycle, decided in the cycle before
+  logic [7:0]   read_hit;
+  logic [7:0]   bank_write;
+  logic [7:0]   bank_source;
+  logic [5:0]   bank_address [BANKS];
+  logic [7:0]   read_select;
   logic [255:0] bank_read_data [BANKS];
 
-  logic [7:0]   read_hit;
-  logic         older;
-  logic         younger;
-  logic         grant_older;
-  logic         grant_younger;
-  logic [7:0]   taken_older;
-  logic [7:0]   taken_held;
-  logic         held_grant [2];
+  logic [31:0]  slot_finished;
+
   logic         held_keep [2];
   logic         port_store;
-  logic         port_write;
-  logic         port_wait;
   logic         port_to_held [2];
   logic         port_stuck;
   logic         port_taken;
   logic         finish_now;
+
+  logic         next_valid [2];
+  logic [7:0]   next_bank [2];
+  logic [5:0]   next_row [2];
+  logic         next_old;
+  logic [7:0]   next_read;
+  logic         next_conflict [2];
+  logic         next_same_bank;
+  logic         next_grant [2];
+  logic         next_kept_both;
 
   logic         record_end;
   logic         record_free;
@@ -100,68 +107,113 @@ module tmu_eager_buffer (
   logic [9:0]   next_record;
   logic         queue_pop;
   logic         queue_push;
-  logic [5:0]   queue_count_next;
-  logic [6:0]   records_next;
-  logic         held_full_next;
+  logic [5:0]   queue_count_up;
+  logic [5:0]   queue_count_down;
+  logic [6:0]   records;
+  logic         records_one;
+  logic         records_two;
+  logic         records_three;
+  logic         records_left_one;
+  logic         records_left_two;
+  logic         records_enough;
   logic         port_last_next;
   logic         held_match [2];
+  logic [31:0]  written_now;
+  logic [4:0]   count_now;
 
-  // Arbitrate banks, read first, then held beats by age, then the port beat
-  assign read_hit = read_enable ? read_bank : 8'b0;
-  assign older    = held_old;
-  assign younger  = ~held_old;
-
-  assign grant_older   = held_valid[older] & ~|(held_bank[older] & read_hit);
-  assign taken_older   = grant_older ? held_bank[older] : 8'b0;
-  assign grant_younger = held_valid[younger] & ~|(held_bank[younger] & (read_hit | taken_older));
-  assign taken_held    = taken_older | (grant_younger ? held_bank[younger] : 8'b0);
-
-  assign held_grant[0] = held_old ? grant_younger : grant_older;
-  assign held_grant[1] = held_old ? grant_older : grant_younger;
-
-  assign port_store = port_valid & record_valid & ~record_drop & ~record_full;
-  assign port_write = port_store & ~|(record_bank & (read_hit | taken_held));
-
-  // Park a blocked port beat in a free place of the holding buffer, else keep it in the port register.
-  // Ready is registered, so one more beat can arrive after the second place fills.
+  // Move the port beat into a free place of the holding buffer, else keep it in the port register.
+  // A place frees up in the cycle its beat is written.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       held_keep[k] = held_valid[k] & ~held_grant[k];
     end
   end
 
-  assign port_wait       = port_store & ~port_write;
-  assign port_to_held[0] = port_wait & ~held_keep[0];
-  assign port_to_held[1] = port_wait & held_keep[0] & ~held_keep[1];
-  assign port_stuck      = port_wait & held_keep[0] & held_keep[1];
+  assign port_store      = port_valid & record_valid & ~record_drop & ~record_full;
+  assign port_to_held[0] = port_store & ~held_keep[0];
+  assign port_to_held[1] = port_store & held_keep[0] & ~held_keep[1];
+  assign port_stuck      = port_store & held_keep[0] & held_keep[1];
   assign port_taken      = port_valid & ~port_stuck;
+
+  // Form the holding buffer of the next cycle
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      next_valid[k] = held_keep[k] | port_to_held[k];
+      next_bank[k]  = held_keep[k] ? held_bank[k] : record_bank;
+      next_row[k]   = held_keep[k] ? {held_slot[k], held_index[k][3]} : {record_slot, record_index[3]};
+    end
+  end
+
+  always_comb begin
+    if (port_to_held[0]) begin
+      next_old = held_keep[1];
+    end else if (port_to_held[1]) begin
+      next_old = 1'b0;
+    end else if (held_keep[0] ^ held_keep[1]) begin
+      next_old = held_keep[1];
+    end else begin
+      next_old = held_old;
+    end
+  end
+
+  // Grant the banks of the next cycle, read first, then held beats by age
+  assign next_read      = read_enable ? read_bank : 8'b0;
+  assign next_same_bank = |(next_bank[0] & next_bank[1]);
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      next_conflict[k] = |(next_bank[k] & next_read);
+    end
+  end
+
+  assign next_grant[0] = next_valid[0] & ~next_conflict[0]
+                       & ~(next_old & next_same_bank & next_valid[1] & ~next_conflict[1]);
+  assign next_grant[1] = next_valid[1] & ~next_conflict[1]
+                       & ~(~next_old & next_same_bank & next_valid[0] & ~next_conflict[0]);
+
+  assign next_kept_both = next_valid[0] & ~next_grant[0] & next_valid[1] & ~next_grant[1];
+
+  // Register the accesses, so that each macro input comes from a register through the collar
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_grant[0] <= 1'b0;
+      held_grant[1] <= 1'b0;
+      read_hit      <= 8'b0;
+      bank_write    <= 8'b0;
+      read_select   <= 8'b0;
+    end else begin
+      held_grant[0] <= next_grant[0];
+      held_grant[1] <= next_grant[1];
+      read_hit      <= next_read;
+      bank_write    <= ({8{next_grant[0]}} & next_bank[0]) | ({8{next_grant[1]}} & next_bank[1]);
+      read_select   <= read_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_source <= {8{next_grant[1]}} & next_bank[1];
+    for (int b = 0; b < BANKS; b++) begin
+      if (next_read[b]) begin
+        bank_address[b] <= read_row;
+      end else if (next_grant[1] && next_bank[1][b]) begin
+        bank_address[b] <= next_row[1];
+      end else begin
+        bank_address[b] <= next_row[0];
+      end
+    end
+  end
 
   // Drive the banks
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
-    logic         bank_read;
-    logic [2:0]   bank_write;
     logic         chip_enable;
     logic         write_enable;
     logic [5:0]   address;
     logic [255:0] write_data;
-    logic [3:0]   bank_access;
 
-    assign bank_read     = read_hit[b];
-    assign bank_write[0] = held_grant[0] & held_bank[0][b];
-    assign bank_write[1] = held_grant[1] & held_bank[1][b];
-    assign bank_write[2] = port_write & record_bank[b];
-    assign chip_enable   = bank_read | (|bank_write);
-    assign write_enable  = |bank_write;
-    assign bank_access   = {bank_read, bank_write};
-
-    assign address = ({6{bank_read}} & read_row)
-                   | ({6{bank_write[0]}} & {held_slot[0], held_index[0][3]})
-                   | ({6{bank_write[1]}} & {held_slot[1], held_index[1][3]})
-                   | ({6{bank_write[2]}} & {record_slot, record_index[3]});
-
-    assign write_data = ({256{bank_write[0]}} & held_data[0])
-                      | ({256{bank_write[1]}} & held_data[1])
-                      | ({256{bank_write[2]}} & port_data);
+    assign chip_enable  = read_hit[b] | bank_write[b];
+    assign write_enable = bank_write[b];
+    assign address      = bank_address[b];
+    assign write_data   = bank_source[b] ? held_data[1] : held_data[0];
 
     tmu_sram_collar_64x256 u_collar (
       .clk          (clk),
@@ -183,22 +235,14 @@ module tmu_eager_buffer (
     );
 
     // One access a bank a cycle
-    assert property (@(posedge clk) disable iff (!rst_n) ((bank_access & (bank_access - 4'd1)) == 4'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_hit[b] && bank_write[b]));
   end
 
   // Select the bank read one cycle earlier
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_bank_q <= 8'b0;
-    end else begin
-      read_bank_q <= read_hit;
-    end
-  end
-
   always_comb begin
     read_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      read_data = read_data | ({256{read_bank_q[b]}} & bank_read_data[b]);
+      read_data = read_data | ({256{read_select[b]}} & bank_read_data[b]);
     end
   end
 
@@ -227,15 +271,9 @@ module tmu_eager_buffer (
       held_valid[1] <= 1'b0;
       held_old      <= 1'b0;
     end else begin
-      held_valid[0] <= held_keep[0] | port_to_held[0];
-      held_valid[1] <= held_keep[1] | port_to_held[1];
-      if (port_to_held[0]) begin
-        held_old <= held_keep[1];
-      end else if (port_to_held[1]) begin
-        held_old <= 1'b0;
-      end else if (held_keep[0] ^ held_keep[1]) begin
-        held_old <= held_keep[1];
-      end
+      held_valid[0] <= next_valid[0];
+      held_valid[1] <= next_valid[1];
+      held_old      <= next_old;
     end
   end
 
@@ -257,7 +295,8 @@ module tmu_eager_buffer (
   assign queue_push        = owner_push & ~(record_free & (queue_count == 6'd0));
   assign next_record       = queue_pop ? owner_queue[queue_head] : {owner_drop, owner_beats_m1, owner_slot};
   assign record_valid_next = record_free ? (queue_count != 6'd0) | owner_push : record_valid;
-  assign queue_count_next  = queue_count + 6'(queue_push) - 6'(queue_pop);
+  assign queue_count_up    = queue_count + 6'd1;
+  assign queue_count_down  = queue_count - 6'd1;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -277,7 +316,11 @@ module tmu_eager_buffer (
       if (queue_pop) begin
         queue_head <= queue_head + 5'd1;
       end
-      queue_count <= queue_count_next;
+      if (queue_push && !queue_pop) begin
+        queue_count <= queue_count_up;
+      end else if (queue_pop && !queue_push) begin
+        queue_count <= queue_count_down;
+      end
     end
   end
 
@@ -316,7 +359,7 @@ module tmu_eager_buffer (
     end
   end
 
-  // Mark a slot finished at its last stored beat or at an early last
+  // Mark a slot finished when its last owned beat or an early last leaves the port register
   assign finish_now = port_taken & port_store & ((record_index == record_beats_m1) | port_last);
 
   always_ff @(posedge clk) begin
@@ -331,48 +374,69 @@ module tmu_eager_buffer (
     end
   end
 
-  // Report write progress to the read stream
+  // Count a beat as stored once it is written in this cycle
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_written[s] = slot_finished[s]
-                      & ~(held_valid[0] & (held_slot[0] == 5'(s)))
-                      & ~(held_valid[1] & (held_slot[1] == 5'(s)));
+      written_now[s] = slot_finished[s]
+                     & ~(held_keep[0] & (held_slot[0] == 5'(s)))
+                     & ~(held_keep[1] & (held_slot[1] == 5'(s)));
     end
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      held_match[k] = held_valid[k] & (held_slot[k] == record_slot);
+      held_match[k] = held_keep[k] & (held_slot[k] == record_slot);
     end
   end
-
-  assign fill_valid = record_valid & ~record_drop;
-  assign fill_slot  = record_slot;
 
   // The older held beat of a slot has the lower index
   always_comb begin
-    if (held_match[older]) begin
-      fill_count = {1'b0, held_index[older]};
-    end else if (held_match[younger]) begin
-      fill_count = {1'b0, held_index[younger]};
+    if (held_match[held_old]) begin
+      count_now = {1'b0, held_index[held_old]};
+    end else if (held_match[~held_old]) begin
+      count_now = {1'b0, held_index[~held_old]};
     end else if (record_full) begin
-      fill_count = 5'd16;
+      count_now = 5'd16;
     end else begin
-      fill_count = {1'b0, record_index};
+      count_now = {1'b0, record_index};
     end
   end
 
-  // Raise ready while at most one beat waits and a record owns the next beat.
+  // Report write progress to the read stream one cycle late, which keeps the slot compares off its issue path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_written <= 32'b0;
+      fill_valid   <= 1'b0;
+    end else begin
+      slot_written <= written_now;
+      fill_valid   <= record_valid & ~record_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot  <= record_slot;
+    fill_count <= count_now;
+  end
+
+  // Count the records left after this cycle, a record ended and an owner pushed; the push comes late
+  assign records          = 7'(record_valid) + 7'(queue_count);
+  assign records_one      = records != 7'd0;
+  assign records_two      = records > 7'd1;
+  assign records_three    = records > 7'd2;
+  assign records_left_one = record_end ? records_two : records_one;
+  assign records_left_two = record_end ? records_three : records_two;
+
+  // Raise ready only while at most one beat will wait in the next cycle and a record owns the next beat.
   // The last flag of a beat taken in this cycle comes from the port, so a record boundary costs no cycle.
-  assign held_full_next = (held_keep[0] | port_to_held[0]) & (held_keep[1] | port_to_held[1]);
   assign port_last_next = payload_in_ready ? payload_in_valid & payload_in_last : port_stuck & port_last;
-  assign records_next   = 7'(record_valid_next) + 7'(queue_count_next);
+  assign records_enough = port_last_next ? (owner_push ? records_left_one : records_left_two)
+                                         : (owner_push | records_left_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_in_ready <= 1'b0;
     end else begin
-      payload_in_ready <= ~hold & ~held_full_next & (records_next > 7'(port_last_next));
+      payload_in_ready <= ~hold & ~next_kept_both & records_enough;
     end
   end
 

@@ -50,6 +50,7 @@ module tmu_payload_out (
   logic [7:0]   stream_bank;
 
   // Read pipeline
+  logic         read_valid;
   logic         read_last;
   logic [4:0]   read_slot;
   logic         return_valid;
@@ -65,13 +66,17 @@ module tmu_payload_out (
   logic         head_last;
 
   logic [2:0]   beats_out;
+  logic [4:0]   written_beats;
 
   logic         beat_written;
   logic         issue;
+  logic         stream_final;
   logic         stream_end;
   logic         stream_free;
   logic         queue_pop;
   logic [5:0]   push_count;
+  logic [5:0]   count_pushed;
+  logic [5:0]   count_popped;
   logic [8:0]   next_stream;
   logic         output_load;
   logic         buffer_empty;
@@ -91,23 +96,42 @@ module tmu_payload_out (
     end
   end
 
+  // Form both counts ahead of the pop, which is decided late
+  assign count_pushed = queue_count + push_count;
+  assign count_popped = queue_count + push_count - 6'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head  <= 5'd0;
       queue_tail  <= 5'd0;
       queue_count <= 6'd0;
     end else begin
-      queue_tail  <= queue_tail + push_count[4:0];
-      queue_head  <= queue_head + 5'(queue_pop);
-      queue_count <= queue_count + push_count - 6'(queue_pop);
+      queue_tail <= queue_tail + push_count[4:0];
+      if (queue_pop) begin
+        queue_head  <= queue_head + 5'd1;
+        queue_count <= count_popped;
+      end else begin
+        queue_count <= count_pushed;
+      end
     end
   end
 
+  // Count the beats of a slot that the eager buffer reports as written
+  function automatic logic [4:0] beats_known(logic [4:0] slot);
+    if (slot_written[slot]) begin
+      return 5'd16;
+    end else if (fill_valid && fill_slot == slot) begin
+      return fill_count;
+    end else begin
+      return 5'd0;
+    end
+  endfunction
+
   // Issue a read once the beat is written and the buffers have room
-  assign beat_written = slot_written[stream_slot]
-                      | (fill_valid & (fill_slot == stream_slot) & ({1'b0, stream_beat} < fill_count));
+  assign beat_written = {1'b0, stream_beat} < written_beats;
   assign issue        = stream_valid & beat_written & (beats_out != BEATS_AHEAD);
-  assign stream_end   = issue & (stream_beat == stream_beats_m1);
+  assign stream_final = stream_beat == stream_beats_m1;
+  assign stream_end   = issue & stream_final;
   assign stream_free  = ~stream_valid | stream_end;
   assign queue_pop    = stream_free & (queue_count != 6'd0);
   assign next_stream  = stream_queue[queue_head];
@@ -117,6 +141,17 @@ module tmu_payload_out (
       stream_valid <= 1'b0;
     end else if (stream_free) begin
       stream_valid <= queue_count != 6'd0;
+    end
+  end
+
+  // Register the written count of the stream read in the next cycle, which keeps the slot search off the issue path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_beats <= 5'd0;
+    end else if (stream_free) begin
+      written_beats <= beats_known(next_stream[4:0]);
+    end else begin
+      written_beats <= beats_known(stream_slot);
     end
   end
 
@@ -132,20 +167,22 @@ module tmu_payload_out (
     end
   end
 
-  // Register the read request
+  // Request the read; the eager buffer registers it at the banks and reads in the next cycle
+  assign read_enable = issue;
+  assign read_bank   = stream_bank;
+  assign read_row    = {stream_slot, stream_beat[3]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      read_enable <= issue;
+      read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank <= stream_bank;
-      read_row  <= {stream_slot, stream_beat[3]};
-      read_last <= stream_beat == stream_beats_m1;
+      read_last <= stream_final;
       read_slot <= stream_slot;
     end
   end
@@ -156,8 +193,8 @@ module tmu_payload_out (
       return_valid <= 1'b0;
       slot_release <= 1'b0;
     end else begin
-      return_valid <= read_enable;
-      slot_release <= read_enable & read_last;
+      return_valid <= read_valid;
+      slot_release <= read_valid & read_last;
     end
   end
 
