@@ -425,6 +425,8 @@ The unit stores exactly the header's beat count. Beats after that count, up to
 ``payload_in_last``, are taken and dropped. If ``payload_in_last`` comes
 early, the missing beats are treated as written with undefined data. Either
 mismatch sets ``STATUS.payload_mismatch`` and counts in ``MISMATCH_COUNT``.
+The dropped payload of a header over 512 bytes is no mismatch, whatever its
+length.
 
 Each result with ``eager`` = 1 has one payload-out stream of exactly the
 header's beat count, with ``payload_out_last`` on its final beat. Streams leave

@@ -1,0 +1,36 @@
+include = "signoff/tmu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tmu/synth/tmu.v"
+def = "build/tmu/final.def"
+gds = "build/tmu/final.gds"
+
+# Functional and BIST modes run at speed; shift runs the chains at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit ships no usable models of these macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# Scan is stitched by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en is low in functional operation"

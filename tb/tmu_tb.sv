@@ -1,0 +1,2310 @@
+// Hunedoara-TMU testbench
+
+`timescale 1ns/1ps
+
+module tmu_tb;
+  import tmu_ref_pkg::*;
+
+  localparam int ENTRIES = 32;
+  localparam logic [31:0] ID_VALUE = {16'h544d, 8'(ENTRIES), 8'h01};
+  localparam int ERROR_LIMIT = 20;
+  localparam int STUCK_LIMIT = 3000;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h01;
+  localparam logic [7:0] ADDR_CONTROL = 8'h02;
+  localparam logic [7:0] ADDR_BIST_CONTROL = 8'h03;
+  localparam logic [7:0] ADDR_BIST_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_MISMATCH_COUNT = 8'h05;
+  localparam logic [7:0] ADDR_LEVELS = 8'h06;
+
+  localparam logic [31:0] CONTROL_CLEAR_OVERFLOW = 32'h1;
+  localparam logic [31:0] CONTROL_CLEAR_STATUS = 32'h2;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic post_valid;
+  logic [199:0] post_data;
+  logic post_ready;
+  logic header_valid;
+  logic [127:0] header_data;
+  logic header_ready;
+  logic payload_in_valid;
+  logic [255:0] payload_in_data;
+  logic payload_in_last;
+  logic payload_in_ready;
+  logic result_valid;
+  logic [159:0] result_data;
+  logic result_ready;
+  logic payload_out_valid;
+  logic [255:0] payload_out_data;
+  logic payload_out_last;
+  logic payload_out_ready;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  tmu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .post_valid(post_valid),
+    .post_data(post_data),
+    .post_ready(post_ready),
+    .header_valid(header_valid),
+    .header_data(header_data),
+    .header_ready(header_ready),
+    .payload_in_valid(payload_in_valid),
+    .payload_in_data(payload_in_data),
+    .payload_in_last(payload_in_last),
+    .payload_in_ready(payload_in_ready),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_ready(result_ready),
+    .payload_out_valid(payload_out_valid),
+    .payload_out_data(payload_out_data),
+    .payload_out_last(payload_out_last),
+    .payload_out_ready(payload_out_ready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef struct packed {
+    logic [127:0] data;
+    longint not_before;
+  } header_item_t;
+
+  typedef struct packed {
+    logic [199:0] data;
+    longint not_before;
+  } post_item_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic last;
+    longint not_before;
+  } beat_item_t;
+
+  typedef struct packed {
+    logic write;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    logic background;
+  } reg_op_t;
+
+  tmu_ref_model model;
+  string test_name;
+  real period_ns;
+  longint edge_count;
+  longint max_edges;
+  int bench_errors;
+  bit verbose;
+  bit trace;
+  event tick;
+
+  // Random source, the same in every simulator
+  logic [31:0] prng;
+
+  function automatic logic [31:0] random32();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 17);
+    prng = prng ^ (prng << 5);
+    return prng;
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random256();
+    return {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
+  endfunction
+
+  // Driven inputs and their queues
+  header_item_t header_queue[$];
+  header_item_t header_current;
+  bit header_busy;
+  int header_rate;
+
+  post_item_t post_queue[$];
+  post_item_t post_current;
+  bit post_busy;
+  int post_rate;
+
+  beat_item_t beat_queue[$];
+  beat_item_t beat_current;
+  bit beat_busy;
+  int beat_rate;
+
+  int result_ready_rate;
+  int payload_out_ready_rate;
+  bit rst_target;
+
+  // Register port state: 0 idle, 1 request waiting for reg_ack, 2 request just acknowledged
+  reg_op_t reg_queue[$];
+  reg_op_t reg_current;
+  int reg_state;
+  longint reg_request_edge;
+  int background_read_rate;
+  bit foreground_done;
+  logic [31:0] foreground_data;
+  longint foreground_request_edge;
+  longint foreground_ack_edge;
+
+  // Expected register state kept by the bench
+  bit expect_clear_refused;
+  bit expect_bist_refused;
+  bit expect_bist_done;
+  logic [13:0] expect_bist_fail;
+
+  // Monitor state
+  logic rst_seen0;
+  logic rst_seen1;
+  logic rst_seen2;
+  longint judge_from;
+  bit result_held;
+  logic [159:0] result_held_data;
+  bit out_held;
+  logic [256:0] out_held_data;
+  longint last_transfer_edge;
+  longint last_accept_edge;
+  longint header_accepts;
+  longint post_accepts;
+
+  // Figures over a window of edges
+  longint window_from;
+  longint window_to;
+  longint window_headers;
+  longint window_posts;
+  longint window_beats_in;
+  longint window_beats_out;
+  longint window_results;
+
+  // Stall observation
+  bit header_stall_seen;
+  bit post_stall_seen;
+  bit ready_high_at[4096];
+  longint payload_in_stalls;
+  longint meeting_stalls;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    $display("BENCH ERROR at edge %0d: %s", edge_count + 1, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  function automatic void end_run();
+    if (total_errors() == 0) begin
+      $display("%s: %0d edges, %0d results, %0d beats in, %0d beats out", test_name, edge_count, model.results_taken,
+               model.beats_in, model.beats_out);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", total_errors(), test_name);
+      $fatal(1, "%s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void phase(string name);
+    $display("[%0d] %s: %s", edge_count, test_name, name);
+  endfunction
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.176;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clock period %0.3f ns", period_ns);
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Drive the inputs a quarter period after the rising edge
+  function automatic void drive_inputs();
+    longint next_edge;
+    next_edge = edge_count + 1;
+    rst_n = rst_target;
+
+    // Post and header
+    if (!post_busy && post_queue.size() != 0 && post_queue[0].not_before <= next_edge && chance(post_rate)) begin
+      post_current = post_queue.pop_front();
+      post_busy = 1;
+    end
+    post_valid = post_busy;
+    post_data = post_busy ? post_current.data : 200'(random256());
+
+    if (!header_busy && header_queue.size() != 0 && header_queue[0].not_before <= next_edge && chance(header_rate)) begin
+      header_current = header_queue.pop_front();
+      header_busy = 1;
+    end
+    header_valid = header_busy;
+    header_data = header_busy ? header_current.data : 128'(random256());
+
+    // Payload in
+    if (!beat_busy && beat_queue.size() != 0 && beat_queue[0].not_before <= next_edge && chance(beat_rate)) begin
+      beat_current = beat_queue.pop_front();
+      beat_busy = 1;
+    end
+    payload_in_valid = beat_busy;
+    payload_in_data = beat_busy ? beat_current.data : random256();
+    payload_in_last = beat_busy ? beat_current.last : 1'(random32());
+
+    // Output readies
+    result_ready = chance(result_ready_rate);
+    payload_out_ready = chance(payload_out_ready_rate);
+
+    // Register port
+    if (reg_state == 2) begin
+      reg_state = 0;
+      reg_req = 1'b0;
+    end else if (reg_state == 0) begin
+      if (reg_queue.size() != 0) begin
+        reg_current = reg_queue.pop_front();
+        reg_state = 1;
+      end else if (background_read_rate > 0 && chance(background_read_rate)) begin
+        reg_current.write = 1'b0;
+        reg_current.background = 1'b1;
+        reg_current.wdata = random32();
+        case (random32() % 10)
+          0, 1: reg_current.addr = ADDR_STATUS;
+          2, 3: reg_current.addr = ADDR_LEVELS;
+          4: reg_current.addr = ADDR_ID;
+          5: reg_current.addr = ADDR_BIST_STATUS;
+          6: reg_current.addr = ADDR_MISMATCH_COUNT;
+          7: reg_current.addr = (random32() % 2) ? ADDR_CONTROL : ADDR_BIST_CONTROL;
+          default: reg_current.addr = 8'(range(7, 255));
+        endcase
+        reg_state = 1;
+      end
+      if (reg_state == 1) begin
+        reg_request_edge = next_edge;
+        if (!reg_current.background) begin
+          foreground_request_edge = next_edge;
+        end
+      end
+    end
+    if (reg_state == 1) begin
+      reg_req = 1'b1;
+      reg_write = reg_current.write;
+      reg_addr = reg_current.addr;
+      reg_wdata = reg_current.wdata;
+    end else begin
+      reg_req = 1'b0;
+      reg_write = 1'(random32());
+      reg_addr = 8'(random32());
+      reg_wdata = random32();
+    end
+  endfunction
+
+  // Background register reads are checked against what the model allows at that time
+  function automatic void check_background_read(logic [7:0] addr, logic [31:0] data, longint request_edge);
+    logic [31:0] expected;
+    case (addr)
+      ADDR_ID: begin
+        if (data !== ID_VALUE) begin
+          bench_fail($sformatf("ID read %h", data));
+        end
+      end
+      ADDR_STATUS: begin
+        if (data[31:4] !== 28'h0 || (model.fault_list < 0 && data[3] !== 1'b0)) begin
+          bench_fail($sformatf("STATUS read %h has bits that nothing set", data));
+        end
+        if (!model.overflow && data[0] !== 1'b0) begin
+          bench_fail("STATUS.overflow set before any command could set it");
+        end
+        if (model.overflow_return_edge >= 0 && model.overflow_return_edge < request_edge && data[0] !== 1'b1) begin
+          bench_fail("STATUS.overflow clear after a returned command was taken");
+        end
+        if (model.mismatch_certain == 0 && model.mismatch_open == 0 && data[1] !== 1'b0) begin
+          bench_fail("STATUS.payload_mismatch set with no mismatched payload");
+        end
+        if (data[2] !== expect_clear_refused) begin
+          bench_fail($sformatf("STATUS.clear_refused is %b, expected %b", data[2], expect_clear_refused));
+        end
+      end
+      ADDR_BIST_STATUS: begin
+        expected = {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail};
+        if (data !== expected) begin
+          bench_fail($sformatf("BIST_STATUS read %h, expected %h", data, expected));
+        end
+      end
+      ADDR_MISMATCH_COUNT: begin
+        if (data[31:16] !== 16'h0 || data[15:0] > model.mismatch_certain + model.mismatch_open) begin
+          bench_fail($sformatf("MISMATCH_COUNT read %h, at most %0d expected", data,
+                               model.mismatch_certain + model.mismatch_open));
+        end
+      end
+      ADDR_LEVELS: begin
+        if (data[31:24] !== 8'h0 || data[7:0] > ENTRIES || data[15:8] > ENTRIES || data[23:16] > 32) begin
+          bench_fail($sformatf("LEVELS read %h is out of range", data));
+        end
+      end
+      default: begin
+        if (data !== 32'h0) begin
+          bench_fail($sformatf("read of address %h gave %h, expected 0", addr, data));
+        end
+      end
+    endcase
+  endfunction
+
+  // Sample the ports three quarters of a period after the rising edge, for the next edge
+  function automatic void sample_outputs();
+    longint at_edge;
+    bit in_window;
+    bit reset_acts;
+    bit header_fire;
+    bit post_fire;
+    bit beat_fire;
+    bit result_fire;
+    bit out_fire;
+
+    at_edge = edge_count + 1;
+    rst_seen2 = rst_seen1;
+    rst_seen1 = rst_seen0;
+    rst_seen0 = rst_n;
+    if (at_edge < judge_from) begin
+      return;
+    end
+    in_window = (rst_seen2 !== 1'b1);
+    reset_acts = (rst_seen1 !== 1'b1);
+    ready_high_at[at_edge % 4096] = header_ready === 1'b1 || post_ready === 1'b1 || payload_in_ready === 1'b1;
+
+    if ($isunknown({header_ready, post_ready, payload_in_ready, result_valid, payload_out_valid, reg_ack})) begin
+      bench_fail($sformatf("control output unknown: ready %b%b%b valid %b%b ack %b", header_ready, post_ready,
+                           payload_in_ready, result_valid, payload_out_valid, reg_ack));
+    end
+
+    // Reset and the cycle after it
+    if (in_window) begin
+      if (header_ready !== 1'b0 || post_ready !== 1'b0 || payload_in_ready !== 1'b0) begin
+        bench_fail($sformatf("ready high in reset or in the cycle after it: header %b post %b payload_in %b",
+                             header_ready, post_ready, payload_in_ready));
+      end
+      if (result_valid !== 1'b0 || payload_out_valid !== 1'b0 || reg_ack !== 1'b0) begin
+        bench_fail($sformatf("output valid in reset or in the cycle after it: result %b payload_out %b reg_ack %b",
+                             result_valid, payload_out_valid, reg_ack));
+      end
+      if (reset_acts) begin
+        model.reset();
+      end
+      if (reg_state == 1) begin
+        reg_request_edge = at_edge + 1;
+      end
+      result_held = 0;
+      out_held = 0;
+      return;
+    end
+
+    header_fire = header_busy && header_ready === 1'b1;
+    post_fire = post_busy && post_ready === 1'b1;
+    beat_fire = beat_busy && payload_in_ready === 1'b1;
+    result_fire = result_valid === 1'b1 && result_ready === 1'b1;
+    out_fire = payload_out_valid === 1'b1 && payload_out_ready === 1'b1;
+    if (header_busy && header_ready !== 1'b1) begin
+      header_stall_seen = 1;
+    end
+    if (post_busy && post_ready !== 1'b1) begin
+      post_stall_seen = 1;
+    end
+    if (beat_busy && payload_in_ready !== 1'b1 && model.owners.size() + (model.receiving != null) > 0) begin
+      payload_in_stalls++;
+    end
+
+    // Valid outputs hold until taken
+    if (result_held && (result_valid !== 1'b1 || result_data !== result_held_data)) begin
+      bench_fail("result_valid fell or result_data changed before the result was taken");
+    end
+    result_held = result_valid === 1'b1 && !result_fire;
+    result_held_data = result_data;
+    if (out_held && (payload_out_valid !== 1'b1 || {payload_out_last, payload_out_data} !== out_held_data)) begin
+      bench_fail("payload_out_valid fell or its beat changed before it was taken");
+    end
+    out_held = payload_out_valid === 1'b1 && !out_fire;
+    out_held_data = {payload_out_last, payload_out_data};
+
+    if (trace) begin
+      if (header_fire) $display("trace %0d: header %h", at_edge, header_current.data);
+      if (post_fire) $display("trace %0d: post %h", at_edge, post_current.data);
+      if (beat_fire) $display("trace %0d: payload_in last %b %h", at_edge, beat_current.last, beat_current.data[31:0]);
+      if (result_fire) $display("trace %0d: result %h", at_edge, result_data);
+      if (out_fire) $display("trace %0d: payload_out last %b %h", at_edge, payload_out_last, payload_out_data[31:0]);
+    end
+
+    // Payload in, then the commands, then the outputs
+    if (beat_fire) begin
+      model.payload_in(at_edge, beat_current.data, beat_current.last);
+      beat_busy = 0;
+    end
+    if (header_fire || post_fire) begin
+      model.accept(at_edge, header_fire, header_current.data, post_fire, post_current.data);
+      last_accept_edge = at_edge;
+    end
+    if (header_fire) begin
+      header_busy = 0;
+      header_accepts++;
+    end
+    if (post_fire) begin
+      post_busy = 0;
+      post_accepts++;
+    end
+    if (beat_fire) begin
+      last_accept_edge = at_edge;
+    end
+    if (result_fire) begin
+      model.check_result(at_edge, result_data);
+    end
+    if (out_fire) begin
+      model.check_payload_out(at_edge, payload_out_data, payload_out_last);
+    end
+    if (header_fire || post_fire || beat_fire || result_fire || out_fire) begin
+      last_transfer_edge = at_edge;
+    end
+    if (at_edge >= window_from && at_edge < window_to) begin
+      window_headers += header_fire;
+      window_posts += post_fire;
+      window_beats_in += beat_fire;
+      window_beats_out += out_fire;
+      window_results += result_fire;
+    end
+
+    // Register acknowledge
+    if (reg_ack === 1'b1) begin
+      if (reg_state == 1 && at_edge > reg_request_edge) begin
+        if (!reg_current.write && $isunknown(reg_rdata)) begin
+          bench_fail($sformatf("read of address %h returned unknown bits", reg_current.addr));
+        end
+        if (reg_current.background) begin
+          check_background_read(reg_current.addr, reg_rdata, reg_request_edge);
+        end else begin
+          foreground_data = reg_rdata;
+          foreground_ack_edge = at_edge;
+          foreground_done = 1;
+        end
+        reg_state = 2;
+      end else begin
+        bench_fail("reg_ack high with no request waiting for it");
+      end
+    end else if (reg_state == 1 && at_edge - reg_request_edge >= 5) begin
+      bench_fail($sformatf("no reg_ack within four cycles of the request to address %h", reg_current.addr));
+      reg_state = 2;
+      if (!reg_current.background) begin
+        foreground_data = 32'hdead_dead;
+        foreground_ack_edge = at_edge;
+        foreground_done = 1;
+      end
+    end
+
+    if (reset_acts) begin
+      model.reset();
+      result_held = 0;
+      out_held = 0;
+    end
+  endfunction
+
+  function automatic bit stimulus_empty();
+    return header_queue.size() == 0 && !header_busy && post_queue.size() == 0 && !post_busy && beat_queue.size() == 0 &&
+           !beat_busy;
+  endfunction
+
+  function automatic string pending_work();
+    return $sformatf("%s; headers waiting %0d%s, posts waiting %0d%s, beats waiting %0d%s", model.describe(),
+                     header_queue.size(), header_busy ? " (one on the pins)" : "", post_queue.size(),
+                     post_busy ? " (one on the pins)" : "", beat_queue.size(), beat_busy ? " (one on the pins)" : "");
+  endfunction
+
+  // Cycle loop: drive, sample, then let the test step
+  initial begin
+    edge_count = 0;
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      #(period_ns * 0.25);
+      drive_inputs();
+      #(period_ns * 0.5);
+      sample_outputs();
+      if (total_errors() >= ERROR_LIMIT) begin
+        $display("stopping after %0d errors", total_errors());
+        end_run();
+      end
+      if (edge_count >= max_edges) begin
+        bench_fail($sformatf("watchdog: %s still running after %0d edges; %s", test_name, edge_count, pending_work()));
+        end_run();
+      end
+      if ((!stimulus_empty() || !model.drained()) && edge_count - last_transfer_edge > STUCK_LIMIT) begin
+        bench_fail($sformatf("watchdog: no transfer for %0d edges; %s", STUCK_LIMIT, pending_work()));
+        end_run();
+      end
+      ->tick;
+    end
+  end
+
+  // Test steps, kept in a class so that each compiles as a function of its own
+  class tmu_steps;
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(tick);
+    endtask
+
+    function automatic longint soon(int delay);
+      return edge_count + 2 + delay;
+    endfunction
+
+    task automatic wait_quiet(int settle = 16);
+      int calm;
+      calm = 0;
+      while (calm < settle) begin
+        @(tick);
+        if (stimulus_empty() && model.drained() && reg_state == 0 && reg_queue.size() == 0) begin
+          calm++;
+        end else begin
+          calm = 0;
+        end
+      end
+    endtask
+
+    task automatic wait_stimulus_sent();
+      while (!stimulus_empty()) begin
+        @(tick);
+      end
+    endtask
+
+    function automatic void reg_issue(logic write, logic [7:0] addr, logic [31:0] wdata);
+      reg_op_t op;
+      op.write = write;
+      op.addr = addr;
+      op.wdata = wdata;
+      op.background = 1'b0;
+      foreground_done = 0;
+      reg_queue.push_back(op);
+    endfunction
+
+    task automatic reg_wait(output logic [31:0] data);
+      while (!foreground_done) begin
+        @(tick);
+      end
+      data = foreground_data;
+    endtask
+
+    task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+      reg_issue(1'b0, addr, 32'h0);
+      reg_wait(data);
+    endtask
+
+    task automatic reg_write_word(logic [7:0] addr, logic [31:0] wdata);
+      logic [31:0] ignored;
+      reg_issue(1'b1, addr, wdata);
+      reg_wait(ignored);
+    endtask
+
+    task automatic check_register(logic [7:0] addr, logic [31:0] expected, string name);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected) begin
+        bench_fail($sformatf("%s read %h, expected %h", name, data, expected));
+      end
+    endtask
+
+    // Register checks that hold exactly once the unit is quiet
+    task automatic check_idle_registers();
+      logic [31:0] data;
+      logic [31:0] expected;
+
+      expected = {8'h0, 8'(model.eager_unexpected()), 8'(model.unexpected.size()), 8'(model.posted.size())};
+      check_register(ADDR_LEVELS, expected, "LEVELS");
+
+      reg_read(ADDR_STATUS, data);
+      if (data[31:4] !== 28'h0 || data[0] !== model.overflow || data[2] !== expect_clear_refused ||
+          data[3] !== model.parity_seen) begin
+        bench_fail($sformatf("STATUS read %h, expected overflow %b, clear_refused %b, parity_error %b", data,
+                             model.overflow, expect_clear_refused, model.parity_seen));
+      end
+      if (model.mismatch_certain > 0 && data[1] !== 1'b1) begin
+        bench_fail("STATUS.payload_mismatch clear after a mismatched payload");
+      end
+      if (model.mismatch_certain == 0 && model.mismatch_open == 0 && data[1] !== 1'b0) begin
+        bench_fail("STATUS.payload_mismatch set with no mismatched payload");
+      end
+
+      reg_read(ADDR_MISMATCH_COUNT, data);
+      if (data[31:16] !== 16'h0 || data[15:0] < model.mismatch_certain ||
+          data[15:0] > model.mismatch_certain + model.mismatch_open) begin
+        bench_fail($sformatf("MISMATCH_COUNT read %0d, expected %0d to %0d", data, model.mismatch_certain,
+                             model.mismatch_certain + model.mismatch_open));
+      end
+
+      expected = {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail};
+      check_register(ADDR_BIST_STATUS, expected, "BIST_STATUS");
+    endtask
+
+    task automatic clear_overflow_when_quiet();
+      wait_quiet();
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      model.clear_overflow();
+      check_idle_registers();
+    endtask
+
+    task automatic clear_status_when_quiet();
+      wait_quiet();
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_STATUS);
+      model.clear_status();
+      expect_clear_refused = 0;
+      expect_bist_refused = 0;
+      check_idle_registers();
+    endtask
+
+    // Stimulus builders
+
+    function automatic logic [47:0] make_key(int context_id, int source, int tag);
+      return {16'(context_id), 16'(source), 16'(tag)};
+    endfunction
+
+    function automatic logic [127:0] make_header(logic [47:0] key, bit eager, int length);
+      logic [127:0] header;
+      header = {random32(), random32(), random32(), random32()};
+      header[47:0] = key;
+      header[57:48] = 10'(length);
+      header[58] = eager;
+      return header;
+    endfunction
+
+    function automatic logic [199:0] make_post(logic [47:0] key, logic [15:0] mask, bit any_source);
+      logic [199:0] post;
+      post = 200'(random256());
+      post[47:0] = key;
+      post[63:48] = mask;
+      post[64] = any_source;
+      return post;
+    endfunction
+
+    function automatic void push_header(logic [127:0] header, longint not_before);
+      header_item_t item;
+      item.data = header;
+      item.not_before = not_before;
+      header_queue.push_back(item);
+    endfunction
+
+    function automatic void push_post(logic [199:0] post, longint not_before);
+      post_item_t item;
+      item.data = post;
+      item.not_before = not_before;
+      post_queue.push_back(item);
+    endfunction
+
+    function automatic void push_beats(int beats, longint not_before);
+      beat_item_t item;
+      for (int beat = 0; beat < beats; beat++) begin
+        item.data = random256();
+        item.last = (beat == beats - 1);
+        item.not_before = not_before + beat;
+        beat_queue.push_back(item);
+      end
+    endfunction
+
+    // A header and the payload that its length asks for
+    function automatic void send_header(logic [127:0] header, longint not_before = 0);
+      int length;
+      push_header(header, not_before);
+      length = int'(header[57:48]);
+      if (header[58] && length > 0) begin
+        push_beats(beats_of_length(length), 0);
+      end
+    endfunction
+
+    function automatic void send_post(logic [199:0] post, longint not_before = 0);
+      push_post(post, not_before);
+    endfunction
+
+    function automatic void require(bit condition, string what);
+      if (!condition) begin
+        bench_fail($sformatf("scenario not reached: %s", what));
+      end
+    endfunction
+
+    function automatic void flush_stimulus();
+      header_queue.delete();
+      post_queue.delete();
+      beat_queue.delete();
+      header_busy = 0;
+      post_busy = 0;
+      beat_busy = 0;
+      reg_queue.delete();
+      reg_state = 0;
+      foreground_done = 1;
+    endfunction
+
+    function automatic void all_rates(int percent);
+      header_rate = percent;
+      post_rate = percent;
+      beat_rate = percent;
+      result_ready_rate = percent;
+      payload_out_ready_rate = percent;
+    endfunction
+
+    task automatic start_run();
+      rst_target = 1'b0;
+      wait_cycles(6);
+      rst_target = 1'b1;
+      wait_cycles(4);
+      expect_clear_refused = 0;
+      expect_bist_refused = 0;
+      expect_bist_done = 0;
+      expect_bist_fail = 14'h0;
+      check_register(ADDR_ID, ID_VALUE, "ID");
+      check_register(ADDR_CONTROL, 32'h0, "CONTROL");
+      check_register(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL");
+      check_idle_registers();
+    endtask
+
+    task automatic finish_run();
+      wait_quiet();
+      check_idle_registers();
+      $display("%s: kinds HEADER_MATCH %0d POST_MATCH %0d PAIR_MATCH %0d HEADER_FULL %0d POST_FULL %0d HEADER_LENGTH %0d",
+               test_name, model.kind_count[KIND_HEADER_MATCH], model.kind_count[KIND_POST_MATCH],
+               model.kind_count[KIND_PAIR_MATCH], model.kind_count[KIND_HEADER_FULL], model.kind_count[KIND_POST_FULL],
+               model.kind_count[KIND_HEADER_LENGTH]);
+      $display("%s: wildcard claims %0d, masked-tag claims %0d, pair checks blocked by overflow %0d", test_name,
+               model.wildcard_claims, model.mask_claims, model.pair_blocked);
+      $display("%s: returns from a full list %0d, from the eager slot limit %0d, parity errors %0d", test_name,
+               model.full_list_returns, model.eager_limit_returns, model.parity_results);
+      end_run();
+    endtask
+
+    // Shared traffic pieces
+
+    function automatic logic [199:0] matching_post(logic [47:0] key);
+      logic [47:0] post_key;
+      logic [15:0] mask;
+      bit any_source;
+      post_key = key;
+      mask = 16'hffff;
+      any_source = 0;
+      if (chance(25)) begin
+        any_source = 1;
+        post_key[31:16] = random32();
+      end
+      if (chance(25)) begin
+        mask = random32();
+        post_key[15:0] = key[15:0] ^ (16'(random32()) & ~mask);
+      end
+      return make_post(post_key, mask, any_source);
+    endfunction
+
+    function automatic int random_length(int max_beats);
+      int beats;
+      beats = range(1, max_beats);
+      return range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES);
+    endfunction
+
+    // Messages whose header and post meet in either order or at one edge
+    function automatic void send_matched(int count, int context_id, int eager_percent, int max_beats);
+      longint base;
+      logic [47:0] key;
+      logic [127:0] header;
+      int order;
+      base = soon(2);
+      for (int i = 0; i < count; i++) begin
+        key = make_key(context_id, range(0, 65535), range(0, 65535));
+        key[47:32] = 16'(context_id + i);
+        header = make_header(key, chance(eager_percent), random_length(max_beats));
+        order = range(0, 2);
+        send_header(header, base + 2 * i + (order == 1 ? 1 : 0));
+        send_post(matching_post(key), base + 2 * i + (order == 2 ? 1 : 0));
+      end
+    endfunction
+
+    task automatic fill_unexpected(int count, int context_id, bit eager);
+      for (int i = 0; i < count; i++) begin
+        send_header(make_header(make_key(context_id, 0, i), eager, eager ? random_length(3) : range(0, 1023)));
+      end
+      wait_quiet();
+    endtask
+
+    task automatic fill_posted(int count, int context_id);
+      for (int i = 0; i < count; i++) begin
+        send_post(make_post(make_key(context_id, 0, i), 16'hffff, 1'b0));
+      end
+      wait_quiet();
+    endtask
+
+    // Claim every held entry with a command of its own key
+    task automatic drain_lists();
+      for (int round = 0; round < 4 && (model.posted.size() != 0 || model.unexpected.size() != 0); round++) begin
+        foreach (model.posted[i]) begin
+          send_header(make_header(model.posted[i].key, 1'b0, 0));
+        end
+        foreach (model.unexpected[i]) begin
+          send_post(make_post(model.unexpected[i].key, 16'hffff, 1'b0));
+        end
+        wait_quiet();
+      end
+      require(model.posted.size() == 0 && model.unexpected.size() == 0, "lists drained");
+    endtask
+
+    function automatic int kind_total(int kind);
+      return model.kind_count[kind];
+    endfunction
+
+    // Sustained workload
+
+    task automatic run_workload();
+      int messages;
+      int window_length;
+      int window_start;
+      longint base;
+      int budget;
+      int beats;
+      int length;
+      bit eager;
+      int target;
+      int offset[4];
+      logic [47:0] keys[];
+      bit post_sent[];
+      real cycles;
+      real payload_in_gbps;
+      real payload_out_gbps;
+      real searches_per_cycle;
+      int out_hold;
+
+      window_length = 2400;
+      void'($value$plusargs("window=%d", window_length));
+      window_start = 300;
+      messages = window_length + 2 * window_start;
+      offset[0] = 0;
+      offset[1] = -4;
+      offset[2] = 4;
+      offset[3] = -8;
+      keys = new[messages];
+      post_sent = new[messages];
+
+      start_run();
+      phase($sformatf("%0d messages, a header and a post offered every cycle", messages));
+      background_read_rate = 100;
+
+      // A hold of payload-out at the start (+out_hold) keeps its stream off the heels of the write stream
+      out_hold = 0;
+      void'($value$plusargs("out_hold=%d", out_hold));
+      payload_out_ready_rate = 0;
+
+      // Headers in order; even ones carry the payloads so that streams keep header order
+      base = soon(4);
+      budget = 40;
+      for (int k = 0; k < messages; k++) begin
+        keys[k] = make_key(k * 5 + 3, range(0, 65535), range(0, 65535));
+        eager = 0;
+        length = range(0, 1023);
+        if (k % 2 == 0) begin
+          budget += 2;
+          beats = range(1, 16);
+          if (budget >= beats) begin
+            eager = 1;
+            length = range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES);
+            budget -= beats;
+          end
+        end
+        send_header(make_header(keys[k], eager, length), base + k);
+        post_sent[k] = 0;
+      end
+
+      // Posts: with the header, four or eight edges after it, or four edges ahead of it
+      for (int k = 0; k < messages; k++) begin
+        target = k + offset[k % 4];
+        if (target >= 0 && target < messages && !post_sent[target]) begin
+          send_post(matching_post(keys[target]), base + k);
+          post_sent[target] = 1;
+        end
+      end
+      for (int k = 0; k < messages; k++) begin
+        if (!post_sent[k]) begin
+          send_post(matching_post(keys[k]), 0);
+        end
+      end
+
+      window_from = base + window_start;
+      window_to = window_from + window_length;
+      while (edge_count < base + out_hold) begin
+        @(tick);
+      end
+      payload_out_ready_rate = 100;
+      while (edge_count < window_from) begin
+        @(tick);
+      end
+      phase($sformatf("measuring over edges %0d to %0d", window_from, window_to - 1));
+      while (edge_count < window_to) begin
+        @(tick);
+      end
+      cycles = window_length;
+      payload_in_gbps = window_beats_in * 256.0 * 0.85 / cycles;
+      payload_out_gbps = window_beats_out * 256.0 * 0.85 / cycles;
+      searches_per_cycle = (window_headers + window_posts) / cycles;
+      $display("workload window: %0d headers, %0d posts, %0d beats in, %0d beats out, %0d results over %0d cycles",
+               window_headers, window_posts, window_beats_in, window_beats_out, window_results, window_length);
+      $display("FIGURE payload_in_gbps %0.2f", payload_in_gbps);
+      $display("FIGURE payload_out_gbps %0.2f", payload_out_gbps);
+      $display("FIGURE searches_per_cycle %0.3f", searches_per_cycle);
+      if (window_headers != window_length || window_posts != window_length) begin
+        bench_fail($sformatf("the unit did not take a header and a post in every cycle of the window (%0d, %0d of %0d)",
+                             window_headers, window_posts, window_length));
+      end
+      if (payload_in_gbps < 217.0 || payload_out_gbps < 217.0) begin
+        bench_fail("a payload bus carried less than 217 Gb/s over the window");
+      end
+
+      phase("draining");
+      background_read_rate = 0;
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // Latency without contention
+
+    task automatic measure_case(inout longint header_worst, inout longint post_worst);
+      wait_quiet(12);
+      if (model.header_latency_max > header_worst) begin
+        header_worst = model.header_latency_max;
+      end
+      if (model.post_latency_max > post_worst) begin
+        post_worst = model.post_latency_max;
+      end
+      model.header_latency_max = 0;
+      model.post_latency_max = 0;
+    endtask
+
+    task automatic run_latency();
+      longint header_worst;
+      longint post_worst;
+      logic [47:0] key;
+      longint at;
+
+      header_worst = 0;
+      post_worst = 0;
+      start_run();
+
+      for (int eager = 0; eager < 2; eager++) begin
+        phase(eager ? "eager commands, one at a time" : "commands without payload, one at a time");
+        key = make_key(100 + eager, 7, 9);
+        send_post(make_post(key, 16'hffff, 1'b0));
+        wait_quiet(12);
+        model.header_latency_max = 0;
+        model.post_latency_max = 0;
+        send_header(make_header(key, eager, 64));
+        measure_case(header_worst, post_worst);
+
+        key = make_key(200 + eager, 1, 2);
+        send_header(make_header(key, eager, 96));
+        wait_quiet(12);
+        model.header_latency_max = 0;
+        model.post_latency_max = 0;
+        send_post(make_post(key, 16'hfff0, 1'b1));
+        measure_case(header_worst, post_worst);
+
+        key = make_key(300 + eager, 3, 4);
+        at = soon(2);
+        send_header(make_header(key, eager, 480), at);
+        send_post(make_post(key, 16'hffff, 1'b0), at);
+        measure_case(header_worst, post_worst);
+
+        at = soon(2);
+        send_header(make_header(make_key(400 + eager, 1, 1), eager, 32), at);
+        send_post(make_post(make_key(500 + eager, 1, 1), 16'hffff, 1'b0), at);
+        wait_quiet(12);
+        drain_lists();
+        model.header_latency_max = 0;
+        model.post_latency_max = 0;
+      end
+
+      phase("length error");
+      send_header(make_header(make_key(600, 0, 0), 1'b1, 0));
+      measure_case(header_worst, post_worst);
+
+      phase("returns from full lists");
+      fill_unexpected(ENTRIES, 700, 1'b0);
+      model.header_latency_max = 0;
+      model.post_latency_max = 0;
+      send_header(make_header(make_key(701, 0, 0), 1'b0, 0));
+      measure_case(header_worst, post_worst);
+      send_post(make_post(make_key(702, 0, 0), 16'hffff, 1'b0));
+      measure_case(header_worst, post_worst);
+      drain_lists();
+      clear_overflow_when_quiet();
+      fill_posted(ENTRIES, 710);
+      model.header_latency_max = 0;
+      model.post_latency_max = 0;
+      send_post(make_post(make_key(711, 0, 0), 16'hffff, 1'b0));
+      measure_case(header_worst, post_worst);
+      drain_lists();
+      clear_overflow_when_quiet();
+
+      $display("FIGURE header_latency_cycles %0d", header_worst);
+      $display("FIGURE post_latency_cycles %0d", post_worst);
+      if (header_worst > 6 || post_worst > 6 || header_worst == 0 || post_worst == 0) begin
+        bench_fail($sformatf("latency from acceptance to result outside 1 to 6 cycles: header %0d, post %0d",
+                             header_worst, post_worst));
+      end
+      finish_run();
+    endtask
+
+    // Where requests meet, oldest-hit order, wildcards and masks
+
+    task automatic run_match();
+      logic [47:0] key;
+      longint at;
+      int kinds_before[KINDS];
+
+      start_run();
+
+      phase("a header and a post of one edge both claim");
+      send_post(make_post(make_key(1, 1, 1), 16'hffff, 1'b0));
+      send_header(make_header(make_key(2, 2, 2), 1'b1, 40));
+      wait_quiet();
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(1, 1, 1), 1'b1, 300), at);
+      send_post(make_post(make_key(2, 9, 2), 16'hffff, 1'b1), at);
+      wait_quiet();
+      require(kind_total(KIND_HEADER_MATCH) == kinds_before[KIND_HEADER_MATCH] + 1 &&
+              kind_total(KIND_POST_MATCH) == kinds_before[KIND_POST_MATCH] + 1, "both claims at one edge");
+
+      phase("a header and a post of one edge match each other");
+      kinds_before = model.kind_count;
+      for (int i = 0; i < 6; i++) begin
+        key = make_key(3, i, 16'h1234);
+        at = soon(2);
+        send_header(make_header(key, i % 2, 32 * i + 5), at);
+        send_post(make_post({key[47:16], 16'h1230}, 16'hfff0, i >= 3), at);
+        wait_quiet(4);
+      end
+      wait_quiet();
+      require(kind_total(KIND_PAIR_MATCH) == kinds_before[KIND_PAIR_MATCH] + 6, "pair matches");
+
+      phase("a post claims an older message over the header of its edge");
+      send_header(make_header(make_key(4, 1, 16'h10), 1'b1, 64));
+      wait_quiet();
+      at = soon(2);
+      send_header(make_header(make_key(4, 2, 16'h11), 1'b0, 0), at);
+      send_post(make_post(make_key(4, 7, 16'h10), 16'hfff0, 1'b1), at);
+      wait_quiet();
+      require(model.unexpected.size() == 1 && model.unexpected[0].key == make_key(4, 2, 16'h11),
+              "header inserted beside the older claim");
+      drain_lists();
+
+      phase("two headers in consecutive edges match one receive");
+      send_post(make_post(make_key(5, 5, 5), 16'hffff, 1'b0));
+      wait_quiet();
+      at = soon(2);
+      send_header(make_header(make_key(5, 5, 5), 1'b1, 128), at);
+      send_header(make_header(make_key(5, 5, 5), 1'b1, 160), at + 1);
+      wait_quiet();
+      require(model.unexpected.size() == 1 && model.posted.size() == 0, "second header inserted");
+      drain_lists();
+
+      phase("a header one edge before the post that matches it");
+      kinds_before = model.kind_count;
+      for (int i = 0; i < 4; i++) begin
+        at = soon(2);
+        send_header(make_header(make_key(6, i, 6), i % 2, 200), at);
+        send_post(make_post(make_key(6, i, 6), 16'hffff, 1'b0), at + 1);
+        wait_quiet(4);
+      end
+      wait_quiet();
+      require(kind_total(KIND_POST_MATCH) == kinds_before[KIND_POST_MATCH] + 4, "post claims the header of the edge before");
+
+      phase("a post one edge before the header that matches it");
+      kinds_before = model.kind_count;
+      for (int i = 0; i < 4; i++) begin
+        at = soon(2);
+        send_post(make_post(make_key(7, i, 7), 16'hffff, 1'b0), at);
+        send_header(make_header(make_key(7, i, 7), i % 2, 200), at + 1);
+        wait_quiet(4);
+      end
+      wait_quiet();
+      require(kind_total(KIND_HEADER_MATCH) == kinds_before[KIND_HEADER_MATCH] + 4, "header claims the post of the edge before");
+
+      phase("oldest of several matching receives and messages");
+      send_post(make_post(make_key(8, 0, 5), 16'hffff, 1'b1));
+      send_post(make_post(make_key(8, 3, 5), 16'hffff, 1'b0));
+      send_post(make_post(make_key(8, 3, 4), 16'hfffe, 1'b0));
+      send_header(make_header(make_key(9, 1, 16'h20), 1'b1, 33));
+      send_header(make_header(make_key(9, 2, 16'h21), 1'b0, 0));
+      send_header(make_header(make_key(9, 1, 16'h22), 1'b1, 512));
+      wait_quiet();
+      model.log_taken = 1;
+      model.taken_log.delete();
+      send_header(make_header(make_key(8, 9, 5), 1'b0, 0));
+      send_header(make_header(make_key(8, 3, 5), 1'b0, 0));
+      send_header(make_header(make_key(8, 3, 5), 1'b0, 0));
+      send_post(make_post(make_key(9, 5, 16'h2f), 16'hfff0, 1'b1));
+      send_post(make_post(make_key(9, 1, 16'h22), 16'hffff, 1'b0));
+      send_post(make_post(make_key(9, 4, 16'h00), 16'h0000, 1'b1));
+      wait_quiet();
+      require(model.taken_log.size() == 6 && model.posted.size() == 0 && model.unexpected.size() == 0,
+              "every receive and message claimed in age order");
+      model.log_taken = 0;
+
+      phase("eager payloads of 1, 8, 9 and 16 beats through every kind of claim");
+      for (int beats = 1; beats <= 16; beats++) begin
+        send_post(make_post(make_key(10, beats, 0), 16'hffff, 1'b0));
+        send_header(make_header(make_key(10, beats, 0), 1'b1, beats * BEAT_BYTES));
+        send_header(make_header(make_key(11, beats, 0), 1'b1, beats * BEAT_BYTES - 7));
+        send_post(make_post(make_key(11, beats, 0), 16'hffff, 1'b0));
+      end
+      wait_quiet();
+
+      phase("misses on context, source and tag");
+      send_header(make_header(make_key(12, 1, 1), 1'b0, 0));
+      wait_quiet();
+      send_post(make_post(make_key(13, 1, 1), 16'hffff, 1'b1));
+      send_post(make_post(make_key(12, 2, 1), 16'hffff, 1'b0));
+      send_post(make_post(make_key(12, 1, 3), 16'hfffe, 1'b0));
+      wait_quiet();
+      require(model.unexpected.size() == 1 && model.posted.size() == 3, "three misses");
+      drain_lists();
+
+      phase("DR-4: back-to-back misses into the last free unexpected entry");
+      fill_unexpected(ENTRIES - 1, 20, 1'b0);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(21, 0, 1), 1'b0, 0), at);
+      send_header(make_header(make_key(21, 0, 2), 1'b0, 0), at + 1);
+      wait_quiet();
+      require(kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 1 && model.unexpected.size() == ENTRIES,
+              "first miss inserted, second returned");
+      check_idle_registers();
+      drain_lists();
+      clear_overflow_when_quiet();
+
+      phase("DR-4: back-to-back misses into the last free posted entry");
+      fill_posted(ENTRIES - 1, 22);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_post(make_post(make_key(23, 0, 1), 16'hffff, 1'b0), at);
+      send_post(make_post(make_key(23, 0, 2), 16'hffff, 1'b0), at + 1);
+      wait_quiet();
+      require(kind_total(KIND_POST_FULL) == kinds_before[KIND_POST_FULL] + 1 && model.posted.size() == ENTRIES,
+              "first post inserted, second returned");
+      check_idle_registers();
+      drain_lists();
+      clear_overflow_when_quiet();
+
+      phase("DR-4: a miss in the cycle after the last unexpected entry is claimed");
+      fill_unexpected(ENTRIES, 24, 1'b0);
+      at = soon(2);
+      send_post(make_post(make_key(24, 0, 17), 16'hffff, 1'b0), at);
+      send_header(make_header(make_key(25, 0, 0), 1'b0, 0), at + 1);
+      wait_quiet();
+      require(!model.overflow && model.unexpected.size() == ENTRIES, "miss inserted into the freed entry");
+      check_idle_registers();
+      drain_lists();
+
+      phase("DR-4: a miss in the cycle after the last posted entry is claimed");
+      fill_posted(ENTRIES, 26);
+      at = soon(2);
+      send_header(make_header(make_key(26, 0, 9), 1'b1, 70), at);
+      send_post(make_post(make_key(27, 0, 0), 16'hffff, 1'b0), at + 1);
+      wait_quiet();
+      require(!model.overflow && model.posted.size() == ENTRIES, "post inserted into the freed entry");
+      check_idle_registers();
+
+      phase("a full posted list: a header claims and the post of its edge misses");
+      at = soon(2);
+      send_header(make_header(make_key(26, 0, 3), 1'b0, 0), at);
+      send_post(make_post(make_key(28, 0, 0), 16'hffff, 1'b0), at);
+      wait_quiet();
+      check_idle_registers();
+      drain_lists();
+      if (model.overflow) begin
+        clear_overflow_when_quiet();
+      end
+
+      phase("age order scattered over the posted entries");
+      for (int round = 0; round < 3; round++) begin
+        age_order(LIST_POSTED, 600 + 2 * round);
+      end
+      phase("age order scattered over the unexpected entries");
+      for (int round = 0; round < 3; round++) begin
+        age_order(LIST_UNEXPECTED, 610 + 2 * round);
+      end
+
+      phase("mixed traffic from a small key space");
+      for (int i = 0; i < 300; i++) begin
+        key = make_key(range(30, 31), range(0, 3), range(0, 7));
+        if (chance(50)) begin
+          send_header(make_header(key, chance(30), random_length(4)));
+        end else begin
+          send_post(make_post(key, chance(70) ? 16'hffff : 16'hfffc, chance(20)));
+        end
+      end
+      wait_quiet();
+      drain_lists();
+      if (model.overflow) begin
+        clear_overflow_when_quiet();
+      end
+      finish_run();
+    endtask
+
+    // Ages scattered over the entry indices, then every entry claimed in age order
+    task automatic age_order(int list, int context_id);
+      int order[$];
+      int pick;
+      logic [47:0] common;
+
+      common = make_key(context_id + 1, 7, 7);
+      for (int i = 0; i < ENTRIES; i++) begin
+        order.push_back(i);
+        if (list == LIST_POSTED) begin
+          send_post(make_post(make_key(context_id, 0, i), 16'hffff, 1'b0));
+        end else begin
+          send_header(make_header(make_key(context_id, 0, i), 1'b0, 0));
+        end
+      end
+      wait_quiet();
+
+      // Free one entry at a time in a random order and refill it with the common key
+      for (int i = ENTRIES - 1; i >= 0; i--) begin
+        pick = range(0, i);
+        if (list == LIST_POSTED) begin
+          send_header(make_header(make_key(context_id, 0, order[pick]), 1'b0, 0), soon(2));
+          send_post(make_post(common, chance(50) ? 16'hffff : 16'hff00, chance(30)), soon(3));
+        end else begin
+          send_post(make_post(make_key(context_id, 0, order[pick]), 16'hffff, 1'b0), soon(2));
+          send_header(make_header(common, 1'b0, 0), soon(3));
+        end
+        order.delete(pick);
+        wait_quiet(4);
+      end
+      wait_quiet();
+      require(!model.overflow && (list == LIST_POSTED ? model.posted.size() : model.unexpected.size()) == ENTRIES,
+              "list refilled with one key");
+
+      // Claim them all; the model checks that each claim takes the oldest
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (list == LIST_POSTED) begin
+          send_header(make_header(common, 1'b0, 0));
+        end else begin
+          send_post(make_post(common, 16'hffff, 1'b0));
+        end
+      end
+      wait_quiet();
+      require(model.posted.size() == 0 && model.unexpected.size() == 0, "every entry claimed");
+    endtask
+
+    // Full lists and the overflow state
+
+    task automatic run_overflow();
+      logic [127:0] returned_headers[$];
+      logic [199:0] returned_posts[$];
+      logic [127:0] header;
+      logic [199:0] post;
+      longint at;
+      longint started;
+      int kinds_before[KINDS];
+
+      start_run();
+
+      phase("DR-1: unexpected list full, then a header, a post and a header of one key");
+      fill_unexpected(ENTRIES, 40, 1'b0);
+      kinds_before = model.kind_count;
+      header = make_header(make_key(41, 5, 5), 1'b0, 0);
+      returned_headers.push_back(header);
+      send_header(header);
+      wait_quiet();
+      require(model.overflow, "overflow set by a header into a full list");
+      check_idle_registers();
+      post = make_post(make_key(41, 5, 5), 16'hffff, 1'b0);
+      returned_posts.push_back(post);
+      send_post(post);
+      wait_quiet();
+      header = make_header(make_key(41, 5, 5), 1'b1, 64);
+      returned_headers.push_back(header);
+      send_header(header);
+      wait_quiet();
+      require(kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 2 &&
+              kind_total(KIND_POST_FULL) == kinds_before[KIND_POST_FULL] + 1 && model.posted.size() == 0,
+              "header, post and header all returned");
+
+      phase("pair check off in overflow: both returned, header first");
+      kinds_before = model.kind_count;
+      at = soon(2);
+      header = make_header(make_key(42, 1, 1), 1'b1, 100);
+      post = make_post(make_key(42, 1, 1), 16'hffff, 1'b0);
+      send_header(header, at);
+      send_post(post, at);
+      wait_quiet();
+      require(model.pair_blocked == 1 && kind_total(KIND_PAIR_MATCH) == kinds_before[KIND_PAIR_MATCH], "pair check blocked");
+
+      phase("matches against held entries go on in overflow");
+      send_post(make_post(make_key(40, 0, 7), 16'hffff, 1'b0));
+      send_post(make_post(make_key(40, 0, 8), 16'h0000, 1'b1));
+      wait_quiet();
+
+      phase("overflow clear written while a result waits");
+      result_ready_rate = 0;
+      header = make_header(make_key(43, 0, 0), 1'b0, 0);
+      send_header(header);
+      while (result_valid !== 1'b1) begin
+        @(tick);
+      end
+      wait_cycles(4);
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      expect_clear_refused = 1;
+      result_ready_rate = 100;
+      wait_quiet();
+      check_idle_registers();
+      send_header(make_header(make_key(43, 0, 1), 1'b0, 0));
+      wait_quiet();
+      require(model.overflow && model.unexpected.size() == ENTRIES - 2, "refused clear left overflow set");
+
+      phase("overflow clear written while commands wait behind the readies");
+      header_stall_seen = 0;
+      result_ready_rate = 0;
+      for (int i = 0; i < 20; i++) begin
+        send_header(make_header(make_key(44, 0, i), 1'b0, 0));
+      end
+      while (!header_stall_seen) begin
+        @(tick);
+      end
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      result_ready_rate = 100;
+      wait_quiet();
+      check_idle_registers();
+
+      phase("leaving overflow: drain, clear, send the returned commands again");
+      drain_lists();
+      clear_status_when_quiet();
+      clear_overflow_when_quiet();
+      kinds_before = model.kind_count;
+      foreach (returned_headers[i]) begin
+        send_header(returned_headers[i]);
+      end
+      wait_quiet();
+      foreach (returned_posts[i]) begin
+        send_post(returned_posts[i]);
+      end
+      wait_quiet();
+      require(kind_total(KIND_POST_MATCH) == kinds_before[KIND_POST_MATCH] + 1 && !model.overflow, "returned post now claims");
+      drain_lists();
+
+      phase("DR-1: posted list full, then a post, a header and a post of one key");
+      fill_posted(ENTRIES, 50);
+      kinds_before = model.kind_count;
+      send_post(make_post(make_key(51, 5, 5), 16'hffff, 1'b0));
+      wait_quiet();
+      send_header(make_header(make_key(51, 5, 5), 1'b1, 256));
+      wait_quiet();
+      send_post(make_post(make_key(51, 6, 5), 16'hffff, 1'b1));
+      wait_quiet();
+      require(kind_total(KIND_POST_FULL) == kinds_before[KIND_POST_FULL] + 2 &&
+              kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 1 && model.unexpected.size() == 0,
+              "post, header and post all returned");
+      send_header(make_header(make_key(50, 0, 3), 1'b1, 64));
+      at = soon(2);
+      send_header(make_header(make_key(52, 1, 1), 1'b0, 0), at);
+      send_post(make_post(make_key(52, 1, 1), 16'hffff, 1'b0), at);
+      wait_quiet();
+      drain_lists();
+      clear_overflow_when_quiet();
+
+      phase("DR-2: 31 unexpected eager messages, then eager headers and no posts");
+      fill_unexpected(31, 60, 1'b1);
+      require(model.eager_unexpected() == 31, "31 slots owned by unexpected messages");
+      check_idle_registers();
+      kinds_before = model.kind_count;
+      started = edge_count;
+      for (int i = 0; i < 40; i++) begin
+        send_header(make_header(make_key(61, 0, i), i % 8 != 7, random_length(4)));
+      end
+      wait_quiet();
+      require(model.eager_limit_returns >= 1 && kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 40,
+              "every later header returned");
+      if (edge_count - started > 400) begin
+        bench_fail($sformatf("40 returned eager headers took %0d cycles", edge_count - started));
+      end
+      check_idle_registers();
+      drain_lists();
+      clear_overflow_when_quiet();
+
+      phase("eager headers while every slot is owned");
+      fill_unexpected(31, 62, 1'b1);
+      payload_out_ready_rate = 0;
+      for (int i = 0; i < 6; i++) begin
+        send_header(make_header(make_key(63, 0, i), 1'b1, random_length(2)));
+        send_post(make_post(make_key(63, 0, i), 16'hffff, 1'b0));
+      end
+      wait_cycles(80);
+      payload_out_ready_rate = 100;
+      wait_quiet();
+      drain_lists();
+      if (model.overflow) begin
+        clear_overflow_when_quiet();
+      end
+      finish_run();
+    endtask
+
+    // DR-3: a write payload and one-beat read streams meeting in one bank
+
+    task automatic quiet_reset();
+      wait_quiet();
+      rst_target = 1'b0;
+      wait_cycles(3);
+      rst_target = 1'b1;
+      wait_cycles(3);
+      expect_clear_refused = 0;
+      expect_bist_refused = 0;
+      expect_bist_done = 0;
+      expect_bist_fail = 14'h0;
+    endtask
+
+    task automatic bank_meeting(int beats_a, int delay, int first, int second, bit probe, output int slots[18]);
+      logic [47:0] keys[18];
+      longint at;
+      int order[$];
+
+      quiet_reset();
+      model.log_taken = 1;
+      model.taken_log.delete();
+      for (int i = 0; i < 18; i++) begin
+        keys[i] = make_key(70 + i, i, i);
+      end
+      for (int i = 0; i < 16; i++) begin
+        send_header(make_header(keys[i], 1'b1, BEAT_BYTES));
+      end
+      push_header(make_header(keys[16], 1'b1, beats_a * BEAT_BYTES), 0);
+      push_header(make_header(keys[17], 1'b1, 2 * BEAT_BYTES), 0);
+      wait_stimulus_sent();
+      wait_cycles(10);
+
+      if (probe) begin
+        push_beats(beats_a, 0);
+        push_beats(2, 0);
+        wait_quiet();
+        for (int i = 0; i < 18; i++) begin
+          order.push_back(i);
+        end
+      end else begin
+        at = soon(8);
+        send_post(make_post(keys[first], 16'hffff, 1'b0), at);
+        send_post(make_post(keys[second], 16'hffff, 1'b0), at + 1);
+        push_beats(beats_a, at + delay);
+        push_beats(2, at + delay + beats_a);
+        meeting_stalls = payload_in_stalls;
+        wait_quiet();
+        meeting_stalls = payload_in_stalls - meeting_stalls;
+        order.push_back(first);
+        order.push_back(second);
+        for (int i = 0; i < 18; i++) begin
+          if (i != first && i != second) begin
+            order.push_back(i);
+          end
+        end
+      end
+      foreach (order[i]) begin
+        if (i >= 2 || probe) begin
+          send_post(make_post(keys[order[i]], 16'hffff, 1'b0));
+        end
+      end
+      wait_quiet();
+      for (int i = 0; i < 18; i++) begin
+        slots[i] = -1;
+      end
+      if (model.taken_log.size() != 18) begin
+        bench_fail($sformatf("bank meeting case took %0d results, expected 18", model.taken_log.size()));
+      end else begin
+        foreach (order[i]) begin
+          slots[order[i]] = model.taken_log[i].slot;
+        end
+      end
+      model.log_taken = 0;
+    endtask
+
+    task automatic run_bank_meeting();
+      int probe_slots[18];
+      int slots[18];
+      int bank;
+      int beats_a;
+      int first;
+      int second;
+      int held_back;
+
+      held_back = 0;
+      bank_meeting(2, 0, 0, 0, 1'b1, probe_slots);
+      bank = probe_slots[17] % 8;
+      beats_a = ((bank - probe_slots[16]) % 8 + 8) % 8 + 1;
+      if (beats_a == 1) begin
+        beats_a = 9;
+      end
+      first = -1;
+      second = -1;
+      for (int i = 0; i < 16; i++) begin
+        if (probe_slots[i] >= 0 && probe_slots[i] % 8 == bank) begin
+          if (first < 0) begin
+            first = i;
+          end else if (second < 0) begin
+            second = i;
+          end
+        end
+      end
+      $display("bank meeting: A in slot %0d with %0d beats, B in slot %0d, read streams from slots %0d and %0d, bank %0d",
+               probe_slots[16], beats_a, probe_slots[17], first >= 0 ? probe_slots[first] : -1,
+               second >= 0 ? probe_slots[second] : -1, bank);
+      require(first >= 0 && second >= 0, "two one-beat messages in the bank of B's first beat");
+      if (first < 0 || second < 0) begin
+        return;
+      end
+      for (int delay = 0; delay <= 14; delay++) begin
+        bank_meeting(beats_a, delay, first, second, 1'b0, slots);
+        $display("bank meeting: payload A %0d cycles after the first read stream, payload-in held back %0d cycles", delay,
+                 meeting_stalls);
+        if (meeting_stalls > 0) begin
+          held_back++;
+        end
+        for (int i = 0; i < 18; i++) begin
+          if (slots[i] != probe_slots[i]) begin
+            bench_fail($sformatf("bank meeting replay put message %0d in slot %0d, the probe in %0d", i, slots[i],
+                                 probe_slots[i]));
+            break;
+          end
+        end
+      end
+    endtask
+
+    // Payload lengths that disagree with their headers, and the eager buffer
+
+    task automatic run_payload();
+      logic [47:0] key;
+      longint at;
+      int kinds_before[KINDS];
+
+      start_run();
+
+      phase("DR-7: a payload longer than its header's length");
+      key = make_key(90, 1, 1);
+      send_post(make_post(key, 16'hffff, 1'b0));
+      wait_quiet();
+      push_header(make_header(key, 1'b1, 100), 0);
+      push_beats(7, 0);
+      send_matched(20, 1000, 70, 16);
+      wait_quiet();
+      require(model.mismatch_certain == 1, "long payload seen");
+
+      phase("DR-7: a payload shorter than its header's length");
+      key = make_key(91, 1, 1);
+      push_header(make_header(key, 1'b1, 200), 0);
+      push_beats(3, 0);
+      wait_quiet();
+      send_post(make_post(key, 16'hffff, 1'b0));
+      send_matched(20, 1100, 70, 16);
+      wait_quiet();
+      check_idle_registers();
+      clear_status_when_quiet();
+
+      phase("DR-7: an eager header of length 0 beside a receive of its key");
+      kinds_before = model.kind_count;
+      key = make_key(92, 1, 1);
+      send_post(make_post(key, 16'hffff, 1'b0));
+      wait_quiet();
+      send_header(make_header(key, 1'b1, 0));
+      wait_quiet();
+      require(kind_total(KIND_HEADER_LENGTH) == kinds_before[KIND_HEADER_LENGTH] + 1 && model.posted.size() == 1,
+              "length error returned and the receive kept");
+      send_header(make_header(key, 1'b1, 1));
+      send_matched(20, 1200, 70, 16);
+      wait_quiet();
+
+      phase("an eager header of 600 bytes whose 19 beats are dropped, then the next eager header");
+      key = make_key(93, 1, 1);
+      send_header(make_header(key, 1'b1, 600));
+      at = soon(2);
+      send_header(make_header(make_key(94, 1, 1), 1'b1, 96), at);
+      send_post(make_post(make_key(94, 1, 1), 16'hffff, 1'b0), at);
+      send_matched(20, 1300, 70, 16);
+      wait_quiet();
+      check_idle_registers();
+      clear_status_when_quiet();
+
+      phase("DR-3: a write payload and one-beat read streams meeting in one bank");
+      run_bank_meeting();
+
+      phase("short payloads at full rate through every slot and bank");
+      send_matched(300, 2000, 90, 4);
+      wait_quiet();
+
+      phase("payloads of every length with payload-out held back at random");
+      payload_out_ready_rate = 60;
+      beat_rate = 90;
+      send_matched(200, 3000, 80, 16);
+      wait_quiet();
+      all_rates(100);
+      finish_run();
+    endtask
+
+    // Two results every cycle against a stalled result port
+
+    task automatic double_hits(int count, int context_id, int ready_percent, int hold);
+      longint at;
+      int kinds_before[KINDS];
+      longint accepted;
+
+      for (int i = 0; i < count; i++) begin
+        send_post(make_post(make_key(context_id, 1, i), 16'hffff, 1'b0));
+        send_header(make_header(make_key(context_id + 1, 2, i), i % 3 == 0, random_length(2)));
+      end
+      wait_quiet();
+      kinds_before = model.kind_count;
+      header_stall_seen = 0;
+      post_stall_seen = 0;
+      result_ready_rate = ready_percent;
+      at = soon(2);
+      for (int i = 0; i < count; i++) begin
+        send_header(make_header(make_key(context_id, 1, i), i % 4 == 1, random_length(2)), at + i);
+        send_post(make_post(make_key(context_id + 1, 2, i), 16'hffff, 1'b0), at + i);
+      end
+      if (hold > 0) begin
+        wait_cycles(hold);
+        accepted = header_accepts + post_accepts;
+        wait_cycles(20);
+        require(header_accepts + post_accepts == accepted, "inputs stop while the result port is held");
+        $display("double hits: %0d results waiting with result_ready low", model.results.size());
+        require(result_valid === 1'b1, "a result waits on the port");
+        result_ready_rate = 100;
+      end
+      wait_quiet();
+      result_ready_rate = 100;
+      require(kind_total(KIND_HEADER_MATCH) == kinds_before[KIND_HEADER_MATCH] + count &&
+              kind_total(KIND_POST_MATCH) == kinds_before[KIND_POST_MATCH] + count, "every double hit returned");
+    endtask
+
+    task automatic run_burst();
+      start_run();
+
+      phase("seven double hits with the result port stalled");
+      double_hits(7, 80, 0, 40);
+
+      phase("DR-6: sixteen double hits, two results every cycle, result_ready low");
+      double_hits(ENTRIES / 2, 82, 0, 60);
+      require(header_stall_seen && post_stall_seen, "both inputs stall");
+
+      phase("double hits with result_ready at random");
+      for (int round = 0; round < 3; round++) begin
+        double_hits(ENTRIES, 84 + 2 * round, 30 + 20 * round, 0);
+      end
+
+      phase("double hits with the result port always ready");
+      double_hits(ENTRIES, 90, 100, 0);
+
+      phase("DR-5: random valid and ready patterns on every port");
+      for (int round = 0; round < 4; round++) begin
+        header_rate = range(20, 100);
+        post_rate = range(20, 100);
+        beat_rate = range(20, 100);
+        result_ready_rate = range(10, 100);
+        payload_out_ready_rate = range(10, 100);
+        send_matched(60, 4000 + 100 * round, 60, 16);
+        wait_quiet();
+      end
+      all_rates(100);
+      finish_run();
+    endtask
+
+    // Memory BIST
+
+    // Macro named by +sram_fault, as numbered in BIST_STATUS.fail; -1 without a fault
+    function automatic int faulty_macro();
+      string fault;
+      string patterns[3];
+      int base[3];
+      int number;
+      patterns[0] = "u_eager_buffer.gen_bank[";
+      patterns[1] = "u_posted_desc.gen_macro[";
+      patterns[2] = "u_unexpected_desc.gen_macro[";
+      base[0] = 0;
+      base[1] = 8;
+      base[2] = 11;
+      if (!$value$plusargs("sram_fault=%s", fault)) begin
+        return -1;
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int i = 0; i + patterns[kind].len() < fault.len(); i++) begin
+          if (fault.substr(i, i + patterns[kind].len() - 1) == patterns[kind]) begin
+            number = int'(fault.getc(i + patterns[kind].len())) - 48;
+            if (number >= 0 && number < (kind == 0 ? 8 : 3)) begin
+              return base[kind] + number;
+            end
+          end
+        end
+      end
+      bench_fail($sformatf("cannot tell which macro +sram_fault=%s names", fault));
+      return -1;
+    endfunction
+
+    function automatic logic [13:0] expected_fail_bits();
+      int macro;
+      macro = faulty_macro();
+      return macro < 0 ? 14'h0 : 14'(1 << macro);
+    endfunction
+
+    function automatic bit ready_high_between(longint first, longint last);
+      for (longint at_edge = first; at_edge <= last; at_edge++) begin
+        if (ready_high_at[at_edge % 4096]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Write BIST_CONTROL.start and follow it to a refusal or to the end of the test
+    task automatic bist_start(output bit ran, output longint cycles, input bit write_during, input bit header_during);
+      logic [31:0] status;
+      logic [31:0] expected;
+      longint write_request;
+      longint write_ack;
+      longint last_running_request;
+      bit idle_at_request;
+      bit refused_before;
+      bit done;
+      int polls;
+
+      ran = 0;
+      done = 0;
+      cycles = 0;
+      polls = 0;
+      last_running_request = -1;
+      refused_before = expect_bist_refused;
+      idle_at_request = model.idle() && edge_count - last_transfer_edge > 16;
+      reg_issue(1'b1, ADDR_BIST_CONTROL, 32'h1);
+      reg_wait(status);
+      write_request = foreground_request_edge;
+      write_ack = foreground_ack_edge;
+
+      while (!done) begin
+        reg_read(ADDR_BIST_STATUS, status);
+        polls++;
+        if (status[17] === 1'b1) begin
+          if (!ran) begin
+            ran = 1;
+            model.bist_reset();
+            expect_bist_done = 0;
+            if (status[16] !== 1'b0) begin
+              bench_fail("BIST_STATUS.done still set while a new test runs");
+            end
+            if (write_during) begin
+              reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_STATUS);
+            end
+            if (header_during) begin
+              send_header(make_header(make_key(500, 1, 1), 1'b1, 40));
+            end
+          end
+          last_running_request = foreground_request_edge;
+        end else if (status[16] === 1'b1 && (ran || !expect_bist_done)) begin
+          if (!ran) begin
+            ran = 1;
+            model.bist_reset();
+          end
+          cycles = foreground_ack_edge - write_ack;
+          done = 1;
+          expect_bist_done = 1;
+          expect_bist_fail = expected_fail_bits();
+        end else if (status[18] === 1'b1 && !ran && !refused_before) begin
+          done = 1;
+          expect_bist_refused = 1;
+          if (idle_at_request && last_accept_edge < write_request) begin
+            bench_fail("BIST start refused although the unit was idle and took nothing");
+          end
+        end else if (!ran && polls > 20) begin
+          bench_fail("BIST start neither ran nor was refused");
+          done = 1;
+        end
+        if (ran && !done && foreground_ack_edge - write_ack > 10000) begin
+          bench_fail("BIST did not end within 10,000 cycles of the start write");
+          done = 1;
+        end
+      end
+
+      if (ran && last_running_request > write_ack + 2 && ready_high_between(write_ack + 2, last_running_request)) begin
+        bench_fail("a ready output was high while BIST ran");
+      end
+      expected = {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail};
+      if (status !== expected) begin
+        bench_fail($sformatf("BIST_STATUS read %h after the start, expected %h", status, expected));
+      end
+      if (ran) begin
+        phase($sformatf("BIST ran, done %0d cycles after the start write was acknowledged, fail bits %h", cycles,
+                        status[13:0]));
+      end else begin
+        phase("BIST start refused");
+      end
+    endtask
+
+    task automatic run_bist();
+      bit ran;
+      longint cycles;
+      longint bist_cycles;
+      logic [47:0] key;
+
+      start_run();
+      bist_cycles = 0;
+
+      phase("DR-8: BIST start written mid-traffic");
+      fill_posted(6, 110);
+      fill_unexpected(6, 111, 1'b1);
+      send_matched(150, 5000, 50, 8);
+      wait_cycles(30);
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran, "mid-traffic start refused");
+      wait_quiet();
+      drain_lists();
+      check_idle_registers();
+      clear_status_when_quiet();
+
+      phase("BIST start with payload-out beats waiting in the output registers");
+      payload_out_ready_rate = 0;
+      key = make_key(112, 1, 1);
+      send_header(make_header(key, 1'b1, 90), soon(2));
+      send_post(make_post(key, 16'hffff, 1'b0), soon(2));
+      while (model.results.size() != 0 || model.owners.size() != 0 || model.receiving != null) begin
+        @(tick);
+      end
+      wait_cycles(20);
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran, "start refused while payload-out beats wait");
+      payload_out_ready_rate = 100;
+      wait_quiet();
+      clear_status_when_quiet();
+
+      phase("BIST start with a header on the pins in the start cycle");
+      for (int offset = 0; offset < 4; offset++) begin
+        wait_quiet(24);
+        key = make_key(113, offset, 1);
+        send_header(make_header(key, offset % 2, 64), soon(0) + offset);
+        bist_start(ran, cycles, 1'b0, 1'b0);
+        wait_quiet();
+        send_post(make_post(key, 16'hffff, 1'b0));
+        wait_quiet();
+        require(model.unexpected.size() == 0 && model.posted.size() == 0, "header on the pins claimed afterwards");
+        if (ran && cycles > bist_cycles) begin
+          bist_cycles = cycles;
+        end
+        if (!ran) begin
+          clear_status_when_quiet();
+        end
+      end
+
+      phase("BIST when idle, with sticky status to keep and a header waiting on the pins");
+      push_header(make_header(make_key(114, 1, 1), 1'b1, 64), 0);
+      push_beats(4, 0);
+      send_post(make_post(make_key(114, 1, 1), 16'hffff, 1'b0));
+      wait_quiet();
+      send_header(make_header(make_key(115, 1, 1), 1'b0, 0));
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran, "start refused with a held message");
+      drain_lists();
+      wait_quiet(24);
+      bist_start(ran, cycles, 1'b1, 1'b1);
+      require(ran, "idle start runs");
+      if (cycles > bist_cycles) begin
+        bist_cycles = cycles;
+      end
+      wait_quiet();
+      check_idle_registers();
+      send_post(make_post(make_key(500, 1, 1), 16'hffff, 1'b0));
+      wait_quiet();
+      require(model.unexpected.size() == 0, "header held on the pins during BIST taken afterwards");
+
+      phase("second BIST after traffic");
+      send_matched(40, 5500, 50, 16);
+      wait_quiet();
+      clear_status_when_quiet();
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(ran, "second idle start runs");
+      if (cycles > bist_cycles) begin
+        bist_cycles = cycles;
+      end
+      $display("FIGURE bist_cycles %0d", bist_cycles);
+
+      phase("traffic after BIST");
+      send_matched(60, 5600, 50, 16);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    task automatic run_bist_fault();
+      bit ran;
+      longint cycles;
+
+      start_run();
+      if (expected_fail_bits() == 14'h0) begin
+        bench_fail("bist_fault needs +sram_fault naming a payload bank");
+      end
+      phase("traffic without payloads before BIST");
+      send_matched(30, 6000, 0, 1);
+      wait_quiet();
+      phase("BIST with a faulty macro");
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(ran, "idle start runs");
+      wait_quiet();
+      check_idle_registers();
+      phase("reset clears the BIST results");
+      quiet_reset();
+      check_idle_registers();
+      phase("traffic without payloads after BIST, then BIST again");
+      send_matched(30, 6100, 0, 1);
+      wait_quiet();
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(ran, "second idle start runs");
+      finish_run();
+    endtask
+
+    task automatic run_parity();
+      bit ran;
+      longint cycles;
+      int macro;
+
+      start_run();
+      macro = faulty_macro();
+      if (macro < 8) begin
+        bench_fail("parity needs +sram_fault naming a descriptor macro");
+        end_run();
+      end
+      phase("BIST with a faulty descriptor macro");
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(ran, "idle start runs");
+      wait_quiet();
+
+      // Reads of entry 5 invert bit 0 of the macro, which holds descriptor bit 46 * (macro % 3)
+      model.fault_list = macro < 11 ? LIST_POSTED : LIST_UNEXPECTED;
+      model.fault_index = 5;
+      model.fault_bit = 46 * ((macro - 8) % 3);
+      phase(model.fault_list == LIST_POSTED ? "claims of every posted entry" : "claims of every unexpected entry");
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          send_post(make_post(make_key(8000 + round, 1, i), 16'hffff, 1'b0));
+          send_header(make_header(make_key(8010 + round, 1, i), i % 4 == 0, random_length(2)));
+        end
+        wait_quiet();
+        for (int i = 0; i < ENTRIES; i++) begin
+          send_header(make_header(make_key(8000 + round, 1, (i * 7 + round) % ENTRIES), 1'b0, 0));
+          send_post(make_post(make_key(8010 + round, 1, (i * 5 + round) % ENTRIES), 16'hffff, 1'b0));
+        end
+        wait_quiet();
+        check_idle_registers();
+        if (round == 0) begin
+          require(model.parity_results > 0, "a claim of the faulty entry");
+          clear_status_when_quiet();
+        end
+      end
+      phase("traffic with a faulty descriptor macro");
+      send_matched(200, 8100, 40, 8);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // Reset alone in mid-traffic
+
+    task automatic busy_traffic(int context_id);
+      logic [47:0] key;
+      longint waited;
+      fill_posted(ENTRIES, context_id);
+      send_post(make_post(make_key(context_id + 1, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      require(model.overflow, "overflow set before the reset");
+      key = make_key(context_id + 2, 0, 0);
+      push_header(make_header(key, 1'b1, 64), 0);
+      push_beats(4, 0);
+      result_ready_rate = 50;
+      payload_out_ready_rate = 50;
+      for (int i = 0; i < 60; i++) begin
+        send_header(make_header(make_key(context_id, 0, i % ENTRIES), 1'b1, random_length(16)));
+        send_post(make_post(make_key(context_id + 3, i, 0), 16'hffff, 1'b0));
+      end
+      background_read_rate = 30;
+      waited = 0;
+      while (waited < 400 && !(model.receiving != null && model.receiving.received > 0 && model.streams.size() != 0 &&
+                               model.streams[0].sent > 0 && model.results.size() > 2)) begin
+        @(tick);
+        waited++;
+      end
+      require(waited < 400, "payload half sent, a stream half out and results waiting");
+      background_read_rate = 0;
+      while (reg_state != 0) begin
+        @(tick);
+      end
+    endtask
+
+    task automatic first_access(logic [47:0] header_key, logic [47:0] post_key);
+      push_header(make_header(header_key, 1'b1, 32), 0);
+      push_beats(1, 0);
+      push_post(make_post(post_key, 16'hffff, 1'b0), 0);
+      reg_issue(1'b0, ADDR_STATUS, 32'h0);
+      all_rates(100);
+    endtask
+
+    task automatic after_reset(logic [47:0] header_key, logic [47:0] post_key, longint released);
+      logic [31:0] data;
+      reg_wait(data);
+      if (data !== 32'h0) begin
+        bench_fail($sformatf("STATUS read %h in the first access after reset, expected 0", data));
+      end
+      if (foreground_ack_edge > released + 7) begin
+        bench_fail("first register access after reset answered late");
+      end
+      wait_quiet();
+      if (last_accept_edge > released + 10) begin
+        bench_fail("first accesses after reset taken late");
+      end
+      require(model.posted.size() == 1 && model.unexpected.size() == 1 && model.header_seq == 1 && model.post_seq == 1,
+              "first header and post inserted with sequence counts 0");
+      check_idle_registers();
+      send_post(make_post(header_key, 16'hffff, 1'b0));
+      send_header(make_header(post_key, 1'b0, 0));
+      wait_quiet();
+      check_idle_registers();
+    endtask
+
+    task automatic run_reset();
+      longint released;
+
+      start_run();
+
+      phase("reset of three cycles in mid-traffic, valids held through it");
+      busy_traffic(120);
+      rst_target = 1'b0;
+      wait_cycles(2);
+      flush_stimulus();
+      push_header(make_header(make_key(125, 0, 0), 1'b0, 0), 0);
+      push_post(make_post(make_key(125, 0, 0), 16'hffff, 1'b0), 0);
+      push_beats(1, 0);
+      all_rates(100);
+      wait_cycles(2);
+      flush_stimulus();
+      first_access(make_key(126, 1, 1), make_key(127, 1, 1));
+      rst_target = 1'b1;
+      released = edge_count + 2;
+      after_reset(make_key(126, 1, 1), make_key(127, 1, 1), released);
+
+      phase("reset of one cycle in mid-traffic");
+      busy_traffic(130);
+      rst_target = 1'b0;
+      wait_cycles(1);
+      rst_target = 1'b1;
+      released = edge_count + 2;
+      wait_cycles(1);
+      flush_stimulus();
+      first_access(make_key(136, 1, 1), make_key(137, 1, 1));
+      after_reset(make_key(136, 1, 1), make_key(137, 1, 1), released);
+
+      phase("reset with commands in the search pipeline");
+      for (int round = 0; round < 4; round++) begin
+        fill_posted(8, 140 + round);
+        send_matched(12, 150 + 20 * round, 30, 2);
+        for (int i = 0; i < 8; i++) begin
+          send_header(make_header(make_key(140 + round, 0, i), 1'b0, 0), soon(2 * i));
+          send_header(make_header(make_key(145 + round, 0, i), 1'b0, 0), soon(2 * i + 1));
+          send_post(make_post(make_key(146 + round, 0, i), 16'hffff, 1'b0), soon(2 * i + 1));
+        end
+        wait_cycles(4 + round);
+
+        // Pulses of one and two cycles; the stimulus goes once the reset has acted
+        rst_target = 1'b0;
+        wait_cycles(1);
+        if (round % 2 == 0) begin
+          rst_target = 1'b1;
+          wait_cycles(1);
+          flush_stimulus();
+        end else begin
+          wait_cycles(1);
+          flush_stimulus();
+          rst_target = 1'b1;
+        end
+        wait_cycles(3);
+        wait_quiet();
+        check_idle_registers();
+        require(model.posted.size() == 0 && model.header_seq == 0, "reset emptied the lists");
+      end
+
+      phase("traffic after the resets");
+      send_matched(100, 7000, 50, 16);
+      wait_quiet();
+      finish_run();
+    endtask
+
+    // Long random traffic
+
+    task automatic run_random();
+      int phases;
+      int commands;
+      logic [47:0] key;
+      int length;
+      int beats;
+
+      phases = 12;
+      commands = 500;
+      void'($value$plusargs("phases=%d", phases));
+      void'($value$plusargs("commands=%d", commands));
+      start_run();
+      for (int round = 0; round < phases; round++) begin
+        if (round == 0) begin
+          all_rates(100);
+        end else begin
+          header_rate = range(20, 100);
+          post_rate = range(20, 100);
+          beat_rate = range(30, 100);
+          result_ready_rate = range(15, 100);
+          payload_out_ready_rate = range(15, 100);
+        end
+        background_read_rate = range(0, 60);
+        phase($sformatf("round %0d: valid %0d/%0d/%0d, ready %0d/%0d", round, header_rate, post_rate, beat_rate,
+                        result_ready_rate, payload_out_ready_rate));
+        for (int i = 0; i < commands; i++) begin
+          key = make_key(range(0, 3), range(0, 3), range(0, 15));
+          if (chance(50)) begin
+            length = chance(60) ? range(1, 96) : range(97, 512);
+            if (chance(4)) begin
+              length = 0;
+            end else if (chance(4)) begin
+              length = range(513, 1023);
+            end
+            if (chance(40)) begin
+              push_header(make_header(key, 1'b1, length), 0);
+              beats = length > 0 ? beats_of_length(length) : 0;
+              if (beats > 0 && chance(4)) begin
+                beats = chance(50) ? beats + range(1, 3) : (beats > 1 ? range(1, beats - 1) : 2);
+              end
+              if (beats > 0) begin
+                push_beats(beats, 0);
+              end
+            end else begin
+              push_header(make_header(key, 1'b0, length), 0);
+            end
+          end else begin
+            push_post(make_post(key, chance(70) ? 16'hffff : 16'(random32()), chance(20)), 0);
+          end
+        end
+        wait_stimulus_sent();
+        background_read_rate = 0;
+        wait_quiet();
+        all_rates(100);
+        check_idle_registers();
+        if (round % 2 == 1 || model.posted.size() + model.unexpected.size() > 40) begin
+          drain_lists();
+        end
+        if (model.overflow) begin
+          clear_overflow_when_quiet();
+        end
+        if (round % 3 == 2) begin
+          clear_status_when_quiet();
+        end
+      end
+      finish_run();
+    endtask
+  endclass
+
+  tmu_steps steps;
+
+  // Run selection
+  initial begin
+    rst_n = 1'b0;
+    rst_target = 1'b0;
+    post_valid = 1'b0;
+    post_data = '0;
+    header_valid = 1'b0;
+    header_data = '0;
+    payload_in_valid = 1'b0;
+    payload_in_data = '0;
+    payload_in_last = 1'b0;
+    result_ready = 1'b0;
+    payload_out_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    bench_errors = 0;
+    header_busy = 0;
+    post_busy = 0;
+    beat_busy = 0;
+    reg_state = 0;
+    foreground_done = 1;
+    background_read_rate = 0;
+    expect_clear_refused = 0;
+    expect_bist_refused = 0;
+    expect_bist_done = 0;
+    expect_bist_fail = 14'h0;
+    rst_seen0 = 1'b0;
+    rst_seen1 = 1'b0;
+    rst_seen2 = 1'b0;
+    judge_from = 3;
+    result_held = 0;
+    out_held = 0;
+    last_transfer_edge = 0;
+    last_accept_edge = 0;
+    header_accepts = 0;
+    post_accepts = 0;
+    window_from = -1;
+    window_to = -1;
+    header_stall_seen = 0;
+    post_stall_seen = 0;
+    payload_in_stalls = 0;
+    steps = new();
+    steps.all_rates(100);
+
+    model = new(ENTRIES);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    prng = 32'h1234_5678;
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        prng = 32'h9e37_79b9 * (seed + 1);
+      end
+    end
+    verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    model.verbose = verbose;
+    max_edges = 400000;
+    void'($value$plusargs("max_edges=%d", max_edges));
+    $display("[0] %s: start", test_name);
+
+    case (test_name)
+      "workload": steps.run_workload();
+      "latency": steps.run_latency();
+      "match": steps.run_match();
+      "overflow": steps.run_overflow();
+      "payload": steps.run_payload();
+      "burst": steps.run_burst();
+      "bist": steps.run_bist();
+      "bist_fault": steps.run_bist_fault();
+      "reset": steps.run_reset();
+      "parity": steps.run_parity();
+      "random": steps.run_random();
+      default: begin
+        bench_fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule
