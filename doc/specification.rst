@@ -39,8 +39,8 @@ Units
      - allocators for list entries (stage 2) and for the 32 eager slots
        (stage 1)
    * - ``tmu_desc_store``
-     - one a list: three 32x46 two-port macros, 128 descriptor bits, an 8-bit
-       sequence count and two parity bits an entry
+     - one a list: three two-port macros (64x64 at 39 entries), 128
+       descriptor bits, an 8-bit sequence count and two parity bits an entry
    * - ``tmu_eager_buffer``
      - eight 64x256 single-port macros, payload-in write stream, holding
        buffer, bank arbiter
@@ -52,7 +52,8 @@ Units
      - register port and register file
    * - ``tmu_mbist``
      - March C- controller for all 14 macros at once
-   * - ``tmu_sram_collar_64x256``, ``tmu_rf_collar_32x46``
+   * - ``tmu_sram_collar_64x256``, ``tmu_rf_collar_64x64``,
+       ``tmu_rf_collar_32x46``
      - one a macro: functional or BIST inputs, read compare, sticky fail
        flag, macro disabled while ``scan_en`` is high
    * - ``tmu_sram_64x256``, ``tmu_rf_32x46``, ``tmu_rf_64x64``,
@@ -128,7 +129,7 @@ Entry *i* is the oldest hit when it hits and no older entry hits::
 
 On the insert of entry *i*, ``older[j][i]`` is set for every valid *j* and
 ``older[i][j]`` is cleared. Only the upper triangle is stored,
-``ENTRIES*(ENTRIES-1)/2`` flops a list (496 at 32); the lower triangle is its
+``ENTRIES*(ENTRIES-1)/2`` flops a list (741 at 39); the lower triangle is its
 complement. Freeing an entry needs no update, since a free entry never hits.
 
 Result queue and reservations
@@ -183,8 +184,10 @@ count, or drop for a length over 512) into a 32-entry payload-owner queue in
 stage 1. The write stream takes the records in order. The read stream has
 priority, and each bank takes at most one access a cycle. A write beat whose
 bank is being read, or is taken by an older beat, waits in a two-beat holding
-buffer; each cycle every waiting or arriving beat whose bank is free is
-written, so up to three banks can be written in one cycle.
+buffer. Every stored beat passes through that buffer, and the bank writes of
+the next cycle are decided one cycle ahead and held in registers for each
+bank, so that every macro input comes from a register through one mux and the
+collar. Up to two banks are written in one cycle.
 ``payload_in_ready`` is registered and is high only while at most one beat
 waits. Because the ready is registered, one more beat can arrive after the
 second holding place fills (a last beat, a one-beat payload and the next
@@ -196,7 +199,7 @@ writes settle one cycle behind the reads and pass one beat a cycle.
 A slot counts as written once its last owned beat is stored, or at an early
 ``payload_in_last``. The slot being written also exposes how many of its beats
 are stored, so a read stream can follow a write stream into the same slot
-about two cycles behind it.
+about three cycles behind it.
 
 The payload-out stream of a result is queued in stage 4 in result order. It
 reads beat *i* of its slot only after beat *i* has been written.
@@ -210,12 +213,13 @@ has been read from the macro.
 Descriptor store
 ----------------
 
-Each list has three 32x46 two-port macros side by side, 138 bits an entry:
+Each list has three two-port macros side by side, 138 bits an entry:
 the 128-bit descriptor in bits 127:0, the 8-bit sequence count of the
 inserting command in bits 135:128, and two even-parity bits, bit 136 over bits
 67:0 and bit 137 over bits 135:68. A write and a read can happen in the same
-cycle. At ``ENTRIES`` from 33 to 40 the three macros are 64x64 two-port
-macros.
+cycle. Up to 32 entries the macros are 32x46 two-port macros; from 33 to 40
+entries, and so in this design, they are 64x64 two-port macros, of which bits
+63:46 are unused.
 
 Clock, reset and modes
 ----------------------

@@ -44,8 +44,10 @@ module tmu_eager_buffer (
   localparam int SLOTS       = 32;
   localparam int BANKS       = 8;
   localparam int QUEUE_DEPTH = 32;
+  localparam int COPIES      = 8;
 
   // Port register
+  logic         port_load;
   logic         port_valid;
   logic [255:0] port_data;
   logic         port_last;
@@ -65,7 +67,7 @@ module tmu_eager_buffer (
   logic [4:0]   queue_tail;
   logic [5:0]   queue_count;
 
-  // Holding buffer; every stored beat is written to its bank from here
+  // Holding buffer, source of every bank write
   logic         held_valid [2];
   logic [255:0] held_data [2];
   logic [7:0]   held_bank [2];
@@ -77,7 +79,7 @@ module tmu_eager_buffer (
   // Bank accesses of this cycle, decided in the cycle before
   logic [7:0]   read_hit;
   logic [7:0]   bank_write;
-  logic [7:0]   bank_source;
+  logic [COPIES-1:0] bank_source [BANKS];
   logic [5:0]   bank_address [BANKS];
   logic [7:0]   read_select;
   logic [255:0] bank_read_data [BANKS];
@@ -100,6 +102,7 @@ module tmu_eager_buffer (
   logic         next_same_bank;
   logic         next_grant [2];
   logic         next_kept_both;
+  logic [7:0]   next_source;
 
   logic         record_end;
   logic         record_free;
@@ -116,6 +119,7 @@ module tmu_eager_buffer (
   logic         records_left_one;
   logic         records_left_two;
   logic         records_enough;
+  logic         ready_next;
   logic         port_last_next;
   logic         held_match [2];
   logic [31:0]  written_now;
@@ -173,6 +177,9 @@ module tmu_eager_buffer (
 
   assign next_kept_both = next_valid[0] & ~next_grant[0] & next_valid[1] & ~next_grant[1];
 
+  // Pick the write source of each bank without the read, which can only cancel the write
+  assign next_source = {8{next_valid[1]}} & next_bank[1] & ~({8{next_valid[0] & ~next_old}} & next_bank[0]);
+
   // Register the accesses, so that each macro input comes from a register through the collar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,11 +198,11 @@ module tmu_eager_buffer (
   end
 
   always_ff @(posedge clk) begin
-    bank_source <= {8{next_grant[1]}} & next_bank[1];
     for (int b = 0; b < BANKS; b++) begin
+      bank_source[b] <= {COPIES{next_source[b]}};
       if (next_read[b]) begin
         bank_address[b] <= read_row;
-      end else if (next_grant[1] && next_bank[1][b]) begin
+      end else if (next_source[b]) begin
         bank_address[b] <= next_row[1];
       end else begin
         bank_address[b] <= next_row[0];
@@ -213,7 +220,12 @@ module tmu_eager_buffer (
     assign chip_enable  = read_hit[b] | bank_write[b];
     assign write_enable = bank_write[b];
     assign address      = bank_address[b];
-    assign write_data   = bank_source[b] ? held_data[1] : held_data[0];
+
+    // Select the write data by a copy of the source for every 32 pins, so that no select net runs the
+    // length of the macro's pin edge
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+      assign write_data[32 * c +: 32] = bank_source[b][c] ? held_data[1][32 * c +: 32] : held_data[0][32 * c +: 32];
+    end
 
     tmu_sram_collar_64x256 u_collar (
       .clk          (clk),
@@ -250,7 +262,7 @@ module tmu_eager_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-    end else if (payload_in_ready) begin
+    end else if (port_load) begin
       port_valid <= payload_in_valid;
     end else if (port_taken) begin
       port_valid <= 1'b0;
@@ -258,7 +270,7 @@ module tmu_eager_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (payload_in_ready) begin
+    if (port_load) begin
       port_data <= payload_in_data;
       port_last <= payload_in_last;
     end
@@ -288,13 +300,15 @@ module tmu_eager_buffer (
     end
   end
 
-  // Take the next owner record when the current payload ends
+  // Take the next owner record when the current payload ends.
+  // Every record passes through the queue, which keeps the late owner inputs off the record registers. The
+  // first beat of a payload reaches the port register two edges after its push at the earliest, as the record does.
   assign record_end        = port_taken & port_last;
   assign record_free       = ~record_valid | record_end;
   assign queue_pop         = record_free & (queue_count != 6'd0);
-  assign queue_push        = owner_push & ~(record_free & (queue_count == 6'd0));
-  assign next_record       = queue_pop ? owner_queue[queue_head] : {owner_drop, owner_beats_m1, owner_slot};
-  assign record_valid_next = record_free ? (queue_count != 6'd0) | owner_push : record_valid;
+  assign queue_push        = owner_push;
+  assign next_record       = owner_queue[queue_head];
+  assign record_valid_next = record_free ? queue_count != 6'd0 : record_valid;
   assign queue_count_up    = queue_count + 6'd1;
   assign queue_count_down  = queue_count - 6'd1;
 
@@ -418,7 +432,7 @@ module tmu_eager_buffer (
     fill_count <= count_now;
   end
 
-  // Count the records left after this cycle, a record ended and an owner pushed; the push comes late
+  // Count the records left after this cycle from registers, since the owner push comes late
   assign records          = 7'(record_valid) + 7'(queue_count);
   assign records_one      = records != 7'd0;
   assign records_two      = records > 7'd1;
@@ -428,15 +442,19 @@ module tmu_eager_buffer (
 
   // Raise ready only while at most one beat will wait in the next cycle and a record owns the next beat.
   // The last flag of a beat taken in this cycle comes from the port, so a record boundary costs no cycle.
-  assign port_last_next = payload_in_ready ? payload_in_valid & payload_in_last : port_stuck & port_last;
+  assign port_last_next = port_load ? payload_in_valid & payload_in_last : port_stuck & port_last;
   assign records_enough = port_last_next ? (owner_push ? records_left_one : records_left_two)
                                          : (owner_push | records_left_one);
+  assign ready_next     = ~hold & ~next_kept_both & records_enough;
 
+  // Load the port register from a copy of ready, so that the ready flop drives only its pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_in_ready <= 1'b0;
+      port_load        <= 1'b0;
     end else begin
-      payload_in_ready <= ~hold & ~next_kept_both & records_enough;
+      payload_in_ready <= ready_next;
+      port_load        <= ready_next;
     end
   end
 
@@ -445,7 +463,7 @@ module tmu_eager_buffer (
 
   // Port beats always have an owner record and are never overwritten
   assert property (@(posedge clk) disable iff (!rst_n) !port_valid || record_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(payload_in_ready && port_valid) || port_taken);
+  assert property (@(posedge clk) disable iff (!rst_n) !(port_load && port_valid) || port_taken);
   assert property (@(posedge clk) disable iff (!rst_n) !owner_push || !owner_full);
 
 endmodule

@@ -38,9 +38,14 @@ module tmu_payload_out (
 
   // Stream queue, {beats_m1, slot}
   logic [8:0]   stream_queue [QUEUE_DEPTH];
-  logic [4:0]   queue_head;
-  logic [4:0]   queue_tail;
+  logic [5:0]   queue_head;
+  logic [5:0]   queue_tail;
   logic [5:0]   queue_count;
+  logic         queue_empty;
+
+  // Oldest queued stream, held in a register ahead of the queue
+  logic         waiting_valid;
+  logic [8:0]   waiting_stream;
 
   // Stream being read
   logic         stream_valid;
@@ -66,7 +71,8 @@ module tmu_payload_out (
   logic         head_last;
 
   logic [2:0]   beats_out;
-  logic [4:0]   written_beats;
+  logic [4:0]   current_known;
+  logic [4:0]   following_known;
 
   logic         beat_written;
   logic         issue;
@@ -74,10 +80,9 @@ module tmu_payload_out (
   logic         stream_end;
   logic         stream_free;
   logic         queue_pop;
+  logic         waiting_take;
+  logic         waiting_load;
   logic [5:0]   push_count;
-  logic [5:0]   count_pushed;
-  logic [5:0]   count_popped;
-  logic [8:0]   next_stream;
   logic         output_load;
   logic         buffer_empty;
   logic         buffer_push;
@@ -89,85 +94,103 @@ module tmu_payload_out (
 
   always_ff @(posedge clk) begin
     if (stream_push[0]) begin
-      stream_queue[queue_tail] <= {stream_beats_m1_0, stream_slot0};
+      stream_queue[queue_tail[4:0]] <= {stream_beats_m1_0, stream_slot0};
     end
     if (stream_push[1]) begin
-      stream_queue[queue_tail + 5'(stream_push[0])] <= {stream_beats_m1_1, stream_slot1};
+      stream_queue[queue_tail[4:0] + 5'(stream_push[0])] <= {stream_beats_m1_1, stream_slot1};
     end
   end
 
-  // Form both counts ahead of the pop, which is decided late
-  assign count_pushed = queue_count + push_count;
-  assign count_popped = queue_count + push_count - 6'd1;
-
+  // Count the queue from its pointers, so that the late pop only steps the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head  <= 5'd0;
-      queue_tail  <= 5'd0;
-      queue_count <= 6'd0;
+      queue_head <= 6'd0;
+      queue_tail <= 6'd0;
     end else begin
-      queue_tail <= queue_tail + push_count[4:0];
+      queue_tail <= queue_tail + push_count;
       if (queue_pop) begin
-        queue_head  <= queue_head + 5'd1;
-        queue_count <= count_popped;
-      end else begin
-        queue_count <= count_pushed;
+        queue_head <= queue_head + 6'd1;
       end
     end
   end
 
+  assign queue_count = queue_tail - queue_head;
+  assign queue_empty = queue_tail == queue_head;
+
   // Count the beats of a slot that the eager buffer reports as written
-  function automatic logic [4:0] beats_known(logic [4:0] slot);
-    if (slot_written[slot]) begin
+  function automatic logic [4:0] beats_known(logic [4:0] slot, logic [31:0] written, logic filling,
+                                             logic [4:0] filling_slot, logic [4:0] filled);
+    if (written[slot]) begin
       return 5'd16;
-    end else if (fill_valid && fill_slot == slot) begin
-      return fill_count;
+    end else if (filling && filling_slot == slot) begin
+      return filled;
     end else begin
       return 5'd0;
     end
   endfunction
 
+  assign current_known   = beats_known(stream_slot, slot_written, fill_valid, fill_slot, fill_count);
+  assign following_known = beats_known(waiting_stream[4:0], slot_written, fill_valid, fill_slot, fill_count);
+
   // Issue a read once the beat is written and the buffers have room
-  assign beat_written = {1'b0, stream_beat} < written_beats;
   assign issue        = stream_valid & beat_written & (beats_out != BEATS_AHEAD);
   assign stream_final = stream_beat == stream_beats_m1;
   assign stream_end   = issue & stream_final;
   assign stream_free  = ~stream_valid | stream_end;
-  assign queue_pop    = stream_free & (queue_count != 6'd0);
-  assign next_stream  = stream_queue[queue_head];
+
+  // Move the oldest queued stream into the waiting register, which keeps the queue read off the issue path
+  assign waiting_take = stream_free & waiting_valid;
+  assign waiting_load = ~waiting_valid | waiting_take;
+  assign queue_pop    = waiting_load & ~queue_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else if (waiting_load) begin
+      waiting_valid <= ~queue_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      waiting_stream <= stream_queue[queue_head[4:0]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
     end else if (stream_free) begin
-      stream_valid <= queue_count != 6'd0;
+      stream_valid <= waiting_valid;
     end
   end
 
-  // Register the written count of the stream read in the next cycle, which keeps the slot search off the issue path
+  // Decide one cycle ahead whether the beat read next is written, which keeps the slot search off the issue path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_beats <= 5'd0;
+      beat_written <= 1'b0;
     end else if (stream_free) begin
-      written_beats <= beats_known(next_stream[4:0]);
+      beat_written <= following_known != 5'd0;
+    end else if (issue) begin
+      beat_written <= current_known > {1'b0, stream_beat} + 5'd1;
     end else begin
-      written_beats <= beats_known(stream_slot);
+      beat_written <= current_known > {1'b0, stream_beat};
     end
   end
 
   always_ff @(posedge clk) begin
     if (stream_free) begin
-      stream_slot     <= next_stream[4:0];
-      stream_beats_m1 <= next_stream[8:5];
+      stream_slot     <= waiting_stream[4:0];
+      stream_beats_m1 <= waiting_stream[8:5];
       stream_beat     <= 4'd0;
-      stream_bank     <= 8'b1 << next_stream[2:0];
+      stream_bank     <= 8'b1 << waiting_stream[2:0];
     end else if (issue) begin
       stream_beat <= stream_beat + 4'd1;
       stream_bank <= {stream_bank[6:0], stream_bank[7]};
     end
   end
 
-  // Request the read; the eager buffer registers it at the banks and reads in the next cycle
+  // Request the read, which the eager buffer registers at the banks for the next cycle
   assign read_enable = issue;
   assign read_bank   = stream_bank;
   assign read_row    = {stream_slot, stream_beat[3]};
@@ -269,7 +292,7 @@ module tmu_payload_out (
     end
   end
 
-  assign idle = ~stream_valid & (queue_count == 6'd0) & (beats_out == 3'd0);
+  assign idle = ~stream_valid & ~waiting_valid & queue_empty & (beats_out == 3'd0);
 
   // Neither queue overflows
   assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_count != 2'(BUFFER_DEPTH));

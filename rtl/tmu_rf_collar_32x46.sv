@@ -67,7 +67,9 @@ module tmu_rf_collar_32x46 (
     test_read_done <= bist_read & test_row;
   end
 
-  assign mismatch = |(read_data ^ {46{bist_expect}});
+  // The read word is reduced before the expected bit selects, so that bist_expect drives one gate in each
+  // collar rather than every data bit of all fourteen.
+  assign mismatch = bist_expect ? ~&read_data : |read_data;
 
   always_ff @(posedge clk) begin
     if (bist_clear) begin

@@ -57,8 +57,9 @@ module tmu_rf_collar_64x64 (
     .read_data     (read_data)
   );
 
-  // Compare test read data
-  assign mismatch = |(read_data ^ {64{bist_expect}});
+  // Compare test read data. The read word is reduced before the expected bit selects, so that bist_expect
+  // drives one gate in each collar rather than every data bit of all fourteen.
+  assign mismatch = bist_expect ? ~&read_data : |read_data;
 
   always_ff @(posedge clk) begin
     if (bist_clear) begin

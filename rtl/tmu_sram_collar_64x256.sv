@@ -51,8 +51,9 @@ module tmu_sram_collar_64x256 (
     .read_data    (read_data)
   );
 
-  // Compare test read data
-  assign mismatch = |(read_data ^ {256{bist_expect}});
+  // Compare test read data. The read word is reduced before the expected bit selects, so that bist_expect
+  // drives one gate in each collar rather than every data bit of all fourteen.
+  assign mismatch = bist_expect ? ~&read_data : |read_data;
 
   always_ff @(posedge clk) begin
     if (bist_clear) begin
