@@ -1,0 +1,79 @@
+# Hunedoara-TMU build
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/tmu
+RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG ?= signoff/tmu.toml
+
+# Entries per list, from the RTL's own default, which the sign-off command elaborates too
+# ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the
+# netlist holds.
+RTL_ENTRIES := $(shell sed -n 's/^ *parameter *int *ENTRIES *= *\([0-9][0-9]*\).*/\1/p' rtl/tmu.sv)
+ENTRIES ?= $(RTL_ENTRIES)
+ifeq ($(ENTRIES),)
+$(error no default of ENTRIES found in rtl/tmu.sv)
+endif
+
+# Content hash of files and words
+# A stage is redone when the hash of its inputs changes, whatever the files' dates say. Each hash takes
+# in the one of the stage before, so a change runs down the flow.
+content_hash = $(firstword $(shell { printf '%s\n' $(2); sha256sum $(1); } | sha256sum))
+
+SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENTRIES=$(ENTRIES))
+FLOORPLAN_HASH := $(call content_hash,flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+    constraints/pin_order.txt,$(SYNTH_HASH))
+PLACE_HASH := $(call content_hash,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
+EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml,$(PLACE_HASH))
+
+SYNTH_STAMP := $(BUILD)/stamps/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
+PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
+EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
+
+.PHONY: synth floorplan place eqcheck early check-floorplan picture ci-flow function model ci clean
+
+# Flow stages
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+eqcheck: $(EQCHECK_STAMP)
+
+# Constraints and taps of the placed design, by the sign-off command
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+# Floorplan and scan targets of the placed design
+check-floorplan: place
+	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Picture of the placed design
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "picture: $(BUILD)/place.png"
+
+# Testbench, coverage and mutants, by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+
+# Protocol models, outside CI
+model:
+	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
+	$(MAKE) -C model
+
+# Every check of a landing, with a count of those that passed
+ci:
+	scripts/ci.sh function ci-flow
+
+# Flow checks run on every landing
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)
+
+include tools/tools.mk
