@@ -1,0 +1,68 @@
+# Recipes that run gatesyn, laypnr and eqcheck
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+TOOL_THREADS := 8
+STAGE_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Constraint names that match nothing, as laypnr words them
+SDC_MISS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Synthesis, with the stages that guide eqcheck
+$(SYNTH_STAMP):
+	@echo "synth: gatesyn, ENTRIES=$(ENTRIES)"
+	@mkdir -p $(BUILD)/synth $(BUILD)/stamps
+	rm -rf $(BUILD)/synth/stages
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RTL_FILES="$(RTL_FILES)" ENTRIES=$(ENTRIES) \
+	    SDC_FILE=constraints/func.sdc SYNTH_DIR=$(BUILD)/synth THREADS=$(TOOL_THREADS) \
+	    $(STAGE_TIME) $(BUILD)/synth/synth.time \
+	    $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@echo "synth: `cat $(BUILD)/synth/synth.time`"
+	@grep -E "FLOW-040|SDC-002" $(BUILD)/synth/synth.log || true
+	@! grep -q "SDC-002" $(BUILD)/synth/synth.log || { echo "synth: a constraint failed"; exit 1; }
+	rm -f $(BUILD)/stamps/synth.* && touch $@
+
+# Floorplan, pins and power grid
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	@echo "floorplan: laypnr"
+	BUILD_DIR=$(BUILD) $(STAGE_TIME) $(BUILD)/floorplan.time $(LAYPNR) -exit flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
+	    || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	@echo "floorplan: `cat $(BUILD)/floorplan.time`"
+	@grep -E "^(floorplan|pins):" $(BUILD)/floorplan.log
+	@! grep -E "$(SDC_MISS)" $(BUILD)/floorplan.log || { echo "floorplan: a constraint matches nothing"; exit 1; }
+	rm -f $(BUILD)/stamps/floorplan.* && touch $@
+
+# Scan swap, global placement, stitching, repair and legalization
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	@echo "place: laypnr"
+	BUILD_DIR=$(BUILD) $(STAGE_TIME) $(BUILD)/place.time $(LAYPNR) -exit flow/place.tcl > $(BUILD)/place.log 2>&1 \
+	    || { tail -20 $(BUILD)/place.log; exit 1; }
+	@echo "place: `cat $(BUILD)/place.time`"
+	@grep -E "^(scan|place)|^worst slack|^tns|^Design area" $(BUILD)/place.log
+	@! grep -E "$(SDC_MISS)" $(BUILD)/place.log || { echo "place: a constraint matches nothing"; exit 1; }
+	rm -f $(BUILD)/stamps/place.* && touch $@
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down. Scan shifts only under scan_en, which is held low, and the
+# scan outputs are taken off both sides.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+$(EQCHECK_STAMP): | $(PLACE_STAMP)
+	@echo "eqcheck: placed netlist against the RTL"
+	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+	$(GATESYN) ref --top tmu -G ENTRIES=$(ENTRIES) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(LIB_DIR)/fakeram7_64x256.lib --lib $(LIB_DIR)/fakeregfile_32x46.lib --lib $(LIB_DIR)/fakeregfile_64x64.lib \
+	    --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(BUILD)/eqcheck/ref.log 2>&1 \
+	    || { tail -20 $(BUILD)/eqcheck/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
+	    $(BUILD)/place.v > $(EQCHECK_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(STAGE_TIME) eqcheck.time $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	    || { tail -5 eqcheck.out; exit 1; }
+	@echo "eqcheck: `cat $(EQCHECK_DIR)/eqcheck.time`"
+	@grep "Verdict" $(EQCHECK_DIR)/eqcheck.out
+	rm -f $(BUILD)/stamps/eqcheck.* && touch $@
