@@ -31,7 +31,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture ci-flow function model ci clean
+.PHONY: synth floorplan place eqcheck early check-floorplan picture doc-picture ci-flow function model ci clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -52,6 +52,10 @@ picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "picture: $(BUILD)/place.png"
+
+# Small copy of the picture for the README
+doc-picture: picture
+	convert $(BUILD)/place.png -resize 800x -colors 64 doc/layout.png
 
 # Testbench, coverage and mutants, by the sign-off command
 function:

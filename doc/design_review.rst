@@ -32,7 +32,7 @@ finding.
      - serious
      - A header waits only while all 32 slots are owned. Unexpected entries
        keep at most 31. A further eager miss is returned.
-     - ``eager`` run; deadlock freedom in the message model
+     - ``overflow`` run; deadlock freedom in the message model
    * - DR-3
      - A payload's last beat waits on bank 7 behind the read stream while the
        next payload's first beat also maps to bank 7, and a single holding
@@ -40,8 +40,9 @@ finding.
      - serious
      - Two-beat holding buffer, one access a bank a cycle,
        ``payload_in_ready`` high only while at most one beat waits.
-     - ``banks`` run; assertion in the eager buffer that no bank takes two
-       accesses in a cycle
+     - ``payload`` run; unit test of the eager buffer at every stream
+       offset; assertion in the eager buffer that no bank takes two accesses
+       in a cycle
    * - DR-4
      - A free entry chosen in stage 1 ignores the insert or claim in stage 2:
        two back-to-back misses take one entry, or a miss after the last
@@ -49,14 +50,14 @@ finding.
      - serious
      - The free entry is chosen in stage 2 from the registered valid bits.
        The descriptor is written in stage 3.
-     - ``entries`` run; stage-2 model
+     - ``match`` run; stage-2 model
    * - DR-5
      - Registered ready inputs halve the result and payload-out ports.
      - serious
      - ``result_ready`` and ``payload_out_ready`` drive the output
        registers' load enables, with a prefetch register behind each.
      - ``workload`` figures ``payload_out_gbps`` and
-       ``searches_per_cycle``; ``random`` runs
+       ``searches_per_cycle``; ``burst`` and ``random`` runs
    * - DR-6
      - Two results a cycle (each header and post hits an older entry) exceed
        the one result port.
@@ -71,7 +72,7 @@ finding.
      - serious
      - The header's length sets the beat count. Extra beats are dropped and
        missing ones count as written. A sticky bit and a counter record it.
-     - ``eager`` run (long, short and zero-length payloads)
+     - ``payload`` run (long, short and zero-length payloads)
    * - DR-8
      - BIST started during traffic hangs or drops held entries.
      - serious
@@ -84,12 +85,14 @@ finding.
      - serious
      - At 40 they stand in two columns of three and the outline is derived
        again.
-     - trial synthesis that sets ``ENTRIES``; floorplan check
+     - run r03, which set ``ENTRIES`` to 39; run r04 and the floorplan
+       check, which hold the two columns
    * - DR-10
      - The flop estimate left out the result queue.
      - minor
-     - About 9,000 flops, chains of about 560.
-     - first synthesis count
+     - The flops are counted at synthesis: 13,879 at 39 entries, so
+       chains of 868, well above the 9,000 estimated.
+     - runs r01 and r04
    * - DR-11
      - The BIST cycle budget left out the drain.
      - minor
@@ -123,7 +126,7 @@ A second reading of the plan found six more cases.
      - serious
      - The pair check is off while overflow is set, and both commands are
        returned, header first.
-     - ``overflow`` run; message model
+     - ``overflow`` run; both models, whose fault switch shows the case
    * - SR-3
      - Seven double hits with ``result_ready`` low give 14 results for 12
        places.
@@ -136,7 +139,7 @@ A second reading of the plan found six more cases.
      - serious
      - The clear is refused while any command or result is in flight, and
        the interface document gives the software sequence.
-     - ``overflow`` run
+     - ``overflow`` run; message model, whose fault switch shows the case
    * - SR-5
      - A BIST start checked in the cycle a header is accepted, or while
        payload-out beats wait in the output registers, loses them.
@@ -150,4 +153,4 @@ A second reading of the plan found six more cases.
      - serious
      - Such a header owns one payload without a slot, which is taken and
        dropped.
-     - ``eager`` run
+     - ``payload`` run (a 600-byte header followed by a 64-byte one)

@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en is low in functional operation"
+
+# The specification gives 1 mW for a 32x46 descriptor macro at full load. At 39 entries the
+# descriptors sit in 64x64 macros, taken at 1.4 mW: the same access rate scaled by word width.
+[power.macro_mw]
+fakeregfile_64x64 = 1.4

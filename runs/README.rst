@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup figures at
+the SS corner in mode ``func`` (ideal clocks before the clock tree), hold is
+the worst hold slack, cells the synthesized count, overflow the global-routing overflow, and area the
+standard-cell area with scan flops (macros are 13,853 um2 at 39 entries).
+A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - ENTRIES
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis
+     - 32
+     - 46,923
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,806
+     - `r01 <r01-first-synthesis.rst>`_
+   * - r02
+     - placement
+     - 32
+     - 46,923
+     - +53.6
+     - 0
+     - -5.3
+     - \-
+     - \-
+     - 8,551
+     - `r02 <r02-first-placement.rst>`_
+   * - r03
+     - synthesis, sweep
+     - 32 to 40
+     - 43,560 to 48,781
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r03 <r03-entries.rst>`_
+   * - r04
+     - placement
+     - 39
+     - 48,050
+     - +112.3
+     - 0
+     - -6.4
+     - \-
+     - \-
+     - 8,762
+     - `r04 <r04-placement-39.rst>`_
