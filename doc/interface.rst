@@ -323,7 +323,9 @@ list. Every other header and post gives exactly one result, except that a
 ``PAIR_MATCH`` is 0.
 
 A header with ``eager`` = 1 and a length of 1 to 512 bytes owns an eager slot
-from acceptance until the payload-out stream of its result has ended. Its
+from the cycle in which it enters the search until the last beat of its
+payload-out stream has been read from the buffer, which can be a few cycles
+before that beat leaves the port. Its
 result has ``eager`` = 1 and ``slot`` set. That result is the header's own
 (``HEADER_MATCH``, ``PAIR_MATCH``, ``HEADER_FULL``), or, if the header is
 inserted, the ``POST_MATCH`` that claims it later.

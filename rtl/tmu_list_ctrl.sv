@@ -325,9 +325,10 @@ module tmu_list_ctrl
   assign header_full_if_post_hits     = header2_search_q && !header_may_insert;
   assign header_full_if_post_misses   = header_full_if_post_hits && !pair_ready;
 
-  // Return a post that misses behind a returned header, so that it is never claimed ahead of that header.
+  // Insert a post that misses beside a returned header. It cannot be claimed ahead of that header,
+  // since a post that matched the header would have paired with it.
   assign post_insert_if_header_hits   = post2_valid_q && !overflow_q && !posted_full;
-  assign post_insert_if_header_misses = post_insert_if_header_hits && !pair_ready && !header_full_if_post_hits;
+  assign post_insert_if_header_misses = post_insert_if_header_hits && !pair_ready;
   assign post_full_if_header_hits     = post2_valid_q && !post_insert_if_header_hits;
   assign post_full_if_header_misses   = post2_valid_q && !pair_ready && !post_insert_if_header_misses;
 
