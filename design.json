@@ -54,7 +54,7 @@
    "+test=payload",
    "+test=burst",
    "+test=bist",
-   "+test=bist_fault +sram_fault=u_eager_buffer.gen_bank[3]",
+   "+test=bist_fault +sram_fault=[1]",
    "+test=parity +sram_fault=u_unexpected_desc.gen_macro_64x64[2]",
    "+test=reset",
    "+test=random +seed=1",

@@ -151,7 +151,6 @@ package tmu_ref_pkg;
     int pair_blocked;
     int eager_limit_returns;
     int full_list_returns;
-    int index_seen[2][64];
     longint header_latency_max;
     longint post_latency_max;
     longint results_taken;
@@ -161,10 +160,10 @@ package tmu_ref_pkg;
     bit log_taken;
     bit verbose;
 
-    // A descriptor macro that inverts bit 0 of every read of one address
-    int fault_list;
-    int fault_index;
-    int fault_bit;
+    // Descriptor macros that invert bit 0 of every read of one address, one a list at most
+    bit fault_on[2];
+    int fault_index[2];
+    int fault_bit[2];
     int parity_results;
 
     function new(int entries);
@@ -175,9 +174,11 @@ package tmu_ref_pkg;
       this.now = 0;
       this.verbose = 0;
       this.log_taken = 0;
-      this.fault_list = -1;
-      this.fault_index = -1;
-      this.fault_bit = 0;
+      for (int list = 0; list < 2; list++) begin
+        this.fault_on[list] = 0;
+        this.fault_index[list] = -1;
+        this.fault_bit[list] = 0;
+      end
       this.parity_results = 0;
       clear_counts();
       reset();
@@ -186,11 +187,6 @@ package tmu_ref_pkg;
     function void clear_counts();
       for (int kind = 0; kind < KINDS; kind++) begin
         kind_count[kind] = 0;
-      end
-      for (int list = 0; list < 2; list++) begin
-        for (int index = 0; index < 64; index++) begin
-          index_seen[list][index] = 0;
-        end
       end
       wildcard_claims = 0;
       mask_claims = 0;
@@ -386,13 +382,16 @@ package tmu_ref_pkg;
       int unexpected_held;
       int eager_held;
       tmu_entry post_claim;
+      bit overflow_before;
 
       now = at_edge;
       header_open = 0;
       post_open = 0;
       header_payload = null;
 
-      // A claim frees its entry for the next edge's insert, not for this one
+      // A claim frees its entry for the next edge's insert, not for this one. A return sets overflow for
+      // the next edge, so the other command of this edge is handled as before it.
+      overflow_before = overflow;
       posted_held = posted.size();
       unexpected_held = unexpected.size();
       eager_held = eager_unexpected();
@@ -444,7 +443,7 @@ package tmu_ref_pkg;
           post_claim.claim_position = position;
           note_claim_rule(post_key, post_mask, post_wildcard, post_claim.key);
         end else if (header_open && key_match(post_key, post_mask, post_wildcard, header[47:0])) begin
-          if (overflow) begin
+          if (overflow_before) begin
             pair_blocked++;
             post_open = 1;
           end else begin
@@ -459,7 +458,7 @@ package tmu_ref_pkg;
 
       // Insert or return the header, then the post; the header's result goes first
       if (header_open) begin
-        if (overflow) begin
+        if (overflow_before) begin
           push_result(KIND_HEADER_FULL, header, this_header_seq, 8'd0, header_payload, null, at_edge, -1);
         end else if (unexpected_held >= entries) begin
           full_list_returns++;
@@ -479,7 +478,7 @@ package tmu_ref_pkg;
                     -1, at_edge);
       end
       if (post_open) begin
-        if (overflow) begin
+        if (overflow_before) begin
           push_result(KIND_POST_FULL, post[199:72], this_post_seq, 8'd0, null, null, -1, at_edge);
         end else if (posted_held >= entries) begin
           full_list_returns++;
@@ -529,7 +528,6 @@ package tmu_ref_pkg;
     function void check_index(tmu_entry entry, int index);
       int list;
       list = entry.list;
-      index_seen[list][index]++;
       for (int i = 0; i < index_fill[list][index] && i < INDEX_HISTORY; i++) begin
         if (entry.insert_position < index_claim[list][index][i] && index_insert[list][index][i] < entry.claim_position) begin
           fail($sformatf("%s entry index %0d reported for two entries held at the same time",
@@ -584,9 +582,9 @@ package tmu_ref_pkg;
       expected_eager = (expected.payload != null);
       expected_parity = 0;
       expected_descriptor = expected.descriptor;
-      if (expected.entry != null && expected.entry.list == fault_list && index == fault_index) begin
+      if (expected.entry != null && fault_on[expected.entry.list] && index == fault_index[expected.entry.list]) begin
         expected_parity = 1;
-        expected_descriptor[fault_bit] = ~expected_descriptor[fault_bit];
+        expected_descriptor[fault_bit[expected.entry.list]] = ~expected_descriptor[fault_bit[expected.entry.list]];
       end
 
       if (kind != expected.kind) begin

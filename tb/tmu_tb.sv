@@ -5,10 +5,13 @@
 module tmu_tb;
   import tmu_ref_pkg::*;
 
-  localparam int ENTRIES = 32;
-  localparam logic [31:0] ID_VALUE = {16'h544d, 8'(ENTRIES), 8'h01};
+  localparam logic [15:0] ID_TAG = 16'h544d;
+  localparam logic [7:0] ID_VERSION = 8'h01;
   localparam int ERROR_LIMIT = 20;
   localparam int STUCK_LIMIT = 3000;
+
+  // reg_ack may rise at most this many edges after the edge that first samples reg_req high
+  localparam int REG_ACK_LIMIT = 4;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -107,6 +110,9 @@ module tmu_tb;
 
   tmu_ref_model model;
   string test_name;
+
+  // Entries per list, as the ID register gives them
+  int entries;
   real period_ns;
   longint edge_count;
   longint max_edges;
@@ -187,6 +193,14 @@ module tmu_tb;
   longint last_accept_edge;
   longint header_accepts;
   longint post_accepts;
+  bit accept_logging;
+  longint header_accept_log[$];
+  longint post_accept_log[$];
+  longint header_accept_edge;
+  longint post_accept_edge;
+  longint beat_accept_edge;
+  longint reset_ready_checks;
+  longint reg_ack_worst;
 
   // Figures over a window of edges
   longint window_from;
@@ -324,12 +338,12 @@ module tmu_tb;
     logic [31:0] expected;
     case (addr)
       ADDR_ID: begin
-        if (data !== ID_VALUE) begin
+        if (data !== {ID_TAG, 8'(entries), ID_VERSION}) begin
           bench_fail($sformatf("ID read %h", data));
         end
       end
       ADDR_STATUS: begin
-        if (data[31:4] !== 28'h0 || (model.fault_list < 0 && data[3] !== 1'b0)) begin
+        if (data[31:4] !== 28'h0 || (!model.fault_on[0] && !model.fault_on[1] && data[3] !== 1'b0)) begin
           bench_fail($sformatf("STATUS read %h has bits that nothing set", data));
         end
         if (!model.overflow && data[0] !== 1'b0) begin
@@ -358,7 +372,7 @@ module tmu_tb;
         end
       end
       ADDR_LEVELS: begin
-        if (data[31:24] !== 8'h0 || data[7:0] > ENTRIES || data[15:8] > ENTRIES || data[23:16] > 32) begin
+        if (data[31:24] !== 8'h0 || data[7:0] > entries || data[15:8] > entries || data[23:16] > 32) begin
           bench_fail($sformatf("LEVELS read %h is out of range", data));
         end
       end
@@ -373,6 +387,7 @@ module tmu_tb;
   // Sample the ports three quarters of a period after the rising edge, for the next edge
   function automatic void sample_outputs();
     longint at_edge;
+    bit ready_window;
     bit in_window;
     bit reset_acts;
     bit header_fire;
@@ -388,6 +403,10 @@ module tmu_tb;
     if (at_edge < judge_from) begin
       return;
     end
+
+    // Edge e first samples rst_n low and edge f samples it high again. Readies are low after edges e to f,
+    // the valid outputs and reg_ack after edges e+1 to f, and the unit is reset at edges e+1 to f.
+    ready_window = (rst_seen1 !== 1'b1) || (rst_seen2 !== 1'b1);
     in_window = (rst_seen2 !== 1'b1);
     reset_acts = (rst_seen1 !== 1'b1);
     ready_high_at[at_edge % 4096] = header_ready === 1'b1 || post_ready === 1'b1 || payload_in_ready === 1'b1;
@@ -396,22 +415,27 @@ module tmu_tb;
       bench_fail($sformatf("control output unknown: ready %b%b%b valid %b%b ack %b", header_ready, post_ready,
                            payload_in_ready, result_valid, payload_out_valid, reg_ack));
     end
+    if (ready_window && (header_ready !== 1'b0 || post_ready !== 1'b0 || payload_in_ready !== 1'b0)) begin
+      bench_fail($sformatf("ready high after an edge that sampled rst_n low or the one after: header %b post %b payload_in %b",
+                           header_ready, post_ready, payload_in_ready));
+    end
+    if (ready_window) begin
+      reset_ready_checks++;
+    end
 
-    // Reset and the cycle after it
+    // Reset acting
     if (in_window) begin
-      if (header_ready !== 1'b0 || post_ready !== 1'b0 || payload_in_ready !== 1'b0) begin
-        bench_fail($sformatf("ready high in reset or in the cycle after it: header %b post %b payload_in %b",
-                             header_ready, post_ready, payload_in_ready));
-      end
       if (result_valid !== 1'b0 || payload_out_valid !== 1'b0 || reg_ack !== 1'b0) begin
-        bench_fail($sformatf("output valid in reset or in the cycle after it: result %b payload_out %b reg_ack %b",
-                             result_valid, payload_out_valid, reg_ack));
+        bench_fail($sformatf("output valid in reset: result %b payload_out %b reg_ack %b", result_valid,
+                             payload_out_valid, reg_ack));
       end
       if (reset_acts) begin
-        model.reset();
+        reset_expectations();
       end
-      if (reg_state == 1) begin
-        reg_request_edge = at_edge + 1;
+
+      // A request held through reset counts from the last edge of reset
+      if (reg_state == 1 && reg_request_edge < at_edge - 1) begin
+        reg_request_edge = at_edge - 1;
       end
       result_held = 0;
       out_held = 0;
@@ -457,6 +481,7 @@ module tmu_tb;
     if (beat_fire) begin
       model.payload_in(at_edge, beat_current.data, beat_current.last);
       beat_busy = 0;
+      beat_accept_edge = at_edge;
     end
     if (header_fire || post_fire) begin
       model.accept(at_edge, header_fire, header_current.data, post_fire, post_current.data);
@@ -465,10 +490,18 @@ module tmu_tb;
     if (header_fire) begin
       header_busy = 0;
       header_accepts++;
+      header_accept_edge = at_edge;
+      if (accept_logging) begin
+        header_accept_log.push_back(at_edge);
+      end
     end
     if (post_fire) begin
       post_busy = 0;
       post_accepts++;
+      post_accept_edge = at_edge;
+      if (accept_logging) begin
+        post_accept_log.push_back(at_edge);
+      end
     end
     if (beat_fire) begin
       last_accept_edge = at_edge;
@@ -493,6 +526,9 @@ module tmu_tb;
     // Register acknowledge
     if (reg_ack === 1'b1) begin
       if (reg_state == 1 && at_edge > reg_request_edge) begin
+        if (at_edge - reg_request_edge - 1 > reg_ack_worst) begin
+          reg_ack_worst = at_edge - reg_request_edge - 1;
+        end
         if (!reg_current.write && $isunknown(reg_rdata)) begin
           bench_fail($sformatf("read of address %h returned unknown bits", reg_current.addr));
         end
@@ -507,8 +543,9 @@ module tmu_tb;
       end else begin
         bench_fail("reg_ack high with no request waiting for it");
       end
-    end else if (reg_state == 1 && at_edge - reg_request_edge >= 5) begin
-      bench_fail($sformatf("no reg_ack within four cycles of the request to address %h", reg_current.addr));
+    end else if (reg_state == 1 && at_edge - reg_request_edge > REG_ACK_LIMIT + 1) begin
+      bench_fail($sformatf("no reg_ack within %0d cycles of edge %0d, which first sampled the request to address %h",
+                           REG_ACK_LIMIT, reg_request_edge, reg_current.addr));
       reg_state = 2;
       if (!reg_current.background) begin
         foreground_data = 32'hdead_dead;
@@ -518,10 +555,18 @@ module tmu_tb;
     end
 
     if (reset_acts) begin
-      model.reset();
+      reset_expectations();
       result_held = 0;
       out_held = 0;
     end
+  endfunction
+
+  function automatic void reset_expectations();
+    model.reset();
+    expect_clear_refused = 0;
+    expect_bist_refused = 0;
+    expect_bist_done = 0;
+    expect_bist_fail = 14'h0;
   endfunction
 
   function automatic bit stimulus_empty();
@@ -585,6 +630,20 @@ module tmu_tb;
       end
     endtask
 
+    task automatic wait_quiet_results(int settle = 16);
+      int calm;
+      calm = 0;
+      while (calm < settle) begin
+        @(tick);
+        if (stimulus_empty() && model.results.size() == 0 && model.owners.size() == 0 && model.receiving == null &&
+            reg_state == 0 && reg_queue.size() == 0) begin
+          calm++;
+        end else begin
+          calm = 0;
+        end
+      end
+    endtask
+
     task automatic wait_stimulus_sent();
       while (!stimulus_empty()) begin
         @(tick);
@@ -632,8 +691,14 @@ module tmu_tb;
       logic [31:0] data;
       logic [31:0] expected;
 
+      // A slot stays owned until its stream has been read out, so held streams may still own theirs
       expected = {8'h0, 8'(model.eager_unexpected()), 8'(model.unexpected.size()), 8'(model.posted.size())};
-      check_register(ADDR_LEVELS, expected, "LEVELS");
+      reg_read(ADDR_LEVELS, data);
+      if (data[31:24] !== 8'h0 || data[15:0] !== expected[15:0] || data[23:16] < expected[23:16] ||
+          data[23:16] > expected[23:16] + model.streams.size()) begin
+        bench_fail($sformatf("LEVELS read %h, expected %h with up to %0d more slots for held streams", data, expected,
+                             model.streams.size()));
+      end
 
       reg_read(ADDR_STATUS, data);
       if (data[31:4] !== 28'h0 || data[0] !== model.overflow || data[2] !== expect_clear_refused ||
@@ -750,9 +815,13 @@ module tmu_tb;
       header_busy = 0;
       post_busy = 0;
       beat_busy = 0;
+
+      // A register request on the pins stays until its reg_ack
       reg_queue.delete();
-      reg_state = 0;
-      foreground_done = 1;
+      if (reg_state != 1) begin
+        reg_state = 0;
+        foreground_done = 1;
+      end
     endfunction
 
     function automatic void all_rates(int percent);
@@ -763,6 +832,39 @@ module tmu_tb;
       payload_out_ready_rate = percent;
     endfunction
 
+    // A step that walks every entry index once
+    function automatic int coprime(int step);
+      int a;
+      int b;
+      int t;
+      forever begin
+        a = step;
+        b = entries;
+        while (b != 0) begin
+          t = a % b;
+          a = b;
+          b = t;
+        end
+        if (a == 1) begin
+          return step;
+        end
+        step++;
+      end
+    endfunction
+
+    // Take the list size from the ID register; every fill of a list checks it afterwards
+    task automatic learn_entries();
+      logic [31:0] data;
+      reg_read(ADDR_ID, data);
+      if (data[31:16] !== ID_TAG || data[7:0] !== ID_VERSION || data[15:8] < 24 || data[15:8] > 40) begin
+        bench_fail($sformatf("ID read %h", data));
+      end else begin
+        entries = int'(data[15:8]);
+        model.entries = entries;
+      end
+      phase($sformatf("%0d entries a list", entries));
+    endtask
+
     task automatic start_run();
       rst_target = 1'b0;
       wait_cycles(6);
@@ -772,7 +874,7 @@ module tmu_tb;
       expect_bist_refused = 0;
       expect_bist_done = 0;
       expect_bist_fail = 14'h0;
-      check_register(ADDR_ID, ID_VALUE, "ID");
+      learn_entries();
       check_register(ADDR_CONTROL, 32'h0, "CONTROL");
       check_register(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL");
       check_idle_registers();
@@ -903,21 +1005,22 @@ module tmu_tb;
       phase($sformatf("%0d messages, a header and a post offered every cycle", messages));
       background_read_rate = 100;
 
-      // A hold of payload-out at the start (+out_hold) keeps its stream off the heels of the write stream
-      out_hold = 0;
+      // Hold payload-out for the first cycles, so that its stream stays behind the write stream
+      out_hold = 48;
       void'($value$plusargs("out_hold=%d", out_hold));
       payload_out_ready_rate = 0;
 
-      // Headers in order; even ones carry the payloads so that streams keep header order
+      // Headers in order. Every fourth one may carry a payload, and the budget of one beat a cycle keeps the
+      // payload-in bus full while few slots are owned at a time.
       base = soon(4);
-      budget = 40;
+      budget = 64;
       for (int k = 0; k < messages; k++) begin
         keys[k] = make_key(k * 5 + 3, range(0, 65535), range(0, 65535));
         eager = 0;
         length = range(0, 1023);
-        if (k % 2 == 0) begin
-          budget += 2;
-          beats = range(1, 16);
+        if (k % 4 == 0) begin
+          budget += 4;
+          beats = range(4, 16);
           if (budget >= beats) begin
             eager = 1;
             length = range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES);
@@ -1040,7 +1143,7 @@ module tmu_tb;
       measure_case(header_worst, post_worst);
 
       phase("returns from full lists");
-      fill_unexpected(ENTRIES, 700, 1'b0);
+      fill_unexpected(entries, 700, 1'b0);
       model.header_latency_max = 0;
       model.post_latency_max = 0;
       send_header(make_header(make_key(701, 0, 0), 1'b0, 0));
@@ -1049,7 +1152,7 @@ module tmu_tb;
       measure_case(header_worst, post_worst);
       drain_lists();
       clear_overflow_when_quiet();
-      fill_posted(ENTRIES, 710);
+      fill_posted(entries, 710);
       model.header_latency_max = 0;
       model.post_latency_max = 0;
       send_post(make_post(make_key(711, 0, 0), 16'hffff, 1'b0));
@@ -1183,48 +1286,48 @@ module tmu_tb;
       drain_lists();
 
       phase("DR-4: back-to-back misses into the last free unexpected entry");
-      fill_unexpected(ENTRIES - 1, 20, 1'b0);
+      fill_unexpected(entries - 1, 20, 1'b0);
       kinds_before = model.kind_count;
       at = soon(2);
       send_header(make_header(make_key(21, 0, 1), 1'b0, 0), at);
       send_header(make_header(make_key(21, 0, 2), 1'b0, 0), at + 1);
       wait_quiet();
-      require(kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 1 && model.unexpected.size() == ENTRIES,
+      require(kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 1 && model.unexpected.size() == entries,
               "first miss inserted, second returned");
       check_idle_registers();
       drain_lists();
       clear_overflow_when_quiet();
 
       phase("DR-4: back-to-back misses into the last free posted entry");
-      fill_posted(ENTRIES - 1, 22);
+      fill_posted(entries - 1, 22);
       kinds_before = model.kind_count;
       at = soon(2);
       send_post(make_post(make_key(23, 0, 1), 16'hffff, 1'b0), at);
       send_post(make_post(make_key(23, 0, 2), 16'hffff, 1'b0), at + 1);
       wait_quiet();
-      require(kind_total(KIND_POST_FULL) == kinds_before[KIND_POST_FULL] + 1 && model.posted.size() == ENTRIES,
+      require(kind_total(KIND_POST_FULL) == kinds_before[KIND_POST_FULL] + 1 && model.posted.size() == entries,
               "first post inserted, second returned");
       check_idle_registers();
       drain_lists();
       clear_overflow_when_quiet();
 
       phase("DR-4: a miss in the cycle after the last unexpected entry is claimed");
-      fill_unexpected(ENTRIES, 24, 1'b0);
+      fill_unexpected(entries, 24, 1'b0);
       at = soon(2);
       send_post(make_post(make_key(24, 0, 17), 16'hffff, 1'b0), at);
       send_header(make_header(make_key(25, 0, 0), 1'b0, 0), at + 1);
       wait_quiet();
-      require(!model.overflow && model.unexpected.size() == ENTRIES, "miss inserted into the freed entry");
+      require(!model.overflow && model.unexpected.size() == entries, "miss inserted into the freed entry");
       check_idle_registers();
       drain_lists();
 
       phase("DR-4: a miss in the cycle after the last posted entry is claimed");
-      fill_posted(ENTRIES, 26);
+      fill_posted(entries, 26);
       at = soon(2);
       send_header(make_header(make_key(26, 0, 9), 1'b1, 70), at);
       send_post(make_post(make_key(27, 0, 0), 16'hffff, 1'b0), at + 1);
       wait_quiet();
-      require(!model.overflow && model.posted.size() == ENTRIES, "post inserted into the freed entry");
+      require(!model.overflow && model.posted.size() == entries, "post inserted into the freed entry");
       check_idle_registers();
 
       phase("a full posted list: a header claims and the post of its edge misses");
@@ -1239,13 +1342,11 @@ module tmu_tb;
       end
 
       phase("age order scattered over the posted entries");
-      for (int round = 0; round < 3; round++) begin
-        age_order(LIST_POSTED, 600 + 2 * round);
-      end
+      age_order(LIST_POSTED, 600);
       phase("age order scattered over the unexpected entries");
-      for (int round = 0; round < 3; round++) begin
-        age_order(LIST_UNEXPECTED, 610 + 2 * round);
-      end
+      age_order(LIST_UNEXPECTED, 610);
+      age_pairs(LIST_POSTED, 620);
+      age_pairs(LIST_UNEXPECTED, 630);
 
       phase("mixed traffic from a small key space");
       for (int i = 0; i < 300; i++) begin
@@ -1264,6 +1365,121 @@ module tmu_tb;
       finish_run();
     endtask
 
+    // Every ordered pair of entry indices as the only two hits of a search, with the younger one just inserted.
+    // The walk over the free index follows an Euler circuit of the complete directed graph on the indices.
+    task automatic age_pairs(int list, int context_id);
+      logic [47:0] key_at[];
+      int index_of[];
+      int circuit[$];
+      int stack[$];
+      int used[];
+      int v;
+      int u;
+      int steps;
+      longint base;
+      int mismatched;
+
+      key_at = new[entries];
+      index_of = new[entries];
+      used = new[entries];
+
+      // Learn the index that each insert takes in an empty list
+      model.log_taken = 1;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < entries; i++) begin
+          if (list == LIST_POSTED) begin
+            send_post(make_post(make_key(context_id, 0, i), 16'hffff, 1'b0));
+          end else begin
+            send_header(make_header(make_key(context_id, 0, i), 1'b0, 0));
+          end
+        end
+        wait_quiet();
+        if (pass == 1) begin
+          break;
+        end
+        model.taken_log.delete();
+        for (int i = 0; i < entries; i++) begin
+          if (list == LIST_POSTED) begin
+            send_header(make_header(make_key(context_id, 0, i), 1'b0, 0));
+          end else begin
+            send_post(make_post(make_key(context_id, 0, i), 16'hffff, 1'b0));
+          end
+        end
+        wait_quiet();
+        require(model.taken_log.size() == entries, "every entry claimed once");
+        foreach (model.taken_log[i]) begin
+          index_of[i] = model.taken_log[i].index;
+          key_at[index_of[i]] = make_key(context_id, 0, i);
+        end
+      end
+
+      // Build the circuit
+      for (int i = 0; i < entries; i++) begin
+        used[i] = 0;
+      end
+      stack.push_back(index_of[0]);
+      while (stack.size() != 0) begin
+        v = stack[stack.size() - 1];
+        if (used[v] < entries - 1) begin
+          u = (v + 1 + used[v]) % entries;
+          used[v]++;
+          stack.push_back(u);
+        end else begin
+          circuit.push_front(v);
+          void'(stack.pop_back());
+        end
+      end
+      steps = circuit.size() - 1;
+      phase($sformatf("%0d pairs of %0s entries, each searched as the only two hits", steps,
+                      list == LIST_POSTED ? "posted" : "unexpected"));
+
+      // Free the first index, then insert a copy of the next key and claim the older of the two. The search
+      // follows the insert in the next cycle on the first walk and one cycle later on the second, so that an
+      // age bit that goes wrong after its write is also seen.
+      for (int gap = 1; gap <= 2; gap++) begin
+        model.taken_log.delete();
+        base = soon(2);
+        if (list == LIST_POSTED) begin
+          send_header(make_header(key_at[circuit[0]], 1'b0, 0), base);
+        end else begin
+          send_post(make_post(key_at[circuit[0]], 16'hffff, 1'b0), base);
+        end
+        for (int k = 0; k < steps; k++) begin
+          if (list == LIST_POSTED) begin
+            send_post(make_post(key_at[circuit[k + 1]], 16'hffff, 1'b0), base + 2 + (gap + 1) * k);
+            send_header(make_header(key_at[circuit[k + 1]], 1'b0, 0), base + 2 + gap + (gap + 1) * k);
+          end else begin
+            send_header(make_header(key_at[circuit[k + 1]], 1'b0, 0), base + 2 + (gap + 1) * k);
+            send_post(make_post(key_at[circuit[k + 1]], 16'hffff, 1'b0), base + 2 + gap + (gap + 1) * k);
+          end
+          key_at[circuit[k]] = key_at[circuit[k + 1]];
+        end
+        wait_quiet();
+        mismatched = 0;
+        if (model.taken_log.size() != steps + 1) begin
+          bench_fail($sformatf("age pairs: %0d results, expected %0d", model.taken_log.size(), steps + 1));
+        end else begin
+          for (int k = 0; k <= steps; k++) begin
+            if (model.taken_log[k].index != circuit[k]) begin
+              mismatched++;
+            end
+          end
+        end
+        require(mismatched == 0, "every claim took the older entry at the planned index");
+
+        // Fill the freed index with a new key, so that the second walk starts from a full list
+        key_at[circuit[steps]] = make_key(context_id + 1, 0, gap);
+        if (list == LIST_POSTED) begin
+          send_post(make_post(key_at[circuit[steps]], 16'hffff, 1'b0));
+        end else begin
+          send_header(make_header(key_at[circuit[steps]], 1'b0, 0));
+        end
+        wait_quiet();
+      end
+      model.log_taken = 0;
+      drain_lists();
+    endtask
+
     // Ages scattered over the entry indices, then every entry claimed in age order
     task automatic age_order(int list, int context_id);
       int order[$];
@@ -1271,7 +1487,7 @@ module tmu_tb;
       logic [47:0] common;
 
       common = make_key(context_id + 1, 7, 7);
-      for (int i = 0; i < ENTRIES; i++) begin
+      for (int i = 0; i < entries; i++) begin
         order.push_back(i);
         if (list == LIST_POSTED) begin
           send_post(make_post(make_key(context_id, 0, i), 16'hffff, 1'b0));
@@ -1282,7 +1498,7 @@ module tmu_tb;
       wait_quiet();
 
       // Free one entry at a time in a random order and refill it with the common key
-      for (int i = ENTRIES - 1; i >= 0; i--) begin
+      for (int i = entries - 1; i >= 0; i--) begin
         pick = range(0, i);
         if (list == LIST_POSTED) begin
           send_header(make_header(make_key(context_id, 0, order[pick]), 1'b0, 0), soon(2));
@@ -1295,11 +1511,11 @@ module tmu_tb;
         wait_quiet(4);
       end
       wait_quiet();
-      require(!model.overflow && (list == LIST_POSTED ? model.posted.size() : model.unexpected.size()) == ENTRIES,
+      require(!model.overflow && (list == LIST_POSTED ? model.posted.size() : model.unexpected.size()) == entries,
               "list refilled with one key");
 
       // Claim them all; the model checks that each claim takes the oldest
-      for (int i = 0; i < ENTRIES; i++) begin
+      for (int i = 0; i < entries; i++) begin
         if (list == LIST_POSTED) begin
           send_header(make_header(common, 1'b0, 0));
         end else begin
@@ -1324,7 +1540,7 @@ module tmu_tb;
       start_run();
 
       phase("DR-1: unexpected list full, then a header, a post and a header of one key");
-      fill_unexpected(ENTRIES, 40, 1'b0);
+      fill_unexpected(entries, 40, 1'b0);
       kinds_before = model.kind_count;
       header = make_header(make_key(41, 5, 5), 1'b0, 0);
       returned_headers.push_back(header);
@@ -1374,7 +1590,7 @@ module tmu_tb;
       check_idle_registers();
       send_header(make_header(make_key(43, 0, 1), 1'b0, 0));
       wait_quiet();
-      require(model.overflow && model.unexpected.size() == ENTRIES - 2, "refused clear left overflow set");
+      require(model.overflow && model.unexpected.size() == entries - 2, "refused clear left overflow set");
 
       phase("overflow clear written while commands wait behind the readies");
       header_stall_seen = 0;
@@ -1407,7 +1623,7 @@ module tmu_tb;
       drain_lists();
 
       phase("DR-1: posted list full, then a post, a header and a post of one key");
-      fill_posted(ENTRIES, 50);
+      fill_posted(entries, 50);
       kinds_before = model.kind_count;
       send_post(make_post(make_key(51, 5, 5), 16'hffff, 1'b0));
       wait_quiet();
@@ -1459,7 +1675,290 @@ module tmu_tb;
       if (model.overflow) begin
         clear_overflow_when_quiet();
       end
+
+      protocol_cases();
       finish_run();
+    endtask
+
+    // Counterexamples of the protocol models and the overflow rules that they settled
+
+    function automatic bit accepted_at(longint accept_log[$], longint at_edge);
+      foreach (accept_log[i]) begin
+        if (accept_log[i] == at_edge) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function automatic bit kinds_added(int previous[KINDS], int header_match, int post_match, int pair_match,
+                                       int header_full, int post_full);
+      return kind_total(KIND_HEADER_MATCH) == previous[KIND_HEADER_MATCH] + header_match &&
+             kind_total(KIND_POST_MATCH) == previous[KIND_POST_MATCH] + post_match &&
+             kind_total(KIND_PAIR_MATCH) == previous[KIND_PAIR_MATCH] + pair_match &&
+             kind_total(KIND_HEADER_FULL) == previous[KIND_HEADER_FULL] + header_full &&
+             kind_total(KIND_POST_FULL) == previous[KIND_POST_FULL] + post_full;
+    endfunction
+
+    // Eager headers of 32 bytes that match nothing: context 1, source 2, tags 1 up
+    task automatic fill_eager(int count);
+      for (int tag = 1; tag <= count; tag++) begin
+        send_header(make_header(make_key(1, 2, tag), 1'b1, 32));
+      end
+      wait_quiet();
+    endtask
+
+    task automatic leave_overflow();
+      wait_quiet();
+      drain_lists();
+      clear_status_when_quiet();
+      if (model.overflow) begin
+        clear_overflow_when_quiet();
+      end
+    endtask
+
+    task automatic protocol_cases();
+      logic [47:0] key_a;
+      logic [47:0] key_b;
+      logic [127:0] header;
+      longint at;
+      longint taken;
+      int kinds_before[KINDS];
+      logic [31:0] data;
+
+      key_a = make_key(1, 1, 7);
+      key_b = make_key(3, 4, 5);
+      accept_logging = 1;
+
+      phase("pair check in the cycle after a return by the slot limit");
+      fill_eager(30);
+      kinds_before = model.kind_count;
+      header_accept_log.delete();
+      post_accept_log.delete();
+      at = soon(2);
+      send_header(make_header(make_key(1, 2, 31), 1'b1, 32), at);
+      send_header(make_header(key_a, 1'b1, 32), at + 1);
+      send_header(make_header(key_a, 1'b0, 0), at + 2);
+      send_post(make_post(key_a, 16'hffff, 1'b0), at + 2);
+      wait_quiet();
+      require(accepted_at(header_accept_log, at) && accepted_at(header_accept_log, at + 1) &&
+              accepted_at(header_accept_log, at + 2) && accepted_at(post_accept_log, at + 2),
+              "31st fill, H1, then H2 with P3 at consecutive edges");
+      require(model.eager_limit_returns > 0 && kinds_added(kinds_before, 0, 0, 0, 2, 1) && model.posted.size() == 0,
+              "H1 and H2 returned, P3 returned");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("overflow clear written while a pair waits for a slot");
+      fill_eager(31);
+      check_idle_registers();
+      kinds_before = model.kind_count;
+      // Take a payload longer than the output and prefetch registers, so that H1's slot stays owned
+      payload_out_ready_rate = 0;
+      send_header(make_header(key_a, 1'b1, 512));
+      wait_quiet_results();
+      require(model.overflow && model.streams.size() == 1, "H1 returned with its stream held");
+      at = soon(2);
+      send_header(make_header(key_a, 1'b1, 32), at);
+      send_post(make_post(key_a, 16'hffff, 1'b0), at);
+      wait_cycles(20);
+      require(model.results.size() == 2 && result_valid !== 1'b1, "H2 and P3 wait for a slot with no result out");
+      taken = model.results_taken;
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      expect_clear_refused = 1;
+      reg_read(ADDR_STATUS, data);
+      if (data[2:0] !== 3'b101) begin
+        bench_fail($sformatf("STATUS read %h after the refused clear, expected overflow and clear_refused", data));
+      end
+      require(model.results_taken == taken, "no result while the pair waits");
+      payload_out_ready_rate = 100;
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 0, 2, 1), "H2 and P3 returned after the refused clear");
+      check_idle_registers();
+
+      phase("overflow clear written while only a payload stream is held");
+      clear_status_when_quiet();
+      payload_out_ready_rate = 0;
+      send_header(make_header(make_key(1, 1, 8), 1'b1, 512));
+      wait_quiet_results();
+      require(model.streams.size() == 1 && model.owners.size() == 0 && model.receiving == null,
+              "a returned eager header whose stream is held");
+      reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      model.clear_overflow();
+      send_post(make_post(make_key(1, 1, 9), 16'hffff, 1'b0));
+      wait_quiet_results();
+      check_idle_registers();
+      require(model.posted.size() == 1, "clear honoured beside the stream, the next miss inserted");
+      payload_out_ready_rate = 100;
+      leave_overflow();
+
+      phase("overflow is sticky: header, post and header of one key");
+      fill_eager(31);
+      kinds_before = model.kind_count;
+      send_header(make_header(key_a, 1'b1, 32));
+      wait_quiet();
+      send_post(make_post(key_a, 16'hffff, 1'b0));
+      wait_quiet();
+      send_header(make_header(key_a, 1'b0, 0));
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 0, 2, 1) && model.posted.size() == 0, "H1, P2 and H3 all returned");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("the 31-slot rule with receives already posted");
+      send_post(make_post(key_a, 16'hffff, 1'b0));
+      send_post(make_post(key_a, 16'hffff, 1'b0));
+      wait_quiet();
+      kinds_before = model.kind_count;
+      fill_eager(32);
+      require(kinds_added(kinds_before, 0, 0, 0, 1, 0) && model.eager_limit_returns > 0, "32nd eager header returned");
+      send_header(make_header(key_a, 1'b1, 64));
+      wait_quiet();
+      for (int i = 0; i < 4; i++) begin
+        send_header(make_header(make_key(1, 3, i), 1'b1, 100));
+      end
+      send_header(make_header(key_a, 1'b1, 300));
+      wait_quiet();
+      require(kinds_added(kinds_before, 2, 0, 0, 5, 0) && model.posted.size() == 0,
+              "both receives claimed in overflow, misses returned");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("free entry from the registered valid bits");
+      quiet_reset();
+      model.log_taken = 1;
+      model.taken_log.delete();
+      at = soon(2);
+      send_header(make_header(key_b, 1'b0, 0), at);
+      send_header(make_header(key_b, 1'b1, 64), at + 1);
+      wait_quiet();
+      check_idle_registers();
+      require(model.unexpected.size() == 2, "two messages held");
+      send_post(make_post(key_b, 16'hffff, 1'b0));
+      send_post(make_post(key_b, 16'hffff, 1'b0));
+      wait_quiet();
+      require(model.taken_log.size() == 2 && model.taken_log[0].kind == KIND_POST_MATCH &&
+              model.taken_log[0].entry_seq == 0 && model.taken_log[1].kind == KIND_POST_MATCH &&
+              model.taken_log[1].entry_seq == 1 && model.taken_log[0].index != model.taken_log[1].index,
+              "first and second message claimed in order from two entries");
+      model.log_taken = 0;
+
+      phase("a return acts from the next cycle: the post beside a returned header is inserted");
+      fill_unexpected(entries, 200, 1'b0);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(201, 0, 0), 1'b0, 0), at);
+      send_post(make_post(make_key(202, 0, 0), 16'hffff, 1'b0), at);
+      send_post(make_post(make_key(203, 0, 0), 16'hffff, 1'b0), at + 1);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 0, 1, 1) && model.posted.size() == 1, "post of the return's edge inserted");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("a return acts from the next cycle: the header beside a returned post is inserted");
+      fill_posted(entries, 204);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(205, 0, 0), 1'b0, 0), at);
+      send_post(make_post(make_key(206, 0, 0), 16'hffff, 1'b0), at);
+      send_header(make_header(make_key(207, 0, 0), 1'b0, 0), at + 1);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 0, 1, 1) && model.unexpected.size() == 1,
+              "header of the return's edge inserted");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("a pair wins over a return for a full list and for the slot limit");
+      fill_unexpected(entries, 208, 1'b0);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(209, 0, 0), 1'b1, 40), at);
+      send_post(make_post(make_key(209, 0, 0), 16'hffff, 1'b0), at);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 1, 0, 0) && !model.overflow, "pair against a full unexpected list");
+      drain_lists();
+      fill_eager(31);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(210, 0, 0), 1'b1, 40), at);
+      send_post(make_post(make_key(210, 0, 0), 16'h0000, 1'b1), at);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 0, 1, 0, 0) && !model.overflow, "pair against the slot limit");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("full lists and kept slots judged at the start of the cycle");
+      fill_unexpected(entries, 211, 1'b0);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(212, 0, 0), 1'b0, 0), at);
+      send_post(make_post(make_key(211, 0, 4), 16'hffff, 1'b0), at);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 1, 0, 1, 0), "claim of the cycle makes no room for its header");
+      leave_overflow();
+      fill_eager(31);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_post(make_post(make_key(1, 2, 5), 16'hffff, 1'b0), at);
+      send_header(make_header(make_key(213, 0, 0), 1'b1, 70), at + 1);
+      wait_quiet();
+      require(kinds_added(kinds_before, 0, 1, 0, 0, 0) && model.eager_unexpected() == 31,
+              "slot freed by a claim taken by the eager miss of the next cycle");
+      check_idle_registers();
+      leave_overflow();
+
+      phase("length errors are not searched and never set overflow");
+      fill_unexpected(entries, 214, 1'b0);
+      kinds_before = model.kind_count;
+      at = soon(2);
+      send_header(make_header(make_key(215, 0, 0), 1'b1, 0), at);
+      send_post(make_post(make_key(215, 0, 0), 16'hffff, 1'b0), at);
+      send_header(make_header(make_key(215, 0, 1), 1'b1, 700), at + 1);
+      wait_quiet();
+      require(!model.overflow && model.posted.size() == 1 &&
+              kind_total(KIND_HEADER_LENGTH) == kinds_before[KIND_HEADER_LENGTH] + 2,
+              "length errors against a full list leave overflow clear and take no part in the pair check");
+      check_idle_registers();
+      send_header(make_header(make_key(216, 0, 0), 1'b0, 0));
+      wait_quiet();
+      send_header(make_header(make_key(215, 0, 0), 1'b1, 0));
+      wait_quiet();
+      require(model.overflow && model.posted.size() == 1 &&
+              kind_total(KIND_HEADER_LENGTH) == kinds_before[KIND_HEADER_LENGTH] + 3,
+              "length error returned as such in overflow");
+      leave_overflow();
+
+      phase("returned headers sent again after new posts of the other stream");
+      fill_unexpected(entries, 217, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        send_header(make_header(make_key(218, 0, i), 1'b0, 0));
+      end
+      wait_quiet();
+      require(model.overflow, "three headers returned");
+      clear_overflow_when_quiet();
+      for (int i = 0; i < 3; i++) begin
+        send_header(make_header(make_key(218, 0, i), 1'b0, 0));
+      end
+      wait_quiet();
+      require(model.overflow, "returned headers sent again first are returned again");
+      clear_overflow_when_quiet();
+      kinds_before = model.kind_count;
+      for (int i = 0; i < 3; i++) begin
+        send_post(make_post(make_key(217, 0, i), 16'hffff, 1'b0));
+      end
+      wait_quiet();
+      for (int i = 0; i < 3; i++) begin
+        send_header(make_header(make_key(218, 0, i), 1'b0, 0));
+      end
+      wait_quiet();
+      for (int i = 0; i < 3; i++) begin
+        send_post(make_post(make_key(218, 0, i), 16'h0000, 1'b1));
+      end
+      wait_quiet();
+      require(!model.overflow && kinds_added(kinds_before, 0, 6, 0, 0, 0),
+              "returned headers inserted once posts drained the list");
+      leave_overflow();
+      accept_logging = 0;
     endtask
 
     // DR-3: a write payload and one-beat read streams meeting in one bank
@@ -1476,117 +1975,168 @@ module tmu_tb;
       expect_bist_fail = 14'h0;
     endtask
 
-    task automatic bank_meeting(int beats_a, int delay, int first, int second, bit probe, output int slots[18]);
-      logic [47:0] keys[18];
-      longint at;
-      int order[$];
-
-      quiet_reset();
-      model.log_taken = 1;
-      model.taken_log.delete();
-      for (int i = 0; i < 18; i++) begin
-        keys[i] = make_key(70 + i, i, i);
-      end
-      for (int i = 0; i < 16; i++) begin
-        send_header(make_header(keys[i], 1'b1, BEAT_BYTES));
-      end
-      push_header(make_header(keys[16], 1'b1, beats_a * BEAT_BYTES), 0);
-      push_header(make_header(keys[17], 1'b1, 2 * BEAT_BYTES), 0);
-      wait_stimulus_sent();
-      wait_cycles(10);
-
-      if (probe) begin
-        push_beats(beats_a, 0);
-        push_beats(2, 0);
-        wait_quiet();
-        for (int i = 0; i < 18; i++) begin
-          order.push_back(i);
-        end
-      end else begin
-        at = soon(8);
-        send_post(make_post(keys[first], 16'hffff, 1'b0), at);
-        send_post(make_post(keys[second], 16'hffff, 1'b0), at + 1);
-        push_beats(beats_a, at + delay);
-        push_beats(2, at + delay + beats_a);
-        meeting_stalls = payload_in_stalls;
-        wait_quiet();
-        meeting_stalls = payload_in_stalls - meeting_stalls;
-        order.push_back(first);
-        order.push_back(second);
-        for (int i = 0; i < 18; i++) begin
-          if (i != first && i != second) begin
-            order.push_back(i);
-          end
-        end
-      end
-      foreach (order[i]) begin
-        if (i >= 2 || probe) begin
-          send_post(make_post(keys[order[i]], 16'hffff, 1'b0));
-        end
+    // Thirty eager messages, a matched header whose long stream holds slot 30 against payload_out_ready, and
+    // one more message, so that the messages keep every slot but that one.
+    task automatic bank_fill(int beats[32], logic [47:0] keys[32]);
+      wait_quiet();
+      send_post(make_post(keys[31], 16'hffff, 1'b0));
+      for (int i = 0; i < 30; i++) begin
+        send_header(make_header(keys[i], 1'b1, beats[i] * BEAT_BYTES));
       end
       wait_quiet();
-      for (int i = 0; i < 18; i++) begin
-        slots[i] = -1;
-      end
-      if (model.taken_log.size() != 18) begin
-        bench_fail($sformatf("bank meeting case took %0d results, expected 18", model.taken_log.size()));
-      end else begin
-        foreach (order[i]) begin
-          slots[order[i]] = model.taken_log[i].slot;
-        end
-      end
-      model.log_taken = 0;
+      payload_out_ready_rate = 0;
+      send_header(make_header(keys[31], 1'b1, 16 * BEAT_BYTES));
+      wait_quiet_results();
+      send_header(make_header(keys[30], 1'b1, beats[30] * BEAT_BYTES));
+      wait_quiet_results();
+      payload_out_ready_rate = 100;
+      wait_quiet();
     endtask
 
+    // DR-3 at the ports: the last beat of payload A, the one-beat payload B and the first beat of payload C all
+    // fall on bank 7 while three read streams in a row use bank 7. Payload B's own stream follows those reads.
     task automatic run_bank_meeting();
-      int probe_slots[18];
-      int slots[18];
-      int bank;
+      logic [47:0] keys[32];
+      logic [47:0] key_a;
+      logic [47:0] key_b;
+      logic [47:0] key_c;
+      int beats[32];
+      int slot[32];
+      int sevens[$];
+      int message_a;
+      int message_b;
+      int message_c;
+      int read_1;
+      int read_2;
+      int read_3;
       int beats_a;
-      int first;
-      int second;
-      int held_back;
+      int beats_read_1;
+      int filler;
+      bit matched;
+      longint at;
+      longint stalls;
+      int stalled_offsets;
+      bit slots_right;
 
-      held_back = 0;
-      bank_meeting(2, 0, 0, 0, 1'b1, probe_slots);
-      bank = probe_slots[17] % 8;
-      beats_a = ((bank - probe_slots[16]) % 8 + 8) % 8 + 1;
-      if (beats_a == 1) begin
-        beats_a = 9;
+      for (int i = 0; i < 32; i++) begin
+        keys[i] = make_key(70 + i, i, i);
+        beats[i] = 1;
       end
-      first = -1;
-      second = -1;
-      for (int i = 0; i < 16; i++) begin
-        if (probe_slots[i] >= 0 && probe_slots[i] % 8 == bank) begin
-          if (first < 0) begin
-            first = i;
-          end else if (second < 0) begin
-            second = i;
-          end
-        end
+
+      // Learn the slot of each message from the claims
+      quiet_reset();
+      bank_fill(beats, keys);
+      model.log_taken = 1;
+      model.taken_log.delete();
+      for (int i = 0; i <= 30; i++) begin
+        send_post(make_post(keys[i], 16'hffff, 1'b0));
       end
-      $display("bank meeting: A in slot %0d with %0d beats, B in slot %0d, read streams from slots %0d and %0d, bank %0d",
-               probe_slots[16], beats_a, probe_slots[17], first >= 0 ? probe_slots[first] : -1,
-               second >= 0 ? probe_slots[second] : -1, bank);
-      require(first >= 0 && second >= 0, "two one-beat messages in the bank of B's first beat");
-      if (first < 0 || second < 0) begin
+      wait_quiet();
+      model.log_taken = 0;
+      if (model.taken_log.size() != 31) begin
+        bench_fail("bank meeting probe: every message claimed once");
         return;
       end
-      for (int delay = 0; delay <= 14; delay++) begin
-        bank_meeting(beats_a, delay, first, second, 1'b0, slots);
-        $display("bank meeting: payload A %0d cycles after the first read stream, payload-in held back %0d cycles", delay,
-                 meeting_stalls);
-        if (meeting_stalls > 0) begin
-          held_back++;
+      for (int i = 0; i <= 30; i++) begin
+        slot[i] = model.taken_log[i].slot;
+        if (slot[i] % 8 == 7) begin
+          sevens.push_back(i);
         end
-        for (int i = 0; i < 18; i++) begin
-          if (slots[i] != probe_slots[i]) begin
-            bench_fail($sformatf("bank meeting replay put message %0d in slot %0d, the probe in %0d", i, slots[i],
-                                 probe_slots[i]));
-            break;
+      end
+
+      // Free slots are taken lowest first: A below B and C, and B and C the lowest two on bank 7
+      sevens.sort() with (slot[item]);
+      message_a = 0;
+      for (int i = 1; i <= 30; i++) begin
+        if (slot[i] < slot[message_a]) begin
+          message_a = i;
+        end
+      end
+      // The first read walks all eight banks, so that B's stream is queued before the reads reach bank 7
+      read_1 = -1;
+      for (int i = 0; i <= 30; i++) begin
+        if (slot[i] % 8 == 0 && i != message_a) begin
+          read_1 = i;
+        end
+      end
+      if (sevens.size() < 4 || read_1 < 0 || slot[message_a] >= slot[sevens[0]]) begin
+        bench_fail("bank meeting probe: slots do not give the case");
+        return;
+      end
+      message_b = sevens[0];
+      message_c = sevens[1];
+      read_2 = sevens[2];
+      read_3 = sevens[3];
+      beats_a = (7 - slot[message_a]) % 8 + 1;
+      beats_read_1 = 8;
+      beats[read_1] = beats_read_1;
+      key_a = make_key(90, 1, 1);
+      key_b = make_key(90, 2, 2);
+      key_c = make_key(90, 3, 3);
+      $display("bank meeting: A in slot %0d with %0d beats, B in slot %0d, C in slot %0d, reads from slots %0d, %0d and %0d",
+               slot[message_a], beats_a, slot[message_b], slot[message_c], slot[read_1], slot[read_2], slot[read_3]);
+
+      // With every header taken well ahead, a held-back beat can only mean two beats waiting. With B matched
+      // after the reads, its stream reads bank 7 right behind them while its beat may still wait.
+      // The third pass gives one filler message a second beat, which moves every later beat to the other
+      // holding place.
+      filler = 0;
+      while (filler == message_a || filler == message_b || filler == message_c || filler == read_1 || filler == read_2 ||
+             filler == read_3) begin
+        filler++;
+      end
+      stalled_offsets = 0;
+      for (int pass = 0; pass < 3; pass++) begin
+        matched = pass > 0;
+        beats[filler] = pass == 2 ? 2 : 1;
+        for (int offset = -2; offset <= 14; offset++) begin
+          quiet_reset();
+          bank_fill(beats, keys);
+          if (matched) begin
+            send_post(make_post(key_b, 16'hffff, 1'b0));
+          end
+          send_post(make_post(keys[message_a], 16'hffff, 1'b0));
+          send_post(make_post(keys[message_b], 16'hffff, 1'b0));
+          send_post(make_post(keys[message_c], 16'hffff, 1'b0));
+          wait_quiet();
+
+          model.log_taken = 1;
+          model.taken_log.delete();
+          at = soon(24);
+          push_header(make_header(key_a, 1'b1, beats_a * BEAT_BYTES), at - 20);
+          push_header(make_header(key_b, 1'b1, BEAT_BYTES), matched ? at + 3 : at - 19);
+          push_header(make_header(key_c, 1'b1, 4 * BEAT_BYTES), matched ? at + 4 : at - 18);
+          send_post(make_post(keys[read_1], 16'hffff, 1'b0), at);
+          send_post(make_post(keys[read_2], 16'hffff, 1'b0), at + 1);
+          send_post(make_post(keys[read_3], 16'hffff, 1'b0), at + 2);
+          push_beats(beats_a, at + offset);
+          push_beats(1, at + offset + beats_a);
+          push_beats(4, at + offset + beats_a + 1);
+          stalls = payload_in_stalls;
+          wait_quiet();
+          stalls = payload_in_stalls - stalls;
+          if (!matched) begin
+            send_post(make_post(key_b, 16'hffff, 1'b0));
+          end
+          send_post(make_post(key_a, 16'hffff, 1'b0));
+          send_post(make_post(key_c, 16'hffff, 1'b0));
+          wait_quiet();
+          model.log_taken = 0;
+
+          // Results: three reads, then B, A and C in the order of their claims
+          slots_right = model.taken_log.size() == 6 && model.taken_log[0].slot == slot[read_1] &&
+                        model.taken_log[1].slot == slot[read_2] && model.taken_log[2].slot == slot[read_3] &&
+                        model.taken_log[3].slot == slot[message_b] && model.taken_log[4].slot == slot[message_a] &&
+                        model.taken_log[5].slot == slot[message_c];
+          require(slots_right, $sformatf("bank meeting at offset %0d: every payload in its planned slot", offset));
+          $display("bank meeting pass %0d: B %0s, payload A %0d cycles after the first read's post, payload-in held back %0d cycles",
+                   pass, matched ? "matched after the reads" : "waiting", offset, stalls);
+          if (stalls > 0 && !matched) begin
+            stalled_offsets++;
           end
         end
       end
+      require(stalled_offsets > 0, "payload_in_ready dropped with a beat waiting in some bank meeting");
     endtask
 
     // Payload lengths that disagree with their headers, and the eager buffer
@@ -1702,16 +2252,16 @@ module tmu_tb;
       double_hits(7, 80, 0, 40);
 
       phase("DR-6: sixteen double hits, two results every cycle, result_ready low");
-      double_hits(ENTRIES / 2, 82, 0, 60);
+      double_hits(entries / 2, 82, 0, 60);
       require(header_stall_seen && post_stall_seen, "both inputs stall");
 
       phase("double hits with result_ready at random");
       for (int round = 0; round < 3; round++) begin
-        double_hits(ENTRIES, 84 + 2 * round, 30 + 20 * round, 0);
+        double_hits(entries, 84 + 2 * round, 30 + 20 * round, 0);
       end
 
       phase("double hits with the result port always ready");
-      double_hits(ENTRIES, 90, 100, 0);
+      double_hits(entries, 90, 100, 0);
 
       phase("DR-5: random valid and ready patterns on every port");
       for (int round = 0; round < 4; round++) begin
@@ -1729,39 +2279,59 @@ module tmu_tb;
 
     // Memory BIST
 
-    // Macro named by +sram_fault, as numbered in BIST_STATUS.fail; -1 without a fault
-    function automatic int faulty_macro();
-      string fault;
-      string patterns[3];
-      int base[3];
-      int number;
-      patterns[0] = "u_eager_buffer.gen_bank[";
-      patterns[1] = "u_posted_desc.gen_macro[";
-      patterns[2] = "u_unexpected_desc.gen_macro[";
-      base[0] = 0;
-      base[1] = 8;
-      base[2] = 11;
-      if (!$value$plusargs("sram_fault=%s", fault)) begin
-        return -1;
+    // Hierarchical name of each macro, numbered as in BIST_STATUS.fail
+    function automatic string macro_path(int macro);
+      if (macro < 8) begin
+        return $sformatf("tmu_tb.dut.u_eager_buffer.gen_bank[%0d].u_collar.u_sram.u_macro", macro);
+      end else if (macro < 11) begin
+        return $sformatf("tmu_tb.dut.u_posted_desc.gen_macro%s[%0d].u_collar.u_rf.u_macro", entries > 32 ? "_64x64" : "",
+                         macro - 8);
       end
-      for (int kind = 0; kind < 3; kind++) begin
-        for (int i = 0; i + patterns[kind].len() < fault.len(); i++) begin
-          if (fault.substr(i, i + patterns[kind].len() - 1) == patterns[kind]) begin
-            number = int'(fault.getc(i + patterns[kind].len())) - 48;
-            if (number >= 0 && number < (kind == 0 ? 8 : 3)) begin
-              return base[kind] + number;
-            end
+      return $sformatf("tmu_tb.dut.u_unexpected_desc.gen_macro%s[%0d].u_collar.u_rf.u_macro", entries > 32 ? "_64x64" : "",
+                       macro - 11);
+    endfunction
+
+    // Macros whose name holds the text of +sram_fault, as the macro models choose them
+    function automatic logic [13:0] expected_fail_bits();
+      string fault;
+      string path;
+      logic [13:0] bits;
+      bits = 14'h0;
+      if (!$value$plusargs("sram_fault=%s", fault)) begin
+        return bits;
+      end
+      for (int macro = 0; macro < 14; macro++) begin
+        path = macro_path(macro);
+        for (int i = 0; i + fault.len() <= path.len(); i++) begin
+          if (path.substr(i, i + fault.len() - 1) == fault) begin
+            bits[macro] = 1'b1;
           end
         end
       end
-      bench_fail($sformatf("cannot tell which macro +sram_fault=%s names", fault));
-      return -1;
+      if (bits == 14'h0) begin
+        bench_fail($sformatf("+sram_fault=%s names no macro", fault));
+      end
+      return bits;
     endfunction
 
-    function automatic logic [13:0] expected_fail_bits();
-      int macro;
-      macro = faulty_macro();
-      return macro < 0 ? 14'h0 : 14'(1 << macro);
+    // Claims of entry 5 read a flipped bit from a faulty descriptor macro and fail their parity check
+    function automatic int apply_descriptor_faults();
+      logic [13:0] bits;
+      int count;
+      bits = expected_fail_bits();
+      count = 0;
+      for (int macro = 8; macro < 14; macro++) begin
+        if (bits[macro]) begin
+          if (model.fault_on[macro < 11 ? LIST_POSTED : LIST_UNEXPECTED]) begin
+            bench_fail("the model takes one faulty descriptor macro a list");
+          end
+          model.fault_on[macro < 11 ? LIST_POSTED : LIST_UNEXPECTED] = 1;
+          model.fault_index[macro < 11 ? LIST_POSTED : LIST_UNEXPECTED] = 5;
+          model.fault_bit[macro < 11 ? LIST_POSTED : LIST_UNEXPECTED] = 46 * ((macro - 8) % 3);
+          count++;
+        end
+      end
+      return count;
     endfunction
 
     function automatic bit ready_high_between(longint first, longint last);
@@ -1948,18 +2518,43 @@ module tmu_tb;
       finish_run();
     endtask
 
+    // Every entry of both lists claimed in turn, three times over
+    task automatic claim_every_entry(int context_id);
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < entries; i++) begin
+          send_post(make_post(make_key(context_id + round, 1, i), 16'hffff, 1'b0));
+          send_header(make_header(make_key(context_id + 10 + round, 1, i), i % 4 == 0, random_length(2)));
+        end
+        wait_quiet();
+        for (int i = 0; i < entries; i++) begin
+          send_header(make_header(make_key(context_id + round, 1, (i * coprime(7) + round) % entries), 1'b0, 0));
+          send_post(make_post(make_key(context_id + 10 + round, 1, (i * coprime(5) + round) % entries), 16'hffff, 1'b0));
+        end
+        wait_quiet();
+        check_idle_registers();
+        if (round == 0) begin
+          require(model.parity_results > 0, "a claim of the faulty entry");
+          clear_status_when_quiet();
+        end
+      end
+    endtask
+
     task automatic run_bist_fault();
       bit ran;
       longint cycles;
+      logic [13:0] bits;
 
       start_run();
-      if (expected_fail_bits() == 14'h0) begin
-        bench_fail("bist_fault needs +sram_fault naming a payload bank");
+      bits = expected_fail_bits();
+      phase($sformatf("macros with a fault: fail bits %h", bits));
+      if (bits == 14'h0) begin
+        bench_fail("bist_fault needs +sram_fault naming a macro");
+        end_run();
       end
       phase("traffic without payloads before BIST");
       send_matched(30, 6000, 0, 1);
       wait_quiet();
-      phase("BIST with a faulty macro");
+      phase("BIST with faulty macros");
       bist_start(ran, cycles, 1'b0, 1'b0);
       require(ran, "idle start runs");
       wait_quiet();
@@ -1967,6 +2562,10 @@ module tmu_tb;
       phase("reset clears the BIST results");
       quiet_reset();
       check_idle_registers();
+      if (apply_descriptor_faults() > 0) begin
+        phase("claims of every entry with faulty descriptor macros");
+        claim_every_entry(6200);
+      end
       phase("traffic without payloads after BIST, then BIST again");
       send_matched(30, 6100, 0, 1);
       wait_quiet();
@@ -1978,41 +2577,18 @@ module tmu_tb;
     task automatic run_parity();
       bit ran;
       longint cycles;
-      int macro;
 
       start_run();
-      macro = faulty_macro();
-      if (macro < 8) begin
-        bench_fail("parity needs +sram_fault naming a descriptor macro");
-        end_run();
-      end
       phase("BIST with a faulty descriptor macro");
       bist_start(ran, cycles, 1'b0, 1'b0);
       require(ran, "idle start runs");
       wait_quiet();
-
-      // Reads of entry 5 invert bit 0 of the macro, which holds descriptor bit 46 * (macro % 3)
-      model.fault_list = macro < 11 ? LIST_POSTED : LIST_UNEXPECTED;
-      model.fault_index = 5;
-      model.fault_bit = 46 * ((macro - 8) % 3);
-      phase(model.fault_list == LIST_POSTED ? "claims of every posted entry" : "claims of every unexpected entry");
-      for (int round = 0; round < 3; round++) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-          send_post(make_post(make_key(8000 + round, 1, i), 16'hffff, 1'b0));
-          send_header(make_header(make_key(8010 + round, 1, i), i % 4 == 0, random_length(2)));
-        end
-        wait_quiet();
-        for (int i = 0; i < ENTRIES; i++) begin
-          send_header(make_header(make_key(8000 + round, 1, (i * 7 + round) % ENTRIES), 1'b0, 0));
-          send_post(make_post(make_key(8010 + round, 1, (i * 5 + round) % ENTRIES), 16'hffff, 1'b0));
-        end
-        wait_quiet();
-        check_idle_registers();
-        if (round == 0) begin
-          require(model.parity_results > 0, "a claim of the faulty entry");
-          clear_status_when_quiet();
-        end
+      if (apply_descriptor_faults() == 0) begin
+        bench_fail("parity needs +sram_fault naming a descriptor macro");
+        end_run();
       end
+      phase("claims of every entry");
+      claim_every_entry(8000);
       phase("traffic with a faulty descriptor macro");
       send_matched(200, 8100, 40, 8);
       wait_quiet();
@@ -2024,7 +2600,7 @@ module tmu_tb;
     task automatic busy_traffic(int context_id);
       logic [47:0] key;
       longint waited;
-      fill_posted(ENTRIES, context_id);
+      fill_posted(entries, context_id);
       send_post(make_post(make_key(context_id + 1, 0, 0), 16'hffff, 1'b0));
       wait_quiet();
       require(model.overflow, "overflow set before the reset");
@@ -2034,7 +2610,7 @@ module tmu_tb;
       result_ready_rate = 50;
       payload_out_ready_rate = 50;
       for (int i = 0; i < 60; i++) begin
-        send_header(make_header(make_key(context_id, 0, i % ENTRIES), 1'b1, random_length(16)));
+        send_header(make_header(make_key(context_id, 0, i % entries), 1'b1, random_length(16)));
         send_post(make_post(make_key(context_id + 3, i, 0), 16'hffff, 1'b0));
       end
       background_read_rate = 30;
@@ -2051,11 +2627,13 @@ module tmu_tb;
       end
     endtask
 
-    task automatic first_access(logic [47:0] header_key, logic [47:0] post_key);
+    task automatic first_access(logic [47:0] header_key, logic [47:0] post_key, bit with_register);
       push_header(make_header(header_key, 1'b1, 32), 0);
       push_beats(1, 0);
       push_post(make_post(post_key, 16'hffff, 1'b0), 0);
-      reg_issue(1'b0, ADDR_STATUS, 32'h0);
+      if (with_register) begin
+        reg_issue(1'b0, ADDR_STATUS, 32'h0);
+      end
       all_rates(100);
     endtask
 
@@ -2065,12 +2643,21 @@ module tmu_tb;
       if (data !== 32'h0) begin
         bench_fail($sformatf("STATUS read %h in the first access after reset, expected 0", data));
       end
-      if (foreground_ack_edge > released + 7) begin
-        bench_fail("first register access after reset answered late");
+      if (foreground_request_edge > released) begin
+        bench_fail($sformatf("first register request sampled at edge %0d, the edge that ends reset is %0d",
+                             foreground_request_edge, released));
       end
       wait_quiet();
-      if (last_accept_edge > released + 10) begin
-        bench_fail("first accesses after reset taken late");
+
+      // Edge f samples rst_n high again; the readies may rise at f+1, so f+2 is the first edge that can accept
+      phase($sformatf("reset ended at edge %0d: header taken at %0d, post at %0d, payload beat at %0d, reg_ack at %0d",
+                      released, header_accept_edge, post_accept_edge, beat_accept_edge, foreground_ack_edge));
+      if (header_accept_edge != released + 2 || post_accept_edge != released + 2) begin
+        bench_fail($sformatf("header and post offered from the first cycle after reset taken at %0d and %0d, expected %0d",
+                             header_accept_edge, post_accept_edge, released + 2));
+      end
+      if (beat_accept_edge <= released + 2) begin
+        bench_fail("payload beat taken before its header");
       end
       require(model.posted.size() == 1 && model.unexpected.size() == 1 && model.header_seq == 1 && model.post_seq == 1,
               "first header and post inserted with sequence counts 0");
@@ -2081,8 +2668,18 @@ module tmu_tb;
       check_idle_registers();
     endtask
 
+    // Any message left by the reset would be claimed by this post, which matches every key of the context
+    task automatic expect_no_trace(int context_id);
+      send_post(make_post(make_key(context_id, 0, 0), 16'h0000, 1'b1));
+      wait_quiet();
+      require(model.posted.size() == 1, "catch-all post inserted after reset");
+      send_header(make_header(make_key(context_id, 9, 9), 1'b0, 0));
+      wait_quiet();
+    endtask
+
     task automatic run_reset();
       longint released;
+      int context_id;
 
       start_run();
 
@@ -2094,40 +2691,45 @@ module tmu_tb;
       push_header(make_header(make_key(125, 0, 0), 1'b0, 0), 0);
       push_post(make_post(make_key(125, 0, 0), 16'hffff, 1'b0), 0);
       push_beats(1, 0);
+      reg_issue(1'b0, ADDR_STATUS, 32'h0);
       all_rates(100);
       wait_cycles(2);
       flush_stimulus();
-      first_access(make_key(126, 1, 1), make_key(127, 1, 1));
+      first_access(make_key(126, 1, 1), make_key(127, 1, 1), 1'b0);
       rst_target = 1'b1;
       released = edge_count + 2;
       after_reset(make_key(126, 1, 1), make_key(127, 1, 1), released);
 
-      phase("reset of one cycle in mid-traffic");
+      phase("reset of one cycle in mid-traffic, the first access in the cycle that ends it");
       busy_traffic(130);
       rst_target = 1'b0;
       wait_cycles(1);
+      flush_stimulus();
+      first_access(make_key(136, 1, 1), make_key(137, 1, 1), 1'b1);
       rst_target = 1'b1;
       released = edge_count + 2;
-      wait_cycles(1);
-      flush_stimulus();
-      first_access(make_key(136, 1, 1), make_key(137, 1, 1));
       after_reset(make_key(136, 1, 1), make_key(137, 1, 1), released);
 
-      phase("reset with commands in the search pipeline");
-      for (int round = 0; round < 4; round++) begin
-        fill_posted(8, 140 + round);
-        send_matched(12, 150 + 20 * round, 30, 2);
-        for (int i = 0; i < 8; i++) begin
-          send_header(make_header(make_key(140 + round, 0, i), 1'b0, 0), soon(2 * i));
-          send_header(make_header(make_key(145 + round, 0, i), 1'b0, 0), soon(2 * i + 1));
-          send_post(make_post(make_key(146 + round, 0, i), 16'hffff, 1'b0), soon(2 * i + 1));
+      // A header and a post enter the search in every cycle, so the reset lands on every stage
+      phase("reset with commands in every stage of the search pipeline");
+      for (int round = 0; round < 10; round++) begin
+        context_id = 140 + 4 * round;
+        fill_posted(8, context_id);
+        background_read_rate = 50;
+        for (int i = 0; i < 24; i++) begin
+          if (i % 3 == 0) begin
+            send_header(make_header(make_key(context_id, 0, i % 8), i % 2, 40), soon(i));
+          end else begin
+            send_header(make_header(make_key(context_id + 1, 0, i), i % 2, 40), soon(i));
+          end
+          send_post(make_post(make_key(context_id + (i % 4 == 1 ? 2 : 1), 0, i), 16'hffff, 1'b0), soon(i));
         end
-        wait_cycles(4 + round);
+        wait_cycles(6 + round % 5);
 
-        // Pulses of one and two cycles; the stimulus goes once the reset has acted
+        // Pulses of one cycle, then of two; the stimulus goes once the reset has acted
         rst_target = 1'b0;
         wait_cycles(1);
-        if (round % 2 == 0) begin
+        if (round < 5) begin
           rst_target = 1'b1;
           wait_cycles(1);
           flush_stimulus();
@@ -2136,11 +2738,16 @@ module tmu_tb;
           flush_stimulus();
           rst_target = 1'b1;
         end
+        background_read_rate = 0;
         wait_cycles(3);
         wait_quiet();
         check_idle_registers();
         require(model.posted.size() == 0 && model.header_seq == 0, "reset emptied the lists");
+        expect_no_trace(context_id + 1);
+        require(model.posted.size() == 0 && model.unexpected.size() == 0, "catch-all post claimed");
       end
+      phase($sformatf("%0d cycles checked for low readies in and after reset, reg_ack at most %0d edges after the request",
+                      reset_ready_checks, reg_ack_worst));
 
       phase("traffic after the resets");
       send_matched(100, 7000, 50, 16);
@@ -2262,6 +2869,12 @@ module tmu_tb;
     last_accept_edge = 0;
     header_accepts = 0;
     post_accepts = 0;
+    accept_logging = 0;
+    header_accept_edge = -1;
+    post_accept_edge = -1;
+    beat_accept_edge = -1;
+    reset_ready_checks = 0;
+    reg_ack_worst = 0;
     window_from = -1;
     window_to = -1;
     header_stall_seen = 0;
@@ -2270,7 +2883,8 @@ module tmu_tb;
     steps = new();
     steps.all_rates(100);
 
-    model = new(ENTRIES);
+    entries = 32;
+    model = new(entries);
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
