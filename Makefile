@@ -81,3 +81,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/tools.mk
+include tools/backend.mk

@@ -117,7 +117,9 @@ foreach bank $payload_banks {
         set orientation R0
     }
     set y [expr {$column < 4 ? $row_bottom : $row_top}]
-    place_macro -macro_name $bank -location [list $x $y] -orientation $orientation -exact
+    # Let the placer snap the macro onto the routing tracks. At the exact spot its M4 pins sat 12 to
+    # 36 nm off the track grid, and the router found no access to them.
+    place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
     incr column
 }
 puts [format "floorplan: payload array from x %.2f to %.2f um, rows at y %.2f and %.2f um" \
@@ -143,7 +145,7 @@ foreach column $columns {
     lassign $column x orientation macros
     set y [snap [expr {$core_uy - $descriptor_height}] $core_ly $row_height]
     foreach macro $macros {
-        place_macro -macro_name $macro -location [list $x $y] -orientation $orientation -exact
+        place_macro -macro_name $macro -location [list $x $y] -orientation $orientation
         set bottom $y
         set y [snap [expr {$y - 2 * $halo_y - $descriptor_height}] $core_ly $row_height]
     }

@@ -155,8 +155,8 @@ set points [lsort -integer -index 1 $points]
 set base [expr {$flop_count / $scan_chain_count}]
 set extra [expr {$flop_count % $scan_chain_count}]
 set start 0
-set chains {}
-set reset_ends 0
+set orders {}
+set west_ends {}
 for {set band 0} {$band < $scan_chain_count} {incr band} {
     set size [expr {$base + ($band < $extra ? 1 : 0)}]
     set members [lrange $points $start [expr {$start + $size - 1}]]
@@ -164,26 +164,63 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
     set lower_count [expr {($size + 1) / 2}]
     set outward [lsort -integer -index 0 [lrange $members 0 $lower_count-1]]
     set inward [lsort -decreasing -integer -index 0 [lrange $members $lower_count end]]
-    set order [lmap point [concat $outward $inward] { lindex $point 2 }]
+    lappend orders [lmap point [concat $outward $inward] { lindex $point 2 }]
+    lappend west_ends [center [lindex $inward end 2]]
+}
 
-    # Move the westmost flop of the best rank in the band to the last place
-    set best -1
-    set best_rank -1
-    set best_x 0
-    for {set k 0} {$k < [llength $order]} {incr k} {
-        set inst [lindex $order $k]
-        set rank [dict get $end_rank [$inst getName]]
+# Pick the flop that ends each chain
+# The westmost flop with a reset in the band is taken, else the one nearest the band's west end
+# from anywhere on the die, which moves one flop between two chains. A band without either takes
+# its westmost flop that may end a chain.
+set ends {}
+set reset_ends 0
+for {set band 0} {$band < $scan_chain_count} {incr band} {
+    set best ""
+    foreach inst [lindex $orders $band] {
+        if {[dict get $end_rank [$inst getName]] != 2 || [dict exists $ends $inst]} continue
         set x [lindex [center $inst] 0]
-        if {$rank > $best_rank || ($rank == $best_rank && $x < $best_x)} {
-            set best $k
-            set best_rank $rank
+        if {$best eq "" || $x < $best_x} {
+            set best $inst
             set best_x $x
         }
     }
-    if {$best_rank == 0} { error "scan stitch: the chain of band $band has no flop that may end it" }
-    if {$best_rank == 2} { incr reset_ends }
-    set last [lindex $order $best]
-    set order [concat [lreplace $order $best $best] [list $last]]
+    if {$best eq ""} {
+        lassign [lindex $west_ends $band] end_x end_y
+        foreach inst $flops {
+            if {[dict get $end_rank [$inst getName]] != 2 || [dict exists $ends $inst]} continue
+            lassign [center $inst] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        foreach inst [lindex $orders $band] {
+            if {[dict get $end_rank [$inst getName]] == 0 || [dict exists $ends $inst]} continue
+            set x [lindex [center $inst] 0]
+            if {$best eq "" || $x < $best_x} {
+                set best $inst
+                set best_x $x
+            }
+        }
+    }
+    if {$best eq ""} { error "scan stitch: the chain of band $band has no flop that may end it" }
+    if {[dict get $end_rank [$best getName]] == 2} { incr reset_ends }
+    dict set ends $best $band
+}
+
+# Move each end flop to the last place of its chain
+set chains {}
+for {set band 0} {$band < $scan_chain_count} {incr band} {
+    set order {}
+    foreach inst [lindex $orders $band] {
+        if {![dict exists $ends $inst]} { lappend order $inst }
+    }
+    dict for {inst owner} $ends {
+        if {$owner == $band} { lappend order $inst }
+    }
     lappend chains [list [lindex $chain_ports $band] $order]
 }
 
@@ -266,9 +303,9 @@ while {[llength $loads] > $scan_en_fanout} {
     set next {}
     set group_index 0
     foreach group [split_groups $points $scan_en_fanout] {
-        set name "scan_en_tree_${level}_[incr group_index]"
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_en_buffer] $name]
-        set net [odb::dbNet_create $block $name]
+        incr group_index
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_en_buffer] "scan_en_buf_${level}_$group_index"]
+        set net [odb::dbNet_create $block "scan_en_net_${level}_$group_index"]
         [$buffer findITerm Y] connect $net
         set sum_x 0
         set sum_y 0

@@ -271,15 +271,16 @@ module tmu_payload_out (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       payload_out_valid <= 1'b0;
+      payload_out_last  <= 1'b0;
     end else if (output_load) begin
       payload_out_valid <= ~buffer_empty | return_valid;
+      payload_out_last  <= buffer_empty ? return_last : head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load) begin
       payload_out_data <= buffer_empty ? read_data : head_data;
-      payload_out_last <= buffer_empty ? return_last : head_last;
     end
   end
 

@@ -1,0 +1,110 @@
+# Timing ECO on the routed design
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# Read the kit at the slow and fast corners, and the routed design
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach macro $macro_masters { read_lef $lef_dir/$macro.lef }
+foreach lib [concat $slow_libs $fast_libs] { read_liberty $lib }
+foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Read the routed parasitics of this database
+# Nothing is repaired without them, since placement estimates differ too much from routed wires.
+set extracted [file exists $build_dir/route.spef]
+if {$extracted} {
+    puts "eco: parasitics from $build_dir/route.spef"
+    read_spef $build_dir/route.spef
+}
+
+set setup_margin 5
+set hold_margin 5
+set block [ord::get_db_block]
+set repair 0
+if {$extracted} {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "eco: before, setup WNS %.1f, hold WNS %.1f over every mode and corner" $setup $hold]
+    set repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
+} else {
+    puts "eco: no routed parasitics, so nothing is repaired"
+}
+
+if {$repair} {
+    # Note every cell's master and place
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the routed parasitics, on the routing step's layers
+    lassign [split $signal_layers -] lowest_layer top_layer
+    set bottom_layer M2
+    set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Let only new and resized cells move
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    puts "eco: [llength $changed] cells added or resized"
+
+    # Drop the wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+
+    # Fill the rows again and route the changes
+    filler_placement {DECAP*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -or_seed 1 -verbose 1
+    set report [open $build_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    puts "eco: $violations violations after the first route"
+    if {$violations > 0} {
+        detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom_layer \
+            -top_routing_layer $top_layer -or_seed 2 -verbose 1
+    }
+    check_antennas -report_file $build_dir/eco_antennas.rpt
+} else {
+    puts "eco: nothing repaired"
+}
+
+# Save the design
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def

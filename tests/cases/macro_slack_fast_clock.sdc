@@ -1,0 +1,5 @@
+# Functional constraints at a clock too fast for the macro paths
+
+set clock_period 700
+set scan_enable 0
+source constraints/common.sdc
