@@ -1,0 +1,101 @@
+# Back-end recipes: clock tree, routing, ECO, final views and checks
+
+POPPY ?= poppy
+OPENROAD ?= openroad
+PYTHON ?= python3
+BACKEND_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
+
+# Stage hashes, each taking in the one before
+CTS_HASH := $(call content_hash,flow/cts.tcl flow/scenes.tcl,$(PLACE_HASH))
+ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
+ECO_HASH := $(call content_hash,flow/eco.tcl,$(ROUTE_HASH))
+FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
+
+CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
+ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
+ECO_STAMP := $(BUILD)/stamps/eco.$(ECO_HASH)
+FINISH_STAMP := $(BUILD)/stamps/finish.$(FINISH_HASH)
+
+MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_32x46.sv tb/models/fakeregfile_64x64.sv
+SHIFT_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
+RESET_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
+
+.PHONY: cts route eco finish backend backend-checks backend-self-test check-scan check-slvt \
+    check-macro-slack check-clock check-pin-order scan-shift x-after-reset
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
+finish: $(FINISH_STAMP)
+backend: finish
+
+# Run one back-end stage in laypnr, keep its log and run time, and show its summary lines
+# $(1) stage name, $(2) script
+define backend_stage
+	@echo "$(1): laypnr"
+	@mkdir -p $(BUILD)/stamps
+	BUILD_DIR=$(BUILD) $(BACKEND_TIME) $(BUILD)/$(1).time $(LAYPNR) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1).log; exit 1; }
+	@grep -E "^$(1):" $(BUILD)/$(1).log || true
+	@echo "$(1): `cat $(BUILD)/$(1).time`"
+	@! grep -E "$(SDC_MISS)" $(BUILD)/$(1).log || { echo "$(1): a constraint matches nothing"; exit 1; }
+	rm -f $(BUILD)/stamps/$(1).* && touch $@
+endef
+
+# Clock tree, repair at both corners and in shift mode
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call backend_stage,cts,flow/cts.tcl)
+
+# Global route, repair, antennas, detailed route and fill
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	$(call backend_stage,route,flow/route.tcl)
+
+# Timing ECO on the routed parasitics
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	$(call backend_stage,eco,flow/eco.tcl)
+
+# Final database, DEF, netlist, parasitics and GDS
+$(FINISH_STAMP): | $(ECO_STAMP)
+	$(call backend_stage,finish,flow/finish.tcl)
+
+# Project checks of the final layout
+backend-checks: check-scan check-slvt check-pin-order check-macro-slack check-clock scan-shift x-after-reset
+
+check-scan: finish
+	$(PYTHON) scripts/check_scan.py $(BUILD)/final.v --description $(BUILD)/scan_chains.json
+
+check-slvt: finish
+	$(PYTHON) scripts/check_slvt.py $(BUILD)/final.v
+
+check-pin-order: finish
+	$(PYTHON) scripts/check_pin_order.py $(BUILD)/final.def
+
+check-macro-slack: finish
+	$(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+
+check-clock: finish
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clock.tcl || exit 1; \
+	done
+
+scan-shift: finish
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.json --models $(MACRO_MODELS) \
+	    --work $(BUILD)/scan_shift --simulator "$(SHIFT_SIMULATOR)"
+
+x-after-reset: finish
+	$(PYTHON) scripts/x_after_reset.py --rtl $(RTL_FILES) --top tmu --models $(MACRO_MODELS) \
+	    --work $(BUILD)/x_after_reset/rtl --simulator "$(RESET_SIMULATOR)"
+	$(PYTHON) scripts/x_after_reset.py --netlist $(BUILD)/final.v --models $(MACRO_MODELS) \
+	    --work $(BUILD)/x_after_reset/netlist --simulator "$(RESET_SIMULATOR)"
+
+# Each check seen to fail on a bad input
+backend-self-test: finish
+	$(PYTHON) scripts/check_scan.py --self-test
+	$(PYTHON) scripts/check_slvt.py --self-test
+	$(PYTHON) scripts/check_pin_order.py $(BUILD)/final.def --self-test
+	! CHECK_SDC=tests/cases/macro_slack_fast_clock.sdc $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+	! CHECK_DEF=$(BUILD)/place.def $(OPENROAD) -exit -no_init scripts/check_clock.tcl
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.json --models $(MACRO_MODELS) \
+	    --work $(BUILD)/scan_shift_broken --simulator "$(SHIFT_SIMULATOR)" --broken
+	$(PYTHON) scripts/x_after_reset.py --rtl tests/cases/x_after_reset_bad.sv --top x_after_reset_bad \
+	    --work $(BUILD)/x_after_reset/bad --simulator "$(RESET_SIMULATOR)" --expect-fail
