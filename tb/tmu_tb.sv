@@ -2281,14 +2281,15 @@ module tmu_tb;
 
     // Hierarchical name of each macro, numbered as in BIST_STATUS.fail
     function automatic string macro_path(int macro);
+      string block;
+      // Keep the suffix a string: an empty literal in the format would give a NUL character
+      block = entries > 32 ? "gen_macro_64x64" : "gen_macro";
       if (macro < 8) begin
         return $sformatf("tmu_tb.dut.u_eager_buffer.gen_bank[%0d].u_collar.u_sram.u_macro", macro);
       end else if (macro < 11) begin
-        return $sformatf("tmu_tb.dut.u_posted_desc.gen_macro%s[%0d].u_collar.u_rf.u_macro", entries > 32 ? "_64x64" : "",
-                         macro - 8);
+        return $sformatf("tmu_tb.dut.u_posted_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 8);
       end
-      return $sformatf("tmu_tb.dut.u_unexpected_desc.gen_macro%s[%0d].u_collar.u_rf.u_macro", entries > 32 ? "_64x64" : "",
-                       macro - 11);
+      return $sformatf("tmu_tb.dut.u_unexpected_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 11);
     endfunction
 
     // Macros whose name holds the text of +sram_fault, as the macro models choose them
