@@ -85,13 +85,14 @@ finding.
      - serious
      - At 40 they stand in two columns of three and the outline is derived
        again.
-     - run r03, which set ``ENTRIES`` to 39; run r04 and the floorplan
-       check, which hold the two columns
+     - runs r04 and r05, which placed and routed 39 entries in two
+       columns; the floorplan check holds both arrangements (``ENTRIES`` is
+       32 now, run r03)
    * - DR-10
      - The flop estimate left out the result queue.
      - minor
-     - The flops are counted at synthesis: 13,879 at 39 entries, so
-       chains of 868, well above the 9,000 estimated.
+     - The flops are counted at synthesis: 12,387 at 32 entries, so
+       chains of 774, well above the 9,000 estimated.
      - runs r01 and r04
    * - DR-11
      - The BIST cycle budget left out the drain.

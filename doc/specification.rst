@@ -39,8 +39,8 @@ Units
      - allocators for list entries (stage 2) and for the 32 eager slots
        (stage 1)
    * - ``tmu_desc_store``
-     - one a list: three two-port macros (64x64 at 39 entries), 128
-       descriptor bits, an 8-bit sequence count and two parity bits an entry
+     - one a list: three 32x46 two-port macros, 128 descriptor bits, an
+       8-bit sequence count and two parity bits an entry
    * - ``tmu_eager_buffer``
      - eight 64x256 single-port macros, payload-in write stream, holding
        buffer, bank arbiter
@@ -129,7 +129,7 @@ Entry *i* is the oldest hit when it hits and no older entry hits::
 
 On the insert of entry *i*, ``older[j][i]`` is set for every valid *j* and
 ``older[i][j]`` is cleared. Only the upper triangle is stored,
-``ENTRIES*(ENTRIES-1)/2`` flops a list (741 at 39); the lower triangle is its
+``ENTRIES*(ENTRIES-1)/2`` flops a list (496 at 32); the lower triangle is its
 complement. Freeing an entry needs no update, since a free entry never hits.
 
 Result queue and reservations
@@ -217,9 +217,9 @@ Each list has three two-port macros side by side, 138 bits an entry:
 the 128-bit descriptor in bits 127:0, the 8-bit sequence count of the
 inserting command in bits 135:128, and two even-parity bits, bit 136 over bits
 67:0 and bit 137 over bits 135:68. A write and a read can happen in the same
-cycle. Up to 32 entries the macros are 32x46 two-port macros; from 33 to 40
-entries, and so in this design, they are 64x64 two-port macros, of which bits
-63:46 are unused.
+cycle. Up to 32 entries, and so in this design, the macros are 32x46
+two-port macros; from 33 to 40 entries they would be 64x64 two-port macros, of
+which bits 63:46 are unused, standing in two columns of three.
 
 Clock, reset and modes
 ----------------------
@@ -269,18 +269,21 @@ Floorplan
 The die is a rectangle 2.2 times as wide as tall, long side south, sized so
 that standard cells (synthesized, with scan flops) and macros fill 52% of the
 core at the first placement. The utilization is low because the key
-broadcast and the compare trees need routing room. With about 6,500 um2 of
-cells and 13,060 um2 of macros (eight 33.25 x 46.8 um and six 6.08 x 16.8 um)
-that is a core of about 37,600 um2, roughly 288 um by 131 um. The outline is
-set from the trial synthesis and frozen at RTL freeze.
+broadcast and the compare trees need routing room. The synthesized cells
+with scan flops take 7,865 um2 and the macros 13,062 um2 (eight 33.25 x
+46.8 um and six 6.08 x 16.8 um), which gives a core of 40,324 um2, 301.1 um by
+133.9 um, inside a die of 306.504 um by 139.320 um. Taps, port buffers and
+repair bring the utilization at first placement to 53.6%. The outline is
+derived from the synthesized netlist by the floorplan script and frozen at
+RTL freeze.
 
 The south edge carries about 1,010 pins at a pitch near 0.28 um, in the order
 of the interface document. The west edge carries the clock near its middle,
 the reset, the register port and scan.
 
 The eight payload macros stand in a 4 x 2 array in the north-east, in
-mirrored pairs whose pin edges face a shared vertical channel, away from the
-pin strip. The payload write and read registers and the bank arbiter sit in
+mirrored pairs whose pin edges face a shared vertical channel 16.2 um wide,
+away from the pin strip. The payload write and read registers and the bank arbiter sit in
 the south-east strip beneath them, between the payload-in and payload-out
 pins. The match engine (both key stores, both age matrices, the free lists
 and the list controller) takes the south-west strip above the post and header
@@ -303,9 +306,9 @@ Budgets
    * - Item
      - Figure
    * - cells
-     - about 48,000
+     - about 48,000; 43,551 after synthesis at 32 entries
    * - flops
-     - about 9,000, so chains of about 560
+     - 12,387, so 16 chains of 774
    * - setup slack on every functional macro path, collars in
      - 40 ps at SS
    * - SLVT

@@ -274,7 +274,7 @@ module tmu_payload_out (
       payload_out_last  <= 1'b0;
     end else if (output_load) begin
       payload_out_valid <= ~buffer_empty | return_valid;
-      payload_out_last  <= buffer_empty ? return_last : head_last;
+      payload_out_last  <= buffer_empty ? (return_valid & return_last) : head_last;
     end
   end
 

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something. WNS and TNS are setup figures at
-the SS corner in mode ``func`` (ideal clocks before the clock tree), hold is
+Each row is a run that decided something. WNS and TNS are the worst setup figures,
+at the SS corner in mode ``func`` with ideal clocks up to placement and over
+every mode and corner with parasitics after routing, hold is
 the worst hold slack, cells the synthesized count, overflow the global-routing overflow, and area the
-standard-cell area with scan flops (macros are 13,853 um2 at 39 entries).
+standard-cell area with scan flops (macros are 13,062 um2 at 32 entries and 13,853 um2 at 39).
 A dash means that the stage did not produce the figure.
 
 .. list-table::
@@ -65,3 +66,14 @@ A dash means that the stage did not produce the figure.
      - \-
      - 8,762
      - `r04 <r04-placement-39.rst>`_
+   * - r05
+     - sign-off
+     - 39
+     - 47,939
+     - +139.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 9,863
+     - `r05 <r05-signoff-39.rst>`_

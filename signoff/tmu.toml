@@ -25,8 +25,8 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
 
 # Scan is stitched by placement
 [[inserted]]
@@ -35,7 +35,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en is low in functional operation"
 
-# The specification gives 1 mW for a 32x46 descriptor macro at full load. At 39 entries the
-# descriptors sit in 64x64 macros, taken at 1.4 mW: the same access rate scaled by word width.
-[power.macro_mw]
-fakeregfile_64x64 = 1.4
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["post_data[65]", "post_data[66]", "post_data[67]", "post_data[68]", "post_data[69]", "post_data[70]", "post_data[71]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "post command bits 71:65 are reserved and ignored, and no register has a writable field above bit 1"
+
