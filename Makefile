@@ -31,7 +31,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture doc-picture ci-flow function model ci clean
+.PHONY: synth floorplan place eqcheck early check-floorplan picture doc-picture ci-flow function model ci signoff clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -65,6 +65,11 @@ function:
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
+
+# The whole sign-off: the layout to GDS, the sign-off command, and the project's own target checks
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j 12
+	$(MAKE) check-floorplan backend-checks
 
 # Every check of a landing, with a count of those that passed
 ci:

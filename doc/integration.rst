@@ -75,7 +75,14 @@ Behaviour that the message engine must keep
 Views
 -----
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing models at
-the slow, typical and fast corners, the gate netlist, the SPEF of each corner
-and the SDC of each mode. The Makefile does not build them yet. Until the
-block is signed off, the README lists what is still open.
+``make views`` writes the hand-off views of the final layout to
+``build/tmu/views/``: the GDS, the LEF abstract, the gate netlist and the pin
+order, a Liberty timing model and the SPEF of the slow, typical and fast
+corners, and the SDC of each mode. The abstract blocks M1 to M7 over the
+whole block and has the supply pins on M9. The timing models leave out the
+on-chip variation derate, which your constraints must add, and the driving
+cell that the block's own constraints set on its inputs.
+
+The block's grid has 13 supply straps on M8, 1.6 um wide, across the whole
+block, which the abstract does not show. Align the chip's M8 grid with them,
+or treat them as blockages.
