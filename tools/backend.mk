@@ -10,23 +10,26 @@ CTS_HASH := $(call content_hash,flow/cts.tcl flow/scenes.tcl,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
 ECO_HASH := $(call content_hash,flow/eco.tcl,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
+VIEWS_HASH := $(call content_hash,flow/views.tcl,$(FINISH_HASH))
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
 ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
 ECO_STAMP := $(BUILD)/stamps/eco.$(ECO_HASH)
 FINISH_STAMP := $(BUILD)/stamps/finish.$(FINISH_HASH)
+VIEWS_STAMP := $(BUILD)/stamps/views.$(VIEWS_HASH)
 
 MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_32x46.sv tb/models/fakeregfile_64x64.sv
 SHIFT_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 RESET_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 
-.PHONY: cts route eco finish backend backend-checks backend-self-test check-scan check-slvt \
+.PHONY: cts route eco finish views backend backend-checks backend-self-test check-scan check-slvt \
     check-macro-slack check-clock check-pin-order scan-shift x-after-reset
 
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
+views: $(VIEWS_STAMP)
 backend: finish
 
 # Run one back-end stage in laypnr, keep its log and run time, and show its summary lines
@@ -57,6 +60,36 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 # Final database, DEF, netlist, parasitics and GDS
 $(FINISH_STAMP): | $(ECO_STAMP)
 	$(call backend_stage,finish,flow/finish.tcl)
+
+# Hand-off views of the final layout
+# Each corner runs in a laypnr session of its own, one after the other. The timing models are written
+# from copies of the constraints without set_driving_cell, which the recipe makes first.
+VIEW_CORNERS := slow typical fast
+VIEW_THREADS := 4
+VIEW_FILES := tmu.lef tmu.v tmu.gds tmu_pin_order.txt $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) \
+    $(foreach mode,func bist shift,tmu_$(mode).sdc)
+$(VIEWS_STAMP): | $(FINISH_STAMP)
+	@echo "views: laypnr, corners $(VIEW_CORNERS)"
+	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc
+	mkdir -p $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/stamps
+	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(BUILD)/undriven_sdc/`basename $$sdc`; done
+	@! grep -n set_driving_cell $(BUILD)/undriven_sdc/*.sdc || { echo "views: a driving cell is left in the constraints"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner corner"; \
+	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(BACKEND_TIME) $(BUILD)/views_$$corner.time \
+	        $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(BUILD)/views_$$corner.log; \
+	    echo "views: $$corner corner, `cat $(BUILD)/views_$$corner.time`"; \
+	done
+	@! grep -E "$(SDC_MISS)" $(BUILD)/views_*.log || { echo "views: a constraint matches nothing"; exit 1; }
+	cp $(BUILD)/final.gds $(BUILD)/views/tmu.gds
+	cp constraints/pin_order.txt $(BUILD)/views/tmu_pin_order.txt
+	@cd $(BUILD)/views && for view in $(VIEW_FILES); do \
+	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(BUILD)/views"
+	rm -f $(BUILD)/stamps/views.* && touch $@
 
 # Project checks of the final layout
 backend-checks: check-scan check-slvt check-pin-order check-macro-slack check-clock scan-shift x-after-reset
