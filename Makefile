@@ -53,9 +53,11 @@ picture: place
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "picture: $(BUILD)/place.png"
 
-# Small copy of the picture for the README
-doc-picture: picture
-	convert $(BUILD)/place.png -resize 800x -colors 64 doc/layout.png
+# Small picture of the finished layout for the README
+doc-picture: finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
+	convert $(BUILD)/final.png -resize 800x -colors 64 doc/layout.png
 
 # Testbench, coverage and mutants, by the sign-off command
 function:

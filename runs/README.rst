@@ -77,3 +77,14 @@ A dash means that the stage did not produce the figure.
      - 0
      - 9,863
      - `r05 <r05-signoff-39.rst>`_
+   * - r06
+     - sign-off
+     - 32
+     - 43,537
+     - +118.0
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 8,919
+     - `r06 <r06-signoff-32.rst>`_

@@ -2,68 +2,75 @@
 
 Hunedoara-TMU is the MPI tag-matching unit of an HPC NIC, one unit for each
 of the NIC's two 200 Gb/s ports. It keeps the posted-receive list and the
-unexpected-message list (39 entries each) in MPI's non-overtaking order,
+unexpected-message list (32 entries each) in MPI's non-overtaking order,
 searches one header and one post every cycle, holds the descriptors of both
-lists in six two-port SRAM macros and buffers eager payloads of up to 512
-bytes in eight single-port macros, moving 256 bits in and 256 bits out every
-cycle. It is one flat ASAP7 block, top module `tmu`, clocked at 850 MHz at the
-slow corner (SS, 0.63 V, 100 C), with memory BIST and 16 scan chains.
+lists in six 32x46 two-port SRAM macros and buffers eager payloads of up to
+512 bytes in eight 64x256 single-port macros, moving 256 bits in and 256 bits
+out every cycle. It is one flat ASAP7 block, top module `tmu`, clocked at
+850 MHz at the slow corner (SS, 0.63 V, 100 C), with memory BIST and 16 scan
+chains.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of run r04: the payload macros in the
-north-east, the descriptor macros in two columns west of them, the match
-engine in the west and south-west, and the pins of the message-engine buses
-along the south edge.
+The picture shows the routed block of run r06: the payload macros in the
+north-east, the descriptor column west of them, the match engine in the west,
+and the message-engine buses along the south edge.
 
-**The block is not signed off.** It has been synthesized and placed; the
-clock tree, routing and a whole sign-off run are still to come.
+**The block is not signed off.** The whole sign-off run r06 passed every
+check but the static IR drop, which is 5.1% on VDD and 3.5% on VSS at the
+descriptor macros against 3%.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Clock | 850 MHz at SS | +112.3 ps setup in func and bist after placement, ideal clock | run r04 |
-| Cells | about 48,000 | 48,050 after synthesis at 39 entries | run r03 |
-| Macros | 14 | 8 of 64x256, 6 of 64x64 two-port | run r04 |
-| Starting utilization | 52% | 53.4% (taps included) | run r04 |
-| SLVT share | at most 32% of cells | 1.1% | run r04 |
-| Setup slack on macro paths | 40 ps, collars in | +197 ps out, +437 ps in, after placement | run r04 |
+| Clock | 850 MHz at SS | setup +118 ps, hold +12.8 ps over all modes and corners | sign-off, run r06 |
+| Cells | about 48,000 | 43,537 after synthesis at 32 entries | run r06; r03 for the choice |
+| Macros | 14 | 8 of 64x256, 6 of 32x46 | run r06 |
+| Starting utilization | 52% | 53.6% (sized for 52%; taps, port buffers and repair on top) | run r06 |
+| SLVT share | at most 32% of cells | 0.77% | run r06 |
+| Static IR drop | at most 3% a rail | **5.1% VDD, 3.5% VSS: open** | sign-off, run r06 |
+| Setup slack on macro paths | 40 ps, collars in | +232 ps | run r06 |
 | Header or post to result | at most 6 cycles | 6 and 6 | bench `latency` |
 | Payload throughput | 217 Gb/s each way | 217.6 and 217.6 | bench `workload` |
 | Searches | a header and a post a cycle | 2.0 a cycle | bench `workload` |
 | BIST over all macros | at most 10,000 cycles | 644 | bench `bist` |
-| Scan chains | 16, within 5% | 16 of 867 to 868 flops | run r04 |
-| Static IR drop | at most 3% a rail | not run | |
-| South pin order | unchanged since RTL freeze | held to `constraints/pin_order.txt` by the floorplan check; not frozen yet | |
+| Scan chains | 16, within 5% | 16 of 773 to 776 flops (0.39%) | run r06 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | run r06 |
 
-Figures of runs come from the commit that added their record in `runs/`;
-bench figures come from the sign-off command's bench check at the commit
-that changed the testbench last.
+The figures of run r06 come from commit `2f159fd` and its layout; the bench
+figures come from the sign-off run of the same commit. `signoff/pending`
+lists every open sign-off item with its figure.
 
 ## Status
 
-Closed: the specification, the interface and the design review; both
-protocol models; the whole RTL at full size with its testbench, which passes
-every run; coverage (100% of lines and branches) and the mutants check;
-constraints for the three modes; synthesis, floorplan and placement with
-setup met at SS; the equivalence of the placed netlist with the RTL.
+RTL freeze: commit `2f159fd`. The south pin order in
+`constraints/pin_order.txt` is frozen with it. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
-Open: clock tree, routing, GDS and every sign-off check after placement
-(timing with parasitics, IR drop, DRC, LVS, power, gate-level simulation);
-RTL freeze; the hand-off views. The items that sign-off finds unmet are
-listed in `signoff/pending` once a whole run has been made.
+Closed: the specification, the interface and the design review; both
+protocol models; the RTL at full size and its testbench (every run passes,
+100% line and branch coverage, the mutants check passes with one survivor);
+constraints for the three modes; the whole flow to GDS; every sign-off check
+but the IR drop, and every target check of the project.
+
+Open: the static IR drop at the descriptor macros (see `signoff/pending`);
+the weaknesses listed in `doc/verification.rst`; the planned cell count of
+the locked limits (96,000) against the requirements' 48,000.
 
 ## Use
 
-The tools are named in [tools/README.rst](tools/README.rst). The project also
-needs the `signoff` command, which is the project's sign-off.
+The tools and which step each runs are in [tools/README.rst](tools/README.rst).
+The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | every check of a landing (the test command): bench, coverage and mutants by `signoff`, then the flow through placement, the floorplan check, equivalence and the early sign-off |
-| `make function` | bench, coverage and mutants alone |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff`, then the flow through placement, the floorplan check, equivalence and the early sign-off |
 | `make place` | synthesis, floorplan and placement into `build/tmu/` |
+| `make finish` | the rest of the layout: clock tree, routing, ECO, final netlist and GDS |
+| `make signoff` | the layout to GDS, the whole sign-off run and the project's target checks |
+| `make views` | the hand-off views in `build/tmu/views/` |
 | `make model` | the protocol models (outside CI; installs Rumur) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
@@ -71,7 +78,9 @@ committed files.
 
 ## Documents
 
-- `doc/specification.rst`: the structure, pipeline, floorplan and clocking
+- `doc/specification.rst`: structure, pipeline, floorplan and clocking
 - `doc/interface.rst`: ports, formats, registers and every rule seen at them
+- `doc/integration.rst`: what chip integration and the message engine need
+- `doc/verification.rst`: bench runs, figures and known weaknesses
 - `doc/design_review.rst`: the review findings and what covers each
 - `runs/README.rst`: the table of runs and their records
