@@ -1,10 +1,14 @@
 include = "signoff/tmu.limits.toml"
 design = "design.json"
 
+# The build folder, which a trial layout can replace with -D build=...
+[vars]
+build = "build/tmu"
+
 [files]
-synth = "build/tmu/synth/tmu.v"
-def = "build/tmu/final.def"
-gds = "build/tmu/final.gds"
+synth = "$build/synth/tmu.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Functional and BIST modes run at speed; shift runs the chains at 100 MHz
 [[mode]]
