@@ -88,3 +88,14 @@ A dash means that the stage did not produce the figure.
      - 0
      - 8,919
      - `r06 <r06-signoff-32.rst>`_
+   * - r07
+     - sign-off pass
+     - 32
+     - 43,537
+     - +139.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,856
+     - `r07 <r07-signoff-pass.rst>`_

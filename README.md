@@ -12,35 +12,35 @@ chains.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run r06: the payload macros in the
+The picture shows the routed block of run r07: the payload macros in the
 north-east, the descriptor column west of them, the match engine in the west,
 and the message-engine buses along the south edge.
 
-**The block is not signed off.** The whole sign-off run r06 passed every
-check but the static IR drop, which is 5.1% on VDD and 3.5% on VSS at the
-descriptor macros against 3%.
+**The block is signed off.** Run r07, on the layout built from commit
+`b8f94bd`, gave SIGNOFF PASS (28 checks passed, 6 not applicable), and every
+target check of the project passed.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Clock | 850 MHz at SS | setup +118 ps, hold +12.8 ps over all modes and corners | sign-off, run r06 |
-| Cells | about 48,000 | 43,537 after synthesis at 32 entries | run r06; r03 for the choice |
-| Macros | 14 | 8 of 64x256, 6 of 32x46 | run r06 |
-| Starting utilization | 52% | 53.6% (sized for 52%; taps, port buffers and repair on top) | run r06 |
-| SLVT share | at most 32% of cells | 0.77% | run r06 |
-| Static IR drop | at most 3% a rail | **5.1% VDD, 3.5% VSS: open** | sign-off, run r06 |
-| Setup slack on macro paths | 40 ps, collars in | +232 ps | run r06 |
+| Clock | 850 MHz at SS | setup +139.7 ps, hold +9.5 ps over all modes and corners | sign-off, run r07 |
+| Cells | about 48,000 | 43,537 after synthesis at 32 entries | run r07; r03 for the choice |
+| Macros | 14 | 8 of 64x256, 6 of 32x46 | run r07 |
+| Starting utilization | 52% | 53.6% (sized for 52%; taps, port buffers and repair on top) | run r07 |
+| SLVT share | at most 32% of cells | 0.63% | run r07 |
+| Static IR drop | at most 3% a rail | 1.64% VDD, 1.26% VSS | sign-off, run r07 |
+| Setup slack on macro paths | 40 ps, collars in | +233.7 ps | run r07 |
 | Header or post to result | at most 6 cycles | 6 and 6 | bench `latency` |
 | Payload throughput | 217 Gb/s each way | 217.6 and 217.6 | bench `workload` |
 | Searches | a header and a post a cycle | 2.0 a cycle | bench `workload` |
 | BIST over all macros | at most 10,000 cycles | 644 | bench `bist` |
-| Scan chains | 16, within 5% | 16 of 773 to 776 flops (0.39%) | run r06 |
-| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | run r06 |
+| Scan chains | 16, within 5% | 16 of 773 to 776 flops (0.39%) | run r07 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | run r07 |
 
-The figures of run r06 come from commit `2f159fd` and its layout; the bench
-figures come from the sign-off run of the same commit. `signoff/pending`
-lists every open sign-off item with its figure.
+The figures of run r07 come from commit `b8f94bd` and its layout; the bench
+figures come from the same sign-off run. `signoff/pending` lists what is
+still open.
 
 ## Status
 
@@ -53,11 +53,13 @@ Closed: the specification, the interface and the design review; both
 protocol models; the RTL at full size and its testbench (every run passes,
 100% line and branch coverage, the mutants check passes with one survivor);
 constraints for the three modes; the whole flow to GDS; every sign-off check
-but the IR drop, and every target check of the project.
+and every target check of the project; the hand-off views (`make views`).
 
-Open: the static IR drop at the descriptor macros (see `signoff/pending`);
-the weaknesses listed in `doc/verification.rst`; the planned cell count of
-the locked limits (96,000) against the requirements' 48,000.
+Open: the weaknesses listed in `doc/verification.rst`; the planned cell count
+of the locked limits (96,000), which is twice the requirements' 48,000 and so
+lets the size check pass far more than the requirements allow; the cell count
+itself, 9% under the estimate, since 32 entries is the largest size that the
+specified 32x46 descriptor macros hold (run r03).
 
 ## Use
 
