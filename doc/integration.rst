@@ -83,6 +83,6 @@ whole block and has the supply pins on M9. The timing models leave out the
 on-chip variation derate, which your constraints must add, and the driving
 cell that the block's own constraints set on its inputs.
 
-The block's grid has 13 supply straps on M8, 1.6 um wide, across the whole
-block, which the abstract does not show. Align the chip's M8 grid with them,
-or treat them as blockages.
+The block's grid has supply straps on M8 across the whole block, 1.6 um wide,
+a VDD and a VSS strap every 10.8 um, which the abstract does not show. Align
+the chip's M8 grid with them, or treat them as blockages.

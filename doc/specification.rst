@@ -292,10 +292,18 @@ can take pipeline stages. The six descriptor macros stand in a column between
 the match engine and the result pins. The BIST controller and the register
 block sit near the west edge, and each collar sits at its macro's pins.
 
-Signals use M1 to M7. M8 and M9 carry the chip's grid, which the block's grid
-reaches, with the supply pins on M9. Static IR drop is computed with 4 mW for
-each 64x256 macro and 1 mW for each 32x46 macro, and must stay within 3% on
-each rail.
+Signals use M1 to M7; the router keeps to M2 and up, and M1 holds only the
+cells' pins. M8 and M9 carry the chip's grid, which the block's grid reaches,
+with the supply pins on M9. Static IR drop is computed with 4 mW for each
+64x256 macro and 1 mW for each 32x46 macro, and must stay within 3% on each
+rail.
+
+The grid runs the cell rails on M1 and M2, straps on M5 every 5.4 um, M6
+every 5.4 um, M7 every 10.8 um, and M8 and M9 every 10.8 um, each a VDD and
+VSS pair. The narrow descriptor macros get M5 straps of their own every
+1.08 um: with the core pitch alone, one strap of each net crossed their
+column and the drop there was 5.1%. The payload macros join the core's M5
+straps through their M4 pins.
 
 Budgets
 -------
