@@ -24,20 +24,17 @@ SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENTR
 FLOORPLAN_HASH := $(call content_hash,flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
     constraints/pin_order.txt,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
-EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml,$(PLACE_HASH))
 
 SYNTH_STAMP := $(BUILD)/stamps/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
-EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture doc-picture ci-flow function model ci signoff clean
+.PHONY: synth floorplan place equivalence early check-floorplan picture doc-picture ci-flow function model ci signoff clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
-eqcheck: $(EQCHECK_STAMP)
 
 # Constraints and taps of the placed design, by the sign-off command
 early: place
@@ -81,7 +78,7 @@ ci:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 clean:
