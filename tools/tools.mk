@@ -7,6 +7,19 @@ TOOL_THREADS := 8
 STAGE_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Equivalence stage, after placement
+EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml,$(PLACE_HASH))
+EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
+
+.PHONY: equivalence tools-present
+equivalence: $(EQCHECK_STAMP)
+
+# Stop at once when a tool of the flow is missing
+tools-present:
+	@for command in signoff verilator openroad yosys $(GATESYN) $(LAYPNR) $(EQCHECK) poppy; do \
+	    command -v $$command > /dev/null || { echo "tools: $$command not found"; exit 1; }; \
+	done
+
 # Constraint names that match nothing, as laypnr words them
 SDC_MISS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
