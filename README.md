@@ -18,7 +18,9 @@ and the message-engine buses along the south edge.
 
 **The block is signed off.** Run r07, on the layout built from commit
 `b8f94bd`, gave SIGNOFF PASS (28 checks passed, 6 not applicable), and every
-target check of the project passed.
+target check of the project passed. One figure stays listed in
+`signoff/pending`: the starting utilization is 53.6% against 52%, within the
+2 points that the floorplan check allows.
 
 ## Targets
 
@@ -27,7 +29,7 @@ target check of the project passed.
 | Clock | 850 MHz at SS | setup +139.7 ps, hold +9.5 ps over all modes and corners | sign-off, run r07 |
 | Cells | about 48,000 | 43,537 after synthesis at 32 entries | run r07; r03 for the choice |
 | Macros | 14 | 8 of 64x256, 6 of 32x46 | run r07 |
-| Starting utilization | 52% | 53.6% (sized for 52%; taps, port buffers and repair on top) | run r07 |
+| Starting utilization | 52% | 53.6%: sized for 52%, taps, port buffers and repair on top (listed) | run r07 |
 | SLVT share | at most 32% of cells | 0.63% | run r07 |
 | Static IR drop | at most 3% a rail | 1.64% VDD, 1.26% VSS | sign-off, run r07 |
 | Setup slack on macro paths | 40 ps, collars in | +233.7 ps | run r07 |
@@ -55,7 +57,8 @@ protocol models; the RTL at full size and its testbench (every run passes,
 constraints for the three modes; the whole flow to GDS; every sign-off check
 and every target check of the project; the hand-off views (`make views`).
 
-Open: the weaknesses listed in `doc/verification.rst`; the planned cell count
+Open: the starting utilization (53.6% against 52%); the weaknesses listed in
+`doc/verification.rst`; the planned cell count
 of the locked limits (96,000), which is twice the requirements' 48,000 and so
 lets the size check pass far more than the requirements allow; the cell count
 itself, 9% under the estimate, since 32 entries is the largest size that the
