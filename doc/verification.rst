@@ -101,10 +101,17 @@ Known weaknesses
   bank. The ``workload`` run holds payload-out for 48 cycles before its
   window, as a stream does when its receive is posted later, and then
   carries every beat.
-* One mutant survives in ``tmu_eager_buffer``: ``written_now`` with the
-  second holding place kept at 1. It shows only when a beat waits in the
-  second holding place at the cycle in which its own read is issued, and no
-  test reaches that cycle yet.
+* Two mutants survive (run ``build/signoff-tb3``, the mutants check passing
+  at 29 of 30 and 19 of 20). In ``tmu_eager_buffer``, ``written_now`` with
+  the second holding place's term stuck at 1 shows only when a beat waits in
+  that place in the cycle in which its own read is issued. The ``payload``
+  run's bank-meeting sweep has a fourth pass for this, with the first payload
+  one beat shorter, which fails on a copy of the RTL with that term removed
+  by hand, but the drawn mutant still passes every run, so the case is not
+  yet reached as the check builds it. In the 32x46 collar of unexpected-list
+  macro 1, ``test_row`` inverted changes only the cycle at which a fail bit
+  rises during the test, which the interface leaves open, and the done bit and
+  the final fail bits are the same.
 * Only one fault is injected into the macros at a time, and always on bit 0
   at address 5, so the BIST compare of the other bits rests on the March
   algorithm's all-zero and all-one backgrounds.

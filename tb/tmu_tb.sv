@@ -2079,16 +2079,19 @@ module tmu_tb;
       // With every header taken well ahead, a held-back beat can only mean two beats waiting. With B matched
       // after the reads, its stream reads bank 7 right behind them while its beat may still wait.
       // The third pass gives one filler message a second beat, which moves every later beat to the other
-      // holding place.
+      // holding place. The fourth ends A on bank 6, which the first read holds one cycle before bank 7, so
+      // that B's beat waits in the second holding place on bank 7 while A's beat is written and B's stream
+      // reaches bank 7 right after the reads.
       filler = 0;
       while (filler == message_a || filler == message_b || filler == message_c || filler == read_1 || filler == read_2 ||
              filler == read_3) begin
         filler++;
       end
       stalled_offsets = 0;
-      for (int pass = 0; pass < 3; pass++) begin
+      for (int pass = 0; pass < 4; pass++) begin
         matched = pass > 0;
         beats[filler] = pass == 2 ? 2 : 1;
+        beats_a = ((pass == 3 ? 14 : 15) - slot[message_a]) % 8 + 1;
         for (int offset = -2; offset <= 14; offset++) begin
           quiet_reset();
           bank_fill(beats, keys);
@@ -2129,8 +2132,8 @@ module tmu_tb;
                         model.taken_log[3].slot == slot[message_b] && model.taken_log[4].slot == slot[message_a] &&
                         model.taken_log[5].slot == slot[message_c];
           require(slots_right, $sformatf("bank meeting at offset %0d: every payload in its planned slot", offset));
-          $display("bank meeting pass %0d: B %0s, payload A %0d cycles after the first read's post, payload-in held back %0d cycles",
-                   pass, matched ? "matched after the reads" : "waiting", offset, stalls);
+          $display("bank meeting pass %0d: B %0s, payload A of %0d beats %0d cycles after the first read's post, payload-in held back %0d cycles",
+                   pass, matched ? "matched after the reads" : "waiting", beats_a, offset, stalls);
           if (stalls > 0 && !matched) begin
             stalled_offsets++;
           end
