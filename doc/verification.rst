@@ -109,9 +109,9 @@ Known weaknesses
   one beat shorter, which fails on a copy of the RTL with that term removed
   by hand, but the drawn mutant still passes every run, so the case is not
   yet reached as the check builds it. In the 32x46 collar of unexpected-list
-  macro 1, ``test_row`` inverted changes only the cycle at which a fail bit
-  rises during the test, which the interface leaves open, and the done bit and
-  the final fail bits are the same.
+  macro 1, ``test_row`` inverted survives too. From a reading of the collar
+  it changes only the cycle at which a fail bit rises during the test, which
+  the interface leaves open, but that has not been proved.
 * Only one fault is injected into the macros at a time, and always on bit 0
   at address 5, so the BIST compare of the other bits rests on the March
   algorithm's all-zero and all-one backgrounds.
