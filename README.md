@@ -53,7 +53,7 @@ commit.
 
 Closed: the specification, the interface and the design review; both
 protocol models; the RTL at full size and its testbench (every run passes,
-100% line and branch coverage, the mutants check passes with one survivor);
+100% line and branch coverage, the mutants check passes with two survivors);
 constraints for the three modes; the whole flow to GDS; every sign-off check
 and every target check of the project; the hand-off views (`make views`).
 
