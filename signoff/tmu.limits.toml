@@ -11,9 +11,14 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Full-load power for the IR analysis. The requirements give 4 mW for the 64x256 macro and 1 mW for
+# the 32x46 macro. Entries per list are set to 39, nearest the estimated cell count, so the descriptors
+# sit in six 64x64 two-port macros. For these no figure is given: 2 mW is taken, twice the 32x46
+# macro and above the 1.0 to 1.4 mW that word-width scaling from either given macro yields, so that
+# the analysis errs high.
 [power.macro_mw]
 fakeram7_64x256 = 4.0
-fakeregfile_32x46 = 1.0
+fakeregfile_64x64 = 2.0
 
 # clk: 850 MHz in func and bist, 100 MHz scan shift on the same pin
 [[timing.clock]]
@@ -109,6 +114,12 @@ min = 217
 figure = "bench_payload_out_gbps"
 min = 217
 
+# payload out while its slot is still being written: the read stream chases the write stream
+# from the first cycle, with payload_out_ready high throughout
+[[goal]]
+figure = "bench_payload_out_chase_gbps"
+min = 217
+
 [[goal]]
 figure = "bench_searches_per_cycle"
 min = 2.0
@@ -121,6 +132,19 @@ max = 6
 [[goal]]
 figure = "bench_post_latency_cycles"
 max = 6
+
+# the outline fixed at RTL freeze: 2.2 times as wide as tall, sized for 52% starting utilization
+# at 39 entries (synthesized cells with scan flops and the 14 macros over the core, at floorplan)
+[[goal]]
+figure = "die_area_um2"
+min = 45600
+max = 46600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.195
+max = 2.205
 
 # March C- over all 14 macros
 [[goal]]
