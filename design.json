@@ -55,7 +55,7 @@
    "+test=burst",
    "+test=bist",
    "+test=bist_fault +sram_fault=[1]",
-   "+test=parity +sram_fault=u_unexpected_desc.gen_macro[2]",
+   "+test=parity +sram_fault=u_unexpected_desc.gen_macro_64x64[2]",
    "+test=reset",
    "+test=random +seed=1",
    "+test=random +seed=2"
@@ -65,7 +65,7 @@
  "model": "tb/tmu_ref_model.sv",
  "macros": [
   "fakeram7_64x256",
-  "fakeregfile_32x46"
+  "fakeregfile_64x64"
  ],
  "platform": "asap7",
  "flow": {

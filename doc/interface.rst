@@ -357,7 +357,7 @@ waits too. The unit keeps MPI's non-overtaking rule in this order:
 An entry that has been claimed can never be claimed again, and an inserted
 entry is seen by every command that enters the search after it.
 
-Each list holds ``ENTRIES`` entries (32 in this design). Each result
+Each list holds ``ENTRIES`` entries (39 in this design). Each result
 leaves the unit at most five cycles after the edge that accepted its command,
 when the result port is not held back and no other result is waiting.
 

@@ -217,9 +217,9 @@ Each list has three two-port macros side by side, 138 bits an entry:
 the 128-bit descriptor in bits 127:0, the 8-bit sequence count of the
 inserting command in bits 135:128, and two even-parity bits, bit 136 over bits
 67:0 and bit 137 over bits 135:68. A write and a read can happen in the same
-cycle. Up to 32 entries, and so in this design, the macros are 32x46
-two-port macros; from 33 to 40 entries they would be 64x64 two-port macros, of
-which bits 63:46 are unused, standing in two columns of three.
+cycle. Up to 32 entries the macros are 32x46 two-port macros. From 33 to 40
+entries, and so in this design at 39, they are 64x64 two-port macros, of which
+bits 63:46 are unused, standing in two columns of three, one column a list.
 
 Clock, reset and modes
 ----------------------
@@ -295,8 +295,10 @@ block sit near the west edge, and each collar sits at its macro's pins.
 Signals use M1 to M7; the router keeps to M2 and up, and M1 holds only the
 cells' pins. M8 and M9 carry the chip's grid, which the block's grid reaches,
 with the supply pins on M9. Static IR drop is computed with 4 mW for each
-64x256 macro and 1 mW for each 32x46 macro, and must stay within 3% on each
-rail.
+64x256 macro and 2 mW for each 64x64 macro, and must stay within 3% on each
+rail. The 64x64 figure is taken, not given: it is twice the 1 mW given for the
+32x46 macro and above the 1.0 to 1.4 mW that scaling either given macro by
+word width yields, so the analysis errs high.
 
 The grid runs the cell rails on M1 and M2, straps on M5 every 5.4 um, M6
 every 5.4 um, M7 every 10.8 um, and M8 and M9 every 10.8 um, each a VDD and

@@ -2,7 +2,7 @@
 module tmu
   import tmu_pkg::*;
 #(
-  parameter  int ENTRIES = 32,
+  parameter  int ENTRIES = 39,
   localparam int IW      = $clog2(ENTRIES)
 ) (
   input  logic         clk,

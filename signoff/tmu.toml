@@ -29,8 +29,8 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/models/fakeregfile_32x46.sv"]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
 
 # Scan is stitched by placement
 [[inserted]]
