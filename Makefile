@@ -29,7 +29,7 @@ SYNTH_STAMP := $(BUILD)/stamps/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
-.PHONY: synth floorplan place equivalence early check-floorplan picture doc-picture ci-flow function model ci signoff clean
+.PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture ci-flow function model ci signoff clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -43,6 +43,24 @@ early: place
 # Floorplan and scan targets of the placed design
 check-floorplan: place
 	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Starting utilization at the floorplan, judged, and the utilization of each later stage that exists
+UTILIZATION_STAGES = floorplan place route final
+utilization: place
+	@for stage in $(UTILIZATION_STAGES); do \
+	    test -f $(BUILD)/$$stage.def || continue; \
+	    UTILIZATION_DEF=$(BUILD)/$$stage.def UTILIZATION_STAGE=$$stage openroad -exit -no_init \
+	        scripts/report_utilization.tcl > $(BUILD)/utilization_$$stage.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^(utilization|PASS|FAIL)" $(BUILD)/utilization_$$stage.log; \
+	    test $$status -eq 0 || { tail -3 $(BUILD)/utilization_$$stage.log; exit 1; }; \
+	done
+
+# The utilization check seen to fail on a target that the floorplan does not meet
+utilization-self-test: place
+	! UTILIZATION_TARGET=0.60 UTILIZATION_DEF=$(BUILD)/floorplan.def UTILIZATION_STAGE=floorplan \
+	    openroad -exit -no_init scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
+	grep "^FAIL  starting utilization" $(BUILD)/utilization_self_test.log
 
 # Picture of the placed design
 picture: place
@@ -68,7 +86,7 @@ model:
 # The whole sign-off: the layout to GDS, the sign-off command, and the project's own target checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 12
-	$(MAKE) check-floorplan backend-checks
+	$(MAKE) check-floorplan utilization backend-checks
 
 # Every check of a landing, with a count of those that passed
 ci:
@@ -78,6 +96,7 @@ ci:
 ci-flow:
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) utilization
 	$(MAKE) equivalence
 	$(MAKE) early
 

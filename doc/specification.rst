@@ -266,16 +266,18 @@ every macro's chip and write enables low while ``scan_en`` is high.
 Floorplan
 ---------
 
-The die is a rectangle 2.2 times as wide as tall, long side south, sized so
-that standard cells (synthesized, with scan flops) and macros fill 52% of the
-core at the first placement. The utilization is low because the key
-broadcast and the compare trees need routing room. The synthesized cells
-with scan flops take 7,865 um2 and the macros 13,062 um2 (eight 33.25 x
-46.8 um and six 6.08 x 16.8 um), which gives a core of 40,324 um2, 301.1 um by
-133.9 um, inside a die of 306.504 um by 139.320 um. Taps, port buffers and
-repair bring the utilization at first placement to 53.6%. The outline is
-derived from the synthesized netlist by the floorplan script and frozen at
-RTL freeze.
+The die is a rectangle 2.2 times as wide as tall, long side south. Its size
+is set by the starting utilization of 52%: the synthesized standard-cell
+area, with every flop counted as its scan version, plus the macro area, over
+the core area, at the floorplan stage. The utilization is low because the key
+broadcast and the compare trees need routing room. The floorplan script
+derives the outline from the synthesized netlist, and the outline is frozen
+at RTL freeze. At 39 entries the synthesized cells with scan flops take
+8,753 um2 and the macros 13,853 um2 (eight 33.25 x 46.8 um and six 64x64
+macros), which gives a core of 43,605 um2, 312.984 um by 139.320 um, inside a
+die of 318.384 um by 144.720 um, at a starting utilization of 51.84%. Taps,
+port buffers, scan-enable buffers and timing repair are added later and are
+reported apart at each stage (run records in the runs folder).
 
 The south edge carries about 1,010 pins at a pitch near 0.28 um, in the order
 of the interface document. The west edge carries the clock near its middle,

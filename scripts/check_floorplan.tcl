@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set placed_utilization [expr {$used / $core_area}]
-judge [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] "utilization" \
+judge [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] "utilization at placement" \
     [format "%.2f%% of %.1f um2 (%d cells, %d macros), target %.0f%% +- %.0f" [expr {100 * $placed_utilization}] \
         [expr {$core_area / $dbu / $dbu}] $cells [llength $macros] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
