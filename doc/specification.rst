@@ -181,13 +181,15 @@ depend only on ``payload_out_ready``, so a header never waits for software.
 
 Each eager header that owns a payload pushes an owner record (slot, beat
 count, or drop for a length over 512) into a 32-entry payload-owner queue in
-stage 1. The write stream takes the records in order. The read stream has
-priority, and each bank takes at most one access a cycle. A write beat whose
-bank is being read, or is taken by an older beat, waits in a two-beat holding
-buffer. Every stored beat passes through that buffer, and the bank writes of
-the next cycle are decided one cycle ahead and held in registers for each
-bank, so that every macro input comes from a register through one mux and the
+stage 1. The write stream takes the records in order. Every stored beat moves
+from the port register into a two-beat holding buffer and is written to its
+bank from there. Each bank takes at most one access a cycle. The read stream
+has priority, and the held beats follow by age, so a held beat waits while
+its bank is being read or is taken by an older beat. The bank accesses of the
+next cycle are decided one cycle ahead and held in registers for each bank,
+so that every macro input comes from a register through one mux and the
 collar. Up to two banks are written in one cycle.
+
 ``payload_in_ready`` is registered and is high only while at most one beat
 waits. Because the ready is registered, one more beat can arrive after the
 second holding place fills (a last beat, a one-beat payload and the next
@@ -196,19 +198,34 @@ cycles). Such a beat stays in the port register, which then takes no new
 beat, so no beat is ever lost. When the two streams meet in a bank, the
 writes settle one cycle behind the reads and pass one beat a cycle.
 
-A slot counts as written once its last owned beat is stored, or at an early
-``payload_in_last``. The slot being written also exposes how many of its beats
-are stored, so a read stream can follow a write stream into the same slot
-about three cycles behind it.
+For the read stream, a beat is available once it has left the port register,
+whether it is already in its bank or still waits in the holding buffer. A
+slot counts as written once its last owned beat has left the port register,
+or at an early ``payload_in_last``. The slot being written also exposes how
+many of its beats have left the port register. A read stream can therefore
+follow a write stream into the same slot and read a beat in the cycle after
+that beat enters the holding buffer.
+
+Such a read can find its beat still held. A held beat is never written in a
+cycle in which its bank is read, so a beat that is held when its own read
+reaches the bank is still held in the next cycle, when the read data is used.
+The eager buffer compares the row and bank of each read with the holding
+places when it registers the bank accesses, and in the cycle after the bank
+read it returns the matching held beat in place of the macro's output (a
+bypass). The compare and the two select flops sit beside the bank decision,
+and the held beat joins the read data mux as two more inputs, so the macro
+inputs and the collar are unchanged.
 
 The payload-out stream of a result is queued in stage 4 in result order. It
-reads beat *i* of its slot only after beat *i* has been written.
+reads beat *i* of its slot only after beat *i* has left the port register.
 ``payload_out_ready`` drives the output register's load enable directly. The
 read decision is registered and the macro has one cycle of read latency, so a
 single prefetch register would leave gaps; a three-beat prefetch buffer stands
 behind the output register, and read data loads the output register directly
-when that buffer is empty. The slot is freed in the cycle after its last beat
-has been read from the macro.
+when that buffer is empty. With ``payload_out_ready`` held high, payload-out
+carries one beat a cycle while it follows the write stream, from its first
+beat on. The slot is freed in the cycle after its last beat has been read from
+the macro or the holding buffer.
 
 Descriptor store
 ----------------

@@ -83,6 +83,8 @@ module tmu_eager_buffer (
   logic [5:0]   bank_address [BANKS];
   logic [7:0]   read_select;
   logic [255:0] bank_read_data [BANKS];
+  logic [1:0]   bypass_hit;
+  logic [1:0]   bypass_select;
 
   logic [31:0]  slot_finished;
 
@@ -103,6 +105,7 @@ module tmu_eager_buffer (
   logic         next_grant [2];
   logic         next_kept_both;
   logic [7:0]   next_source;
+  logic [1:0]   next_bypass;
 
   logic         record_end;
   logic         record_free;
@@ -121,9 +124,6 @@ module tmu_eager_buffer (
   logic         records_enough;
   logic         ready_next;
   logic         port_last_next;
-  logic         held_match [2];
-  logic [31:0]  written_now;
-  logic [4:0]   count_now;
 
   // Move the port beat into a free place of the holding buffer, else keep it in the port register.
   // A place frees up in the cycle its beat is written.
@@ -180,20 +180,33 @@ module tmu_eager_buffer (
   // Pick the write source of each bank without the read, which can only cancel the write
   assign next_source = {8{next_valid[1]}} & next_bank[1] & ~({8{next_valid[0] & ~next_old}} & next_bank[0]);
 
+  // Serve a read from the holding buffer when its beat waits there.
+  // The bank matches only through the read conflict, which also keeps that place unwritten and its data
+  // unchanged until the cycle the read data is used.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      next_bypass[k] = next_valid[k] & next_conflict[k] & (next_row[k] == read_row);
+    end
+  end
+
   // Register the accesses, so that each macro input comes from a register through the collar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_grant[0] <= 1'b0;
-      held_grant[1] <= 1'b0;
-      read_hit      <= 8'b0;
-      bank_write    <= 8'b0;
-      read_select   <= 8'b0;
+      held_grant[0]    <= 1'b0;
+      held_grant[1]    <= 1'b0;
+      read_hit         <= 8'b0;
+      bank_write       <= 8'b0;
+      read_select      <= 8'b0;
+      bypass_hit       <= 2'b0;
+      bypass_select    <= 2'b0;
     end else begin
-      held_grant[0] <= next_grant[0];
-      held_grant[1] <= next_grant[1];
-      read_hit      <= next_read;
-      bank_write    <= ({8{next_grant[0]}} & next_bank[0]) | ({8{next_grant[1]}} & next_bank[1]);
-      read_select   <= read_hit;
+      held_grant[0]    <= next_grant[0];
+      held_grant[1]    <= next_grant[1];
+      read_hit         <= next_read;
+      bank_write       <= ({8{next_grant[0]}} & next_bank[0]) | ({8{next_grant[1]}} & next_bank[1]);
+      read_select      <= read_hit & ~{8{|bypass_hit}};
+      bypass_hit       <= next_bypass;
+      bypass_select    <= bypass_hit;
     end
   end
 
@@ -250,13 +263,24 @@ module tmu_eager_buffer (
     assert property (@(posedge clk) disable iff (!rst_n) !(read_hit[b] && bank_write[b]));
   end
 
-  // Select the bank read one cycle earlier
+  // Select the bank read one cycle earlier, or the held beat that stood in for it
   always_comb begin
-    read_data = '0;
+    read_data = ({256{bypass_select[0]}} & held_data[0]) | ({256{bypass_select[1]}} & held_data[1]);
     for (int b = 0; b < BANKS; b++) begin
       read_data = read_data | ({256{read_select[b]}} & bank_read_data[b]);
     end
   end
+
+  // A bypassed beat is held, unwritten and alone in matching its read
+  for (genvar k = 0; k < 2; k++) begin : gen_bypass_check
+    logic waiting;
+
+    assign waiting = held_keep[k];
+
+    assert property (@(posedge clk) disable iff (!rst_n) !bypass_hit[k] || waiting);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(&bypass_hit));
 
   // Capture the payload-in port
   always_ff @(posedge clk) begin
@@ -388,49 +412,13 @@ module tmu_eager_buffer (
     end
   end
 
-  // Count a beat as stored once it is written in this cycle
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      written_now[s] = slot_finished[s]
-                     & ~(held_keep[0] & (held_slot[0] == 5'(s)))
-                     & ~(held_keep[1] & (held_slot[1] == 5'(s)));
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      held_match[k] = held_keep[k] & (held_slot[k] == record_slot);
-    end
-  end
-
-  // The older held beat of a slot has the lower index
-  always_comb begin
-    if (held_match[held_old]) begin
-      count_now = {1'b0, held_index[held_old]};
-    end else if (held_match[~held_old]) begin
-      count_now = {1'b0, held_index[~held_old]};
-    end else if (record_full) begin
-      count_now = 5'd16;
-    end else begin
-      count_now = {1'b0, record_index};
-    end
-  end
-
-  // Report write progress to the read stream one cycle late, which keeps the slot compares off its issue path
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_written <= 32'b0;
-      fill_valid   <= 1'b0;
-    end else begin
-      slot_written <= written_now;
-      fill_valid   <= record_valid & ~record_drop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_slot  <= record_slot;
-    fill_count <= count_now;
-  end
+  // Report write progress to the read stream.
+  // A beat counts once it has left the port register, because a read of a beat that still waits in the
+  // holding buffer takes it from there.
+  assign slot_written = slot_finished;
+  assign fill_valid   = record_valid & ~record_drop;
+  assign fill_slot    = record_slot;
+  assign fill_count   = record_full ? 5'd16 : {1'b0, record_index};
 
   // Count the records left after this cycle from registers, since the owner push comes late
   assign records          = 7'(record_valid) + 7'(queue_count);
