@@ -48,6 +48,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
+   "+test=chase",
    "+test=latency",
    "+test=match",
    "+test=overflow",
@@ -57,8 +58,7 @@
    "+test=bist_fault +sram_fault=[1]",
    "+test=parity +sram_fault=u_unexpected_desc.gen_macro_64x64[2]",
    "+test=reset",
-   "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=1 +seeds=2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -25,6 +25,11 @@ entry below. A run passes when its last line is ``BENCH PASS``.
    * - ``workload``
      - a header and a post every cycle that pair off, and a payload beat each
        way every cycle, for 2,400 cycles; prints the throughput figures
+   * - ``chase``
+     - payload-out reads each slot while payload-in is still writing it, with
+       ``payload_out_ready`` high throughout; prints the chase figure. Then a
+       one-beat payload whose beat waits in the second holding place while
+       its own stream reaches it, with that payload in each of slots 1 to 30
    * - ``latency``
      - single commands without contention; prints the header and post
        latency
@@ -53,8 +58,75 @@ entry below. A run passes when its last line is ``BENCH PASS``.
      - ten resets in mid-traffic at every phase, with an access in the first
        cycle after each
    * - ``random``
-     - two seeds of random traffic with random valid and ready patterns on
-       every port and random register reads
+     - two seeds of random traffic, each from a reset of its own, with random
+       valid and ready patterns on every port and random register reads
+
+Figures
+-------
+
+Every throughput figure counts 256 bits a beat at 850 MHz, so a bus that
+carries a beat in every cycle of its window gives 217.6 Gb/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - What it counts
+   * - ``payload_in_gbps``, ``payload_out_gbps``, ``searches_per_cycle``
+     - ``workload``
+     - beats and accepted commands over the 2,400 edges that start 300
+       edges after the first header is offered. ``payload_out_ready`` is
+       low for the first 48 cycles, so the read stream runs well behind the
+       write stream, as it does when receives are posted after their
+       messages arrive.
+   * - ``payload_out_chase_gbps``
+     - ``chase``
+     - payload-out beats over eight stretches of at least 300 beats, each
+       counted from its first beat out to its last beat out.
+   * - ``header_latency_cycles``, ``post_latency_cycles``
+     - ``latency``
+     - the most edges from the edge that accepts a command to the edge
+       that takes its result, without contention
+   * - ``bist_cycles``
+     - ``bist``
+     - edges from the ``reg_ack`` of the start write to the ``reg_ack`` of
+       the first ``BIST_STATUS`` read that shows ``done``
+
+In each stretch of the ``chase`` run, payload-in carries a beat in every
+cycle and ``payload_out_ready`` stays high. Each eager header claims a receive
+posted just ahead of it, so its stream is queued before its first beat
+arrives and the read stream follows the write stream beat by beat. Only the
+first receive of a stretch is posted late, 0 to 7 edges after its header,
+which sets how far every read of the stretch trails its write: 8 to 15 edges
+at the ports, once round the eight banks. Payloads are 1, 2, 7, 8, 9, 15 or 16
+beats long. The run fails unless every stretch has a 16-beat payload whose
+first beat leaves no later than its last beat arrives, and unless streams
+start in all eight banks. It also fails if payload-out misses a cycle between
+the first and the last beat of a stretch, since the specification has
+payload-out carry a beat every cycle while it follows the write stream. On
+the RTL before the holding-buffer bypass the run failed there, in the stretch
+whose first receive is 4 edges late. The figure itself is judged by the
+sign-off goal.
+
+Held beat against its own read
+------------------------------
+
+The second part of the ``chase`` run builds the case in which a one-beat
+payload B waits in the second holding place on its bank while three reads
+hold that bank, and B's own stream reaches the bank right after them.
+Payload A ends one bank earlier, on the bank that the first read holds a
+cycle before, so A's last beat takes the first holding place. The run fills
+every slot but one with unexpected messages, learns each message's slot from
+its claim, and frees the slots that A and B are to take. It then sweeps the
+edge of A's last beat over nine edges, with A at two lengths that end on the
+same bank, because the holding place that a beat takes depends on the beats
+ahead of it. This is done with B in each of slots 1 to 30, and every beat of
+B's stream is checked against the beat that arrived on payload-in. The run
+takes the order in which free slots are handed out (lowest first) from what
+it sees, and fails if a payload lands in another slot than planned. Slot 0
+cannot hold B in this case, because A takes its slot first, and neither can
+slot 31, because the fill leaves slot 30 free.
 
 Results
 -------
@@ -91,27 +163,49 @@ Coverage and mutants ran at the same commit (run ``build/ci/function``):
 100% of lines and branches, and the mutants check passed with one survivor.
 The protocol models are described in the specification.
 
+With the ``chase`` run added, on the RTL of commit ``bbc19c5`` at 39 entries,
+the bench check passed (run ``build/final-bench``) with the figures above
+unchanged and ``bench_payload_out_chase_gbps`` at 217.33, from 2,455 beats
+over 2,458 cycles. The goal for that figure (at least 217) is judged by the
+whole sign-off, which was not run, and neither were the gate-level runs.
+Coverage passed with every line and branch reached (run ``build/coverage``).
+The mutants check drew the same 50 mutants before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Survivors
+   * - before the ``chase`` run (``build/mutants``)
+     - 29 of 30
+     - 20 of 20
+     - ``written_now`` of slot 29
+   * - with the ``chase`` run (``build/mutants-final``)
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Two further mutants of the draw were proved to change no output.
+
 Known weaknesses
 ----------------
 
-* With ``payload_out_ready`` high from the first cycle, so that the read
-  stream chases the write stream into the same slots, payload-out carried
-  2,389 to 2,392 of 2,400 beats in the window (about 216.6 Gb/s). A read
-  loses a cycle each time a write ahead of it waits behind a read in a shared
-  bank. The ``workload`` run holds payload-out for 48 cycles before its
-  window, as a stream does when its receive is posted later, and then
-  carries every beat.
-* Two mutants survive (run ``build/signoff-tb3``, the mutants check passing
-  at 29 of 30 and 19 of 20). In ``tmu_eager_buffer``, ``written_now`` with
-  the second holding place's term stuck at 1 shows only when a beat waits in
-  that place in the cycle in which its own read is issued. The ``payload``
-  run's bank-meeting sweep has a fourth pass for this, with the first payload
-  one beat shorter, which fails on a copy of the RTL with that term removed
-  by hand, but the drawn mutant still passes every run, so the case is not
-  yet reached as the check builds it. In the 32x46 collar of unexpected-list
-  macro 1, ``test_row`` inverted survives too. From a reading of the collar
-  it changes only the cycle at which a fail bit rises during the test, which
-  the interface leaves open, but that has not been proved.
+* The drawn ``written_now`` mutant of the earlier RTL removed the second
+  holding place's term for slot 29 only, because the loop over slots is
+  unrolled before the draw. The held-beat case of the ``chase`` run caught
+  it (run ``build/mutants-final``, 30 of 30 and 20 of 20) and fails in every
+  one of slots 1 to 30 on a copy of that RTL with the term removed for all
+  slots. Slots 0 and 31 are not reached by that case. The holding-buffer
+  bypass then removed ``written_now`` from the RTL; the case stays in.
+* The 32-entry draw also left ``test_row`` inverted in the 32x46 collar of
+  unexpected-list macro 1. From a reading of the collar it changes only the
+  cycle at which a fail bit rises during the test, which the interface
+  leaves open, but that has not been proved, and the 39-entry draw does not
+  contain it.
+* The sign-off command takes at most twelve bench runs, so both seeds of
+  the ``random`` run share one run to make room for ``chase``.
 * Only one fault is injected into the macros at a time, and always on bit 0
   at address 5, so the BIST compare of the other bits rests on the March
   algorithm's all-zero and all-one backgrounds.

@@ -1081,6 +1081,151 @@ module tmu_tb;
       finish_run();
     endtask
 
+    // Payload-out chasing the write stream
+
+    // One stretch of eager messages that keeps payload-in busy every cycle, with payload_out_ready high. The first
+    // receive is posted a given number of edges after its header, and every later one ahead of its header,
+    // so that each read of the stretch trails its write by about the same distance.
+    task automatic chase_stretch(int delay, int beats_wanted, int context_id, inout longint beats_total,
+                                 inout longint cycles_total, inout int long_payloads, inout int chased);
+      int chase_beats[7];
+      int leads[6];
+      logic [47:0] keys[$];
+      longint header_at[$];
+      bit chase_seen[int];
+      logic [47:0] key;
+      int beats;
+      int lead;
+      int total;
+      int messages;
+      int long_here;
+      longint at;
+      longint seen_out;
+      longint first_out;
+      longint last_out;
+      longint out_count;
+
+      chase_beats = '{1, 2, 7, 8, 9, 15, 16};
+      leads = '{8, 24, 48, 80, 120, 160};
+
+      // Headers go out by the beats ahead of them, at one beat a cycle, and some way ahead of their payloads
+      at = soon(4);
+      total = 0;
+      long_here = 0;
+      while (total < beats_wanted) begin
+        messages = keys.size();
+        beats = chase_beats[range(0, 6)];
+        lead = messages == 0 ? 4 : leads[(messages / 8) % 6];
+        key = make_key(context_id + messages, range(0, 65535), range(0, 65535));
+        keys.push_back(key);
+        header_at.push_back(at - lead);
+        push_header(make_header(key, 1'b1, range((beats - 1) * BEAT_BYTES + 1, beats * BEAT_BYTES)), at - lead);
+        push_beats(beats, 0);
+        at += beats;
+        total += beats;
+        long_here += beats == 16;
+      end
+
+      // Post the first receive late by the distance wanted, and the others ahead of their headers
+      foreach (keys[i]) begin
+        send_post(make_post(keys[i], 16'hffff, 1'b0), i == 0 ? header_at[0] + delay : header_at[i] - 1);
+      end
+
+      // Count payload-out from its first beat to its last, and note each payload of 16 beats whose first beat
+      // leaves no later than its last beat arrives
+      seen_out = model.beats_out;
+      first_out = -1;
+      last_out = -1;
+      out_count = 0;
+      while (!stimulus_empty() || !model.drained()) begin
+        @(tick);
+        if (model.beats_out != seen_out) begin
+          if (first_out < 0) begin
+            first_out = edge_count;
+          end
+          last_out = edge_count;
+          out_count += model.beats_out - seen_out;
+          seen_out = model.beats_out;
+        end
+        if (model.streams.size() != 0 && model.streams[0].beats == 16 && model.streams[0].sent == 1 &&
+            (!model.streams[0].ended || model.streams[0].end_edge > edge_count)) begin
+          chase_seen[model.streams[0].id] = 1;
+        end
+      end
+      wait_quiet();
+      phase($sformatf("first receive %0d edges late: %0d messages, %0d beats out over %0d cycles, %0d of %0d payloads of 16 beats chased",
+                      delay, keys.size(), out_count, last_out - first_out + 1, chase_seen.num(), long_here));
+      require(out_count == total, "every beat of the stretch out");
+      require(out_count == last_out - first_out + 1, $sformatf("a beat out every cycle of the stretch, first receive %0d edges late", delay));
+      require(chase_seen.num() > 0, $sformatf("a payload of 16 beats read while written, first receive %0d edges late", delay));
+      beats_total += out_count;
+      cycles_total += last_out - first_out + 1;
+      long_payloads += long_here;
+      chased += chase_seen.num();
+    endtask
+
+    task automatic run_chase();
+      int beats_wanted;
+      int long_payloads;
+      int chased;
+      int first_banks;
+      bit bank_seen[8];
+      longint beats_total;
+      longint cycles_total;
+      real payload_out_gbps;
+      logic [47:0] keys[32];
+      int slot[32];
+      bit probed;
+      bit built_one;
+      int built;
+
+      beats_wanted = 300;
+      void'($value$plusargs("beats=%d", beats_wanted));
+      start_run();
+      model.log_taken = 1;
+      model.taken_log.delete();
+      beats_total = 0;
+      cycles_total = 0;
+      long_payloads = 0;
+      chased = 0;
+
+      // Step the distance of the reads behind the writes over a whole bank rotation
+      for (int delay = 0; delay < 8; delay++) begin
+        chase_stretch(delay, beats_wanted, 7000 + 100 * delay, beats_total, cycles_total, long_payloads, chased);
+      end
+      model.log_taken = 0;
+
+      foreach (model.taken_log[i]) begin
+        bank_seen[model.taken_log[i].slot % 8] = 1;
+      end
+      first_banks = 0;
+      foreach (bank_seen[i]) begin
+        first_banks += bank_seen[i];
+      end
+      payload_out_gbps = beats_total * 256.0 * 0.85 / cycles_total;
+      $display("chase: %0d beats out over %0d cycles, %0d of %0d payloads of 16 beats chased, streams from %0d first banks",
+               beats_total, cycles_total, chased, long_payloads, first_banks);
+      $display("FIGURE payload_out_chase_gbps %0.2f", payload_out_gbps);
+      require(first_banks == 8, "streams starting in every bank");
+
+      phase("a read reaching its own beat in the second holding place, with B in each slot");
+      for (int i = 0; i < 32; i++) begin
+        keys[i] = make_key(170 + i, i, i);
+      end
+      bank_probe(keys, slot, probed);
+      built = 0;
+      for (int target = 0; target < 32 && probed; target++) begin
+        held_beat_meeting(target, keys, slot, built_one);
+        if (built_one) begin
+          built++;
+        end else begin
+          phase($sformatf("no held-beat case with B in slot %0d", target));
+        end
+      end
+      require(built >= 30, "held-beat cases for at least 30 slots");
+      finish_run();
+    endtask
+
     // Latency without contention
 
     task automatic measure_case(inout longint header_worst, inout longint post_worst);
@@ -1993,6 +2138,31 @@ module tmu_tb;
       wait_quiet();
     endtask
 
+    // Learn the slot of each message of the fill from the claims
+    task automatic bank_probe(logic [47:0] keys[32], output int slot[32], output bit probed);
+      int beats[32];
+      for (int i = 0; i < 32; i++) begin
+        beats[i] = 1;
+      end
+      quiet_reset();
+      bank_fill(beats, keys);
+      model.log_taken = 1;
+      model.taken_log.delete();
+      for (int i = 0; i <= 30; i++) begin
+        send_post(make_post(keys[i], 16'hffff, 1'b0));
+      end
+      wait_quiet();
+      model.log_taken = 0;
+      probed = model.taken_log.size() == 31;
+      if (!probed) begin
+        bench_fail("bank meeting probe: every message claimed once");
+        return;
+      end
+      for (int i = 0; i <= 30; i++) begin
+        slot[i] = model.taken_log[i].slot;
+      end
+    endtask
+
     // DR-3 at the ports: the last beat of payload A, the one-beat payload B and the first beat of payload C all
     // fall on bank 7 while three read streams in a row use bank 7. Payload B's own stream follows those reads.
     task automatic run_bank_meeting();
@@ -2017,28 +2187,17 @@ module tmu_tb;
       longint stalls;
       int stalled_offsets;
       bit slots_right;
+      bit probed;
 
       for (int i = 0; i < 32; i++) begin
         keys[i] = make_key(70 + i, i, i);
         beats[i] = 1;
       end
-
-      // Learn the slot of each message from the claims
-      quiet_reset();
-      bank_fill(beats, keys);
-      model.log_taken = 1;
-      model.taken_log.delete();
-      for (int i = 0; i <= 30; i++) begin
-        send_post(make_post(keys[i], 16'hffff, 1'b0));
-      end
-      wait_quiet();
-      model.log_taken = 0;
-      if (model.taken_log.size() != 31) begin
-        bench_fail("bank meeting probe: every message claimed once");
+      bank_probe(keys, slot, probed);
+      if (!probed) begin
         return;
       end
       for (int i = 0; i <= 30; i++) begin
-        slot[i] = model.taken_log[i].slot;
         if (slot[i] % 8 == 7) begin
           sevens.push_back(i);
         end
@@ -2140,6 +2299,124 @@ module tmu_tb;
         end
       end
       require(stalled_offsets > 0, "payload_in_ready dropped with a beat waiting in some bank meeting");
+    endtask
+
+    // A one-beat payload B waits in the second holding place on its bank while three reads hold that bank, and its
+    // own stream reaches the bank right after them. Payload A ends one bank earlier, on the bank that the first read
+    // holds the cycle before, so that A's last beat takes the first holding place. B's stream must still return the
+    // beat that arrived on payload-in, whichever slot B has.
+    task automatic held_beat_meeting(int target, logic [47:0] keys[32], int slot[32], output bit built);
+      logic [47:0] key_a;
+      logic [47:0] key_b;
+      logic [47:0] key_c;
+      int beats[32];
+      int bank;
+      int message_a;
+      int message_b;
+      int message_c;
+      int read_1;
+      int read_2;
+      int read_3;
+      int beats_a;
+      int slot_c;
+      int offset;
+      longint at;
+      bit slots_right;
+
+      // Pick the messages whose slots give the case, or leave it when the fill has none. The fill leaves one slot
+      // free, which C takes unless B does.
+      bank = target % 8;
+      message_a = -1;
+      message_b = -1;
+      message_c = -1;
+      read_1 = -1;
+      read_2 = -1;
+      read_3 = -1;
+      slot_c = target == 30 ? 31 : 30;
+      for (int i = 0; i <= 30; i++) begin
+        if (target == 30 && slot[i] == slot_c) begin
+          message_c = i;
+        end
+      end
+      for (int i = 0; i <= 30; i++) begin
+        if (slot[i] == target) begin
+          message_b = i;
+        end else if (message_a < 0 || slot[i] < slot[message_a]) begin
+          message_a = i;
+        end
+      end
+      for (int i = 0; i <= 30; i++) begin
+        if (i == message_a || i == message_b || i == message_c) begin
+          continue;
+        end
+        if (slot[i] % 8 == (bank + 1) % 8) begin
+          read_1 = i;
+        end else if (slot[i] % 8 == bank && read_2 < 0) begin
+          read_2 = i;
+        end else if (slot[i] % 8 == bank) begin
+          read_3 = i;
+        end
+      end
+
+      built = (message_b >= 0 || target == 30) && message_a >= 0 && read_1 >= 0 && read_3 >= 0 &&
+              slot[message_a] < target && target < slot_c && (target != 30 || message_c >= 0);
+      if (!built) begin
+        return;
+      end
+
+      for (int i = 0; i < 32; i++) begin
+        beats[i] = 1;
+      end
+      beats[read_1] = 8;
+      key_a = make_key(95, 1, 1);
+      key_b = make_key(95, 2, 2);
+      key_c = make_key(95, 3, 3);
+
+      // Sweep the edge of A's last beat. A takes two lengths that end on the same bank, because the holding place
+      // that a beat takes depends on the beats before it.
+      for (int sweep = 0; sweep < 18; sweep++) begin
+        beats_a = (bank + 7 - slot[message_a]) % 8 + 1 + (sweep < 9 ? 0 : 8);
+        offset = 8 + sweep % 9 - beats_a + 1;
+        quiet_reset();
+        bank_fill(beats, keys);
+        send_post(make_post(key_b, 16'hffff, 1'b0));
+        send_post(make_post(keys[message_a], 16'hffff, 1'b0));
+        if (message_b >= 0) begin
+          send_post(make_post(keys[message_b], 16'hffff, 1'b0));
+        end
+        if (message_c >= 0) begin
+          send_post(make_post(keys[message_c], 16'hffff, 1'b0));
+        end
+        wait_quiet();
+
+        model.log_taken = 1;
+        model.taken_log.delete();
+        at = soon(24);
+        push_header(make_header(key_a, 1'b1, beats_a * BEAT_BYTES), at - 20);
+        push_header(make_header(key_b, 1'b1, BEAT_BYTES), at + 3);
+        push_header(make_header(key_c, 1'b1, 4 * BEAT_BYTES), at + 4);
+        send_post(make_post(keys[read_1], 16'hffff, 1'b0), at);
+        send_post(make_post(keys[read_2], 16'hffff, 1'b0), at + 1);
+        send_post(make_post(keys[read_3], 16'hffff, 1'b0), at + 2);
+        push_beats(beats_a, at + offset);
+        push_beats(1, at + offset + beats_a);
+        push_beats(4, at + offset + beats_a + 1);
+        wait_quiet();
+        send_post(make_post(key_a, 16'hffff, 1'b0));
+        send_post(make_post(key_c, 16'hffff, 1'b0));
+        wait_quiet();
+        model.log_taken = 0;
+
+        // Results: three reads, then B, A and C
+        slots_right = model.taken_log.size() == 6 && model.taken_log[0].slot == slot[read_1] &&
+                      model.taken_log[1].slot == slot[read_2] && model.taken_log[2].slot == slot[read_3] &&
+                      model.taken_log[3].slot == target && model.taken_log[4].slot == slot[message_a] &&
+                      model.taken_log[5].slot == slot_c;
+        require(slots_right, $sformatf("held beat in slot %0d, A of %0d beats from offset %0d: every payload in its planned slot",
+                                       target, beats_a, offset));
+      end
+      $display("held beat: B in slot %0d, A in slot %0d with %0d or %0d beats, C in slot %0d, reads from slots %0d, %0d and %0d",
+               target, slot[message_a], beats_a - 8, beats_a, slot_c, slot[read_1], slot[read_2], slot[read_3]);
     endtask
 
     // Payload lengths that disagree with their headers, and the eager buffer
@@ -2764,17 +3041,32 @@ module tmu_tb;
     task automatic run_random();
       int phases;
       int commands;
+      int seed;
+      int seeds;
       logic [47:0] key;
       int length;
       int beats;
 
       phases = 12;
       commands = 500;
+      seed = 1;
+      seeds = 1;
       void'($value$plusargs("phases=%d", phases));
       void'($value$plusargs("commands=%d", commands));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("seeds=%d", seeds));
       start_run();
-      for (int round = 0; round < phases; round++) begin
-        if (round == 0) begin
+
+      // Each further seed starts from a reset of its own
+      for (int round = 0; round < phases * seeds; round++) begin
+        if (round > 0 && round % phases == 0) begin
+          seed++;
+          prng = 32'h9e37_79b9 * (seed + 1);
+          phase($sformatf("seed %0d", seed));
+          quiet_reset();
+          check_idle_registers();
+        end
+        if (round % phases == 0) begin
           all_rates(100);
         end else begin
           header_rate = range(20, 100);
@@ -2908,6 +3200,7 @@ module tmu_tb;
 
     case (test_name)
       "workload": steps.run_workload();
+      "chase": steps.run_chase();
       "latency": steps.run_latency();
       "match": steps.run_match();
       "overflow": steps.run_overflow();
