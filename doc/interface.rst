@@ -523,11 +523,74 @@ idle, the test runs.
 
 While the test runs, ``BIST_STATUS.running`` is 1, every ready output is low,
 register reads work, and register writes are ignored. The test ends within
-10,000 cycles of the write's ``reg_ack`` (under 700 in this design). Then
-``done`` is 1, each ``fail`` bit tells whether its macro failed, and the unit
-is as after reset, except that the BIST results, the sticky status bits and
-``MISMATCH_COUNT`` are kept. A new start clears ``done`` and ``fail``. The
-macros' contents are not kept.
+10,000 cycles of the write's ``reg_ack`` (642 in this design, as counted
+below). Then ``done`` is 1, each ``fail`` bit tells whether its macro failed,
+and the unit is as after reset, except that the BIST results, the sticky
+status bits and ``MISMATCH_COUNT`` are kept. A new start clears ``done`` and
+``fail``. The macros' contents are not kept.
+
+Fail bit timing
+~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that ends the start write's ``reg_ack``
+cycle, which is edge 0. At edge 0 ``running`` rises and ``done`` falls, and
+at edge 1 every ``fail`` bit is cleared. The test then performs one March
+operation a cycle on all 14 macros at once, in the order of the table: the 64
+writes of element 0, two operations an address (a read, then a write) in
+elements 1 to 4, and one read an address in element 5. A read of address *a*
+that returns a wrong value sets its macro's ``fail`` bit at the edge given in
+the table. The bit rises at the first read that sees the fault and stays set
+until the next start or reset. ``running`` falls and ``done`` rises at edge
+642, the edge at which a fault seen by the last read of element 5 sets its
+bit.
+
+.. list-table:: Edge at which a read of address *a* sets ``fail``
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+     - Edge
+   * - 0
+     - up
+     - w0
+     - none
+   * - 1
+     - up
+     - r0, w1
+     - 67 + 2\ *a*
+   * - 2
+     - up
+     - r1, w0
+     - 195 + 2\ *a*
+   * - 3
+     - down
+     - r0, w1
+     - 449 - 2\ *a*
+   * - 4
+     - down
+     - r1, w0
+     - 577 - 2\ *a*
+   * - 5
+     - up
+     - r0
+     - 579 + *a*
+
+A bit stuck at 1, whether in the cell, on the read port or on the write port,
+is seen in element 1, and one stuck at 0 in element 2. A coupling fault is
+seen at the victim's address, at the first read after the aggressor's write
+has changed the victim.
+
+A read of ``BIST_STATUS`` returns the bits as they stand after the edge that
+first samples its ``reg_req`` high, and its ``reg_ack`` follows one cycle
+later. A bit that rises at edge *E* is therefore seen by every read first
+sampled at edge *E* or later, and by none sampled earlier. Because
+``reg_req`` must be sampled low between requests, the first read after the
+start is sampled at edge 2 at the earliest, so no read sees a ``fail`` bit of
+the previous test.
+
+With 32-word descriptor macros (``ENTRIES`` of 32 or less), those macros skip
+addresses 32 to 63, and the edges of addresses 0 to 31 are as above.
 
 Where requests meet
 -------------------

@@ -47,7 +47,8 @@ entry below. A run passes when its last line is ``BENCH PASS``.
      - two results every cycle with ``result_ready`` low
    * - ``bist``
      - a start refused under traffic, with a header on the pins and with
-       payload-out beats waiting, then a start when idle
+       payload-out beats waiting, then a start when idle; then the macro
+       faults below, which ``+test=bist_faults`` also runs alone
    * - ``bist_fault``
      - ``+sram_fault=[1]``: a fault in bank 1 and in macro 1 of each
        descriptor store; fail bits 1, 9 and 12 and no other
@@ -128,8 +129,68 @@ it sees, and fails if a payload lands in another slot than planned. Slot 0
 cannot hold B in this case, because A takes its slot first, and neither can
 slot 31, because the fill leaves slot 30 free.
 
+Macro faults
+------------
+
+The macro models in ``tb/models`` take a fault from the bench at run time
+through the package ``tmu_macro_fault_pkg``, which every model file carries
+inside an include guard, so that each model also compiles alone. The bench
+names the macro by the part of its hierarchical name below ``dut`` (for
+example ``u_eager_buffer.gen_bank[3].u_collar.u_sram.u_macro``), and each
+model compares that text with its own ``%m``. Netlists keep the macro
+instance names, so the same runs work on them. One fault is placed at a
+time, in one bit of one macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Effect
+   * - read-port stuck-at-0 or 1
+     - the bit read from the address is replaced
+   * - write-port stuck-at-0 or 1
+     - the bit stored when the address is written is replaced
+   * - coupling
+     - a write that raises the bit at the aggressor address from 0 to 1
+       clears, sets or inverts the same bit at the next address up or down
+
+For each case the ``bist`` run places the fault, starts BIST through
+``BIST_CONTROL``, reads ``BIST_STATUS`` every four cycles until ``done``, and
+removes the fault. Every read must show ``running``, ``done`` and the fail
+bits exactly as the interface document's fail bit timing gives them for the
+edge at which the read was sampled: the faulty macro's bit from its edge on,
+and no other bit. The edge comes from a walk of March C- over the faulty bit
+column in the bench. The reads of successive cases start at successive
+offsets, so that over four cases they sample every edge. A case is caught when
+the final ``BIST_STATUS`` holds the faulty macro's bit alone.
+
+Each macro gets a stuck-at fault on each of its listed bits, with the
+address (first, last, one inside), the port and the stuck value rotating over
+the bits and the macros, and one coupling fault in each direction. The bits
+are 0, 128 and 255 in the payload macros, and 0, 23, 45 and 63 in the
+descriptor macros. Descriptor macro 2 of each list holds the parity bits 136
+and 137 of the entry in its bits 44 and 45, and gets 43, 44 and 45 in place of
+45. That makes 80 cases, every kind in every macro, between two fault-free
+tests that must pass on all 14 macros. Four more faults, at the first and the
+last address of payload bank 5 and posted-list descriptor macro 2, run four
+times each with the reads shifted by one edge, which pins the edge at which
+the fail bit rises. The run prints the cases run and caught, and fails unless
+every case is caught and every edge is pinned.
+
 Results
 -------
+
+With the macro faults added, the bench check passed all 15 items (run
+``build/bench``), in 35 s with the build. The ``bist`` run took 0.92 s of
+3.3 s for all twelve runs, and printed 80 cases run, 80 caught, and 4 of 4
+fail-bit edges as specified. The coverage check still gave 100% of lines
+and branches (run ``build/coverage``). The new part also passed alone
+(``+test=bist_faults``) on a netlist synthesized from this RTL, from one
+random start, in 154 s. The gate-level check of the sign-off command was not
+run. It failed, as it must, when the
+models left the fault out, when the expected macro number was one too high,
+and when the expected edge was one late.
+
 
 At commit ``c139310`` the bench check passed all 15 items (run
 ``build/signoff-fb``), with these figures:
@@ -199,13 +260,23 @@ Known weaknesses
   one of slots 1 to 30 on a copy of that RTL with the term removed for all
   slots. Slots 0 and 31 are not reached by that case. The holding-buffer
   bypass then removed ``written_now`` from the RTL; the case stays in.
-* The 32-entry draw also left ``test_row`` inverted in the 32x46 collar of
-  unexpected-list macro 1. From a reading of the collar it changes only the
-  cycle at which a fail bit rises during the test, which the interface
-  leaves open, but that has not been proved, and the 39-entry draw does not
-  contain it.
+* The 32-entry draw left ``test_row`` inverted in the 32x46 collar of
+  unexpected-list macro 1. The interface now gives the edge at which each
+  fail bit rises, and the ``bist`` run checks it, but only for the 64-word
+  collars: at 39 entries the 32x46 collar is not built, so no run reaches it.
 * The sign-off command takes at most twelve bench runs, so both seeds of
-  the ``random`` run share one run to make room for ``chase``.
-* Only one fault is injected into the macros at a time, and always on bit 0
-  at address 5, so the BIST compare of the other bits rests on the March
-  algorithm's all-zero and all-one backgrounds.
+  the ``random`` run share one run to make room for ``chase``, and the macro
+  faults run inside the ``bist`` run. They add about 64,000 cycles, which
+  took 154 s on the synthesized netlist, so they lengthen the gate-level
+  check, which repeats every run eight times.
+* The macro faults cover stuck-at faults and coupling between neighbouring
+  addresses that a rising write triggers. Faults triggered by a falling
+  write, coupling between bits of one word, address decoder faults and two
+  faults at once are not modelled, and the cases rotate over the macros
+  rather than crossing every kind with every bit and address. The
+  ``+sram_fault`` runs still place their fault on bit 0 of address 5 only.
+* The simulator printed a count of a test task as it had been set before two
+  nested loops whose body waits, ignoring the updates made inside them. The
+  fault counts are kept in members and printed by a function for this
+  reason. Other counts of the bench that are read after such loops have not
+  been checked for this.

@@ -13,6 +13,9 @@ module tmu_tb;
   // reg_ack may rise at most this many edges after the edge that first samples reg_req high
   localparam int REG_ACK_LIMIT = 4;
 
+  // BIST_STATUS.done rises this many edges after the edge that ends the start write's reg_ack cycle
+  localparam int BIST_DONE_EDGE = 642;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_CONTROL = 8'h02;
@@ -2559,17 +2562,21 @@ module tmu_tb;
 
     // Memory BIST
 
-    // Hierarchical name of each macro, numbered as in BIST_STATUS.fail
-    function automatic string macro_path(int macro);
+    // Name of each macro below dut, numbered as in BIST_STATUS.fail. Netlists keep it as one escaped name.
+    function automatic string macro_key(int macro);
       string block;
       // Keep the suffix a string: an empty literal in the format would give a NUL character
       block = entries > 32 ? "gen_macro_64x64" : "gen_macro";
       if (macro < 8) begin
-        return $sformatf("tmu_tb.dut.u_eager_buffer.gen_bank[%0d].u_collar.u_sram.u_macro", macro);
+        return $sformatf("u_eager_buffer.gen_bank[%0d].u_collar.u_sram.u_macro", macro);
       end else if (macro < 11) begin
-        return $sformatf("tmu_tb.dut.u_posted_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 8);
+        return $sformatf("u_posted_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 8);
       end
-      return $sformatf("tmu_tb.dut.u_unexpected_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 11);
+      return $sformatf("u_unexpected_desc.%s[%0d].u_collar.u_rf.u_macro", block, macro - 11);
+    endfunction
+
+    function automatic string macro_path(int macro);
+      return {"tmu_tb.dut.", macro_key(macro)};
     endfunction
 
     // Macros whose name holds the text of +sram_fault, as the macro models choose them
@@ -2796,6 +2803,12 @@ module tmu_tb;
       phase("traffic after BIST");
       send_matched(60, 5600, 50, 16);
       wait_quiet();
+
+      phase("macro faults, one at a time");
+      clear_fault_counts();
+      fault_sweep();
+      fail_timing();
+      print_fault_counts();
       finish_run();
     endtask
 
@@ -2873,6 +2886,335 @@ module tmu_tb;
       phase("traffic with a faulty descriptor macro");
       send_matched(200, 8100, 40, 8);
       wait_quiet();
+      finish_run();
+    endtask
+
+    // Macro faults placed at run time
+
+    // Counted in members, cleared and printed by functions of their own: the simulator printed a task's count
+    // as it was set before loops that wait, ignoring the updates made inside them
+    int fault_cases;
+    int fault_caught;
+    int fault_pinned;
+
+    function automatic void clear_fault_counts();
+      fault_cases = 0;
+      fault_caught = 0;
+      fault_pinned = 0;
+    endfunction
+
+    function automatic void print_fault_counts();
+      $display("%s: macro faults: %0d cases run, %0d caught; fail bit rose exactly at the specified edge for %0d of 4",
+               test_name, fault_cases, fault_caught, fault_pinned);
+      if (fault_cases == 0 || fault_caught != fault_cases || fault_pinned != 4) begin
+        bench_fail("macro faults missed");
+      end
+    endfunction
+
+    function automatic int macro_words(int macro);
+      return (macro < 8 || entries > 32) ? 64 : 32;
+    endfunction
+
+    function automatic int macro_width(int macro);
+      if (macro < 8) begin
+        return 256;
+      end
+      return entries > 32 ? 64 : 46;
+    endfunction
+
+    // Bit 0, a middle bit and the top bits; descriptor macro 2 of each list also holds parity bits 136 and 137
+    function automatic void fault_bits(int macro, ref int bits[$]);
+      bits.delete();
+      if (macro < 8) begin
+        bits = '{0, 128, 255};
+        return;
+      end
+      bits = '{0, 23};
+      if ((macro - 8) % 3 == 2) begin
+        bits.push_back(43);
+        bits.push_back(44);
+        bits.push_back(45);
+      end else begin
+        bits.push_back(45);
+      end
+      if (macro_width(macro) > 46) begin
+        bits.push_back(macro_width(macro) - 1);
+      end
+    endfunction
+
+    function automatic string fault_name(tmu_macro_fault_pkg::macro_fault_t fault);
+      case (fault.kind)
+        tmu_macro_fault_pkg::FAULT_READ_STUCK: begin
+          return $sformatf("read-port stuck-at-%0d, bit %0d, address %0d", fault.value, fault.bit_index, fault.address);
+        end
+        tmu_macro_fault_pkg::FAULT_WRITE_STUCK: begin
+          return $sformatf("write-port stuck-at-%0d, bit %0d, address %0d", fault.value, fault.bit_index, fault.address);
+        end
+        tmu_macro_fault_pkg::FAULT_COUPLING: begin
+          return $sformatf("coupling, bit %0d rising at address %0d %s it at address %0d", fault.bit_index,
+                           fault.address, fault.invert ? "inverts" : (fault.value ? "sets" : "clears"), fault.victim);
+        end
+        default: begin
+          return "no fault";
+        end
+      endcase
+    endfunction
+
+    // Walk March C- over one bit column with the fault in place. Returns the edge, counted from the edge that
+    // ends the start write's reg_ack cycle, at which the fail bit rises: three edges after the step of the
+    // first read that sees the fault. Returns -1 if no read sees it.
+    function automatic int fault_rise_edge(tmu_macro_fault_pkg::macro_fault_t fault, int words);
+      logic column [64];
+      logic seen;
+      logic written;
+      int address;
+      int step;
+
+      foreach (column[i]) begin
+        column[i] = 1'bx;
+      end
+      step = 0;
+      for (int element = 0; element < 6; element++) begin
+        for (int i = 0; i < 64; i++) begin
+          address = (element == 3 || element == 4) ? 63 - i : i;
+
+          // Read, expecting 1 in elements 2 and 4
+          if (element > 0) begin
+            seen = column[address];
+            if (fault.kind == tmu_macro_fault_pkg::FAULT_READ_STUCK && fault.address == address) begin
+              seen = fault.value;
+            end
+            if (address < words && seen !== 1'(element == 2 || element == 4)) begin
+              return step + 3;
+            end
+            step++;
+          end
+
+          // Write, 1 in elements 1 and 3
+          if (element < 5) begin
+            written = element == 1 || element == 3;
+            if (fault.kind == tmu_macro_fault_pkg::FAULT_WRITE_STUCK && fault.address == address) begin
+              written = fault.value;
+            end
+            if (fault.kind == tmu_macro_fault_pkg::FAULT_COUPLING && fault.address == address &&
+                column[address] === 1'b0 && written === 1'b1) begin
+              column[fault.victim] = fault.invert ? ~column[fault.victim] : fault.value;
+            end
+            if (address < words) begin
+              column[address] = written;
+            end
+            step++;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // Start BIST and read BIST_STATUS until done. Every read must show running, done and the fail bits as they
+    // stand after the edge that first sampled its request: the bit of `macro` from edge `rise` on, no other.
+    // `offset` (0 to 3) delays the first read, so that four runs read at every edge between them.
+    task automatic bist_timed(int macro, int rise, int offset, output logic [13:0] fail, output longint first_seen,
+                              output longint last_clear);
+      logic [31:0] status;
+      logic [31:0] expected;
+      longint start;
+      longint sampled;
+      longint last_running;
+      string mismatch;
+
+      first_seen = -1;
+      last_clear = -1;
+      last_running = -1;
+      mismatch = "";
+      reg_issue(1'b1, ADDR_BIST_CONTROL, 32'h1);
+      reg_wait(status);
+      start = foreground_ack_edge;
+      wait_cycles(offset + 1);
+
+      do begin
+        reg_read(ADDR_BIST_STATUS, status);
+        sampled = foreground_request_edge - start;
+        if (sampled < 0) begin
+          bench_fail("BIST_STATUS read sampled before the start");
+        end
+        if (status[17] === 1'b1 && last_running < 0) begin
+          model.bist_reset();
+          expect_bist_done = 0;
+        end
+        if (status[17] === 1'b1) begin
+          last_running = foreground_request_edge;
+        end
+
+        expected = {13'h0, expect_bist_refused, sampled < BIST_DONE_EDGE, sampled >= BIST_DONE_EDGE, 2'b00, 14'h0};
+        if (macro >= 0 && rise >= 0 && sampled >= rise) begin
+          expected[macro] = 1'b1;
+        end
+        if (status !== expected && mismatch == "") begin
+          mismatch = $sformatf("BIST_STATUS read %h at edge %0d of the test, expected %h", status, sampled, expected);
+        end
+        if (macro >= 0 && status[macro] === 1'b1 && first_seen < 0) begin
+          first_seen = sampled;
+        end
+        if (macro >= 0 && status[macro] !== 1'b1) begin
+          last_clear = sampled;
+        end
+      end while (status[16] !== 1'b1 && status[18] !== 1'b1 && sampled <= 10000);
+
+      if (mismatch != "") begin
+        bench_fail(mismatch);
+      end
+      if (status[16] !== 1'b1) begin
+        bench_fail($sformatf("BIST did not end: BIST_STATUS %h", status));
+      end
+      if (last_running > start + 2 && ready_high_between(start + 2, last_running)) begin
+        bench_fail("a ready output was high while BIST ran");
+      end
+      fail = status[13:0];
+      expect_bist_done = status[16] === 1'b1;
+      expect_bist_fail = expected[13:0];
+    endtask
+
+    // Place one fault, run BIST and require the fail bit of its macro alone
+    task automatic fault_case(int macro, tmu_macro_fault_pkg::macro_fault_t fault);
+      logic [13:0] fail;
+      longint first_seen;
+      longint last_clear;
+      int rise;
+
+      rise = fault_rise_edge(fault, macro_words(macro));
+      if (rise < 0) begin
+        bench_fail($sformatf("macro %0d, %s: no March C- read sees this fault", macro, fault_name(fault)));
+      end
+      tmu_macro_fault_pkg::place(fault);
+      bist_timed(macro, rise, fault_cases % 4, fail, first_seen, last_clear);
+      tmu_macro_fault_pkg::remove();
+      fault_cases++;
+      if (fail === 14'(1) << macro) begin
+        fault_caught++;
+      end else begin
+        bench_fail($sformatf("macro %0d, %s: fail bits %h", macro, fault_name(fault), fail));
+      end
+      if (verbose) begin
+        phase($sformatf("macro %0d, %s: fail bits %h, rise at edge %0d, first read with it at edge %0d", macro,
+                        fault_name(fault), fail, rise, first_seen));
+      end
+    endtask
+
+    task automatic fault_sweep();
+      tmu_macro_fault_pkg::macro_fault_t fault;
+      logic [13:0] fail;
+      longint first_seen;
+      longint last_clear;
+      int bits[$];
+      int addresses[3];
+      int words;
+      int middle;
+      int rotation;
+
+      phase("fault-free BIST");
+      bist_timed(-1, -1, 0, fail, first_seen, last_clear);
+      require(fail === 14'h0, "fault-free BIST passes on all 14 macros");
+
+      for (int macro = 0; macro < 14; macro++) begin
+        phase($sformatf("faults in macro %0d", macro));
+        fault_bits(macro, bits);
+        words = macro_words(macro);
+        middle = 1 + (7 * macro + 11) % (words - 2);
+        addresses = '{0, words - 1, middle};
+        fault.name = macro_key(macro);
+        fault.invert = 1'b0;
+        fault.victim = 0;
+
+        // Stuck-at on every listed bit, rotating address, port and value
+        foreach (bits[j]) begin
+          rotation = macro + j;
+          fault.kind = rotation % 2 ? tmu_macro_fault_pkg::FAULT_WRITE_STUCK : tmu_macro_fault_pkg::FAULT_READ_STUCK;
+          fault.address = addresses[rotation % 3];
+          fault.bit_index = bits[j];
+          fault.value = 1'((rotation / 2) % 2);
+          fault_case(macro, fault);
+        end
+
+        // Coupling upwards and downwards, forcing 0, forcing 1 or inverting
+        fault.kind = tmu_macro_fault_pkg::FAULT_COUPLING;
+        fault.address = macro % 2 ? middle : 0;
+        fault.victim = fault.address + 1;
+        fault.bit_index = bits[macro % bits.size()];
+        fault.value = 1'(macro % 3 == 1);
+        fault.invert = macro % 3 == 2;
+        fault_case(macro, fault);
+
+        fault.address = macro % 2 ? words - 1 : middle;
+        fault.victim = fault.address - 1;
+        fault.bit_index = bits[(macro + 1) % bits.size()];
+        fault.value = 1'((macro + 1) % 3 == 1);
+        fault.invert = (macro + 1) % 3 == 2;
+        fault_case(macro, fault);
+      end
+
+      phase("fault-free BIST after the faults");
+      bist_timed(-1, -1, 1, fail, first_seen, last_clear);
+      require(fail === 14'h0, "fault-free BIST passes after the faults are removed");
+    endtask
+
+    // Run one fault four times with the reads shifted by one edge each time, so that together the reads see
+    // every edge and pin the one at which the fail bit rises
+    task automatic timing_case(int macro, tmu_macro_fault_pkg::macro_fault_t fault);
+      logic [13:0] fail;
+      longint first_seen;
+      longint last_clear;
+      longint earliest_seen;
+      longint latest_clear;
+      int rise;
+
+      rise = fault_rise_edge(fault, macro_words(macro));
+      earliest_seen = 1 << 30;
+      latest_clear = -1;
+      for (int offset = 0; offset < 4; offset++) begin
+        tmu_macro_fault_pkg::place(fault);
+        bist_timed(macro, rise, offset, fail, first_seen, last_clear);
+        tmu_macro_fault_pkg::remove();
+        if (first_seen >= 0 && first_seen < earliest_seen) begin
+          earliest_seen = first_seen;
+        end
+        if (last_clear > latest_clear) begin
+          latest_clear = last_clear;
+        end
+      end
+      phase($sformatf("macro %0d, %s: fail bit read clear at edge %0d and set at edge %0d, specified %0d", macro,
+                      fault_name(fault), latest_clear, earliest_seen, rise));
+      if (earliest_seen == rise && latest_clear == rise - 1) begin
+        fault_pinned++;
+      end else begin
+        bench_fail($sformatf("macro %0d, %s: fail bit not pinned to edge %0d", macro, fault_name(fault), rise));
+      end
+    endtask
+
+    // Faults at the first and the last address, seen in March elements 1 and 2, in one payload and one
+    // descriptor macro
+    task automatic fail_timing();
+      tmu_macro_fault_pkg::macro_fault_t fault;
+      int macro;
+
+      for (int c = 0; c < 4; c++) begin
+        macro = c < 2 ? 5 : 10;
+        fault.kind = c % 2 ? tmu_macro_fault_pkg::FAULT_WRITE_STUCK : tmu_macro_fault_pkg::FAULT_READ_STUCK;
+        fault.name = macro_key(macro);
+        fault.address = c == 0 || c == 3 ? 0 : macro_words(macro) - 1;
+        fault.bit_index = c % 2 ? macro_width(macro) - 1 : 0;
+        fault.value = c == 0 || c == 3;
+        fault.invert = 1'b0;
+        fault.victim = 0;
+        timing_case(macro, fault);
+      end
+    endtask
+
+    task automatic run_bist_faults();
+      start_run();
+      clear_fault_counts();
+      fault_sweep();
+      fail_timing();
+      print_fault_counts();
       finish_run();
     endtask
 
@@ -3208,6 +3550,7 @@ module tmu_tb;
       "burst": steps.run_burst();
       "bist": steps.run_bist();
       "bist_fault": steps.run_bist_fault();
+      "bist_faults": steps.run_bist_faults();
       "reset": steps.run_reset();
       "parity": steps.run_parity();
       "random": steps.run_random();
