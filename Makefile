@@ -23,13 +23,14 @@ content_hash = $(firstword $(shell { printf '%s\n' $(2); sha256sum $(1); } | sha
 SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENTRIES=$(ENTRIES))
 FLOORPLAN_HASH := $(call content_hash,flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
     constraints/pin_order.txt,$(SYNTH_HASH))
-PLACE_HASH := $(call content_hash,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl,$(FLOORPLAN_HASH))
+PLACE_HASH := $(call content_hash,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl,$(FLOORPLAN_HASH))
 
 SYNTH_STAMP := $(BUILD)/stamps/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
-.PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture ci-flow function model ci signoff clean
+.PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
+    ci-flow function model ci signoff check-views check-views-self-test release clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -83,8 +84,9 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# The whole sign-off: the layout to GDS, the sign-off command, and the project's own target checks
-signoff: finish
+# The whole sign-off: the layout to GDS and its views, the sign-off command, and the project's own
+# target checks
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j 12
 	$(MAKE) check-floorplan utilization backend-checks
 
@@ -99,6 +101,19 @@ ci-flow:
 	$(MAKE) utilization
 	$(MAKE) equivalence
 	$(MAKE) early
+
+# Views against each other, the DEF, the pin order and the RTL
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def
+
+# Each view check seen to fail on a damaged copy of the views
+check-views-self-test: views
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def --self-test --work $(BUILD)
+
+# Release: the checked views packed into the build, and the text views and manifest into the repository
+RELEASE_DIR := release/1.0
+release: check-views
+	$(PYTHON) scripts/release.py --views $(BUILD)/views --out $(BUILD)/release --commit $(RELEASE_DIR)
 
 clean:
 	rm -rf $(BUILD)

@@ -76,13 +76,182 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout to
-``build/tmu/views/``: the GDS, the LEF abstract, the gate netlist and the pin
-order, a Liberty timing model and the SPEF of the slow, typical and fast
-corners, and the SDC of each mode. The abstract blocks M1 to M7 over the
-whole block and has the supply pins on M9. The timing models leave out the
-on-chip variation derate, which your constraints must add, and the driving
-cell that the block's own constraints set on its inputs.
+``build/tmu/views/``, and ``make release`` checks them and packs them into
+``build/tmu/release/``. The small text views and a manifest are kept in the
+repository in ``release/1.0/``. The GDS, the netlists and the SPEF are
+delivered compressed and appear in the manifest with their size and sha256
+only.
 
-The block's grid has supply straps on M8 across the whole block, 1.6 um wide,
-a VDD and a VSS strap every 10.8 um, which the abstract does not show. Align
-the chip's M8 grid with them, or treat them as blockages.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``tmu.gds``
+     - Layout merged with the kit's cell layouts, with fill, top cell ``tmu``.
+       The memory macros are empty cells, because the kit has no layout of
+       them.
+   * - ``tmu.lef``
+     - Abstract: outline, signal pins, supply pins and obstructions
+   * - ``tmu.v``
+     - Simulation netlist, without taps, fill, decaps, spare cells or supplies
+   * - ``tmu_lvs.v``
+     - LVS netlist, with every cell of the layout and the ``VDD`` and ``VSS``
+       connections
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - Timing model of the functional mode at SS, TT and FF
+   * - ``tmu_slow.spef``, ``tmu_typical.spef``, ``tmu_fast.spef``
+     - Extracted parasitics
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
+     - Constraints of each mode
+   * - ``tmu_pin_order.txt``
+     - Pin order, a copy of ``constraints/pin_order.txt``
+   * - ``tmu_scan_chains.txt``
+     - Order of every scan chain
+   * - ``tmu_timing_model_check.txt``
+     - Timing models compared with the routed block
+
+Abstract
+~~~~~~~~
+
+The signal pins sit on the block edge, on M5 along the south edge and on M4
+along the west edge. M1 to M7 are blocked over the whole outline. The pins
+``VDD`` and ``VSS`` hold every strap of the block's grid above the signal
+layers: the M8 straps run east to west and the M9 straps south to north, each
+1.6 um wide, with a ``VDD`` and a ``VSS`` strap every 10.8 um on each layer.
+Connect the chip's grid to them on M9, or on M8 where your grid is aligned
+with them. Because the straps are pins, the chip router will not put another
+net on them.
+
+Timing model
+~~~~~~~~~~~~
+
+Each corner's model is written in a layout session of its own, because with
+several corners loaded the fast model got the slow clock-to-output delay. It
+describes the functional mode. The clock pin carries the insertion delay to
+the registers (minimum and maximum clock tree path), every input that reaches
+a register carries setup and hold arcs, and every output carries its
+clock-to-output arcs. The reserved inputs ``post_data[71:65]`` and
+``reg_wdata[31:2]`` reach no register and have no arcs, and neither has
+``scan_en``, which the functional mode holds at 0. In the functional mode
+``scan_in`` has hold arcs only and ``scan_out`` has no setup arc.
+
+The models are written from the functional constraints without
+``set_driving_cell``, so add the driver of your side in your constraints.
+Note that the setup and hold arcs of the inputs already include the block's
+on-chip variation derate (5% on cells and nets, 10% on the memory macros),
+while the clock-to-output and clock tree arcs are plain delays. Apply the
+same cell delay derate of 5% in your constraints, so that these arcs get it
+too.
+
+The models were compared with the block's own timing at each corner. The
+open timer timed the simulation netlist with its parasitics and, separately,
+the model in a wrapper, both with the functional constraints and every port
+delay counted from the clock edge at ``clk``. The port slacks of the two must
+agree, and a model slack more than 2 ps above the block's fails the check.
+On the layout of run r07 (32 entries) the figures were as follows, in ps
+(model less block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, largest
+     - Hold, largest
+     - Median
+   * - SS
+     - -2.60 (``result_ready``)
+     - -10.91 (``payload_in_last``)
+     - -0.08 setup, -0.23 hold
+   * - TT
+     - -3.38
+     - -1.51
+     - -0.12 setup, -0.20 hold
+   * - FF
+     - -4.07 (``result_ready``)
+     - -1.66
+     - -0.05 setup, -0.10 hold
+
+The model was never more than 0.28 ps optimistic, and the sample ports of
+each bus are listed in ``tmu_timing_model_check.txt``. Without the
+derates on the block, its input slacks were 21 to 37 ps better than the
+model's at SS, which is how the derate in the input arcs was found. These
+comparison slacks are not the block's sign-off figures, which count the port
+delays from the mean clock arrival at the registers.
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SDC is the mode's constraints as the timer holds them on the final
+layout, with every value written out, so it sources nothing. The port delays
+count from the register clock pin that was nearest the mean clock arrival of
+this layout at the slow corner (``-reference_pin``). The files time the block
+alone. The kit's extraction rules have one corner, so the three SPEF files
+are extracted with the same rules. They are not identical, because a few
+hundred coupling capacitances come out in another order or split from one
+extraction to the next (868 lines in run r07's layout), and for the same
+reason their checksums in the manifest do not repeat from build to build.
+
+Netlists
+~~~~~~~~
+
+The simulation netlist leaves out taps, fill, decaps and spare cells (every
+instance named ``spare_*``), and the LVS netlist keeps them all with their
+supply connections. ``make equivalence-views`` proves the simulation netlist
+equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out.
+
+Checks
+~~~~~~
+
+``make check-views`` checks the views against each other, and ``make
+check-views-self-test`` shows that each check fails on a damaged copy of the
+views. On the layout of run r07 every check passed, and every damaged copy
+was caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+     - Damaged copy that fails it
+   * - GDS top cell
+     - the GDS has one top cell, ``tmu``
+     - top cell renamed
+   * - LEF against DEF
+     - every pin has the same name, layer and rectangle in both, and the
+       outline equals the die
+     - ``post_data[0]`` moved 0.216 um east in the LEF
+   * - LEF against GDS
+     - every GDS label names a LEF pin and lies on its shape, whose pin shape
+       the GDS holds on the same layer
+     - the same moved pin
+   * - Grid layers
+     - the metal of the GDS on every layer above the obstructions equals the
+       LEF's supply pins there
+     - the M8 straps left out of the supply pins
+   * - Pin order
+     - the LEF's south and west pins follow ``constraints/pin_order.txt``
+     - ``post_data[0]`` and ``post_data[1]`` exchanged
+   * - Liberty ports
+     - each model has exactly the ports of ``rtl/tmu.sv``
+     - ``post_ready`` renamed in one model
+   * - Netlist ports
+     - the simulation netlist has exactly the RTL's ports, and the LVS
+       netlist those and ``VDD`` and ``VSS``
+     - ``reg_ack`` renamed
+   * - SDC alone
+     - no SDC sources a file or calls a procedure of the sign-off
+       installation
+     - a ``source`` line added
+
+A whole sign-off run also compares every committed text view in
+``release/1.0/`` with the one that ``make views`` has just built.
+
+Scan
+----
+
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
+773 to 776 flops at 32 entries. They shift at 100 MHz on ``clk`` with
+``scan_en`` high. ``tmu_scan_chains.txt`` lists each chain's flops from the
+one that ``scan_in`` feeds to the one that drives ``scan_out``, and says which
+chains deliver the complement of the bit shifted in.

@@ -2,6 +2,10 @@
 
 source flow/settings.tcl
 
+# Cells that only the LVS netlist keeps
+set physical_cells [list $tap_cell FILLER* DECAP*]
+set spare_prefix spare_
+
 # Read the kit at one corner, and the final database
 # Each corner runs in a session of its own, because with several corners loaded the timing model does
 # not get the clock-to-output of the corner that it is written for.
@@ -29,37 +33,85 @@ read_sdc $build_dir/undriven_sdc/func.sdc
 set_propagated_clock [all_clocks]
 puts [format "views: %s corner, functional setup WNS %.1f, hold WNS %.1f" $corner [worst_slack -max] [worst_slack -min]]
 write_timing_model -library_name tmu_$corner -cell_name tmu $views_dir/tmu_$corner.lib
+if {$corner ne "slow"} { exit }
 
-# Write the netlist and the constraints of every mode
+# Write the constraints of every mode
 # The modes get no scene here. The register that the port budgets count from is chosen over the scenes
 # that exist when an SDC is read, and scenes of bist and shift would move it away from sign-off's
 # choice, because their clock gates pass no edge here.
-if {$corner eq "slow"} {
-    write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] $views_dir/tmu.v
-    foreach mode {func bist shift} {
-        read_sdc -mode $mode constraints/$mode.sdc
-        write_sdc -mode $mode $views_dir/tmu_$mode.sdc
-    }
+foreach mode {func bist shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    write_sdc -mode $mode $views_dir/tmu_$mode.sdc
 }
 
-# Write the abstract with M1 to M7 blocked
-# The abstract blocks every layer in use over the whole die, M8, M9 and the implants too. Only the
-# signal layers are kept, so that the chip's grid can cross the block on M8 and M9 to the supply pins.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/tmu_occupied.lef
-    set occupied [open $views_dir/tmu_occupied.lef]
-    set abstract [open $views_dir/tmu.lef w]
-    set obstruction 0
-    set keep 1
-    while {[gets $occupied line] >= 0} {
-        switch -regexp -matchvar match -- $line {
-            {^\s*OBS\s*$} { set obstruction 1 }
-            {^\s*END\s*$} { set obstruction 0; set keep 1 }
-            {^\s*LAYER (\S+)} { if {$obstruction} { set keep [regexp {^M[1-7]$} [lindex $match 1]] } }
-        }
-        if {$keep} { puts $abstract $line }
-    }
-    close $abstract
-    close $occupied
-    file delete $views_dir/tmu_occupied.lef
+# Write the abstract with the signal layers blocked and the grid layers as supply pins
+# The abstract writer blocks every layer in use over the whole die, implants included, and gives the
+# supply pins only their top-layer shapes. Only the obstructions of the signal layers are kept, and the
+# supply pins are written again from every strap above them, so that the chip's grid can join the
+# block's grid and the chip router sees each strap as a pin of its own net.
+set block [ord::get_db_block]
+set top_signal_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+set grid_layers {}
+set blocked_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getRoutingLevel] > $top_signal_level} { lappend grid_layers [$layer getName] } else { lappend blocked_layers [$layer getName] }
 }
+set units [$block getDefUnits]
+set supply_pins {}
+foreach net [$block getNets] {
+    set use [$net getSigType]
+    if {$use ni {POWER GROUND}} continue
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni $grid_layers} continue
+            dict lappend shapes [[$box getTechLayer] getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                format %.3f [expr {double($value) / $units}]
+            }]
+        }
+    }
+    if {![dict size $shapes]} { error "views: $use net [$net getName] has no strap on $grid_layers" }
+    append supply_pins "  PIN [$net getName]\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n"
+    foreach layer [lreverse $grid_layers] {
+        if {![dict exists $shapes $layer]} continue
+        append supply_pins "      LAYER $layer ;\n"
+        set rects [lsort -real -index 0 [lsort -real -index 1 [lsort -unique [dict get $shapes $layer]]]]
+        foreach rect $rects { append supply_pins "        RECT  [join $rect] ;\n" }
+        puts "views: [$net getName] pin, [llength $rects] straps on $layer"
+    }
+    append supply_pins "    END\n  END [$net getName]\n"
+}
+
+write_abstract_lef -bloat_occupied_layers $views_dir/tmu_occupied.lef
+set occupied [open $views_dir/tmu_occupied.lef]
+set abstract [open $views_dir/tmu.lef w]
+set section ""
+set keep 1
+while {[gets $occupied line] >= 0} {
+    switch -regexp -matchvar match -- $line {
+        {^  PIN (\S+)} {
+            set section pin
+            set keep [expr {[[$block findBTerm [lindex $match 1]] getSigType] ni {POWER GROUND}}]
+        }
+        {^  OBS\s*$} { set section obstruction; set keep 1; puts -nonewline $abstract $supply_pins; set supply_pins "" }
+        {^    LAYER (\S+)} { if {$section eq "obstruction"} { set keep [expr {[lindex $match 1] in $blocked_layers}] } }
+        {^  END\s*$} { set section ""; set keep 1 }
+    }
+    if {$keep} { puts $abstract $line }
+    if {$section eq "pin" && [regexp {^  END \S+} $line]} { set section ""; set keep 1 }
+}
+close $abstract
+close $occupied
+file delete $views_dir/tmu_occupied.lef
+if {$supply_pins ne ""} { error "views: the abstract has no obstructions, so the supply pins were not written" }
+
+# Write the LVS netlist with every cell and the supplies
+write_verilog -include_pwr_gnd $views_dir/tmu_lvs.v
+
+# Write the simulation netlist without physical cells and spares
+# The session writes no database, so the spare cells are removed from it to leave them out.
+set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${spare_prefix}*]
+foreach name $spares { odb::dbInst_destroy [$block findInst $name] }
+puts "views: [llength $spares] spare cells left out of the simulation netlist"
+write_verilog -remove_cells $physical_cells $views_dir/tmu.v

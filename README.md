@@ -74,6 +74,9 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make finish` | the rest of the layout: clock tree, routing, ECO, final netlist and GDS |
 | `make signoff` | the layout to GDS, the whole sign-off run and the project's target checks |
 | `make views` | the hand-off views in `build/tmu/views/` |
+| `make check-views` | the views against each other, the DEF, the pin order and the RTL (`check-views-self-test` shows each check failing on a damaged copy) |
+| `make equivalence-views` | the simulation netlist of the views against the RTL |
+| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.0/` |
 | `make model` | the protocol models (outside CI; installs Rumur) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
