@@ -8,9 +8,11 @@ BACKEND_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 # Stage hashes, each taking in the one before
 CTS_HASH := $(call content_hash,flow/cts.tcl flow/scenes.tcl,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
-ECO_HASH := $(call content_hash,flow/eco.tcl,$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
-VIEWS_HASH := $(call content_hash,flow/views.tcl,$(FINISH_HASH))
+VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py \
+    scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/timing_model_slack.tcl \
+    scripts/view_files.py,$(FINISH_HASH))
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
 ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
@@ -63,14 +65,15 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 
 # Hand-off views of the final layout
 # Each corner runs in a laypnr session of its own, one after the other. The timing models are written
-# from copies of the constraints without set_driving_cell, which the recipe makes first.
+# from copies of the constraints without set_driving_cell, which the recipe makes first. The text views
+# then get their headers, and the open timer compares each model with the routed netlist.
 VIEW_CORNERS := slow typical fast
 VIEW_THREADS := 4
-VIEW_FILES := tmu.lef tmu.v tmu.gds tmu_pin_order.txt $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) \
-    $(foreach mode,func bist shift,tmu_$(mode).sdc)
+VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_timing_model_check.txt \
+    $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,func bist shift,tmu_$(mode).sdc)
 $(VIEWS_STAMP): | $(FINISH_STAMP)
 	@echo "views: laypnr, corners $(VIEW_CORNERS)"
-	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc
+	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/model_check
 	mkdir -p $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/stamps
 	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(BUILD)/undriven_sdc/`basename $$sdc`; done
 	@! grep -n set_driving_cell $(BUILD)/undriven_sdc/*.sdc || { echo "views: a driving cell is left in the constraints"; exit 1; }
@@ -85,6 +88,12 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	@! grep -E "$(SDC_MISS)" $(BUILD)/views_*.log || { echo "views: a constraint matches nothing"; exit 1; }
 	cp $(BUILD)/final.gds $(BUILD)/views/tmu.gds
 	cp constraints/pin_order.txt $(BUILD)/views/tmu_pin_order.txt
+	$(PYTHON) scripts/scan_chain_order.py $(BUILD)/scan_chains.json --netlist $(BUILD)/views/tmu.v \
+	    -o $(BUILD)/views/tmu_scan_chains.txt
+	$(PYTHON) scripts/stamp_views.py $(BUILD)/views
+	$(PYTHON) scripts/compare_timing_model.py --views $(BUILD)/views --sdc $(BUILD)/undriven_sdc/func.sdc \
+	    --corners $(VIEW_CORNERS) --threads $(VIEW_THREADS) --work $(BUILD)/model_check \
+	    -o $(BUILD)/views/tmu_timing_model_check.txt
 	@cd $(BUILD)/views && for view in $(VIEW_FILES); do \
 	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done

@@ -11,7 +11,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml,$(PLACE_HASH))
 EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
 
-.PHONY: equivalence tools-present
+.PHONY: equivalence equivalence-views tools-present
 equivalence: $(EQCHECK_STAMP)
 
 # Stop at once when a tool of the flow is missing
@@ -58,24 +58,40 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	@! grep -E "$(SDC_MISS)" $(BUILD)/place.log || { echo "place: a constraint matches nothing"; exit 1; }
 	rm -f $(BUILD)/stamps/place.* && touch $@
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan shifts only under scan_en, which is held low, and the
-# scan outputs are taken off both sides.
-EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
-$(EQCHECK_STAMP): | $(PLACE_STAMP)
-	@echo "eqcheck: placed netlist against the RTL"
-	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+# scan outputs are taken off both sides. The synthesis stages guide it where they exist; a layout built
+# elsewhere may come without them, and the job then runs unguided.
+# $(1) folder under the build, $(2) netlist
+define eqcheck_run
+	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/in
 	$(GATESYN) ref --top tmu -G ENTRIES=$(ENTRIES) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $(LIB_DIR)/fakeram7_64x256.lib --lib $(LIB_DIR)/fakeregfile_32x46.lib --lib $(LIB_DIR)/fakeregfile_64x64.lib \
-	    --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(BUILD)/eqcheck/ref.log 2>&1 \
-	    || { tail -20 $(BUILD)/eqcheck/ref.log; exit 1; }
+	    --remove-port scan_out -o $(realpath $(BUILD))/$(1)/in/ref.v $(RTL_FILES) > $(BUILD)/$(1)/ref.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/ref.log; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	    $(BUILD)/place.v > $(EQCHECK_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
-	sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(STAGE_TIME) eqcheck.time $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
+	    $(2) > $(realpath $(BUILD))/$(1)/in/net.v
+	if [ -d $(BUILD)/synth/stages ]; then \
+	    cp -r $(BUILD)/synth/stages $(realpath $(BUILD))/$(1)/in/stages; \
+	    sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/job.yaml; \
+	else \
+	    echo "$(1): no synthesis stages in $(BUILD)/synth, so the check runs without hints"; \
+	    sed -e 's|LIB_DIR|$(LIB_DIR)|g' -e '/^hints:/d' tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/job.yaml; \
+	fi
+	cd $(realpath $(BUILD))/$(1) && $(STAGE_TIME) eqcheck.time $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
 	    || { tail -5 eqcheck.out; exit 1; }
-	@echo "eqcheck: `cat $(EQCHECK_DIR)/eqcheck.time`"
-	@grep "Verdict" $(EQCHECK_DIR)/eqcheck.out
+	@echo "$(1): `cat $(BUILD)/$(1)/eqcheck.time`"
+	@grep "Verdict" $(BUILD)/$(1)/eqcheck.out
+endef
+
+# Equivalence of the placed netlist with the RTL
+$(EQCHECK_STAMP): | $(PLACE_STAMP)
+	@echo "eqcheck: placed netlist against the RTL"
+	$(call eqcheck_run,eqcheck,$(BUILD)/place.v)
 	rm -f $(BUILD)/stamps/eqcheck.* && touch $@
+
+# Equivalence of the simulation netlist of the views with the RTL
+equivalence-views: views
+	@echo "eqcheck: simulation netlist of the views against the RTL"
+	$(call eqcheck_run,eqcheck_views,$(BUILD)/views/tmu.v)
