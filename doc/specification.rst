@@ -199,12 +199,14 @@ beat, so no beat is ever lost. When the two streams meet in a bank, the
 writes settle one cycle behind the reads and pass one beat a cycle.
 
 For the read stream, a beat is available once it has left the port register,
-whether it is already in its bank or still waits in the holding buffer. A
-slot counts as written once its last owned beat has left the port register,
-or at an early ``payload_in_last``. The slot being written also exposes how
-many of its beats have left the port register. A read stream can therefore
-follow a write stream into the same slot and read a beat in the cycle after
-that beat enters the holding buffer.
+whether it is already in its bank or still waits in the holding buffer. The
+slot being written exposes how many of its beats have left the port register,
+so a read stream can follow a write stream into the same slot and read a beat
+in the cycle after that beat enters the holding buffer. A slot counts as
+written once its last owned beat has left the port register, or at an early
+``payload_in_last``. From then on only the written flag counts, because the
+slot can be read, freed and taken by a new payload while the extra beats of a
+payload longer than its header says are still being dropped.
 
 Such a read can find its beat still held. A held beat is never written in a
 cycle in which its bank is read, so a beat that is held when its own read
@@ -212,9 +214,9 @@ reaches the bank is still held in the next cycle, when the read data is used.
 The eager buffer compares the row and bank of each read with the holding
 places when it registers the bank accesses, and in the cycle after the bank
 read it returns the matching held beat in place of the macro's output (a
-bypass). The compare and the two select flops sit beside the bank decision,
-and the held beat joins the read data mux as two more inputs, so the macro
-inputs and the collar are unchanged.
+bypass). The compare and its four flops (two for each holding place) sit
+beside the bank decision, and the held beat joins the read data mux as two
+more inputs, so the macro inputs and the collar are unchanged.
 
 The payload-out stream of a result is queued in stage 4 in result order. It
 reads beat *i* of its slot only after beat *i* has left the port register.
@@ -226,6 +228,12 @@ when that buffer is empty. With ``payload_out_ready`` held high, payload-out
 carries one beat a cycle while it follows the write stream, from its first
 beat on. The slot is freed in the cycle after its last beat has been read from
 the macro or the holding buffer.
+
+The chase figure of the bench counts payload-out beats, at 256 bits a beat
+and 850 MHz, over the eight stretches of its chase run, each from its first
+beat out to its last beat out. In each stretch payload-in carries a beat
+every cycle, ``payload_out_ready`` stays high, and every read trails its
+write by a fixed 8 to 15 cycles at the ports.
 
 Descriptor store
 ----------------

@@ -414,11 +414,12 @@ module tmu_eager_buffer (
 
   // Report write progress to the read stream.
   // A beat counts once it has left the port register, because a read of a beat that still waits in the
-  // holding buffer takes it from there.
+  // holding buffer takes it from there. A full record reports nothing: its slot is written already, and
+  // it can be freed and taken by a new payload while the extra beats of a long one are still dropped.
   assign slot_written = slot_finished;
-  assign fill_valid   = record_valid & ~record_drop;
+  assign fill_valid   = record_valid & ~record_drop & ~record_full;
   assign fill_slot    = record_slot;
-  assign fill_count   = record_full ? 5'd16 : {1'b0, record_index};
+  assign fill_count   = {1'b0, record_index};
 
   // Count the records left after this cycle from registers, since the owner push comes late
   assign records          = 7'(record_valid) + 7'(queue_count);

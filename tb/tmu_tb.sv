@@ -2428,6 +2428,7 @@ module tmu_tb;
       logic [47:0] key;
       longint at;
       int kinds_before[KINDS];
+      beat_item_t beat_item;
 
       start_run();
 
@@ -2440,6 +2441,28 @@ module tmu_tb;
       send_matched(20, 1000, 70, 16);
       wait_quiet();
       require(model.mismatch_certain == 1, "long payload seen");
+
+      phase("DR-7: a one-beat header whose payload runs long, its slot freed and taken again while the extra beats arrive");
+      key = make_key(95, 1, 1);
+      send_post(make_post(key, 16'hffff, 1'b0));
+      send_post(make_post(make_key(96, 2, 2), 16'hffff, 1'b0));
+      wait_quiet();
+      at = soon(2);
+      push_header(make_header(key, 1'b1, 32), at);
+      for (int b = 0; b < 12; b++) begin
+        beat_item.data = random256();
+        beat_item.last = b == 11;
+        beat_item.not_before = at + 4 + 8 * b;
+        beat_queue.push_back(beat_item);
+      end
+      push_header(make_header(make_key(96, 2, 2), 1'b1, 64), at + 30);
+      for (int b = 0; b < 2; b++) begin
+        beat_item.data = random256();
+        beat_item.last = b == 1;
+        beat_item.not_before = at + 120 + b;
+        beat_queue.push_back(beat_item);
+      end
+      wait_quiet();
 
       phase("DR-7: a payload shorter than its header's length");
       key = make_key(91, 1, 1);
