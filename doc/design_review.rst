@@ -155,3 +155,55 @@ A second reading of the plan found six more cases.
      - Such a header owns one payload without a slot, which is taken and
        dropped.
      - ``payload`` run (a 600-byte header followed by a 64-byte one)
+
+Review of the holding-buffer bypass
+-----------------------------------
+
+The change that lets payload-out take a beat still waiting in the holding
+buffer, and count a beat once it leaves the port register, was reviewed from
+the requirements, the specification and the change. The reviewer worked the
+cases through the RTL and the bench. One fault was shown in the logic, older
+than the change, and two in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - A one-beat eager header whose payload runs to 12 beats, eight cycles
+       apart. Its slot is read and freed after the first beat, a new header
+       takes it 30 cycles later, and the full record still reports 16 beats
+       of that slot, so the new stream reads its beats before they arrive.
+     - serious
+     - A full record reports no progress; the slot's written flag covers it.
+     - ``payload`` run (the case, which fails on the earlier RTL)
+   * - BR-2
+     - The verification document still listed the chase loss and the
+       ``written_now`` survivor after the change had removed both.
+     - minor
+     - The document was rewritten with the runs made after the change.
+     - verification document
+   * - BR-3
+     - The chase goal of the specification's limits had no figure, because
+       no run printed it.
+     - moderate
+     - The ``chase`` run prints it, and fails on a lost cycle inside a
+       stretch.
+     - ``chase`` run
+
+Cases worked and found correct: the held beat is still in place two cycles
+after the bypass is decided, since a place that matches a read is kept in the
+next cycle; a place freed and refilled in the cycle after a bypass; both
+holding places on one bank; a read of beat *i* beside a held beat *i* + 8 of
+the same slot; both places matching one read, which needs more consecutive
+reads of one bank than a stream can give; a slot freed while its last beat is
+still held; the stuck beat in the port register; an early
+``payload_in_last``; dropped payloads; a BIST start with a held beat; reset
+0 to 2 cycles after a bypass. The bench reaches the bypass mainly in the
+``payload`` run's bank-meeting sweep, and three hand-made mutants of it were
+caught by that run alone.
