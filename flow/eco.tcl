@@ -38,21 +38,63 @@ if {$extracted} {
     puts "eco: no routed parasitics, so nothing is repaired"
 }
 
-if {$repair} {
+# Read the change list
+# Each line is one change: resize INSTANCE CELL, buffer CELL NAME LOAD_PIN..., or reroute NET.
+set change_list flow/eco_changes.txt
+set changes {}
+set list_file [open $change_list]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} continue
+    if {![regexp {^(resize \S+ \S+|buffer \S+ \S+( \S+)+|reroute \S+)$} $line]} {
+        error "eco: cannot read the change list line '$line'"
+    }
+    lappend changes $line
+}
+close $list_file
+puts "eco: [llength $changes] changes in $change_list"
+
+if {$repair || [llength $changes] > 0} {
     # Note every cell's master and place
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-
-    # Repair on the routed parasitics, on the routing step's layers
     lassign [split $signal_layers -] lowest_layer top_layer
     set bottom_layer M2
     set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+    foreach {layers share} $routing_adjustments { set_global_routing_layer_adjustment $layers $share }
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+
+    # Make the listed changes
+    set reroute {}
+    foreach change $changes {
+        set words [split $change]
+        switch [lindex $words 0] {
+            resize {
+                lassign $words - name cell
+                if {![replace_cell [get_cells $name] [get_lib_cells $cell]]} { error "eco: cannot resize $name to $cell" }
+            }
+            buffer {
+                set loads [get_pins [lrange $words 3 end]]
+                insert_buffer -buffer_cell [get_lib_cells [lindex $words 1]] -load_pins $loads \
+                    -buffer_name [lindex $words 2] -net_name [lindex $words 2]_net
+            }
+            reroute {
+                set net [$block findNet [lindex $words 1]]
+                if {$net eq "NULL"} { error "eco: no net [lindex $words 1]" }
+                lappend reroute $net
+            }
+        }
+        puts "eco: $change"
+    }
+
+    # Repair on the routed parasitics, on the routing step's layers
+    if {$repair} {
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
 
     # Let only new and resized cells move
     set changed {}
@@ -80,6 +122,7 @@ if {$repair} {
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
         }
     }
+    foreach net $reroute { dict set touched [$net getName] $net }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }

@@ -101,14 +101,31 @@ set bank_height [expr {[$payload_master getHeight] / double($dbu)}]
 lassign $macro_halo halo_x halo_y
 set pair_width [expr {2 * $bank_width + $payload_channel}]
 set back_gap [expr {2 * $halo_x}]
-set array_east $core_ux
-set array_west [expr {$array_east - 2 * $pair_width - $back_gap}]
+
+# Put each pair's pin edges just inside the global router's gcells
+# A macro's pins are 36 nm deep at its edge. Where the edge fell just past a gcell boundary, that gcell
+# lay almost wholly over the macro and its few free tracks had to serve every pin (115 gcell edges over
+# capacity in a trial route, all along the pin edges). Each pair is moved west until the mirrored
+# macro's edge lies near the west end of a gcell, and the channel width puts the other edge near the
+# east end of its gcell, so both pin gcells are mostly free.
+set pair_wests {}
+set pair_east $core_ux
+for {set pair 1} {$pair >= 0} {incr pair -1} {
+    set pair_west [expr {$pair_east - $pair_width}]
+    set edge [expr {$pair_west + $bank_width}]
+    set pair_west [expr {$pair_west - fmod($edge - $pin_edge_in_gcell, $gcell_pitch)}]
+    set pair_west [snap $pair_west $core_lx $site_width]
+    set pair_wests [linsert $pair_wests 0 $pair_west]
+    set pair_east [expr {$pair_west - $back_gap}]
+}
+set array_west [lindex $pair_wests 0]
+set array_east [expr {[lindex $pair_wests 1] + $pair_width}]
 set row_top [snap [expr {$core_uy - $bank_height}] $core_ly $row_height]
-set row_bottom [snap [expr {$row_top - 2 * $halo_y - $bank_height}] $core_ly $row_height]
+set row_bottom [snap [expr {$row_top - $payload_row_gap - $bank_height}] $core_ly $row_height]
 set column 0
 foreach bank $payload_banks {
     set pair [expr {($column % 4) / 2}]
-    set pair_west [expr {$array_west + $pair * ($pair_width + $back_gap)}]
+    set pair_west [lindex $pair_wests $pair]
     if {$column % 2 == 0} {
         set x [snap $pair_west $core_lx $site_width]
         set orientation MY
@@ -124,6 +141,14 @@ foreach bank $payload_banks {
 }
 puts [format "floorplan: payload array from x %.2f to %.2f um, rows at y %.2f and %.2f um" \
     $array_west $array_east $row_bottom $row_top]
+
+# Keep the placer out of the gap between the payload rows
+# The gap is a routing corridor for the buses that cross the array between its two channels and the
+# payload registers below it. Over the macros only M6 runs that way.
+set corridor [odb::dbBlockage_create $block [expr {round($array_west * $dbu)}] \
+    [expr {round(($row_bottom + $bank_height + $halo_y) * $dbu)}] [expr {round($array_east * $dbu)}] \
+    [expr {round(($row_top - $halo_y) * $dbu)}]]
+$corridor setSoft
 
 # Place the descriptor macros west of the payload array, flush with the north core edge
 # Their pins are all on the west edge, with the read data at the south end. Where six fit the core's

@@ -30,6 +30,7 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains by the places the cells took
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # Repair slew, load and fanout

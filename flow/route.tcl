@@ -25,8 +25,7 @@ set_dont_use $dont_use_cells
 lassign [split $signal_layers -] lowest_layer top_layer
 set bottom_layer M2
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+foreach {layers share} $routing_adjustments { set_global_routing_layer_adjustment $layers $share }
 global_route -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 

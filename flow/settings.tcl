@@ -40,11 +40,24 @@ set core_margin 2.7
 set row_height 0.27
 set site_width 0.054
 set macro_halo {3.0 1.08}
-set payload_channel 16.2
+
+# Payload channel, wide enough for the wires of four banks at its south mouth
+# At 16.2 um the mouth of each bottom channel had 8 to 12 gcell edges one track over in a trial route.
+# 19.116 um also puts the second pin edge of a pair 0.306 um further into its gcell than the first.
+set payload_channel 19.116
+
+# Global router's gcell on this kit, as its congestion reports give it, and where a pin edge goes in it
+set gcell_pitch 0.57
+set pin_edge_in_gcell 0.15
+
+# Gap between the payload rows, kept free of cells as a routing corridor
+# With the rows 2.16 um apart, the wires of the top row's banks crossed the array over the macros, and
+# a trial route had 110 gcell edges over; with this corridor 76.
+set payload_row_gap 10.8
 set descriptor_gap 8.1
 
 # Size the descriptor channel for the pin density of the payload channel
-# A payload pair puts 22 pins on each um of its 16.2 um channel, and a 64x64 descriptor pair 15.
+# A payload pair puts 22 pins on each um of a 16.2 um channel, and a 64x64 descriptor pair 15.
 set descriptor_channel 10.8
 
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -65,3 +78,16 @@ set scan_chain_count 16
 
 # Placement
 set place_density 0.62
+
+# Spare cells for metal-only changes, about 1% of the cells
+# The kit has no multiplexer cell, so AO22 stands in for one, with the inverter for its second select.
+set spare_masters {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_grid {20 8}
+
+# Routing
+# Global routing keeps a share of each layer's tracks for the detailed router. M6 keeps less, since over
+# the payload macros it is the only layer that runs east and west and has no pins to reach there. At
+# 0.15 the inner pin edges of the two middle banks had 62 to 76 gcell edges one track over in trial
+# routes, and at 0.10 twelve.
+set routing_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.10 M7 0.15}
