@@ -10,7 +10,8 @@ import sys
 
 # Small text views, kept in the repository
 TEXT_VIEWS = ["tmu.lef", "tmu_slow.lib", "tmu_typical.lib", "tmu_fast.lib", "tmu_func.sdc", "tmu_bist.sdc",
-              "tmu_shift.sdc", "tmu_pin_order.txt", "tmu_scan_chains.txt", "tmu_timing_model_check.txt"]
+              "tmu_shift.sdc", "tmu_pin_order.txt", "tmu_scan_chains.txt", "tmu_spares.txt",
+              "tmu_timing_model_check.txt"]
 
 # Large views, delivered compressed and listed in the manifest only
 LARGE_VIEWS = ["tmu.gds", "tmu.v", "tmu_lvs.v", "tmu_slow.spef", "tmu_typical.spef", "tmu_fast.spef"]

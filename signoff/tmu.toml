@@ -68,5 +68,9 @@ committed = "release/1.0/tmu_scan_chains.txt"
 built = "$build/views/tmu_scan_chains.txt"
 
 [[rebuilt]]
+committed = "release/1.0/tmu_spares.txt"
+built = "$build/views/tmu_spares.txt"
+
+[[rebuilt]]
 committed = "release/1.0/tmu_timing_model_check.txt"
 built = "$build/views/tmu_timing_model_check.txt"
