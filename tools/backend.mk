@@ -10,7 +10,7 @@ CTS_HASH := $(call content_hash,flow/cts.tcl flow/scenes.tcl,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
 ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
-VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py \
+VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py scripts/spare_cells.py \
     scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/timing_model_slack.tcl \
     scripts/view_files.py,$(FINISH_HASH))
 
@@ -69,7 +69,8 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 # then get their headers, and the open timer compares each model with the routed netlist.
 VIEW_CORNERS := slow typical fast
 VIEW_THREADS := 4
-VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_timing_model_check.txt \
+VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_spares.txt \
+    tmu_timing_model_check.txt \
     $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,func bist shift,tmu_$(mode).sdc)
 $(VIEWS_STAMP): | $(FINISH_STAMP)
 	@echo "views: laypnr, corners $(VIEW_CORNERS)"
@@ -90,6 +91,7 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	cp constraints/pin_order.txt $(BUILD)/views/tmu_pin_order.txt
 	$(PYTHON) scripts/scan_chain_order.py $(BUILD)/scan_chains.json --netlist $(BUILD)/views/tmu.v \
 	    -o $(BUILD)/views/tmu_scan_chains.txt
+	$(PYTHON) scripts/spare_cells.py $(BUILD)/final.def -o $(BUILD)/views/tmu_spares.txt
 	$(PYTHON) scripts/stamp_views.py $(BUILD)/views
 	$(PYTHON) scripts/compare_timing_model.py --views $(BUILD)/views --sdc $(BUILD)/undriven_sdc/func.sdc \
 	    --corners $(VIEW_CORNERS) --threads $(VIEW_THREADS) --work $(BUILD)/model_check \
