@@ -112,6 +112,13 @@ write_verilog -include_pwr_gnd $views_dir/tmu_lvs.v
 # Write the simulation netlist without physical cells and spares
 # The session writes no database, so the spare cells are removed from it to leave them out.
 set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${spare_prefix}*]
-foreach name $spares { odb::dbInst_destroy [$block findInst $name] }
+set spare_nets [lmap net [$block getNets] { if {![string match ${spare_prefix}* [$net getName]]} continue; set net }]
+foreach net $spare_nets { $net setDoNotTouch 0 }
+foreach name $spares {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}
+foreach net $spare_nets { odb::dbNet_destroy $net }
 puts "views: [llength $spares] spare cells left out of the simulation netlist"
 write_verilog -remove_cells $physical_cells $views_dir/tmu.v
