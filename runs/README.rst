@@ -99,3 +99,25 @@ A dash means that the stage did not produce the figure.
      - 0
      - 8,856
      - `r07 <r07-signoff-pass.rst>`_
+   * - r08
+     - synthesis, sweep
+     - 38 to 40
+     - 47,503 to 49,047
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r08 <r08-entries-final.rst>`_
+   * - r09
+     - global route, trials
+     - 39
+     - 48,042
+     - \-
+     - \-
+     - \-
+     - 115 to 12 edges
+     - \-
+     - \-
+     - `r09 <r09-floorplan-routing.rst>`_

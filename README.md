@@ -46,10 +46,12 @@ still open.
 
 ## Status
 
-RTL freeze: commit `2f159fd`. The south pin order in
-`constraints/pin_order.txt` is frozen with it. From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+RTL freeze: commit `3ab81d9`, at 39 entries, after the holding-buffer bypass
+and the review fix that followed it (runs r08 and r09). The south pin order in
+`constraints/pin_order.txt` is unchanged since the first freeze at `2f159fd`,
+and the outline (318.384 x 144.720 um) is frozen with this one. From here on an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit.
 
 Closed: the specification, the interface and the design review; both
 protocol models; the RTL at full size and its testbench (every run passes,
