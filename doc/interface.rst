@@ -249,7 +249,8 @@ Result (``result_data``, 160 bits)
      - see the table of kinds
    * - 136:131
      - index
-     - list entry that was claimed; 0 for other kinds
+     - list entry that was claimed, 0 to ``ENTRIES`` - 1 (0 to 38 here); 0
+       for other kinds
    * - 141:137
      - slot
      - eager slot of the payload-out stream; 0 when ``eager`` is 0

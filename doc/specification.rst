@@ -298,25 +298,32 @@ the core area, at the floorplan stage. The utilization is low because the key
 broadcast and the compare trees need routing room. The floorplan script
 derives the outline from the synthesized netlist, and the outline is frozen
 at RTL freeze. At 39 entries the synthesized cells with scan flops take
-8,753 um2 and the macros 13,853 um2 (eight 33.25 x 46.8 um and six 64x64
-macros), which gives a core of 43,605 um2, 312.984 um by 139.320 um, inside a
+8,751 um2 and the macros 13,853 um2 (eight 33.25 x 46.8 um and six 8.36 x
+28 um), which gives a core of 43,605 um2, 312.984 um by 139.320 um, inside a
 die of 318.384 um by 144.720 um, at a starting utilization of 51.84%. Taps,
-port buffers, scan-enable buffers and timing repair are added later and are
-reported apart at each stage (run records in the runs folder).
+port buffers, scan-enable buffers, spare cells, the clock tree and timing
+repair are added later and are reported apart at each stage: 53.65% at the
+first placement and 54.93% after routing (run r10).
 
 The south edge carries about 1,010 pins at a pitch near 0.28 um, in the order
 of the interface document. The west edge carries the clock near its middle,
 the reset, the register port and scan.
 
 The eight payload macros stand in a 4 x 2 array in the north-east, in
-mirrored pairs whose pin edges face a shared vertical channel 16.2 um wide,
-away from the pin strip. The payload write and read registers and the bank arbiter sit in
-the south-east strip beneath them, between the payload-in and payload-out
-pins. The match engine (both key stores, both age matrices, the free lists
+mirrored pairs whose pin edges face a shared vertical channel 19.116 um wide,
+which holds both collars. The two rows stand 10.8 um apart, and the gap
+between them is kept free of cells as a routing corridor, because over the
+macros only M6 runs east and west for the read and write buses that cross
+the array between its two channels. Each pair is placed so that its pin
+edges fall into global-routing cells that lie mostly outside the macros. The
+payload write and read registers and the bank arbiter sit in the south-east
+strip beneath the array, between the payload-in and payload-out pins. The match engine (both key stores, both age matrices, the free lists
 and the list controller) takes the south-west strip above the post and header
 pins, since its one-cycle search cannot afford distance, and the payload path
-can take pipeline stages. The six descriptor macros stand in a column between
-the match engine and the result pins. The BIST controller and the register
+can take pipeline stages. The six descriptor macros stand in two columns of
+three, one a list, between the match engine and the payload array, with their
+pin edges facing a shared 10.8 um channel that opens south toward the result
+pins. The BIST controller and the register
 block sit near the west edge, and each collar sits at its macro's pins.
 
 Signals use M1 to M7; the router keeps to M2 and up, and M1 holds only the
@@ -343,9 +350,12 @@ Budgets
    * - Item
      - Figure
    * - cells
-     - about 48,000; 43,551 after synthesis at 32 entries
+     - about 48,000; 48,047 after synthesis at 39 entries
    * - flops
-     - 12,387, so 16 chains of 774
+     - 13,834, so 16 chains of 864 to 866
+   * - spare cells
+     - about 1% of the cells: 90 groups of NAND2, NOR2, INV, BUF and AO22,
+       each with a tie cell (540 cells)
    * - setup slack on every functional macro path, collars in
      - 40 ps at SS
    * - SLVT
