@@ -10,21 +10,75 @@ Block
 -----
 
 ``tmu`` is one flat hard block with two instances on the chip, one for each
-port. Its outline is a rectangle 2.2 times as wide as tall, long side south,
-and is fixed at RTL freeze. Signals use M1 to M7. The block's grid reaches M8
-and M9, where the chip's grid joins it, and its supply pins ``VDD`` and
-``VSS`` are on M9. Leave M8 and M9 over the block to the chip's grid.
+port. Its outline is 318.384 um by 144.720 um (46,077 um2, 2.2 times as wide
+as tall), fixed at RTL freeze. Place it with its south edge facing the
+message engine, since every wide bus leaves on that edge. Signals use M1 to
+M7. The block's grid reaches M8 and M9, where the chip's grid joins it. Leave
+M8 and M9 over the block to the chip's grid.
 
 Pins
 ----
 
-Every wide bus is on the south edge, in the order of the file
+Every wide bus is on the south edge, on M5, in the order of the file
 ``constraints/pin_order.txt``: post, header, payload in, result and payload
-out, from west to east, each bus LSB first, then its valid, last and ready.
-The message engine's pins must follow the same order, so that the buses run
-straight across the channel between the two blocks. The clock, reset,
-register port and scan pins are on the west edge, with ``clk`` near the
-middle.
+out, from west to east, each bus LSB first, then its valid, last and ready
+(1,012 pins at a pitch near 0.28 um). The message engine's pins must follow
+the same order, so that the buses run straight across the channel between
+the two blocks. The clock, reset, register port and scan pins are on the west
+edge, on M4 (110 pins), with ``clk`` near the middle. The order is frozen
+with the RTL and checked on the final layout and on the abstract.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, each
+1.6 um wide, a ``VDD`` and a ``VSS`` strap every 10.8 um on each layer (M8
+east to west, M9 south to north). Drop the chip grid's vias onto the M9
+straps, or onto the M8 straps where your M8 grid is aligned with them. At
+full load the block draws 121.3 mW at the typical corner, about 173 mA on
+each rail at 0.7 V, with the activity of the bench's workload run and the
+specification's macro figures (run r10). With the supply fed at the M9 straps
+the block's own static drop is 1.17% on ``VDD`` and 1.15% on ``VSS``, at the
+descriptor macros (run r10). The chip's drop adds to this, so the chip grid
+must stay within what is left of the 3% budget.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock: 850 MHz in functional and BIST operation, 100 MHz
+in scan shift. The block was closed with 35 ps of setup and 8 ps of hold
+uncertainty and a 5% on-chip variation derate (10% on the memory macros).
+The insertion delay from ``clk`` to the registers and the skew between them
+were, in run r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Mean
+     - Skew
+   * - SS
+     - 314.9 to 387.4 ps
+     - 329.8 ps
+     - 72.5 ps
+   * - TT
+     - 217.3 to 274.1 ps
+     - 230.3 ps
+     - 56.8 ps
+   * - FF
+     - 162.3 to 210.2 ps
+     - 174.3 ps
+     - 47.9 ps
+
+The registers at the ports lie within 41.9 ps (SS), 29.0 ps (TT) and 24.2 ps
+(FF) of their mean arrival. Balance the message engine's clock to the mean
+insertion delay, since the port budgets below count from it.
+
+``rst_n`` is synchronous and active low. While it is low every ready output
+is low and no result, payload beat or register answer leaves the block; the
+exact edges are in the interface document (Clock and reset). Drive it from a
+register on ``clk``.
 
 Timing
 ------
@@ -54,9 +108,21 @@ Every input of the block goes straight into a register except
 the output registers inside the block. Every output comes straight from a
 register.
 
-The block uses one clock. Scan shifts at 100 MHz on the same pin with
-``scan_en`` high; hold ``scan_en`` low in functional operation and during
-memory BIST.
+Scan shifts at 100 MHz on ``clk`` with ``scan_en`` high; hold ``scan_en``
+low in functional operation and during memory BIST.
+
+Register port
+-------------
+
+The register port on the west edge is a request and acknowledge handshake
+from the management block, with the address map in the interface document
+(Register port). ``ID`` at 0x00 reads 0x544D2701 (39 entries). Memory BIST
+starts with a write of 1 to ``BIST_CONTROL`` (0x03), is refused while the
+unit holds any traffic, and ends within 700 cycles (644 in the bench);
+``BIST_STATUS`` (0x04) then shows ``done`` and one fail bit for each of the 14
+macros: bits 0 to 7 for the payload banks, 8 to 10 for the posted list's
+descriptor macros and 11 to 13 for the unexpected list's.
+
 
 Behaviour that the message engine must keep
 -------------------------------------------
@@ -149,35 +215,35 @@ open timer timed the simulation netlist with its parasitics and, separately,
 the model in a wrapper, both with the functional constraints and every port
 delay counted from the clock edge at ``clk``. The port slacks of the two must
 agree, and a model slack more than 2 ps above the block's fails the check.
-On the layout of run r07 (32 entries) the figures were as follows, in ps
-(model less block):
+On the layout of run r10 the figures were as follows, in ps (model less
+block):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup, largest
-     - Hold, largest
+     - Setup, lowest
+     - Hold, lowest
      - Median
    * - SS
-     - -2.60 (``result_ready``)
-     - -10.91 (``payload_in_last``)
-     - -0.08 setup, -0.23 hold
+     - -5.31 (``result_ready``)
+     - -5.77 (``payload_in_last``)
+     - -0.06 setup, -0.35 hold
    * - TT
-     - -3.38
-     - -1.51
-     - -0.12 setup, -0.20 hold
+     - -4.73
+     - -3.80
+     - -0.08 setup, -0.07 hold
    * - FF
-     - -4.07 (``result_ready``)
-     - -1.66
-     - -0.05 setup, -0.10 hold
+     - -3.32
+     - -0.61
+     - -0.02 setup, -0.09 hold
 
-The model was never more than 0.28 ps optimistic, and the sample ports of
-each bus are listed in ``tmu_timing_model_check.txt``. Without the
-derates on the block, its input slacks were 21 to 37 ps better than the
-model's at SS, which is how the derate in the input arcs was found. These
-comparison slacks are not the block's sign-off figures, which count the port
-delays from the mean clock arrival at the registers.
+The model was never more than 0.26 ps optimistic, and the sample ports of
+each bus are listed in ``tmu_timing_model_check.txt``. Without the derates on
+the block, its input slacks were 21 to 43 ps better than the model's at SS,
+which is how the derate in the input arcs was found. These comparison slacks
+are not the block's sign-off figures, which count the port delays from the
+mean clock arrival at the registers.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +255,7 @@ this layout at the slow corner (``-reference_pin``). The files time the block
 alone. The kit's extraction rules have one corner, so the three SPEF files
 are extracted with the same rules. They are not identical, because a few
 hundred coupling capacitances come out in another order or split from one
-extraction to the next (868 lines in run r07's layout), and for the same
+extraction to the next (868 lines on the layout of run r07), and for the same
 reason their checksums in the manifest do not repeat from build to build.
 
 Netlists
@@ -205,7 +271,7 @@ Checks
 
 ``make check-views`` checks the views against each other, and ``make
 check-views-self-test`` shows that each check fails on a damaged copy of the
-views. On the layout of run r07 every check passed, and every damaged copy
+views. On the layout of run r10 every check passed, and every damaged copy
 was caught.
 
 .. list-table::
@@ -251,7 +317,33 @@ Scan
 ----
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
-773 to 776 flops at 32 entries. They shift at 100 MHz on ``clk`` with
-``scan_en`` high. ``tmu_scan_chains.txt`` lists each chain's flops from the
-one that ``scan_in`` feeds to the one that drives ``scan_out``, and says which
-chains deliver the complement of the bit shifted in.
+864 to 866 flops (run r10). They shift at 100 MHz on ``clk`` with ``scan_en``
+high; hold ``scan_en`` low otherwise. ``tmu_scan_chains.txt`` lists each
+chain's flops from the one that ``scan_in`` feeds to the one that drives
+``scan_out``, and says which chains deliver the complement of the bit shifted
+in. The collars hold every macro disabled while ``scan_en`` is high.
+
+Spare cells
+-----------
+
+For metal-only changes the block holds 450 spare cells in 90 groups spread
+over the standard-cell area, each group a NAND2x1, a NOR2x1, an INVx2, a
+BUFx2 and an AO22x1 (the kit has no multiplexer cell, so AO22 with the
+group's inverter serves as one), with every input on the group's own TIELOx1
+cell. They are named ``spare_N_CELL`` and are kept from optimization.
+``tmu_spares.txt`` gives every spare cell's group, cell and place.
+
+What integration must still do
+------------------------------
+
+* Connect the chip's M8 and M9 grid to the block's straps and check the
+  drop of chip and block together against the 3% budget.
+* Time the block with its Liberty models and your constraints, adding the 5%
+  cell derate to the clock-to-output and clock tree arcs, and balance the
+  message engine's clock to the mean insertion delay.
+* Run the chip's DRC and LVS with the block's GDS and LVS netlist. The
+  memory macros are empty cells in the GDS; their layout comes from the
+  memory supplier.
+* Provide the scan ports at the chip level, or tie ``scan_en`` low and leave
+  ``scan_in`` driven, and run the chip's ATPG.
+* Drive ``rst_n`` from a register on ``clk``.

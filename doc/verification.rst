@@ -41,8 +41,9 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        rule, the resend rule, and the five counterexamples of the protocol
        models
    * - ``payload``
-     - long, short, zero-length and over-length eager payloads, and the bank
-       collision of finding DR-3
+     - long, short, zero-length and over-length eager payloads, a long
+       payload whose slot is freed and taken again while its extra beats
+       arrive (finding BR-1), and the bank collision of finding DR-3
    * - ``burst``
      - two results every cycle with ``result_ready`` low
    * - ``bist``
@@ -180,20 +181,10 @@ every case is caught and every edge is pinned.
 Results
 -------
 
-With the macro faults added, the bench check passed all 15 items (run
-``build/bench``), in 35 s with the build. The ``bist`` run took 0.92 s of
-3.3 s for all twelve runs, and printed 80 cases run, 80 caught, and 4 of 4
-fail-bit edges as specified. The coverage check still gave 100% of lines
-and branches (run ``build/coverage``). The new part also passed alone
-(``+test=bist_faults``) on a netlist synthesized from this RTL, from one
-random start, in 154 s. The gate-level check of the sign-off command was not
-run. It failed, as it must, when the
-models left the fault out, when the expected macro number was one too high,
-and when the expected edge was one late.
-
-
-At commit ``c139310`` the bench check passed all 15 items (run
-``build/signoff-fb``), with these figures:
+The whole sign-off run r10, on the RTL frozen at commit ``3ab81d9`` and the
+layout of commit ``fa7df5e``, passed the bench check (15 of 15 items), the
+gate-level check (24 of 24: the bench on the synthesized and the final
+netlists), coverage and mutants, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +196,9 @@ At commit ``c139310`` the bench check passed all 15 items (run
      - 217.6
      - at least 217
    * - ``bench_payload_out_gbps``
+     - 217.6
+     - at least 217
+   * - ``bench_payload_out_chase_gbps``
      - 217.6
      - at least 217
    * - ``bench_searches_per_cycle``
@@ -220,35 +214,19 @@ At commit ``c139310`` the bench check passed all 15 items (run
      - 644
      - at most 10,000
 
-Coverage and mutants ran at the same commit (run ``build/ci/function``):
-100% of lines and branches, and the mutants check passed with one survivor.
-The protocol models are described in the specification.
+Coverage reached 100% of lines and branches. The mutants check drew 30
+mutants over all modules and 20 in the control logic, and the bench caught
+every one; two further mutants were proved to change no output. The ``bist``
+run printed 80 cases run, 80 caught, and 4 of 4 fail-bit edges as specified.
 
-With the ``chase`` run added, on the RTL of commit ``bbc19c5`` at 39 entries,
-the bench check passed (run ``build/final-bench``) with the figures above
-unchanged and ``bench_payload_out_chase_gbps`` at 217.33, from 2,455 beats
-over 2,458 cycles. The goal for that figure (at least 217) is judged by the
-whole sign-off, which was not run, and neither were the gate-level runs.
-Coverage passed with every line and branch reached (run ``build/coverage``).
-The mutants check drew the same 50 mutants before and after the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench
-     - All modules
-     - Control logic
-     - Survivors
-   * - before the ``chase`` run (``build/mutants``)
-     - 29 of 30
-     - 20 of 20
-     - ``written_now`` of slot 29
-   * - with the ``chase`` run (``build/mutants-final``)
-     - 30 of 30
-     - 20 of 20
-     - none
-
-Two further mutants of the draw were proved to change no output.
+Each new check was seen to fail once. The ``chase`` run failed on the RTL
+before the holding-buffer bypass (a lost cycle in the stretch whose first
+receive is 4 edges late). Its held-beat case caught the surviving
+``written_now`` mutant of that RTL (30 of 30 and 20 of 20 with it, against 29
+of 30 without). The long-payload case of the ``payload`` run failed on the RTL
+before the review fix (payload-out carried the old payload's beat). The macro
+faults failed when the models left the fault out, when the expected macro
+number was one too high and when the expected edge was one late.
 
 Known weaknesses
 ----------------
@@ -263,7 +241,11 @@ Known weaknesses
 * The 32-entry draw left ``test_row`` inverted in the 32x46 collar of
   unexpected-list macro 1. The interface now gives the edge at which each
   fail bit rises, and the ``bist`` run checks it, but only for the 64-word
-  collars: at 39 entries the 32x46 collar is not built, so no run reaches it.
+  collars: at 39 entries the 32x46 collar is not built, so no run reaches it,
+  and the 39-entry draw (run r10) has no survivor.
+* The bench reaches the holding-buffer bypass mainly in the ``payload`` run's
+  bank-meeting sweep (8 bypassed reads there, almost none elsewhere), and
+  three hand-made mutants of the bypass were caught by that run alone.
 * The sign-off command takes at most twelve bench runs, so both seeds of
   the ``random`` run share one run to make room for ``chase``, and the macro
   faults run inside the ``bist`` run. They add about 64,000 cycles, which

@@ -121,3 +121,14 @@ A dash means that the stage did not produce the figure.
      - \-
      - \-
      - `r09 <r09-floorplan-routing.rst>`_
+   * - r10
+     - sign-off pass, recorded
+     - 39
+     - 48,033
+     - +99.9
+     - 0
+     - +8.0
+     - 23 edges, free tracks
+     - 0
+     - 9,943
+     - `r10 <r10-signoff-39.rst>`_

@@ -1,0 +1,103 @@
+Release 1.0
+===========
+
+Release 1.0 of Hunedoara-TMU is the block ``tmu`` at 39 entries a list, from
+the RTL frozen at commit ``3ab81d9`` and the layout built by the committed flow
+at commit ``fa7df5e``. It signed off in runs r10 (with ``--record``) and r11
+(a plain whole run whose record check compared against r10).
+
+What is delivered
+-----------------
+
+``make release`` rebuilds every view from a clean checkout, checks them and
+writes them to ``build/tmu/release/``. The text views and the manifest are
+kept in ``release/1.0/``, and a whole sign-off run compares each kept view
+with the one just built. The GDS, the netlists and the SPEF are delivered as
+gzip files from the build folder. They are not kept in the repository, because
+the requirements leave committed netlists, GDS and SPEF out of the project.
+The manifest lists every file with its size and sha256, and for a compressed
+file also those of its contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256 (first 16 digits)
+   * - ``tmu.gds.gz``
+     - 15,014,978
+     - acc7569ab82331e6
+   * - ``tmu.v.gz`` (simulation netlist)
+     - 977,492
+     - 52a5ba8a9c425431
+   * - ``tmu_lvs.v.gz`` (LVS netlist)
+     - 1,397,519
+     - b7465e2111e4b60f
+   * - ``tmu.lef``
+     - 183,950
+     - ad4ca17a8ea57b0d
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - 2,823,662, 2,782,384, 2,832,028
+     - 0dcaae9ba152b64d, e6530a052cb45be4, f756c860e355dc43
+   * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
+     - about 31.8 MB each
+     - see the manifest
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
+     - 556,922, 556,923, 555,592
+     - 2a0a84cc4be746b7, defa9d9a7e8c26fb, 4e86a61f148b5a89
+   * - ``tmu_pin_order.txt``
+     - 779
+     - 776e1e2e316a4d4a
+   * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
+     - 710,171, 29,693
+     - 1053e8a66dc512bb, 195584175f6907de
+   * - ``tmu_timing_model_check.txt``
+     - 9,017
+     - 3766457463c8e8d0
+
+The integration notes describe each view and what the chip must still do.
+
+How each view was checked
+-------------------------
+
+* GDS: DRC and LVS by the sign-off command on the layout (run r10 and r11);
+  top cell ``tmu`` (``make check-views``).
+* Abstract: pins equal the DEF's and the GDS labels in name, layer and place,
+  the M8 and M9 metal of the GDS equals the supply pins, and the south and
+  west pins follow the frozen order (``make check-views``).
+* Netlists: the ports of both equal the RTL's (``make check-views``), and the
+  simulation netlist is proved equal to the RTL (``make equivalence-views``,
+  equivalent). The layout's own netlist passed sign-off's gate-level bench,
+  equivalence and LVS.
+* Timing models: their ports equal the RTL's, and each corner's model was
+  timed against the routed block (``tmu_timing_model_check.txt``): never more
+  than 0.26 ps optimistic, at most 5.8 ps pessimistic.
+* SDC: every value written out and nothing sourced (``make check-views``);
+  the sign-off run compares the kept copies with those just built.
+* Each check of ``make check-views`` fails on a damaged copy of the views
+  (``make check-views-self-test``, on the layout of run r10).
+
+Known limitations
+-----------------
+
+* The memory macros have a typical timing view only, so every path through
+  them is timed with that view and a 10% derate at every corner. Their slack
+  figures are estimates.
+* The macros have no layout in the kit. The GDS holds them as empty cells,
+  and DRC and LVS take them as their LEF pins.
+* The kit has no antenna rules, so no antenna check ran.
+* The kit's DRC deck ran on 96 of the die's 480 windows, as the sign-off
+  command chose them, and 77,871 markers of 13 rules that stock blocks also
+  break were not judged.
+* The power figure for IR analysis of the 64x64 macro (2 mW) is taken, not
+  given, and errs high (the specification, Floorplan).
+* The timing models carry the block's on-chip variation derate in their
+  input setup and hold arcs only. Apply a 5% cell derate to the rest. The
+  models leave out exceptions with ``-through`` or ``-to`` (the scan-out setup
+  exception of the functional mode), so they may be tight there.
+* The three SPEF files are extracted with the same rules, since the kit has
+  one extraction corner, and their coupling lines come out in a different
+  order from run to run, so their checksums do not repeat.
+* The LVS netlist was not run through an LVS of its own.
+* Static IR drop was computed for the block alone, fed at its M9 straps. The
+  chip's drop adds to it.

@@ -2,9 +2,9 @@
 
 Hunedoara-TMU is the MPI tag-matching unit of an HPC NIC, one unit for each
 of the NIC's two 200 Gb/s ports. It keeps the posted-receive list and the
-unexpected-message list (32 entries each) in MPI's non-overtaking order,
+unexpected-message list (39 entries each) in MPI's non-overtaking order,
 searches one header and one post every cycle, holds the descriptors of both
-lists in six 32x46 two-port SRAM macros and buffers eager payloads of up to
+lists in six 64x64 two-port SRAM macros and buffers eager payloads of up to
 512 bytes in eight 64x256 single-port macros, moving 256 bits in and 256 bits
 out every cycle. It is one flat ASAP7 block, top module `tmu`, clocked at
 850 MHz at the slow corner (SS, 0.63 V, 100 C), with memory BIST and 16 scan
@@ -12,37 +12,39 @@ chains.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run r07: the payload macros in the
-north-east, the descriptor column west of them, the match engine in the west,
-and the message-engine buses along the south edge.
+The picture shows the routed block of run r10: the payload macros in two rows
+in the north-east with a routing corridor between them, the two descriptor
+columns west of them, the match engine in the west, and the message-engine
+buses along the south edge.
 
-**The block is signed off.** Run r07, on the layout built from commit
-`b8f94bd`, gave SIGNOFF PASS (28 checks passed, 6 not applicable), and every
-target check of the project passed. One figure stays listed in
-`signoff/pending`: the starting utilization is 53.6% against 52%, within the
-2 points that the floorplan check allows.
+**The block is signed off.** Run r11, a plain whole sign-off run on the
+layout built from commit `fa7df5e` (RTL of `3ab81d9`), gave SIGNOFF PASS
+with the record check comparing against run r10, and every target check of
+the project passed (run r10). Release 1.0 is in `release/1.0/`.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Clock | 850 MHz at SS | setup +139.7 ps, hold +9.5 ps over all modes and corners | sign-off, run r07 |
-| Cells | about 48,000 | 43,537 after synthesis at 32 entries | run r07; r03 for the choice |
-| Macros | 14 | 8 of 64x256, 6 of 32x46 | run r07 |
-| Starting utilization | 52% | 53.6%: sized for 52%, taps, port buffers and repair on top (listed) | run r07 |
-| SLVT share | at most 32% of cells | 0.63% | run r07 |
-| Static IR drop | at most 3% a rail | 1.64% VDD, 1.26% VSS | sign-off, run r07 |
-| Setup slack on macro paths | 40 ps, collars in | +233.7 ps | run r07 |
-| Header or post to result | at most 6 cycles | 6 and 6 | bench `latency` |
-| Payload throughput | 217 Gb/s each way | 217.6 and 217.6 | bench `workload` |
-| Searches | a header and a post a cycle | 2.0 a cycle | bench `workload` |
-| BIST over all macros | at most 10,000 cycles | 644 | bench `bist` |
-| Scan chains | 16, within 5% | 16 of 773 to 776 flops (0.39%) | run r07 |
-| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | run r07 |
+| Clock | 850 MHz at SS, every mode | setup +99.9 ps, hold +8.0 ps over func, bist and shift at SS, TT and FF | sign-off, r10 and r11 |
+| Cells | about 48,000 | 48,033 after synthesis at 39 entries | r10; r08 for the choice |
+| Macros | 14 | 8 of 64x256, 6 of 64x64 | r10 |
+| Outline | 2.2:1, long side south | 318.384 x 144.720 um (46,077 um2, 2.200) | r10 |
+| Starting utilization | 52% | 51.84% at the floorplan; 53.65% placed, 54.93% routed | r10 |
+| SLVT share | at most 32% of cells | 0.44% | r10 |
+| Static IR drop | at most 3% a rail | 1.17% VDD, 1.15% VSS | sign-off, r10 |
+| Setup slack on macro paths | 40 ps, collars in | +208.6 ps | r10 |
+| Header or post to result | at most 6 cycles | 6 and 6 | bench `latency`, r10 |
+| Payload throughput | 217 Gb/s each way | 217.6 in, 217.6 out | bench `workload`, r10 |
+| Payload out while chasing the write stream | 217 Gb/s | 217.6 | bench `chase`, r10 |
+| Searches | a header and a post a cycle | 2.0 a cycle | bench `workload`, r10 |
+| BIST over all macros | at most 10,000 cycles | 644; 80 of 80 injected macro faults reported | bench `bist`, r10 |
+| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | r10 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | r10 |
 
-The figures of run r07 come from commit `b8f94bd` and its layout; the bench
-figures come from the same sign-off run. `signoff/pending` lists what is
-still open.
+Every figure comes from commit `fa7df5e` and its layout (runs r10 and r11);
+the bench figures come from the sign-off run's bench check. Power at full
+load is 121.3 mW at the typical corner (r10).
 
 ## Status
 
@@ -55,14 +57,14 @@ in its commit.
 
 Closed: the specification, the interface and the design review; both
 protocol models; the RTL at full size and its testbench (every run passes,
-100% line and branch coverage, the mutants check passes with two survivors);
-constraints for the three modes; the whole flow to GDS; every sign-off check
-and every target check of the project; the hand-off views (`make views`).
+100% line and branch coverage, the mutants check passes with no survivor);
+constraints for the three modes; the whole flow to GDS with spare cells and a
+scripted ECO stage; every sign-off check and every target check of the
+project; the hand-off views, their cross-checks and release 1.0
+(`doc/release.rst`).
 
-Open: the starting utilization (53.6% against 52%); the weaknesses listed in
-`doc/verification.rst`; the cell count, 9% under the estimate of about 48,000
-at 32 entries (run r03). The specification's `cells` limit of 96,000 is the
-ceiling of the size check, not the planned size.
+Open: nothing is listed in `signoff/pending`. The known limits of the views
+and of the verification are in `doc/release.rst` and `doc/verification.rst`.
 
 ## Use
 
@@ -91,4 +93,5 @@ committed files.
 - `doc/integration.rst`: what chip integration and the message engine need
 - `doc/verification.rst`: bench runs, figures and known weaknesses
 - `doc/design_review.rst`: the review findings and what covers each
+- `doc/release.rst`: release 1.0, its views, checksums and known limitations
 - `runs/README.rst`: the table of runs and their records
