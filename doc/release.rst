@@ -2,9 +2,11 @@ Release 1.0
 ===========
 
 Release 1.0 of Hunedoara-TMU is the block ``tmu`` at 39 entries a list, from
-the RTL frozen at commit ``3ab81d9`` and the layout built by the committed flow
-at commit ``fa7df5e``. It signed off in runs r10 (with ``--record``) and r11
-(a plain whole run whose record check compared against r10).
+the RTL frozen at commit ``3ab81d9`` and the layout that the committed flow
+builds (its stage hashes are the same from commit ``9629d97`` on). The views
+were built at commit ``3883b74``. It signed off in runs r10 (with
+``--record``, at commit ``fa7df5e``) and r11 (a plain whole run at commit
+``e15a1c9``, whose record check compared against r10).
 
 What is delivered
 -----------------

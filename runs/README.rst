@@ -132,3 +132,14 @@ A dash means that the stage did not produce the figure.
      - 0
      - 9,943
      - `r10 <r10-signoff-39.rst>`_
+   * - r11
+     - sign-off pass, compared
+     - 39
+     - 48,033
+     - +99.9
+     - 0
+     - +8.0
+     - 23 edges, free tracks
+     - 0
+     - 9,943
+     - `r11 <r11-signoff-plain.rst>`_

@@ -17,10 +17,11 @@ in the north-east with a routing corridor between them, the two descriptor
 columns west of them, the match engine in the west, and the message-engine
 buses along the south edge.
 
-**The block is signed off.** Run r11, a plain whole sign-off run on the
-layout built from commit `fa7df5e` (RTL of `3ab81d9`), gave SIGNOFF PASS
-with the record check comparing against run r10, and every target check of
-the project passed (run r10). Release 1.0 is in `release/1.0/`.
+**The block is signed off.** Run r11, a plain whole sign-off run at commit
+`e15a1c9` on the layout that the committed flow builds from the RTL of
+`3ab81d9`, gave SIGNOFF PASS with the record check comparing against run r10,
+and every target check of the project passed (run r10). Release 1.0 is in
+`release/1.0/`.
 
 ## Targets
 
@@ -42,8 +43,10 @@ the project passed (run r10). Release 1.0 is in `release/1.0/`.
 | Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | r10 |
 | South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | r10 |
 
-Every figure comes from commit `fa7df5e` and its layout (runs r10 and r11);
-the bench figures come from the sign-off run's bench check. Power at full
+Every figure comes from the layout that the committed flow builds, whose
+stage hashes are the same from commit `9629d97` on, as run r10 (at commit
+`fa7df5e`) and run r11 (at commit `e15a1c9`) checked it; the bench figures
+come from the same sign-off runs' bench check. Power at full
 load is 121.3 mW at the typical corner (r10).
 
 ## Status
