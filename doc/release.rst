@@ -6,7 +6,8 @@ the RTL frozen at commit ``3ab81d9`` and the layout that the committed flow
 builds (its stage hashes are the same from commit ``9629d97`` on). The views
 were built at commit ``3883b74``. It signed off in runs r10 (with
 ``--record``, at commit ``fa7df5e``) and r11 (a plain whole run at commit
-``e15a1c9``, whose record check compared against r10).
+``e15a1c9``, whose record check compared against r10), and the sign-off
+command's release run (r12) passed with nothing open.
 
 What is delivered
 -----------------

@@ -143,3 +143,14 @@ A dash means that the stage did not produce the figure.
      - 0
      - 9,943
      - `r11 <r11-signoff-plain.rst>`_
+   * - r12
+     - release run, pass
+     - 39
+     - 48,033
+     - +99.9
+     - 0
+     - +8.0
+     - 23 edges, free tracks
+     - 0
+     - 9,943
+     - `r12 <r12-release.rst>`_
