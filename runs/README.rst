@@ -154,3 +154,14 @@ A dash means that the stage did not produce the figure.
      - 0
      - 9,943
      - `r12 <r12-release.rst>`_
+   * - r13
+     - clean checkout, sign-off pass
+     - 39
+     - 48,033
+     - +99.9
+     - 0
+     - +8.0
+     - 23 edges, free tracks
+     - 0
+     - 9,943
+     - `r13 <r13-clean-checkout.rst>`_

@@ -21,8 +21,9 @@ buses along the south edge.
 `e15a1c9` on the layout that the committed flow builds from the RTL of
 `3ab81d9`, gave SIGNOFF PASS with the record check comparing against run r10,
 and every target check of the project passed (run r10). The release run of
-the sign-off command (r12) passed with nothing open. Release 1.0 is in
-`release/1.0/`.
+the sign-off command (r12) passed with nothing open, and `make signoff` on a
+clean checkout rebuilt the same layout and views and passed again (r13).
+Release 1.0 is in `release/1.0/`.
 
 ## Targets
 
