@@ -29,7 +29,7 @@ $(SYNTH_STAMP):
 	@mkdir -p $(BUILD)/synth $(BUILD)/stamps
 	rm -rf $(BUILD)/synth/stages
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RTL_FILES="$(RTL_FILES)" ENTRIES=$(ENTRIES) \
-	    SDC_FILE=constraints/func.sdc SYNTH_DIR=$(BUILD)/synth THREADS=$(TOOL_THREADS) \
+	    SDC_FILE=constraints/func_1ghz.sdc SYNTH_DIR=$(BUILD)/synth THREADS=$(TOOL_THREADS) \
 	    $(STAGE_TIME) $(BUILD)/synth/synth.time \
 	    $(GATESYN) --run-record $(BUILD)/synth/run.json tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
