@@ -135,13 +135,17 @@ global_connect
 
 # Legalize the tree
 detailed_placement
+
+# Order the chains by leaf
+source flow/scan_restitch.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # Constrain every mode again against the built tree
 # The port budgets count from the mean clock arrival at the registers, which only a built tree gives.
 set ::clock_tree_built 1
 foreach mode $timing_modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [dict get $mode_constraints $mode]
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
@@ -157,7 +161,7 @@ report_worst_slack -min -digits 1
 set setup_margin 15
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize
 detailed_placement

@@ -23,10 +23,18 @@ set extracted [file exists $build_dir/route.spef]
 if {$extracted} {
     puts "eco: parasitics from $build_dir/route.spef"
     read_spef $build_dir/route.spef
+
+    # Constrain every mode again, so that the port budgets count from the mean on routed wires
+    foreach mode $timing_modes {
+        read_sdc -mode $mode [dict get $mode_constraints $mode]
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
 }
 
 set setup_margin 5
-set hold_margin 5
+set hold_margin 8
 set block [ord::get_db_block]
 set repair 0
 if {$extracted} {
@@ -93,7 +101,7 @@ if {$repair || [llength $changes] > 0} {
     # Repair on the routed parasitics, on the routing step's layers
     if {$repair} {
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
 
     # Let only new and resized cells move

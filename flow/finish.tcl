@@ -45,6 +45,14 @@ exec klayout -zz -r flow/gds_merge.py -rd def_file=$build_dir/final.def -rd gds_
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+
+# Constrain every mode again, so that the port budgets count from the mean on routed wires
+foreach mode $timing_modes {
+    read_sdc -mode $mode [dict get $mode_constraints $mode]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
 foreach mode $timing_modes {
     foreach corner $timing_corners {
         set scene ${mode}_$corner

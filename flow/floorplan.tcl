@@ -11,6 +11,21 @@ foreach lib $slow_libs { read_liberty $lib }
 foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
 read_verilog $synth_netlist
 link_design tmu
+
+# Give the registers their RTL names
+# Synthesis ends each register's name with its cell type ($_DFF_P_ and the like). Integration's tools and
+# ECO scripts read such names badly, so the ending is dropped here, before any later stage names them.
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set cut [string first {$_} $name]
+    if {$cut < 1 || ![regexp {^\$_[A-Z0-9_]+_$} [string range $name $cut end]]} continue
+    set plain [string range $name 0 $cut-1]
+    if {[[ord::get_db_block] findInst $plain] ne "NULL"} { error "floorplan: the name $plain is taken" }
+    $inst rename $plain
+    incr renamed
+}
+puts "floorplan: $renamed registers take their RTL names"
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 

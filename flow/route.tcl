@@ -29,6 +29,18 @@ foreach {layers share} $routing_adjustments { set_global_routing_layer_adjustmen
 global_route -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 
+# Constrain every mode again on the routed clock wires
+# The port budgets count from a register that the constraints pick as nearest the mean clock arrival.
+# Picked before any wire is known, it came out 30 ps off the mean at the fast corner, and hold repair
+# padded every input port for it.
+foreach mode $timing_modes {
+    read_sdc -mode $mode [dict get $mode_constraints $mode]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -global_routing
+
 # Repair against the routes
 # scan_en is held by case analysis in every mode, and a held net keeps all its loads in repair, so the
 # hold is lifted while its tree is repaired.
@@ -42,10 +54,11 @@ foreach mode $timing_modes {
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
 set_mode func
+# Hold waits for the routed parasitics. Global-route estimates read the input ports' hold 20 to 50 ps
+# worse than extraction does, and padding them here added over 900 buffers that the routed block
+# did not need.
 set setup_margin 10
-set hold_margin 8
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the repairs and route what they touched
 global_route -start_incremental

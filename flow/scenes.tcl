@@ -6,7 +6,7 @@
 set timing_modes {func bist shift}
 set macro_libs [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 foreach mode $timing_modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [dict get $mode_constraints $mode]
     foreach corner $timing_corners {
         define_scene ${mode}_$corner -mode $mode -liberty [concat [set ${corner}_libs] $macro_libs]
     }

@@ -30,8 +30,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # Build folders
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/tmu"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/synth/tmu.v"}]
-set func_sdc constraints/func.sdc
-set bist_sdc constraints/bist.sdc
+
+# Constraints by mode
+# The layout is closed at the 1 GHz grade. Hold does not depend on the period, and every setup path has
+# 176 ps more at 850 MHz, so the 1 GHz constraints cover the 850 MHz grade as well.
+set mode_constraints {func constraints/func_1ghz.sdc bist constraints/bist_1ghz.sdc shift constraints/shift.sdc}
+set func_sdc [dict get $mode_constraints func]
+set bist_sdc [dict get $mode_constraints bist]
 
 # Floorplan
 set utilization 0.52

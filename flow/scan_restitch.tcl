@@ -1,0 +1,148 @@
+# Scan chain order by clock leaf
+
+# Sourced in the clock tree session once the tree is legal, before timing repair. Each chain keeps its
+# flops and its last flop, and its flops are ordered again so that those on one leaf net of the tree
+# follow each other. A link between two flops of one leaf sees almost no skew, so it needs no hold
+# buffer; only the links between leaves do.
+set block [ord::get_db_block]
+
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Follow a scan net through buffers and inverters to the flop whose scan input it reaches
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $iterm
+        } elseif {[regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} { lappend loads {*}[scan_loads $next] }
+        }
+    }
+    return $loads
+}
+
+# Remove buffers and inverters left driving nothing
+proc sweep_scan_net {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+        }
+        set driver [scan_driver $net]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} return
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Read each chain from its scan input port
+set chains {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set order {}
+    while {$net ne "NULL"} {
+        set loads [scan_loads $net]
+        if {[llength $loads] == 0} break
+        if {[llength $loads] > 1} { error "scan restitch: chain $index forks at [$net getName]" }
+        set inst [[lindex $loads 0] getInst]
+        if {[llength $order] > 100000} { error "scan restitch: chain $index does not end" }
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $order] == 0} { error "scan restitch: chain $index is empty" }
+    lappend chains [list $index $order]
+}
+
+# Order each chain by leaf
+# Leaves follow each other in the order of their mean place in the old chain, which was stitched by
+# location. The last flop keeps its place, and its leaf goes last.
+set links_before 0
+set links_after 0
+set new_chains {}
+foreach chain $chains {
+    lassign $chain index order
+    set last [lindex $order end]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set groups [dict create]
+    set sums [dict create]
+    set position 0
+    set previous_leaf ""
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr links_before }
+        set previous_leaf $leaf
+        if {$inst eq $last} break
+        dict lappend groups $leaf $inst
+        dict incr sums $leaf $position
+        incr position
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+        set rank [expr {$leaf eq $last_leaf ? 1e9 : double([dict get $sums $leaf]) / [llength $members]}]
+        lappend ranked [list $rank $leaf]
+    }
+    set new_order {}
+    foreach entry [lsort -real -index 0 $ranked] {
+        lappend new_order {*}[dict get $groups [lindex $entry 1]]
+    }
+    lappend new_order $last
+    set previous_leaf ""
+    foreach inst $new_order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr links_after }
+        set previous_leaf $leaf
+    }
+    lappend new_chains [list $index $new_order]
+}
+
+# Link the flops in their new order
+set old_nets {}
+foreach chain $new_chains {
+    lassign $chain index order
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        set net [$scan_input getNet]
+        if {$net ne $previous} {
+            if {$net ne "NULL"} {
+                lappend old_nets [$net getName]
+                $scan_input disconnect
+            }
+            $scan_input connect $previous
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+}
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { sweep_scan_net $net }
+}
+puts "scan restitch: links between leaves $links_before before, $links_after after"
+
+# Write the chain description again for the shift simulation
+set chain_file $build_dir/scan_chains.json
+set out [open $chain_file w]
+puts $out "\{\"chains\": \["
+foreach chain $new_chains {
+    lassign $chain index order
+    set names [lmap inst $order { format {"%s"} [string map {\\ \\\\ \" \\\"} [$inst getName]] }]
+    set length [llength $order]
+    set separator [expr {$chain eq [lindex $new_chains end] ? "" : ","}]
+    puts $out "  \{\"index\": $index, \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\","
+    puts $out "   \"length\": $length, \"inverting\": [expr {$length % 2 ? "true" : "false"}],"
+    puts $out "   \"flops\": \[[join $names {, }]\]\}$separator"
+}
+puts $out "\]\}"
+close $out
+puts "scan restitch: chains described again in $chain_file"
