@@ -30,9 +30,8 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Constrain every mode again on the routed clock wires
-# The port budgets count from a register that the constraints pick as nearest the mean clock arrival.
-# Picked before any wire is known, it came out 30 ps off the mean at the fast corner, and hold repair
-# padded every input port for it.
+# The port budgets count from a register that the constraints pick as nearest the mean clock arrival,
+# which is picked again here from the estimated clock wires rather than from none.
 foreach mode $timing_modes {
     read_sdc -mode $mode [dict get $mode_constraints $mode]
     set_mode $mode
