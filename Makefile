@@ -30,7 +30,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function model ci signoff check-views check-views-self-test release clean
+    ci-flow function model ci signoff check-views check-views-self-test release release-1.0-layout clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -106,14 +106,33 @@ ci-flow:
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def
 
-# Each view check seen to fail on a damaged copy of the views
+# Each view check seen to fail on a damaged copy of the views, and the comparison of the timing models
+# of the two clock periods seen to fail on a changed model
 check-views-self-test: views
 	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def --self-test --work $(BUILD)
+	$(PYTHON) scripts/compare_liberty.py --views $(BUILD)/views --other $(BUILD)/period_check --self-test --work $(BUILD)
 
 # Release: the checked views packed into the build, and the text views and manifest into the repository
-RELEASE_DIR := release/1.0
+# Earlier releases stay in the repository as they were delivered.
+RELEASE_VERSION := 1.1
+RELEASE_DIR := release/$(RELEASE_VERSION)
 release: check-views
-	$(PYTHON) scripts/release.py --views $(BUILD)/views --out $(BUILD)/release --commit $(RELEASE_DIR)
+	$(PYTHON) scripts/release.py --views $(BUILD)/views --out $(BUILD)/release --commit $(RELEASE_DIR) \
+	    --version $(RELEASE_VERSION)
+
+# Layout of release 1.0, rebuilt from its own commit in a build folder of its own
+# The sources are taken from the commit, not from the working tree, so the DEF does not move with later
+# changes to the flow. The stages keep their content stamps, so a second call redoes nothing.
+RELEASE_1_0_COMMIT := fa7df5e
+RELEASE_1_0_BUILD := build/release-1.0
+release-1.0-layout:
+	@echo "release-1.0-layout: sources of commit $(RELEASE_1_0_COMMIT) in $(RELEASE_1_0_BUILD)/src"
+	rm -rf $(RELEASE_1_0_BUILD)/src
+	mkdir -p $(RELEASE_1_0_BUILD)/src
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_BUILD)/src
+	$(MAKE) -C $(RELEASE_1_0_BUILD)/src finish BUILD=../tmu FLOW_HOME=$(FLOW_HOME)
+	@echo "release-1.0-layout: $(RELEASE_1_0_BUILD)/tmu/final.def"
+	@sha256sum $(RELEASE_1_0_BUILD)/tmu/final.def
 
 clean:
 	rm -rf $(BUILD)

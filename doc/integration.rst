@@ -144,9 +144,9 @@ Views
 ``make views`` writes the hand-off views of the final layout to
 ``build/tmu/views/``, and ``make release`` checks them and packs them into
 ``build/tmu/release/``. The small text views and a manifest are kept in the
-repository in ``release/1.0/``. The GDS, the netlists and the SPEF are
-delivered compressed and appear in the manifest with their size and sha256
-only.
+repository in a folder of each release (``release/1.0/`` and on), which later
+releases leave as it is. The GDS, the netlists and the SPEF are delivered
+compressed and appear in the manifest with their size and sha256 only.
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +165,15 @@ only.
      - LVS netlist, with every cell of the layout and the ``VDD`` and ``VSS``
        connections
    * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
-     - Timing model of the functional mode at SS, TT and FF
+     - Timing model of the functional mode at SS, TT and FF, for both speed
+       grades
    * - ``tmu_slow.spef``, ``tmu_typical.spef``, ``tmu_fast.spef``
      - Extracted parasitics
    * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
-     - Constraints of each mode
+     - Constraints of each mode, functional and BIST at 850 MHz, shift at
+       100 MHz
+   * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc``
+     - Constraints of the functional and BIST modes at 1 GHz
    * - ``tmu_pin_order.txt``
      - Pin order, a copy of ``constraints/pin_order.txt``
    * - ``tmu_scan_chains.txt``
@@ -202,8 +206,9 @@ clock-to-output arcs. The reserved inputs ``post_data[71:65]`` and
 ``scan_en``, which the functional mode holds at 0. In the functional mode
 ``scan_in`` has hold arcs only and ``scan_out`` has no setup arc.
 
-The models are written from the functional constraints without
-``set_driving_cell``, so add the driver of your side in your constraints.
+The models are written from the functional constraints of the 1 GHz grade
+(``constraints/func_1ghz.sdc``) without ``set_driving_cell``, so add the
+driver of your side in your constraints.
 Note that the setup and hold arcs of the inputs already include the block's
 on-chip variation derate (5% on cells and nets, 10% on the memory macros),
 while the clock-to-output and clock tree arcs are plain delays. Apply the
@@ -245,6 +250,18 @@ which is how the derate in the input arcs was found. These comparison slacks
 are not the block's sign-off figures, which count the port delays from the
 mean clock arrival at the registers.
 
+The clock period does not enter the arcs, so one model of each corner serves
+both speed grades. Each build of the views also writes a model of every corner
+from the 850 MHz constraints, in a session of its own, and compares every
+table value of the two. Where one model samples a table at other slew or load
+points, both tables are read at the points of both. A value may differ by
+0.5 ps or 1%, as much as the sign-off command allows a rebuilt Liberty view.
+On the layout of release 1.0 the two sets were equal at SS and TT. At FF one
+value, a minimum pulse width of the clock pin, differed by 0.01 ps, the last
+digit written, as it also does between two builds of the same model. The
+slacks of the comparison with the block above were the same at 1 GHz as at
+850 MHz.
+
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -272,7 +289,9 @@ Checks
 ``make check-views`` checks the views against each other, and ``make
 check-views-self-test`` shows that each check fails on a damaged copy of the
 views. On the layout of run r10 every check passed, and every damaged copy
-was caught.
+was caught. The last two checks of the table came later. On the same layout
+the LVS netlist check passes and the register name check fails, because the
+names of its 13,834 flops still end in the tags that synthesis appends.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +328,23 @@ was caught.
      - no SDC sources a file or calls a procedure of the sign-off
        installation
      - a ``source`` line added
+   * - LVS netlist
+     - every cell of the DEF is in the LVS netlist with the same master,
+       every instance pin and port is on the same net on both sides (nets are
+       matched by the pins that they join, so names may differ), and every
+       supply pin is on ``VDD`` or ``VSS`` as its LEF use says
+     - the ``D`` and ``SI`` nets of one scan flop exchanged, one buffer left
+       out, the ``VDD`` pin of one NAND2 on ``VSS``, one connection left
+       unclosed, the file missing
+   * - Register names
+     - no cell of either netlist, no object of an SDC and no flop of
+       ``tmu_scan_chains.txt`` carries a synthesis tag (a ``$`` in its name,
+       as in ``$_DFF_P_``)
+     - the tags stripped from every view, which must then pass, and one flop
+       of the scan chain list tagged again
 
-A whole sign-off run also compares every committed text view in
-``release/1.0/`` with the one that ``make views`` has just built.
+A whole sign-off run also compares every committed text view of the release
+with the one that ``make views`` has just built.
 
 Scan
 ----

@@ -21,25 +21,32 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # Extract the routed parasitics
+# A second model, written into another folder to compare the arcs of another clock period, takes the
+# same steps with an extraction of its own. From the same constraints, a model timed on the views' SPEF
+# without extracting first had SS clock-to-output arcs up to 0.5 ps apart, 26 tables at other loads.
+set model_dir [expr {[info exists ::env(VIEW_MODEL_DIR)] ? $::env(VIEW_MODEL_DIR) : $views_dir}]
+file mkdir $model_dir
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/tmu_$corner.spef
-read_spef $views_dir/tmu_$corner.spef
+write_spef $model_dir/tmu_$corner.spef
+read_spef $model_dir/tmu_$corner.spef
 
 # Write the timing model from the functional constraints without input drivers
 # write_timing_model adds the clock port's driving cell to every arc, which makes hold at the chip look
-# better than it is, so the model is timed from a copy of func.sdc without set_driving_cell.
+# better than it is, so the model is timed from a copy of the constraints without set_driving_cell.
 set ::clock_tree_built 1
-read_sdc $build_dir/undriven_sdc/func.sdc
+set model_sdc $::env(VIEW_MODEL_SDC)
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-puts [format "views: %s corner, functional setup WNS %.1f, hold WNS %.1f" $corner [worst_slack -max] [worst_slack -min]]
-write_timing_model -library_name tmu_$corner -cell_name tmu $views_dir/tmu_$corner.lib
-if {$corner ne "slow"} { exit }
+puts [format "views: %s corner, %s, setup WNS %.1f, hold WNS %.1f" $corner [file tail $model_sdc] \
+    [worst_slack -max] [worst_slack -min]]
+write_timing_model -library_name tmu_$corner -cell_name tmu $model_dir/tmu_$corner.lib
+if {$corner ne "slow" || $model_dir ne $views_dir} { exit }
 
-# Write the constraints of every mode
+# Write the constraints of every mode and speed grade
 # The modes get no scene here. The register that the port budgets count from is chosen over the scenes
 # that exist when an SDC is read, and scenes of bist and shift would move it away from sign-off's
 # choice, because their clock gates pass no edge here.
-foreach mode {func bist shift} {
+foreach mode $::env(VIEW_MODES) {
     read_sdc -mode $mode constraints/$mode.sdc
     write_sdc -mode $mode $views_dir/tmu_$mode.sdc
 }

@@ -7,13 +7,24 @@ import re
 import sys
 import tempfile
 
-from view_files import ReadError, def_pins, layer_map, lef_macro, liberty_ports, netlist_ports, pin_order, rtl_ports
+from view_files import (ReadError, def_connectivity, def_pins, layer_map, lef_macro, lef_masters, liberty_ports,
+                        netlist_ports, pin_order, rtl_ports, verilog_netlist)
 
 TOP = "tmu"
 CORNERS = ("slow", "typical", "fast")
-MODES = ("func", "bist", "shift")
+MODES = ("func", "bist", "shift", "func_1ghz", "bist_1ghz")
 SUPPLIES = {"VDD": "inout", "VSS": "inout"}
 TOLERANCE = 0.0005
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+CELL_LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
+    "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram7_64x256.lef", "fakeregfile_32x46.lef", "fakeregfile_64x64.lef")]
+
+# Sequential masters of the kit, to tell registers from other cells in a report
+REGISTER_MASTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG)")
+
+# The DEF is never damaged by the self-test, so one reading serves every run
+DEF_CACHE = {}
 
 
 class Views:
@@ -27,6 +38,8 @@ class Views:
         self.lvs_netlist = os.path.join(folder, "tmu_lvs.v")
         self.libraries = [os.path.join(folder, "tmu_%s.lib" % corner) for corner in CORNERS]
         self.constraints = [os.path.join(folder, "tmu_%s.sdc" % mode) for mode in MODES]
+        self.scan_chains = os.path.join(folder, "tmu_scan_chains.txt")
+        self.cell_lefs = args.cell_lef
         self.def_file = args.def_file
         self.rtl = args.rtl
         self.pin_order = args.pin_order
@@ -43,6 +56,17 @@ class Views:
 
     def gds_layout(self):
         return self.read(("gds", self.gds), read_gds, self.gds)
+
+    def netlist_of(self, path):
+        return self.read(("verilog", path), verilog_netlist, path, TOP)
+
+    def connectivity(self):
+        status = os.stat(self.def_file)
+        key = (os.path.abspath(self.def_file), status.st_mtime, status.st_size)
+        if key not in DEF_CACHE:
+            DEF_CACHE.clear()
+            DEF_CACHE[key] = def_connectivity(self.def_file)
+        return DEF_CACHE[key]
 
 
 def read_gds(path):
@@ -238,6 +262,221 @@ def check_sdc_alone(views):
     return faults
 
 
+def layout_pins(components, nets, masters):
+    """{(instance, pin) or ('PIN', port): net} of the DEF, with its wildcard supply connections expanded."""
+    pins = {}
+    faults = []
+
+    def join(key, name):
+        if pins.setdefault(key, name) != name:
+            faults.append("%s/%s is on the DEF nets %s and %s" % (key + (pins[key], name)))
+
+    for name, net in nets.items():
+        for key in net["pins"]:
+            join(key, name)
+        for port in net["ports"]:
+            join(("PIN", port), name)
+        for pin in net["wildcards"]:
+            for instance, master in components.items():
+                if pin in masters.get(master, ()):
+                    join((instance, pin), name)
+    return pins, faults
+
+
+def netlist_pins(path, ports, vectors, instances, assignments, masters):
+    """{(instance, pin) or ('PIN', port): net} of a structural netlist, nets joined by assignments."""
+    parent = {}
+
+    def find(name):
+        root = name
+        while parent.get(root, root) != root:
+            root = parent[root]
+        parent[name] = root
+        return root
+
+    for left, right in assignments:
+        if len(left) != len(right):
+            raise ReadError("%s: an assignment of %d bits to %d" % (path, len(right), len(left)))
+        for one, two in zip(left, right):
+            parent[find(one)] = find(two)
+    pins = {}
+    faults = []
+    for port in ports:
+        bits = ["%s[%d]" % (port, bit) for bit in range(min(vectors[port]), max(vectors[port]) + 1)] \
+            if port in vectors else [port]
+        for bit in bits:
+            pins[("PIN", bit)] = find(bit)
+    for instance, (master, connections) in instances.items():
+        if master not in masters:
+            raise ReadError("%s: no LEF describes the master %s of %s" % (path, master, instance))
+        known = masters[master]
+        for pin, nets in connections.items():
+            if pin in known:
+                targets = [pin]
+            else:
+                bus = sorted((name for name in known if re.match(r"^%s\[\d+\]$" % re.escape(pin), name)),
+                             key=lambda name: -int(name[len(pin) + 1:-1]))
+                if not bus:
+                    faults.append("%s/%s: %s has no pin %s" % (instance, pin, master, pin))
+                    continue
+                targets = bus
+            if not nets:
+                continue
+            if len(nets) != len(targets):
+                faults.append("%s/%s: %d nets on %d pins" % (instance, pin, len(nets), len(targets)))
+                continue
+            for target, net in zip(targets, nets):
+                pins[(instance, target)] = find(net)
+    return pins, faults
+
+
+def pin_text(key):
+    return key[1] if key[0] == "PIN" else "%s/%s" % key
+
+
+def check_lvs_netlist(views):
+    masters = views.read(("lef", tuple(views.cell_lefs)), lef_masters, views.cell_lefs)
+    components, def_ports, nets = views.connectivity()
+    ports, vectors, instances, assignments = views.netlist_of(views.lvs_netlist)
+    faults = []
+
+    # Compare the cells and their masters
+    for name in sorted(set(components) - set(instances)):
+        faults.append("cell %s (%s) of the DEF is not in the LVS netlist" % (name, components[name]))
+    for name in sorted(set(instances) - set(components)):
+        faults.append("cell %s (%s) of the LVS netlist is not in the DEF" % (name, instances[name][0]))
+    for name in sorted(set(components) & set(instances)):
+        if components[name] != instances[name][0]:
+            faults.append("cell %s is %s in the DEF and %s in the LVS netlist" % (name, components[name],
+                                                                               instances[name][0]))
+    unknown = sorted({master for master in components.values() if master not in masters})
+    if unknown:
+        raise ReadError("no LEF describes the masters %s" % " ".join(unknown[:5]))
+
+    # Gather every pin's net on both sides
+    theirs, found = layout_pins(components, nets, masters)
+    faults += found
+    for port, net in def_ports.items():
+        if theirs.setdefault(("PIN", port), net) != net:
+            faults.append("port %s is on the net %s in the DEF's pins and %s in its nets" % (port, net,
+                                                                                       theirs[("PIN", port)]))
+    ours, found = netlist_pins(views.lvs_netlist, ports, vectors, instances, assignments, masters)
+    faults += found
+    for key in sorted(set(theirs) - set(ours)):
+        faults.append("%s is on the net %s in the DEF and unconnected in the LVS netlist"
+                      % (pin_text(key), theirs[key]))
+    for key in sorted(set(ours) - set(theirs)):
+        faults.append("%s is on the net %s in the LVS netlist and unconnected in the DEF" % (pin_text(key), ours[key]))
+
+    # Match the nets by the pins that they join
+    common = set(theirs) & set(ours)
+    matches = {}
+    for key in common:
+        matches.setdefault(theirs[key], {}).setdefault(ours[key], []).append(key)
+    partners = {}
+    for layout_net, split in matches.items():
+        for netlist_net in split:
+            partners.setdefault(netlist_net, set()).add(layout_net)
+    for layout_net, split in sorted(matches.items()):
+        if len(split) == 1:
+            continue
+        main = max(split, key=lambda name: (len(split[name]), name == layout_net))
+        for netlist_net, keys in sorted(split.items()):
+            if netlist_net == main:
+                continue
+            for key in sorted(keys):
+                faults.append("%s is on the DEF net %s, whose other pins the LVS netlist puts on %s, but on %s"
+                              % (pin_text(key), layout_net, main, netlist_net))
+    for netlist_net, layout_nets in sorted(partners.items()):
+        if len(layout_nets) > 1:
+            faults.append("the LVS netlist's net %s joins the DEF nets %s"
+                          % (netlist_net, " ".join(sorted(layout_nets))))
+    renamed = sorted(name for name, split in matches.items() if len(split) == 1 and name not in split)
+
+    # Hold every supply pin to its own supply net on both sides
+    supplies = 0
+    for instance, master in components.items():
+        for pin, use in masters[master].items():
+            if use not in ("POWER", "GROUND"):
+                continue
+            supplies += 1
+            key = (instance, pin)
+            net = theirs.get(key)
+            if net is None or nets[net]["use"] != use or not nets[net]["special"]:
+                faults.append("%s/%s (%s) is on %s in the DEF" % (instance, pin, use, net or "no net"))
+            elif ours.get(key) != net:
+                faults.append("%s/%s (%s) is on %s in the LVS netlist, not on %s" % (instance, pin, use,
+                                                                                 ours.get(key, "no net"), net))
+    print("check_views:   %d cells, %d instance pins and %d ports compared, %d of them supply pins; %d nets "
+          "named differently, matched by their pins%s" % (
+              len(components), sum(1 for key in common if key[0] != "PIN"),
+              sum(1 for key in common if key[0] == "PIN"), supplies, len(renamed),
+              " (%s)" % ", ".join("%s as %s" % (name, next(iter(matches[name]))) for name in renamed[:3])
+              if renamed else ""))
+    return faults
+
+
+def sdc_names(path):
+    """Every object name that an SDC's get_cells, get_pins or get_nets asks for."""
+    names = []
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    text = "\n".join(line.split("#", 1)[0] for line in text.splitlines())
+    queries = list(re.finditer(r"\[\s*get_(?:cells|pins|nets)((?:\s+(?:\{[^{}]*\}|[^\s\[\]{}]+))*)\s*\]", text))
+    for match in queries:
+        words = re.sub(r"(^|\s)-\w+", " ", match.group(1))
+        names += re.findall(r"[^\s{}]+", words)
+    unread = len(re.findall(r"\bget_(?:cells|pins|nets)\b", text)) - len(queries)
+    if unread:
+        raise ReadError("%s: %d object queries cannot be read" % (path, unread))
+    return names
+
+
+def scan_chain_flops(path):
+    """Flop names of the scan chain list, every row read."""
+    flops = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3 or not words[0].isdigit() or not words[1].isdigit():
+                raise ReadError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+            flops.append(words[2])
+    if not flops:
+        raise ReadError("%s: no flops" % path)
+    return flops
+
+
+def check_register_names(views):
+    faults = []
+    for path in (views.netlist, views.lvs_netlist):
+        _, _, instances, _ = views.netlist_of(path)
+        if not instances:
+            raise ReadError("%s: no cells" % path)
+        tagged = sorted(name for name in instances if "$" in name)
+        registers = [name for name in tagged if REGISTER_MASTER.match(instances[name][0])]
+        others = [name for name in tagged if not REGISTER_MASTER.match(instances[name][0])]
+        if registers:
+            faults.append("%s: %d of %d sequential cells carry a synthesis tag, such as %s" % (
+                os.path.basename(path), len(registers),
+                sum(1 for master, _ in instances.values() if REGISTER_MASTER.match(master)), registers[0]))
+        if others:
+            faults.append("%s: %d other cells are named with a register's tag, such as %s (%s)" % (
+                os.path.basename(path), len(others), others[0], instances[others[0]][0]))
+    for path in views.constraints:
+        tagged = [name for name in sdc_names(path) if "$" in name]
+        if tagged:
+            faults.append("%s: %d object names carry a synthesis tag, such as %s" % (os.path.basename(path),
+                                                                                   len(tagged), tagged[0]))
+    flops = scan_chain_flops(views.scan_chains)
+    tagged = [name for name in flops if "$" in name]
+    if tagged:
+        faults.append("%s: %d of %d flops carry a synthesis tag, such as %s" % (os.path.basename(views.scan_chains),
+                                                                             len(tagged), len(flops), tagged[0]))
+    return faults
+
+
 CHECKS = [
     ("gds top cell", check_gds_top),
     ("LEF pins against DEF pins", check_lef_def),
@@ -247,6 +486,8 @@ CHECKS = [
     ("Liberty ports against RTL", check_liberty_ports),
     ("netlist ports against RTL", check_netlist_ports),
     ("SDC stands alone", check_sdc_alone),
+    ("LVS netlist against DEF", check_lvs_netlist),
+    ("register names without synthesis tags", check_register_names),
 ]
 
 
@@ -336,9 +577,77 @@ def rename_top(source, target):
     layout.write(target)
 
 
+def instance_text(text, master_pattern):
+    """Span of the first instance of a matching master in a netlist."""
+    found = re.search(r"^ (%s) (\\\S+ |\w+) \((.*?)\);\n" % master_pattern, text, re.M | re.S)
+    if not found:
+        raise ReadError("no instance of %s to damage" % master_pattern)
+    return found
+
+
+def swap_flop_pins(lines):
+    text = "".join(lines)
+    found = instance_text(text, r"SDFHx\d_ASAP7_75t_\w+")
+    body = found.group(3)
+    data = re.search(r"\.D\(([^()]*)\)", body)
+    scan = re.search(r"\.SI\(([^()]*)\)", body)
+    swapped = re.sub(r"\.D\([^()]*\)", ".D(%s)" % scan.group(1), body)
+    swapped = re.sub(r"\.SI\([^()]*\)", ".SI(%s)" % data.group(1), swapped)
+    return (text[:found.start(3)] + swapped + text[found.end(3):]).splitlines(True)
+
+
+def drop_buffer(lines):
+    text = "".join(lines)
+    found = instance_text(text, r"BUFx2_ASAP7_75t_R")
+    return (text[:found.start()] + text[found.end():]).splitlines(True)
+
+
+def supply_on_ground(lines):
+    text = "".join(lines)
+    found = instance_text(text, r"NAND2x1_ASAP7_75t_R")
+    body = found.group(3).replace(".VDD(VDD)", ".VDD(VSS)")
+    return (text[:found.start(3)] + body + text[found.end(3):]).splitlines(True)
+
+
+def unclosed_connection(lines):
+    text = "".join(lines)
+    found = instance_text(text, r"NOR2x1_ASAP7_75t_R")
+    body = re.sub(r"(\.A\([^()]*)\)", r"\1", found.group(3), count=1)
+    return (text[:found.start(3)] + body + text[found.end(3):]).splitlines(True)
+
+
+# Synthesis tags of registers, such as $_DFF_P_ or $_DFFE_PP_
+SYNTHESIS_TAG = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_")
+
+
+def strip_tags(source, target):
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(SYNTHESIS_TAG.sub("", text))
+
+
+def tag_one_flop(source, target):
+    """A copy of the scan chain list with the first flop named with a tag."""
+    with open(source) as handle:
+        lines = handle.readlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            lines[index] = "%s %s %s$_DFF_P_\n" % tuple(words)
+            break
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+
+
+def run_on_copy(args, folder, check):
+    bad = argparse.Namespace(**dict(vars(args), views=folder))
+    return run(Views(bad), only=[check])[check]
+
+
 def self_test(args):
     """Run each check on a copy of the views with one fault, and pass only if each check fails."""
-    caught = {}
+    caught = []
     with tempfile.TemporaryDirectory(dir=args.work) as folder:
         for name in os.listdir(args.views):
             os.symlink(os.path.abspath(os.path.join(args.views, name)), os.path.join(folder, name))
@@ -359,18 +668,47 @@ def self_test(args):
              "reg_ack renamed in the simulation netlist"),
             ("SDC stands alone", "tmu_bist.sdc", lambda s, t: edit_lines(s, t, source_helper),
              "the BIST SDC sourcing the sign-off helper"),
+            ("LVS netlist against DEF", "tmu_lvs.v", lambda s, t: edit_lines(s, t, swap_flop_pins),
+             "the nets of D and SI of one scan flop exchanged in the LVS netlist"),
+            ("LVS netlist against DEF", "tmu_lvs.v", lambda s, t: edit_lines(s, t, drop_buffer),
+             "one buffer left out of the LVS netlist"),
+            ("LVS netlist against DEF", "tmu_lvs.v", lambda s, t: edit_lines(s, t, supply_on_ground),
+             "the VDD pin of one NAND2 on VSS in the LVS netlist"),
+            ("LVS netlist against DEF", "tmu_lvs.v", lambda s, t: edit_lines(s, t, unclosed_connection),
+             "a connection of one NOR2 left unclosed in the LVS netlist"),
+            ("LVS netlist against DEF", "tmu_lvs.v", None,
+             "the LVS netlist missing"),
         ]
         for check, name, damage, what in cases:
             print("check_views: self-test, %s" % what)
             target = os.path.join(folder, name)
             os.unlink(target)
-            damage(os.path.join(args.views, name), target)
-            bad = argparse.Namespace(**dict(vars(args), views=folder))
-            verdict = run(Views(bad), only=[check])[check]
-            caught[check] = not verdict
-            print("check_views: self-test, %s %s" % (check, "caught" if caught[check] else "NOT CAUGHT"))
-            os.unlink(target)
+            if damage:
+                damage(os.path.join(args.views, name), target)
+            verdict = run_on_copy(args, folder, check)
+            caught.append((check, what, not verdict))
+            print("check_views: self-test, %s %s" % (check, "caught" if not verdict else "NOT CAUGHT"))
+            if os.path.exists(target):
+                os.unlink(target)
             os.symlink(os.path.abspath(os.path.join(args.views, name)), target)
+
+        # The register names must pass once the tags are stripped from every view that names registers,
+        # and fail again when one flop of the scan chain list has its tag back. The first step makes
+        # the case independent of whether the layout still has tags.
+        check = "register names without synthesis tags"
+        what = "the tags stripped from every view, then one flop of the scan chain list tagged again"
+        print("check_views: self-test, %s" % what)
+        named = ["tmu.v", "tmu_lvs.v", "tmu_scan_chains.txt"] + ["tmu_%s.sdc" % mode for mode in MODES]
+        for name in named:
+            os.unlink(os.path.join(folder, name))
+            strip_tags(os.path.join(args.views, name), os.path.join(folder, name))
+        clean = run_on_copy(args, folder, check)
+        print("check_views: self-test, %s %s on the stripped copy" % (check, "passed" if clean else "FAILED"))
+        os.rename(os.path.join(folder, "tmu_scan_chains.txt"), os.path.join(folder, "stripped_chains.txt"))
+        tag_one_flop(os.path.join(folder, "stripped_chains.txt"), os.path.join(folder, "tmu_scan_chains.txt"))
+        verdict = run_on_copy(args, folder, check)
+        caught.append((check, what, clean and not verdict))
+        print("check_views: self-test, %s %s" % (check, "caught" if clean and not verdict else "NOT CAUGHT"))
     return caught
 
 
@@ -382,17 +720,23 @@ def main():
     parser.add_argument("--pin-order", default="constraints/pin_order.txt")
     parser.add_argument("--layer-map", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms/asap7/KLayout/asap7.lyt"))
+    parser.add_argument("--cell-lef", nargs="+", default=CELL_LEFS, help="LEF files of every master in the layout")
+    parser.add_argument("--only", action="append", choices=[name for name, _ in CHECKS], help="run this check alone")
     parser.add_argument("--self-test", action="store_true", help="show that each check fails on a bad copy")
     parser.add_argument("--work", default=None, help="folder for the bad copies")
     args = parser.parse_args()
 
     if args.self_test:
         caught = self_test(args)
-        for check, _ in CHECKS:
-            print("%s self-test %s" % ("PASS" if caught.get(check) else "FAIL", check))
-        ok = all(caught.get(check) for check, _ in CHECKS)
+        for check, what, done in caught:
+            print("%s self-test %s: %s" % ("PASS" if done else "FAIL", check, what))
+        untested = [check for check, _ in CHECKS if check not in {case[0] for case in caught}]
+        for check in untested:
+            print("FAIL self-test %s: no damaged copy" % check)
+        ok = all(done for _, _, done in caught) and not untested
+        print("check_views: %d of %d damaged copies caught" % (sum(done for _, _, done in caught), len(caught)))
     else:
-        verdicts = run(Views(args))
+        verdicts = run(Views(args), only=args.only)
         ok = all(verdicts.values())
         print("check_views: %d of %d checks passed" % (sum(verdicts.values()), len(verdicts)))
     print("check_views: %s" % ("PASS" if ok else "FAIL"))

@@ -10,8 +10,8 @@ import sys
 
 # Small text views, kept in the repository
 TEXT_VIEWS = ["tmu.lef", "tmu_slow.lib", "tmu_typical.lib", "tmu_fast.lib", "tmu_func.sdc", "tmu_bist.sdc",
-              "tmu_shift.sdc", "tmu_pin_order.txt", "tmu_scan_chains.txt", "tmu_spares.txt",
-              "tmu_timing_model_check.txt"]
+              "tmu_shift.sdc", "tmu_func_1ghz.sdc", "tmu_bist_1ghz.sdc", "tmu_pin_order.txt", "tmu_scan_chains.txt",
+              "tmu_spares.txt", "tmu_timing_model_check.txt"]
 
 # Large views, delivered compressed and listed in the manifest only
 LARGE_VIEWS = ["tmu.gds", "tmu.v", "tmu_lvs.v", "tmu_slow.spef", "tmu_typical.spef", "tmu_fast.spef"]
@@ -40,8 +40,13 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--out", required=True, help="folder of the whole release, in the build")
     parser.add_argument("--commit", help="repository folder that receives the text views and the manifest")
-    parser.add_argument("--version", default="1.0")
+    parser.add_argument("--version", required=True)
     args = parser.parse_args()
+
+    # Keep each release in the folder of its own version, so that a later one never writes over it
+    if args.commit and os.path.basename(os.path.normpath(args.commit)) != args.version:
+        print("release: FAIL: release %s does not belong in %s" % (args.version, args.commit))
+        return 1
 
     missing = [name for name in TEXT_VIEWS + LARGE_VIEWS if not os.path.isfile(os.path.join(args.views, name))]
     if missing:

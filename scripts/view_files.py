@@ -234,3 +234,263 @@ def layer_map(path):
     if not mapping:
         raise ReadError("%s: no layer map" % path)
     return mapping
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def lef_masters(paths):
+    """{macro: {pin: use}} of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                    if macro in masters:
+                        raise ReadError("%s: macro %s is defined twice" % (path, macro))
+                    masters[macro] = {}
+                elif macro and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    masters[macro][pin] = "SIGNAL"
+                elif macro and pin and words[0] == "USE" and len(words) > 1:
+                    masters[macro][pin] = words[1].rstrip(";")
+                elif macro and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    if not masters:
+        raise ReadError("no macros in %s" % " ".join(paths))
+    return masters
+
+
+DEF_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def def_connectivity(path):
+    """Components {name: master}, pins {port: net} and nets {name: {'use', 'pins', 'ports', 'wildcards'}}
+    of a DEF, names unescaped. Each section's count must equal the number of its entries read."""
+    components, ports, nets = {}, {}, {}
+    counts = {}
+    section = None
+    net = None
+    heading = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS") and len(words) >= 2:
+                    section = words[0]
+                    counts[section] = (int(words[1]), 0)
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                expected, found = counts[section]
+                if expected != found:
+                    raise ReadError("%s: %s declares %d entries, %d read" % (path, section, expected, found))
+                section = None
+                continue
+            if words[0] == "-":
+                expected, found = counts[section]
+                counts[section] = (expected, found + 1)
+                if section == "COMPONENTS":
+                    if len(words) < 3:
+                        raise ReadError("%s:%d: cannot read the component" % (path, number))
+                    components[unescape(words[1])] = words[2]
+                elif section == "PINS":
+                    found = re.search(r"\+\s+NET\s+(\S+)", line)
+                    if not found:
+                        raise ReadError("%s:%d: the pin has no net on its first line" % (path, number))
+                    ports[unescape(words[1])] = unescape(found.group(1))
+                else:
+                    net = {"use": "SIGNAL", "pins": [], "ports": [], "wildcards": [],
+                           "special": section == "SPECIALNETS"}
+                    nets[unescape(words[1])] = net
+                    heading = True
+                    line = line.split("-", 1)[1].split(None, 1)[1] if len(words) > 2 else ""
+            if section in ("NETS", "SPECIALNETS") and net is not None:
+                use = re.search(r"\+\s+USE\s+(\w+)", line)
+                if use:
+                    net["use"] = use.group(1)
+                if heading:
+                    text = re.split(r"(?:^|\s)[+;]", line, 1)
+                    if len(text) > 1 or line.rstrip().endswith(";"):
+                        heading = False
+                    rest = DEF_CONNECTION.sub(" ", text[0])
+                    if rest.strip():
+                        raise ReadError("%s:%d: cannot read '%s' in a connection list" % (path, number, rest.strip()))
+                    for instance, pin in DEF_CONNECTION.findall(text[0]):
+                        if instance == "PIN":
+                            net["ports"].append(unescape(pin))
+                        elif instance == "*":
+                            net["wildcards"].append(unescape(pin))
+                        else:
+                            net["pins"].append((unescape(instance), unescape(pin)))
+                if line.rstrip().endswith(";"):
+                    net = None
+                    heading = False
+    if section is not None:
+        raise ReadError("%s: section %s does not end" % (path, section))
+    for needed in ("COMPONENTS", "PINS", "NETS"):
+        if needed not in counts:
+            raise ReadError("%s: no %s section" % (path, needed))
+    return components, ports, nets
+
+
+VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+"
+                           r"|[()\[\]{},;:.=#]|\S")
+
+
+class Tokens:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        self.path = path
+        self.items = VERILOG_TOKEN.findall(text)
+        self.index = 0
+
+    def peek(self):
+        return self.items[self.index] if self.index < len(self.items) else None
+
+    def take(self, expected=None):
+        token = self.peek()
+        if token is None:
+            raise ReadError("%s: the file ends early" % self.path)
+        if expected is not None and token != expected:
+            context = " ".join(self.items[max(0, self.index - 6):self.index + 3])
+            raise ReadError("%s: '%s' where '%s' was expected, near '%s'" % (self.path, token, expected, context))
+        self.index += 1
+        return token
+
+    def name(self):
+        token = self.take()
+        if token.startswith("\\"):
+            return token[1:]
+        if not re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", token):
+            context = " ".join(self.items[max(0, self.index - 6):self.index + 3])
+            raise ReadError("%s: '%s' is no name, near '%s'" % (self.path, token, context))
+        return token
+
+
+def constant_bits(token):
+    width, value = token.split("'", 1)
+    base = value.lstrip("sS")[0].lower()
+    digits = value.lstrip("sS")[1:].replace("_", "")
+    if base != "b":
+        digits = bin(int(digits, {"o": 8, "d": 10, "h": 16}[base]))[2:]
+    digits = digits.rjust(int(width), "0")[-int(width):]
+    return ["1'b%s" % digit for digit in digits]
+
+
+def verilog_netlist(path, top):
+    """Ports {name: direction}, vectors {name: (msb, lsb)}, instances {name: (master, {pin: [nets, MSB first]})}
+    and assignments [(left nets, right nets)] of a flat structural netlist's module."""
+    tokens = Tokens(path)
+    tokens.take("module")
+    if tokens.name() != top:
+        raise ReadError("%s: the first module is not %s" % (path, top))
+    tokens.take("(")
+    while tokens.peek() != ")":
+        tokens.name()
+        if tokens.peek() == ",":
+            tokens.take(",")
+    tokens.take(")")
+    tokens.take(";")
+    ports, vectors, instances, assignments = {}, {}, {}, []
+
+    def expression():
+        token = tokens.peek()
+        if token == "{":
+            tokens.take("{")
+            bits = []
+            while True:
+                bits += expression()
+                if tokens.peek() == ",":
+                    tokens.take(",")
+                    continue
+                tokens.take("}")
+                return bits
+        if token is not None and re.match(r"^\d+'", token):
+            return constant_bits(tokens.take())
+        name = tokens.name()
+        if tokens.peek() == "[":
+            tokens.take("[")
+            first = int(tokens.take())
+            if tokens.peek() == ":":
+                tokens.take(":")
+                last = int(tokens.take())
+                tokens.take("]")
+                return expand(name, first, last)[::-1]
+            tokens.take("]")
+            return ["%s[%d]" % (name, first)]
+        if name in vectors:
+            return expand(name, *vectors[name])[::-1]
+        return [name]
+
+    while True:
+        token = tokens.peek()
+        if token is None:
+            raise ReadError("%s: module %s has no endmodule" % (path, top))
+        if token == "endmodule":
+            tokens.take()
+            if tokens.peek() is not None:
+                raise ReadError("%s: '%s' follows the module %s" % (path, tokens.peek(), top))
+            break
+        if token in ("input", "output", "inout", "wire"):
+            kind = tokens.take()
+            if tokens.peek() == "wire":
+                tokens.take()
+            vector = None
+            if tokens.peek() == "[":
+                tokens.take("[")
+                msb = int(tokens.take())
+                tokens.take(":")
+                lsb = int(tokens.take())
+                tokens.take("]")
+                vector = (msb, lsb)
+            while True:
+                name = tokens.name()
+                if vector:
+                    vectors[name] = vector
+                if kind != "wire":
+                    ports[name] = kind
+                if tokens.peek() == ",":
+                    tokens.take(",")
+                    continue
+                tokens.take(";")
+                break
+            continue
+        if token == "assign":
+            tokens.take()
+            left = expression()
+            tokens.take("=")
+            right = expression()
+            tokens.take(";")
+            assignments.append((left, right))
+            continue
+        master = tokens.name()
+        instance = tokens.name()
+        if instance in instances:
+            raise ReadError("%s: instance %s appears twice" % (path, instance))
+        tokens.take("(")
+        pins = {}
+        while tokens.peek() != ")":
+            tokens.take(".")
+            pin = tokens.name()
+            tokens.take("(")
+            pins[pin] = expression() if tokens.peek() != ")" else []
+            tokens.take(")")
+            if tokens.peek() == ",":
+                tokens.take(",")
+        tokens.take(")")
+        tokens.take(";")
+        instances[instance] = (master, pins)
+    return ports, vectors, instances, assignments

@@ -85,7 +85,8 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make views` | the hand-off views in `build/tmu/views/` |
 | `make check-views` | the views against each other, the DEF, the pin order and the RTL (`check-views-self-test` shows each check failing on a damaged copy) |
 | `make equivalence-views` | the simulation netlist of the views against the RTL |
-| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.0/` |
+| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into the folder of the release (`RELEASE_VERSION` in the Makefile) |
+| `make release-1.0-layout` | the layout of release 1.0, rebuilt from its commit in `build/release-1.0/` |
 | `make model` | the protocol models (outside CI; installs Rumur) |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
