@@ -11,7 +11,7 @@ ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
 ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
 VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py scripts/spare_cells.py \
-    scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/timing_model_slack.tcl \
+    scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/compare_liberty.py scripts/timing_model_slack.tcl \
     scripts/view_files.py,$(FINISH_HASH))
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
@@ -65,37 +65,53 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 
 # Hand-off views of the final layout
 # Each corner runs in a laypnr session of its own, one after the other. The timing models are written
-# from copies of the constraints without set_driving_cell, which the recipe makes first. The text views
-# then get their headers, and the open timer compares each model with the routed netlist.
+# from copies of the constraints without set_driving_cell, which the recipe makes first. The models of
+# the views come from the 1 GHz functional constraints; a second set from the 850 MHz ones, each in a
+# session of its own, shows that the clock period does not enter the arcs. The text views then get
+# their headers, and the open timer compares each model with the routed netlist.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func bist shift func_1ghz bist_1ghz
+VIEW_MODEL_MODE := func_1ghz
+VIEW_PERIOD_MODE := func
 VIEW_THREADS := 4
 VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_spares.txt \
     tmu_timing_model_check.txt \
-    $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,func bist shift,tmu_$(mode).sdc)
+    $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,$(VIEW_MODES),tmu_$(mode).sdc)
 $(VIEWS_STAMP): | $(FINISH_STAMP)
-	@echo "views: laypnr, corners $(VIEW_CORNERS)"
-	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/model_check
-	mkdir -p $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/stamps
+	@echo "views: laypnr, corners $(VIEW_CORNERS), modes $(VIEW_MODES)"
+	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/model_check $(BUILD)/period_check
+	mkdir -p $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/period_check $(BUILD)/stamps
 	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(BUILD)/undriven_sdc/`basename $$sdc`; done
 	@! grep -n set_driving_cell $(BUILD)/undriven_sdc/*.sdc || { echo "views: a driving cell is left in the constraints"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views: $$corner corner"; \
-	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner $(BACKEND_TIME) $(BUILD)/views_$$corner.time \
+	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner VIEW_MODES="$(VIEW_MODES)" \
+	        VIEW_MODEL_SDC=$(BUILD)/undriven_sdc/$(VIEW_MODEL_MODE).sdc $(BACKEND_TIME) $(BUILD)/views_$$corner.time \
 	        $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	    grep "^views:" $(BUILD)/views_$$corner.log; \
 	    echo "views: $$corner corner, `cat $(BUILD)/views_$$corner.time`"; \
 	done
-	@! grep -E "$(SDC_MISS)" $(BUILD)/views_*.log || { echo "views: a constraint matches nothing"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner VIEW_MODEL_SDC=$(BUILD)/undriven_sdc/$(VIEW_PERIOD_MODE).sdc \
+	        VIEW_MODEL_DIR=$(BUILD)/period_check $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	        > $(BUILD)/period_check/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/period_check/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(BUILD)/period_check/views_$$corner.log; \
+	done
+	@! grep -E "$(SDC_MISS)" $(BUILD)/views_*.log $(BUILD)/period_check/views_*.log \
+	    || { echo "views: a constraint matches nothing"; exit 1; }
 	cp $(BUILD)/final.gds $(BUILD)/views/tmu.gds
 	cp constraints/pin_order.txt $(BUILD)/views/tmu_pin_order.txt
 	$(PYTHON) scripts/scan_chain_order.py $(BUILD)/scan_chains.json --netlist $(BUILD)/views/tmu.v \
 	    -o $(BUILD)/views/tmu_scan_chains.txt
 	$(PYTHON) scripts/spare_cells.py $(BUILD)/final.def -o $(BUILD)/views/tmu_spares.txt
-	$(PYTHON) scripts/stamp_views.py $(BUILD)/views
-	$(PYTHON) scripts/compare_timing_model.py --views $(BUILD)/views --sdc $(BUILD)/undriven_sdc/func.sdc \
+	$(PYTHON) scripts/compare_liberty.py --views $(BUILD)/views --other $(BUILD)/period_check --corners $(VIEW_CORNERS) \
+	    --views-sdc $(VIEW_MODEL_MODE).sdc --other-sdc $(VIEW_PERIOD_MODE).sdc -o $(BUILD)/period_check/arcs.txt
+	rm -f $(BUILD)/period_check/*.spef
+	$(PYTHON) scripts/stamp_views.py $(BUILD)/views --model-sdc $(VIEW_MODEL_MODE).sdc --period-sdc $(VIEW_PERIOD_MODE).sdc
+	$(PYTHON) scripts/compare_timing_model.py --views $(BUILD)/views --sdc $(BUILD)/undriven_sdc/$(VIEW_MODEL_MODE).sdc \
 	    --corners $(VIEW_CORNERS) --threads $(VIEW_THREADS) --work $(BUILD)/model_check \
-	    -o $(BUILD)/views/tmu_timing_model_check.txt
+	    --arcs $(BUILD)/period_check/arcs.txt -o $(BUILD)/views/tmu_timing_model_check.txt
 	@cd $(BUILD)/views && for view in $(VIEW_FILES); do \
 	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
