@@ -31,7 +31,7 @@ module tmu_payload_out (
 );
 
   localparam int QUEUE_DEPTH = 32;
-  localparam int BUFFER_DEPTH = 3;
+  localparam int BUFFER_DEPTH = 4;
 
   // Four beats in flight cover the loop from a taken beat to its refill, so ready held high gives a beat every cycle
   localparam logic [2:0] BEATS_AHEAD = 3'd4;
@@ -61,16 +61,18 @@ module tmu_payload_out (
   logic         return_valid;
   logic         return_last;
 
-  // Prefetch buffer
+  // Output buffer, whose head entry drives the port
   logic [255:0] buffer_data [BUFFER_DEPTH];
   logic         buffer_last [BUFFER_DEPTH];
-  logic [2:0]   buffer_head;
-  logic [2:0]   buffer_tail;
-  logic [1:0]   buffer_count;
-  logic [255:0] head_data;
+  logic [3:0]   buffer_head;
+  logic [3:0]   buffer_tail;
+  logic [2:0]   buffer_count;
+  logic [2:0]   count_kept;
+  logic [2:0]   count_popped;
   logic         head_last;
 
   logic [2:0]   beats_out;
+  logic [2:0]   beats_kept;
   logic [4:0]   current_known;
   logic [4:0]   following_known;
 
@@ -83,11 +85,7 @@ module tmu_payload_out (
   logic         waiting_take;
   logic         waiting_load;
   logic [5:0]   push_count;
-  logic         output_load;
-  logic         buffer_empty;
-  logic         buffer_push;
   logic         buffer_pop;
-  logic         output_taken;
 
   // Queue the streams in result order
   assign push_count = 6'(stream_push[0]) + 6'(stream_push[1]);
@@ -226,13 +224,7 @@ module tmu_payload_out (
     slot_release_id <= read_slot;
   end
 
-  // Load the output register from the prefetch buffer, or straight from the macro when it is empty
-  assign output_load  = payload_out_ready | ~payload_out_valid;
-  assign output_taken = payload_out_valid & payload_out_ready;
-  assign buffer_empty = buffer_count == 2'd0;
-  assign buffer_push  = return_valid & ~(output_load & buffer_empty);
-  assign buffer_pop   = output_load & ~buffer_empty;
-
+  // Write each returned beat into the tail entry
   always_ff @(posedge clk) begin
     for (int k = 0; k < BUFFER_DEPTH; k++) begin
       if (return_valid && buffer_tail[k]) begin
@@ -242,61 +234,53 @@ module tmu_payload_out (
     end
   end
 
+  // Drive the port from the head entry
   always_comb begin
-    head_data = '0;
-    head_last = 1'b0;
+    payload_out_data = '0;
+    head_last        = 1'b0;
     for (int k = 0; k < BUFFER_DEPTH; k++) begin
-      head_data = head_data | ({256{buffer_head[k]}} & buffer_data[k]);
-      head_last = head_last | (buffer_head[k] & buffer_last[k]);
+      payload_out_data = payload_out_data | ({256{buffer_head[k]}} & buffer_data[k]);
+      head_last        = head_last | (buffer_head[k] & buffer_last[k]);
     end
   end
 
-  // Pointers are one-hot
+  // Hold last low while the port is idle, since the head entry then holds a stale beat
+  assign payload_out_last = payload_out_valid & head_last;
+
+  // Step the pointers and counts. Ready only selects between sums formed beforehand, to keep it near the flops.
+  assign buffer_pop   = payload_out_valid & payload_out_ready;
+  assign count_kept   = buffer_count + 3'(return_valid);
+  assign count_popped = count_kept - 3'd1;
+  assign beats_kept   = beats_out + 3'(issue);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_head  <= 3'b001;
-      buffer_tail  <= 3'b001;
-      buffer_count <= 2'd0;
+      buffer_head       <= 4'b0001;
+      buffer_tail       <= 4'b0001;
+      buffer_count      <= 3'd0;
+      payload_out_valid <= 1'b0;
+      beats_out         <= 3'd0;
     end else begin
-      if (buffer_push) begin
-        buffer_tail <= {buffer_tail[1:0], buffer_tail[2]};
+      if (return_valid) begin
+        buffer_tail <= {buffer_tail[2:0], buffer_tail[3]};
       end
       if (buffer_pop) begin
-        buffer_head <= {buffer_head[1:0], buffer_head[2]};
+        buffer_head       <= {buffer_head[2:0], buffer_head[3]};
+        buffer_count      <= count_popped;
+        payload_out_valid <= count_popped != 3'd0;
+        beats_out         <= beats_kept - 3'd1;
+      end else begin
+        buffer_count      <= count_kept;
+        payload_out_valid <= count_kept != 3'd0;
+        beats_out         <= beats_kept;
       end
-      buffer_count <= buffer_count + 2'(buffer_push) - 2'(buffer_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      payload_out_valid <= 1'b0;
-      payload_out_last  <= 1'b0;
-    end else if (output_load) begin
-      payload_out_valid <= ~buffer_empty | return_valid;
-      payload_out_last  <= buffer_empty ? (return_valid & return_last) : head_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      payload_out_data <= buffer_empty ? read_data : head_data;
-    end
-  end
-
-  // Count beats between read request and output
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beats_out <= 3'd0;
-    end else begin
-      beats_out <= beats_out + 3'(issue) - 3'(output_taken);
     end
   end
 
   assign idle = ~stream_valid & ~waiting_valid & queue_empty & (beats_out == 3'd0);
 
   // Neither queue overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_count != 2'(BUFFER_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !return_valid || buffer_pop || buffer_count != 3'(BUFFER_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) queue_count + push_count <= 6'(QUEUE_DEPTH));
 
 endmodule
