@@ -5,6 +5,7 @@ BUILD := build/tmu
 RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG ?= signoff/tmu.toml
+SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
 
 # Entries per list, from the RTL's own default, which the sign-off command elaborates too
 # ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the
@@ -30,7 +31,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function model ci signoff check-views check-views-self-test release release-1.0-layout clean
+    ci-flow function model ci signoff hold-buffers check-views check-views-self-test release release-1.0-layout clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -63,6 +64,12 @@ utilization-self-test: place
 	    openroad -exit -no_init scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
 	grep "^FAIL  starting utilization" $(BUILD)/utilization_self_test.log
 
+# Hold buffers of the final layout by the kind of path that each one serves
+hold-buffers: finish
+	BUILD_DIR=$(BUILD) openroad -exit -no_init scripts/hold_buffers.tcl > $(BUILD)/hold_buffers.log 2>&1 \
+	    || { tail -3 $(BUILD)/hold_buffers.log; exit 1; }
+	grep "^hold_buffers:" $(BUILD)/hold_buffers.log
+
 # Picture of the placed design
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png \
@@ -78,6 +85,7 @@ doc-picture: finish
 # Testbench, coverage and mutants, by the sign-off command
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j 8 --out build/ci/function_1ghz
 
 # Protocol models, outside CI
 model:
@@ -86,9 +94,11 @@ model:
 
 # The whole sign-off: the layout to GDS and its views, the sign-off command, and the project's own
 # target checks
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j 12
-	$(MAKE) check-floorplan utilization backend-checks
+signoff: finish views release-1.0-layout
+	status=0; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ); do signoff run $$config -j 12 || status=1; done; \
+	test $$status -eq 0
+	$(MAKE) check-floorplan utilization backend-checks hold-buffers
 
 # Every check of a landing, with a count of those that passed
 ci:
