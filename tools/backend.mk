@@ -132,6 +132,7 @@ check-pin-order: finish
 
 check-macro-slack: finish
 	$(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+	CHECK_SDC=constraints/func.sdc $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
 
 check-clock: finish
 	for corner in slow typical fast; do \
