@@ -7,7 +7,8 @@ and the unexpected-message list in MPI's non-overtaking order, holds the
 descriptors of their entries, and buffers eager payloads until a receive
 claims them. It is one flat block, top module ``tmu``, in the ASAP7 kit,
 clocked at 850 MHz at the slow corner (SS, 0.63 V, 100 C), with memory BIST
-and scan.
+and scan. The same layout also meets a faster speed grade of 1 GHz at that
+corner, with the same port budgets in picoseconds.
 
 What is seen at the ports and registers, including every field of the post
 command, header and result, is given in the Hunedoara-TMU interface
@@ -45,7 +46,7 @@ Units
      - eight 64x256 single-port macros, payload-in write stream, holding
        buffer, bank arbiter
    * - ``tmu_payload_out``
-     - payload-out streams in result order, prefetch and output registers
+     - payload-out streams in result order, four-beat output buffer
    * - ``tmu_result_queue``
      - 12-entry result FIFO with two writes a cycle, and the result port
    * - ``tmu_regs``
@@ -220,11 +221,14 @@ more inputs, so the macro inputs and the collar are unchanged.
 
 The payload-out stream of a result is queued in stage 4 in result order. It
 reads beat *i* of its slot only after beat *i* has left the port register.
-``payload_out_ready`` drives the output register's load enable directly. The
-read decision is registered and the macro has one cycle of read latency, so a
-single prefetch register would leave gaps; a three-beat prefetch buffer stands
-behind the output register, and read data loads the output register directly
-when that buffer is empty. With ``payload_out_ready`` held high, payload-out
+Read data goes into a four-beat output buffer, whose head entry drives the
+port through a one-hot select, and ``payload_out_valid`` is high while the
+buffer holds a beat. The read decision is registered and the macro has one
+cycle of read latency, so four beats in flight cover the loop from a taken
+beat to its refill. ``payload_out_ready`` reaches only the head pointer, the
+count and the count of beats in flight, never a data register's enable,
+because it arrives 470 ps into the cycle. ``payload_out_last`` is low while
+``payload_out_valid`` is low. With ``payload_out_ready`` held high, payload-out
 carries one beat a cycle while it follows the write stream, from its first
 beat on. The slot is freed in the cycle after its last beat has been read from
 the macro or the holding buffer.
@@ -249,7 +253,11 @@ bits 63:46 are unused, standing in two columns of three, one column a list.
 Clock, reset and modes
 ----------------------
 
-There is one clock, ``clk``, with a period of 1.176 ns and no other domain.
+There is one clock, ``clk``, with no other domain. Its period is 1.176 ns in
+the 850 MHz grade and 1.000 ns in the 1 GHz grade. One layout serves both:
+the flow closes it with the 1 GHz constraints, and each grade is signed off
+with its own. Hold does not depend on the period, and every setup path has
+176 ps more at 850 MHz, so the 1 GHz constraints cover both.
 
 ``rst_n`` is registered at the west edge and fanned out to the flops that
 hold control state. Flops that only hold data (keys, descriptors in flight,
@@ -264,11 +272,11 @@ interface document.
      - Entered by
      - Timed paths
    * - ``func``
-     - 1.176 ns
+     - 1.176 ns or 1.000 ns
      - leaving reset
      - functional; ``scan_en`` held at 0
    * - ``bist``
-     - 1.176 ns
+     - 1.176 ns or 1.000 ns
      - ``BIST_CONTROL.start`` when idle
      - BIST controller through the collars to the macros and compare logic
    * - ``shift``
@@ -284,7 +292,9 @@ ends under 700 cycles after the write.
 
 Every flop is a scan flop. 16 chains within 5% of each other in length are
 stitched by placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on the
-west edge. The scan ports stand in the RTL, with the outputs tied low until
+west edge. Once the clock tree is built, each chain keeps its flops and is
+ordered again by leaf of the tree, so that most links join two flops of one
+leaf and need no hold buffer. The scan ports stand in the RTL, with the outputs tied low until
 stitching. Clock gates take ``scan_en`` on their test enable. Collars hold
 every macro's chip and write enables low while ``scan_en`` is high.
 

@@ -67,7 +67,11 @@ Figures
 -------
 
 Every throughput figure counts 256 bits a beat at 850 MHz, so a bus that
-carries a beat in every cycle of its window gives 217.6 Gb/s.
+carries a beat in every cycle of its window gives 217.6 Gb/s. The bench
+applies this fixed factor at either clock period. In the 1 GHz configuration
+the bench runs at 1.000 ns and prints the same figures, which therefore give
+beats a cycle times 217.6 Gb/s. The 1 GHz throughput is beats a cycle times
+256 bits times 1 GHz, so a beat every cycle gives 256 Gb/s.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +261,10 @@ Known weaknesses
   faults at once are not modelled, and the cases rotate over the macros
   rather than crossing every kind with every bit and address. The
   ``+sram_fault`` runs still place their fault on bit 0 of address 5 only.
+* The throughput figures use a fixed factor of 0.85 (850 MHz) whatever the
+  period that the bench runs at, so at 1 GHz they read 15% low. The
+  bench is locked for the 1 GHz grade, which is why the factor stays, and
+  the 1 GHz throughput is computed from the beats a cycle as given above.
 * The simulator printed a count of a test task as it had been set before two
   nested loops whose body waits, ignoring the updates made inside them. The
   fault counts are kept in members and printed by a function for this
