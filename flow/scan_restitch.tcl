@@ -3,7 +3,8 @@
 # Sourced in the clock tree session once the tree is legal, before timing repair. Each chain keeps its
 # flops and its last flop, and its flops are ordered again so that those on one leaf net of the tree
 # follow each other. A link between two flops of one leaf sees almost no skew, so it needs no hold
-# buffer; only the links between leaves do.
+# buffer; only the links between leaves do. Ordering the leaves by their mean place in the old chain
+# left links of up to 277 um, which repair then buffered, so the leaves are walked by distance.
 set block [ord::get_db_block]
 
 proc scan_driver {net} {
@@ -65,8 +66,27 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 
 # Order each chain by leaf
-# Leaves follow each other in the order of their mean place in the old chain, which was stitched by
-# location. The last flop keeps its place, and its leaf goes last.
+# The walk starts at the scan input port and goes each time to the leaf whose centre is closest, taking
+# that leaf's flops nearest first. The last flop keeps its place, and its leaf goes last.
+proc flop_place {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest {members x y} {
+    set best ""
+    set best_distance 0
+    foreach entry $members {
+        lassign $entry inst px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
 set links_before 0
 set links_after 0
 set new_chains {}
@@ -75,26 +95,46 @@ foreach chain $chains {
     set last [lindex $order end]
     set last_leaf [[[$last findITerm CLK] getNet] getName]
     set groups [dict create]
-    set sums [dict create]
-    set position 0
     set previous_leaf ""
     foreach inst $order {
         set leaf [[[$inst findITerm CLK] getNet] getName]
         if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr links_before }
         set previous_leaf $leaf
-        if {$inst eq $last} break
-        dict lappend groups $leaf $inst
-        dict incr sums $leaf $position
-        incr position
+        if {$inst eq $last} continue
+        dict lappend groups $leaf [concat [list $inst] [flop_place $inst]]
     }
-    set ranked {}
+    set centres [dict create]
     dict for {leaf members} $groups {
-        set rank [expr {$leaf eq $last_leaf ? 1e9 : double([dict get $sums $leaf]) / [llength $members]}]
-        lappend ranked [list $rank $leaf]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $members {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     }
+    set port_place [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation]
+    lassign $port_place ok x y
     set new_order {}
-    foreach entry [lsort -real -index 0 $ranked] {
-        lappend new_order {*}[dict get $groups [lindex $entry 1]]
+    while {[dict size $groups] > 0} {
+        set best_leaf ""
+        foreach leaf [dict keys $groups] {
+            if {$leaf eq $last_leaf && [dict size $groups] > 1} continue
+            lassign [dict get $centres $leaf] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best_leaf eq "" || $distance < $best_distance} {
+                set best_leaf $leaf
+                set best_distance $distance
+            }
+        }
+        set members [dict get $groups $best_leaf]
+        dict unset groups $best_leaf
+        while {[llength $members] > 0} {
+            set entry [lindex [nearest $members $x $y] 0]
+            lappend new_order [lindex $entry 0]
+            lassign $entry - x y
+            set members [lsearch -all -inline -not -exact $members $entry]
+        }
     }
     lappend new_order $last
     set previous_leaf ""
