@@ -135,10 +135,6 @@ global_connect
 
 # Legalize the tree
 detailed_placement
-
-# Order the chains by leaf
-source flow/scan_restitch.tcl
-detailed_placement
 estimate_parasitics -placement
 
 # Constrain every mode again against the built tree
@@ -150,6 +146,11 @@ foreach mode $timing_modes {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+# Order the chains by leaf
+source flow/scan_restitch.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -1,6 +1,6 @@
 # Scan chain order by clock leaf
 
-# Sourced in the clock tree session once the tree is legal, before timing repair. Each chain keeps its
+# Sourced in the clock tree session once the tree is legal and propagated, before timing repair. Each chain keeps its
 # flops and its last flop, and its flops are ordered again so that those on one leaf net of the tree
 # follow each other. A link between two flops of one leaf sees almost no skew, so it needs no hold
 # buffer; only the links between leaves do. Ordering the leaves by their mean place in the old chain
@@ -66,8 +66,12 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 
 # Order each chain by leaf
-# The walk starts at the scan input port and goes each time to the leaf whose centre is closest, taking
-# that leaf's flops nearest first. The last flop keeps its place, and its leaf goes last.
+# The walk starts at the scan input port and goes each time to the leaf that costs least, taking that
+# leaf's flops nearest first. A leaf's cost is the distance to its centre, plus a price for each ps by
+# which the fast corner clocks it later than the leaf before: a link into a later leaf needs hold
+# buffers, and one into an earlier leaf none. The last flop keeps its place, and its leaf goes last.
+set dbu [$block getDbUnitsPerMicron]
+set uphill_cost [expr {4 * $dbu}]
 proc flop_place {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -104,29 +108,38 @@ foreach chain $chains {
         dict lappend groups $leaf [concat [list $inst] [flop_place $inst]]
     }
     set centres [dict create]
+    set latencies [dict create]
     dict for {leaf members} $groups {
         set sum_x 0
         set sum_y 0
+        set sum_latency 0.0
         foreach entry $members {
             incr sum_x [lindex $entry 1]
             incr sum_y [lindex $entry 2]
+            set clock_pin [get_pins [[lindex $entry 0] getName]/CLK]
+            set sum_latency [expr {$sum_latency + [get_property $clock_pin arrival_min_rise]}]
         }
-        dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set count [llength $members]
+        dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        dict set latencies $leaf [expr {$sum_latency / $count}]
     }
     set port_place [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation]
     lassign $port_place ok x y
+    set latency [tcl::mathfunc::max {*}[dict values $latencies] 0.0]
     set new_order {}
     while {[dict size $groups] > 0} {
         set best_leaf ""
         foreach leaf [dict keys $groups] {
             if {$leaf eq $last_leaf && [dict size $groups] > 1} continue
             lassign [dict get $centres $leaf] cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best_leaf eq "" || $distance < $best_distance} {
+            set later [expr {max(0.0, [dict get $latencies $leaf] - $latency)}]
+            set cost [expr {abs($cx - $x) + abs($cy - $y) + $uphill_cost * $later}]
+            if {$best_leaf eq "" || $cost < $best_cost} {
                 set best_leaf $leaf
-                set best_distance $distance
+                set best_cost $cost
             }
         }
+        set latency [dict get $latencies $best_leaf]
         set members [dict get $groups $best_leaf]
         dict unset groups $best_leaf
         while {[llength $members] > 0} {
