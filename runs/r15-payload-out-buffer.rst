@@ -73,7 +73,17 @@ flight. The worst paths now start at ``rst_n`` and ``result_ready``:
      - 2,545 (595, 1,541, 409)
      - 0.97%
 
-The locked bench passed on the changed RTL, with coverage and mutants. Setup
+The locked bench passed on the changed RTL (12 of 12 runs at 1.176 ns and at
+1.000 ns, figures unchanged), with coverage at 100% and mutants 30 of 30 and
+20 of 20. The new payload-out module was compared with the old one at its
+ports from reset. The equivalence tool, in its reset mode, proved the two
+equal at a data width of 2 bits, and gave no answer at 256 bits after 895 s;
+the data bits are identical slices under the same controls, which is how the
+narrow proof stands for the wide one. A co-simulation of the two, outside
+the repository, compared every output in every cycle over 20 seeds of
+10 million cycles with changing ready and write rates and resets in
+mid-traffic, and passed; it failed on a copy that did not hold last low
+while valid is low. Neither harness is kept in the repository. Setup
 and hold are the flow's own final report; the sign-off runs of both grades
 on this layout are r16 and r17. The g5 layout is the one that the committed
 flow builds from commit ``646fae6`` on.
