@@ -31,7 +31,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function model ci signoff hold-buffers check-views check-views-self-test release release-1.0-layout clean
+    ci-flow function model ci signoff hold-buffers check-grades check-views check-views-self-test release release-1.0-layout clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -104,8 +104,15 @@ signoff: finish views release-1.0-layout
 ci:
 	scripts/ci.sh function ci-flow
 
+# The 1 GHz grade's limits, design file, configuration and constraints against the 850 MHz ones, and the
+# check seen to fail on damaged copies
+check-grades:
+	$(PYTHON) scripts/check_grades.py
+	$(PYTHON) scripts/check_grades.py --self-test
+
 # Flow checks run on every landing
 ci-flow:
+	$(MAKE) check-grades
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) utilization

@@ -8,8 +8,10 @@ structure is described in the Hunedoara-TMU specification.
 Clock and reset
 ---------------
 
-Every port is synchronous to the rising edge of ``clk`` (850 MHz, period
-1.176 ns). There is no other clock domain.
+Every port is synchronous to the rising edge of ``clk``. The block comes in
+two speed grades of one layout, 850 MHz (period 1.176 ns) and 1 GHz (period
+1.000 ns), with the same behaviour in cycles at the ports. There is no other
+clock domain.
 
 ``rst_n`` is active low and synchronous. It is sampled at every rising edge.
 If it is first sampled low at edge *e*, the unit is reset at edge *e+1* and at
@@ -442,7 +444,8 @@ Throughput
 
 With all readies high, the unit takes one header and one post in every
 cycle, provided that the traffic averages at most one result per cycle. The
-payload buses each carry one beat per cycle (217.6 Gb/s). The message engine
+payload buses each carry one beat per cycle (217.6 Gb/s at 850 MHz, 256 Gb/s
+at 1 GHz). The message engine
 must not make ``result_ready`` or ``payload_out_ready`` wait for a header or
 post to be accepted.
 

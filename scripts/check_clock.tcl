@@ -67,7 +67,9 @@ proc reach {ports toward registers} {
                     continue
                 }
                 foreach other [get_pins -quiet -of_objects [get_cells $cell] -filter "direction == $across"] {
-                    lappend next {*}[get_nets -quiet -of_objects $other]
+                    set other_net [get_nets -quiet -of_objects $other]
+                    if {$other_net eq "NULL"} continue
+                    lappend next {*}$other_net
                 }
             }
         }

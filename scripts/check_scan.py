@@ -11,8 +11,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_netlist import NetlistError, platform_lefs, read_design, read_pin_directions  # noqa: E402
 
-BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def is_scan_flop(directions, master):
@@ -167,7 +167,7 @@ def check(path, count, tolerance, description, directions):
     return not faults
 
 
-def write_case(path, lengths, break_at=None):
+def write_case(path, lengths, break_at=None, inverter_pair_at=None):
     lines = ["module case_top (clk, scan_en, scan_in, scan_out);",
              " input clk;", " input scan_en;",
              " input [%d:0] scan_in;" % (len(lengths) - 1),
@@ -177,6 +177,10 @@ def write_case(path, lengths, break_at=None):
         for position in range(length):
             name = "f_%d_%d" % (chain, position)
             si = previous if (chain, position) != break_at else "dangling_%d" % chain
+            if (chain, position) == inverter_pair_at:
+                lines.append(" CKINVDCx20_ASAP7_75t_R %s_inv1 (.A(%s), .Y(%s_link1));" % (name, si, name))
+                lines.append(" INVx2_ASAP7_75t_R %s_inv2 (.A(%s_link1), .Y(%s_link2));" % (name, name, name))
+                si = "%s_link2" % name
             lines.append(" SDFHx1_ASAP7_75t_R %s (.CLK(clk), .D(%s_d), .SE(scan_en), .SI(%s), .QN(%s_q));"
                          % (name, name, si, name))
             previous = name + "_q"
@@ -187,15 +191,16 @@ def write_case(path, lengths, break_at=None):
 
 
 def self_test(directions):
-    cases = [("balanced", [20] * 16, None, True),
-             ("one chain 10% short", [20] * 15 + [18], None, False),
-             ("broken chain", [20] * 16, (5, 7), False),
-             ("fifteen chains", [20] * 15, None, False)]
+    cases = [("balanced", [20] * 16, None, None, True),
+             ("one chain 10% short", [20] * 15 + [18], None, None, False),
+             ("broken chain", [20] * 16, (5, 7), None, False),
+             ("fifteen chains", [20] * 15, None, None, False),
+             ("clock inverter pair in a link", [20] * 16, None, (5, 7), True)]
     passed = True
     with tempfile.TemporaryDirectory() as folder:
-        for name, lengths, break_at, expected in cases:
+        for name, lengths, break_at, inverter_pair_at, expected in cases:
             path = os.path.join(folder, "case.v")
-            write_case(path, lengths, break_at)
+            write_case(path, lengths, break_at, inverter_pair_at)
             print("check_scan: self-test case '%s'" % name)
             result = check(path, 16, 0.05, None, directions)
             if result != expected:
