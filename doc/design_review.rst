@@ -207,3 +207,92 @@ still held; the stuck beat in the port register; an early
 0 to 2 cycles after a bypass. The bench reaches the bypass mainly in the
 ``payload`` run's bank-meeting sweep, and three hand-made mutants of it were
 caught by that run alone.
+
+Review of the 1 GHz grade
+-------------------------
+
+The payload-out output buffer, the chain order after the tree, the move of
+hold repair out of global routing and the 1 GHz configuration were reviewed
+from the requirements, the specification and the changes, by working cases
+through the RTL in simulation, through the flow scripts on small test
+netlists and through the build folders. No fault was shown in the output
+buffer. Eight were shown in the flow, its checks and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The committed flow at ``7015f60`` builds a chain order other than that
+       of the release views then committed, so ``make signoff`` from a clean
+       checkout would fail the views' rebuilt check at both grades.
+     - serious
+     - The layout, views and both sign-off runs were made again from one
+       commit.
+     - run r19 (``make signoff`` from a clean checkout)
+   * - GR-2
+     - A link through ``CKINVDCx20`` and three ``INVx`` cells read as a
+       broken chain, since the scan check followed ``INV`` names only.
+     - moderate
+     - The check and the reordering follow ``CKINV`` and ``CKBUF`` cells;
+       run r16 was corrected.
+     - ``check_scan.py --self-test`` (a ``CKINVDC`` pair in a link)
+   * - GR-3
+     - A four-flop chain with a ``CKINVDC`` pair in its second link: the
+       reordering kept two flops and wrote a chain of length 2 without an
+       error.
+     - minor
+     - The reordering stops unless each chain reaches its own scan output
+       and the chains hold every scan flop.
+     - every run of the clock-tree stage
+   * - GR-4
+     - The reordering connected the first flop to the ``scan_in`` port's own
+       net, and the sweep removed the 16 port buffers.
+     - minor
+     - The first link starts at the first flop's old scan-input net.
+     - sign-off electrical check (a buffer at each switching port)
+   * - GR-5
+     - With a short left after detailed routing there is no routed
+       extraction, and the ECO stage went on without repairing hold, which
+       routing no longer repairs.
+     - minor
+     - The ECO stage stops without routed parasitics.
+     - ``flow/eco.tcl``
+   * - GR-6
+     - The 1 GHz limits and design file are copies, and nothing held them to
+       the locked limits and ``design.json``.
+     - minor
+     - ``scripts/check_grades.py`` compares them line by line, in CI.
+     - ``make check-grades`` (five damaged copies caught)
+   * - GR-7
+     - The 1 GHz power and IR analysis takes the macros' full-load power as
+       the specification gives it for 850 MHz, while the cells switch at
+       1 GHz; the macros' switching power would be up to 18% higher.
+     - minor
+     - None: the 1 GHz limits equal the specification's except the period.
+       Listed among the release's known limitations.
+     - release document
+   * - GR-8
+     - The interface document gave the 850 MHz clock only.
+     - minor
+     - Both grades are given, with their throughput.
+     - interface document
+
+Cases worked and found correct: the old and new payload-out modules side by
+side in simulation over nine seeds of 2 to 3 million cycles, with random
+resets, compared in every cycle (the harness failed on two damaged copies);
+the buffer never overflows, since the beats in flight always equal its count
+plus the two read stages; pointer wrap; push into an empty buffer shows valid
+one cycle after the return, as the old output register did; valid, data and
+last stay stable while ready is low; last is low while valid is low, also in
+four-state logic; reset; a BIST start with beats held is refused as before;
+slot release and the chase are unchanged; the fast-corner arrivals that the
+reordering reads; no flop dropped, no fork, the last flop kept, no buffer left
+driving nothing; the 1 GHz constraints differ from the 850 MHz ones only in
+the period; the bench and the power activity of the 1 GHz configuration run
+at 1.000 ns.

@@ -18,7 +18,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Read the routed parasitics of this database
-# Nothing is repaired without them, since placement estimates differ too much from routed wires.
+# Hold is repaired here and after the tree only, so the stage stops without them.
 set extracted [file exists $build_dir/route.spef]
 if {$extracted} {
     puts "eco: parasitics from $build_dir/route.spef"
@@ -43,7 +43,7 @@ if {$extracted} {
     puts [format "eco: before, setup WNS %.1f, hold WNS %.1f over every mode and corner" $setup $hold]
     set repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 } else {
-    puts "eco: no routed parasitics, so nothing is repaired"
+    error "eco: no routed parasitics in $build_dir/route.spef, and hold is repaired only here"
 }
 
 # Read the change list

@@ -1,11 +1,14 @@
 # Scan chain order by clock leaf
 
-# Sourced in the clock tree session once the tree is legal and propagated, before timing repair. Each chain keeps its
-# flops and its last flop, and its flops are ordered again so that those on one leaf net of the tree
-# follow each other. A link between two flops of one leaf sees almost no skew, so it needs no hold
-# buffer; only the links between leaves do. Ordering the leaves by their mean place in the old chain
-# left links of up to 277 um, which repair then buffered, so the leaves are walked by distance.
+# Sourced in the clock tree session once the tree is legal and propagated, before timing repair. Each
+# chain keeps its flops and its last flop, and its flops are ordered again so that those on one leaf
+# net of the tree follow each other. A link between two flops of one leaf sees almost no skew, so it
+# needs no hold buffer; only the links between leaves do. Ordering the leaves by their mean place in
+# the old chain left links of up to 277 um, so the leaves are walked by distance.
 set block [ord::get_db_block]
+
+# Buffers and inverters that repair may put on a scan link, clock cells among them
+set scan_link_cells {^(BUF|INV|HB\d|CKINV|CKBUF)}
 
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
@@ -22,7 +25,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $iterm
-        } elseif {[regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp $::scan_link_cells [[$inst getMaster] getName]]} {
             set next [[$inst findITerm Y] getNet]
             if {$next ne "NULL"} { lappend loads {*}[scan_loads $next] }
         }
@@ -39,7 +42,7 @@ proc sweep_scan_net {net} {
         set driver [scan_driver $net]
         if {$driver eq "NULL"} return
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} return
+        if {![regexp $::scan_link_cells [[$inst getMaster] getName]]} return
         set upstream [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -48,7 +51,23 @@ proc sweep_scan_net {net} {
 }
 
 # Read each chain from its scan input port
+# A chain must end at its own scan output port, and the chains together must hold every scan flop.
+# The first flop's scan input net is kept as the start of the chain, so that the port keeps its buffer.
+proc reaches_port {net port} {
+    if {$net eq "NULL"} { return 0 }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp $::scan_link_cells [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $port]} {
+            return 1
+        }
+    }
+    return 0
+}
 set chains {}
+set chain_starts {}
+set chained 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set order {}
@@ -58,12 +77,22 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         if {[llength $loads] > 1} { error "scan restitch: chain $index forks at [$net getName]" }
         set inst [[lindex $loads 0] getInst]
         if {[llength $order] > 100000} { error "scan restitch: chain $index does not end" }
+        if {[llength $order] == 0} { dict set chain_starts $index [[[lindex $loads 0] getNet] getName] }
         lappend order $inst
         set net [[$inst findITerm QN] getNet]
     }
     if {[llength $order] == 0} { error "scan restitch: chain $index is empty" }
+    if {![reaches_port $net "scan_out\[$index\]"]} {
+        error "scan restitch: chain $index ends at [[lindex $order end] getName], which does not reach scan_out\[$index\]"
+    }
+    incr chained [llength $order]
     lappend chains [list $index $order]
 }
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} { incr scan_flops }
+}
+if {$chained != $scan_flops} { error "scan restitch: $chained flops in the chains, $scan_flops scan flops" }
 
 # Order each chain by leaf
 # The walk starts at the scan input port and goes each time to the leaf that costs least, taking that
@@ -163,7 +192,7 @@ foreach chain $chains {
 set old_nets {}
 foreach chain $new_chains {
     lassign $chain index order
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set previous [$block findNet [dict get $chain_starts $index]]
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         set net [$scan_input getNet]

@@ -84,6 +84,6 @@ the repository, compared every output in every cycle over 20 seeds of
 10 million cycles with changing ready and write rates and resets in
 mid-traffic, and passed; it failed on a copy that did not hold last low
 while valid is low. Neither harness is kept in the repository. Setup
-and hold are the flow's own final report; the sign-off runs of both grades
-on this layout are r16 and r17. The g5 layout is the one that the committed
-flow builds from commit ``646fae6`` on.
+and hold are the flow's own final report. The g5 layout is the one that the
+committed flow built at commit ``646fae6``; the chain order changed after it
+(run r16), and the sign-off runs are on the layout that followed.
