@@ -6,6 +6,7 @@ RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG ?= signoff/tmu.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
+SIGNOFF_FLAGS ?=
 
 # Entries per list, from the RTL's own default, which the sign-off command elaborates too
 # ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the
@@ -96,7 +97,7 @@ model:
 # target checks
 signoff: finish views release-1.0-layout
 	status=0; \
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ); do signoff run $$config -j 12 || status=1; done; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ); do signoff run $$config -j 12 $(SIGNOFF_FLAGS) || status=1; done; \
 	test $$status -eq 0
 	$(MAKE) check-floorplan utilization backend-checks hold-buffers
 
