@@ -137,6 +137,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Even out the tree under the macros' buffers
+# The buffers load the nets that feed them, which the tree was built without. Left so, the registers
+# under those nets came 64 ps after the mean at SS, over the 5% that port registers may stand apart.
+repair_clock_tree -max_skew $clock_skew_limit
+detailed_placement
+estimate_parasitics -placement
+
 # Constrain every mode again against the built tree
 # The port budgets count from the mean clock arrival at the registers, which only a built tree gives.
 set ::clock_tree_built 1

@@ -84,6 +84,11 @@ set scan_chain_count 16
 # Placement
 set place_density 0.62
 
+# Clock tree
+# Port registers may stand at most 5% of the 1 GHz period from the mean clock arrival, so the tree's
+# skew is held to that.
+set clock_skew_limit 50
+
 # Spare cells for metal-only changes, about 1% of the cells
 # The kit has no multiplexer cell, so AO22 stands in for one, with the inverter for its second select.
 set spare_masters {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R}
