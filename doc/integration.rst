@@ -45,11 +45,11 @@ must stay within what is left of the 3% budget.
 Clock and reset
 ---------------
 
-``clk`` is the only clock: 850 MHz in functional and BIST operation, 100 MHz
-in scan shift. The block was closed with 35 ps of setup and 8 ps of hold
+``clk`` is the only clock: 850 MHz or 1 GHz in functional and BIST
+operation, by speed grade, and 100 MHz in scan shift. The block was closed with 35 ps of setup and 8 ps of hold
 uncertainty and a 5% on-chip variation derate (10% on the memory macros).
 The insertion delay from ``clk`` to the registers and the skew between them
-were, in run r10:
+were, on the release 1.1 layout (project clock check, commit ``938ddec``):
 
 .. list-table::
    :header-rows: 1
@@ -59,20 +59,20 @@ were, in run r10:
      - Mean
      - Skew
    * - SS
-     - 314.9 to 387.4 ps
-     - 329.8 ps
-     - 72.5 ps
+     - 305.0 to 371.0 ps
+     - 319.5 ps
+     - 66.0 ps
    * - TT
-     - 217.3 to 274.1 ps
-     - 230.3 ps
-     - 56.8 ps
+     - 210.9 to 262.9 ps
+     - 223.2 ps
+     - 52.0 ps
    * - FF
-     - 162.3 to 210.2 ps
-     - 174.3 ps
-     - 47.9 ps
+     - 158.1 to 202.2 ps
+     - 169.0 ps
+     - 44.1 ps
 
-The registers at the ports lie within 41.9 ps (SS), 29.0 ps (TT) and 24.2 ps
-(FF) of their mean arrival. Balance the message engine's clock to the mean
+The registers at the ports lie within 39.1 ps (SS), 29.2 ps (TT) and 24.0 ps
+(FF) of their own mean arrival. Balance the message engine's clock to the mean
 insertion delay, since the port budgets below count from it.
 
 ``rst_n`` is synchronous and active low. While it is low every ready output
@@ -83,9 +83,10 @@ register on ``clk``.
 Timing
 ------
 
-The block is timed at 850 MHz (1.176 ns) at the slow corner with these
-external delays, counted from the mean clock arrival at the block's port
-registers. Your side must meet them with the same reference.
+The block is timed at 850 MHz (1.176 ns) and at 1 GHz (1.000 ns) at the slow
+corner with these external delays, the same at both grades, counted from the
+mean clock arrival at the block's registers. Your side must meet them with
+the same reference.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +105,11 @@ registers. Your side must meet them with the same reference.
      - 3 ns in shift mode
 
 Every input of the block goes straight into a register except
-``result_ready`` and ``payload_out_ready``, which drive the load enables of
-the output registers inside the block. Every output comes straight from a
-register.
+``result_ready``, which drives the load enables of the result output
+registers, and ``payload_out_ready``, which steps the pointers and counts of
+the payload-out buffer. Every output comes straight from a register except
+``payload_out_data`` and ``payload_out_last``, which come from the head entry
+of that four-entry buffer through a one-hot select.
 
 Scan shifts at 100 MHz on ``clk`` with ``scan_en`` high; hold ``scan_en``
 low in functional operation and during memory BIST.
@@ -220,7 +223,7 @@ open timer timed the simulation netlist with its parasitics and, separately,
 the model in a wrapper, both with the functional constraints and every port
 delay counted from the clock edge at ``clk``. The port slacks of the two must
 agree, and a model slack more than 2 ps above the block's fails the check.
-On the layout of run r10 the figures were as follows, in ps (model less
+On the release 1.1 layout the figures were as follows, in ps (model less
 block):
 
 .. list-table::
@@ -231,17 +234,17 @@ block):
      - Hold, lowest
      - Median
    * - SS
-     - -5.31 (``result_ready``)
-     - -5.77 (``payload_in_last``)
-     - -0.06 setup, -0.35 hold
+     - -0.45 (``payload_out_ready``)
+     - -14.75 (``payload_out_ready``)
+     - -0.09 setup, -0.39 hold
    * - TT
-     - -4.73
-     - -3.80
-     - -0.08 setup, -0.07 hold
+     - -0.42
+     - -6.94
+     - -0.05 setup, -0.13 hold
    * - FF
-     - -3.32
-     - -0.61
-     - -0.02 setup, -0.09 hold
+     - -0.28
+     - -2.64
+     - -0.04 setup, -0.11 hold
 
 The model was never more than 0.26 ps optimistic, and the sample ports of
 each bus are listed in ``tmu_timing_model_check.txt``. Without the derates on
@@ -258,9 +261,7 @@ points, both tables are read at the points of both. A value may differ by
 0.5 ps or 1%, as much as the sign-off command allows a rebuilt Liberty view.
 On the layout of release 1.0 the two sets were equal at SS and TT. At FF one
 value, a minimum pulse width of the clock pin, differed by 0.01 ps, the last
-digit written, as it also does between two builds of the same model. The
-slacks of the comparison with the block above were the same at 1 GHz as at
-850 MHz.
+digit written, as it also does between two builds of the same model.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,10 +289,11 @@ Checks
 
 ``make check-views`` checks the views against each other, and ``make
 check-views-self-test`` shows that each check fails on a damaged copy of the
-views. On the layout of run r10 every check passed, and every damaged copy
-was caught. The last two checks of the table came later. On the same layout
-the LVS netlist check passes and the register name check fails, because the
-names of its 13,834 flops still end in the tags that synthesis appends.
+views. On the release 1.1 layout every check passed (10 of 10), and every
+damaged copy was caught (14 of 14). On the release 1.0 layout the register
+name check fails, because the names of its 13,834 flops still end in the tags
+that synthesis appends; the release 1.1 flow gives the registers their RTL
+names at the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +352,7 @@ Scan
 ----
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
-864 to 866 flops (run r10). They shift at 100 MHz on ``clk`` with ``scan_en``
+864 to 866 flops (release 1.1 layout). They shift at 100 MHz on ``clk`` with ``scan_en``
 high; hold ``scan_en`` low otherwise. ``tmu_scan_chains.txt`` lists each
 chain's flops from the one that ``scan_in`` feeds to the one that drives
 ``scan_out``, and says which chains deliver the complement of the bit shifted

@@ -1,5 +1,125 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Hunedoara-TMU is the block ``tmu`` at 39 entries a list in
+two speed grades of one layout: 850 MHz and 1 GHz at the slow corner (SS,
+0.63 V, 100 C). It drops in where release 1.0 sits, with the same ports,
+outline (318.384 x 144.720 um), pin names, layers and places and the same
+south pin order, which the sign-off command's frozen check holds against
+release 1.0's final layout at both grades. The RTL is frozen at commit
+``646fae6``; the layout is the one that the committed flow builds from commit
+``d88c0a7`` on, and the views in ``release/1.1/`` were written from it at
+commit ``1e255ba``. It signed off in runs r17 (850 MHz) and r18 (1 GHz),
+both with ``--record``, and in run r19, the release run of both grades by
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+``make release`` rebuilds every view, checks them and writes them to
+``build/tmu/release/``, and copies the text views and the manifest to
+``release/1.1/``. Both sign-off configurations compare each kept view with
+the one just built. The GDS, the two netlists and the SPEF are delivered as
+gzip files from the build folder and are not kept in the repository, because
+the requirements leave committed netlists, GDS and SPEF out of the project.
+The manifest lists every file with its size and sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256 (first 16 digits)
+   * - ``tmu.gds.gz``
+     - 14,931,636
+     - ac91bb0b33dd6089
+   * - ``tmu.v.gz`` (simulation netlist)
+     - 953,512
+     - b6d464f44b6b8e26
+   * - ``tmu_lvs.v.gz`` (LVS netlist)
+     - 1,375,301
+     - 81a0189b8c1d7283
+   * - ``tmu.lef``
+     - 183,950
+     - ad4ca17a8ea57b0d
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - 2,814,872, 2,772,035, 2,811,950
+     - 9469a5f42d91cb1d, 553bd2b18f2ade19, d6d4574ab0b2f1c3
+   * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
+     - about 31.7 MB each
+     - see the manifest
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc`` (850 MHz and shift)
+     - 521,072, 521,073, 519,753
+     - 09b503599bc7fad3, 1bf9a89c90a09da6, 3b4ae04d4c7321f0
+   * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc`` (1 GHz)
+     - 521,075, 521,076
+     - 5dda9ba7b5c9a10b, 6e64d58a5f97266c
+   * - ``tmu_pin_order.txt``
+     - 779
+     - 776e1e2e316a4d4a
+   * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
+     - 585,596, 29,686
+     - 3d3804862fdcafc8, 3970f95f1029e412
+   * - ``tmu_timing_model_check.txt``
+     - 9,334
+     - eb2ff21c4bd3694d
+
+Use the 1 GHz SDC files for the 1 GHz grade and the others for the 850 MHz
+grade; the shift constraints serve both. The Liberty models are written from
+the 1 GHz functional constraints. Models written from the 850 MHz ones were
+compared table by table and differed by at most 0.01 ps, since the period
+does not enter the arcs. Register and flop names in the netlists, the SDC
+files and the chain list are the RTL's, without the endings (such as
+``$_DFF_P_``) that synthesis gave them in release 1.0.
+
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* GDS: DRC and LVS by the sign-off command at both grades (runs r17 to r19);
+  top cell ``tmu`` (``make check-views``).
+* Abstract: pins equal the DEF's and the GDS labels in name, layer and place,
+  the M8 and M9 metal of the GDS equals the supply pins, and the south and
+  west pins follow the frozen order (``make check-views``).
+* Netlists: the ports of both equal the RTL's. The LVS netlist equals the
+  routed DEF cell by cell and pin by pin, supplies included (167,606 cells,
+  592,325 instance pins and 1,124 ports on this layout). No register name
+  carries a synthesis ending (all ``make check-views``). The simulation
+  netlist is proved equal to the RTL by ``make equivalence-views``.
+* Timing models: their ports equal the RTL's, and each corner's model was
+  timed against the routed block (``tmu_timing_model_check.txt``): never more
+  than 0.33 ps optimistic, at most 5.12 ps pessimistic.
+* SDC: every value written out and nothing sourced (``make check-views``).
+* Each check of ``make check-views`` fails on a damaged copy of the views
+  (``make check-views-self-test``: 14 of 14 caught on this layout).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below hold too, except that the LVS netlist is now
+checked against the layout (though still not by an LVS tool), and these are
+added:
+
+* The 1 GHz power and IR figures take the memory macros' full-load power as
+  the specification gives it, which is for 850 MHz. Their switching power at
+  1 GHz may be up to 18% higher. The 1 GHz limits are held equal to the
+  specification's except the period.
+* The GDS and SPEF checksums do not repeat from build to build, so a clean
+  checkout gives other ones for those files; the text views compare equal.
+* The bench's throughput figures count at 850 MHz at either period, so at
+  1 GHz the README gives the throughput from beats a cycle.
+
 Release 1.0
-===========
+-----------
+
+``release/1.0/`` is kept as it was delivered. ``make release-1.0-layout``
+rebuilds its layout from its commit ``fa7df5e`` in ``build/release-1.0/``
+(six minutes on this machine); its DEF equals the one that was signed
+off (sha256 beginning ``ce05a2e29f34dcde``), and both sign-off configurations
+of release 1.1 use it as the start of their frozen check. To rebuild its
+views, check out ``fa7df5e`` and run ``make release`` there.
 
 Release 1.0 of Hunedoara-TMU is the block ``tmu`` at 39 entries a list, from
 the RTL frozen at commit ``3ab81d9`` and the layout that the committed flow
@@ -9,8 +129,8 @@ were built at commit ``3883b74``. It signed off in runs r10 (with
 ``e15a1c9``, whose record check compared against r10), and the sign-off
 command's release run (r12) passed with nothing open.
 
-What is delivered
------------------
+What was delivered
+~~~~~~~~~~~~~~~~~~
 
 ``make release`` rebuilds every view from a clean checkout, checks them and
 writes them to ``build/tmu/release/``. The text views and the manifest are
@@ -61,7 +181,7 @@ file also those of its contents.
 The integration notes describe each view and what the chip must still do.
 
 How each view was checked
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * GDS: DRC and LVS by the sign-off command on the layout (run r10 and r11);
   top cell ``tmu`` (``make check-views``).
@@ -81,7 +201,7 @@ How each view was checked
   (``make check-views-self-test``, on the layout of run r10).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The memory macros have a typical timing view only, so every path through
   them is timed with that view and a 10% derate at every corner. Their slack
