@@ -185,10 +185,13 @@ every case is caught and every edge is pinned.
 Results
 -------
 
-The whole sign-off run r10, on the RTL frozen at commit ``3ab81d9`` and the
-layout of commit ``fa7df5e``, passed the bench check (15 of 15 items), the
-gate-level check (24 of 24: the bench on the synthesized and the final
-netlists), coverage and mutants, with these figures:
+The whole sign-off runs r17 (850 MHz) and r18 (1 GHz), on the RTL frozen at
+commit ``646fae6`` and the layout of commit ``938ddec``, each passed the bench
+check (15 of 15 items), the gate-level check (24 of 24: the bench on the
+synthesized and the final netlists), coverage and mutants. In run r18 the
+bench ran at 1.000 ns. Both printed the same figures, which are those of
+release 1.0 (run r10); the throughput figures count at 850 MHz in both, so at
+1 GHz they stand for one beat a cycle, 256 Gb/s:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +222,8 @@ netlists), coverage and mutants, with these figures:
      - at most 10,000
 
 Coverage reached 100% of lines and branches. The mutants check drew 30
-mutants over all modules and 20 in the control logic, and the bench caught
+mutants over all modules and 20 in the control logic on the RTL of
+``646fae6``, six of them in the payload-out unit, and the bench caught
 every one; two further mutants were proved to change no output. The ``bist``
 run printed 80 cases run, 80 caught, and 4 of 4 fail-bit edges as specified.
 

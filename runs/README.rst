@@ -6,7 +6,9 @@ at the SS corner in mode ``func`` with ideal clocks up to placement and over
 every mode and corner with parasitics after routing, hold is
 the worst hold slack, cells the synthesized count, overflow the global-routing overflow, and area the
 standard-cell area with scan flops (macros are 13,062 um2 at 32 entries and 13,853 um2 at 39).
-A dash means that the stage did not produce the figure.
+A dash means that the stage did not produce the figure or that the run did
+not read it. From r14 on, WNS is at 1 GHz unless the row says 850 MHz, and the
+trial rows give the flow's own final timing.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,58 @@ A dash means that the stage did not produce the figure.
      - 0
      - 9,943
      - `r13 <r13-clean-checkout.rst>`_
+   * - r14
+     - GDS, 1 GHz flow trials g1 to g3
+     - 39
+     - 48,033
+     - +28.9
+     - 0
+     - +12.1
+     - \-
+     - \-
+     - \-
+     - `r14 <r14-1ghz-hold.rst>`_
+   * - r15
+     - placement (g4) and GDS (g5), RTL trials
+     - 39
+     - 49,493 and 48,151
+     - -62.6 placed (g4), +63.5 (g5)
+     - 0 (g5)
+     - +16.0 (g5)
+     - \-
+     - \-
+     - \-
+     - `r15 <r15-payload-out-buffer.rst>`_
+   * - r16
+     - GDS, chain order trials
+     - 39
+     - 48,151
+     - +61.8
+     - 0
+     - +11.3
+     - \-
+     - \-
+     - \-
+     - `r16 <r16-scan-order.rst>`_
+   * - r17
+     - sign-off pass, 850 MHz
+     - 39
+     - 48,137
+     - +224.6 (850 MHz)
+     - 0
+     - +12.1
+     - 28 edges, free tracks
+     - 0
+     - 9,801
+     - `r17 <r17-signoff-850.rst>`_
+   * - r18
+     - sign-off pass, 1 GHz
+     - 39
+     - 48,137
+     - +48.6
+     - 0
+     - +12.1
+     - 28 edges, free tracks
+     - 0
+     - 9,801
+     - `r18 <r18-signoff-1ghz.rst>`_
