@@ -83,7 +83,9 @@ narrow proof stands for the wide one. A co-simulation of the two, outside
 the repository, compared every output in every cycle over 20 seeds of
 10 million cycles with changing ready and write rates and resets in
 mid-traffic, and passed; it failed on a copy that did not hold last low
-while valid is low. Neither harness is kept in the repository. Setup
+while valid is low. Neither harness is kept in the repository. The protocol models still run
+(``make model``): both passed, with 2,225,707 and 860,997 states in 49 s and
+98 s, and each of the six fault switches was caught. Setup
 and hold are the flow's own final report. The g5 layout is the one that the
 committed flow built at commit ``646fae6``; the chain order changed after it
 (run r16), and the sign-off runs are on the layout that followed.

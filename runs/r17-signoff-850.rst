@@ -23,6 +23,13 @@ Gb/s, 2.0 searches a cycle, latency 6 and 6, BIST 644 cycles), mutants 100%
 and 100%. The frozen check held ports, pin shapes, pin order and outline to
 release 1.0's final DEF; the views compared equal to ``release/1.1``.
 
+The project's own checks (``make check-floorplan utilization backend-checks
+hold-buffers``) passed on the same layout: starting utilization 51.96% at the
+floorplan, 16 chains of 864 to 866 flops traced and shifted through in the
+four-state simulator, SLVT 0.47%, the pin order, macro-path slack +268.5 ps at
+850 MHz and +92.5 ps at 1 GHz, the clock tree below, and no unknown control
+output after reset in the RTL or the final netlist.
+
 Ten worst setup paths in ``func`` at SS, and the five worst hold paths at FF
 (``scripts/report_paths.tcl`` on the final layout):
 

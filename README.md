@@ -35,18 +35,18 @@ release 1.0 stays in `release/1.0/` as delivered.
 | Cells | about 48,000 | 48,137 after synthesis at 39 entries | same layout | r17 |
 | Macros | 14 | 8 of 64x256, 6 of 64x64 | same | r17 |
 | Outline and pins | release 1.0's: 318.384 x 144.720 um, same ports, pins and order | equal (frozen check, 4 of 4) | equal (4 of 4) | sign-off, r17 and r18 |
-| Starting utilization | 52% | 51.96% at the floorplan | same layout | project check |
-| SLVT share | at most 32% of cells | 0.47% (57,435 RVT, 1,615 LVT, 279 SLVT) | same layout | project check |
+| Starting utilization | 52% | 51.96% at the floorplan | same layout | project checks, r17 |
+| SLVT share | at most 32% of cells | 0.47% (57,435 RVT, 1,615 LVT, 279 SLVT) | same layout | project checks, r17 |
 | Static IR drop | at most 3% a rail | 1.17% VDD, 1.14% VSS | 1.32% VDD, 1.28% VSS | sign-off, r17 and r18 |
-| Setup slack on macro paths | 40 ps, collars in | +268.5 ps | +92.5 ps | project check |
+| Setup slack on macro paths | 40 ps, collars in | +268.5 ps | +92.5 ps | project checks, r17 |
 | Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r17 and r18 |
 | Payload throughput | one beat each way a cycle | 217.6 Gb/s in, 217.6 out | 1.0 beat a cycle each way, 256 Gb/s | bench `workload`, r17 and r18 |
 | Payload out while chasing the write stream | one beat a cycle | 217.6 Gb/s | 1.0 beat a cycle, 256 Gb/s | bench `chase`, r17 and r18 |
 | Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | bench `workload`, r17 and r18 |
 | BIST over all macros | at most 10,000 cycles, at speed | 644 | 644 | bench `bist`, r17 and r18 |
-| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project check |
+| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project checks, r17 |
 | Hold | met at every corner | +12.1 ps at FF | +12.1 ps at FF | sign-off, r17 and r18 |
-| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project check, frozen check |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r17; frozen check |
 
 The figures come from the layout that the committed flow builds from commit
 `938ddec` on (RTL of `646fae6`), in the sign-off runs r17 (850 MHz) and r18
