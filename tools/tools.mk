@@ -8,7 +8,7 @@ STAGE_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Equivalence stage, after placement
-EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml,$(PLACE_HASH))
+EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml tools/eqcheck_layout.yaml scripts/register_tags.py,$(PLACE_HASH))
 EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
 
 .PHONY: equivalence equivalence-views tools-present
@@ -58,31 +58,42 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	@! grep -E "$(SDC_MISS)" $(BUILD)/place.log || { echo "place: a constraint matches nothing"; exit 1; }
 	rm -f $(BUILD)/stamps/place.* && touch $@
 
-# Equivalence of a netlist with the RTL
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build
-# folder with its inputs one level down. Scan shifts only under scan_en, which is held low, and the
-# scan outputs are taken off both sides. The synthesis stages guide it where they exist; a layout built
-# elsewhere may come without them, and the job then runs unguided.
+# Equivalence of a netlist with the RTL, in two steps
+# The RTL is proved equal to the synthesized netlist, guided by the synthesis stages, and the synthesized
+# netlist to the layout netlist, register by register. The layout gives the registers their RTL names,
+# which the stages cannot follow: a direct proof on the placed netlist found no relation between the
+# registers in 30 minutes. scripts/register_tags.py gives a copy of the layout netlist the synthesized
+# names again for the second step. Both steps must give EQUIVALENT, so the two together prove the
+# layout netlist equal to the RTL. eqcheck refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level down. Scan shifts only under scan_en, which
+# is held low, and the scan outputs are taken off every side. The second step leaves out the check for
+# pulses on clocks and resets: the clock is one net up to placement, the reset is synchronous, and
+# sign-off's equivalence and timing cover the built tree.
 # $(1) folder under the build, $(2) netlist
 define eqcheck_run
-	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/in
+	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/layout/in
 	$(GATESYN) ref --top tmu -G ENTRIES=$(ENTRIES) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $(LIB_DIR)/fakeram7_64x256.lib --lib $(LIB_DIR)/fakeregfile_32x46.lib --lib $(LIB_DIR)/fakeregfile_64x64.lib \
-	    --remove-port scan_out -o $(realpath $(BUILD))/$(1)/in/ref.v $(RTL_FILES) > $(BUILD)/$(1)/ref.log 2>&1 \
+	    --remove-port scan_out -o $(realpath $(BUILD))/$(1)/rtl/in/ref.v $(RTL_FILES) > $(BUILD)/$(1)/ref.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/ref.log; exit 1; }
+	test -d $(BUILD)/synth/stages || { echo "$(1): no synthesis stages in $(BUILD)/synth"; exit 1; }
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
-	    $(2) > $(realpath $(BUILD))/$(1)/in/net.v
-	if [ -d $(BUILD)/synth/stages ]; then \
-	    cp -r $(BUILD)/synth/stages $(realpath $(BUILD))/$(1)/in/stages; \
-	    sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/job.yaml; \
-	else \
-	    echo "$(1): no synthesis stages in $(BUILD)/synth, so the check runs without hints"; \
-	    sed -e 's|LIB_DIR|$(LIB_DIR)|g' -e '/^hints:/d' tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/job.yaml; \
-	fi
-	cd $(realpath $(BUILD))/$(1) && $(STAGE_TIME) eqcheck.time $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 \
-	    || { tail -5 eqcheck.out; exit 1; }
-	@echo "$(1): `cat $(BUILD)/$(1)/eqcheck.time`"
-	@grep "Verdict" $(BUILD)/$(1)/eqcheck.out
+	    $(BUILD)/synth/tmu.v > $(realpath $(BUILD))/$(1)/rtl/in/net.v
+	cp $(realpath $(BUILD))/$(1)/rtl/in/net.v $(realpath $(BUILD))/$(1)/layout/in/synth.v
+	cp -r $(BUILD)/synth/stages $(realpath $(BUILD))/$(1)/rtl/in/stages
+	sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/rtl/job.yaml
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
+	    $(2) > $(BUILD)/$(1)/layout_renamed.v
+	$(PYTHON) scripts/register_tags.py $(BUILD)/synth/tmu.v $(BUILD)/$(1)/layout_renamed.v \
+	    -o $(realpath $(BUILD))/$(1)/layout/in/net.v
+	sed 's|LIB_DIR|$(LIB_DIR)|g' tools/eqcheck_layout.yaml > $(realpath $(BUILD))/$(1)/layout/job.yaml
+	@for step in rtl layout; do \
+	    echo "$(1): $$step step"; \
+	    ( cd $(realpath $(BUILD))/$(1)/$$step && $(STAGE_TIME) eqcheck.time $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) \
+	        || { tail -5 $(BUILD)/$(1)/$$step/eqcheck.out; exit 1; }; \
+	    echo "$(1): $$step step, `cat $(BUILD)/$(1)/$$step/eqcheck.time`"; \
+	    grep "Verdict" $(BUILD)/$(1)/$$step/eqcheck.out; \
+	done
 endef
 
 # Equivalence of the placed netlist with the RTL
