@@ -282,7 +282,9 @@ Netlists
 The simulation netlist leaves out taps, fill, decaps and spare cells (every
 instance named ``spare_*``), and the LVS netlist keeps them all with their
 supply connections. ``make equivalence-views`` proves the simulation netlist
-equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out.
+equal to the RTL, with ``scan_en`` held at 0 and the scan outputs left out, in
+two steps: the RTL equal to the synthesized netlist, and that netlist equal to
+the simulation netlist register by register.
 
 Checks
 ~~~~~~

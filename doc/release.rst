@@ -87,7 +87,9 @@ How each view was checked
   routed DEF cell by cell and pin by pin, supplies included (167,606 cells,
   592,325 instance pins and 1,124 ports on this layout). No register name
   carries a synthesis ending (all ``make check-views``). The simulation
-  netlist is proved equal to the RTL by ``make equivalence-views``.
+  netlist is proved equal to the RTL by ``make equivalence-views``, in two
+  steps, RTL to synthesized netlist and synthesized netlist to the views'
+  netlist, both equivalent on this layout.
 * Timing models: their ports equal the RTL's, and each corner's model was
   timed against the routed block (``tmu_timing_model_check.txt``): never more
   than 0.33 ps optimistic, at most 5.12 ps pessimistic.
