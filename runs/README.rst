@@ -222,3 +222,14 @@ trial rows give the flow's own final timing.
      - 0
      - 9,801
      - `r18 <r18-signoff-1ghz.rst>`_
+   * - r19
+     - clean checkout, release run of both grades
+     - 39
+     - 48,137
+     - +224.6 (850 MHz), +48.6
+     - 0
+     - +12.1
+     - 28 edges, free tracks
+     - 0
+     - 9,801
+     - `r19 <r19-clean-release.rst>`_

@@ -22,9 +22,11 @@ message-engine buses along the south edge.
 with `--record` at commit `28510fe` on the layout that the committed flow
 builds from commit `938ddec` on, each gave SIGNOFF PASS with 30 checks
 passed, including the frozen check against release 1.0's final layout, and
-every target check of the project passed on that layout. Run r19, the
-release run of both grades by `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout, is recorded in `runs/`. Release 1.1 is in `release/1.1/`;
+every target check of the project passed on that layout. Run r19, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `e26b98b`,
+rebuilt the same layout byte for byte and gave SIGNOFF PASS with the release
+bars at both grades (31 passed each, nothing open, the record check against
+r17 and r18 included). Release 1.1 is in `release/1.1/`;
 release 1.0 stays in `release/1.0/` as delivered.
 
 ## Targets
