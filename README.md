@@ -82,7 +82,7 @@ Closed: the 1 GHz grade on the same layout, both grades' sign-off, release
 check of the LVS netlist against the layout, and the review of the 1 GHz work
 (`doc/design_review.rst`).
 
-Open: nothing is listed in `signoff/pending` or `tb/pending`. Known limits
+Open: nothing is listed in `signoff/pending`. Known limits
 are in `doc/release.rst` and `doc/verification.rst`. Among them: the bench's
 throughput figures count at 850 MHz at either period, the 1 GHz power takes
 the memory macros' full-load figures given for 850 MHz, and 1,300 hold buffers
