@@ -119,7 +119,8 @@ Register port
 
 The register port on the west edge is a request and acknowledge handshake
 from the management block, with the address map in the interface document
-(Register port). ``ID`` at 0x00 reads 0x544D2701 (39 entries). Memory BIST
+(Register port). ``ID`` at 0x00 reads 0x544D2702 (39 entries; version 0x02
+from release 1.2 on, 0x01 before). Memory BIST
 starts with a write of 1 to ``BIST_CONTROL`` (0x03), is refused while the
 unit holds any traffic, and ends within 700 cycles (644 in the bench);
 ``BIST_STATUS`` (0x04) then shows ``done`` and one fail bit for each of the 14
@@ -137,9 +138,15 @@ Behaviour that the message engine must keep
   payload with ``payload_in_last``.
 * To leave overflow, follow the sequence in the interface document: stop the
   commands, take every result, clear, then send the returned commands of each
-  stream before its new ones.
+  stream before its new ones. From release 1.2 on, ``STATUS.drained`` (bit 4)
+  reads 1 once a clear would be honoured, so the clear need not be tried and
+  ``STATUS.clear_refused`` need not be cleared with ``CONTROL.clear_status``,
+  which would also clear the error record.
 * Start memory BIST only through the register port. The unit refuses a start
-  while it holds any traffic.
+  while it holds any traffic. From release 1.2 on, ``STATUS.idle`` (bit 5)
+  reads 1 when a start would find the unit idle, provided no command or
+  payload is accepted between the read and the start's wait (interface
+  document, Drained and idle).
 
 Views
 -----

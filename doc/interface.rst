@@ -401,7 +401,9 @@ searched, takes no part in the pair check, never sets overflow, and is
 returned with ``HEADER_LENGTH`` during overflow too.
 
 To leave overflow, software must stop sending headers and posts, take every
-result, and write the clear. It then sends each stream's returned commands
+result, and write the clear. With the commands stopped, it can poll
+``STATUS.drained`` until it reads 1 and then write the clear, which is then
+honoured (see Drained and idle). It then sends each stream's returned commands
 again, in their original order, before any new command of that stream. New
 commands of the other stream may go first, and must be allowed to, since with
 a full list the posts that drain it can stand behind the returned headers. A
@@ -476,12 +478,12 @@ writes to them or to read-only fields are ignored.
    * - 0x00
      - ``ID``
      - read
-     - [31:16] 0x544D, [15:8] ``ENTRIES``, [7:0] version 0x01
+     - [31:16] 0x544D, [15:8] ``ENTRIES``, [7:0] version 0x02
    * - 0x01
      - ``STATUS``
      - read
      - [0] overflow, [1] payload_mismatch, [2] clear_refused,
-       [3] parity_error; bits 1 to 3 are sticky
+       [3] parity_error, [4] drained, [5] idle; bits 1 to 3 are sticky
    * - 0x02
      - ``CONTROL``
      - write, reads 0
@@ -508,6 +510,50 @@ writes to them or to read-only fields are ignored.
 
 ``STATUS.parity_error`` is set by every result whose ``parity_error`` bit is
 set.
+
+Drained and idle
+~~~~~~~~~~~~~~~~
+
+``STATUS.drained`` and ``STATUS.idle`` let software learn, without a write and
+without a sticky refusal, whether a clear or a test start would be honoured.
+Neither is sticky, and neither changes any state.
+
+* ``drained`` is 1 when the unit holds no command in flight and no result:
+  nothing in the post and header port registers or skid buffers, none in the
+  search pipeline, and the result queue and result port empty. This is the
+  condition that a write of ``CONTROL.clear_overflow`` takes (see Overflow).
+  Payload streams do not clear it.
+* ``idle`` is 1 when the unit is idle as a test start requires: ``drained``,
+  both lists empty, no eager slot owned, and no payload expected or streaming
+  (see Memory BIST).
+
+A read of ``STATUS`` returns both bits as they stand after the edge that first
+samples its ``reg_req`` high, like every field of the register, and its
+``reg_ack`` follows one cycle later.
+
+* A write of ``CONTROL.clear_overflow`` whose ``reg_req`` is first sampled at
+  edge *E* takes ``drained`` as it stands after edge *E*. A read first sampled
+  at the same edge therefore reads exactly the condition that such a clear
+  would take: the clear is honoured if ``drained`` reads 1, and refused if it
+  reads 0.
+* A write of ``BIST_CONTROL.start`` whose ``reg_req`` is first sampled at edge
+  *E* lowers the readies after edge *E* + 1 and takes ``idle`` as it stands
+  after edge *E* + 3. A command accepted at edge *E* + 1, or a transfer that
+  ends during the wait, can change the answer in either direction.
+* Software reads and writes in separate requests, and ``reg_req`` must be
+  sampled low between them, so a command can still arrive between the read
+  and the write. ``drained`` or ``idle`` read as 1 promises nothing about the
+  next write unless the command and payload inputs are kept quiet from the
+  read until that write has been answered. Read as 0, the bit says that the
+  clear or the start would have been refused at the read.
+
+While a test runs, both bits read 1: the test starts only on an idle unit, and
+every ready output stays low until it ends. Register writes are ignored then,
+so a clear written during the test is neither honoured nor refused, although
+``drained`` reads 1. When the test has ended, the unit is as after reset and
+both bits read 1 until a command or payload is accepted. A start that is
+refused leaves the unit as it was, and both bits then follow the traffic. After
+reset, both read 1.
 
 Macro numbers in ``BIST_STATUS.fail``: 0 to 7 are the payload banks 0 to 7,
 8 to 10 the posted list's descriptor macros 0 to 2, and 11 to 13 the

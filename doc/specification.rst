@@ -50,7 +50,8 @@ Units
    * - ``tmu_result_queue``
      - 12-entry result FIFO with two writes a cycle, and the result port
    * - ``tmu_regs``
-     - register port and register file
+     - register port and register file; ``STATUS.drained`` and
+       ``STATUS.idle`` read the clear's and the test start's own conditions
    * - ``tmu_mbist``
      - March C- controller for all 14 macros at once
    * - ``tmu_sram_collar_64x256``, ``tmu_rf_collar_64x64``,

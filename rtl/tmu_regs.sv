@@ -102,10 +102,12 @@ module tmu_regs #(
     read_data = '0;
     case (addr_q)
       ADDRESS_ID: begin
-        read_data = {16'h544D, 8'(ENTRIES), 8'h01};
+        read_data = {16'h544D, 8'(ENTRIES), 8'h02};
       end
       ADDRESS_STATUS: begin
-        read_data[3:0] = {parity_q, clear_refused_q, mismatch_q, overflow};
+        // drained and idle are the conditions that a clear and a test start take, sampled in the
+        // same cycle as a write of either would be
+        read_data[5:0] = {unit_idle, command_idle, parity_q, clear_refused_q, mismatch_q, overflow};
       end
       ADDRESS_BIST_STATUS: begin
         read_data[13:0]  = bist_fail;
