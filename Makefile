@@ -4,6 +4,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/tmu
 RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# The release layout: release 1.1's routed layout with the metal-only patch of release 1.2
+# The flow from the RTL (synth to finish) builds in BUILD; it is not the release layout.
+LAYOUT := build/release-1.2/tmu
+PATCH_FILE := flow/patch_1.2.txt
 SIGNOFF_CONFIG ?= signoff/tmu.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
 SIGNOFF_FLAGS ?=
@@ -32,7 +36,8 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function model ci signoff hold-buffers check-grades check-views check-views-self-test release release-1.0-layout clean
+    ci-flow function model ci signoff hold-buffers check-grades check-views check-views-self-test release release-1.0-layout release-1.1-layout \
+    release-floorplan release-utilization utilization-of clean
 
 # Flow stages
 synth: $(SYNTH_STAMP)
@@ -49,14 +54,17 @@ check-floorplan: place
 
 # Starting utilization at the floorplan, judged, and the utilization of each later stage that exists
 UTILIZATION_STAGES = floorplan place route final
+UTILIZATION_BUILD = $(BUILD)
 utilization: place
+	$(MAKE) --no-print-directory utilization-of
+utilization-of:
 	@for stage in $(UTILIZATION_STAGES); do \
-	    test -f $(BUILD)/$$stage.def || continue; \
-	    UTILIZATION_DEF=$(BUILD)/$$stage.def UTILIZATION_STAGE=$$stage openroad -exit -no_init \
-	        scripts/report_utilization.tcl > $(BUILD)/utilization_$$stage.log 2>&1; \
+	    test -f $(UTILIZATION_BUILD)/$$stage.def || continue; \
+	    UTILIZATION_DEF=$(UTILIZATION_BUILD)/$$stage.def UTILIZATION_STAGE=$$stage openroad -exit -no_init \
+	        scripts/report_utilization.tcl > $(UTILIZATION_BUILD)/utilization_$$stage.log 2>&1; \
 	    status=$$?; \
-	    grep -E "^(utilization|PASS|FAIL)" $(BUILD)/utilization_$$stage.log; \
-	    test $$status -eq 0 || { tail -3 $(BUILD)/utilization_$$stage.log; exit 1; }; \
+	    grep -E "^(utilization|PASS|FAIL)" $(UTILIZATION_BUILD)/utilization_$$stage.log; \
+	    test $$status -eq 0 || { tail -3 $(UTILIZATION_BUILD)/utilization_$$stage.log; exit 1; }; \
 	done
 
 # The utilization check seen to fail on a target that the floorplan does not meet
@@ -65,11 +73,11 @@ utilization-self-test: place
 	    openroad -exit -no_init scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
 	grep "^FAIL  starting utilization" $(BUILD)/utilization_self_test.log
 
-# Hold buffers of the final layout by the kind of path that each one serves
-hold-buffers: finish
-	BUILD_DIR=$(BUILD) openroad -exit -no_init scripts/hold_buffers.tcl > $(BUILD)/hold_buffers.log 2>&1 \
-	    || { tail -3 $(BUILD)/hold_buffers.log; exit 1; }
-	grep "^hold_buffers:" $(BUILD)/hold_buffers.log
+# Hold buffers of the release layout by the kind of path that each one serves
+hold-buffers: patch
+	BUILD_DIR=$(LAYOUT) openroad -exit -no_init scripts/hold_buffers.tcl > $(LAYOUT)/hold_buffers.log 2>&1 \
+	    || { tail -3 $(LAYOUT)/hold_buffers.log; exit 1; }
+	grep "^hold_buffers:" $(LAYOUT)/hold_buffers.log
 
 # Picture of the placed design
 picture: place
@@ -77,11 +85,11 @@ picture: place
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "picture: $(BUILD)/place.png"
 
-# Small picture of the finished layout for the README
-doc-picture: finish
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png \
-	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
-	convert $(BUILD)/final.png -resize 800x -colors 64 doc/layout.png
+# Small picture of the release layout for the README
+doc-picture: patch
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png \
+	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture_final.log 2>&1
+	convert $(LAYOUT)/final.png -resize 800x -colors 64 doc/layout.png
 
 # Testbench, coverage and mutants, by the sign-off command
 function:
@@ -93,13 +101,22 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# The whole sign-off: the layout to GDS and its views, the sign-off command, and the project's own
-# target checks
-signoff: finish views release-1.0-layout
+# The whole sign-off: release 1.1's layout rebuilt and patched, its views, the synthesis of the RTL that
+# the patch implements, the sign-off command at both grades, and the project's own target checks
+signoff: patch views synth
 	status=0; \
 	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ); do signoff run $$config -j 12 $(SIGNOFF_FLAGS) || status=1; done; \
 	test $$status -eq 0
-	$(MAKE) check-floorplan utilization backend-checks hold-buffers
+	$(MAKE) release-floorplan release-utilization backend-checks hold-buffers equivalence-patch
+
+# Floorplan and utilization of the release layout
+# The patch keeps every cell of release 1.1 in its place, so its floorplan, placement and routing stages
+# are those of release 1.1's layout.
+release-floorplan: patch
+	CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl
+release-utilization: patch
+	$(MAKE) --no-print-directory utilization-of UTILIZATION_BUILD=$(RELEASE_1_1_BUILD)/tmu UTILIZATION_STAGES="floorplan place route"
+	$(MAKE) --no-print-directory utilization-of UTILIZATION_BUILD=$(LAYOUT) UTILIZATION_STAGES=final
 
 # Every check of a landing, with a count of those that passed
 ci:
@@ -122,20 +139,20 @@ ci-flow:
 
 # Views against each other, the DEF, the pin order and the RTL
 check-views: views
-	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def
+	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def
 
 # Each view check seen to fail on a damaged copy of the views, and the comparison of the timing models
 # of the two clock periods seen to fail on a changed model
 check-views-self-test: views
-	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --def $(BUILD)/final.def --self-test --work $(BUILD)
-	$(PYTHON) scripts/compare_liberty.py --views $(BUILD)/views --other $(BUILD)/period_check --self-test --work $(BUILD)
+	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def --self-test --work $(LAYOUT)
+	$(PYTHON) scripts/compare_liberty.py --views $(LAYOUT)/views --other $(LAYOUT)/period_check --self-test --work $(LAYOUT)
 
 # Release: the checked views packed into the build, and the text views and manifest into the repository
 # Earlier releases stay in the repository as they were delivered.
-RELEASE_VERSION := 1.1
+RELEASE_VERSION := 1.2
 RELEASE_DIR := release/$(RELEASE_VERSION)
 release: check-views
-	$(PYTHON) scripts/release.py --views $(BUILD)/views --out $(BUILD)/release --commit $(RELEASE_DIR) \
+	$(PYTHON) scripts/release.py --views $(LAYOUT)/views --out $(LAYOUT)/release --commit $(RELEASE_DIR) \
 	    --version $(RELEASE_VERSION)
 
 # Layout of release 1.0, rebuilt from its own commit in a build folder of its own
@@ -151,6 +168,21 @@ release-1.0-layout:
 	$(MAKE) -C $(RELEASE_1_0_BUILD)/src finish BUILD=../tmu FLOW_HOME=$(FLOW_HOME)
 	@echo "release-1.0-layout: $(RELEASE_1_0_BUILD)/tmu/final.def"
 	@sha256sum $(RELEASE_1_0_BUILD)/tmu/final.def
+
+# Layout of release 1.1, the start of release 1.2's metal-only change, rebuilt from its own commit
+# The rebuilt DEF must equal the one that was signed off at both grades.
+RELEASE_1_1_COMMIT := 28510fe
+RELEASE_1_1_BUILD := build/release-1.1
+RELEASE_1_1_DEF_SHA256 := cd471618ab21312988a1fd7b0a08690a8f4204ad5a4ab80297343bb663c6bfb3
+release-1.1-layout:
+	@echo "release-1.1-layout: sources of commit $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_BUILD)/src"
+	rm -rf $(RELEASE_1_1_BUILD)/src
+	mkdir -p $(RELEASE_1_1_BUILD)/src
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_BUILD)/src
+	$(MAKE) -C $(RELEASE_1_1_BUILD)/src finish BUILD=../tmu FLOW_HOME=$(FLOW_HOME)
+	@echo "release-1.1-layout: $(RELEASE_1_1_BUILD)/tmu/final.def"
+	@echo "$(RELEASE_1_1_DEF_SHA256)  $(RELEASE_1_1_BUILD)/tmu/final.def" | sha256sum --check \
+	    || { echo "release-1.1-layout: the DEF differs from the signed-off one"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

@@ -1,12 +1,14 @@
 include = "signoff/tmu.limits.toml"
 design = "design.json"
 
-# The build folder, which a trial layout can replace with -D build=...
+# The release layout, release 1.1's routed layout with the metal-only patch of release 1.2, and the
+# synthesis of the RTL that the patch implements. A trial layout can replace either with -D.
 [vars]
-build = "build/tmu"
+build = "build/release-1.2/tmu"
+flow = "build/tmu"
 
 [files]
-synth = "$build/synth/tmu.v"
+synth = "$flow/synth/tmu.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
@@ -46,37 +48,39 @@ names = ["post_data[65]", "post_data[66]", "post_data[67]", "post_data[68]", "po
 reason = "post command bits 71:65 are reserved and ignored, and no register has a writable field above bit 1"
 
 
-# Drop-in for release 1.0: the same ports, pin shapes, pin order and outline as its final layout, which
-# make release-1.0-layout rebuilds from the release commit
+# Metal-only change of release 1.1, which is the drop-in for release 1.0: the same cells in the same
+# places, fill included, the same ports, pin shapes, pin order and outline, and the chip grid's M8 and M9
+# as they were. make release-1.1-layout rebuilds the start from the release commit.
 [frozen]
-start = "build/release-1.0/tmu/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release-1.1/tmu/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
 
 # Committed release views, each equal to the one that make views has just built
 [[rebuilt]]
-committed = "release/1.1/tmu.lef"
+committed = "release/1.2/tmu.lef"
 built = "$build/views/tmu.lef"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_*.lib"
+committed = "release/1.2/tmu_*.lib"
 built = "$build/views/tmu_*.lib"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_*.sdc"
+committed = "release/1.2/tmu_*.sdc"
 built = "$build/views/tmu_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_pin_order.txt"
+committed = "release/1.2/tmu_pin_order.txt"
 built = "$build/views/tmu_pin_order.txt"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_scan_chains.txt"
+committed = "release/1.2/tmu_scan_chains.txt"
 built = "$build/views/tmu_scan_chains.txt"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_spares.txt"
+committed = "release/1.2/tmu_spares.txt"
 built = "$build/views/tmu_spares.txt"
 
 [[rebuilt]]
-committed = "release/1.1/tmu_timing_model_check.txt"
+committed = "release/1.2/tmu_timing_model_check.txt"
 built = "$build/views/tmu_timing_model_check.txt"
