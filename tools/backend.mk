@@ -10,27 +10,31 @@ CTS_HASH := $(call content_hash,flow/cts.tcl flow/scenes.tcl flow/scan_restitch.
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
 ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
+PATCH_HASH := $(call content_hash,flow/patch.tcl $(PATCH_FILE) flow/settings.tcl flow/gds_merge.py $(SDC_FILES),\
+    $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_DEF_SHA256))
 VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py scripts/spare_cells.py \
     scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/compare_liberty.py scripts/timing_model_slack.tcl \
-    scripts/view_files.py,$(FINISH_HASH))
+    scripts/view_files.py,$(PATCH_HASH))
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
 ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
 ECO_STAMP := $(BUILD)/stamps/eco.$(ECO_HASH)
 FINISH_STAMP := $(BUILD)/stamps/finish.$(FINISH_HASH)
-VIEWS_STAMP := $(BUILD)/stamps/views.$(VIEWS_HASH)
+PATCH_STAMP := $(LAYOUT)/stamps/patch.$(PATCH_HASH)
+VIEWS_STAMP := $(LAYOUT)/stamps/views.$(VIEWS_HASH)
 
 MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_32x46.sv tb/models/fakeregfile_64x64.sv
 SHIFT_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 RESET_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 
-.PHONY: cts route eco finish views backend backend-checks backend-self-test check-scan check-slvt \
+.PHONY: cts route eco finish patch views backend backend-checks backend-self-test check-scan check-slvt \
     check-macro-slack check-clock check-pin-order scan-shift x-after-reset
 
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
+patch: $(PATCH_STAMP)
 views: $(VIEWS_STAMP)
 backend: finish
 
@@ -63,6 +67,21 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 $(FINISH_STAMP): | $(ECO_STAMP)
 	$(call backend_stage,finish,flow/finish.tcl)
 
+# Metal-only patch of release 1.1's routed layout: the layout of the release
+# The start is rebuilt from its release commit, and the patch's own checks stop the stage if a cell
+# moves or changes, a spare is not free, or the router leaves a violation. Scan chains are unchanged.
+$(PATCH_STAMP): | release-1.1-layout
+	@echo "patch: laypnr, $(PATCH_FILE) on $(RELEASE_1_1_BUILD)/tmu/final.odb"
+	rm -rf $(LAYOUT) && mkdir -p $(LAYOUT)/stamps
+	cp $(RELEASE_1_1_BUILD)/tmu/scan_chains.json $(LAYOUT)/
+	BUILD_DIR=$(LAYOUT) PATCH_START=$(RELEASE_1_1_BUILD)/tmu/final.odb PATCH_FILE=$(PATCH_FILE) \
+	    $(BACKEND_TIME) $(LAYOUT)/patch.time $(LAYPNR) -exit flow/patch.tcl > $(LAYOUT)/patch.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/patch.log; exit 1; }
+	@grep -E "^patch:" $(LAYOUT)/patch.log
+	@echo "patch: `cat $(LAYOUT)/patch.time`"
+	@! grep -E "$(SDC_MISS)" $(LAYOUT)/patch.log || { echo "patch: a constraint matches nothing"; exit 1; }
+	touch $@
+
 # Hand-off views of the final layout
 # Each corner runs in a laypnr session of its own, one after the other. The timing models are written
 # from copies of the constraints without set_driving_cell, which the recipe makes first. The models of
@@ -77,86 +96,86 @@ VIEW_THREADS := 4
 VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_spares.txt \
     tmu_timing_model_check.txt \
     $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,$(VIEW_MODES),tmu_$(mode).sdc)
-$(VIEWS_STAMP): | $(FINISH_STAMP)
+$(VIEWS_STAMP): | $(PATCH_STAMP)
 	@echo "views: laypnr, corners $(VIEW_CORNERS), modes $(VIEW_MODES)"
-	rm -rf $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/model_check $(BUILD)/period_check
-	mkdir -p $(BUILD)/views $(BUILD)/undriven_sdc $(BUILD)/period_check $(BUILD)/stamps
-	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(BUILD)/undriven_sdc/`basename $$sdc`; done
-	@! grep -n set_driving_cell $(BUILD)/undriven_sdc/*.sdc || { echo "views: a driving cell is left in the constraints"; exit 1; }
+	rm -rf $(LAYOUT)/views $(LAYOUT)/undriven_sdc $(LAYOUT)/model_check $(LAYOUT)/period_check
+	mkdir -p $(LAYOUT)/views $(LAYOUT)/undriven_sdc $(LAYOUT)/period_check $(LAYOUT)/stamps
+	for sdc in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(LAYOUT)/undriven_sdc/`basename $$sdc`; done
+	@! grep -n set_driving_cell $(LAYOUT)/undriven_sdc/*.sdc || { echo "views: a driving cell is left in the constraints"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views: $$corner corner"; \
-	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner VIEW_MODES="$(VIEW_MODES)" \
-	        VIEW_MODEL_SDC=$(BUILD)/undriven_sdc/$(VIEW_MODEL_MODE).sdc $(BACKEND_TIME) $(BUILD)/views_$$corner.time \
-	        $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	    grep "^views:" $(BUILD)/views_$$corner.log; \
-	    echo "views: $$corner corner, `cat $(BUILD)/views_$$corner.time`"; \
+	    BUILD_DIR=$(LAYOUT) VIEW_CORNER=$$corner VIEW_MODES="$(VIEW_MODES)" \
+	        VIEW_MODEL_SDC=$(LAYOUT)/undriven_sdc/$(VIEW_MODEL_MODE).sdc $(BACKEND_TIME) $(LAYOUT)/views_$$corner.time \
+	        $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl > $(LAYOUT)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LAYOUT)/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(LAYOUT)/views_$$corner.log; \
+	    echo "views: $$corner corner, `cat $(LAYOUT)/views_$$corner.time`"; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(BUILD) VIEW_CORNER=$$corner VIEW_MODEL_SDC=$(BUILD)/undriven_sdc/$(VIEW_PERIOD_MODE).sdc \
-	        VIEW_MODEL_DIR=$(BUILD)/period_check $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl \
-	        > $(BUILD)/period_check/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/period_check/views_$$corner.log; exit 1; }; \
-	    grep "^views:" $(BUILD)/period_check/views_$$corner.log; \
+	    BUILD_DIR=$(LAYOUT) VIEW_CORNER=$$corner VIEW_MODEL_SDC=$(LAYOUT)/undriven_sdc/$(VIEW_PERIOD_MODE).sdc \
+	        VIEW_MODEL_DIR=$(LAYOUT)/period_check $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views.tcl \
+	        > $(LAYOUT)/period_check/views_$$corner.log 2>&1 || { tail -20 $(LAYOUT)/period_check/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(LAYOUT)/period_check/views_$$corner.log; \
 	done
-	@! grep -E "$(SDC_MISS)" $(BUILD)/views_*.log $(BUILD)/period_check/views_*.log \
+	@! grep -E "$(SDC_MISS)" $(LAYOUT)/views_*.log $(LAYOUT)/period_check/views_*.log \
 	    || { echo "views: a constraint matches nothing"; exit 1; }
-	cp $(BUILD)/final.gds $(BUILD)/views/tmu.gds
-	cp constraints/pin_order.txt $(BUILD)/views/tmu_pin_order.txt
-	$(PYTHON) scripts/scan_chain_order.py $(BUILD)/scan_chains.json --netlist $(BUILD)/views/tmu.v \
-	    -o $(BUILD)/views/tmu_scan_chains.txt
-	$(PYTHON) scripts/spare_cells.py $(BUILD)/final.def -o $(BUILD)/views/tmu_spares.txt
-	$(PYTHON) scripts/compare_liberty.py --views $(BUILD)/views --other $(BUILD)/period_check --corners $(VIEW_CORNERS) \
-	    --views-sdc $(VIEW_MODEL_MODE).sdc --other-sdc $(VIEW_PERIOD_MODE).sdc -o $(BUILD)/period_check/arcs.txt
-	rm -f $(BUILD)/period_check/*.spef
-	$(PYTHON) scripts/stamp_views.py $(BUILD)/views --model-sdc $(VIEW_MODEL_MODE).sdc --period-sdc $(VIEW_PERIOD_MODE).sdc
-	$(PYTHON) scripts/compare_timing_model.py --views $(BUILD)/views --sdc $(BUILD)/undriven_sdc/$(VIEW_MODEL_MODE).sdc \
-	    --corners $(VIEW_CORNERS) --threads $(VIEW_THREADS) --work $(BUILD)/model_check \
-	    --arcs $(BUILD)/period_check/arcs.txt -o $(BUILD)/views/tmu_timing_model_check.txt
-	@cd $(BUILD)/views && for view in $(VIEW_FILES); do \
+	cp $(LAYOUT)/final.gds $(LAYOUT)/views/tmu.gds
+	cp constraints/pin_order.txt $(LAYOUT)/views/tmu_pin_order.txt
+	$(PYTHON) scripts/scan_chain_order.py $(LAYOUT)/scan_chains.json --netlist $(LAYOUT)/views/tmu.v \
+	    -o $(LAYOUT)/views/tmu_scan_chains.txt
+	$(PYTHON) scripts/spare_cells.py $(LAYOUT)/final.def -o $(LAYOUT)/views/tmu_spares.txt
+	$(PYTHON) scripts/compare_liberty.py --views $(LAYOUT)/views --other $(LAYOUT)/period_check --corners $(VIEW_CORNERS) \
+	    --views-sdc $(VIEW_MODEL_MODE).sdc --other-sdc $(VIEW_PERIOD_MODE).sdc -o $(LAYOUT)/period_check/arcs.txt
+	rm -f $(LAYOUT)/period_check/*.spef
+	$(PYTHON) scripts/stamp_views.py $(LAYOUT)/views --model-sdc $(VIEW_MODEL_MODE).sdc --period-sdc $(VIEW_PERIOD_MODE).sdc
+	$(PYTHON) scripts/compare_timing_model.py --views $(LAYOUT)/views --sdc $(LAYOUT)/undriven_sdc/$(VIEW_MODEL_MODE).sdc \
+	    --corners $(VIEW_CORNERS) --threads $(VIEW_THREADS) --work $(LAYOUT)/model_check \
+	    --arcs $(LAYOUT)/period_check/arcs.txt -o $(LAYOUT)/views/tmu_timing_model_check.txt
+	@cd $(LAYOUT)/views && for view in $(VIEW_FILES); do \
 	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) files in $(BUILD)/views"
-	rm -f $(BUILD)/stamps/views.* && touch $@
+	@echo "views: $(words $(VIEW_FILES)) files in $(LAYOUT)/views"
+	rm -f $(LAYOUT)/stamps/views.* && touch $@
 
 # Project checks of the final layout
 backend-checks: check-scan check-slvt check-pin-order check-macro-slack check-clock scan-shift x-after-reset
 
-check-scan: finish
-	$(PYTHON) scripts/check_scan.py $(BUILD)/final.v --description $(BUILD)/scan_chains.json
+check-scan: patch
+	$(PYTHON) scripts/check_scan.py $(LAYOUT)/final.v --description $(LAYOUT)/scan_chains.json
 
-check-slvt: finish
-	$(PYTHON) scripts/check_slvt.py $(BUILD)/final.v
+check-slvt: patch
+	$(PYTHON) scripts/check_slvt.py $(LAYOUT)/final.v
 
-check-pin-order: finish
-	$(PYTHON) scripts/check_pin_order.py $(BUILD)/final.def
+check-pin-order: patch
+	$(PYTHON) scripts/check_pin_order.py $(LAYOUT)/final.def
 
-check-macro-slack: finish
-	$(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
-	CHECK_SDC=constraints/func.sdc $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+check-macro-slack: patch
+	BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+	CHECK_SDC=constraints/func.sdc BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
 
-check-clock: finish
+check-clock: patch
 	for corner in slow typical fast; do \
-	    CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clock.tcl || exit 1; \
+	    BUILD_DIR=$(LAYOUT) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clock.tcl || exit 1; \
 	done
 
-scan-shift: finish
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.json --models $(MACRO_MODELS) \
-	    --work $(BUILD)/scan_shift --simulator "$(SHIFT_SIMULATOR)"
+scan-shift: patch
+	$(PYTHON) scripts/scan_shift.py $(LAYOUT)/final.v $(LAYOUT)/scan_chains.json --models $(MACRO_MODELS) \
+	    --work $(LAYOUT)/scan_shift --simulator "$(SHIFT_SIMULATOR)"
 
-x-after-reset: finish
+x-after-reset: patch
 	$(PYTHON) scripts/x_after_reset.py --rtl $(RTL_FILES) --top tmu --models $(MACRO_MODELS) \
-	    --work $(BUILD)/x_after_reset/rtl --simulator "$(RESET_SIMULATOR)"
-	$(PYTHON) scripts/x_after_reset.py --netlist $(BUILD)/final.v --models $(MACRO_MODELS) \
-	    --work $(BUILD)/x_after_reset/netlist --simulator "$(RESET_SIMULATOR)"
+	    --work $(LAYOUT)/x_after_reset/rtl --simulator "$(RESET_SIMULATOR)"
+	$(PYTHON) scripts/x_after_reset.py --netlist $(LAYOUT)/final.v --models $(MACRO_MODELS) \
+	    --work $(LAYOUT)/x_after_reset/netlist --simulator "$(RESET_SIMULATOR)"
 
 # Each check seen to fail on a bad input
-backend-self-test: finish
+backend-self-test: patch
 	$(PYTHON) scripts/check_scan.py --self-test
 	$(PYTHON) scripts/check_slvt.py --self-test
-	$(PYTHON) scripts/check_pin_order.py $(BUILD)/final.def --self-test
-	! CHECK_SDC=tests/cases/macro_slack_fast_clock.sdc $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
-	! CHECK_DEF=$(BUILD)/place.def $(OPENROAD) -exit -no_init scripts/check_clock.tcl
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.json --models $(MACRO_MODELS) \
-	    --work $(BUILD)/scan_shift_broken --simulator "$(SHIFT_SIMULATOR)" --broken
+	$(PYTHON) scripts/check_pin_order.py $(LAYOUT)/final.def --self-test
+	! CHECK_SDC=tests/cases/macro_slack_fast_clock.sdc BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+	! CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def $(OPENROAD) -exit -no_init scripts/check_clock.tcl
+	$(PYTHON) scripts/scan_shift.py $(LAYOUT)/final.v $(LAYOUT)/scan_chains.json --models $(MACRO_MODELS) \
+	    --work $(LAYOUT)/scan_shift_broken --simulator "$(SHIFT_SIMULATOR)" --broken
 	$(PYTHON) scripts/x_after_reset.py --rtl tests/cases/x_after_reset_bad.sv --top x_after_reset_bad \
-	    --work $(BUILD)/x_after_reset/bad --simulator "$(RESET_SIMULATOR)" --expect-fail
+	    --work $(LAYOUT)/x_after_reset/bad --simulator "$(RESET_SIMULATOR)" --expect-fail

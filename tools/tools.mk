@@ -105,4 +105,36 @@ $(EQCHECK_STAMP): | $(PLACE_STAMP)
 # Equivalence of the simulation netlist of the views with the RTL
 equivalence-views: views
 	@echo "eqcheck: simulation netlist of the views against the RTL"
-	$(call eqcheck_run,eqcheck_views,$(BUILD)/views/tmu.v)
+	$(call eqcheck_run,eqcheck_views,$(LAYOUT)/views/tmu.v)
+
+# Equivalence of the patched layout's netlist with the RTL that the patch implements
+.PHONY: equivalence-patch equivalence-netlist equivalence-patch-self-test
+equivalence-patch: patch | $(SYNTH_STAMP)
+	@echo "eqcheck: patched layout netlist against the RTL"
+	$(call eqcheck_run,eqcheck_patch,$(LAYOUT)/final.v)
+
+# Equivalence of any netlist, for the self-test below
+equivalence-netlist: | $(SYNTH_STAMP)
+	$(call eqcheck_run,$(EQ_FOLDER),$(EQ_NETLIST))
+
+# The same proof seen to fail once, on a patch with one input on the wrong net
+# The damaged patch feeds command_idle into STATUS[5] in place of unit_idle. Only its netlist is written,
+# without routing. The first step must pass and the second must fail on that register's data alone.
+# eqcheck ends such a difference as INCONCLUSIVE (exit 2) when its search finds no run from the start
+# state that shows it, and as NOT EQUIVALENT (exit 1) when it does; either is a failure here.
+PATCH_WRONG_NET := s/^spare_63_AO22x1 B2 _046443_$$/spare_63_AO22x1 B2 _045640_/
+equivalence-patch-self-test: release-1.1-layout | $(SYNTH_STAMP)
+	rm -rf $(BUILD)/patch_wrong_net && mkdir -p $(BUILD)/patch_wrong_net
+	sed '$(PATCH_WRONG_NET)' $(PATCH_FILE) > $(BUILD)/patch_wrong_net/patch.txt
+	! cmp -s $(PATCH_FILE) $(BUILD)/patch_wrong_net/patch.txt
+	BUILD_DIR=$(BUILD)/patch_wrong_net PATCH_START=$(RELEASE_1_1_BUILD)/tmu/final.odb \
+	    PATCH_FILE=$(BUILD)/patch_wrong_net/patch.txt PATCH_NETLIST_ONLY=$(BUILD)/patch_wrong_net/final.v \
+	    $(LAYPNR) -exit flow/patch.tcl > $(BUILD)/patch_wrong_net/patch.log 2>&1 \
+	    || { tail -20 $(BUILD)/patch_wrong_net/patch.log; exit 1; }
+	! $(MAKE) --no-print-directory equivalence-netlist EQ_FOLDER=eqcheck_patch_wrong_net \
+	    EQ_NETLIST=$(BUILD)/patch_wrong_net/final.v
+	grep "Verdict: EQUIVALENT" $(BUILD)/eqcheck_patch_wrong_net/rtl/eqcheck.out
+	grep -E "Verdict: (NOT EQUIVALENT|INCONCLUSIVE)" $(BUILD)/eqcheck_patch_wrong_net/layout/eqcheck.out
+	grep -F 'points that differ, with registers paired by name or behaviour (1): u_regs.rdata_q[5]$$_DFF_P_:data' \
+	    $(BUILD)/eqcheck_patch_wrong_net/layout/eqcheck.out
+	@echo "equivalence-patch-self-test: the damaged patch is caught"
