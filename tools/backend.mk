@@ -1,7 +1,6 @@
 # Back-end recipes: clock tree, routing, ECO, final views and checks
 
 POPPY ?= poppy
-OPENROAD ?= openroad
 PYTHON ?= python3
 BACKEND_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 
@@ -150,12 +149,12 @@ check-pin-order: patch
 	$(PYTHON) scripts/check_pin_order.py $(LAYOUT)/final.def
 
 check-macro-slack: patch
-	BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
-	CHECK_SDC=constraints/func.sdc BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
+	BUILD_DIR=$(LAYOUT) $(CHECK_TCL) scripts/check_macro_slack.tcl
+	CHECK_SDC=constraints/func.sdc BUILD_DIR=$(LAYOUT) $(CHECK_TCL) scripts/check_macro_slack.tcl
 
 check-clock: patch
 	for corner in slow typical fast; do \
-	    BUILD_DIR=$(LAYOUT) CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clock.tcl || exit 1; \
+	    BUILD_DIR=$(LAYOUT) CORNER=$$corner $(CHECK_TCL) scripts/check_clock.tcl || exit 1; \
 	done
 
 scan-shift: patch
@@ -173,8 +172,8 @@ backend-self-test: patch
 	$(PYTHON) scripts/check_scan.py --self-test
 	$(PYTHON) scripts/check_slvt.py --self-test
 	$(PYTHON) scripts/check_pin_order.py $(LAYOUT)/final.def --self-test
-	! CHECK_SDC=tests/cases/macro_slack_fast_clock.sdc BUILD_DIR=$(LAYOUT) $(OPENROAD) -exit -no_init scripts/check_macro_slack.tcl
-	! CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def $(OPENROAD) -exit -no_init scripts/check_clock.tcl
+	! CHECK_SDC=tests/cases/macro_slack_fast_clock.sdc BUILD_DIR=$(LAYOUT) $(CHECK_TCL) scripts/check_macro_slack.tcl
+	! BUILD_DIR=$(RELEASE_1_1_BUILD)/tmu CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def $(CHECK_TCL) scripts/check_clock.tcl
 	$(PYTHON) scripts/scan_shift.py $(LAYOUT)/final.v $(LAYOUT)/scan_chains.json --models $(MACRO_MODELS) \
 	    --work $(LAYOUT)/scan_shift_broken --simulator "$(SHIFT_SIMULATOR)" --broken
 	$(PYTHON) scripts/x_after_reset.py --rtl tests/cases/x_after_reset_bad.sv --top x_after_reset_bad \

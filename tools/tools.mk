@@ -7,6 +7,9 @@ TOOL_THREADS := 8
 STAGE_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Floorplan, utilization and hold-buffer checks
+CHECK_TCL := $(LAYPNR) -threads 4 -exit -no_init
+
 # Equivalence stage, after placement
 EQCHECK_HASH := $(call content_hash,tools/eqcheck.yaml tools/eqcheck_layout.yaml scripts/register_tags.py,$(PLACE_HASH))
 EQCHECK_STAMP := $(BUILD)/stamps/eqcheck.$(EQCHECK_HASH)
