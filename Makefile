@@ -50,7 +50,7 @@ early: place
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place
-	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=1 $(CHECK_TCL) scripts/check_floorplan.tcl
 
 # Starting utilization at the floorplan, judged, and the utilization of each later stage that exists
 UTILIZATION_STAGES = floorplan place route final
@@ -60,7 +60,7 @@ utilization: place
 utilization-of:
 	@for stage in $(UTILIZATION_STAGES); do \
 	    test -f $(UTILIZATION_BUILD)/$$stage.def || continue; \
-	    UTILIZATION_DEF=$(UTILIZATION_BUILD)/$$stage.def UTILIZATION_STAGE=$$stage openroad -exit -no_init \
+	    UTILIZATION_DEF=$(UTILIZATION_BUILD)/$$stage.def UTILIZATION_STAGE=$$stage $(CHECK_TCL) \
 	        scripts/report_utilization.tcl > $(UTILIZATION_BUILD)/utilization_$$stage.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(utilization|PASS|FAIL)" $(UTILIZATION_BUILD)/utilization_$$stage.log; \
@@ -70,12 +70,12 @@ utilization-of:
 # The utilization check seen to fail on a target that the floorplan does not meet
 utilization-self-test: place
 	! UTILIZATION_TARGET=0.60 UTILIZATION_DEF=$(BUILD)/floorplan.def UTILIZATION_STAGE=floorplan \
-	    openroad -exit -no_init scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
+	    $(CHECK_TCL) scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
 	grep "^FAIL  starting utilization" $(BUILD)/utilization_self_test.log
 
 # Hold buffers of the release layout by the kind of path that each one serves
 hold-buffers: patch
-	BUILD_DIR=$(LAYOUT) openroad -exit -no_init scripts/hold_buffers.tcl > $(LAYOUT)/hold_buffers.log 2>&1 \
+	BUILD_DIR=$(LAYOUT) $(CHECK_TCL) scripts/hold_buffers.tcl > $(LAYOUT)/hold_buffers.log 2>&1 \
 	    || { tail -3 $(LAYOUT)/hold_buffers.log; exit 1; }
 	grep "^hold_buffers:" $(LAYOUT)/hold_buffers.log
 
@@ -113,7 +113,7 @@ signoff: patch views synth
 # The patch keeps every cell of release 1.1 in its place, so its floorplan, placement and routing stages
 # are those of release 1.1's layout.
 release-floorplan: patch
-	CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def CHECK_CHAINS=1 openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DEF=$(RELEASE_1_1_BUILD)/tmu/place.def CHECK_CHAINS=1 $(CHECK_TCL) scripts/check_floorplan.tcl
 release-utilization: patch
 	$(MAKE) --no-print-directory utilization-of UTILIZATION_BUILD=$(RELEASE_1_1_BUILD)/tmu UTILIZATION_STAGES="floorplan place route"
 	$(MAKE) --no-print-directory utilization-of UTILIZATION_BUILD=$(LAYOUT) UTILIZATION_STAGES=final

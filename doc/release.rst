@@ -10,11 +10,11 @@ two speed grades of one layout: 850 MHz and 1 GHz at the slow corner (SS,
 outline (318.384 x 144.720 um), pin names, layers and places and the same
 south pin order, which the sign-off command's frozen check holds against
 release 1.0's final layout at both grades. The RTL is frozen at commit
-``646fae6``; the layout is the one that the committed flow builds from commit
-``d88c0a7`` on, and the views in ``release/1.1/`` were written from it at
-commit ``1e255ba``. It signed off in runs r17 (850 MHz) and r18 (1 GHz),
-both with ``--record``, and in run r19, the release run of both grades by
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout.
+``646fae6``. The layout is the one that the flow of commit ``938ddec`` builds,
+and its views are kept in ``release/1.1/`` by commit ``28510fe``, which changes
+nothing else. It signed off in runs r17 (850 MHz) and r18 (1 GHz), both with
+``--record``, and in run r19, the release run of both grades by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
@@ -34,38 +34,38 @@ The manifest lists every file with its size and sha256.
      - Bytes
      - sha256 (first 16 digits)
    * - ``tmu.gds.gz``
-     - 14,931,636
-     - ac91bb0b33dd6089
+     - 14,839,121
+     - 1c050c0a4872ce6a
    * - ``tmu.v.gz`` (simulation netlist)
-     - 953,512
-     - b6d464f44b6b8e26
+     - 949,328
+     - 326e638aac6eebfb
    * - ``tmu_lvs.v.gz`` (LVS netlist)
-     - 1,375,301
-     - 81a0189b8c1d7283
+     - 1,366,407
+     - 6534e2c3a91fe265
    * - ``tmu.lef``
      - 183,950
      - ad4ca17a8ea57b0d
    * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
-     - 2,814,872, 2,772,035, 2,811,950
-     - 9469a5f42d91cb1d, 553bd2b18f2ade19, d6d4574ab0b2f1c3
+     - 2,844,314, 2,784,174, 2,831,508
+     - 8624acf28dba8477, d165917b33964b03, 0f0794c9178ddcd7
    * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
-     - about 31.7 MB each
+     - about 31.2 MB each
      - see the manifest
    * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc`` (850 MHz and shift)
-     - 521,072, 521,073, 519,753
-     - 09b503599bc7fad3, 1bf9a89c90a09da6, 3b4ae04d4c7321f0
+     - 532,282, 532,283, 530,963
+     - 19368f1c787cc397, 5b64a61c0ad888d1, b016cc28ffbbb2f0
    * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc`` (1 GHz)
-     - 521,075, 521,076
-     - 5dda9ba7b5c9a10b, 6e64d58a5f97266c
+     - 532,285, 532,286
+     - 7434fe4382bf9ea6, b4ba4f818b7a2c14
    * - ``tmu_pin_order.txt``
      - 779
      - 776e1e2e316a4d4a
    * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
      - 585,596, 29,686
-     - 3d3804862fdcafc8, 3970f95f1029e412
+     - 077cd4860d8cc06a, 0fccb6b885bb4e32
    * - ``tmu_timing_model_check.txt``
-     - 9,334
-     - eb2ff21c4bd3694d
+     - 9,490
+     - 63be4214a766e5d4
 
 Use the 1 GHz SDC files for the 1 GHz grade and the others for the 850 MHz
 grade; the shift constraints serve both. The Liberty models are written from
@@ -74,6 +74,28 @@ compared table by table and differed by at most 0.01 ps, since the period
 does not enter the arcs. Register and flop names in the netlists, the SDC
 files and the chain list are the RTL's, without the endings (such as
 ``$_DFF_P_``) that synthesis gave them in release 1.0.
+
+Source of the views
+~~~~~~~~~~~~~~~~~~~
+
+The manifest says that the views were packed at commit ``938ddec`` with
+uncommitted changes. ``make release`` writes this when a tracked file outside
+``release/`` differs from the commit as the manifest is written. Which files
+differed, and how, was not recorded, and the repository holds no trace of it,
+so the changes cannot be named. The commits that followed, up to the RTL
+change of ``9f00acc``, touched documents, the layout picture, the run table and
+the equivalence recipe and its scripts, none of which enters the layout or the
+views.
+
+The views still match the committed flow. Run r19 built the block from a
+clean clone of ``e26b98b``, which differs from ``938ddec`` only in documents,
+the layout picture, the run table and ``release/1.1/``. Its final DEF equals
+the signed-off one byte for byte (sha256 beginning ``cd471618ab21``), and the
+sign-off command's rebuilt check found the 13 text views in ``release/1.1/``
+to match those just built (13 of 13 items). That check does not cover the
+compressed views. Of those, the GDS inside ``tmu.gds.gz`` has the sha256 of the
+final GDS built beside the signed-off DEF (beginning ``8f96a115d057e019``). The
+netlists and SPEF inside the others were not compared with a rebuild.
 
 How each view was checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,15 +106,16 @@ How each view was checked
   the M8 and M9 metal of the GDS equals the supply pins, and the south and
   west pins follow the frozen order (``make check-views``).
 * Netlists: the ports of both equal the RTL's. The LVS netlist equals the
-  routed DEF cell by cell and pin by pin, supplies included (167,606 cells,
-  592,325 instance pins and 1,124 ports on this layout). No register name
+  routed DEF cell by cell and pin by pin, supplies included (167,204 cells,
+  590,865 instance pins and 1,124 ports on this layout). No register name
   carries a synthesis ending (all ``make check-views``). The simulation
   netlist is proved equal to the RTL by ``make equivalence-views``, in two
   steps, RTL to synthesized netlist and synthesized netlist to the views'
   netlist, both equivalent on this layout.
 * Timing models: their ports equal the RTL's, and each corner's model was
   timed against the routed block (``tmu_timing_model_check.txt``): never more
-  than 0.33 ps optimistic, at most 5.12 ps pessimistic.
+  than 0.26 ps optimistic, at most 14.75 ps pessimistic (hold of
+  ``payload_out_ready`` at the slow corner).
 * SDC: every value written out and nothing sourced (``make check-views``).
 * Each check of ``make check-views`` fails on a damaged copy of the views
   (``make check-views-self-test``: 14 of 14 caught on this layout).
