@@ -116,16 +116,40 @@ if {$supply_pins ne ""} { error "views: the abstract has no obstructions, so the
 # Write the LVS netlist with every cell and the supplies
 write_verilog -include_pwr_gnd $views_dir/tmu_lvs.v
 
-# Write the simulation netlist without physical cells and spares
-# The session writes no database, so the spare cells are removed from it to leave them out.
-set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${spare_prefix}*]
-set spare_nets [lmap net [$block getNets] { if {![string match ${spare_prefix}* [$net getName]]} continue; set net }]
-foreach net $spare_nets { $net setDoNotTouch 0 }
-foreach name $spares {
-    set inst [$block findInst $name]
+# Write the simulation netlist without physical cells and free spares
+# The session writes no database, so the free spares are removed from it to leave them out. A spare that
+# a metal-only change has connected to the logic stays, and so does a tie cell while it still feeds one.
+set free_spares {}
+set used_spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name] || [string match *_tie $name]} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && ![string match ${spare_prefix}* [$net getName]]} {
+            set free 0
+        }
+    }
+    if {$free} { lappend free_spares $inst } else { incr used_spares }
+}
+foreach net [$block getNets] {
+    if {[string match ${spare_prefix}* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst $free_spares {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
-foreach net $spare_nets { odb::dbNet_destroy $net }
-puts "views: [llength $spares] spare cells left out of the simulation netlist"
+set free_ties 0
+foreach net [$block getNets] {
+    if {![string match ${spare_prefix}* [$net getName]] || [llength [$net getITerms]] > 1} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr free_ties
+    }
+    odb::dbNet_destroy $net
+}
+puts "views: [llength $free_spares] free spare cells and $free_ties tie cells left out of the simulation netlist, $used_spares spares in use kept"
 write_verilog -remove_cells $physical_cells $views_dir/tmu.v
