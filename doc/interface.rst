@@ -537,21 +537,25 @@ samples its ``reg_req`` high, like every field of the register, and its
   would take: the clear is honoured if ``drained`` reads 1, and refused if it
   reads 0.
 * A write of ``BIST_CONTROL.start`` whose ``reg_req`` is first sampled at edge
-  *E* lowers the readies after edge *E* + 1 and takes ``idle`` as it stands
-  after edge *E* + 3. A command accepted at edge *E* + 1, or a transfer that
-  ends during the wait, can change the answer in either direction.
+  *E* lowers the readies after edge *E* + 2 and takes ``idle`` as it stands
+  after edge *E* + 3. A command or beat accepted at edge *E* + 1 or *E* + 2,
+  or a transfer that ends during the wait, can change the answer in either
+  direction.
 * Software reads and writes in separate requests, and ``reg_req`` must be
   sampled low between them, so a command can still arrive between the read
   and the write. ``drained`` or ``idle`` read as 1 promises nothing about the
   next write unless the command and payload inputs are kept quiet from the
-  read until that write has been answered. Read as 0, the bit says that the
-  clear or the start would have been refused at the read.
+  read until that write has been answered. ``drained`` read as 0 says that a
+  clear sampled at the same edge would have been refused. ``idle`` read as 0
+  says that the unit was busy at the read; a start may still be honoured if
+  the traffic ends during its wait.
 
 While a test runs, both bits read 1: the test starts only on an idle unit, and
 every ready output stays low until it ends. Register writes are ignored then,
 so a clear written during the test is neither honoured nor refused, although
-``drained`` reads 1. When the test has ended, the unit is as after reset and
-both bits read 1 until a command or payload is accepted. A start that is
+``drained`` reads 1. When the test has ended, the unit is as after reset,
+except for the BIST results, the sticky status bits and ``MISMATCH_COUNT``,
+and both bits read 1 until a command or payload is accepted. A start that is
 refused leaves the unit as it was, and both bits then follow the traffic. After
 reset, both read 1.
 
