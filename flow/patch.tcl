@@ -43,12 +43,15 @@ foreach line [split [read $handle] "\n"] {
     if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name pin net_name]} {
         error "patch: cannot read line $line_number of $patch_file: '$line'"
     }
+    if {[info exists seen($name/$pin)]} { error "patch: $name/$pin is connected twice, on lines $seen($name/$pin) and $line_number" }
+    set seen($name/$pin) $line_number
     lappend connections [list $name $pin $net_name]
 }
 close $handle
 puts "patch: [llength $connections] connections in $patch_file"
 
-# Check that every spare is free and every other pin is a register input moved onto a new net
+# Check that every spare is free and every other pin is a register's D input moved onto a new net
+# A new net is named eco_* and must not exist in the start layout.
 set spares {}
 foreach connection $connections {
     lassign $connection name pin net_name
@@ -56,25 +59,30 @@ foreach connection $connections {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "patch: $name has no pin $pin" }
     set new_net [string match eco_* $net_name]
+    if {$new_net && [$block findNet $net_name] ne "NULL"} { error "patch: new net $net_name exists already" }
     if {!$new_net && [$block findNet $net_name] eq "NULL"} { error "patch: no net $net_name" }
     if {[string match spare_* $name]} {
         dict set spares $name $inst
         continue
     }
-    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || !$new_net} {
-        error "patch: $name/$pin is not a spare pin, and not a register input moved onto a new net"
+    if {$pin ne "D" || ![[$inst getMaster] isSequential] || !$new_net} {
+        error "patch: $name/$pin is not a spare pin, and not a register's D input moved onto a new net"
     }
 }
 dict for {name inst} $spares {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-        if {[$iterm isOutputSignal] || ![string match spare_tie_* [$net getName]]} {
-            error "patch: spare $name is not free: [[$iterm getMTerm] getName] is on [$net getName]"
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {$net ne "NULL" && ([$iterm isOutputSignal] || ![string match spare_tie_* [$net getName]])} {
+            error "patch: spare $name is not free: $pin is on [$net getName]"
+        }
+        if {![info exists seen($name/$pin)]} {
+            error "patch: spare $name is used, but the patch leaves its pin $pin as it was"
         }
     }
 }
-puts "patch: [dict size $spares] spare cells, all free"
+puts "patch: [dict size $spares] spare cells, all free and every pin of each connected"
 
 # Free the spares and their tie nets for the edit
 # Placement kept them from optimization; they keep their cells and places here too.

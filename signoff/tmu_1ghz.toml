@@ -57,6 +57,27 @@ start = "build/release-1.1/tmu/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
+# Targets of the metal-only change: no cell added, removed, resized or moved, and the rerouted nets
+# recorded
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
 # Committed release views, each equal to the one that make views has just built
 [[rebuilt]]
 committed = "release/1.2/tmu.lef"
