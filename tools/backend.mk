@@ -26,7 +26,7 @@ MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_32x46.sv tb/m
 SHIFT_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 RESET_SIMULATOR := $(POPPY) sim -nospecify -f {files} --top {top}
 
-.PHONY: cts route eco finish patch views backend backend-checks backend-self-test check-scan check-slvt \
+.PHONY: cts route eco finish patch patch-self-test views backend backend-checks backend-self-test check-scan check-slvt \
     check-macro-slack check-clock check-pin-order scan-shift x-after-reset
 
 cts: $(CTS_STAMP)
@@ -80,6 +80,22 @@ $(PATCH_STAMP): | release-1.1-layout
 	@echo "patch: `cat $(LAYOUT)/patch.time`"
 	@! grep -E "$(SDC_MISS)" $(LAYOUT)/patch.log || { echo "patch: a constraint matches nothing"; exit 1; }
 	touch $@
+
+# The patch stage's own checks, each seen to stop the stage on a damaged copy of the patch
+# Only the netlist of each copy is written, without routing.
+patch-self-test: release-1.1-layout
+	rm -rf $(BUILD)/patch_faults && mkdir -p $(BUILD)/patch_faults
+	@grep -v '^#' tests/cases/patch_faults.txt | { count=0; while IFS='	' read -r edit message; do \
+	    count=$$((count + 1)); folder=$(BUILD)/patch_faults/$$count; mkdir -p $$folder; \
+	    sed "$$edit" $(PATCH_FILE) > $$folder/patch.txt; \
+	    ! cmp -s $(PATCH_FILE) $$folder/patch.txt || { echo "patch-self-test: case $$count changes nothing"; exit 1; }; \
+	    if BUILD_DIR=$$folder PATCH_START=$(RELEASE_1_1_BUILD)/tmu/final.odb PATCH_FILE=$$folder/patch.txt \
+	        PATCH_NETLIST_ONLY=$$folder/final.v $(LAYPNR) -exit flow/patch.tcl > $$folder/patch.log 2>&1; then \
+	        echo "patch-self-test: case $$count was not stopped ($$edit)"; exit 1; fi; \
+	    grep -qF "$$message" $$folder/patch.log \
+	        || { echo "patch-self-test: case $$count stopped for another reason"; tail -3 $$folder/patch.log; exit 1; }; \
+	    echo "patch-self-test: case $$count caught ($$edit): $$message"; \
+	done; test $$count -gt 0; }
 
 # Hand-off views of the final layout
 # Each corner runs in a laypnr session of its own, one after the other. The timing models are written
