@@ -96,6 +96,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j 8 --out build/ci/function_1ghz
 
+
 # Protocol models, outside CI
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }

@@ -525,7 +525,10 @@ Neither is sticky, and neither changes any state.
   Payload streams do not clear it.
 * ``idle`` is 1 when the unit is idle as a test start requires: ``drained``,
   both lists empty, no eager slot owned, and no payload expected or streaming
-  (see Memory BIST).
+  (see Memory BIST). A payload-in beat counts as streaming until it has left
+  the payload-in port register, so ``idle`` reads 0 after the edge that takes
+  a payload's last beat, dropped payloads included, and can read 1 from the
+  next edge on.
 
 A read of ``STATUS`` returns both bits as they stand after the edge that first
 samples its ``reg_req`` high, like every field of the register, and its

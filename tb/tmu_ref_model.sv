@@ -15,9 +15,21 @@ package tmu_ref_pkg;
   localparam int MAX_LENGTH = 512;
   localparam int BEAT_BYTES = 32;
   localparam int UNEXPECTED_SLOT_LIMIT = 31;
+  localparam int SLOTS = 32;
   localparam int LIST_POSTED = 0;
   localparam int LIST_UNEXPECTED = 1;
   localparam int INDEX_HISTORY = 4;
+
+  // Search pipeline: a command accepted at edge A sits in the port register after A and in stages 2 to 4
+  // after A+1 to A+3, so an inserted command that never waits has left after edge A+4
+  localparam int PIPELINE_EDGES = 4;
+  localparam int RESULT_PLACES = 12;
+  localparam int HOLD_SLACK = 6;
+
+  // Predictions of STATUS.drained and STATUS.idle
+  localparam int STATE_CLEAR = 0;
+  localparam int STATE_SET = 1;
+  localparam int STATE_EITHER = 2;
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -87,6 +99,22 @@ package tmu_ref_pkg;
     longint claim_position;
   endclass
 
+  // One inserted command, which gives no result, on its way through the search pipeline
+  class tmu_inflight;
+    longint accepted;
+    longint released;
+    bit eager;
+    bit held;
+  endclass
+
+  function automatic string state_name(int state);
+    case (state)
+      STATE_CLEAR: return "0";
+      STATE_SET: return "1";
+      default: return "either";
+    endcase
+  endfunction
+
   // One predicted result
   class tmu_expected;
     int kind;
@@ -124,6 +152,7 @@ package tmu_ref_pkg;
     tmu_payload streams[$];
     tmu_payload owners[$];
     tmu_payload receiving;
+    tmu_inflight inflight[$];
 
     logic [7:0] header_seq;
     logic [7:0] post_seq;
@@ -132,6 +161,7 @@ package tmu_ref_pkg;
     longint position;
     int next_id;
     longint now;
+    longint beat_in_edge;
 
     // status seen through the registers
     int mismatch_certain;
@@ -213,6 +243,8 @@ package tmu_ref_pkg;
       streams.delete();
       owners.delete();
       receiving = null;
+      beat_in_edge = -1;
+      inflight.delete();
       header_seq = 8'd0;
       post_seq = 8'd0;
       overflow = 0;
@@ -267,6 +299,90 @@ package tmu_ref_pkg;
       return results.size() == 0 && streams.size() == 0 && owners.size() == 0 && receiving == null;
     endfunction
 
+    // An inserted command leaves the search pipeline without a result
+    function void note_insert(longint at_edge, bit eager);
+      tmu_inflight command;
+      command = new();
+      command.accepted = at_edge;
+      command.released = -1;
+      command.eager = eager;
+      command.held = 0;
+      inflight.push_back(command);
+    endfunction
+
+    // Once per edge, after its transfers. A command waits in its skid buffer only for a result place, an
+    // eager slot or a payload-owner place, or while a BIST start lowers the readies, and every command
+    // accepted after it waits too. Where such a wait is possible the model cannot tell the edge at which the
+    // command leaves, so it counts as undecided from edge A+4 until HOLD_SLACK edges after the wait has
+    // surely ended.
+    function void advance(longint at_edge, bit start_wait);
+      int reserved;
+      bit blocked;
+      bit slots_short;
+      bit behind_held;
+      tmu_inflight command;
+
+      // Released inserts may still hold result places; waiting ones hold none
+      reserved = results.size();
+      foreach (inflight[i]) begin
+        reserved += inflight[i].released >= 0;
+      end
+      blocked = start_wait || reserved + 2 > RESULT_PLACES;
+      slots_short = eager_unexpected() + streams.size() >= SLOTS || owners.size() + (receiving != null) >= SLOTS;
+
+      // Release in order
+      behind_held = 0;
+      foreach (inflight[i]) begin
+        command = inflight[i];
+        if (behind_held) begin
+          command.held = 1;
+        end
+        if (command.released < 0) begin
+          if (blocked || (command.eager && slots_short)) begin
+            command.held = 1;
+          end else begin
+            command.released = at_edge;
+          end
+        end
+        if (command.held) begin
+          behind_held = 1;
+        end
+      end
+
+      // Forget those that have surely left
+      while (inflight.size() != 0 && inflight[0].released >= 0 &&
+             at_edge >= inflight[0].released + PIPELINE_EDGES + (inflight[0].held ? HOLD_SLACK : 0)) begin
+        void'(inflight.pop_front());
+      end
+    endfunction
+
+    // STATUS.drained as it stands after an edge
+    function int drained_state(longint at_edge);
+      if (results.size() != 0) begin
+        return STATE_CLEAR;
+      end
+      foreach (inflight[i]) begin
+        if (at_edge < inflight[i].accepted + PIPELINE_EDGES) begin
+          return STATE_CLEAR;
+        end
+      end
+      return inflight.size() != 0 ? STATE_EITHER : STATE_SET;
+    endfunction
+
+    // STATUS.idle: drained, both lists empty, and no payload expected, coming in or going out. A slot is
+    // freed before the last beat of its stream leaves the port, so an owned slot always has a stream due.
+    // A beat sits in the payload-in port register after the edge that takes it, so a payload is still
+    // coming in there, its last beat included.
+    function int idle_state(longint at_edge);
+      int drained;
+      drained = drained_state(at_edge);
+      if (drained == STATE_CLEAR || posted.size() != 0 || unexpected.size() != 0 || owners.size() != 0 ||
+          receiving != null || at_edge == beat_in_edge || streams.size() != 0) begin
+        return STATE_CLEAR;
+      end
+      return drained;
+    endfunction
+
     function bit idle();
       return drained() && posted.size() == 0 && unexpected.size() == 0;
     endfunction
@@ -283,9 +399,22 @@ package tmu_ref_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("posted %0d, unexpected %0d, results due %0d, streams due %0d, payloads owed %0d%s",
-                       posted.size(), unexpected.size(), results.size(), streams.size(), owners.size(),
-                       receiving != null ? ", payload in progress" : "");
+      string text;
+      text = $sformatf("posted %0d, unexpected %0d, results due %0d, streams due %0d, payloads owed %0d", posted.size(),
+                       unexpected.size(), results.size(), streams.size(), owners.size());
+      if (receiving != null) begin
+        text = {text, ", payload in progress"};
+      end
+
+      // Inserts in flight as the edges that accepted and released them, marked where a wait was possible
+      foreach (inflight[i]) begin
+        text = {text, $sformatf("%s %0d/%0d", i == 0 ? ", inserts in flight" : "", inflight[i].accepted,
+                                inflight[i].released)};
+        if (inflight[i].held) begin
+          text = {text, " held"};
+        end
+      end
+      return text;
     endfunction
 
     function int find_posted(logic [47:0] key);
@@ -471,6 +600,7 @@ package tmu_ref_pkg;
         end else begin
           unexpected.push_back(new_entry(LIST_UNEXPECTED, header[47:0], 16'hffff, 1'b0, header, this_header_seq,
                                          header_payload));
+          note_insert(at_edge, header_payload != null);
         end
       end
       if (post_claim != null) begin
@@ -486,6 +616,7 @@ package tmu_ref_pkg;
           push_result(KIND_POST_FULL, post[199:72], this_post_seq, 8'd0, null, null, -1, at_edge);
         end else begin
           posted.push_back(new_entry(LIST_POSTED, post_key, post_mask, post_wildcard, post[199:72], this_post_seq, null));
+          note_insert(at_edge, 1'b0);
         end
       end
     endfunction
@@ -494,6 +625,7 @@ package tmu_ref_pkg;
     function void payload_in(longint at_edge, logic [255:0] data, logic last);
       tmu_payload payload;
       now = at_edge;
+      beat_in_edge = at_edge;
       if (receiving == null) begin
         if (owners.size() == 0) begin
           fail("payload-in beat taken while no accepted eager header owns a payload");

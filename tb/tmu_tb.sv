@@ -6,7 +6,7 @@ module tmu_tb;
   import tmu_ref_pkg::*;
 
   localparam logic [15:0] ID_TAG = 16'h544d;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
   localparam int ERROR_LIMIT = 20;
   localparam int STUCK_LIMIT = 3000;
 
@@ -15,6 +15,20 @@ module tmu_tb;
 
   // BIST_STATUS.done rises this many edges after the edge that ends the start write's reg_ack cycle
   localparam int BIST_DONE_EDGE = 642;
+
+  // A BIST start first sampled at edge E takes STATUS.idle as it stands after edge E+3
+  localparam int START_IDLE_EDGE = 3;
+
+  // A command accepted at edge A is in the port register after A and in stages 2 to 4 after A+1 to A+3.
+  // Its result is on the port after A+5, so a high result_ready takes it at A+6.
+  localparam int RESULT_EDGES = 6;
+
+  // Payload throughput of the requirement, 217 Gb/s at 850 MHz, which the bench scales to its own clock
+  localparam real REQUIRED_GBPS = 217.0;
+  localparam real REQUIRED_PERIOD_NS = 1.176;
+
+  // Predictions of STATUS.drained and STATUS.idle are kept for this many edges
+  localparam int PREDICTION_EDGES = 64;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
@@ -109,6 +123,7 @@ module tmu_tb;
     logic [7:0] addr;
     logic [31:0] wdata;
     logic background;
+    longint not_before;
   } reg_op_t;
 
   tmu_ref_model model;
@@ -163,6 +178,7 @@ module tmu_tb;
   int beat_rate;
 
   int result_ready_rate;
+  longint result_ready_from;
   int payload_out_ready_rate;
   bit rst_target;
 
@@ -176,6 +192,19 @@ module tmu_tb;
   logic [31:0] foreground_data;
   longint foreground_request_edge;
   longint foreground_ack_edge;
+
+  // STATUS.drained and STATUS.idle as the model predicts them after each edge
+  int drained_expected[PREDICTION_EDGES];
+  int idle_expected[PREDICTION_EDGES];
+  longint status_reads;
+  longint status_undecided;
+  longint drained_read[2];
+  longint idle_read[2];
+  int last_clear_drained;
+  longint clears_honoured;
+  longint clears_refused;
+  longint clears_ignored;
+  bit bist_writes_ignored;
 
   // Expected register state kept by the bench
   bit expect_clear_refused;
@@ -290,7 +319,7 @@ module tmu_tb;
     payload_in_last = beat_busy ? beat_current.last : 1'(random32());
 
     // Output readies
-    result_ready = chance(result_ready_rate);
+    result_ready = chance(result_ready_rate) || (result_ready_from >= 0 && next_edge >= result_ready_from);
     payload_out_ready = chance(payload_out_ready_rate);
 
     // Register port
@@ -299,8 +328,10 @@ module tmu_tb;
       reg_req = 1'b0;
     end else if (reg_state == 0) begin
       if (reg_queue.size() != 0) begin
-        reg_current = reg_queue.pop_front();
-        reg_state = 1;
+        if (reg_queue[0].not_before <= next_edge) begin
+          reg_current = reg_queue.pop_front();
+          reg_state = 1;
+        end
       end else if (background_read_rate > 0 && chance(background_read_rate)) begin
         reg_current.write = 1'b0;
         reg_current.background = 1'b1;
@@ -346,7 +377,7 @@ module tmu_tb;
         end
       end
       ADDR_STATUS: begin
-        if (data[31:4] !== 28'h0 || (!model.fault_on[0] && !model.fault_on[1] && data[3] !== 1'b0)) begin
+        if (data[31:6] !== 26'h0 || (!model.fault_on[0] && !model.fault_on[1] && data[3] !== 1'b0)) begin
           bench_fail($sformatf("STATUS read %h has bits that nothing set", data));
         end
         if (!model.overflow && data[0] !== 1'b0) begin
@@ -387,6 +418,65 @@ module tmu_tb;
     endcase
   endfunction
 
+  // A BIST start that waits for its idle check holds commands in their skid buffers
+  function automatic bit start_waiting();
+    return reg_state == 1 && reg_current.write === 1'b1 && reg_current.addr == ADDR_BIST_CONTROL &&
+           reg_current.wdata[0] === 1'b1;
+  endfunction
+
+  // Keep the model's prediction of both bits as they stand after this edge
+  function automatic void predict_status(longint at_edge);
+    model.advance(at_edge, start_waiting());
+    drained_expected[at_edge % PREDICTION_EDGES] = model.drained_state(at_edge);
+    idle_expected[at_edge % PREDICTION_EDGES] = model.idle_state(at_edge);
+  endfunction
+
+  // Every read of STATUS: drained and idle as they stood after the edge that first sampled the request
+  function automatic void check_status_bits(logic [31:0] data, longint request_edge);
+    int drained;
+    int idle;
+    drained = drained_expected[request_edge % PREDICTION_EDGES];
+    idle = idle_expected[request_edge % PREDICTION_EDGES];
+    status_reads++;
+    drained_read[data[4] === 1'b1]++;
+    idle_read[data[5] === 1'b1]++;
+    if (drained == STATE_EITHER || idle == STATE_EITHER) begin
+      status_undecided++;
+    end
+    if (drained != STATE_EITHER && data[4] !== (drained == STATE_SET)) begin
+      bench_fail($sformatf("STATUS.drained read %b for edge %0d, expected %s (now %s)", data[4], request_edge,
+                           state_name(drained), model.describe()));
+    end
+    if (idle != STATE_EITHER && data[5] !== (idle == STATE_SET)) begin
+      bench_fail($sformatf("STATUS.idle read %b for edge %0d, expected %s (now %s)", data[5], request_edge,
+                           state_name(idle), model.describe()));
+    end
+  endfunction
+
+  // A clear of overflow is honoured exactly when drained stood at 1 after the edge that first sampled it
+  function automatic void clear_written(longint request_edge);
+    if (bist_writes_ignored) begin
+      last_clear_drained = STATE_EITHER;
+      clears_ignored++;
+      return;
+    end
+    last_clear_drained = drained_expected[request_edge % PREDICTION_EDGES];
+    case (last_clear_drained)
+      STATE_SET: begin
+        model.clear_overflow();
+        clears_honoured++;
+      end
+      STATE_CLEAR: begin
+        expect_clear_refused = 1;
+        clears_refused++;
+      end
+      default: begin
+        bench_fail($sformatf("overflow clear first sampled at edge %0d, where the model cannot tell drained (now %s)",
+                             request_edge, model.describe()));
+      end
+    endcase
+  endfunction
+
   // Sample the ports three quarters of a period after the rising edge, for the next edge
   function automatic void sample_outputs();
     longint at_edge;
@@ -404,6 +494,8 @@ module tmu_tb;
     rst_seen1 = rst_seen0;
     rst_seen0 = rst_n;
     if (at_edge < judge_from) begin
+      drained_expected[at_edge % PREDICTION_EDGES] = STATE_EITHER;
+      idle_expected[at_edge % PREDICTION_EDGES] = STATE_EITHER;
       return;
     end
 
@@ -435,6 +527,7 @@ module tmu_tb;
       if (reset_acts) begin
         reset_expectations();
       end
+      predict_status(at_edge);
 
       // A request held through reset counts from the last edge of reset
       if (reg_state == 1 && reg_request_edge < at_edge - 1) begin
@@ -535,6 +628,12 @@ module tmu_tb;
         if (!reg_current.write && $isunknown(reg_rdata)) begin
           bench_fail($sformatf("read of address %h returned unknown bits", reg_current.addr));
         end
+        if (!reg_current.write && reg_current.addr == ADDR_STATUS) begin
+          check_status_bits(reg_rdata, reg_request_edge);
+        end
+        if (reg_current.write && reg_current.addr == ADDR_CONTROL && reg_current.wdata[0]) begin
+          clear_written(reg_request_edge);
+        end
         if (reg_current.background) begin
           check_background_read(reg_current.addr, reg_rdata, reg_request_edge);
         end else begin
@@ -562,6 +661,7 @@ module tmu_tb;
       result_held = 0;
       out_held = 0;
     end
+    predict_status(at_edge);
   endfunction
 
   function automatic void reset_expectations();
@@ -659,8 +759,15 @@ module tmu_tb;
       op.addr = addr;
       op.wdata = wdata;
       op.background = 1'b0;
+      op.not_before = 0;
       foreground_done = 0;
       reg_queue.push_back(op);
+    endfunction
+
+    // A request whose reg_req is first sampled at a given edge
+    function automatic void reg_issue_at(logic write, logic [7:0] addr, logic [31:0] wdata, longint at_edge);
+      reg_issue(write, addr, wdata);
+      reg_queue[reg_queue.size() - 1].not_before = at_edge;
     endfunction
 
     task automatic reg_wait(output logic [31:0] data);
@@ -680,6 +787,53 @@ module tmu_tb;
       reg_issue(1'b1, addr, wdata);
       reg_wait(ignored);
     endtask
+
+    // Read STATUS with its request first sampled at a given edge
+    task automatic status_at(longint at_edge, output logic [31:0] data);
+      while (reg_state == 2) begin
+        @(tick);
+      end
+      if (reg_state != 0 || reg_queue.size() != 0 || at_edge < edge_count + 2) begin
+        bench_fail($sformatf("STATUS read planned for edge %0d cannot be sampled there", at_edge));
+      end
+      reg_issue_at(1'b0, ADDR_STATUS, 32'h0, at_edge);
+      reg_wait(data);
+      if (foreground_request_edge != at_edge) begin
+        bench_fail($sformatf("STATUS read planned for edge %0d was first sampled at edge %0d", at_edge,
+                             foreground_request_edge));
+      end
+    endtask
+
+    task automatic read_status(output logic [31:0] data);
+      reg_read(ADDR_STATUS, data);
+    endtask
+
+    // Require drained and idle as a directed case sets them up
+    function automatic void expect_status(logic [31:0] data, bit drained, bit idle, string where);
+      if (data[4] !== drained || data[5] !== idle) begin
+        bench_fail($sformatf("%s: STATUS read %h, drained %b and idle %b expected", where, data, drained, idle));
+      end
+    endfunction
+
+    // Hold the result of a header of length error on the port, and let result_ready take it at edge `take`,
+    // which the caller plans at least eight edges ahead
+    task automatic hold_result(int context_id, output longint take);
+      result_ready_rate = 0;
+      send_header(make_header(make_key(context_id, 0, 0), 1'b1, 0));
+      while (result_valid !== 1'b1) begin
+        @(tick);
+      end
+      wait_cycles(2);
+      take = edge_count + 8;
+      result_ready_from = take;
+    endtask
+
+    function automatic void release_result(longint take);
+      require(model.results.size() == 0 && model.taken_log.size() != 0 &&
+              model.taken_log[model.taken_log.size() - 1].at_edge == take, "held result taken at the planned edge");
+      result_ready_from = -1;
+      result_ready_rate = 100;
+    endfunction
 
     task automatic check_register(logic [7:0] addr, logic [31:0] expected, string name);
       logic [31:0] data;
@@ -704,7 +858,7 @@ module tmu_tb;
       end
 
       reg_read(ADDR_STATUS, data);
-      if (data[31:4] !== 28'h0 || data[0] !== model.overflow || data[2] !== expect_clear_refused ||
+      if (data[31:6] !== 26'h0 || data[0] !== model.overflow || data[2] !== expect_clear_refused ||
           data[3] !== model.parity_seen) begin
         bench_fail($sformatf("STATUS read %h, expected overflow %b, clear_refused %b, parity_error %b", data,
                              model.overflow, expect_clear_refused, model.parity_seen));
@@ -727,11 +881,18 @@ module tmu_tb;
       check_register(ADDR_BIST_STATUS, expected, "BIST_STATUS");
     endtask
 
+    // Poll drained as software does, then clear with the inputs quiet in between
     task automatic clear_overflow_when_quiet();
+      logic [31:0] data;
       wait_quiet();
+      read_status(data);
+      require(data[4] === 1'b1, "drained read 1 before the clear");
       reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
-      model.clear_overflow();
+      require(last_clear_drained == STATE_SET, "clear honoured after drained read 1");
       check_idle_registers();
+      if (model.overflow || expect_clear_refused) begin
+        bench_fail("overflow clear written after drained read 1 was not honoured");
+      end
     endtask
 
     task automatic clear_status_when_quiet();
@@ -878,6 +1039,7 @@ module tmu_tb;
       expect_bist_done = 0;
       expect_bist_fail = 14'h0;
       learn_entries();
+      check_register(ADDR_STATUS, 32'h30, "STATUS after reset");
       check_register(ADDR_CONTROL, 32'h0, "CONTROL");
       check_register(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL");
       check_idle_registers();
@@ -894,6 +1056,10 @@ module tmu_tb;
                model.wildcard_claims, model.mask_claims, model.pair_blocked);
       $display("%s: returns from a full list %0d, from the eager slot limit %0d, parity errors %0d", test_name,
                model.full_list_returns, model.eager_limit_returns, model.parity_results);
+      $display("%s: STATUS reads %0d, drained 1/0 %0d/%0d, idle 1/0 %0d/%0d, %0d undecided", test_name, status_reads,
+               drained_read[1], drained_read[0], idle_read[1], idle_read[0], status_undecided);
+      $display("%s: overflow clears honoured %0d, refused %0d, ignored during BIST %0d", test_name, clears_honoured,
+               clears_refused, clears_ignored);
       end_run();
     endtask
 
@@ -973,6 +1139,12 @@ module tmu_tb;
     endfunction
 
     // Sustained workload
+
+    // The requirement's 217 Gb/s is a beat in 99.7% of the cycles at 850 MHz; the bench asks for the same
+    // share of cycles at the period it runs at, so the 1 GHz grade must show at least 255 Gb/s
+    function automatic real required_gbps();
+      return REQUIRED_GBPS * REQUIRED_PERIOD_NS / period_ns;
+    endfunction
 
     task automatic run_workload();
       int messages;
@@ -1062,8 +1234,8 @@ module tmu_tb;
         @(tick);
       end
       cycles = window_length;
-      payload_in_gbps = window_beats_in * 256.0 * 0.85 / cycles;
-      payload_out_gbps = window_beats_out * 256.0 * 0.85 / cycles;
+      payload_in_gbps = window_beats_in * 256.0 / (cycles * period_ns);
+      payload_out_gbps = window_beats_out * 256.0 / (cycles * period_ns);
       searches_per_cycle = (window_headers + window_posts) / cycles;
       $display("workload window: %0d headers, %0d posts, %0d beats in, %0d beats out, %0d results over %0d cycles",
                window_headers, window_posts, window_beats_in, window_beats_out, window_results, window_length);
@@ -1074,8 +1246,8 @@ module tmu_tb;
         bench_fail($sformatf("the unit did not take a header and a post in every cycle of the window (%0d, %0d of %0d)",
                              window_headers, window_posts, window_length));
       end
-      if (payload_in_gbps < 217.0 || payload_out_gbps < 217.0) begin
-        bench_fail("a payload bus carried less than 217 Gb/s over the window");
+      if (payload_in_gbps < required_gbps() || payload_out_gbps < required_gbps()) begin
+        bench_fail($sformatf("a payload bus carried less than %0.2f Gb/s over the window", required_gbps()));
       end
 
       phase("draining");
@@ -1205,10 +1377,13 @@ module tmu_tb;
       foreach (bank_seen[i]) begin
         first_banks += bank_seen[i];
       end
-      payload_out_gbps = beats_total * 256.0 * 0.85 / cycles_total;
+      payload_out_gbps = beats_total * 256.0 / (cycles_total * period_ns);
       $display("chase: %0d beats out over %0d cycles, %0d of %0d payloads of 16 beats chased, streams from %0d first banks",
                beats_total, cycles_total, chased, long_payloads, first_banks);
       $display("FIGURE payload_out_chase_gbps %0.2f", payload_out_gbps);
+      if (payload_out_gbps < required_gbps()) begin
+        bench_fail($sformatf("payload-out carried less than %0.2f Gb/s while chasing the write stream", required_gbps()));
+      end
       require(first_banks == 8, "streams starting in every bank");
 
       phase("a read reaching its own beat in the second holding place, with B in each slot");
@@ -1314,7 +1489,184 @@ module tmu_tb;
         bench_fail($sformatf("latency from acceptance to result outside 1 to 6 cycles: header %0d, post %0d",
                              header_worst, post_worst));
       end
+
+      status_cases();
       finish_run();
+    endtask
+
+    // STATUS.drained and STATUS.idle along the way of single commands
+
+    // Read STATUS `offset` edges after the edge that accepts one command. Kinds: 0 a post that is inserted,
+    // 1 a header that is inserted, 2 a header that claims a posted receive, 3 a header and a post of one
+    // edge that pair.
+    task automatic stage_read(int kind, int offset, int context_id);
+      string names[4];
+      logic [47:0] key;
+      logic [31:0] data;
+      longint at;
+      bit drained;
+      bit idle;
+
+      names = '{"inserted post", "inserted header", "claiming header", "pair"};
+      key = make_key(context_id, kind, offset + 1);
+      if (kind == 2) begin
+        send_post(make_post(key, 16'hffff, 1'b0));
+      end
+      wait_quiet();
+      at = soon(4);
+      if (kind == 0 || kind == 3) begin
+        send_post(make_post(key, 16'hffff, 1'b0), at);
+      end
+      if (kind != 0) begin
+        send_header(make_header(key, 1'b0, 0), at);
+      end
+      status_at(at + offset, data);
+      wait_quiet();
+      require((kind == 0 || header_accept_edge == at) && ((kind != 0 && kind != 3) || post_accept_edge == at),
+              $sformatf("%s accepted at the planned edge", names[kind]));
+
+      // Idle also needs both lists empty: a claimed receive is held until the claim, an inserted entry after it
+      drained = offset < 0 || offset >= (kind >= 2 ? RESULT_EDGES : PIPELINE_EDGES);
+      idle = drained && (kind == 3 || (kind == 2 ? offset >= 0 : offset < 0));
+      expect_status(data, drained, idle, $sformatf("%s, read %0d edges after its acceptance", names[kind], offset));
+      drain_lists();
+    endtask
+
+    // Read STATUS around the last payload-in beat of a payload that is dropped (kind 0, a header over 512
+    // bytes) or that runs two beats past its header's length (kind 1, a claimed header of 64 bytes, whose
+    // stream has left before the extra beats arrive). The last beat is in the payload-in port register
+    // after the edge that takes it, so idle rises one edge later.
+    task automatic payload_end_read(int kind, int offset);
+      logic [47:0] key;
+      logic [31:0] data;
+      longint at;
+      longint last;
+      beat_item_t beat_item;
+      string what;
+
+      key = make_key(1040 + kind, 1, offset + 1);
+      if (kind == 1) begin
+        send_post(make_post(key, 16'hffff, 1'b0));
+      end
+      wait_quiet();
+      at = soon(4);
+      push_header(make_header(key, 1'b1, kind == 0 ? 600 : 64), at);
+      last = at + 30;
+      for (int b = 0; b < 4; b++) begin
+        beat_item.data = random256();
+        beat_item.last = b == 3;
+        beat_item.not_before = b < 2 ? at + 8 + b : last - 3 + b;
+        beat_queue.push_back(beat_item);
+      end
+      status_at(last + offset, data);
+      wait_quiet();
+      require(beat_accept_edge == last, "last payload beat taken at the planned edge");
+      what = "payload longer than its header";
+      if (kind == 0) begin
+        what = "dropped payload";
+      end
+      expect_status(data, 1'b1, offset >= 1, $sformatf("%s, read %0d edges after its last beat", what, offset));
+    endtask
+
+    task automatic status_cases();
+      logic [47:0] key;
+      logic [31:0] data;
+      longint at;
+      longint accepted;
+      beat_item_t beat_item;
+
+      phase("STATUS read at every edge of a single command's way: port register, stages 2 to 4, result");
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = -1; offset <= RESULT_EDGES + 1; offset++) begin
+          stage_read(kind, offset, 1000 + kind);
+        end
+      end
+
+      phase("STATUS with results in the queue and on the port, result_ready low");
+      result_ready_rate = 0;
+      at = soon(4);
+      for (int i = 0; i < 3; i++) begin
+        send_header(make_header(make_key(1010, 0, i), 1'b1, 0), at + i);
+      end
+      status_at(at + RESULT_EDGES, data);
+      expect_status(data, 1'b0, 1'b0, "one result on the port and two in the queue");
+      status_at(edge_count + 20, data);
+      require(result_valid === 1'b1 && model.results.size() == 3, "three results held with result_ready low");
+      expect_status(data, 1'b0, 1'b0, "results held with result_ready low");
+      result_ready_rate = 100;
+      wait_quiet();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b1, "every result taken");
+
+      phase("STATUS with an eager payload expected, coming in and held on payload-out");
+      key = make_key(1020, 1, 1);
+      send_post(make_post(key, 16'hffff, 1'b0));
+      wait_quiet();
+      payload_out_ready_rate = 0;
+      at = soon(4);
+      push_header(make_header(key, 1'b1, 96), at);
+      for (int b = 0; b < 3; b++) begin
+        beat_item.data = random256();
+        beat_item.last = b == 2;
+        beat_item.not_before = at + 14 + 6 * b;
+        beat_queue.push_back(beat_item);
+      end
+      status_at(at + RESULT_EDGES + 2, data);
+      require(model.results.size() == 0 && model.owners.size() == 1, "result taken, payload not yet in");
+      expect_status(data, 1'b1, 1'b0, "eager header's result taken, its payload expected");
+      status_at(at + 16, data);
+      require(model.receiving != null && model.receiving.received == 1, "first beat of three in");
+      expect_status(data, 1'b1, 1'b0, "payload coming in");
+      wait_stimulus_sent();
+      while (model.receiving != null) begin
+        @(tick);
+      end
+      wait_cycles(8);
+      read_status(data);
+      require(model.streams.size() == 1, "stream held on payload-out");
+      expect_status(data, 1'b1, 1'b0, "payload in, its stream held by payload_out_ready");
+      payload_out_ready_rate = 100;
+      wait_quiet();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b1, "stream sent");
+
+      // 30 eager messages and two held streams own every slot, so an eager header that misses waits in its
+      // port register with no result due, and the commands after it wait behind it
+      phase("STATUS around the last beat of a dropped payload and of a payload longer than its header");
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = -1; offset <= 2; offset++) begin
+          payload_end_read(kind, offset);
+        end
+      end
+      clear_status_when_quiet();
+
+      phase("STATUS with commands waiting for a slot in the port registers and skid buffers");
+      fill_unexpected(30, 1030, 1'b1);
+      payload_out_ready_rate = 0;
+      for (int i = 0; i < 2; i++) begin
+        key = make_key(1031, 0, i);
+        send_post(make_post(key, 16'hffff, 1'b0));
+        send_header(make_header(key, 1'b1, 512));
+      end
+      wait_quiet_results();
+      accepted = header_accepts + post_accepts;
+      at = soon(4);
+      send_header(make_header(make_key(1032, 0, 0), 1'b1, 64), at);
+      send_header(make_header(make_key(1032, 0, 1), 1'b0, 0), at + 1);
+      send_header(make_header(make_key(1032, 0, 2), 1'b0, 0), at + 2);
+      send_post(make_post(make_key(1033, 0, 0), 16'hffff, 1'b0), at + 2);
+      wait_cycles(20);
+      require(header_accepts + post_accepts == accepted + 3 && header_ready === 1'b0 && model.results.size() == 0,
+              "two headers and a post accepted, the third header on the pins and no result due");
+      read_status(data);
+      expect_status(data, 1'b0, 1'b0, "commands waiting for a slot in the port registers and skid buffers");
+      payload_out_ready_rate = 100;
+      wait_quiet();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "waiting commands inserted");
+      drain_lists();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b1, "lists drained");
     endtask
 
     // Where requests meet, oldest-hit order, wildcards and masks
@@ -1677,6 +2029,7 @@ module tmu_tb;
     // Full lists and the overflow state
 
     task automatic run_overflow();
+      logic [31:0] data;
       logic [127:0] returned_headers[$];
       logic [199:0] returned_posts[$];
       logic [127:0] header;
@@ -1696,6 +2049,8 @@ module tmu_tb;
       wait_quiet();
       require(model.overflow, "overflow set by a header into a full list");
       check_idle_registers();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "overflow set, unexpected list full, nothing in flight");
       post = make_post(make_key(41, 5, 5), 16'hffff, 1'b0);
       returned_posts.push_back(post);
       send_post(post);
@@ -1731,8 +2086,15 @@ module tmu_tb;
         @(tick);
       end
       wait_cycles(4);
+      read_status(data);
+      expect_status(data, 1'b0, 1'b0, "a returned header's result held on the port");
       reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
-      expect_clear_refused = 1;
+      require(last_clear_drained == STATE_CLEAR, "clear refused after drained read 0");
+      read_status(data);
+      if (data[2:0] !== 3'b101) begin
+        bench_fail($sformatf("STATUS read %h after a clear written when drained read 0, expected overflow and clear_refused",
+                             data));
+      end
       result_ready_rate = 100;
       wait_quiet();
       check_idle_registers();
@@ -1750,6 +2112,7 @@ module tmu_tb;
         @(tick);
       end
       reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
+      require(last_clear_drained == STATE_CLEAR, "clear refused with commands behind the readies");
       result_ready_rate = 100;
       wait_quiet();
       check_idle_registers();
@@ -1757,6 +2120,10 @@ module tmu_tb;
       phase("leaving overflow: drain, clear, send the returned commands again");
       drain_lists();
       clear_status_when_quiet();
+      read_status(data);
+      if (data !== 32'h31) begin
+        bench_fail($sformatf("STATUS read %h with overflow set and the unit idle, expected 31", data));
+      end
       clear_overflow_when_quiet();
       kinds_before = model.kind_count;
       foreach (returned_headers[i]) begin
@@ -1824,8 +2191,52 @@ module tmu_tb;
         clear_overflow_when_quiet();
       end
 
+      phase("overflow clear and STATUS read first sampled around the edge that takes the last result");
+      clear_status_when_quiet();
+      model.log_taken = 1;
+      for (int offset = -2; offset <= 1; offset++) begin
+        clear_against_result(offset, 1'b0);
+        clear_against_result(offset, 1'b1);
+      end
+      model.log_taken = 0;
+
       protocol_cases();
       finish_run();
+    endtask
+
+    // A clear or a STATUS read first sampled `offset` edges after the edge that takes the only result. Both
+    // take drained as it stands after their first edge, so from offset 0 on the read shows 1 and the clear is
+    // honoured, and before it the read shows 0 and the clear is refused.
+    task automatic clear_against_result(int offset, bit write);
+      logic [31:0] data;
+      longint take;
+      string what;
+
+      wait_quiet();
+      model.taken_log.delete();
+      hold_result(240 + 2 * offset + write, take);
+      if (write) begin
+        reg_issue_at(1'b1, ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW, take + offset);
+      end else begin
+        reg_issue_at(1'b0, ADDR_STATUS, 32'h0, take + offset);
+      end
+      reg_wait(data);
+      wait_quiet();
+      release_result(take);
+      require(foreground_request_edge == take + offset, "request first sampled at the planned edge");
+      if (write) begin
+        what = "refused";
+        if (offset >= 0) begin
+          what = "honoured";
+        end
+        require(last_clear_drained == (offset >= 0 ? STATE_SET : STATE_CLEAR),
+                $sformatf("clear first sampled %0d edges after the result is taken %s", offset, what));
+        check_idle_registers();
+        clear_status_when_quiet();
+      end else begin
+        expect_status(data, offset >= 0, offset >= 0,
+                      $sformatf("read first sampled %0d edges after the last result is taken", offset));
+      end
     endtask
 
     // Counterexamples of the protocol models and the overflow rules that they settled
@@ -1912,8 +2323,10 @@ module tmu_tb;
       wait_cycles(20);
       require(model.results.size() == 2 && result_valid !== 1'b1, "H2 and P3 wait for a slot with no result out");
       taken = model.results_taken;
+      read_status(data);
+      expect_status(data, 1'b0, 1'b0, "a pair waiting for a slot in its skid buffers");
       reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
-      expect_clear_refused = 1;
+      require(last_clear_drained == STATE_CLEAR, "clear refused while the pair waits");
       reg_read(ADDR_STATUS, data);
       if (data[2:0] !== 3'b101) begin
         bench_fail($sformatf("STATUS read %h after the refused clear, expected overflow and clear_refused", data));
@@ -1931,8 +2344,10 @@ module tmu_tb;
       wait_quiet_results();
       require(model.streams.size() == 1 && model.owners.size() == 0 && model.receiving == null,
               "a returned eager header whose stream is held");
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "only a returned header's payload stream held");
       reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW);
-      model.clear_overflow();
+      require(last_clear_drained == STATE_SET && !model.overflow, "clear honoured beside a held stream");
       send_post(make_post(make_key(1, 1, 9), 16'hffff, 1'b0));
       wait_quiet_results();
       check_idle_registers();
@@ -2655,9 +3070,13 @@ module tmu_tb;
     endfunction
 
     // Write BIST_CONTROL.start and follow it to a refusal or to the end of the test
-    task automatic bist_start(output bit ran, output longint cycles, input bit write_during, input bit header_during);
+    task automatic bist_start(output bit ran, output longint cycles, input bit write_during, input bit header_during,
+                              input longint start_at = 0);
       logic [31:0] status;
+      logic [31:0] data;
       logic [31:0] expected;
+      int start_idle;
+      bit quiet;
       longint write_request;
       longint write_ack;
       longint last_running_request;
@@ -2673,10 +3092,11 @@ module tmu_tb;
       last_running_request = -1;
       refused_before = expect_bist_refused;
       idle_at_request = model.idle() && edge_count - last_transfer_edge > 16;
-      reg_issue(1'b1, ADDR_BIST_CONTROL, 32'h1);
+      reg_issue_at(1'b1, ADDR_BIST_CONTROL, 32'h1, start_at);
       reg_wait(status);
       write_request = foreground_request_edge;
       write_ack = foreground_ack_edge;
+      start_idle = idle_expected[(write_request + START_IDLE_EDGE) % PREDICTION_EDGES];
 
       while (!done) begin
         reg_read(ADDR_BIST_STATUS, status);
@@ -2689,8 +3109,11 @@ module tmu_tb;
             if (status[16] !== 1'b0) begin
               bench_fail("BIST_STATUS.done still set while a new test runs");
             end
+            bist_writes_ignored = 1;
+            read_status(data);
+            expect_status(data, 1'b1, 1'b1, "while BIST runs");
             if (write_during) begin
-              reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_STATUS);
+              reg_write_word(ADDR_CONTROL, CONTROL_CLEAR_STATUS | CONTROL_CLEAR_OVERFLOW);
             end
             if (header_during) begin
               send_header(make_header(make_key(500, 1, 1), 1'b1, 40));
@@ -2704,6 +3127,7 @@ module tmu_tb;
           end
           cycles = foreground_ack_edge - write_ack;
           done = 1;
+          bist_writes_ignored = 0;
           expect_bist_done = 1;
           expect_bist_fail = expected_fail_bits();
         end else if (status[18] === 1'b1 && !ran && !refused_before) begin
@@ -2729,15 +3153,47 @@ module tmu_tb;
       if (status !== expected) begin
         bench_fail($sformatf("BIST_STATUS read %h after the start, expected %h", status, expected));
       end
+      if (start_idle == STATE_SET && !ran) begin
+        bench_fail($sformatf("BIST start refused although STATUS.idle stood at 1 after edge %0d",
+                             write_request + START_IDLE_EDGE));
+      end
+      if (start_idle == STATE_CLEAR && ran) begin
+        bench_fail($sformatf("BIST ran although STATUS.idle stood at 0 after edge %0d", write_request + START_IDLE_EDGE));
+      end
       if (ran) begin
+        quiet = stimulus_empty();
+        read_status(data);
+        if (quiet) begin
+          expect_status(data, 1'b1, 1'b1, "after BIST");
+        end
         phase($sformatf("BIST ran, done %0d cycles after the start write was acknowledged, fail bits %h", cycles,
                         status[13:0]));
       end else begin
-        phase("BIST start refused");
+        phase($sformatf("BIST start refused, idle %s after edge %0d", state_name(start_idle),
+                        write_request + START_IDLE_EDGE));
       end
     endtask
 
+    // A start first sampled at edge E takes idle as it stands after edge E+3, so it runs when the only result
+    // is taken at E+3 or earlier and is refused when it is taken later
+    task automatic start_against_result(int lead);
+      bit ran;
+      longint cycles;
+      longint take;
+
+      wait_quiet();
+      clear_status_when_quiet();
+      model.taken_log.delete();
+      hold_result(250 + lead, take);
+      bist_start(ran, cycles, 1'b0, 1'b0, take - lead);
+      wait_quiet();
+      release_result(take);
+      require(ran == (lead <= START_IDLE_EDGE),
+              $sformatf("start first sampled %0d edges before the last result is taken runs only within 3", lead));
+    endtask
+
     task automatic run_bist();
+      logic [31:0] data;
       bit ran;
       longint cycles;
       longint bist_cycles;
@@ -2753,6 +3209,7 @@ module tmu_tb;
       wait_cycles(30);
       bist_start(ran, cycles, 1'b0, 1'b0);
       require(!ran, "mid-traffic start refused");
+      read_status(data);
       wait_quiet();
       drain_lists();
       check_idle_registers();
@@ -2767,6 +3224,8 @@ module tmu_tb;
         @(tick);
       end
       wait_cycles(20);
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "payload-out stream held");
       bist_start(ran, cycles, 1'b0, 1'b0);
       require(!ran, "start refused while payload-out beats wait");
       payload_out_ready_rate = 100;
@@ -2811,6 +3270,36 @@ module tmu_tb;
       send_post(make_post(make_key(500, 1, 1), 16'hffff, 1'b0));
       wait_quiet();
       require(model.unexpected.size() == 0, "header held on the pins during BIST taken afterwards");
+
+      phase("BIST start after STATUS.idle read 0, then after it read 1 with overflow set");
+      fill_posted(entries, 116);
+      send_post(make_post(make_key(117, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      require(model.overflow, "overflow set by a post into a full list");
+      clear_status_when_quiet();
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "receives held, nothing in flight");
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran, "start refused after idle read 0");
+      read_status(data);
+      expect_status(data, 1'b1, 1'b0, "after a refused start");
+      drain_lists();
+      clear_status_when_quiet();
+      read_status(data);
+      if (data !== 32'h31) begin
+        bench_fail($sformatf("STATUS read %h with overflow set and the unit idle, expected 31", data));
+      end
+      bist_start(ran, cycles, 1'b1, 1'b0);
+      require(ran, "start runs after idle read 1");
+      require(clears_ignored > 0, "overflow clear written during the test");
+      check_idle_registers();
+
+      phase("BIST start first sampled two to five edges before the edge that takes the last result");
+      model.log_taken = 1;
+      for (int lead = 2; lead <= 5; lead++) begin
+        start_against_result(lead);
+      end
+      model.log_taken = 0;
 
       phase("second BIST after traffic");
       send_matched(40, 5500, 50, 16);
@@ -3052,6 +3541,9 @@ module tmu_tb;
       reg_issue(1'b1, ADDR_BIST_CONTROL, 32'h1);
       reg_wait(status);
       start = foreground_ack_edge;
+      if (idle_expected[(foreground_request_edge + START_IDLE_EDGE) % PREDICTION_EDGES] != STATE_SET) begin
+        bench_fail("BIST start of a fault case written while STATUS.idle stood at 0");
+      end
       wait_cycles(offset + 1);
 
       do begin
@@ -3286,8 +3778,8 @@ module tmu_tb;
     task automatic after_reset(logic [47:0] header_key, logic [47:0] post_key, longint released);
       logic [31:0] data;
       reg_wait(data);
-      if (data !== 32'h0) begin
-        bench_fail($sformatf("STATUS read %h in the first access after reset, expected 0", data));
+      if (data !== 32'h30) begin
+        bench_fail($sformatf("STATUS read %h in the first access after reset, expected drained and idle alone", data));
       end
       if (foreground_request_edge > released) begin
         bench_fail($sformatf("first register request sampled at edge %0d, the edge that ends reset is %0d",
@@ -3541,6 +4033,20 @@ module tmu_tb;
     header_stall_seen = 0;
     post_stall_seen = 0;
     payload_in_stalls = 0;
+    result_ready_from = -1;
+    for (int i = 0; i < PREDICTION_EDGES; i++) begin
+      drained_expected[i] = STATE_EITHER;
+      idle_expected[i] = STATE_EITHER;
+    end
+    status_reads = 0;
+    status_undecided = 0;
+    drained_read = '{0, 0};
+    idle_read = '{0, 0};
+    last_clear_drained = STATE_EITHER;
+    clears_honoured = 0;
+    clears_refused = 0;
+    clears_ignored = 0;
+    bist_writes_ignored = 0;
     steps = new();
     steps.all_rates(100);
 
