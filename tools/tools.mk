@@ -141,3 +141,9 @@ equivalence-patch-self-test: release-1.1-layout | $(SYNTH_STAMP)
 	grep -F 'points that differ, with registers paired by name or behaviour (1): u_regs.rdata_q[5]$$_DFF_P_:data' \
 	    $(BUILD)/eqcheck_patch_wrong_net/layout/eqcheck.out
 	@echo "equivalence-patch-self-test: the damaged patch is caught"
+
+# The bench's checks of STATUS.drained, STATUS.idle and the version, each seen to fail on a copy of the RTL
+# with that read damaged; outside CI. The simulator builds the bench with Verilator's options.
+.PHONY: bench-faults
+bench-faults:
+	$(PYTHON) scripts/bench_faults.py --jobs 4 --verilator "$(POPPY) verilate"
