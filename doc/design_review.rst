@@ -296,3 +296,93 @@ reordering reads; no flop dropped, no fork, the last flop kept, no buffer left
 driving nothing; the 1 GHz constraints differ from the 850 MHz ones only in
 the period; the bench and the power activity of the 1 GHz configuration run
 at 1.000 ns.
+
+Review of release 1.2
+---------------------
+
+The register change, the interface text for ``STATUS.drained`` and
+``STATUS.idle``, the metal-only patch, its stage, the make targets and the
+documents were reviewed from the requirements, the interface document and
+the changes, by proving the patched register inputs against the RTL, by
+simulating the RTL against the interface text, and by reading the scripts and
+build folders. The patch logic was found correct: the new D functions of
+``u_regs.rdata_q[0]``, ``[1]``, ``[4]`` and ``[5]``, cut at the registers
+from the patched netlist, were proved equal to the RTL's gated read data, and
+every net that the patch file names means what its comments say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The bench still expected version 0x01 and ``STATUS[31:4]`` at 0, so it
+       failed on the new RTL, and no test drove ``drained`` or ``idle``.
+     - serious
+     - The bench and model check both bits on every read and the version
+       (run r20).
+     - bench, ``make bench-faults`` (11 damaged reads caught)
+   * - ER-2
+     - Documents named runs of the patched layout that had not been made.
+     - serious
+     - Figures are given only from recorded runs (r20 to r23).
+     - run records
+   * - ER-3
+     - The change was not kept as a patch on the frozen design's sources
+       with its own configuration, as the requirements ask of an ECO.
+     - serious
+     - The frozen design's sources stay as they are in its release commit,
+       from which ``make release-1.1-layout`` rebuilds its database.
+       ``eco/release-1.2.diff`` holds the change to release 1.1's RTL and
+       bench, and ``make eco-sources`` applies it to a copy of the release
+       commit's sources and compares; the configurations carry the
+       ``[frozen]`` table and the change's own goals (no cell added,
+       removed, resized or moved). The RTL in ``rtl/`` is release 1.2's,
+       because the flow from the RTL runs in CI on it.
+     - ``make eco-sources`` (fails on a damaged diff), sign-off goals
+   * - ER-4
+     - The interface said that a start lowers the readies after edge
+       *E* + 1; the registered readies fall after *E* + 2, and a header
+       presented at *E* + 2 was accepted and refused the start. ``idle`` read
+       as 0 was said to mean a refusal.
+     - minor
+     - The text gives *E* + 2, commands and beats at *E* + 1 or *E* + 2, and
+       what each bit read as 0 means; sticky bits are kept after a test.
+     - interface document, bench ``bist`` run (starts 2 to 5 edges before
+       the last result)
+   * - ER-5
+     - The patch stage let a spare in use keep a pin on its tie, let a
+       register's SI or SE be moved, took any ``eco_*`` name as new, and
+       took the last of two lines for one pin.
+     - minor
+     - The stage stops on each of these.
+     - ``make patch-self-test`` (7 damaged patches)
+   * - ER-6
+     - The equivalence self-test ends ``INCONCLUSIVE``, not ``NOT
+       EQUIVALENT``, and ``make release`` did not need the patch's proof.
+     - minor
+     - The self-test requires the one differing register in the tool's
+       diagnosis; ``make release`` runs ``equivalence-patch``.
+     - ``make equivalence-patch-self-test``
+   * - ER-7
+     - ``make patch`` reads the start's ``final.odb``, but only its DEF is
+       checked against the signed-off sha256; the stage hashes leave out
+       the tool versions and the recipes.
+     - note
+     - None; the frozen check compares the patched DEF with the checked
+       start DEF at every sign-off.
+     - sign-off frozen check
+
+Cases worked and found correct: ``drained`` and ``idle`` read 0x30 after
+reset, during a test and after it; the ID reads 0x544D2702; the clear takes
+``command_idle`` after the edge that first samples its request, the same edge
+as a read; the start takes ``unit_idle`` after *E* + 3; ``command_idle`` and
+``unit_idle`` are the same cones in releases 1.1 and 1.2; two drivers, an
+unknown instance, pin or net, a spare not free, moved or resized cells and
+router violations stop the patch stage; ``make signoff`` rebuilds release
+1.1, patches, writes the views, synthesizes the RTL and signs off both grades;
+CI still takes the RTL through placement, equivalence and the early sign-off.

@@ -35,11 +35,12 @@ The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, each
 1.6 um wide, a ``VDD`` and a ``VSS`` strap every 10.8 um on each layer (M8
 east to west, M9 south to north). Drop the chip grid's vias onto the M9
 straps, or onto the M8 straps where your M8 grid is aligned with them. At
-full load the block draws 121.3 mW at the typical corner, about 173 mA on
-each rail at 0.7 V, with the activity of the bench's workload run and the
-specification's macro figures (run r10). With the supply fed at the M9 straps
-the block's own static drop is 1.17% on ``VDD`` and 1.15% on ``VSS``, at the
-descriptor macros (run r10). The chip's drop adds to this, so the chip grid
+full load the block draws 121.1 mW at 850 MHz and 134.4 mW at 1 GHz at the
+typical corner, about 173 and 192 mA on each rail at 0.7 V, with the activity
+of the bench's workload run and the specification's macro figures (release
+1.2, run r22). With the supply fed at the M9 straps the block's own static
+drop is 1.17% on ``VDD`` and 1.14% on ``VSS`` at 850 MHz, and 1.32% and 1.28%
+at 1 GHz, at the descriptor macros (run r22). The chip's drop adds to this, so the chip grid
 must stay within what is left of the 3% budget.
 
 Clock and reset
@@ -49,7 +50,9 @@ Clock and reset
 operation, by speed grade, and 100 MHz in scan shift. The block was closed with 35 ps of setup and 8 ps of hold
 uncertainty and a 5% on-chip variation derate (10% on the memory macros).
 The insertion delay from ``clk`` to the registers and the skew between them
-were, on the release 1.1 layout (project clock check, commit ``938ddec``):
+were, on the release 1.1 layout (project clock check, commit ``938ddec``).
+Release 1.2 changes only metal and keeps the tree; its clock check in the
+place-and-route tool gave skews of 65.9, 52.2 and 44.2 ps (run r21).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Hunedoara-TMU is release 1.1 with one functional change made
+in metal only: ``STATUS.drained`` (bit 4) and ``STATUS.idle`` (bit 5) tell
+software whether a clear of overflow or a BIST start would be honoured, and
+``ID`` reads version 0x02 (interface document, Register port). Six spare cells
+of release 1.1's layout make the change (``flow/patch_1.2.txt``). Every cell,
+fill cell and tap keeps its master and place, the ports, pins, pin order and
+outline are release 1.1's and so release 1.0's, and the chip grid's M8, V8 and
+M9 are unchanged, which the sign-off command's frozen check holds against
+release 1.1's final layout at both grades. The two speed grades are those of
+release 1.1: 850 MHz and 1 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The RTL is frozen at commit ``9f00acc``. The layout is built by ``make
+patch``: ``make release-1.1-layout`` rebuilds release 1.1's layout from its
+release commit ``28510fe`` (its final DEF must equal the signed-off one,
+sha256 beginning ``cd471618ab21``), and the patch stage applies the patch to
+it. The views in ``release/1.2/`` were written from that layout at commit
+``b8f4577`` (``release/1.2/MANIFEST``). Run r20 gives the bench of the
+change, run r21 the patch, run r22 the sign-off of both grades, and run r23
+the release run from a clean checkout.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+The same views as release 1.1. The text views are in ``release/1.2/``; the
+GDS, the two netlists and the SPEF are gzip files in the build folder, listed
+with their sizes and sha256 in ``release/1.2/MANIFEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - sha256 (first 16 digits)
+   * - ``tmu.gds.gz``
+     - 14,841,340
+     - 84878c470280ddbd
+   * - ``tmu.v.gz`` (simulation netlist)
+     - 949,577
+     - 1ee844303cd3d361
+   * - ``tmu_lvs.v.gz`` (LVS netlist)
+     - 1,366,577
+     - d00d1a394e4a9142
+   * - ``tmu.lef``
+     - 183,950
+     - ad4ca17a8ea57b0d
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - 2,844,320, 2,784,288, 2,831,621
+     - 02ecc70187643cbd, 968a700a7b580f3d, 6f5d356cd5ec82b1
+   * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
+     - about 31.2 MB each
+     - see the manifest
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc`` (850 MHz and shift)
+     - 532,282, 532,283, 530,963
+     - 19368f1c787cc397, 5b64a61c0ad888d1, b016cc28ffbbb2f0
+   * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc`` (1 GHz)
+     - 532,285, 532,286
+     - 7434fe4382bf9ea6, b4ba4f818b7a2c14
+   * - ``tmu_pin_order.txt``
+     - 779
+     - 776e1e2e316a4d4a
+   * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
+     - 585,596, 29,503
+     - 077cd4860d8cc06a, af6066494fa7bf4b
+   * - ``tmu_timing_model_check.txt``
+     - 9,490
+     - 6325864b1ec79e31
+
+The LEF, the SDC files, the pin order and the scan chain order equal release
+1.1's byte for byte. The Liberty models have the same arcs as release 1.1's, with values at
+most 0.44 ps apart, on ``reg_rdata[0]``'s clock-to-output arc at SS
+(``scripts/compare_liberty.py`` on the two releases' folders). ``tmu_spares.txt`` lists the 534
+spares that are still free; it names the six in use, and run r21 gives their
+groups and places. The simulation netlist keeps the spares in use and leaves
+out the free ones.
+
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.1, on the patched layout:
+
+* GDS: DRC and LVS by the sign-off command at both grades (run r22).
+* Abstract, pin order, SDC: ``make check-views``, 10 of 10 checks passed.
+* Netlists: the LVS netlist equals the routed DEF cell by cell and pin by
+  pin, supplies included (167,204 cells, 590,871 instance pins and 1,124
+  ports). The simulation netlist is proved equal to the RTL by ``make
+  equivalence-views``, both steps equivalent.
+* Timing models: timed against the routed block, never more than 0.26 ps
+  optimistic and at most 14.75 ps pessimistic (hold of ``payload_out_ready``
+  at the slow corner), as in release 1.1.
+* ``make check-views-self-test``: 14 of 14 damaged copies caught.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 hold, except that the bench now gives its throughput at
+the period it runs at. Added:
+
+* The patch names nets of release 1.1's netlist, so it applies to that layout
+  alone. A new layout of the RTL (``make finish``) does not need it.
+* The proof of the project's own equivalence step does not end ``NOT
+  EQUIVALENT`` on a damaged patch: on a patch with one input on the wrong
+  net it ends ``INCONCLUSIVE`` and names the register that differs (run r21).
+  Either ends the step as a failure.
+* The GDS and SPEF checksums repeated between the two views runs of this
+  release, but are not known to repeat from a clean checkout (run r23).
+
 Release 1.1
 -----------
 

@@ -451,10 +451,12 @@ at 0; the bench followed the specification's payload-in port register, in
 which the beat stays for one edge, the RTL agreed, and the interface now says
 so.
 
-The gate-level check and the whole sign-off were not run for this change.
-The record of figures for the 1 GHz configuration still holds 217.6 Gb/s for
-the three throughput figures, which now read 256.0, so they must be recorded
-again before its next whole sign-off.
+The whole sign-off of release 1.2 (run r22) ran the same bench on the RTL,
+and in the gate-level check on the synthesized netlist and on the patched
+layout's netlist from three random starts and from all ones, at both grades:
+every run passed, with the figures above, and coverage and mutants as in run
+r20. The records of both grades were written again, so the 1 GHz throughput
+figures now read 256.0.
 
 Earlier runs r17 (850 MHz) and r18 (1 GHz), on the RTL frozen at commit
 ``646fae6`` and the layout of commit ``938ddec``, passed the bench, gate-level,

@@ -233,3 +233,36 @@ trial rows give the flow's own final timing.
      - 0
      - 9,801
      - `r19 <r19-clean-release.rst>`_
+   * - r20
+     - bench of release 1.2's register change (function checks)
+     - 39
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r20 <r20-bench-drained-idle.rst>`_
+   * - r21
+     - metal-only patch of release 1.1's routed layout
+     - 39
+     - \-
+     - +223.9 (850 MHz), +47.9
+     - 0
+     - +12.2
+     - \-
+     - 0
+     - 9,801
+     - `r21 <r21-metal-patch.rst>`_
+   * - r22
+     - sign-off of release 1.2, both grades
+     - 39
+     - 48,128
+     - +224.6 (850 MHz), +48.6
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - 9,801
+     - `r22 <r22-signoff-1.2.rst>`_

@@ -1,9 +1,9 @@
 name,figure,value
 tmu,bench_bist_cycles,644
 tmu,bench_header_latency_cycles,6
-tmu,bench_payload_in_gbps,217.6
-tmu,bench_payload_out_chase_gbps,217.6
-tmu,bench_payload_out_gbps,217.6
+tmu,bench_payload_in_gbps,217.69
+tmu,bench_payload_out_chase_gbps,217.69
+tmu,bench_payload_out_gbps,217.69
 tmu,bench_post_latency_cycles,6
 tmu,bench_searches_per_cycle,2
 tmu,cell_area_um2,9800.65
@@ -14,16 +14,16 @@ tmu,excepted_endpoints,64
 tmu,exceptions,7
 tmu,hold_slack_ns,0.012087
 tmu,period_ns,1.176
-tmu,power_mw,121.144
-tmu,setup_slack_ns,0.224635
-tmu,synth_cells,48137
+tmu,power_mw,121.115
+tmu,setup_slack_ns,0.224637
+tmu,synth_cells,48128
 tmu,timed_endpoints,92189
-tmu,wire_length_um,750201
+tmu,wire_length_um,750378
 tmu_1ghz,bench_bist_cycles,644
 tmu_1ghz,bench_header_latency_cycles,6
-tmu_1ghz,bench_payload_in_gbps,217.6
-tmu_1ghz,bench_payload_out_chase_gbps,217.6
-tmu_1ghz,bench_payload_out_gbps,217.6
+tmu_1ghz,bench_payload_in_gbps,256
+tmu_1ghz,bench_payload_out_chase_gbps,256
+tmu_1ghz,bench_payload_out_gbps,256
 tmu_1ghz,bench_post_latency_cycles,6
 tmu_1ghz,bench_searches_per_cycle,2
 tmu_1ghz,cell_area_um2,9800.65
@@ -34,8 +34,8 @@ tmu_1ghz,excepted_endpoints,64
 tmu_1ghz,exceptions,7
 tmu_1ghz,hold_slack_ns,0.012087
 tmu_1ghz,period_ns,1
-tmu_1ghz,power_mw,134.401
-tmu_1ghz,setup_slack_ns,0.048635
-tmu_1ghz,synth_cells,48137
+tmu_1ghz,power_mw,134.367
+tmu_1ghz,setup_slack_ns,0.048637
+tmu_1ghz,synth_cells,48128
 tmu_1ghz,timed_endpoints,92189
-tmu_1ghz,wire_length_um,750201
+tmu_1ghz,wire_length_um,750378

@@ -13,81 +13,89 @@ picoseconds.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of release 1.1: the payload macros in two
+The picture shows the routed block of release 1.2: the payload macros in two
 rows in the north-east with a routing corridor between them, the two
 descriptor columns west of them, the match engine in the west, and the
-message-engine buses along the south edge.
+message-engine buses along the south edge. It is release 1.1's layout, since
+release 1.2 changes only metal.
 
-**Both grades are signed off.** Runs r17 (850 MHz) and r18 (1 GHz), whole sign-off runs
-with `--record` at commit `28510fe` on the layout that the committed flow
-builds from commit `938ddec` on, each gave SIGNOFF PASS with 30 checks
-passed, including the frozen check against release 1.0's final layout, and
-every target check of the project passed on that layout. Run r19, `make
-signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `e26b98b`,
-rebuilt the same layout byte for byte and gave SIGNOFF PASS with the release
-bars at both grades (31 passed each, nothing open, the record check against
-r17 and r18 included). Release 1.1 is in `release/1.1/`;
-release 1.0 stays in `release/1.0/` as delivered.
+**Release 1.2 is signed off at both grades.** It is release 1.1 with one
+change made in metal only: `STATUS.drained` and `STATUS.idle` tell software
+whether a clear of overflow or a BIST start would be honoured, and `ID` reads
+version 0x02. Six spare cells of release 1.1's routed layout make it
+(`flow/patch_1.2.txt`, run r21); no cell was added, removed, resized or moved.
+Run r22, whole sign-off runs with `--record` at commit `31d6886` on the layout
+that `make patch` builds, gave SIGNOFF PASS at 850 MHz and at 1 GHz, with the
+frozen check against release 1.1's final layout, and every target check of
+the project passed on that layout. Run r23 is the release run from a clean
+checkout. Release 1.2 is in `release/1.2/`; releases 1.1 and 1.0 stay in
+`release/1.1/` and `release/1.0/` as delivered.
 
 ## Targets
 
 | Target | Specification | 850 MHz grade | 1 GHz grade | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 850 MHz, and 1 GHz for the faster grade, at SS, every mode | setup +224.6 ps, hold +12.1 ps | setup +48.6 ps, hold +12.1 ps | sign-off, r17 and r18 |
-| Cells | about 48,000 | 48,137 after synthesis at 39 entries | same layout | r17 |
-| Macros | 14 | 8 of 64x256, 6 of 64x64 | same | r17 |
-| Outline and pins | release 1.0's: 318.384 x 144.720 um, same ports, pins and order | equal (frozen check, 4 of 4) | equal (4 of 4) | sign-off, r17 and r18 |
-| Starting utilization | 52% | 51.96% at the floorplan | same layout | project checks, r17 |
-| SLVT share | at most 32% of cells | 0.47% (57,435 RVT, 1,615 LVT, 279 SLVT) | same layout | project checks, r17 |
-| Static IR drop | at most 3% a rail | 1.17% VDD, 1.14% VSS | 1.32% VDD, 1.28% VSS | sign-off, r17 and r18 |
-| Setup slack on macro paths | 40 ps, collars in | +268.5 ps | +92.5 ps | project checks, r17 |
-| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r17 and r18 |
-| Payload throughput | one beat each way a cycle | 217.6 Gb/s in, 217.6 out | 1.0 beat a cycle each way, 256 Gb/s | bench `workload`, r17 and r18 |
-| Payload out while chasing the write stream | one beat a cycle | 217.6 Gb/s | 1.0 beat a cycle, 256 Gb/s | bench `chase`, r17 and r18 |
-| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | bench `workload`, r17 and r18 |
-| BIST over all macros | at most 10,000 cycles, at speed | 644 | 644 | bench `bist`, r17 and r18 |
-| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project checks, r17 |
-| Hold | met at every corner | +12.1 ps at FF | +12.1 ps at FF | sign-off, r17 and r18 |
-| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r17; frozen check |
+| Clock | 850 MHz, and 1 GHz for the faster grade, at SS, every mode | setup +224.6 ps, hold +12.1 ps | setup +48.6 ps, hold +12.1 ps | sign-off, r22 |
+| Cells | about 48,000 | 48,128 after synthesis of the RTL at 39 entries; the layout keeps release 1.1's cells | same layout | r22 |
+| Macros | 14 | 8 of 64x256, 6 of 64x64 | same | r22 |
+| Metal-only change | no cell added, removed, resized or moved; base layers, M8, V8 and M9 unchanged | 0, 0, 0, 0; 19 nets rerouted (frozen check, 8 of 8) | same | sign-off, r22 |
+| Outline and pins | release 1.1's, which are release 1.0's: 318.384 x 144.720 um, same ports, pins and order | equal (frozen check) | equal | sign-off, r22 |
+| Starting utilization | 52% | 51.96% at the floorplan | same layout | project checks, r21 |
+| SLVT share | at most 32% of cells | 0.47% | same layout | project checks, r21 |
+| Static IR drop | at most 3% a rail | 1.17% VDD, 1.14% VSS | 1.32% VDD, 1.28% VSS | sign-off, r22 |
+| Setup slack on macro paths | 40 ps, collars in | +267.4 ps | +91.4 ps | project checks, r21 |
+| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r22 |
+| Payload throughput | one beat each way a cycle | 217.69 Gb/s in, 217.69 out | 256.0 in, 256.0 out | bench `workload`, r22 |
+| Payload out while chasing the write stream | one beat a cycle | 217.69 Gb/s | 256.0 Gb/s | bench `chase`, r22 |
+| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | bench `workload`, r22 |
+| BIST over all macros | at most 10,000 cycles, at speed | 644 | 644 | bench `bist`, r22 |
+| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project checks, r21 |
+| Hold | met at every corner | +12.1 ps at FF | +12.1 ps at FF | sign-off, r22 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r21; frozen check |
 
-The figures come from the layout that the committed flow builds from commit
-`938ddec` on (RTL of `646fae6`), in the sign-off runs r17 (850 MHz) and r18
-(1 GHz) at commit `28510fe` and in the project's checks on the same layout.
-The bench prints its throughput at 850 MHz whatever the period, so the 1 GHz
-throughput is the beats a cycle that it measures times 256 bits times 1 GHz.
+The figures come from the layout that `make patch` builds (release 1.1's
+layout of commit `28510fe` with the patch of `flow/patch_1.2.txt`, RTL of
+`9f00acc`), in the sign-off runs r22 at commit `31d6886` and in the
+project's checks on the same layout (run r21). The bench counts its
+throughput at the period it runs at, so the 1 GHz figures are 1 GHz figures.
+The project's layout checks now run in the place-and-route tool, whose
+macro-path and clock figures are up to 7.3 ps from the open timer's (release
+1.1 gave +92.5 and +268.5 ps there, from the open timer).
 
 Power at full load, at the typical corner with the activity of the bench's
-workload run, is 121.1 mW at 850 MHz and 134.4 mW at 1 GHz (runs r17 and
-r18), against 121.2 mW for release 1.0 (run r11). Leakage is 1.82 mW at both
-grades (1.5% and 1.4%), against 1.82 mW in release 1.0. The memory macros draw
-92.2 and 100.4 mW of it. The 850 MHz figure is within 0.1 mW of release 1.0,
-because the new layout has 2,565 fewer hold buffers but more LVT cells; the
-1 GHz figure is higher by the clock ratio on the cells' switching and the
-macros' Liberty power. The final layout has 2,596 hold buffers against 5,161
-in release 1.0 (879 on scan links, 1,300 behind input ports and 417 on
-functional paths, against 2,732, 2,125 and 304), by `make hold-buffers`.
+workload run, is 121.1 mW at 850 MHz and 134.4 mW at 1 GHz (run r22), the same as release
+1.1 (runs r17 and r18). Leakage is 1.82 mW at both grades, and the memory
+macros draw 92.2 and 100.4 mW of it. The layout
+has 2,596 hold buffers (879 on scan links, 1,300 behind input ports and 417 on
+functional paths), as release 1.1, by `make hold-buffers`.
 
 ## Status
 
-RTL freeze: commit `646fae6`, at 39 entries. The only change since release
-1.0's freeze (`3ab81d9`) is the payload-out output buffer, which takes
-`payload_out_ready` off the wide load enables for the 1 GHz grade (run r15).
-The south pin order in `constraints/pin_order.txt` is unchanged since the
-first freeze at `2f159fd`, and the outline, pins and pin order equal release
-1.0's, which both sign-off configurations check against release 1.0's final
-layout.
+RTL freeze: commit `9f00acc`, at 39 entries. The only change since release
+1.1's freeze (`646fae6`) is the register read of `STATUS.drained`,
+`STATUS.idle` and version 0x02. `eco/release-1.2.diff` holds the change to
+release 1.1's RTL and bench as a patch, and `make eco-sources` checks that it
+turns the release commit's sources into this tree's. The south pin order in
+`constraints/pin_order.txt` is unchanged since the first freeze at `2f159fd`.
 
-Closed: the 1 GHz grade on the same layout, both grades' sign-off, release
-1.1 (`doc/release.rst`) with register names free of synthesis endings and a
-check of the LVS netlist against the layout, and the review of the 1 GHz work
-(`doc/design_review.rst`).
+Which target builds which layout: `make patch` builds the release layout,
+release 1.1's layout rebuilt from its commit with the metal-only patch. `make
+place` and `make finish` lay out the current RTL afresh in `build/tmu/`; that
+flow runs through placement in CI and is not the release layout.
 
-Open: nothing is listed in `signoff/pending`. Known limits
-are in `doc/release.rst` and `doc/verification.rst`. Among them: the bench's
-throughput figures count at 850 MHz at either period, the 1 GHz power takes
-the memory macros' full-load figures given for 850 MHz, and 1,300 hold buffers
-remain behind the input ports, whose registers the tree clocks after the
-mean arrival (runs r14 and r16 give the causes and what to try next).
+Closed: release 1.2, with the bench checking both new bits on every read and
+its throughput at its own period, the metal-only patch and its proofs, the
+sign-off of both grades, the views, and the review of the change
+(`doc/design_review.rst`, ER-1 to ER-7). Release 1.1's record in
+`doc/release.rst` now matches its manifest.
+
+Open: nothing is listed in `signoff/pending`. Known limits are in
+`doc/release.rst` and `doc/verification.rst`. Among them: no mutant of the
+sign-off command's draws falls on the new read terms, so damaged copies of
+those reads stand in (`make bench-faults`); the project's equivalence step
+ends a damaged patch as inconclusive, not as not equivalent; the 1 GHz power
+takes the memory macros' full-load figures given for 850 MHz; and 1,300 hold
+buffers remain behind the input ports (runs r14 and r16).
 
 ## Use
 
@@ -96,16 +104,19 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz, the bench at 1 GHz, the grade files check, then the flow through placement, the floorplan check, equivalence and the early sign-off |
-| `make place` | synthesis, floorplan and placement into `build/tmu/` |
-| `make finish` | the rest of the layout: clock tree, routing, ECO, final netlist and GDS |
-| `make signoff` | the layout to GDS, its views, release 1.0's layout, the sign-off run of both grades and the project's target checks (`SIGNOFF_FLAGS=--release` for the release run) |
-| `make views` | the hand-off views in `build/tmu/views/` |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz, the bench at 1 GHz, the grade files check, then the flow from the RTL through placement, the floorplan check, equivalence and the early sign-off |
+| `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
+| `make finish` | the rest of a new layout of the current RTL: clock tree, routing, ECO, final netlist and GDS in `build/tmu/`; this is not the release layout |
+| `make release-1.1-layout` | release 1.1's layout, rebuilt from its commit in `build/release-1.1/` and checked against its signed-off DEF |
+| `make patch` | the release layout: release 1.1's layout with the metal-only patch `flow/patch_1.2.txt`, in `build/release-1.2/tmu/` |
+| `make signoff` | release 1.1's layout, the patch, its views, the synthesis of the current RTL, the sign-off run of both grades and the project's target checks (`SIGNOFF_FLAGS=--release` for the release run) |
+| `make equivalence-patch` | the patched netlist against the RTL (`equivalence-patch-self-test` shows the proof failing on a patch with one input on the wrong net) |
+| `make views` | the hand-off views of the release layout in `build/release-1.2/tmu/views/` |
 | `make check-views` | the views against each other, the DEF, the pin order and the RTL (`check-views-self-test` shows each check failing on a damaged copy) |
 | `make equivalence-views` | the simulation netlist of the views against the RTL |
-| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.1/` |
+| `make release` | the checked views packed into `build/release-1.2/tmu/release/`, and the text views and their manifest into `release/1.2/` |
 | `make release-1.0-layout` | release 1.0's layout, rebuilt from its commit in `build/release-1.0/` |
-| `make hold-buffers` | the final layout's hold buffers by the kind of path they serve |
+| `make hold-buffers` | the release layout's hold buffers by the kind of path they serve |
 | `make check-grades` | the 1 GHz limits, design file, configuration and constraints against the 850 MHz ones |
 | `make model` | the protocol models (outside CI; installs Rumur) |
 
