@@ -36,7 +36,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function model ci signoff hold-buffers check-grades check-views check-views-self-test release release-1.0-layout release-1.1-layout \
+    ci-flow function mutants-regs model ci signoff hold-buffers check-grades check-views check-views-self-test release release-1.0-layout release-1.1-layout \
     release-floorplan release-utilization utilization-of eco-sources eco-diff clean
 
 # Flow stages
@@ -96,6 +96,14 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j 8 --out build/ci/function_1ghz
 
+
+# Mutant draws held to the register file, the default draw and seeds 1 to 3, outside CI
+mutants-regs:
+	status=0; for seed in default 1 2 3; do \
+	    flags=; [ $$seed = default ] || flags="--seed $$seed"; \
+	    signoff run signoff/tmu_regs_mutants.toml --only mutants $$flags -j 4 --out build/mutants-regs/$$seed -v \
+	        || status=1; \
+	done; test $$status -eq 0
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,99 @@
+include = "signoff/tmu.limits.toml"
+design = "design.json"
+
+# Mutant draws held to the register file, for the function checks only
+# Every other module below the top is kept as written, so that each draw of 30 and 20 falls on the
+# register port, its read multiplexer and the sticky status. Run with --only mutants and a --seed of
+# its own; make mutants-regs runs seeds 0 to 3.
+
+[vars]
+build = "build/release-1.2/tmu"
+flow = "build/tmu"
+
+[files]
+synth = "$flow/synth/tmu.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mutants.keep]]
+module = "tmu_age_matrix"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_desc_store"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_eager_buffer"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_free_list"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_list_ctrl"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_mbist"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_payload_out"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_posted_list"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_result_queue"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_skid_buffer"
+reason = "the draw is held to the register file"
+
+[[mutants.keep]]
+module = "tmu_unexpected_list"
+reason = "the draw is held to the register file"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit ships no usable models of these macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan is stitched by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en is low in functional operation"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["post_data[65]", "post_data[66]", "post_data[67]", "post_data[68]", "post_data[69]", "post_data[70]", "post_data[71]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "post command bits 71:65 are reserved and ignored, and no register has a writable field above bit 1"
+
+
+# Metal-only change of release 1.1, which is the drop-in for release 1.0: the same cells in the same
+# places, fill included, the same ports, pin shapes, pin order and outline, and the chip grid's M8 and M9
+# as they were. make release-1.1-layout rebuilds the start from the release commit.
