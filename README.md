@@ -111,6 +111,10 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make patch` | the release layout: release 1.1's layout with the metal-only patch `flow/patch_1.2.txt`, in `build/release-1.2/tmu/` |
 | `make signoff` | release 1.1's layout, the patch, its views, the synthesis of the current RTL, the sign-off run of both grades and the project's target checks (`SIGNOFF_FLAGS=--release` for the release run) |
 | `make equivalence-patch` | the patched netlist against the RTL (`equivalence-patch-self-test` shows the proof failing on a patch with one input on the wrong net) |
+| `make patch-self-test` | the patch stage stopped by each of seven damaged patches |
+| `make eco-sources` | release 1.1's RTL and bench with `eco/release-1.2.diff`, compared with this tree |
+| `make bench-faults` | the bench on eleven damaged copies of the new register reads (outside CI) |
+| `make mutants-regs` | mutant draws held to the register file, four seeds (outside CI) |
 | `make views` | the hand-off views of the release layout in `build/release-1.2/tmu/views/` |
 | `make check-views` | the views against each other, the DEF, the pin order and the RTL (`check-views-self-test` shows each check failing on a damaged copy) |
 | `make equivalence-views` | the simulation netlist of the views against the RTL |
