@@ -322,10 +322,11 @@ package tmu_ref_pkg;
       bit behind_held;
       tmu_inflight command;
 
-      // Released inserts may still hold result places; waiting ones hold none
+      // Inserts hold a result place from their release until they leave the search pipeline; waiting ones
+      // hold none
       reserved = results.size();
       foreach (inflight[i]) begin
-        reserved += inflight[i].released >= 0;
+        reserved += inflight[i].released >= 0 && at_edge < inflight[i].released + PIPELINE_EDGES;
       end
       blocked = start_wait || reserved + 2 > RESULT_PLACES;
       slots_short = eager_unexpected() + streams.size() >= SLOTS || owners.size() + (receiving != null) >= SLOTS;

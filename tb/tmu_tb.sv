@@ -30,6 +30,10 @@ module tmu_tb;
   // Predictions of STATUS.drained and STATUS.idle are kept for this many edges
   localparam int PREDICTION_EDGES = 64;
 
+  // MISMATCH_COUNT is held to its lower bound only once the last payload-in beat is this many edges old. The
+  // interface gives no edge at which a mismatch is counted, so this margin is the bench's own.
+  localparam int MISMATCH_SETTLE = 4;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_CONTROL = 8'h02;
@@ -196,6 +200,14 @@ module tmu_tb;
   // STATUS.drained and STATUS.idle as the model predicts them after each edge
   int drained_expected[PREDICTION_EDGES];
   int idle_expected[PREDICTION_EDGES];
+
+  // LEVELS as the model predicts it after each edge, with the slots that held streams may still own
+  logic [23:0] levels_expected[PREDICTION_EDGES];
+  bit levels_decided[PREDICTION_EDGES];
+  int levels_stream_slots[PREDICTION_EDGES];
+  longint levels_reads;
+  longint levels_judged;
+  longint unlisted_reads;
   longint status_reads;
   longint status_undecided;
   longint drained_read[2];
@@ -367,9 +379,14 @@ module tmu_tb;
     end
   endfunction
 
-  // Background register reads are checked against what the model allows at that time
-  function automatic void check_background_read(logic [7:0] addr, logic [31:0] data, longint request_edge);
+  // Every register read is checked against what the model allows at the edge that first sampled it. The
+  // tests judge their own reads of ID, STATUS and BIST_STATUS, because they learn ENTRIES and follow the
+  // BIST and the clears.
+  function automatic void check_read(logic [7:0] addr, logic [31:0] data, longint request_edge, bit background);
     logic [31:0] expected;
+    if (!background && (addr == ADDR_ID || addr == ADDR_STATUS || addr == ADDR_BIST_STATUS)) begin
+      return;
+    end
     case (addr)
       ADDR_ID: begin
         if (data !== {ID_TAG, 8'(entries), ID_VERSION}) begin
@@ -404,18 +421,49 @@ module tmu_tb;
           bench_fail($sformatf("MISMATCH_COUNT read %h, at most %0d expected", data,
                                model.mismatch_certain + model.mismatch_open));
         end
-      end
-      ADDR_LEVELS: begin
-        if (data[31:24] !== 8'h0 || data[7:0] > entries || data[15:8] > entries || data[23:16] > 32) begin
-          bench_fail($sformatf("LEVELS read %h is out of range", data));
+        if (model.beat_in_edge + MISMATCH_SETTLE <= request_edge && data[15:0] < model.mismatch_certain &&
+            data[15:0] !== 16'hffff) begin
+          bench_fail($sformatf("MISMATCH_COUNT read %0d, at least %0d expected", data[15:0], model.mismatch_certain));
         end
       end
+      ADDR_LEVELS: begin
+        check_levels(data, request_edge);
+      end
       default: begin
+        unlisted_reads += addr > ADDR_LEVELS;
         if (data !== 32'h0) begin
           bench_fail($sformatf("read of address %h gave %h, expected 0", addr, data));
         end
       end
     endcase
+  endfunction
+
+  // Keep the model's LEVELS as it stands after this edge. The lists are settled only once nothing is in
+  // flight (drained stands at 1), and a slot stays owned until its stream has been read out of the buffer.
+  function automatic void predict_levels(longint at_edge);
+    int place = at_edge % PREDICTION_EDGES;
+    levels_expected[place] = {8'(model.eager_unexpected()), 8'(model.unexpected.size()), 8'(model.posted.size())};
+    levels_decided[place] = drained_expected[place] == STATE_SET;
+    levels_stream_slots[place] = model.streams.size();
+  endfunction
+
+  function automatic void check_levels(logic [31:0] data, longint request_edge);
+    logic [23:0] expected;
+    int place = request_edge % PREDICTION_EDGES;
+    expected = levels_expected[place];
+    levels_reads++;
+    if (data[31:24] !== 8'h0 || data[7:0] > entries || data[15:8] > entries || data[23:16] > 32) begin
+      bench_fail($sformatf("LEVELS read %h is out of range", data));
+    end
+    if (!levels_decided[place]) begin
+      return;
+    end
+    levels_judged++;
+    if (data[15:0] !== expected[15:0] || data[23:16] < expected[23:16] ||
+        data[23:16] > expected[23:16] + levels_stream_slots[place]) begin
+      bench_fail($sformatf("LEVELS read %h for edge %0d, expected %h with up to %0d more slots for held streams",
+                           data, request_edge, expected, levels_stream_slots[place]));
+    end
   endfunction
 
   // A BIST start that waits for its idle check holds commands in their skid buffers
@@ -429,6 +477,7 @@ module tmu_tb;
     model.advance(at_edge, start_waiting());
     drained_expected[at_edge % PREDICTION_EDGES] = model.drained_state(at_edge);
     idle_expected[at_edge % PREDICTION_EDGES] = model.idle_state(at_edge);
+    predict_levels(at_edge);
   endfunction
 
   // Every read of STATUS: drained and idle as they stood after the edge that first sampled the request
@@ -496,6 +545,7 @@ module tmu_tb;
     if (at_edge < judge_from) begin
       drained_expected[at_edge % PREDICTION_EDGES] = STATE_EITHER;
       idle_expected[at_edge % PREDICTION_EDGES] = STATE_EITHER;
+      levels_decided[at_edge % PREDICTION_EDGES] = 0;
       return;
     end
 
@@ -634,9 +684,10 @@ module tmu_tb;
         if (reg_current.write && reg_current.addr == ADDR_CONTROL && reg_current.wdata[0]) begin
           clear_written(reg_request_edge);
         end
-        if (reg_current.background) begin
-          check_background_read(reg_current.addr, reg_rdata, reg_request_edge);
-        end else begin
+        if (!reg_current.write) begin
+          check_read(reg_current.addr, reg_rdata, reg_request_edge, reg_current.background);
+        end
+        if (!reg_current.background) begin
           foreground_data = reg_rdata;
           foreground_ack_edge = at_edge;
           foreground_done = 1;
@@ -1060,6 +1111,8 @@ module tmu_tb;
                drained_read[1], drained_read[0], idle_read[1], idle_read[0], status_undecided);
       $display("%s: overflow clears honoured %0d, refused %0d, ignored during BIST %0d", test_name, clears_honoured,
                clears_refused, clears_ignored);
+      $display("%s: LEVELS reads %0d, %0d judged against the model; reads of unlisted addresses %0d", test_name,
+               levels_reads, levels_judged, unlisted_reads);
       end_run();
     endtask
 
@@ -2927,7 +2980,163 @@ module tmu_tb;
       send_matched(200, 3000, 80, 16);
       wait_quiet();
       all_rates(100);
+
+      phase("CONTROL.clear_status first sampled from six edges after to four edges before a short payload ends");
+      for (int offset = -4; offset <= 6; offset++) begin
+        clear_against_mismatch(offset);
+      end
+
+      phase("reads and writes of the unlisted addresses next to the listed ones");
+      unlisted_addresses();
+
+      phase("32,768 mismatched payloads, one beat long and one beat short in turn, so MISMATCH_COUNT reaches 0x8000");
+      long_mismatch_count();
       finish_run();
+    endtask
+
+    // Fill MISMATCH_COUNT to bit 15. Long and short payloads alternate, so that each payload bus carries three
+    // beats for every two mismatches.
+    task automatic long_mismatch_count();
+      logic [47:0] key;
+      logic [31:0] data;
+
+      wait_quiet();
+      for (int i = 0; i < 32768; i++) begin
+        key = make_key(102, 0, i % 65536);
+        push_header(make_header(key, 1'b1, i % 2 == 0 ? 32 : 64), 0);
+        push_post(make_post(key, 16'hffff, 1'b0), 0);
+        push_beats(i % 2 == 0 ? 2 : 1, 0);
+      end
+
+      // Read registers at random along the way, MISMATCH_COUNT among them
+      background_read_rate = 1;
+      while (!stimulus_empty()) begin
+        @(tick);
+        if (edge_count % 8192 == 0) begin
+          phase($sformatf("%0d mismatches counted by the model", model.mismatch_certain));
+        end
+      end
+      background_read_rate = 0;
+      wait_quiet();
+      require(model.mismatch_certain == 32768, "32,768 mismatched payloads");
+      check_register(ADDR_MISMATCH_COUNT, 32'h8000, "MISMATCH_COUNT after 32,768 mismatches");
+      read_status(data);
+      if (data[1] !== 1'b1) begin
+        bench_fail("STATUS.payload_mismatch clear after the long count");
+      end
+      clear_status_when_quiet();
+      check_register(ADDR_MISMATCH_COUNT, 32'h0, "MISMATCH_COUNT after the clear");
+    endtask
+
+    // A clear of the status first sampled at edge E, and a one-beat payload for a two-beat header whose beat
+    // is taken at E - offset. Either order of the clear and the count gives a count and a sticky bit of
+    // 0 or of 1, together, and a beat taken after the clear's reg_ack must count.
+    task automatic clear_against_mismatch(int offset);
+      logic [47:0] key;
+      logic [31:0] status;
+      logic [31:0] count;
+      longint clear_at;
+
+      background_read_rate = 0;
+      wait_quiet();
+      key = make_key(97, 3, offset + 8);
+      send_post(make_post(key, 16'hffff, 1'b0));
+      wait_quiet();
+      push_header(make_header(key, 1'b1, 64), 0);
+      while (model.owners.size() == 0) begin
+        @(tick);
+      end
+      clear_at = soon(12);
+      push_beats(1, clear_at - offset);
+      reg_issue_at(1'b1, ADDR_CONTROL, CONTROL_CLEAR_STATUS, clear_at);
+      reg_wait(status);
+      expect_clear_refused = 0;
+      expect_bist_refused = 0;
+      wait_quiet();
+      require(model.mismatch_certain > 0 && beat_accept_edge == clear_at - offset, "short payload at its planned edge");
+      model.clear_status();
+      if (beat_accept_edge > foreground_ack_edge) begin
+        model.mismatch_certain = 1;
+      end else begin
+        model.mismatch_open = 1;
+      end
+
+      reg_read(ADDR_MISMATCH_COUNT, count);
+      read_status(status);
+      if (count > 1 || status[1] !== count[0]) begin
+        bench_fail($sformatf("clear of the status with a mismatch %0d edges after it: MISMATCH_COUNT %0d, payload_mismatch %b",
+                             -offset, count, status[1]));
+      end
+      if (model.mismatch_certain == 1 && count != 1) begin
+        bench_fail("a mismatch taken after the clear's reg_ack was not counted");
+      end
+      model.clear_status();
+      model.mismatch_certain = count;
+      clear_status_when_quiet();
+    endtask
+
+    // Every address that differs from a listed one in one bit reads 0 and ignores writes. The reads and the
+    // first writes find every register holding something. The second writes find the unit idle, so that a
+    // write taken as a test start would run.
+    task automatic unlisted_addresses();
+      logic [7:0] unlisted[$];
+      logic [7:0] address;
+      logic [31:0] data;
+      bit ran;
+      longint cycles;
+
+      for (int listed = ADDR_ID; listed <= ADDR_LEVELS; listed++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          address = 8'(listed) ^ (8'h1 << bit_index);
+          if (address > ADDR_LEVELS && !(address inside {unlisted})) begin
+            unlisted.push_back(address);
+          end
+        end
+      end
+
+      // Set up receives, messages with slots, a mismatch count, a refused start and overflow
+      background_read_rate = 0;
+      wait_quiet();
+      fill_unexpected(5, 100, 1'b1);
+      push_header(make_header(make_key(101, 0, 0), 1'b1, 64), 0);
+      push_beats(1, 0);
+      wait_quiet();
+      fill_posted(entries, 98);
+      send_post(make_post(make_key(99, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran && model.overflow && model.mismatch_certain > 0 && model.posted.size() == entries &&
+              model.unexpected.size() >= 6, $sformatf("every register holding something (%s, overflow %b, mismatches %0d)",
+                                                      model.describe(), model.overflow, model.mismatch_certain));
+      check_idle_registers();
+
+      // Read, write all ones, and read again
+      foreach (unlisted[i]) begin
+        reg_read(unlisted[i], data);
+      end
+      foreach (unlisted[i]) begin
+        reg_write_word(unlisted[i], 32'hffff_ffff);
+      end
+      wait_cycles(8);
+      foreach (unlisted[i]) begin
+        reg_read(unlisted[i], data);
+      end
+      check_idle_registers();
+      check_register(ADDR_CONTROL, 32'h0, "CONTROL");
+      check_register(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL");
+
+      // Write all ones again with the lists empty and overflow still set
+      drain_lists();
+      wait_quiet();
+      foreach (unlisted[i]) begin
+        reg_write_word(unlisted[i], 32'hffff_ffff);
+      end
+      wait_cycles(8);
+      check_idle_registers();
+      phase($sformatf("%0d unlisted addresses read 0 before and after writes of all ones", unlisted.size()));
+
+      clear_overflow_when_quiet();
+      clear_status_when_quiet();
     endtask
 
     // Two results every cycle against a stalled result port
@@ -3146,7 +3355,11 @@ module tmu_tb;
         end
       end
 
-      if (ran && last_running_request > write_ack + 2 && ready_high_between(write_ack + 2, last_running_request)) begin
+      // Readies are low from edge E + 2 on while the start waits, and stay low when the test runs
+      if (ready_high_at[(write_request + START_IDLE_EDGE) % 4096]) begin
+        bench_fail($sformatf("a ready output was high while the start first sampled at edge %0d waited", write_request));
+      end
+      if (ran && ready_high_between(write_request + START_IDLE_EDGE, last_running_request)) begin
         bench_fail("a ready output was high while BIST ran");
       end
       expected = {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail};
@@ -3190,6 +3403,47 @@ module tmu_tb;
       release_result(take);
       require(ran == (lead <= START_IDLE_EDGE),
               $sformatf("start first sampled %0d edges before the last result is taken runs only within 3", lead));
+    endtask
+
+    // A reset ends a running test. The next test must hold every ready low and ignore writes until it ends.
+    task automatic bist_reset_mid_test(inout longint bist_cycles);
+      logic [31:0] data;
+      longint write_ack;
+      bit ran;
+      longint cycles;
+
+      wait_quiet(24);
+      reg_write_word(ADDR_BIST_CONTROL, 32'h1);
+      write_ack = foreground_ack_edge;
+      reg_read(ADDR_BIST_STATUS, data);
+      require(data[17] === 1'b1, "test running before the reset");
+      model.bist_reset();
+      wait_cycles(200);
+      if (ready_high_between(write_ack + 2, edge_count)) begin
+        bench_fail("a ready output was high while BIST ran");
+      end
+      rst_target = 1'b0;
+      wait_cycles(1);
+      rst_target = 1'b1;
+      wait_cycles(3);
+      wait_quiet();
+      check_idle_registers();
+      check_register(ADDR_STATUS, 32'h30, "STATUS after a reset that ended a test");
+
+      // Set a sticky bit that the write during the next test must leave alone
+      send_post(make_post(make_key(118, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran && expect_bist_refused, "start refused with a receive held");
+      drain_lists();
+      wait_quiet(24);
+      bist_start(ran, cycles, 1'b1, 1'b0);
+      require(ran, "test after a reset that ended one");
+      if (cycles > bist_cycles) begin
+        bist_cycles = cycles;
+      end
+      check_idle_registers();
+      clear_status_when_quiet();
     endtask
 
     task automatic run_bist();
@@ -3293,6 +3547,9 @@ module tmu_tb;
       require(ran, "start runs after idle read 1");
       require(clears_ignored > 0, "overflow clear written during the test");
       check_idle_registers();
+
+      phase("reset in the middle of a test, then a test from the start");
+      bist_reset_mid_test(bist_cycles);
 
       phase("BIST start first sampled two to five edges before the edge that takes the last result");
       model.log_taken = 1;
