@@ -48,7 +48,10 @@ entry below. A run passes when its last line is ``BENCH PASS``.
    * - ``payload``
      - long, short, zero-length and over-length eager payloads, a long
        payload whose slot is freed and taken again while its extra beats
-       arrive (finding BR-1), and the bank collision of finding DR-3
+       arrive (finding BR-1), and the bank collision of finding DR-3. Then
+       the register cases described under Register file: a status clear
+       against a short payload, the unlisted addresses, and 32,768
+       mismatched payloads
    * - ``burst``
      - two results every cycle with ``result_ready`` low
    * - ``bist``
@@ -56,9 +59,9 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        payload-out beats waiting, then a start when idle; a start after
        ``idle`` read 0 and one after it read 1 with overflow set, and a clear
        written while the test runs; starts first sampled two to five edges
-       before the edge that takes the last result; then the macro faults
-       below, which
-       ``+test=bist_faults`` also runs alone
+       before the edge that takes the last result; a reset in the middle of
+       a test; then the macro faults below, which ``+test=bist_faults`` also
+       runs alone
    * - ``bist_fault``
      - ``+sram_fault=[1]``: a fault in bank 1 and in macro 1 of each
        descriptor store; fail bits 1, 9 and 12 and no other
@@ -283,6 +286,72 @@ runs it writes both clear bits of ``CONTROL``. The write must be ignored, so
 background read. ``ENTRIES`` is taken from ``ID``, must lie between 24 and 40,
 and every fill of a list then checks it.
 
+Register file
+-------------
+
+Every register read is judged, whether a test asks for it or it is a
+background read. A test judges its own reads of ``ID``, ``STATUS`` and
+``BIST_STATUS``, because it learns ``ENTRIES`` from ``ID`` and follows the
+clears and the test runs. Every other read is judged against the model as it
+stood after the edge that first sampled the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Check
+   * - ``CONTROL``, ``BIST_CONTROL`` and every unlisted address
+     - reads 0
+   * - ``LEVELS``
+     - bits 31:24 read 0 and each field is in range. Where ``drained``
+       stood at 1, the posted and unexpected counts equal the model's lists,
+       and the slot count lies between the eager messages in the unexpected
+       list and that number plus the payload-out streams still due, since a
+       slot is freed before its stream has left
+   * - ``MISMATCH_COUNT``
+     - at most the mismatches that the model counts, with a dropped payload
+       counted as possible; at least the certain ones, from four edges after
+       the last payload-in beat on
+
+The interface does not give the edge at which a mismatch is counted. The four
+edges are the bench's own margin, so a design that counts later than that
+fails the bench without breaking the interface.
+
+The ``payload`` run ends with three cases:
+
+* A status clear against a short payload. A receive is posted and a two-beat
+  eager header claims it, and its one-beat payload is taken exactly *d*
+  edges before the edge *E* that first samples a write of
+  ``CONTROL.clear_status``, for *d* from -4 to 6. The interface leaves the
+  order of a write and a transfer of one cycle free, so afterwards
+  ``MISMATCH_COUNT`` must read 0 or 1, ``STATUS.payload_mismatch`` must read
+  the same, and both must read 1 when the beat was taken after the edge that
+  ends the write's ``reg_ack`` cycle. On the current RTL the clear and the
+  count meet in one cycle at *d* = 1.
+* The unlisted addresses. The 36 addresses above 0x06 that differ from a
+  listed address in one bit are read, written with all ones and read again,
+  while the posted list is full, six eager messages hold slots, overflow is
+  set, ``MISMATCH_COUNT`` is not 0 and ``BIST_STATUS.refused`` is set. The
+  lists are then drained and the 36 writes repeated on an idle unit with
+  overflow still set, where a write taken as a test start would run. Every
+  register must read as before.
+* A long count. 32,768 eager headers and posts pair off, with payloads one
+  beat too long and one beat too short in turn, so that each payload bus
+  carries three beats for two mismatches (about 49,000 cycles). Background
+  reads at 1% of the cycles are judged along the way. ``MISMATCH_COUNT``
+  must then read 0x8000, and 0 after a clear. Saturation at 0xFFFF would
+  take twice as long and is not run.
+
+The ``bist`` run checks the readies around every start. A start first sampled
+at edge *E* lowers them after *E* + 2, so every ready output must be low in
+the cycle after *E* + 2, and for a start that runs, until the last read that
+shows ``running``. The run also starts a test, resets the unit for one cycle
+about 200 cycles into it, and requires ``STATUS`` and ``BIST_STATUS`` to read
+as after reset. A held receive then makes the next start refused, which sets
+``BIST_STATUS.refused``. After the lists are drained, a test runs with both
+clear bits written while it runs. Its readies must stay low and the write
+must be ignored, so ``refused`` stays set.
+
 Damaged register reads
 ----------------------
 
@@ -304,7 +373,7 @@ case that no longer applies stops the script.
      - Runs that failed
    * - ``drained_stuck_0``, ``drained_stuck_1``
      - ``STATUS[4]`` tied to 0 or to 1
-     - 12 and 6 of 12
+     - 12 and 7 of 12
    * - ``idle_stuck_0``, ``idle_stuck_1``
      - ``STATUS[5]`` tied to 0 or to 1
      - 12 and 9 of 12
@@ -330,6 +399,68 @@ case that no longer applies stops the script.
    * - ``idle_without_payload_out``
      - the test start's condition ignores payload-out streams
      - 2 of 12 (``latency``, ``bist``)
+
+The column is from ``make bench-faults`` on the bench of commit ``d8eb4c2``
+(output folder ``build/bench_faults``), which caught all eleven cases with the
+undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs there,
+one more than on the bench of run r20.
+
+The register file checks above are not part of ``make bench-faults``. Each
+was seen to fail once on a copy of ``rtl/`` with one edit of
+``tmu_regs.sv``, built and run as that script does, in a folder under
+``build/`` (commit ``d8eb4c2``). The table gives the first error of the run
+that shows the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Edit of the copy
+     - First error
+   * - ``LEVELS`` against the model
+     - posted and unexpected counts exchanged in the read
+     - ``match``: ``LEVELS read 00000027 for edge 1045, expected 002700``;
+       also ``chase``, ``overflow``, ``payload``, ``bist`` and ``random``
+   * - unlisted addresses read 0
+     - ``LEVELS`` also decoded at 0x26
+     - ``payload``: ``read of address 26 gave 001f1f27, expected 0``
+   * - unlisted writes ignored, every register holding something
+     - ``CONTROL`` decoded from address bits 3:0 alone
+     - ``payload``: ``STATUS read 00000010, expected overflow 1``
+   * - unlisted writes ignored, unit idle
+     - ``BIST_CONTROL`` decoded from address bits 3:0 alone
+     - ``payload``: ``STATUS read 00000032, expected overflow 1``, after a
+       test started by the write to 0x13
+   * - ``MISMATCH_COUNT`` lower bound
+     - the count read shifted right by one
+     - ``payload``: ``MISMATCH_COUNT read 1, at least 3 expected``
+   * - clear and mismatch in one cycle
+     - the clear's constant 0x0000 replaced by 0x0002
+     - ``payload``: ``MISMATCH_COUNT read 00000003, at most 1 expected``,
+       then the case's own error at *d* = 1
+   * - count and sticky bit together
+     - ``payload_mismatch`` not set by a mismatch in the clear's cycle
+     - ``payload``: ``clear of the status with a mismatch -1 edges after it:
+       MISMATCH_COUNT 1, payload_mismatch 0``
+   * - a mismatch after ``reg_ack`` counts
+     - the sticky bits and count cleared six cycles late
+     - ``payload``: ``a mismatch taken after the clear's reg_ack was not
+       counted``
+   * - ``MISMATCH_COUNT`` at 0x8000
+     - bit 15 of the count read as 0
+     - ``payload``: ``MISMATCH_COUNT read 0, at least 32768 expected``
+   * - readies low while a start waits
+     - ``hold`` without the wait term (``testing_q`` alone)
+     - ``bist``: ``a ready output was high while the start first sampled at
+       edge 122 waited``; also ``payload``, ``bist_fault``, ``parity``
+   * - reset in the middle of a test
+     - ``seen_running_q`` left out of the reset
+     - ``bist``: ``a ready output was high while BIST ran``, then
+       ``BIST_STATUS read 00010000 after the start, expected 00050000``
+
+Without the model's change to result places (see Results), the ``payload``
+run failed at its first overflow clear after the case of payload-out held back
+at random, because the model could no longer decide ``drained``.
 
 Macro faults
 ------------
@@ -381,6 +512,124 @@ every case is caught and every edge is pinned.
 
 Results
 -------
+
+Register file checks
+~~~~~~~~~~~~~~~~~~~~
+
+The register file checks were run on the bench of commit ``d8eb4c2``, with
+the RTL as released in 1.2:
+
+.. code-block:: text
+
+   signoff run signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850
+   tmu lock      pass  2 of 2 items passed
+   tmu design    pass  14 of 14 items passed
+   tmu bench     pass  15 of 15 items passed, 116 s
+   tmu coverage  pass  3 of 3 items passed
+        lines : 100 % (at least 90), 742 of 742 covered
+        branches : 100 % (at least 90), 290 of 290 covered
+   signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g
+   tmu_1ghz lock    pass  1 of 1 items passed
+   tmu_1ghz design  pass  14 of 14 items passed
+   tmu_1ghz bench   pass  15 of 15 items passed, 67 s
+
+Every figure is as in the table below. The twelve runs took 14.3 s of
+simulation at each grade, against 9.9 s and 8.6 s in run r20. At 850 MHz the
+``chase`` run is still the longest (6.6 s), and the ``payload`` run, now
+76,080 edges long, took 3.3 s. Most of each bench check's time is the build,
+which other jobs on the machine slowed. The gate-level check was not run. The long count adds about
+49,000 cycles to every gate-level run, which at the rate of the macro faults
+(154 s for 64,000 cycles on the synthesized netlist) is an estimated two
+minutes each.
+
+The mutant draws ran on the same commit. ``make mutants-regs`` runs
+``signoff run signoff/tmu_regs_mutants.toml --only mutants -j 4`` with no
+seed and with ``--seed`` 1, 2 and 3, each into ``build/mutants-regs/SEED``.
+The default draw over the whole design ran as ``signoff run signoff/tmu.toml
+--only mutants -j 4 --out build/mut850``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - register file, no seed
+     - 29 of 30 (1 more proved equivalent)
+     - 19 of 20 (3 more proved equivalent)
+     - a ``LEVELS`` compare with ``addr_q[6]`` stuck at 1, and
+       ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+   * - register file, seed 1
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - register file, seed 2
+     - 28 of 30
+     - 20 of 20 (2 more proved equivalent)
+     - ``testing_q`` stuck at 1 in the set term of ``seen_running_q``, and
+       ``bist_write`` stuck at 1 at ``u_posted_desc``
+   * - register file, seed 3
+     - 29 of 30
+     - 20 of 20
+     - the ``LEVELS`` compare with ``addr_q[5]`` inverted
+   * - whole design, no seed
+     - 30 of 30 (2 more proved equivalent)
+     - 20 of 20
+     - none
+
+Five mutants of these draws fall to the new checks, as their logs show:
+
+* ``addr_q[0]`` stuck at 1 in the ``MISMATCH_COUNT`` compare (seed 2). The
+  compare then also answers at 0x04, so ``BIST_STATUS`` reads carry the count.
+  The background reads of the long count see bit 14 in ``BIST_STATUS``.
+* ``rdata_q[15]`` stuck at 0 (seed 1), by the read of 0x8000 after the long
+  count.
+* Bit 10 of the clear's constant in the count (seed 2), by the status clear
+  against a short payload at *d* = 1.
+* ``quiesce_q`` stuck at 0 in ``hold`` (seed 2), by the readies after edge
+  *E* + 2 of a start.
+* ``seen_running_q`` without its reset (seed 3), by the reset in the middle of
+  a test.
+
+The four that remain change no port:
+
+* The two ``LEVELS`` compares. Synthesis splits the read multiplexer by bit
+  slices, and the mutated compare selects only bits 15:14 of the read data,
+  which carry bits 7:6 of the unexpected level. That level counts the entries
+  held, at most ``ENTRIES`` (32 here, 40 at most), so both bits are always 0
+  and every read is unchanged. The proof cannot see the bound because the
+  list controller is cut out.
+* The two set terms of ``seen_running_q``. ``testing_q`` and ``bist_start``
+  rise at the same edge, the BIST controller raises ``running`` one edge later
+  and lowers it when the test ends, and ``testing_q`` falls one edge after
+  that. ``running`` is therefore never high while ``testing_q`` is low, so
+  ``testing_q`` stuck at 1 changes nothing. ``bist_running`` stuck at 1 sets
+  ``seen_running_q`` at the edge at which ``running`` rises rather than one
+  edge later. ``running`` is high from that edge on, so the term that ends
+  the test still waits for it to fall.
+* ``bist_write`` stuck at 1 at the posted list's descriptor store. The collars
+  take ``bist_write`` only while ``bist_active`` is high, so the mutant adds
+  one write to every read step of the test, at the address being read, of the
+  pattern that the read expects. In a fault-free macro the cell already holds
+  that pattern, and the macro model returns the old word when the address
+  being read is written. With any one fault of the kinds that the bench
+  places, a cell that differs from the pattern is reported by the read in the
+  same cycle, and that cell is never the aggressor of a coupling fault.
+
+The reference model also changed. An insert that waits behind an eager header
+is held until the result places allow it, and the model counted every
+released insert as holding a place until it was forgotten, which only happens
+in order. Once the released inserts behind a held header filled the result
+places, the header could never be released, and the model left ``drained`` undecided for the rest
+of the run. This happened in the ``payload`` run's case of payload-out held
+back at random, and went unseen because the run ended there. A released
+insert now holds its place only while it is in the search pipeline, since
+the specification has an inserted command give its reservation back at
+stage 4.
+
+Release 1.2
+~~~~~~~~~~~
 
 The checks of ``STATUS.drained``, ``STATUS.idle`` and version 0x02 were run on
 the RTL of commit ``9f00acc`` with the function checks of the sign-off command
@@ -517,14 +766,36 @@ Known weaknesses
   list controller, several eager-buffer terms (holding-place order, bypass
   compare, record count, idle term, a bank address bit, a reset), the
   payload-out issue, a result-queue write enable, the collar read and write
-  enables of unexpected-list macro 1, a reset of the BIST controller, and in
-  the register file the reset of ``seen_running_q`` (a reset during a test),
-  one address bit of the ``LEVELS`` read, and the mismatch count cleared in
-  the cycle of a mismatch.
-* A clear written while a test runs is judged only as not refused. The test
-  leaves the unit as after reset, so an honoured clear would look the same
-  afterwards, and the interface document does not give ``STATUS.overflow``
-  during a test.
+  enables of unexpected-list macro 1 and a reset of the BIST controller.
+  Their register file survivors (the reset of ``seen_running_q``, one address
+  bit of the ``LEVELS`` read, and the count cleared in the cycle of a
+  mismatch) now meet the reset in the middle of a test, the ``LEVELS`` check
+  and the status clear against a short payload, but those draws were not run
+  again.
+* An overflow clear written while a test runs is judged only as not
+  refused. The test leaves the unit as after reset, so an honoured clear
+  would look the same afterwards, and the interface document does not give
+  ``STATUS.overflow`` during a test. A status clear written then is judged,
+  because ``BIST_STATUS.refused`` must survive it.
+* The lower bound on ``MISMATCH_COUNT`` rests on the bench's own margin of
+  four edges after the last payload-in beat, because the interface gives no
+  edge at which a mismatch is counted. Saturation at 0xFFFF is not run.
+* The model counts the payload of a header over 512 bytes as a possible
+  mismatch, although the interface says that it is none, so a design that
+  counted it would stay within the bench's upper bound.
+* The readies of a refused start are judged only in the cycle after edge
+  *E* + 2, because the interface does not say when they rise again.
+* ``LEVELS`` is judged exactly only where ``drained`` stood at 1, and its slot
+  count only within the range that the streams still due allow. Unlisted
+  addresses other than the 36 next to the listed ones are reached only by
+  random background reads.
+* The argument for the ``bist_write`` survivor rests on the macro model,
+  which returns the old word when the address being read is written, and on
+  one fault at a time. A macro that returns the new word, or a fault that any
+  write triggers, would make the extra writes visible, and the bench has
+  neither.
+* The long count of the ``payload`` run adds about 49,000 cycles to every
+  gate-level run (an estimated two minutes each on the synthesized netlist).
 * ``STATUS`` cannot be read while a start waits for its idle check, because
   the start holds the register port, so ``idle`` at edge *E* + 3 is judged
   only through the start's outcome.
