@@ -400,7 +400,7 @@ case that no longer applies stops the script.
      - the test start's condition ignores payload-out streams
      - 2 of 12 (``latency``, ``bist``)
 
-The column is from ``make bench-faults`` on the bench of commit ``d8eb4c2``
+The column is from ``make bench-faults`` on the bench of commit ``dd89f0c``
 (output folder ``build/bench_faults``), which caught all eleven cases with the
 undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs there,
 one more than on the bench of run r20.
@@ -408,7 +408,7 @@ one more than on the bench of run r20.
 The register file checks above are not part of ``make bench-faults``. Each
 was seen to fail once on a copy of ``rtl/`` with one edit of
 ``tmu_regs.sv``, built and run as that script does, in a folder under
-``build/`` (commit ``d8eb4c2``). The table gives the first error of the run
+``build/`` (commit ``dd89f0c``). The table gives the first error of the run
 that shows the check.
 
 .. list-table::
@@ -516,7 +516,7 @@ Results
 Register file checks
 ~~~~~~~~~~~~~~~~~~~~
 
-The register file checks were run on the bench of commit ``d8eb4c2``, with
+The register file checks were run on the bench of commit ``dd89f0c``, with
 the RTL as released in 1.2:
 
 .. code-block:: text
