@@ -34,6 +34,9 @@ module tmu_tb;
   // interface gives no edge at which a mismatch is counted, so this margin is the bench's own.
   localparam int MISMATCH_SETTLE = 4;
 
+  // MISMATCH_COUNT saturates here
+  localparam int MISMATCH_COUNT_MAX = 16'hffff;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_CONTROL = 8'h02;
@@ -259,6 +262,7 @@ module tmu_tb;
   bit header_stall_seen;
   bit post_stall_seen;
   bit ready_high_at[4096];
+  bit commands_ready_at[4096];
   longint payload_in_stalls;
   longint meeting_stalls;
 
@@ -417,13 +421,11 @@ module tmu_tb;
         end
       end
       ADDR_MISMATCH_COUNT: begin
-        if (data[31:16] !== 16'h0 || data[15:0] > model.mismatch_certain + model.mismatch_open) begin
-          bench_fail($sformatf("MISMATCH_COUNT read %h, at most %0d expected", data,
-                               model.mismatch_certain + model.mismatch_open));
+        if (data[31:16] !== 16'h0 || data[15:0] > count_most()) begin
+          bench_fail($sformatf("MISMATCH_COUNT read %h, at most %0d expected", data, count_most()));
         end
-        if (model.beat_in_edge + MISMATCH_SETTLE <= request_edge && data[15:0] < model.mismatch_certain &&
-            data[15:0] !== 16'hffff) begin
-          bench_fail($sformatf("MISMATCH_COUNT read %0d, at least %0d expected", data[15:0], model.mismatch_certain));
+        if (model.beat_in_edge + MISMATCH_SETTLE <= request_edge && data[15:0] < count_least()) begin
+          bench_fail($sformatf("MISMATCH_COUNT read %0d, at least %0d expected", data[15:0], count_least()));
         end
       end
       ADDR_LEVELS: begin
@@ -436,6 +438,16 @@ module tmu_tb;
         end
       end
     endcase
+  endfunction
+
+  // MISMATCH_COUNT bounds from the model's mismatches, saturated
+  function automatic int count_least();
+    return model.mismatch_certain < MISMATCH_COUNT_MAX ? model.mismatch_certain : MISMATCH_COUNT_MAX;
+  endfunction
+
+  function automatic int count_most();
+    int most = model.mismatch_certain + model.mismatch_open;
+    return most < MISMATCH_COUNT_MAX ? most : MISMATCH_COUNT_MAX;
   endfunction
 
   // Keep the model's LEVELS as it stands after this edge. The lists are settled only once nothing is in
@@ -555,6 +567,7 @@ module tmu_tb;
     in_window = (rst_seen2 !== 1'b1);
     reset_acts = (rst_seen1 !== 1'b1);
     ready_high_at[at_edge % 4096] = header_ready === 1'b1 || post_ready === 1'b1 || payload_in_ready === 1'b1;
+    commands_ready_at[at_edge % 4096] = header_ready === 1'b1 && post_ready === 1'b1;
 
     if ($isunknown({header_ready, post_ready, payload_in_ready, result_valid, payload_out_valid, reg_ack})) begin
       bench_fail($sformatf("control output unknown: ready %b%b%b valid %b%b ack %b", header_ready, post_ready,
@@ -922,10 +935,8 @@ module tmu_tb;
       end
 
       reg_read(ADDR_MISMATCH_COUNT, data);
-      if (data[31:16] !== 16'h0 || data[15:0] < model.mismatch_certain ||
-          data[15:0] > model.mismatch_certain + model.mismatch_open) begin
-        bench_fail($sformatf("MISMATCH_COUNT read %0d, expected %0d to %0d", data, model.mismatch_certain,
-                             model.mismatch_certain + model.mismatch_open));
+      if (data[31:16] !== 16'h0 || data[15:0] < count_least() || data[15:0] > count_most()) begin
+        bench_fail($sformatf("MISMATCH_COUNT read %0d, expected %0d to %0d", data, count_least(), count_most()));
       end
 
       expected = {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail};
@@ -1901,6 +1912,9 @@ module tmu_tb;
       age_pairs(LIST_POSTED, 620);
       age_pairs(LIST_UNEXPECTED, 630);
 
+      phase("each tag mask bit of a receive and of a post, set and clear");
+      mask_bits(900);
+
       phase("mixed traffic from a small key space");
       for (int i = 0; i < 300; i++) begin
         key = make_key(range(30, 31), range(0, 3), range(0, 7));
@@ -1916,6 +1930,55 @@ module tmu_tb;
         clear_overflow_when_quiet();
       end
       finish_run();
+    endtask
+
+    // For each tag bit, a command whose tag differs from a held entry's in that bit alone must miss where the
+    // mask bit is set and claim where it is clear. Receives and headers of earlier bits stay held, so that
+    // the cases land on different entries.
+    task automatic mask_bits(int context_id);
+      logic [15:0] tag;
+      logic [15:0] flip;
+      int claims_before;
+      int posted_before;
+      int unexpected_before;
+
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (model.posted.size() + 2 > entries || model.unexpected.size() + 2 > entries) begin
+          drain_lists();
+        end
+        tag = 16'(random32());
+        flip = 16'h1 << bit_index;
+
+        // The mask held in a posted receive
+        send_post(make_post(make_key(context_id, 1, tag), 16'hffff, 1'b0));
+        send_post(make_post(make_key(context_id, 2, tag), ~flip, 1'b0));
+        wait_quiet();
+        claims_before = kind_total(KIND_HEADER_MATCH);
+        posted_before = model.posted.size();
+        unexpected_before = model.unexpected.size();
+        send_header(make_header(make_key(context_id, 1, tag ^ flip), 1'b0, 0));
+        send_header(make_header(make_key(context_id, 2, tag ^ flip), 1'b0, 0));
+        wait_quiet();
+        require(kind_total(KIND_HEADER_MATCH) == claims_before + 1 && model.posted.size() == posted_before - 1 &&
+                model.unexpected.size() == unexpected_before + 1,
+                $sformatf("receive with mask bit %0d set missed and with it clear claimed", bit_index));
+
+        // The mask of a post searching the unexpected list
+        send_header(make_header(make_key(context_id + 1, 1, tag), 1'b0, 0));
+        send_header(make_header(make_key(context_id + 1, 2, tag), 1'b0, 0));
+        wait_quiet();
+        claims_before = kind_total(KIND_POST_MATCH);
+        posted_before = model.posted.size();
+        unexpected_before = model.unexpected.size();
+        send_post(make_post(make_key(context_id + 1, 1, tag ^ flip), 16'hffff, 1'b0));
+        send_post(make_post(make_key(context_id + 1, 2, tag ^ flip), ~flip, 1'b0));
+        wait_quiet();
+        require(kind_total(KIND_POST_MATCH) == claims_before + 1 && model.posted.size() == posted_before + 1 &&
+                model.unexpected.size() == unexpected_before - 1,
+                $sformatf("post with mask bit %0d set missed and with it clear claimed", bit_index));
+        context_id += 2;
+      end
+      drain_lists();
     endtask
 
     // Every ordered pair of entry indices as the only two hits of a search, with the younger one just inserted.
@@ -2994,15 +3057,16 @@ module tmu_tb;
       finish_run();
     endtask
 
-    // Fill MISMATCH_COUNT to bit 15. Long and short payloads alternate, so that each payload bus carries three
-    // beats for every two mismatches.
-    task automatic long_mismatch_count();
+    // Mismatched payloads from the model's count on. Long and short payloads alternate, so that each payload
+    // bus carries three beats for every two mismatches.
+    task automatic mismatched_payloads(int count);
       logic [47:0] key;
-      logic [31:0] data;
+      int first;
 
       wait_quiet();
-      for (int i = 0; i < 32768; i++) begin
-        key = make_key(102, 0, i % 65536);
+      first = model.mismatch_certain;
+      for (int i = first; i < first + count; i++) begin
+        key = make_key(102 + i / 65536, 0, i % 65536);
         push_header(make_header(key, 1'b1, i % 2 == 0 ? 32 : 64), 0);
         push_post(make_post(key, 16'hffff, 1'b0), 0);
         push_beats(i % 2 == 0 ? 2 : 1, 0);
@@ -3018,12 +3082,32 @@ module tmu_tb;
       end
       background_read_rate = 0;
       wait_quiet();
-      require(model.mismatch_certain == 32768, "32,768 mismatched payloads");
+      require(model.mismatch_certain == first + count, $sformatf("%0d mismatched payloads", first + count));
+    endtask
+
+    // Take MISMATCH_COUNT through bit 15 to its saturation at 0xFFFF, past it, and clear it
+    task automatic long_mismatch_count();
+      logic [31:0] data;
+
+      mismatched_payloads(32768);
       check_register(ADDR_MISMATCH_COUNT, 32'h8000, "MISMATCH_COUNT after 32,768 mismatches");
       read_status(data);
       if (data[1] !== 1'b1) begin
         bench_fail("STATUS.payload_mismatch clear after the long count");
       end
+
+      phase("32,767 more mismatched payloads, so MISMATCH_COUNT reaches 0xFFFF");
+      mismatched_payloads(MISMATCH_COUNT_MAX - 32768);
+      check_register(ADDR_MISMATCH_COUNT, 32'hffff, "MISMATCH_COUNT after 65,535 mismatches");
+
+      phase("four mismatched payloads past the saturation");
+      mismatched_payloads(4);
+      check_register(ADDR_MISMATCH_COUNT, 32'hffff, "MISMATCH_COUNT after 65,539 mismatches");
+      read_status(data);
+      if (data[1] !== 1'b1) begin
+        bench_fail("STATUS.payload_mismatch clear after the count saturated");
+      end
+
       clear_status_when_quiet();
       check_register(ADDR_MISMATCH_COUNT, 32'h0, "MISMATCH_COUNT after the clear");
     endtask
@@ -3075,11 +3159,12 @@ module tmu_tb;
       clear_status_when_quiet();
     endtask
 
-    // Every address that differs from a listed one in one bit reads 0 and ignores writes. The reads and the
-    // first writes find every register holding something. The second writes find the unit idle, so that a
-    // write taken as a test start would run.
+    // Every address that differs from a listed one in one bit reads 0 and ignores writes, and the read-only
+    // registers ignore writes. The reads and the first writes find every register holding something. The
+    // second writes find the unit idle, so that a write taken as a test start would run.
     task automatic unlisted_addresses();
       logic [7:0] unlisted[$];
+      logic [7:0] read_only[5] = '{ADDR_ID, ADDR_STATUS, ADDR_BIST_STATUS, ADDR_MISMATCH_COUNT, ADDR_LEVELS};
       logic [7:0] address;
       logic [31:0] data;
       bit ran;
@@ -3124,6 +3209,14 @@ module tmu_tb;
       check_idle_registers();
       check_register(ADDR_CONTROL, 32'h0, "CONTROL");
       check_register(ADDR_BIST_CONTROL, 32'h0, "BIST_CONTROL");
+
+      // Write all ones to the read-only registers while none of them reads 0
+      foreach (read_only[i]) begin
+        reg_write_word(read_only[i], 32'hffff_ffff);
+      end
+      wait_cycles(8);
+      check_register(ADDR_ID, {ID_TAG, 8'(entries), ID_VERSION}, "ID after a write of all ones");
+      check_idle_registers();
 
       // Write all ones again with the lists empty and overflow still set
       drain_lists();
@@ -3405,6 +3498,41 @@ module tmu_tb;
               $sformatf("start first sampled %0d edges before the last result is taken runs only within 3", lead));
     endtask
 
+    // A write of BIST_CONTROL with bit 0 low starts nothing: the readies stay high, and BIST_STATUS and
+    // STATUS read as before
+    task automatic start_bit_low(logic [31:0] value);
+      logic [31:0] bist_before;
+      logic [31:0] status_before;
+      logic [31:0] data;
+      longint write_request;
+
+      wait_quiet(24);
+      reg_read(ADDR_BIST_STATUS, bist_before);
+      reg_read(ADDR_STATUS, status_before);
+      expect_status(status_before, 1'b1, 1'b1, "idle before a write of BIST_CONTROL");
+      reg_write_word(ADDR_BIST_CONTROL, value);
+      write_request = foreground_request_edge;
+      wait_cycles(8);
+      for (longint at_edge = write_request; at_edge <= edge_count; at_edge++) begin
+        if (!commands_ready_at[at_edge % 4096]) begin
+          bench_fail($sformatf("header_ready or post_ready low after edge %0d, after a write of %h to BIST_CONTROL",
+                               at_edge - 1, value));
+          break;
+        end
+      end
+      reg_read(ADDR_BIST_STATUS, data);
+      if (data !== bist_before) begin
+        bench_fail($sformatf("BIST_STATUS read %h after a write of %h to BIST_CONTROL, %h before", data, value,
+                             bist_before));
+      end
+      reg_read(ADDR_STATUS, data);
+      if (data !== status_before) begin
+        bench_fail($sformatf("STATUS read %h after a write of %h to BIST_CONTROL, %h before", data, value,
+                             status_before));
+      end
+      phase($sformatf("BIST_CONTROL written with %h: nothing started", value));
+    endtask
+
     // A reset ends a running test. The next test must hold every ready low and ignore writes until it ends.
     task automatic bist_reset_mid_test(inout longint bist_cycles);
       logic [31:0] data;
@@ -3569,6 +3697,13 @@ module tmu_tb;
       end
       $display("FIGURE bist_cycles %0d", bist_cycles);
 
+      phase("writes of BIST_CONTROL with the start bit low on an idle unit");
+      start_bit_low(32'h0);
+      start_bit_low(32'h2);
+      start_bit_low(32'hffff_fffe);
+      wait_cycles(BIST_DONE_EDGE + 8);
+      check_idle_registers();
+
       phase("traffic after BIST");
       send_matched(60, 5600, 50, 16);
       wait_quiet();
@@ -3655,6 +3790,16 @@ module tmu_tb;
       phase("traffic with a faulty descriptor macro");
       send_matched(200, 8100, 40, 8);
       wait_quiet();
+
+      phase("reset of one cycle with STATUS.parity_error set");
+      require(model.parity_seen, "parity error seen before the reset");
+      check_idle_registers();
+      rst_target = 1'b0;
+      wait_cycles(1);
+      rst_target = 1'b1;
+      wait_cycles(3);
+      wait_quiet();
+      check_register(ADDR_STATUS, 32'h30, "STATUS after a reset with parity_error set");
       finish_run();
     endtask
 
@@ -4072,6 +4217,57 @@ module tmu_tb;
       wait_quiet();
     endtask
 
+    // Set overflow, payload_mismatch, clear_refused, BIST_STATUS.refused and MISMATCH_COUNT, then reset for one
+    // cycle. Every one of them must read 0 afterwards.
+    task automatic sticky_reset(int context_id);
+      logic [31:0] data;
+      logic [47:0] key;
+      longint take;
+      bit ran;
+      longint cycles;
+
+      // Overflow from a post into a full list, then a mismatch by a claim of one of its receives
+      wait_quiet();
+      fill_posted(entries, context_id);
+      send_post(make_post(make_key(context_id + 1, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      key = make_key(context_id, 0, 0);
+      push_header(make_header(key, 1'b1, 32), 0);
+      push_beats(2, 0);
+      wait_quiet();
+
+      // A refused start with receives held, and a clear refused while a result waits on the port
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(!ran, "start refused with receives held");
+      model.log_taken = 1;
+      model.taken_log.delete();
+      hold_result(context_id + 2, take);
+      reg_issue_at(1'b1, ADDR_CONTROL, CONTROL_CLEAR_OVERFLOW, take - 2);
+      reg_wait(data);
+      wait_quiet();
+      release_result(take);
+      model.log_taken = 0;
+      require(model.overflow && model.mismatch_certain > 0 && expect_clear_refused && expect_bist_refused,
+              $sformatf("sticky bits set before the reset (overflow %b, mismatches %0d, clear refused %b, start refused %b)",
+                        model.overflow, model.mismatch_certain, expect_clear_refused, expect_bist_refused));
+      check_idle_registers();
+      read_status(data);
+      if (data[3:0] !== 4'h7) begin
+        bench_fail($sformatf("STATUS read %h before the reset, expected overflow, payload_mismatch and clear_refused", data));
+      end
+
+      rst_target = 1'b0;
+      wait_cycles(1);
+      rst_target = 1'b1;
+      wait_cycles(3);
+      wait_quiet();
+      check_register(ADDR_STATUS, 32'h30, "STATUS after a reset with every sticky bit set");
+      check_register(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a reset with refused set");
+      check_register(ADDR_MISMATCH_COUNT, 32'h0, "MISMATCH_COUNT after a reset");
+      check_register(ADDR_LEVELS, 32'h0, "LEVELS after a reset with receives held");
+      check_idle_registers();
+    endtask
+
     task automatic run_reset();
       longint released;
       int context_id;
@@ -4143,6 +4339,9 @@ module tmu_tb;
       end
       phase($sformatf("%0d cycles checked for low readies in and after reset, reg_ack at most %0d edges after the request",
                       reset_ready_checks, reg_ack_worst));
+
+      phase("reset of one cycle with every sticky bit set and MISMATCH_COUNT above 0");
+      sticky_reset(190);
 
       phase("traffic after the resets");
       send_matched(100, 7000, 50, 16);
