@@ -211,6 +211,8 @@ module tmu_tb;
   longint levels_reads;
   longint levels_judged;
   longint unlisted_reads;
+  longint rdata_zero_cycles;
+  longint write_acks;
   longint status_reads;
   longint status_undecided;
   longint drained_read[2];
@@ -599,6 +601,16 @@ module tmu_tb;
       result_held = 0;
       out_held = 0;
       return;
+    end
+
+    // reg_rdata carries data only in a read's reg_ack cycle, and reads 0 in every other cycle out of reset
+    if (reg_ack !== 1'b1 || reg_state != 1 || reg_current.write !== 1'b0) begin
+      rdata_zero_cycles++;
+      write_acks += reg_ack === 1'b1 && reg_state == 1 && reg_current.write === 1'b1;
+      if (reg_rdata !== 32'h0) begin
+        bench_fail($sformatf("reg_rdata read %h outside a read's reg_ack cycle (reg_ack %b, %s)", reg_rdata, reg_ack,
+                             reg_state == 1 ? (reg_current.write ? "write waiting" : "read waiting") : "no request"));
+      end
     end
 
     header_fire = header_busy && header_ready === 1'b1;
@@ -1124,6 +1136,8 @@ module tmu_tb;
                clears_refused, clears_ignored);
       $display("%s: LEVELS reads %0d, %0d judged against the model; reads of unlisted addresses %0d", test_name,
                levels_reads, levels_judged, unlisted_reads);
+      $display("%s: reg_rdata 0 in %0d cycles outside a read's reg_ack, %0d of them write acknowledges", test_name,
+               rdata_zero_cycles, write_acks);
       end_run();
     endtask
 
