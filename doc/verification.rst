@@ -37,7 +37,8 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        described under Drained and idle
    * - ``match``
      - matching order, wildcards and masks, every ordered pair of entries in
-       both age matrices, back-to-back claims and misses into one free entry
+       both age matrices, back-to-back claims and misses into one free entry,
+       and each tag mask bit of a receive and of a post, set and clear
    * - ``overflow``
      - each list full in turn, the overflow rules and clear, the 31-slot
        rule, the resend rule, and the five counterexamples of the protocol
@@ -50,8 +51,8 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        payload whose slot is freed and taken again while its extra beats
        arrive (finding BR-1), and the bank collision of finding DR-3. Then
        the register cases described under Register file: a status clear
-       against a short payload, the unlisted addresses, and 32,768
-       mismatched payloads
+       against a short payload, the unlisted addresses and read-only
+       registers, and 65,539 mismatched payloads
    * - ``burst``
      - two results every cycle with ``result_ready`` low
    * - ``bist``
@@ -60,17 +61,17 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        ``idle`` read 0 and one after it read 1 with overflow set, and a clear
        written while the test runs; starts first sampled two to five edges
        before the edge that takes the last result; a reset in the middle of
-       a test; then the macro faults below, which ``+test=bist_faults`` also
-       runs alone
+       a test; writes of ``BIST_CONTROL`` with bit 0 low; then the macro
+       faults below, which ``+test=bist_faults`` also runs alone
    * - ``bist_fault``
      - ``+sram_fault=[1]``: a fault in bank 1 and in macro 1 of each
        descriptor store; fail bits 1, 9 and 12 and no other
    * - ``parity``
      - a fault in one unexpected-list descriptor macro, seen as a parity
-       error in results
+       error in results, then a reset that must clear ``STATUS.parity_error``
    * - ``reset``
      - ten resets in mid-traffic at every phase, with an access in the first
-       cycle after each
+       cycle after each, then a reset with every other sticky bit set
    * - ``random``
      - two seeds of random traffic, each from a reset of its own, with random
        valid and ready patterns on every port and random register reads
@@ -311,11 +312,21 @@ stood after the edge that first sampled the request:
    * - ``MISMATCH_COUNT``
      - at most the mismatches that the model counts, with a dropped payload
        counted as possible; at least the certain ones, from four edges after
-       the last payload-in beat on
+       the last payload-in beat on. Both bounds saturate at 0xFFFF
 
 The interface does not give the edge at which a mismatch is counted. The four
 edges are the bench's own margin, so a design that counts later than that
 fails the bench without breaking the interface.
+
+Outside reset, ``reg_rdata`` must also read 0 in every cycle that is not the
+``reg_ack`` cycle of a read, the ``reg_ack`` cycles of writes included. The
+interface gives ``reg_rdata`` only for a read's ``reg_ack`` cycle, so this is
+the bench's own rule, and it follows the RTL. The cycles after the edges that
+reset the unit (*e* + 1 to *f*) are left out, because there the RTL can drive
+the data of a read whose ``reg_ack`` the reset has removed. A probe of the
+bench's runs, not kept in the bench, found this once in the ``reset`` run,
+with ``LEVELS`` data (0x0004020A) in the cycle after edge *e* + 1 of a reset
+in the middle of traffic.
 
 The ``payload`` run ends with three cases:
 
@@ -334,13 +345,18 @@ The ``payload`` run ends with three cases:
   set, ``MISMATCH_COUNT`` is not 0 and ``BIST_STATUS.refused`` is set. The
   lists are then drained and the 36 writes repeated on an idle unit with
   overflow still set, where a write taken as a test start would run. Every
-  register must read as before.
+  register must read as before. Between the two, ``ID``, ``STATUS``,
+  ``BIST_STATUS``, ``MISMATCH_COUNT`` and ``LEVELS`` are written with all
+  ones while none of them reads 0. The writes must be ignored, and their
+  ``reg_ack`` cycles carry ``reg_rdata`` of 0.
 * A long count. 32,768 eager headers and posts pair off, with payloads one
   beat too long and one beat too short in turn, so that each payload bus
-  carries three beats for two mismatches (about 49,000 cycles). Background
-  reads at 1% of the cycles are judged along the way. ``MISMATCH_COUNT``
-  must then read 0x8000, and 0 after a clear. Saturation at 0xFFFF would
-  take twice as long and is not run.
+  carries three beats for two mismatches (about 49,000 cycles).
+  ``MISMATCH_COUNT`` must then read 0x8000. Another 32,767 pairs take it to
+  0xFFFF, which it must read, and four more must leave it at 0xFFFF, with
+  ``STATUS.payload_mismatch`` still set. A clear must then return it to 0.
+  Background reads at 1% of the cycles are judged along the way. The count
+  takes about 98,000 cycles in all.
 
 The ``bist`` run checks the readies around every start. A start first sampled
 at edge *E* lowers them after *E* + 2, so every ready output must be low in
@@ -350,7 +366,34 @@ about 200 cycles into it, and requires ``STATUS`` and ``BIST_STATUS`` to read
 as after reset. A held receive then makes the next start refused, which sets
 ``BIST_STATUS.refused``. After the lists are drained, a test runs with both
 clear bits written while it runs. Its readies must stay low and the write
-must be ignored, so ``refused`` stays set.
+must be ignored, so ``refused`` stays set. Later, on an idle unit with
+``done`` set, ``BIST_CONTROL`` is written with 0, 0x2 and 0xFFFFFFFE. No test
+may start: ``header_ready`` and ``post_ready`` must stay high from the edge
+that first samples each write to eight edges after its ``reg_ack``,
+``BIST_STATUS`` and ``STATUS`` must read as before, and after a further 650
+cycles every register must still read as expected.
+
+Reset must clear every sticky bit. Near its end the ``reset`` run fills the
+posted list and sends one more post, which sets overflow, and then claims one
+receive with a one-beat header whose payload has two beats. A start is then
+refused because receives are held, and an overflow clear first sampled two
+edges before a held result is taken is refused. ``STATUS`` must then read
+overflow, ``payload_mismatch`` and ``clear_refused`` as 1, with
+``BIST_STATUS.refused`` set and ``MISMATCH_COUNT`` above 0. After a reset of
+one cycle, ``STATUS`` must read 0x30 and ``BIST_STATUS``, ``MISMATCH_COUNT``
+and ``LEVELS`` must read 0. The ``parity`` run ends the same way with
+``STATUS.parity_error`` set, since only a descriptor fault can set it.
+
+Matching masks
+--------------
+
+For each of the 16 tag bits, the ``match`` run posts two receives of one
+context and tag, one with mask 0xFFFF and one with that bit alone clear, and
+then sends a header for each whose tag differs from the receive's in that bit
+alone. The first header must miss and be inserted, and the second must claim
+its receive. The same is then done on the unexpected list, with two headers
+held and two posts that carry the masks. Entries of earlier bits stay held,
+so the 16 bits land on different entries of each list.
 
 Damaged register reads
 ----------------------
@@ -395,15 +438,18 @@ case that no longer applies stops the script.
    * - ``drained_without_result_queue``
      - the shared condition ignores the result queue and port, so the clear
        is also taken too early
-     - 4 of 12 (``latency``, ``overflow``, ``bist``, ``random``)
+     - 5 of 12 (``latency``, ``overflow``, ``bist``, ``reset``, ``random``)
    * - ``idle_without_payload_out``
      - the test start's condition ignores payload-out streams
      - 2 of 12 (``latency``, ``bist``)
 
-The column is from ``make bench-faults`` on the bench of commit ``dd89f0c``
-(output folder ``build/bench_faults``), which caught all eleven cases with the
-undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs there,
-one more than on the bench of run r20.
+The column is from ``make bench-faults`` on the bench of commit ``1c651d5``
+(output folder ``build/bench_faults``, 393 s), which caught all eleven cases
+with the undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs
+there, one more than on the bench of run r20. ``drained_without_result_queue``
+failed 4 runs on the bench of commit ``dd89f0c``, and now also fails the
+``reset`` run, whose overflow clear with a result held on the port is then
+honoured.
 
 The register file checks above are not part of ``make bench-faults``. Each
 was seen to fail once on a copy of ``rtl/`` with one edit of
@@ -513,6 +559,196 @@ every case is caught and every edge is pinned.
 Results
 -------
 
+Survivors of the register file draws with seeds 4 to 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file draws with ``--seed`` 4 to 9 ran first on the bench of
+commit ``dd89f0c`` (unchanged at ``1048e78``), as ``signoff run
+signoff/tmu_regs_mutants.toml --only mutants --seed N -j 4 --out
+build/mutants-regs/N``. Their survivors led to the checks of saturation, of
+``reg_rdata`` outside a read's ``reg_ack``, of ``BIST_CONTROL`` writes with
+bit 0 low, of sticky bits in reset and of each tag mask bit, described above.
+Those checks were run on the bench of commit ``1c651d5``, with the RTL as
+released in 1.2:
+
+.. code-block:: text
+
+   signoff run signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 142 s
+        lines : 100 % (at least 90), 742 of 742 covered
+        branches : 100 % (at least 90), 290 of 290 covered
+   signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 89 s
+
+Every figure is as in the table of release 1.2. By the wall times that the
+simulator prints at the end of each run, the twelve runs took 22.0 s of
+simulation at 850 MHz and 24.3 s at 1 GHz, against 14.3 s on commit
+``dd89f0c``. The machine was more heavily loaded than then, so the unchanged
+``chase`` run took 9.8 s in place of 6.6 s. The ``payload`` run is now
+125,375 edges long (76,080 before) and took 5.8 s.
+
+The gate-level check ran on the same commit as ``signoff run
+signoff/tmu.toml --only gatesim -j 4 --out build/gatesim850``, after ``make
+synth``, with the release 1.2 layout netlist. It passed all 24 items, every
+run on both netlists from three random starts and from all ones, in 887 s,
+against 751 s for the same check on the bench of commit ``dd89f0c``. The
+``payload`` run took 24 to 33 s on the synthesized netlist and 74 to 82 s on
+the layout netlist, against 13 to 14 s and 46 to 48 s before.
+
+The draws were run again on the same commit, with the same commands, into
+``build/mutants-regs/N`` of this bench. The figures give the mutants caught
+over all modules and in the control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Commit ``dd89f0c``
+     - Commit ``1c651d5``
+     - Survivors left
+   * - 4
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - ``bist_running`` in the set term of ``seen_running_q``
+   * - 5
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - the ``LEVELS`` compare with ``addr_q[6]`` inverted
+   * - 6
+     - 29 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+     - ``bist_running`` in the set term of ``seen_running_q``
+   * - 7
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - none
+   * - 8
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - the age matrix clock, and the reset of ``quiesce_q``
+   * - 9
+     - 28 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - none
+
+Seeds 6, 8 and 9 also proved one mutant equivalent each. ``make mutants-regs``
+and the default draw over the whole design ran on the same commit as well.
+``make mutants-regs`` (``build/mutants-regs/default`` and ``1`` to ``3``,
+762 s in all) gave the figures and survivors of the table under Register file
+checks below, draw for draw. The default draw, ``signoff run
+signoff/tmu.toml --only mutants -j 4 --out build/mut850``, caught 30 of 30
+over all modules and 20 of 20 in the control logic, and proved two more
+equivalent.
+
+The survivors that the new checks catch, each in the run that the draw's
+``mutants.csv`` names:
+
+* The saturation of ``MISMATCH_COUNT``: a bit of the constant 0xFFFF inverted
+  (seed 4), ``clear_status`` stuck at 1 in the saturation term (seed 7) and
+  the compare with 0xFFFF stuck at 1 (seed 9). The first stops the count at
+  0xFFFB and the others let it wrap to 0, so the ``payload`` run's read after
+  65,535 mismatches, or the one after 65,539, fails.
+* ``!write_q`` stuck at 1 in the read data register (seed 4). The writes of
+  all ones to the read-only registers then carry their data in the write's
+  ``reg_ack`` cycle, and the ``payload`` run fails on the first of them, the
+  write of ``ID``.
+* ``wdata_q[0]`` stuck at 1 in the start term (seed 6). The write of 0 to
+  ``BIST_CONTROL`` starts a test, so the ``bist`` run finds the readies low.
+* ``clear_refused_q`` without its reset (seed 9). ``STATUS`` reads 0x34 after
+  the ``reset`` run's reset with every sticky bit set.
+* ``posted_insert_mask[12]`` stuck at 0 at the posted list (seed 6). The
+  receive with mask 0xFFFF is claimed by the header whose tag differs in bit
+  12, where the model expects a miss, so the ``match`` run fails.
+* ``addr_q[7]`` stuck at 1 in the ``MISMATCH_COUNT`` compare (seed 8). In
+  the mutated netlist that compare selects only bits 13:6 of the count, which
+  read 0 at 0x8000 and are all set at 0xFFFF, so the read after 65,535
+  mismatches fails. The lower bound is not applied while payload-in carries
+  a beat every few cycles, which is why the long count did not see it.
+
+The survivors that are left change no port:
+
+* ``bist_running`` stuck at 1 in the set term of ``seen_running_q`` (seeds 4
+  and 6, and the register file draw without a seed). The argument given with
+  the earlier draws holds for these draws: in each mutated netlist the term
+  feeds only the OR that sets ``seen_running_q``, next to the flop's own
+  value, and the term that ends the test still waits for ``running`` to fall.
+* The ``LEVELS`` compare with ``addr_q[6]`` inverted (seed 5). In the
+  mutated netlist of this draw the compare selects only bits 15:14 of the
+  read data, which carry bits 7:6 of the unexpected level, so it answers at
+  0x46 in place of 0x06 for those two bits alone. The level is at most
+  ``ENTRIES`` (39 here), so both bits read 0 either way.
+
+Seed 8 left two more survivors, which no new check catches:
+
+* The clock of the posted list's age matrix inverted. The matrix writes only
+  the relations of the free entry that may be inserted, and those relations
+  are never read while the entry is free, so a write half a cycle early
+  changes no claim in a simulation without delays. Only timing would show it.
+* ``quiesce_q`` without its reset. A reset while a start waits for its idle
+  check then leaves the wait running. The bench holds a register request
+  through reset, so the start is taken again after reset in either case, and
+  only its timing differs. A reset in that wait with a header and a post
+  offered in the first cycle after it would catch it: with the reset the
+  readies rise after edge *f* + 1 until the start lowers them, so both are
+  taken at edge *f* + 2, and without it the readies stay low. The bench has
+  no such case.
+
+Each new check was seen to fail once on a copy of ``rtl/`` with one edit,
+built and run as ``scripts/bench_faults.py`` does, in ``build/failonce/NAME``
+(bench of commit ``1c651d5``). The undamaged copy passed every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Edit of the copy
+     - First error
+   * - ``MISMATCH_COUNT`` at 0xFFFF
+     - the saturation compare against 0xFFFB (``count_stops_fffb``)
+     - ``payload``: ``MISMATCH_COUNT read 65531, at least 65535 expected``
+   * - ``MISMATCH_COUNT`` past 0xFFFF
+     - the saturation term removed, so the count wraps (``count_wraps``)
+     - ``payload``: ``MISMATCH_COUNT read 3, at least 65535 expected``
+   * - ``reg_rdata`` outside a read's ``reg_ack``
+     - read data loaded for writes too (``rdata_on_write_ack``)
+     - ``payload``: ``reg_rdata read 544d2702 outside a read's reg_ack cycle
+       (reg_ack 1, write waiting)``
+   * - ``BIST_CONTROL`` with bit 0 low
+     - the start term without ``wdata_q[0]`` (``start_without_bit0``)
+     - ``bist``: ``header_ready or post_ready low after edge 7033, after a
+       write of 00000000 to BIST_CONTROL``
+   * - sticky bits cleared by reset
+     - ``clear_refused_q`` left out of the reset
+       (``clear_refused_kept_in_reset``)
+     - ``reset``: ``STATUS after a reset with every sticky bit set read
+       00000034, expected 00000030``
+   * - ``parity_error`` cleared by reset
+     - ``parity_q`` left out of the reset (``parity_kept_in_reset``)
+     - ``parity``: ``STATUS after a reset with parity_error set read
+       00000038, expected 00000030``
+   * - a receive's mask bits
+     - bit 12 of the posted list's insert mask tied to 0
+       (``posted_mask_bit12_lost``)
+     - ``match``: ``result 6492 (HEADER_MATCH, command_seq 114): command_seq
+       is 113``
+   * - a post's mask bits
+     - bit 12 of the unexpected list's search mask tied to 0
+       (``post_mask_bit12_lost``)
+     - ``match``: ``result 6493 (POST_MATCH, command_seq 117): command_seq
+       is 116``
+
+The copy with read data on writes passed every run before the writes of the
+read-only registers were added, because every writable register and every
+unlisted address reads 0, so the check alone could not see the survivor.
+
+``make bench-faults`` still catches all eleven of its cases on this bench,
+as the table under Damaged register reads gives.
+
 Register file checks
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -597,7 +833,7 @@ The four that remain change no port:
 * The two ``LEVELS`` compares. Synthesis splits the read multiplexer by bit
   slices, and the mutated compare selects only bits 15:14 of the read data,
   which carry bits 7:6 of the unexpected level. That level counts the entries
-  held, at most ``ENTRIES`` (32 here, 40 at most), so both bits are always 0
+  held, at most ``ENTRIES`` (39 here, 40 at most), so both bits are always 0
   and every read is unchanged. The proof cannot see the bound because the
   list controller is cut out.
 * The two set terms of ``seen_running_q``. ``testing_q`` and ``bist_start``
@@ -779,7 +1015,10 @@ Known weaknesses
   because ``BIST_STATUS.refused`` must survive it.
 * The lower bound on ``MISMATCH_COUNT`` rests on the bench's own margin of
   four edges after the last payload-in beat, because the interface gives no
-  edge at which a mismatch is counted. Saturation at 0xFFFF is not run.
+  edge at which a mismatch is counted. While payload-in carries a beat every
+  few edges, as in the long count, the bound is therefore never applied, and
+  only the reads at 0x8000, 0xFFFF and after the saturation judge the count
+  there.
 * The model counts the payload of a header over 512 bytes as a possible
   mismatch, although the interface says that it is none, so a design that
   counted it would stay within the bench's upper bound.
@@ -794,8 +1033,19 @@ Known weaknesses
   one fault at a time. A macro that returns the new word, or a fault that any
   write triggers, would make the extra writes visible, and the bench has
   neither.
-* The long count of the ``payload`` run adds about 49,000 cycles to every
-  gate-level run (an estimated two minutes each on the synthesized netlist).
+* The long count of the ``payload`` run adds about 98,000 cycles to every
+  gate-level run. It lengthened the gate-level check from 751 s to 887 s
+  (runs ``build/gatesim850`` above).
+* ``reg_rdata`` is not judged in the cycles after the edges that reset the
+  unit, where the RTL can drive the data of a read whose ``reg_ack`` the
+  reset removed. The interface says nothing of ``reg_rdata`` outside a
+  read's ``reg_ack`` cycle, so that is no fault, and a design that drove
+  other data outside reset would break only the bench's own rule.
+* The mask cases place each tag bit on the entry that the free list hands
+  out next, so each bit is tried on one entry of each list. Tag, key and
+  mask bits of other single entries are reached only by other traffic.
+* No case resets the unit while a test start waits for its idle check, so
+  ``quiesce_q`` without its reset survives (seed 8).
 * ``STATUS`` cannot be read while a start waits for its idle check, because
   the start holds the register port, so ``idle`` at edge *E* + 3 is judged
   only through the start's outcome.
