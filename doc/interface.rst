@@ -463,8 +463,11 @@ The management block raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 lowers ``reg_req`` for at least one cycle before the next request. The unit
 answers each request with ``reg_ack`` high for exactly one cycle, at most four
 cycles after the edge that first samples ``reg_req`` high. For a read,
-``reg_rdata`` is valid in the cycle of ``reg_ack``. A write takes effect by the
-edge that ends the ``reg_ack`` cycle. The unit takes a new request only after
+``reg_rdata`` is valid in the cycle of ``reg_ack``, and it reads 0 in every
+other cycle, a write's ``reg_ack`` cycle included. The one exception is the
+first cycles of a reset, in which ``reg_rdata`` can carry the data of a read
+that the reset cut short. A write takes effect by the edge that ends the
+``reg_ack`` cycle. The unit takes a new request only after
 it has sampled ``reg_req`` low. Reads of unlisted addresses return 0, and
 writes to them or to read-only fields are ignored.
 

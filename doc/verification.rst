@@ -319,11 +319,10 @@ edges are the bench's own margin, so a design that counts later than that
 fails the bench without breaking the interface.
 
 Outside reset, ``reg_rdata`` must also read 0 in every cycle that is not the
-``reg_ack`` cycle of a read, the ``reg_ack`` cycles of writes included. The
-interface gives ``reg_rdata`` only for a read's ``reg_ack`` cycle, so this is
-the bench's own rule, and it follows the RTL. The cycles after the edges that
-reset the unit (*e* + 1 to *f*) are left out, because there the RTL can drive
-the data of a read whose ``reg_ack`` the reset has removed. A probe of the
+``reg_ack`` cycle of a read, the ``reg_ack`` cycles of writes included, as
+the interface gives it. The cycles after the edges that reset the unit (*e* +
+1 to *f*) are left out, because there the RTL can drive the data of a read
+whose ``reg_ack`` the reset has removed, which the interface allows. A probe of the
 bench's runs, not kept in the bench, found this once in the ``reset`` run,
 with ``LEVELS`` data (0x0004020A) in the cycle after edge *e* + 1 of a reset
 in the middle of traffic.
@@ -443,7 +442,7 @@ case that no longer applies stops the script.
      - the test start's condition ignores payload-out streams
      - 2 of 12 (``latency``, ``bist``)
 
-The column is from ``make bench-faults`` on the bench of commit ``1c651d5``
+The column is from ``make bench-faults`` on the bench of commit ``2be1633``
 (output folder ``build/bench_faults``, 393 s), which caught all eleven cases
 with the undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs
 there, one more than on the bench of run r20. ``drained_without_result_queue``
@@ -568,7 +567,7 @@ signoff/tmu_regs_mutants.toml --only mutants --seed N -j 4 --out
 build/mutants-regs/N``. Their survivors led to the checks of saturation, of
 ``reg_rdata`` outside a read's ``reg_ack``, of ``BIST_CONTROL`` writes with
 bit 0 low, of sticky bits in reset and of each tag mask bit, described above.
-Those checks were run on the bench of commit ``1c651d5``, with the RTL as
+Those checks were run on the bench of commit ``2be1633``, with the RTL as
 released in 1.2:
 
 .. code-block:: text
@@ -609,7 +608,7 @@ over all modules and in the control logic.
 
    * - Seed
      - Commit ``dd89f0c``
-     - Commit ``1c651d5``
+     - Commit ``2be1633``
      - Survivors left
    * - 4
      - 27 of 30, 20 of 20
@@ -700,7 +699,7 @@ Seed 8 left two more survivors, which no new check catches:
 
 Each new check was seen to fail once on a copy of ``rtl/`` with one edit,
 built and run as ``scripts/bench_faults.py`` does, in ``build/failonce/NAME``
-(bench of commit ``1c651d5``). The undamaged copy passed every run.
+(bench of commit ``2be1633``). The undamaged copy passed every run.
 
 .. list-table::
    :header-rows: 1
@@ -1038,9 +1037,8 @@ Known weaknesses
   (runs ``build/gatesim850`` above).
 * ``reg_rdata`` is not judged in the cycles after the edges that reset the
   unit, where the RTL can drive the data of a read whose ``reg_ack`` the
-  reset removed. The interface says nothing of ``reg_rdata`` outside a
-  read's ``reg_ack`` cycle, so that is no fault, and a design that drove
-  other data outside reset would break only the bench's own rule.
+  reset removed, which the interface allows in the first cycles of a
+  reset.
 * The mask cases place each tag bit on the entry that the free list hands
   out next, so each bit is tried on one entry of each list. Tag, key and
   mask bits of other single entries are reached only by other traffic.
