@@ -3058,6 +3058,9 @@ module tmu_tb;
       wait_quiet();
       all_rates(100);
 
+      phase("MISMATCH_COUNT at 0x3FF read at its own address and the eight addresses one bit away");
+      mismatch_count_neighbours();
+
       phase("CONTROL.clear_status first sampled from six edges after to four edges before a short payload ends");
       for (int offset = -4; offset <= 6; offset++) begin
         clear_against_mismatch(offset);
@@ -3244,6 +3247,50 @@ module tmu_tb;
 
       clear_overflow_when_quiet();
       clear_status_when_quiet();
+    endtask
+
+    // Bring MISMATCH_COUNT to 0x3FF, so that every read-data bit from 0 to 9 carries a 1, and read it at its
+    // own address and at the eight addresses one bit away
+    task automatic mismatch_count_neighbours();
+      logic [47:0] key;
+      logic [7:0] address;
+      logic [31:0] data;
+
+      clear_status_when_quiet();
+      for (int i = 0; i < 1023; i++) begin
+        key = make_key(103, 0, i);
+        push_header(make_header(key, 1'b1, i % 2 == 0 ? 32 : 64), 0);
+        push_post(make_post(key, 16'hffff, 1'b0), 0);
+        push_beats(i % 2 == 0 ? 2 : 1, 0);
+      end
+      wait_quiet();
+      require(model.mismatch_certain == 1023 && model.mismatch_open == 0, "1,023 mismatched payloads");
+      check_register(ADDR_MISMATCH_COUNT, 32'h3ff, "MISMATCH_COUNT after 1,023 mismatches");
+
+      // Read the neighbours; every read of an unlisted address must give 0
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        address = ADDR_MISMATCH_COUNT ^ (8'h1 << bit_index);
+        case (address)
+          ADDR_STATUS: begin
+            reg_read(address, data);
+            if ({data[31:6], data[3:0]} !== {26'h0, model.parity_seen, expect_clear_refused, 1'b1, model.overflow}) begin
+              bench_fail($sformatf("STATUS read %h with MISMATCH_COUNT at 0x3FF, expected overflow %b, payload_mismatch 1",
+                                   data, model.overflow));
+            end
+          end
+          ADDR_BIST_STATUS: begin
+            check_register(address, {13'h0, expect_bist_refused, 1'b0, expect_bist_done, 2'b00, expect_bist_fail},
+                           "BIST_STATUS with MISMATCH_COUNT at 0x3FF");
+          end
+          default: begin
+            reg_read(address, data);
+          end
+        endcase
+      end
+      check_idle_registers();
+      check_register(ADDR_MISMATCH_COUNT, 32'h3ff, "MISMATCH_COUNT after the reads of its neighbours");
+      clear_status_when_quiet();
+      check_register(ADDR_MISMATCH_COUNT, 32'h0, "MISMATCH_COUNT after the clear");
     endtask
 
     // Two results every cycle against a stalled result port
@@ -3588,6 +3635,47 @@ module tmu_tb;
       clear_status_when_quiet();
     endtask
 
+    // Lower reg_req with rst_n, as a management block that is reset together with the unit does
+    function automatic void withdraw_request();
+      reg_queue.delete();
+      reg_state = 0;
+      foreground_done = 1;
+    endfunction
+
+    // A start first sampled at edge E waits for its idle check from E + 1 to E + 4. A reset of one cycle first
+    // sampled at E + lead acts at E + lead + 1, inside that wait, and withdraws the start. The unit must come
+    // out of it as after any reset: readies up, no reg_ack, no test, STATUS and BIST_STATUS clean.
+    task automatic reset_while_start_waits(int lead);
+      logic [47:0] header_key;
+      logic [47:0] post_key;
+      longint start_at;
+      longint released;
+
+      // Start a test, then reset inside its wait
+      wait_quiet(24);
+      start_at = soon(2);
+      reg_issue_at(1'b1, ADDR_BIST_CONTROL, 32'h1, start_at);
+      while (edge_count < start_at + lead - 2) begin
+        @(tick);
+      end
+      rst_target = 1'b0;
+      withdraw_request();
+      wait_cycles(1);
+      require(foreground_request_edge == start_at, $sformatf("start first sampled at edge %0d", start_at));
+
+      // Offer a header, a post and a STATUS read from the cycle that ends the reset
+      flush_stimulus();
+      header_key = make_key(260 + lead, 1, 1);
+      post_key = make_key(264 + lead, 1, 1);
+      first_access(header_key, post_key, 1'b1);
+      rst_target = 1'b1;
+      released = edge_count + 2;
+      phase($sformatf("start first sampled at edge %0d, reset first sampled at %0d", start_at, start_at + lead));
+      after_reset(header_key, post_key, released);
+      check_register(ADDR_STATUS, 32'h30, "STATUS after a reset that withdrew a waiting start");
+      check_register(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a reset that withdrew a waiting start");
+    endtask
+
     task automatic run_bist();
       logic [31:0] data;
       bit ran;
@@ -3699,6 +3787,18 @@ module tmu_tb;
         start_against_result(lead);
       end
       model.log_taken = 0;
+
+      phase("reset first sampled one to three edges after a start, while the start waits for its idle check");
+      for (int lead = 1; lead <= 3; lead++) begin
+        reset_while_start_waits(lead);
+      end
+      send_matched(40, 5400, 50, 16);
+      wait_quiet();
+      bist_start(ran, cycles, 1'b0, 1'b0);
+      require(ran, "start after the resets that withdrew waiting starts");
+      if (cycles > bist_cycles) begin
+        bist_cycles = cycles;
+      end
 
       phase("second BIST after traffic");
       send_matched(40, 5500, 50, 16);
