@@ -50,9 +50,10 @@ entry below. A run passes when its last line is ``BENCH PASS``.
      - long, short, zero-length and over-length eager payloads, a long
        payload whose slot is freed and taken again while its extra beats
        arrive (finding BR-1), and the bank collision of finding DR-3. Then
-       the register cases described under Register file: a status clear
-       against a short payload, the unlisted addresses and read-only
-       registers, and 65,539 mismatched payloads
+       the register cases described under Register file: ``MISMATCH_COUNT``
+       at 0x3FF beside its neighbours, a status clear against a short
+       payload, the unlisted addresses and read-only registers, and 65,539
+       mismatched payloads
    * - ``burst``
      - two results every cycle with ``result_ready`` low
    * - ``bist``
@@ -61,8 +62,9 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        ``idle`` read 0 and one after it read 1 with overflow set, and a clear
        written while the test runs; starts first sampled two to five edges
        before the edge that takes the last result; a reset in the middle of
-       a test; writes of ``BIST_CONTROL`` with bit 0 low; then the macro
-       faults below, which ``+test=bist_faults`` also runs alone
+       a test; resets while a start waits for its idle check; writes of
+       ``BIST_CONTROL`` with bit 0 low; then the macro faults below, which
+       ``+test=bist_faults`` also runs alone
    * - ``bist_fault``
      - ``+sram_fault=[1]``: a fault in bank 1 and in macro 1 of each
        descriptor store; fail bits 1, 9 and 12 and no other
@@ -327,8 +329,18 @@ bench's runs, not kept in the bench, found this once in the ``reset`` run,
 with ``LEVELS`` data (0x0004020A) in the cycle after edge *e* + 1 of a reset
 in the middle of traffic.
 
-The ``payload`` run ends with three cases:
+The ``payload`` run ends with four cases:
 
+* ``MISMATCH_COUNT`` beside its neighbours. 1,023 eager headers and posts
+  pair off, with payloads one beat too long and one beat too short in turn,
+  so that the count reads 0x3FF and every read-data bit from 0 to 9 carries
+  a 1. The count is then read at 0x05 and at the eight addresses that differ
+  from it in one bit (0x01, 0x04, 0x07, 0x0D, 0x15, 0x25, 0x45 and 0x85).
+  ``MISMATCH_COUNT`` must read 0x3FF before and after those reads,
+  ``STATUS`` and ``BIST_STATUS`` must read as the model has them, and the
+  unlisted addresses must read 0. Synthesis splits the read multiplexer into
+  bit slices with an address compare each, so a compare that answers at the
+  wrong address shows only in a read whose slice carries a 1.
 * A status clear against a short payload. A receive is posted and a two-beat
   eager header claims it, and its one-beat payload is taken exactly *d*
   edges before the edge *E* that first samples a write of
@@ -371,6 +383,18 @@ may start: ``header_ready`` and ``post_ready`` must stay high from the edge
 that first samples each write to eight edges after its ``reg_ack``,
 ``BIST_STATUS`` and ``STATUS`` must read as before, and after a further 650
 cycles every register must still read as expected.
+
+A reset can also land while a start waits for its idle check, which lasts
+from edge *E* + 1 to *E* + 4. For a start first sampled at edge *E*, the run
+applies a reset of one cycle first sampled at *E* + 1, *E* + 2 and *E* + 3 in
+turn, so that it acts inside the wait. The management block is taken to be
+reset with the unit, so ``reg_req`` falls with ``rst_n`` and the start is
+withdrawn. A header, a post and a ``STATUS`` read are offered from the cycle
+that ends the reset, as in the ``reset`` run. No ``reg_ack`` may come for the
+withdrawn start, the header and the post must be taken at the second edge
+after the one that ends the reset, ``STATUS`` must read 0x30 and
+``BIST_STATUS`` 0, and both must read so again after the two entries are
+claimed. Traffic and a test that runs follow the three resets.
 
 Reset must clear every sticky bit. Near its end the ``reset`` run fills the
 posted list and sends one more post, which sets overflow, and then claims one
@@ -427,7 +451,7 @@ case that no longer applies stops the script.
      - 8 of 12
    * - ``drained_one_cycle_late``
      - ``STATUS[4]`` as it stands in the ``reg_ack`` cycle, one edge late
-     - 4 of 12 (``latency``, ``overflow``, ``reset``, ``random``)
+     - 5 of 12 (``latency``, ``overflow``, ``bist``, ``reset``, ``random``)
    * - ``drained_one_cycle_early``
      - ``STATUS[4]`` from a register, one edge early
      - 4 of 12 (``latency``, ``overflow``, ``reset``, ``random``)
@@ -442,19 +466,27 @@ case that no longer applies stops the script.
      - the test start's condition ignores payload-out streams
      - 2 of 12 (``latency``, ``bist``)
 
-The column is from ``make bench-faults`` on the bench of commit ``2be1633``
-(output folder ``build/bench_faults``, 393 s), which caught all eleven cases
-with the undamaged copy passing every run. ``drained_stuck_1`` failed 7 runs
-there, one more than on the bench of run r20. ``drained_without_result_queue``
-failed 4 runs on the bench of commit ``dd89f0c``, and now also fails the
-``reset`` run, whose overflow clear with a result held on the port is then
-honoured.
+The column is from ``make bench-faults`` on the final bench (commit
+``a7c296c``, output folder ``build/bench_faults``, 404 s), which caught all
+eleven cases with the undamaged copy passing every run. Against the bench of
+commit ``2be1633`` (393 s), ``drained_one_cycle_late`` now also fails the
+``bist`` run, at the ``STATUS`` read offered in the cycle that ends a reset
+while a start waits (``STATUS.drained read 0 for edge 6113, expected 1``).
+``drained_stuck_1`` fails 7 runs, one more than on the bench of run r20.
+``drained_without_result_queue`` failed 4 runs on the bench of commit
+``dd89f0c``, and since commit ``2be1633`` also fails the ``reset`` run, whose
+overflow clear with a result held on the port is then honoured.
 
-The register file checks above are not part of ``make bench-faults``. Each
-was seen to fail once on a copy of ``rtl/`` with one edit of
-``tmu_regs.sv``, built and run as that script does, in a folder under
-``build/`` (commit ``dd89f0c``). The table gives the first error of the run
-that shows the check.
+The register file checks are not part of ``make bench-faults``. Each was
+seen to fail once on a copy of ``rtl/`` with one edit, built and run as that
+script does, on the bench of the commit in the last column. The copies of
+commit ``dd89f0c`` were run in folders under ``build/``, those of ``2be1633``
+in ``build/failonce/NAME`` and those of ``6b608c0`` in ``build/fail_once``.
+Commit ``6b608c0`` holds the reset while a start waits and ``MISMATCH_COUNT``
+beside its neighbours as they stand in the bench of commit ``85aa207``, but
+not the checks of commit ``2be1633``. On those two benches the undamaged copy
+passed every run. The table gives the first error of the run that shows the
+check.
 
 .. list-table::
    :header-rows: 1
@@ -462,46 +494,117 @@ that shows the check.
    * - Check
      - Edit of the copy
      - First error
+     - Bench
    * - ``LEVELS`` against the model
      - posted and unexpected counts exchanged in the read
      - ``match``: ``LEVELS read 00000027 for edge 1045, expected 002700``;
        also ``chase``, ``overflow``, ``payload``, ``bist`` and ``random``
+     - ``dd89f0c``
    * - unlisted addresses read 0
      - ``LEVELS`` also decoded at 0x26
      - ``payload``: ``read of address 26 gave 001f1f27, expected 0``
+     - ``dd89f0c``
    * - unlisted writes ignored, every register holding something
      - ``CONTROL`` decoded from address bits 3:0 alone
      - ``payload``: ``STATUS read 00000010, expected overflow 1``
+     - ``dd89f0c``
    * - unlisted writes ignored, unit idle
      - ``BIST_CONTROL`` decoded from address bits 3:0 alone
      - ``payload``: ``STATUS read 00000032, expected overflow 1``, after a
        test started by the write to 0x13
+     - ``dd89f0c``
    * - ``MISMATCH_COUNT`` lower bound
      - the count read shifted right by one
      - ``payload``: ``MISMATCH_COUNT read 1, at least 3 expected``
+     - ``dd89f0c``
    * - clear and mismatch in one cycle
      - the clear's constant 0x0000 replaced by 0x0002
      - ``payload``: ``MISMATCH_COUNT read 00000003, at most 1 expected``,
        then the case's own error at *d* = 1
+     - ``dd89f0c``
    * - count and sticky bit together
      - ``payload_mismatch`` not set by a mismatch in the clear's cycle
      - ``payload``: ``clear of the status with a mismatch -1 edges after it:
        MISMATCH_COUNT 1, payload_mismatch 0``
+     - ``dd89f0c``
    * - a mismatch after ``reg_ack`` counts
      - the sticky bits and count cleared six cycles late
      - ``payload``: ``a mismatch taken after the clear's reg_ack was not
        counted``
+     - ``dd89f0c``
    * - ``MISMATCH_COUNT`` at 0x8000
      - bit 15 of the count read as 0
      - ``payload``: ``MISMATCH_COUNT read 0, at least 32768 expected``
+     - ``dd89f0c``
    * - readies low while a start waits
      - ``hold`` without the wait term (``testing_q`` alone)
      - ``bist``: ``a ready output was high while the start first sampled at
        edge 122 waited``; also ``payload``, ``bist_fault``, ``parity``
+     - ``dd89f0c``
    * - reset in the middle of a test
      - ``seen_running_q`` left out of the reset
      - ``bist``: ``a ready output was high while BIST ran``, then
        ``BIST_STATUS read 00010000 after the start, expected 00050000``
+     - ``dd89f0c``
+   * - ``MISMATCH_COUNT`` at 0xFFFF
+     - the saturation compare against 0xFFFB (``count_stops_fffb``)
+     - ``payload``: ``MISMATCH_COUNT read 65531, at least 65535 expected``
+     - ``2be1633``
+   * - ``MISMATCH_COUNT`` past 0xFFFF
+     - the saturation term removed, so the count wraps (``count_wraps``)
+     - ``payload``: ``MISMATCH_COUNT read 3, at least 65535 expected``
+     - ``2be1633``
+   * - ``reg_rdata`` outside a read's ``reg_ack``
+     - read data loaded for writes too (``rdata_on_write_ack``)
+     - ``payload``: ``reg_rdata read 544d2702 outside a read's reg_ack cycle
+       (reg_ack 1, write waiting)``
+     - ``2be1633``
+   * - ``BIST_CONTROL`` with bit 0 low
+     - the start term without ``wdata_q[0]`` (``start_without_bit0``)
+     - ``bist``: ``header_ready or post_ready low after edge 7033, after a
+       write of 00000000 to BIST_CONTROL``
+     - ``2be1633``
+   * - sticky bits cleared by reset
+     - ``clear_refused_q`` left out of the reset
+       (``clear_refused_kept_in_reset``)
+     - ``reset``: ``STATUS after a reset with every sticky bit set read
+       00000034, expected 00000030``
+     - ``2be1633``
+   * - ``parity_error`` cleared by reset
+     - ``parity_q`` left out of the reset (``parity_kept_in_reset``)
+     - ``parity``: ``STATUS after a reset with parity_error set read
+       00000038, expected 00000030``
+     - ``2be1633``
+   * - a receive's mask bits
+     - bit 12 of the posted list's insert mask tied to 0
+       (``posted_mask_bit12_lost``)
+     - ``match``: ``result 6492 (HEADER_MATCH, command_seq 114): command_seq
+       is 113``
+     - ``2be1633``
+   * - a post's mask bits
+     - bit 12 of the unexpected list's search mask tied to 0
+       (``post_mask_bit12_lost``)
+     - ``match``: ``result 6493 (POST_MATCH, command_seq 117): command_seq
+       is 116``
+     - ``2be1633``
+   * - reset while a start waits
+     - ``quiesce_q`` left out of the reset, so the wait outlives the reset
+     - ``bist``: ``STATUS.drained read 0 for edge 6113, expected 1``. The
+       waiting start's ``reg_ack`` answered the first read after reset, a
+       test ran, the header and the post were taken 647 edges late, and
+       ``BIST_STATUS`` read 00010000
+     - ``6b608c0``
+   * - ``MISMATCH_COUNT`` beside its neighbours
+     - bits 13:6 of the count read at 0x85 in place of 0x05
+     - ``payload``: ``MISMATCH_COUNT read 63, at least 1023 expected``, then
+       ``read of address 85 gave 000003c0, expected 0``
+     - ``6b608c0``
+
+The copy with read data on writes passed every run before the writes of the
+read-only registers were added, because every writable register and every
+unlisted address reads 0, so the check alone could not see the survivor. A
+copy with the clock of the posted list's age matrix inverted passed all
+twelve runs on the bench of commit ``6b608c0`` (see Known weaknesses).
 
 Without the model's change to result places (see Results), the ``payload``
 run failed at its first overflow clear after the case of payload-out held back
@@ -558,310 +661,302 @@ every case is caught and every edge is pinned.
 Results
 -------
 
-Survivors of the register file draws with seeds 4 to 9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Register file on the final bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register file draws with ``--seed`` 4 to 9 ran first on the bench of
-commit ``dd89f0c`` (unchanged at ``1048e78``), as ``signoff run
-signoff/tmu_regs_mutants.toml --only mutants --seed N -j 4 --out
-build/mutants-regs/N``. Their survivors led to the checks of saturation, of
-``reg_rdata`` outside a read's ``reg_ack``, of ``BIST_CONTROL`` writes with
-bit 0 low, of sticky bits in reset and of each tag mask bit, described above.
-Those checks were run on the bench of commit ``2be1633``, with the RTL as
-released in 1.2:
+The bench of commit ``85aa207`` holds every register file check above. The
+runs below were made at commit ``a7c296c``, which changes only the release
+1.2 patch, so they run that bench with the RTL as released in 1.2.
 
-.. code-block:: text
+The function checks ran as ``signoff run signoff/tmu.toml --only
+lock,design,bench,coverage -j 4 --out build/fn850m`` and ``signoff run
+signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1gm``.
+Every item passed (the bench 15 of 15 at each grade), coverage reached 742 of
+742 lines and 290 of 290 branches, and every figure is as in the table of
+release 1.2: 217.69 Gb/s at 850 MHz and 256.0 Gb/s at 1 GHz on both payload
+buses and in the chase, 2.0 searches a cycle, a latency of 6 cycles for
+headers and posts, and BIST in 644 cycles. The twelve runs took 16.7 s of
+simulation at 850 MHz and 15.8 s at 1 GHz. The ``payload`` run is now
+127,058 edges long and the ``bist`` run 73,264. The gate-level check and the
+default draw over the whole design were not run on this bench here, because
+the release run of the sign-off command includes both.
 
-   signoff run signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 14 s
-   PASS  bench        15 of 15 items passed, 131 s
-   PASS  coverage     3 of 3 items passed, 142 s
-        lines : 100 % (at least 90), 742 of 742 covered
-        branches : 100 % (at least 90), 290 of 290 covered
-   signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 14 s
-   PASS  bench        15 of 15 items passed, 89 s
-
-Every figure is as in the table of release 1.2. By the wall times that the
-simulator prints at the end of each run, the twelve runs took 22.0 s of
-simulation at 850 MHz and 24.3 s at 1 GHz, against 14.3 s on commit
-``dd89f0c``. The machine was more heavily loaded than then, so the unchanged
-``chase`` run took 9.8 s in place of 6.6 s. The ``payload`` run is now
-125,375 edges long (76,080 before) and took 5.8 s.
-
-The gate-level check ran on the same commit as ``signoff run
-signoff/tmu.toml --only gatesim -j 4 --out build/gatesim850``, after ``make
-synth``, with the release 1.2 layout netlist. It passed all 24 items, every
-run on both netlists from three random starts and from all ones, in 887 s,
-against 751 s for the same check on the bench of commit ``dd89f0c``. The
-``payload`` run took 24 to 33 s on the synthesized netlist and 74 to 82 s on
-the layout netlist, against 13 to 14 s and 46 to 48 s before.
-
-The draws were run again on the same commit, with the same commands, into
-``build/mutants-regs/N`` of this bench. The figures give the mutants caught
-over all modules and in the control logic.
+``make mutants-regs`` drew the register file with no seed and with
+``--seed`` 1 to 3 (``build/mutants-regs/default`` and ``1`` to ``3``, 423 s
+in all). Seeds 4 to 9 each ran as ``signoff run signoff/tmu_regs_mutants.toml
+--only mutants --seed N -j 4 --out build/mutants-regs/N``. Every draw passed
+both bars (85% over all modules and 70% in the control logic). The RTL and
+the seeds are those of the earlier benches, so each seed drew the same
+mutants as before, as a comparison of the lists of seeds 4 to 9 with those of
+commit ``dd89f0c`` confirms.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - Commit ``dd89f0c``
-     - Commit ``2be1633``
-     - Survivors left
-   * - 4
-     - 27 of 30, 20 of 20
-     - 29 of 30, 20 of 20
-     - ``bist_running`` in the set term of ``seen_running_q``
-   * - 5
-     - 29 of 30, 20 of 20
-     - 29 of 30, 20 of 20
-     - the ``LEVELS`` compare with ``addr_q[6]`` inverted
-   * - 6
-     - 29 of 30, 18 of 20
-     - 30 of 30, 19 of 20
-     - ``bist_running`` in the set term of ``seen_running_q``
-   * - 7
-     - 29 of 30, 20 of 20
-     - 30 of 30, 20 of 20
-     - none
-   * - 8
-     - 28 of 30, 19 of 20
-     - 29 of 30, 19 of 20
-     - the age matrix clock, and the reset of ``quiesce_q``
-   * - 9
-     - 28 of 30, 20 of 20
-     - 30 of 30, 20 of 20
-     - none
-
-Seeds 6, 8 and 9 also proved one mutant equivalent each. ``make mutants-regs``
-and the default draw over the whole design ran on the same commit as well.
-``make mutants-regs`` (``build/mutants-regs/default`` and ``1`` to ``3``,
-762 s in all) gave the figures and survivors of the table under Register file
-checks below, draw for draw. The default draw, ``signoff run
-signoff/tmu.toml --only mutants -j 4 --out build/mut850``, caught 30 of 30
-over all modules and 20 of 20 in the control logic, and proved two more
-equivalent.
-
-The survivors that the new checks catch, each in the run that the draw's
-``mutants.csv`` names:
-
-* The saturation of ``MISMATCH_COUNT``: a bit of the constant 0xFFFF inverted
-  (seed 4), ``clear_status`` stuck at 1 in the saturation term (seed 7) and
-  the compare with 0xFFFF stuck at 1 (seed 9). The first stops the count at
-  0xFFFB and the others let it wrap to 0, so the ``payload`` run's read after
-  65,535 mismatches, or the one after 65,539, fails.
-* ``!write_q`` stuck at 1 in the read data register (seed 4). The writes of
-  all ones to the read-only registers then carry their data in the write's
-  ``reg_ack`` cycle, and the ``payload`` run fails on the first of them, the
-  write of ``ID``.
-* ``wdata_q[0]`` stuck at 1 in the start term (seed 6). The write of 0 to
-  ``BIST_CONTROL`` starts a test, so the ``bist`` run finds the readies low.
-* ``clear_refused_q`` without its reset (seed 9). ``STATUS`` reads 0x34 after
-  the ``reset`` run's reset with every sticky bit set.
-* ``posted_insert_mask[12]`` stuck at 0 at the posted list (seed 6). The
-  receive with mask 0xFFFF is claimed by the header whose tag differs in bit
-  12, where the model expects a miss, so the ``match`` run fails.
-* ``addr_q[7]`` stuck at 1 in the ``MISMATCH_COUNT`` compare (seed 8). In
-  the mutated netlist that compare selects only bits 13:6 of the count, which
-  read 0 at 0x8000 and are all set at 0xFFFF, so the read after 65,535
-  mismatches fails. The lower bound is not applied while payload-in carries
-  a beat every few cycles, which is why the long count did not see it.
-
-The survivors that are left change no port:
-
-* ``bist_running`` stuck at 1 in the set term of ``seen_running_q`` (seeds 4
-  and 6, and the register file draw without a seed). The argument given with
-  the earlier draws holds for these draws: in each mutated netlist the term
-  feeds only the OR that sets ``seen_running_q``, next to the flop's own
-  value, and the term that ends the test still waits for ``running`` to fall.
-* The ``LEVELS`` compare with ``addr_q[6]`` inverted (seed 5). In the
-  mutated netlist of this draw the compare selects only bits 15:14 of the
-  read data, which carry bits 7:6 of the unexpected level, so it answers at
-  0x46 in place of 0x06 for those two bits alone. The level is at most
-  ``ENTRIES`` (39 here), so both bits read 0 either way.
-
-Seed 8 left two more survivors, which no new check catches:
-
-* The clock of the posted list's age matrix inverted. The matrix writes only
-  the relations of the free entry that may be inserted, and those relations
-  are never read while the entry is free, so a write half a cycle early
-  changes no claim in a simulation without delays. Only timing would show it.
-* ``quiesce_q`` without its reset. A reset while a start waits for its idle
-  check then leaves the wait running. The bench holds a register request
-  through reset, so the start is taken again after reset in either case, and
-  only its timing differs. A reset in that wait with a header and a post
-  offered in the first cycle after it would catch it: with the reset the
-  readies rise after edge *f* + 1 until the start lowers them, so both are
-  taken at edge *f* + 2, and without it the readies stay low. The bench has
-  no such case.
-
-Each new check was seen to fail once on a copy of ``rtl/`` with one edit,
-built and run as ``scripts/bench_faults.py`` does, in ``build/failonce/NAME``
-(bench of commit ``2be1633``). The undamaged copy passed every run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Edit of the copy
-     - First error
-   * - ``MISMATCH_COUNT`` at 0xFFFF
-     - the saturation compare against 0xFFFB (``count_stops_fffb``)
-     - ``payload``: ``MISMATCH_COUNT read 65531, at least 65535 expected``
-   * - ``MISMATCH_COUNT`` past 0xFFFF
-     - the saturation term removed, so the count wraps (``count_wraps``)
-     - ``payload``: ``MISMATCH_COUNT read 3, at least 65535 expected``
-   * - ``reg_rdata`` outside a read's ``reg_ack``
-     - read data loaded for writes too (``rdata_on_write_ack``)
-     - ``payload``: ``reg_rdata read 544d2702 outside a read's reg_ack cycle
-       (reg_ack 1, write waiting)``
-   * - ``BIST_CONTROL`` with bit 0 low
-     - the start term without ``wdata_q[0]`` (``start_without_bit0``)
-     - ``bist``: ``header_ready or post_ready low after edge 7033, after a
-       write of 00000000 to BIST_CONTROL``
-   * - sticky bits cleared by reset
-     - ``clear_refused_q`` left out of the reset
-       (``clear_refused_kept_in_reset``)
-     - ``reset``: ``STATUS after a reset with every sticky bit set read
-       00000034, expected 00000030``
-   * - ``parity_error`` cleared by reset
-     - ``parity_q`` left out of the reset (``parity_kept_in_reset``)
-     - ``parity``: ``STATUS after a reset with parity_error set read
-       00000038, expected 00000030``
-   * - a receive's mask bits
-     - bit 12 of the posted list's insert mask tied to 0
-       (``posted_mask_bit12_lost``)
-     - ``match``: ``result 6492 (HEADER_MATCH, command_seq 114): command_seq
-       is 113``
-   * - a post's mask bits
-     - bit 12 of the unexpected list's search mask tied to 0
-       (``post_mask_bit12_lost``)
-     - ``match``: ``result 6493 (POST_MATCH, command_seq 117): command_seq
-       is 116``
-
-The copy with read data on writes passed every run before the writes of the
-read-only registers were added, because every writable register and every
-unlisted address reads 0, so the check alone could not see the survivor.
-
-``make bench-faults`` still catches all eleven of its cases on this bench,
-as the table under Damaged register reads gives.
-
-Register file checks
-~~~~~~~~~~~~~~~~~~~~
-
-The register file checks were run on the bench of commit ``dd89f0c``, with
-the RTL as released in 1.2:
-
-.. code-block:: text
-
-   signoff run signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850
-   tmu lock      pass  2 of 2 items passed
-   tmu design    pass  14 of 14 items passed
-   tmu bench     pass  15 of 15 items passed, 116 s
-   tmu coverage  pass  3 of 3 items passed
-        lines : 100 % (at least 90), 742 of 742 covered
-        branches : 100 % (at least 90), 290 of 290 covered
-   signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g
-   tmu_1ghz lock    pass  1 of 1 items passed
-   tmu_1ghz design  pass  14 of 14 items passed
-   tmu_1ghz bench   pass  15 of 15 items passed, 67 s
-
-Every figure is as in the table below. The twelve runs took 14.3 s of
-simulation at each grade, against 9.9 s and 8.6 s in run r20. At 850 MHz the
-``chase`` run is still the longest (6.6 s), and the ``payload`` run, now
-76,080 edges long, took 3.3 s. Most of each bench check's time is the build,
-which other jobs on the machine slowed. The gate-level check was not run. The long count adds about
-49,000 cycles to every gate-level run, which at the rate of the macro faults
-(154 s for 64,000 cycles on the synthesized netlist) is an estimated two
-minutes each.
-
-The mutant draws ran on the same commit. ``make mutants-regs`` runs
-``signoff run signoff/tmu_regs_mutants.toml --only mutants -j 4`` with no
-seed and with ``--seed`` 1, 2 and 3, each into ``build/mutants-regs/SEED``.
-The default draw over the whole design ran as ``signoff run signoff/tmu.toml
---only mutants -j 4 --out build/mut850``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
+   * - Register file draw
      - All modules
      - Control logic
-     - Survivors
-   * - register file, no seed
+     - Survivors left
+   * - no seed
      - 29 of 30 (1 more proved equivalent)
      - 19 of 20 (3 more proved equivalent)
      - a ``LEVELS`` compare with ``addr_q[6]`` stuck at 1, and
        ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
-   * - register file, seed 1
+   * - seed 1
      - 30 of 30
      - 20 of 20
      - none
-   * - register file, seed 2
+   * - seed 2
      - 28 of 30
      - 20 of 20 (2 more proved equivalent)
      - ``testing_q`` stuck at 1 in the set term of ``seen_running_q``, and
        ``bist_write`` stuck at 1 at ``u_posted_desc``
-   * - register file, seed 3
+   * - seed 3
      - 29 of 30
      - 20 of 20
      - the ``LEVELS`` compare with ``addr_q[5]`` inverted
-   * - whole design, no seed
-     - 30 of 30 (2 more proved equivalent)
+   * - seed 4
+     - 29 of 30
+     - 20 of 20
+     - ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+   * - seed 5
+     - 29 of 30
+     - 20 of 20
+     - the ``LEVELS`` compare with ``addr_q[6]`` inverted
+   * - seed 6
+     - 30 of 30 (1 more proved equivalent)
+     - 19 of 20
+     - ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+   * - seed 7
+     - 30 of 30
      - 20 of 20
      - none
+   * - seed 8
+     - 29 of 30 (1 more proved equivalent)
+     - 20 of 20
+     - the clock of the posted list's age matrix inverted
+   * - seed 9
+     - 30 of 30
+     - 20 of 20 (1 more proved equivalent)
+     - none
 
-Five mutants of these draws fall to the new checks, as their logs show:
+Every mutant that survived one of these draws on an earlier bench is now
+caught, except the survivors left in the table above. The run is the one
+that the draw's ``mutants.csv`` names, and the error is the first of its
+log:
 
-* ``addr_q[0]`` stuck at 1 in the ``MISMATCH_COUNT`` compare (seed 2). The
-  compare then also answers at 0x04, so ``BIST_STATUS`` reads carry the count.
-  The background reads of the long count see bit 14 in ``BIST_STATUS``.
-* ``rdata_q[15]`` stuck at 0 (seed 1), by the read of 0x8000 after the long
-  count.
-* Bit 10 of the clear's constant in the count (seed 2), by the status clear
-  against a short payload at *d* = 1.
-* ``quiesce_q`` stuck at 0 in ``hold`` (seed 2), by the readies after edge
-  *E* + 2 of a start.
-* ``seen_running_q`` without its reset (seed 3), by the reset in the middle of
-  a test.
+.. list-table::
+   :header-rows: 1
 
-The four that remain change no port:
+   * - Mutant (draw)
+     - Run
+     - First error
+   * - ``rdata_q[15]`` stuck at 0 (seed 1)
+     - ``payload``
+     - ``MISMATCH_COUNT read 0, at least 32768 expected``, after the long
+       count
+   * - ``addr_q[0]`` stuck at 1 in a ``MISMATCH_COUNT`` compare (seed 2)
+     - ``payload``
+     - ``BIST_STATUS read 00004000, expected 00000000``. The compare also
+       answers at 0x04, and a background read of the long count sees bit 14
+   * - bit 10 of the clear's constant in the count (seed 2)
+     - ``payload``
+     - ``MISMATCH_COUNT read 00000401, at most 1 expected``, in the status
+       clear against a short payload
+   * - ``quiesce_q`` stuck at 0 in ``hold`` (seed 2)
+     - ``parity``
+     - ``a ready output was high while the start first sampled at edge 44
+       waited``
+   * - ``seen_running_q`` without its reset (seed 3)
+     - ``bist``
+     - ``a ready output was high while BIST ran``, in the reset in the
+       middle of a test
+   * - bit 2 of the constant 0xFFFF inverted in the saturation compare
+       (seed 4)
+     - ``payload``
+     - ``MISMATCH_COUNT read 65531, at least 65535 expected``
+   * - ``!write_q`` stuck at 1 in the read data register (seed 4)
+     - ``payload``
+     - ``reg_rdata read 544d2702 outside a read's reg_ack cycle (reg_ack 1,
+       write waiting)``, at the write of all ones to ``ID``
+   * - ``posted_insert_mask[12]`` stuck at 0 at the posted list (seed 6)
+     - ``match``
+     - ``result 6492 (HEADER_MATCH, command_seq 114): command_seq is 113``.
+       The header whose tag differs in bit 12 claims the receive with mask
+       0xFFFF, where a miss is due
+   * - ``wdata_q[0]`` stuck at 1 in the start term (seed 6)
+     - ``bist``
+     - ``header_ready or post_ready low after edge 8258, after a write of
+       00000000 to BIST_CONTROL``
+   * - ``clear_status`` stuck at 1 in the saturation term (seed 7)
+     - ``payload``
+     - ``MISMATCH_COUNT read 3, at least 65535 expected``
+   * - ``addr_q[7]`` stuck at 1 in a ``MISMATCH_COUNT`` compare
+       (``rtl/tmu_regs.sv`` line 119, seed 8)
+     - ``payload``
+     - ``MISMATCH_COUNT read 63, at least 1023 expected``, with the count at
+       0x3FF
+   * - ``quiesce_q`` without its reset (``rtl/tmu_regs.sv`` line 135,
+       seed 8)
+     - ``bist``
+     - ``STATUS.drained read 0 for edge 6146, expected 1``, at the first
+       reset while a start waits
+   * - ``clear_refused_q`` without its reset (seed 9)
+     - ``reset``
+     - ``STATUS after a reset with every sticky bit set read 00000034,
+       expected 00000030``
+   * - the saturation compare with 0xFFFF stuck at 1 (seed 9)
+     - ``payload``
+     - ``MISMATCH_COUNT read 3, at least 65535 expected``
 
-* The two ``LEVELS`` compares. Synthesis splits the read multiplexer by bit
-  slices, and the mutated compare selects only bits 15:14 of the read data,
-  which carry bits 7:6 of the unexpected level. That level counts the entries
-  held, at most ``ENTRIES`` (39 here, 40 at most), so both bits are always 0
-  and every read is unchanged. The proof cannot see the bound because the
-  list controller is cut out.
-* The two set terms of ``seen_running_q``. ``testing_q`` and ``bist_start``
-  rise at the same edge, the BIST controller raises ``running`` one edge later
-  and lowers it when the test ends, and ``testing_q`` falls one edge after
-  that. ``running`` is therefore never high while ``testing_q`` is low, so
-  ``testing_q`` stuck at 1 changes nothing. ``bist_running`` stuck at 1 sets
-  ``seen_running_q`` at the edge at which ``running`` rises rather than one
-  edge later. ``running`` is high from that edge on, so the term that ends
-  the test still waits for it to fall.
-* ``bist_write`` stuck at 1 at the posted list's descriptor store. The collars
-  take ``bist_write`` only while ``bist_active`` is high, so the mutant adds
-  one write to every read step of the test, at the address being read, of the
-  pattern that the read expects. In a fault-free macro the cell already holds
-  that pattern, and the macro model returns the old word when the address
-  being read is written. With any one fault of the kinds that the bench
-  places, a cell that differs from the pattern is reported by the read in the
-  same cycle, and that cell is never the aggressor of a coupling fault.
+The ``addr_q[7]`` mutant of seed 8 was caught on two benches by different
+reads. Synthesis gives the read data a compare for each of the slices 5:0,
+13:6 and 15:14, and this one selects bits 13:6, which then read 0 at 0x05 and
+carry the count at 0x85. Bits 13:6 are 0 at 0x8000, and the lower bound is
+not applied while payload-in carries a beat every few cycles, so the long
+count of commit ``dd89f0c`` did not see it. On the bench of commit
+``2be1633`` the read at 0xFFFF caught it. The case beside the neighbours
+comes earlier in the ``payload`` run and puts bits 9:6 at 1, so on the final
+bench it catches the mutant first, as it did on the bench of commit
+``6b608c0``.
 
-The reference model also changed. An insert that waits behind an eager header
-is held until the result places allow it, and the model counted every
-released insert as holding a place until it was forgotten, which only happens
-in order. Once the released inserts behind a held header filled the result
-places, the header could never be released, and the model left ``drained`` undecided for the rest
-of the run. This happened in the ``payload`` run's case of payload-out held
-back at random, and went unseen because the run ended there. A released
-insert now holds its place only while it is in the search pipeline, since
-the specification has an inserted command give its reservation back at
-stage 4.
+The survivors that are left change no port:
+
+* The ``LEVELS`` compares (no seed, seeds 3 and 5). Synthesis splits the read
+  multiplexer by bit slices, and in each mutated netlist the compare selects
+  only bits 15:14 of the read data, which carry bits 7:6 of the unexpected
+  level. For those two bits alone the compare answers at 0x46 or 0x26 in
+  place of 0x06, or never (``addr_q[6]`` stuck at 1). The level counts
+  the entries held, at most ``ENTRIES`` (39 here, 40 at most), so both bits
+  are always 0 and every read is unchanged. The proof cannot see the bound
+  because the list controller is cut out.
+* The set terms of ``seen_running_q`` (no seed, seeds 2, 4 and 6).
+  ``testing_q`` and ``bist_start`` rise at the same edge, the BIST controller
+  raises ``running`` one edge later and lowers it when the test ends, and
+  ``testing_q`` falls one edge after that. ``running`` is therefore never high
+  while ``testing_q`` is low, so ``testing_q`` stuck at 1 changes nothing.
+  ``bist_running`` stuck at 1 sets ``seen_running_q`` at the edge at which
+  ``running`` rises rather than one edge later. The term feeds only the OR
+  that sets ``seen_running_q``, next to the flop's own value, and
+  ``running`` is high from that edge on, so the term that ends the test
+  still waits for it to fall.
+* ``bist_write`` stuck at 1 at the posted list's descriptor store (seed 2).
+  The collars take ``bist_write`` only while ``bist_active`` is high, so the
+  mutant adds one write to every read step of the test, at the address being
+  read, of the pattern that the read expects. In a fault-free macro the cell
+  already holds that pattern, and the macro model returns the old word when
+  the address being read is written. With any one fault of the kinds that
+  the bench places, a cell that differs from the pattern is reported by the
+  read in the same cycle, and that cell is never the aggressor of a coupling
+  fault.
+* The clock of the posted list's age matrix inverted (seed 8). The matrix
+  stores half a cycle early exactly what the next rising edge would, and the
+  relations that differ in that half cycle belong to the free entry being
+  written, which no claim uses. Known weaknesses gives the argument in full.
+  Only timing sign-off would see this mutant.
+
+``make bench-faults`` ran last at the same commit and caught all eleven of
+its cases, with the counts of the table under Damaged register reads.
+
+Earlier benches
+~~~~~~~~~~~~~~~
+
+The register file checks went in on three benches before the final one, each
+run with the RTL as released in 1.2. The draws on them used the commands of
+the final bench, into ``build/mutants-regs/SEED`` of that commit, and passed
+both bars. The figures give the mutants caught over all modules, then in the
+control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file draw
+     - Commit ``dd89f0c``
+     - Commit ``2be1633``
+   * - no seed, seeds 1 to 3
+     - as on the final bench
+     - as on the final bench
+   * - seed 4
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - seed 5
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - seed 6
+     - 29 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+   * - seed 7
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - seed 8
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - seed 9
+     - 28 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+On the bench of commit ``2be1633`` the seed 8 draw still left the age matrix
+clock and ``quiesce_q`` without its reset. Commit ``6b608c0`` added the resets
+while a start waits and ``MISMATCH_COUNT`` beside its neighbours to the bench
+of commit ``1048e78``, which is that of ``dd89f0c``. Its seed 8 draw caught
+29 of 30 and 20 of 20 (``build/mutants-regs/8``), against 28 of 30 and 19 of
+20 on ``1048e78`` (``build/mutants-regs/8-before``), leaving the age matrix
+clock alone. Its draws with no seed and seeds 1 to 3 gave the figures of the
+final bench. The default draw over the whole design, ``signoff run
+signoff/tmu.toml --only mutants -j 4 --out build/mut850``, caught 30 of 30
+and 20 of 20 and proved two more equivalent on each of the three benches.
+
+The function checks ran on each bench as ``signoff run signoff/tmu.toml
+--only lock,design,bench,coverage -j 4 --out build/fn850`` and ``signoff run
+signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g``. Every
+item passed, with coverage at 742 of 742 lines and 290 of 290 branches and
+every figure as in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Bench check, 850 MHz and 1 GHz
+     - Simulation of the twelve runs
+     - ``payload`` run
+   * - commit ``dd89f0c``
+     - 116 s and 67 s
+     - 14.3 s and 14.3 s
+     - 76,080 edges
+   * - commit ``2be1633``
+     - 131 s and 89 s
+     - 22.0 s and 24.3 s
+     - 125,375 edges
+   * - commit ``6b608c0``
+     - 130 s and 84 s
+     - 20.5 s and 20.0 s
+     - 77,763 edges
+
+Run r20 took 9.9 s and 8.6 s of simulation. Most of the rise after it is the
+load of other jobs on the machine, since the unchanged ``chase`` run went from
+6.6 s on commit ``dd89f0c`` to 9.8 s and 10.2 s on the two later benches.
+The ``bist`` run grew from 71,263 to 72,493 edges with the resets while a
+start waits.
+
+On the bench of commit ``2be1633`` the gate-level check ran as ``signoff
+run signoff/tmu.toml --only gatesim -j 4 --out build/gatesim850``, after
+``make synth``, with the release 1.2 layout netlist. It passed all 24 items,
+every run on both netlists from three random starts and from all ones, in
+887 s, against 751 s for the same check on the bench of commit ``dd89f0c``.
+The ``payload`` run took 24 to 33 s on the synthesized netlist and 74 to
+82 s on the layout netlist, against 13 to 14 s and 46 to 48 s before. The
+check was not run on the bench of commit ``6b608c0``.
+
+The reference model changed at commit ``dd89f0c``. An insert that waits behind
+an eager header is held until the result places allow it, and the model
+counted every released insert as holding a place until it was forgotten,
+which only happens in order. Once the released inserts behind a held header
+filled the result places, the header could never be released, and the model
+left ``drained`` undecided for the rest of the run. This happened in the
+``payload`` run's case of payload-out held back at random, and went unseen
+because the run ended there. A released insert now holds its place only
+while it is in the search pipeline, since the specification has an inserted
+command give its reservation back at stage 4.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -1032,6 +1127,20 @@ Known weaknesses
   one fault at a time. A macro that returns the new word, or a fault that any
   write triggers, would make the extra writes visible, and the bench has
   neither.
+* The clock of the posted list's age matrix inverted (``rtl/tmu.sv`` line
+  334, a survivor of the register file draw with seed 8) changes no port in
+  the bench's zero-delay simulation, whatever the order of posts, frees and
+  headers. Every input of the matrix (the valid bits, the free entry, the
+  write enable and the hit vector) comes from registers of the rising edge,
+  with no path from an input port, so the falling edge stores exactly what
+  the next rising edge would, half a cycle early. In that half cycle only
+  the relations of the entry being written differ, and that entry is the
+  lowest free one, so its hit bit is 0 and ``oldest`` does not use them.
+  ``oldest`` feeds only registers (the valid bits and the stage 3 claim), so
+  every claim is the same, also for two matching posts inserted in
+  consecutive cycles, a free followed at once by an insert, and a header
+  that searches in the cycle after either. Only timing sign-off would see
+  it, as paths of half a period into and out of the matrix.
 * The long count of the ``payload`` run adds about 98,000 cycles to every
   gate-level run. It lengthened the gate-level check from 751 s to 887 s
   (runs ``build/gatesim850`` above).
@@ -1042,8 +1151,18 @@ Known weaknesses
 * The mask cases place each tag bit on the entry that the free list hands
   out next, so each bit is tried on one entry of each list. Tag, key and
   mask bits of other single entries are reached only by other traffic.
-* No case resets the unit while a test start waits for its idle check, so
-  ``quiesce_q`` without its reset survives (seed 8).
+* The interface document does not say what becomes of a register request
+  that is still waiting for its ``reg_ack`` when a reset comes. The
+  ``reset`` run holds such reads through the reset, and the unit answers
+  them after it. The resets while a start waits withdraw the start instead.
+  As the RTL is written, a start held through the reset is taken as a new
+  request after it, and the test then runs on the idle unit. The interface
+  neither asks for this nor forbids it, so that case is not run.
+* The eight addresses beside ``MISMATCH_COUNT`` are read only with the count
+  at 0x3FF, where bits 10 to 15 are 0. A compare of a read slice that holds
+  only bits above 9 (bits 15:14 in the synthesis of the seed 8 draw) and
+  also answered at one of those addresses would therefore be seen only by
+  the random background reads of the long count.
 * ``STATUS`` cannot be read while a start waits for its idle check, because
   the start holds the register port, so ``idle`` at edge *E* + 3 is judged
   only through the start's outcome.
