@@ -481,10 +481,11 @@ The register file checks are not part of ``make bench-faults``. Each was
 seen to fail once on a copy of ``rtl/`` with one edit, built and run as that
 script does, on the bench of the commit in the last column. The copies of
 commit ``dd89f0c`` were run in folders under ``build/``, those of ``2be1633``
-in ``build/failonce/NAME`` and those of ``6b608c0`` in ``build/fail_once``.
-Commit ``6b608c0`` holds the reset while a start waits and ``MISMATCH_COUNT``
-beside its neighbours as they stand in the bench of commit ``85aa207``, but
-not the checks of commit ``2be1633``. On those two benches the undamaged copy
+in ``build/failonce/NAME`` and those marked *B* in ``build/fail_once``.
+Bench *B* is that of commit ``1048e78`` with the reset while a start waits
+and ``MISMATCH_COUNT`` beside its neighbours as commit ``85aa207`` adds them,
+without the checks of commit ``2be1633``. It was a commit of its own that
+the history does not keep. On those two benches the undamaged copy
 passed every run. The table gives the first error of the run that shows the
 check.
 
@@ -593,18 +594,18 @@ check.
        waiting start's ``reg_ack`` answered the first read after reset, a
        test ran, the header and the post were taken 647 edges late, and
        ``BIST_STATUS`` read 00010000
-     - ``6b608c0``
+     - *B*
    * - ``MISMATCH_COUNT`` beside its neighbours
      - bits 13:6 of the count read at 0x85 in place of 0x05
      - ``payload``: ``MISMATCH_COUNT read 63, at least 1023 expected``, then
        ``read of address 85 gave 000003c0, expected 0``
-     - ``6b608c0``
+     - *B*
 
 The copy with read data on writes passed every run before the writes of the
 read-only registers were added, because every writable register and every
 unlisted address reads 0, so the check alone could not see the survivor. A
 copy with the clock of the posted list's age matrix inverted passed all
-twelve runs on the bench of commit ``6b608c0`` (see Known weaknesses).
+twelve runs on bench *B* (see Known weaknesses).
 
 Without the model's change to result places (see Results), the ``payload``
 run failed at its first overflow clear after the case of payload-out held back
@@ -817,8 +818,7 @@ not applied while payload-in carries a beat every few cycles, so the long
 count of commit ``dd89f0c`` did not see it. On the bench of commit
 ``2be1633`` the read at 0xFFFF caught it. The case beside the neighbours
 comes earlier in the ``payload`` run and puts bits 9:6 at 1, so on the final
-bench it catches the mutant first, as it did on the bench of commit
-``6b608c0``.
+bench it catches the mutant first, as it did on bench *B*.
 
 The survivors that are left change no port:
 
@@ -896,12 +896,12 @@ control logic:
      - 30 of 30, 20 of 20
 
 On the bench of commit ``2be1633`` the seed 8 draw still left the age matrix
-clock and ``quiesce_q`` without its reset. Commit ``6b608c0`` added the resets
-while a start waits and ``MISMATCH_COUNT`` beside its neighbours to the bench
-of commit ``1048e78``, which is that of ``dd89f0c``. Its seed 8 draw caught
+clock and ``quiesce_q`` without its reset. On bench *B*, which adds the
+resets while a start waits and ``MISMATCH_COUNT`` beside its neighbours to the
+bench of commit ``1048e78`` (that of ``dd89f0c``), the seed 8 draw caught
 29 of 30 and 20 of 20 (``build/mutants-regs/8``), against 28 of 30 and 19 of
 20 on ``1048e78`` (``build/mutants-regs/8-before``), leaving the age matrix
-clock alone. Its draws with no seed and seeds 1 to 3 gave the figures of the
+clock alone. Draws on bench *B* with no seed and seeds 1 to 3 gave the figures of the
 final bench. The default draw over the whole design, ``signoff run
 signoff/tmu.toml --only mutants -j 4 --out build/mut850``, caught 30 of 30
 and 20 of 20 and proved two more equivalent on each of the three benches.
@@ -927,7 +927,7 @@ every figure as in release 1.2:
      - 131 s and 89 s
      - 22.0 s and 24.3 s
      - 125,375 edges
-   * - commit ``6b608c0``
+   * - bench *B*
      - 130 s and 84 s
      - 20.5 s and 20.0 s
      - 77,763 edges
@@ -945,7 +945,7 @@ every run on both netlists from three random starts and from all ones, in
 887 s, against 751 s for the same check on the bench of commit ``dd89f0c``.
 The ``payload`` run took 24 to 33 s on the synthesized netlist and 74 to
 82 s on the layout netlist, against 13 to 14 s and 46 to 48 s before. The
-check was not run on the bench of commit ``6b608c0``.
+check was not run on bench *B*.
 
 The reference model changed at commit ``dd89f0c``. An insert that waits behind
 an eager header is held until the result places allow it, and the model
