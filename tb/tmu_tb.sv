@@ -2971,6 +2971,8 @@ module tmu_tb;
 
     task automatic run_payload();
       logic [47:0] key;
+      logic [31:0] count;
+      int meeting_offset;
       longint at;
       int kinds_before[KINDS];
       beat_item_t beat_item;
@@ -3061,16 +3063,20 @@ module tmu_tb;
       phase("MISMATCH_COUNT at 0x3FF read at its own address and the eight addresses one bit away");
       mismatch_count_neighbours();
 
-      phase("CONTROL.clear_status first sampled from six edges after to four edges before a short payload ends");
+      phase("CONTROL.clear_status first sampled from six edges after to four edges before a short payload ends, each with MISMATCH_COUNT at 3");
       for (int offset = -4; offset <= 6; offset++) begin
-        clear_against_mismatch(offset);
+        clear_against_mismatch(offset, 3, count);
+        if (count != 0) begin
+          meeting_offset = offset;
+        end
       end
+      phase($sformatf("d = %0d is the last offset whose mismatch the clear left counted", meeting_offset));
 
       phase("reads and writes of the unlisted addresses next to the listed ones");
       unlisted_addresses();
 
       phase("32,768 mismatched payloads, one beat long and one beat short in turn, so MISMATCH_COUNT reaches 0x8000");
-      long_mismatch_count();
+      long_mismatch_count(meeting_offset);
       finish_run();
     endtask
 
@@ -3102,8 +3108,9 @@ module tmu_tb;
       require(model.mismatch_certain == first + count, $sformatf("%0d mismatched payloads", first + count));
     endtask
 
-    // Take MISMATCH_COUNT through bit 15 to its saturation at 0xFFFF, past it, and clear it
-    task automatic long_mismatch_count();
+    // Take MISMATCH_COUNT through bit 15 to its saturation at 0xFFFF and past it, then clear it against a
+    // mismatch at the offset where the two met in one cycle
+    task automatic long_mismatch_count(int meeting_offset);
       logic [31:0] data;
 
       mismatched_payloads(32768);
@@ -3125,21 +3132,29 @@ module tmu_tb;
         bench_fail("STATUS.payload_mismatch clear after the count saturated");
       end
 
-      clear_status_when_quiet();
+      phase($sformatf("CONTROL.clear_status against a mismatch at d = %0d, with MISMATCH_COUNT saturated", meeting_offset));
+      clear_against_mismatch(meeting_offset, 0, data);
       check_register(ADDR_MISMATCH_COUNT, 32'h0, "MISMATCH_COUNT after the clear");
     endtask
 
     // A clear of the status first sampled at edge E, and a one-beat payload for a two-beat header whose beat
     // is taken at E - offset. Either order of the clear and the count gives a count and a sticky bit of
-    // 0 or of 1, together, and a beat taken after the clear's reg_ack must count.
-    task automatic clear_against_mismatch(int offset);
+    // 0 or of 1, together, and a beat taken after the clear's reg_ack must count. The count must not be 0
+    // before the clear, so that a count that adds the mismatch to its old value shows.
+    task automatic clear_against_mismatch(int offset, int standing, output logic [31:0] count);
       logic [47:0] key;
       logic [31:0] status;
-      logic [31:0] count;
+      logic [31:0] count_before;
       longint clear_at;
 
+      // Add mismatches to the count
+      if (standing > 0) begin
+        mismatched_payloads(standing);
+      end
       background_read_rate = 0;
       wait_quiet();
+      reg_read(ADDR_MISMATCH_COUNT, count_before);
+      require(count_before > 0, "a count standing before the clear");
       key = make_key(97, 3, offset + 8);
       send_post(make_post(key, 16'hffff, 1'b0));
       wait_quiet();
@@ -3165,8 +3180,8 @@ module tmu_tb;
       reg_read(ADDR_MISMATCH_COUNT, count);
       read_status(status);
       if (count > 1 || status[1] !== count[0]) begin
-        bench_fail($sformatf("clear of the status with a mismatch %0d edges after it: MISMATCH_COUNT %0d, payload_mismatch %b",
-                             -offset, count, status[1]));
+        bench_fail($sformatf("clear of the status from a count of %0d with a mismatch %0d edges after it: MISMATCH_COUNT %0d, payload_mismatch %b",
+                             count_before, -offset, count, status[1]));
       end
       if (model.mismatch_certain == 1 && count != 1) begin
         bench_fail("a mismatch taken after the clear's reg_ack was not counted");
