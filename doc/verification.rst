@@ -52,8 +52,9 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        arrive (finding BR-1), and the bank collision of finding DR-3. Then
        the register cases described under Register file: ``MISMATCH_COUNT``
        at 0x3FF beside its neighbours, a status clear against a short
-       payload, the unlisted addresses and read-only registers, and 65,539
-       mismatched payloads
+       payload with a count standing, the unlisted addresses and read-only
+       registers, and 65,539 mismatched payloads followed by a status clear
+       against one more
    * - ``burst``
      - two results every cycle with ``result_ready`` low
    * - ``bist``
@@ -341,15 +342,19 @@ The ``payload`` run ends with four cases:
   unlisted addresses must read 0. Synthesis splits the read multiplexer into
   bit slices with an address compare each, so a compare that answers at the
   wrong address shows only in a read whose slice carries a 1.
-* A status clear against a short payload. A receive is posted and a two-beat
-  eager header claims it, and its one-beat payload is taken exactly *d*
-  edges before the edge *E* that first samples a write of
-  ``CONTROL.clear_status``, for *d* from -4 to 6. The interface leaves the
-  order of a write and a transfer of one cycle free, so afterwards
-  ``MISMATCH_COUNT`` must read 0 or 1, ``STATUS.payload_mismatch`` must read
-  the same, and both must read 1 when the beat was taken after the edge that
-  ends the write's ``reg_ack`` cycle. On the current RTL the clear and the
-  count meet in one cycle at *d* = 1.
+* A status clear against a short payload. Three eager headers and posts
+  first pair off with mismatched payloads and are not cleared, so the count
+  stands at 3. A receive is then posted and a two-beat eager header claims
+  it, and its one-beat payload is taken exactly *d* edges before the edge
+  *E* that first samples a write of ``CONTROL.clear_status``, for *d* from
+  -4 to 6. The interface leaves the order of a write and a transfer of one
+  cycle free, so afterwards ``MISMATCH_COUNT`` must read 0 or 1,
+  ``STATUS.payload_mismatch`` must read the same, and both must read 1 when
+  the beat was taken after the edge that ends the write's ``reg_ack`` cycle.
+  A count that adds the mismatch of the clear's cycle to its old value reads
+  4 and fails. The run notes the largest *d* whose mismatch is still counted
+  after the clear, which is the offset where the two meet in one cycle. On
+  the current RTL that is *d* = 1.
 * The unlisted addresses. The 36 addresses above 0x06 that differ from a
   listed address in one bit are read, written with all ones and read again,
   while the posted list is full, six eager messages hold slots, overflow is
@@ -365,9 +370,13 @@ The ``payload`` run ends with four cases:
   carries three beats for two mismatches (about 49,000 cycles).
   ``MISMATCH_COUNT`` must then read 0x8000. Another 32,767 pairs take it to
   0xFFFF, which it must read, and four more must leave it at 0xFFFF, with
-  ``STATUS.payload_mismatch`` still set. A clear must then return it to 0.
-  Background reads at 1% of the cycles are judged along the way. The count
-  takes about 98,000 cycles in all.
+  ``STATUS.payload_mismatch`` still set. The status clear is then written
+  against one more short payload at the offset that the sweep noted, so
+  that the clear and the mismatch meet in one cycle with the count at
+  0xFFFF. The count and the sticky bit must again read 0 or 1 together, and
+  the clear that follows must return the count to 0. Background reads at 1%
+  of the cycles are judged along the way. The count takes about 98,000
+  cycles in all.
 
 The ``bist`` run checks the readies around every start. A start first sampled
 at edge *E* lowers them after *E* + 2, so every ready output must be low in
@@ -467,9 +476,10 @@ case that no longer applies stops the script.
      - 2 of 12 (``latency``, ``bist``)
 
 The column is from ``make bench-faults`` on the final bench (commit
-``a7c296c``, output folder ``build/bench_faults``, 404 s), which caught all
-eleven cases with the undamaged copy passing every run. Against the bench of
-commit ``2be1633`` (393 s), ``drained_one_cycle_late`` now also fails the
+``94f4eee``, output folder ``build/bench_faults``, 372 s), which caught all
+eleven cases with the undamaged copy passing every run. The bench of commit
+``85aa207`` (run at ``a7c296c``, 404 s) gave the same counts. Against the
+bench of commit ``2be1633`` (393 s), ``drained_one_cycle_late`` now also fails the
 ``bist`` run, at the ``STATUS`` read offered in the cycle that ends a reset
 while a start waits (``STATUS.drained read 0 for edge 6113, expected 1``).
 ``drained_stuck_1`` fails 7 runs, one more than on the bench of run r20.
@@ -486,8 +496,9 @@ Bench *B* is that of commit ``1048e78`` with the reset while a start waits
 and ``MISMATCH_COUNT`` beside its neighbours as commit ``85aa207`` adds them,
 without the checks of commit ``2be1633``. It was a commit of its own that
 the history does not keep. On those two benches the undamaged copy
-passed every run. The table gives the first error of the run that shows the
-check.
+passed every run. The two copies of commit ``94f4eee`` ran the ``payload``
+run alone, in ``build/failonce/NAME``, beside an undamaged copy that passed
+it. The table gives the first error of the run that shows the check.
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +611,19 @@ check.
      - ``payload``: ``MISMATCH_COUNT read 63, at least 1023 expected``, then
        ``read of address 85 gave 000003c0, expected 0``
      - *B*
+   * - clear and mismatch in one cycle with a count standing
+     - the clear left out of the count's next value, so the mismatch adds
+       to the old count (``count_keeps_old_value``)
+     - ``payload``: ``MISMATCH_COUNT read 00000004, at most 1 expected``,
+       then the case's own error at *d* = 1 from a count of 3, and again
+       from 65535 (count 0, ``payload_mismatch`` 1)
+     - ``94f4eee``
+   * - clear and mismatch in one cycle at 0xFFFF
+     - the clear left out of the saturation term
+       (``saturation_ignores_clear``)
+     - ``payload``: ``clear of the status from a count of 65535 with a
+       mismatch -1 edges after it: MISMATCH_COUNT 0, payload_mismatch 1``
+     - ``94f4eee``
 
 The copy with read data on writes passed every run before the writes of the
 read-only registers were added, because every writable register and every
@@ -665,31 +689,35 @@ Results
 Register file on the final bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of commit ``85aa207`` holds every register file check above. The
-runs below were made at commit ``a7c296c``, which changes only the release
-1.2 patch, so they run that bench with the RTL as released in 1.2.
+The bench of commit ``94f4eee`` holds every register file check above, with
+the RTL as released in 1.2. It differs from the bench of commit ``85aa207``
+only in the status clear against a short payload, which now starts from a
+count of 3, and in the clear after the long count, which now meets a
+mismatch at 0xFFFF.
 
-The function checks ran as ``signoff run signoff/tmu.toml --only
-lock,design,bench,coverage -j 4 --out build/fn850m`` and ``signoff run
-signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1gm``.
-Every item passed (the bench 15 of 15 at each grade), coverage reached 742 of
-742 lines and 290 of 290 branches, and every figure is as in the table of
-release 1.2: 217.69 Gb/s at 850 MHz and 256.0 Gb/s at 1 GHz on both payload
-buses and in the chase, 2.0 searches a cycle, a latency of 6 cycles for
-headers and posts, and BIST in 644 cycles. The twelve runs took 16.7 s of
-simulation at 850 MHz and 15.8 s at 1 GHz. The ``payload`` run is now
-127,058 edges long and the ``bist`` run 73,264. The gate-level check and the
-default draw over the whole design were not run on this bench here, because
-the release run of the sign-off command includes both.
+The function checks ran at commit ``94f4eee`` as ``signoff run
+signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850``
+and ``signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out
+build/fn1g``. Every item passed (the bench 15 of 15 at each grade), coverage
+reached 742 of 742 lines and 290 of 290 branches, and every figure is as in
+the table of release 1.2: 217.69 Gb/s at 850 MHz and 256.0 Gb/s at 1 GHz on
+both payload buses and in the chase, 2.0 searches a cycle, a latency of 6
+cycles for headers and posts, and BIST in 644 cycles. The bench check took
+125 s and 66 s, and the twelve runs 19.9 s of simulation at 850 MHz and
+17.8 s at 1 GHz. The ``payload`` run is now 127,664 edges long, 606 more than
+on commit ``85aa207``, and the ``bist`` run 73,264. The gate-level check and
+the default draw over the whole design were not run on this bench here,
+because the release run of the sign-off command includes both.
 
-``make mutants-regs`` drew the register file with no seed and with
-``--seed`` 1 to 3 (``build/mutants-regs/default`` and ``1`` to ``3``, 423 s
-in all). Seeds 4 to 9 each ran as ``signoff run signoff/tmu_regs_mutants.toml
---only mutants --seed N -j 4 --out build/mutants-regs/N``. Every draw passed
-both bars (85% over all modules and 70% in the control logic). The RTL and
-the seeds are those of the earlier benches, so each seed drew the same
-mutants as before, as a comparison of the lists of seeds 4 to 9 with those of
-commit ``dd89f0c`` confirms.
+The register file draws ran as ``signoff run signoff/tmu_regs_mutants.toml
+--only mutants --seed N -j 4 --out build/mutants-regs/N`` (``-j 3`` for
+the draws at commit ``1557c45``), and ``make mutants-regs`` drew with no
+seed and with seeds 1 to 3 (``build/mutants-regs/default`` and ``1`` to
+``3``, 500 s in all). The last column gives the commit at which each draw ran. Commits
+``a7c296c`` and ``1557c45`` hold the bench of commit ``85aa207``, and the RTL
+is the same throughout, so each seed draws the same mutants on every bench.
+Every draw passed both bars (85% over all modules and 70% in the control
+logic).
 
 .. list-table::
    :header-rows: 1
@@ -698,48 +726,113 @@ commit ``dd89f0c`` confirms.
      - All modules
      - Control logic
      - Survivors left
+     - Commit
    * - no seed
      - 29 of 30 (1 more proved equivalent)
      - 19 of 20 (3 more proved equivalent)
      - a ``LEVELS`` compare with ``addr_q[6]`` stuck at 1, and
        ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+     - ``94f4eee``
    * - seed 1
      - 30 of 30
      - 20 of 20
      - none
+     - ``94f4eee``
    * - seed 2
      - 28 of 30
      - 20 of 20 (2 more proved equivalent)
      - ``testing_q`` stuck at 1 in the set term of ``seen_running_q``, and
        ``bist_write`` stuck at 1 at ``u_posted_desc``
+     - ``94f4eee``
    * - seed 3
      - 29 of 30
      - 20 of 20
      - the ``LEVELS`` compare with ``addr_q[5]`` inverted
+     - ``94f4eee``
    * - seed 4
      - 29 of 30
      - 20 of 20
      - ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+     - ``a7c296c``
    * - seed 5
      - 29 of 30
      - 20 of 20
      - the ``LEVELS`` compare with ``addr_q[6]`` inverted
+     - ``a7c296c``
    * - seed 6
      - 30 of 30 (1 more proved equivalent)
      - 19 of 20
      - ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+     - ``a7c296c``
    * - seed 7
      - 30 of 30
      - 20 of 20
      - none
+     - ``a7c296c``
    * - seed 8
      - 29 of 30 (1 more proved equivalent)
      - 20 of 20
      - the clock of the posted list's age matrix inverted
+     - ``a7c296c``
    * - seed 9
      - 30 of 30
      - 20 of 20 (1 more proved equivalent)
      - none
+     - ``a7c296c``
+   * - seed 10
+     - 30 of 30
+     - 20 of 20
+     - none
+     - ``1557c45``
+   * - seed 11
+     - 29 of 30
+     - 20 of 20 (1 more proved equivalent)
+     - the ``LEVELS`` compare with bit 0 of its constant inverted
+     - ``1557c45``
+   * - seed 12
+     - 29 of 30
+     - 20 of 20
+     - the clock of the posted list's age matrix inverted
+     - ``1557c45``
+   * - seed 13
+     - 30 of 30
+     - 20 of 20
+     - none
+     - ``1557c45``
+   * - seed 14
+     - 30 of 30 (2 more proved equivalent), against 29 of 30 at
+       ``1557c45``
+     - 20 of 20
+     - none
+     - ``94f4eee``
+   * - seed 15
+     - 30 of 30
+     - 20 of 20
+     - none
+     - ``1557c45``
+   * - seed 16
+     - 29 of 30 (1 more proved equivalent), against 28 of 30 at
+       ``1557c45``
+     - 19 of 20 (1 more proved equivalent)
+     - ``unexpected_valid[7]`` stuck at 1 at ``u_unexpected_age``, and
+       ``bist_running`` inverted in the set term of ``seen_running_q``
+     - ``94f4eee``
+   * - seed 17
+     - 30 of 30 (1 more proved equivalent)
+     - 20 of 20 (2 more proved equivalent)
+     - none
+     - ``1557c45``
+   * - seed 18
+     - 28 of 30
+     - 20 of 20
+     - ``posted_valid[5]`` stuck at 1 at ``u_posted_age``, and
+       ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
+     - ``1557c45``
+   * - seed 19
+     - 30 of 30
+     - 20 of 20
+     - none
+     - ``1557c45``
 
 Every mutant that survived one of these draws on an earlier bench is now
 caught, except the survivors left in the table above. The run is the one
@@ -809,6 +902,16 @@ log:
    * - the saturation compare with 0xFFFF stuck at 1 (seed 9)
      - ``payload``
      - ``MISMATCH_COUNT read 3, at least 65535 expected``
+   * - ``clear_status`` stuck at 0 in the saturation term
+       (``rtl/tmu_regs.sv`` line 219, seed 14)
+     - ``payload``
+     - ``clear of the status from a count of 65535 with a mismatch -1 edges
+       after it: MISMATCH_COUNT 0, payload_mismatch 1``
+   * - ``clear_status`` stuck at 0 as the select of the count's next value
+       (``rtl/tmu_regs.sv`` line 220, seed 16)
+     - ``payload``
+     - ``MISMATCH_COUNT read 00000004, at most 1 expected``, at *d* = 1 from
+       a count of 3, and again from 65535
 
 The ``addr_q[7]`` mutant of seed 8 was caught on two benches by different
 reads. Synthesis gives the read data a compare for each of the slices 5:0,
@@ -820,17 +923,29 @@ count of commit ``dd89f0c`` did not see it. On the bench of commit
 comes earlier in the ``payload`` run and puts bits 9:6 at 1, so on the final
 bench it catches the mutant first, as it did on bench *B*.
 
+Seed 17 drew a mutant of the ``STATUS`` read term that carries ``drained``
+and ``idle``, and the ``parity`` run caught it. No other list that was
+checked (no seed, seeds 1 to 3 and 10 to 19) holds a mutant of that term. Its
+line in ``build/mutants-regs/17/mutants/mutants.csv`` of
+commit ``1557c45`` reads::
+
+   20,all,caught,"test=parity,sram_fault=u_unexpected_desc.gen_macro_64x64_2_","rtl/tmu_regs.sv:110: the case match for 'read_data[5:0] = {unit_idle, command_idle, parity_q, clear_refused_q, mismatch_q, overflow};' inverted, in the logic of u_regs.read_data"
+
 The survivors that are left change no port:
 
-* The ``LEVELS`` compares (no seed, seeds 3 and 5). Synthesis splits the read
-  multiplexer by bit slices, and in each mutated netlist the compare selects
-  only bits 15:14 of the read data, which carry bits 7:6 of the unexpected
-  level. For those two bits alone the compare answers at 0x46 or 0x26 in
-  place of 0x06, or never (``addr_q[6]`` stuck at 1). The level counts
+* The ``LEVELS`` compares (no seed, seeds 3, 5 and 11). Synthesis splits the
+  read multiplexer by bit slices, and in each mutated netlist the compare
+  selects only bits 15:14 of the read data, which carry bits 7:6 of the
+  unexpected level. For those two bits alone the compare answers at 0x46 or
+  0x26 in place of 0x06, or never (``addr_q[6]`` stuck at 1). Seed 11
+  inverts bit 0 of the compare's constant (``rtl/tmu_regs.sv`` line 122).
+  In its netlist (``build/mutants-regs/11/mutants/mutated.v`` of commit
+  ``1557c45``, signal ``_036_``) the compare that selects
+  ``unexpected_level[7:6]`` then answers at 0x07. The level counts
   the entries held, at most ``ENTRIES`` (39 here, 40 at most), so both bits
   are always 0 and every read is unchanged. The proof cannot see the bound
   because the list controller is cut out.
-* The set terms of ``seen_running_q`` (no seed, seeds 2, 4 and 6).
+* The set terms of ``seen_running_q`` (no seed, seeds 2, 4, 6, 16 and 18).
   ``testing_q`` and ``bist_start`` rise at the same edge, the BIST controller
   raises ``running`` one edge later and lowers it when the test ends, and
   ``testing_q`` falls one edge after that. ``running`` is therefore never high
@@ -839,7 +954,16 @@ The survivors that are left change no port:
   ``running`` rises rather than one edge later. The term feeds only the OR
   that sets ``seen_running_q``, next to the flop's own value, and
   ``running`` is high from that edge on, so the term that ends the test
-  still waits for it to fall.
+  still waits for it to fall. ``bist_running`` inverted in that term (seed
+  16) sets ``seen_running_q`` at the same edge, *D* + 1, where *D* is the
+  edge that raises ``testing_q`` and ``bist_start``. At *D* + 1
+  ``running`` is still low, and the BIST controller raises it at that
+  same edge, because ``bist_start`` is high and no test is running. From
+  *D* + 2 until the test ends ``running`` is high, so the end term
+  (``testing_q`` and ``seen_running_q`` with ``running`` low) waits as
+  before. At the edge where the end term fires, the inverted set term is
+  true as well, but the end term's assignment comes later in the same block
+  and clears the flop, and ``testing_q`` is low from then on.
 * ``bist_write`` stuck at 1 at the posted list's descriptor store (seed 2).
   The collars take ``bist_write`` only while ``bist_active`` is high, so the
   mutant adds one write to every read step of the test, at the address being
@@ -849,19 +973,33 @@ The survivors that are left change no port:
   the bench places, a cell that differs from the pattern is reported by the
   read in the same cycle, and that cell is never the aggressor of a coupling
   fault.
-* The clock of the posted list's age matrix inverted (seed 8). The matrix
+* The clock of the posted list's age matrix inverted (seeds 8 and 12). The matrix
   stores half a cycle early exactly what the next rising edge would, and the
   relations that differ in that half cycle belong to the free entry being
   written, which no claim uses. Known weaknesses gives the argument in full.
   Only timing sign-off would see this mutant.
+* A valid bit stuck at 1 at the ``valid`` input of an age matrix
+  (``unexpected_valid[7]``, ``rtl/tmu.sv`` line 372, seed 16, and
+  ``posted_valid[5]``, line 334, seed 18). The matrix reads ``valid[k]``
+  only at an edge that rewrites the relations of another entry *m*, the
+  list's free entry, to set the relation between *m* and *k*. While *k* is
+  valid the stuck bit equals the true one. While *k* is free the relation
+  comes out as *k* older than *m*, but ``oldest`` reads it only where
+  ``hit[k]`` is 1, and a free entry never hits, because the list gates each
+  hit with its valid bit. An entry is inserted only at an edge that also
+  rewrites all of its own relations, since an insert needs ``write``
+  (``header2_valid_q`` or ``post2_valid_q``) and the same ``free_select``
+  bit, and that rewrite reads only the valid bits of the other entries.
+  Every relation that the stuck bit spoiled is therefore replaced before
+  *k* can hit.
 
-``make bench-faults`` ran last at the same commit and caught all eleven of
-its cases, with the counts of the table under Damaged register reads.
+``make bench-faults`` ran last at commit ``94f4eee`` and caught all eleven
+of its cases, with the counts of the table under Damaged register reads.
 
 Earlier benches
 ~~~~~~~~~~~~~~~
 
-The register file checks went in on three benches before the final one, each
+The register file checks went in on four benches before the final one, each
 run with the RTL as released in 1.2. The draws on them used the commands of
 the final bench, into ``build/mutants-regs/SEED`` of that commit, and passed
 both bars. The figures give the mutants caught over all modules, then in the
@@ -910,7 +1048,8 @@ The function checks ran on each bench as ``signoff run signoff/tmu.toml
 --only lock,design,bench,coverage -j 4 --out build/fn850`` and ``signoff run
 signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out build/fn1g``. Every
 item passed, with coverage at 742 of 742 lines and 290 of 290 branches and
-every figure as in release 1.2:
+every figure as in release 1.2. The runs of commit ``85aa207`` went into
+``build/fn850m`` and ``build/fn1gm``.
 
 .. list-table::
    :header-rows: 1
@@ -931,6 +1070,10 @@ every figure as in release 1.2:
      - 130 s and 84 s
      - 20.5 s and 20.0 s
      - 77,763 edges
+   * - commit ``85aa207``, run at ``a7c296c``
+     - 150 s and 119 s
+     - 16.7 s and 15.8 s
+     - 127,058 edges
 
 Run r20 took 9.9 s and 8.6 s of simulation. Most of the rise after it is the
 load of other jobs on the machine, since the unchanged ``chase`` run went from
@@ -1128,9 +1271,9 @@ Known weaknesses
   write triggers, would make the extra writes visible, and the bench has
   neither.
 * The clock of the posted list's age matrix inverted (``rtl/tmu.sv`` line
-  334, a survivor of the register file draw with seed 8) changes no port in
-  the bench's zero-delay simulation, whatever the order of posts, frees and
-  headers. Every input of the matrix (the valid bits, the free entry, the
+  334, a survivor of the register file draws with seeds 8 and 12) changes no
+  port in the bench's zero-delay simulation, whatever the order of posts,
+  frees and headers. Every input of the matrix (the valid bits, the free entry, the
   write enable and the hit vector) comes from registers of the rising edge,
   with no path from an input port, so the falling edge stores exactly what
   the next rising edge would, half a cycle early. In that half cycle only
@@ -1141,6 +1284,13 @@ Known weaknesses
   consecutive cycles, a free followed at once by an insert, and a header
   that searches in the cycle after either. Only timing sign-off would see
   it, as paths of half a period into and out of the matrix.
+* The status clear from 0xFFFF runs at the one offset that the sweep notes,
+  not at its neighbours, because each further case would need another
+  65,535 mismatched payloads (about 98,000 cycles). The offset is the
+  largest *d* whose mismatch the clear left counted. On a design that let
+  the clear win when the two meet in one cycle, that offset would be one
+  edge before the meeting, and the case from 0xFFFF would then not meet the
+  mismatch in one cycle.
 * The long count of the ``payload`` run adds about 98,000 cycles to every
   gate-level run. It lengthened the gate-level check from 751 s to 887 s
   (runs ``build/gatesim850`` above).
