@@ -476,7 +476,7 @@ case that no longer applies stops the script.
      - 2 of 12 (``latency``, ``bist``)
 
 The column is from ``make bench-faults`` on the final bench (commit
-``94f4eee``, output folder ``build/bench_faults``, 372 s), which caught all
+``845e6d1``, output folder ``build/bench_faults``, 372 s), which caught all
 eleven cases with the undamaged copy passing every run. The bench of commit
 ``85aa207`` (run at ``a7c296c``, 404 s) gave the same counts. Against the
 bench of commit ``2be1633`` (393 s), ``drained_one_cycle_late`` now also fails the
@@ -496,7 +496,7 @@ Bench *B* is that of commit ``1048e78`` with the reset while a start waits
 and ``MISMATCH_COUNT`` beside its neighbours as commit ``85aa207`` adds them,
 without the checks of commit ``2be1633``. It was a commit of its own that
 the history does not keep. On those two benches the undamaged copy
-passed every run. The two copies of commit ``94f4eee`` ran the ``payload``
+passed every run. The two copies of commit ``845e6d1`` ran the ``payload``
 run alone, in ``build/failonce/NAME``, beside an undamaged copy that passed
 it. The table gives the first error of the run that shows the check.
 
@@ -617,13 +617,13 @@ it. The table gives the first error of the run that shows the check.
      - ``payload``: ``MISMATCH_COUNT read 00000004, at most 1 expected``,
        then the case's own error at *d* = 1 from a count of 3, and again
        from 65535 (count 0, ``payload_mismatch`` 1)
-     - ``94f4eee``
+     - ``845e6d1``
    * - clear and mismatch in one cycle at 0xFFFF
      - the clear left out of the saturation term
        (``saturation_ignores_clear``)
      - ``payload``: ``clear of the status from a count of 65535 with a
        mismatch -1 edges after it: MISMATCH_COUNT 0, payload_mismatch 1``
-     - ``94f4eee``
+     - ``845e6d1``
 
 The copy with read data on writes passed every run before the writes of the
 read-only registers were added, because every writable register and every
@@ -689,13 +689,13 @@ Results
 Register file on the final bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of commit ``94f4eee`` holds every register file check above, with
+The bench of commit ``845e6d1`` holds every register file check above, with
 the RTL as released in 1.2. It differs from the bench of commit ``85aa207``
 only in the status clear against a short payload, which now starts from a
 count of 3, and in the clear after the long count, which now meets a
 mismatch at 0xFFFF.
 
-The function checks ran at commit ``94f4eee`` as ``signoff run
+The function checks ran at commit ``845e6d1`` as ``signoff run
 signoff/tmu.toml --only lock,design,bench,coverage -j 4 --out build/fn850``
 and ``signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 4 --out
 build/fn1g``. Every item passed (the bench 15 of 15 at each grade), coverage
@@ -732,23 +732,23 @@ logic).
      - 19 of 20 (3 more proved equivalent)
      - a ``LEVELS`` compare with ``addr_q[6]`` stuck at 1, and
        ``bist_running`` stuck at 1 in the set term of ``seen_running_q``
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 1
      - 30 of 30
      - 20 of 20
      - none
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 2
      - 28 of 30
      - 20 of 20 (2 more proved equivalent)
      - ``testing_q`` stuck at 1 in the set term of ``seen_running_q``, and
        ``bist_write`` stuck at 1 at ``u_posted_desc``
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 3
      - 29 of 30
      - 20 of 20
      - the ``LEVELS`` compare with ``addr_q[5]`` inverted
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 4
      - 29 of 30
      - 20 of 20
@@ -804,7 +804,7 @@ logic).
        ``1557c45``
      - 20 of 20
      - none
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 15
      - 30 of 30
      - 20 of 20
@@ -816,7 +816,7 @@ logic).
      - 19 of 20 (1 more proved equivalent)
      - ``unexpected_valid[7]`` stuck at 1 at ``u_unexpected_age``, and
        ``bist_running`` inverted in the set term of ``seen_running_q``
-     - ``94f4eee``
+     - ``845e6d1``
    * - seed 17
      - 30 of 30 (1 more proved equivalent)
      - 20 of 20 (2 more proved equivalent)
@@ -993,7 +993,7 @@ The survivors that are left change no port:
   Every relation that the stuck bit spoiled is therefore replaced before
   *k* can hit.
 
-``make bench-faults`` ran last at commit ``94f4eee`` and caught all eleven
+``make bench-faults`` ran last at commit ``845e6d1`` and caught all eleven
 of its cases, with the counts of the table under Damaged register reads.
 
 Earlier benches
