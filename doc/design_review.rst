@@ -329,7 +329,7 @@ every net that the patch file names means what its comments say.
    * - ER-2
      - Documents named runs of the patched layout that had not been made.
      - serious
-     - Figures are given only from recorded runs (r20 to r23).
+     - Figures are given only from recorded runs (r20 to r24).
      - run records
    * - ER-3
      - The change was not kept as a patch on the frozen design's sources

@@ -21,8 +21,10 @@ release commit ``28510fe`` (its final DEF must equal the signed-off one,
 sha256 beginning ``cd471618ab21``), and the patch stage applies the patch to
 it. The views in ``release/1.2/`` were written from that layout at commit
 ``b8f4577`` (``release/1.2/MANIFEST``). Run r20 gives the bench of the
-change, run r21 the patch, run r22 the sign-off of both grades, and run r23
-the release run from a clean checkout.
+change, run r21 the patch and run r22 the sign-off of both grades. Run r23
+rebuilt the layout and the views from a clean checkout, with every view equal
+to the manifest, and run r24 is the release run of both grades on the final
+bench.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
@@ -107,8 +109,6 @@ the period it runs at. Added:
   EQUIVALENT`` on a damaged patch: on a patch with one input on the wrong
   net it ends ``INCONCLUSIVE`` and names the register that differs (run r21).
   Either ends the step as a failure.
-* The GDS and SPEF checksums repeated between the two views runs of this
-  release, but are not known to repeat from a clean checkout (run r23).
 
 Release 1.1
 -----------
