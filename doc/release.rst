@@ -86,7 +86,7 @@ How each view was checked
 
 As in release 1.1, on the patched layout:
 
-* GDS: DRC and LVS by the sign-off command at both grades (run r22).
+* GDS: DRC and LVS by the sign-off command at both grades (runs r22 and r24).
 * Abstract, pin order, SDC: ``make check-views``, 10 of 10 checks passed.
 * Netlists: the LVS netlist equals the routed DEF cell by cell and pin by
   pin, supplies included (167,204 cells, 590,871 instance pins and 1,124

@@ -266,3 +266,25 @@ trial rows give the flow's own final timing.
      - 0
      - 9,801
      - `r22 <r22-signoff-1.2.rst>`_
+   * - r23
+     - release 1.2 from a clean checkout, views equal to the manifest, 850 MHz release run
+     - 39
+     - 48,128
+     - +224.6 (850 MHz)
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - 9,801
+     - `r23 <r23-clean-release.rst>`_
+   * - r24
+     - release run of release 1.2, both grades, final bench
+     - 39
+     - 48,128
+     - +224.6 (850 MHz), +48.6
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - 9,801
+     - `r24 <r24-release-1.2.rst>`_

@@ -24,46 +24,48 @@ change made in metal only: `STATUS.drained` and `STATUS.idle` tell software
 whether a clear of overflow or a BIST start would be honoured, and `ID` reads
 version 0x02. Six spare cells of release 1.1's routed layout make it
 (`flow/patch_1.2.txt`, run r21); no cell was added, removed, resized or moved.
-Run r22, whole sign-off runs with `--record` at commit `31d6886` on the layout
-that `make patch` builds, gave SIGNOFF PASS at 850 MHz and at 1 GHz, with the
-frozen check against release 1.1's final layout, and every target check of
-the project passed on that layout. Run r23 is the release run from a clean
-checkout. Release 1.2 is in `release/1.2/`; releases 1.1 and 1.0 stay in
-`release/1.1/` and `release/1.0/` as delivered.
+Run r24, the release run (`make signoff SIGNOFF_FLAGS=--release`) at commit
+`b501f6e`, gave SIGNOFF PASS at 850 MHz and at 1 GHz with nothing open, with
+the frozen check against release 1.1's final layout, and every target check of
+the project passed on that layout. Its layout is the one that run r23 rebuilt
+from a clean checkout with an empty build folder, where every view came out
+equal to the release manifest. Release 1.2 is in `release/1.2/`; releases 1.1
+and 1.0 stay in `release/1.1/` and `release/1.0/` as delivered.
 
 ## Targets
 
 | Target | Specification | 850 MHz grade | 1 GHz grade | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 850 MHz, and 1 GHz for the faster grade, at SS, every mode | setup +224.6 ps, hold +12.1 ps | setup +48.6 ps, hold +12.1 ps | sign-off, r22 |
-| Cells | about 48,000 | 48,128 after synthesis of the RTL at 39 entries; the layout keeps release 1.1's cells | same layout | r22 |
-| Macros | 14 | 8 of 64x256, 6 of 64x64 | same | r22 |
-| Metal-only change | no cell added, removed, resized or moved; base layers, M8, V8 and M9 unchanged | 0, 0, 0, 0; 19 nets rerouted (frozen check, 8 of 8) | same | sign-off, r22 |
-| Outline and pins | release 1.1's, which are release 1.0's: 318.384 x 144.720 um, same ports, pins and order | equal (frozen check) | equal | sign-off, r22 |
-| Starting utilization | 52% | 51.96% at the floorplan | same layout | project checks, r21 |
-| SLVT share | at most 32% of cells | 0.47% | same layout | project checks, r21 |
-| Static IR drop | at most 3% a rail | 1.17% VDD, 1.14% VSS | 1.32% VDD, 1.28% VSS | sign-off, r22 |
-| Setup slack on macro paths | 40 ps, collars in | +267.4 ps | +91.4 ps | project checks, r21 |
-| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r22 |
-| Payload throughput | one beat each way a cycle | 217.69 Gb/s in, 217.69 out | 256.0 in, 256.0 out | bench `workload`, r22 |
-| Payload out while chasing the write stream | one beat a cycle | 217.69 Gb/s | 256.0 Gb/s | bench `chase`, r22 |
-| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | bench `workload`, r22 |
-| BIST over all macros | at most 10,000 cycles, at speed | 644 | 644 | bench `bist`, r22 |
-| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project checks, r21 |
-| Hold | met at every corner | +12.1 ps at FF | +12.1 ps at FF | sign-off, r22 |
-| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r21; frozen check |
+| Clock | 850 MHz, and 1 GHz for the faster grade, at SS, every mode | setup +224.6 ps, hold +12.1 ps | setup +48.6 ps, hold +12.1 ps | sign-off, r24 |
+| Cells | about 48,000 | 48,128 after synthesis of the RTL at 39 entries; the layout keeps release 1.1's cells | same layout | r24 |
+| Macros | 14 | 8 of 64x256, 6 of 64x64 | same | r24 |
+| Metal-only change | no cell added, removed, resized or moved; base layers, M8, V8 and M9 unchanged | 0, 0, 0, 0; 19 nets rerouted (frozen check, 8 of 8) | same | sign-off, r24 |
+| Outline and pins | release 1.1's, which are release 1.0's: 318.384 x 144.720 um, same ports, pins and order | equal (frozen check) | equal | sign-off, r24 |
+| Starting utilization | 52% | 51.96% at the floorplan | same layout | project checks, r24 |
+| SLVT share | at most 32% of cells | 0.47% | same layout | project checks, r24 |
+| Static IR drop | at most 3% a rail | 1.17% VDD, 1.14% VSS | 1.32% VDD, 1.28% VSS | sign-off, r24 |
+| Setup slack on macro paths | 40 ps, collars in | +267.4 ps | +91.4 ps | project checks, r24 |
+| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r24 |
+| Payload throughput | one beat each way a cycle | 217.69 Gb/s in, 217.69 out | 256.0 in, 256.0 out | bench `workload`, r24 |
+| Payload out while chasing the write stream | one beat a cycle | 217.69 Gb/s | 256.0 Gb/s | bench `chase`, r24 |
+| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | bench `workload`, r24 |
+| BIST over all macros | at most 10,000 cycles, at speed | 644 | 644 | bench `bist`, r24 |
+| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.23%) | same layout | project checks, r24 |
+| Hold | met at every corner | +12.1 ps at FF | +12.1 ps at FF | sign-off, r24 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r24; frozen check |
 
 The figures come from the layout that `make patch` builds (release 1.1's
 layout of commit `28510fe` with the patch of `flow/patch_1.2.txt`, RTL of
-`9f00acc`), in the sign-off runs r22 at commit `31d6886` and in the
-project's checks on the same layout (run r21). The bench counts its
+`9f00acc`), in the release run r24 at commit `b501f6e`: the sign-off command
+at both grades and the project's checks on the same layout. They equal those
+of runs r21 and r22. The bench counts its
 throughput at the period it runs at, so the 1 GHz figures are 1 GHz figures.
 The project's layout checks now run in the place-and-route tool, whose
 macro-path and clock figures are up to 7.3 ps from the open timer's (release
 1.1 gave +92.5 and +268.5 ps there, from the open timer).
 
 Power at full load, at the typical corner with the activity of the bench's
-workload run, is 121.1 mW at 850 MHz and 134.4 mW at 1 GHz (run r22), the same as release
+workload run, is 121.1 mW at 850 MHz and 134.4 mW at 1 GHz (runs r22 and r24), the same as release
 1.1 (runs r17 and r18). Leakage is 1.82 mW at both grades, and the memory
 macros draw 92.2 and 100.4 mW of it. The layout
 has 2,596 hold buffers (879 on scan links, 1,300 behind input ports and 417 on
@@ -85,17 +87,26 @@ flow runs through placement in CI and is not the release layout.
 
 Closed: release 1.2, with the bench checking both new bits on every read and
 its throughput at its own period, the metal-only patch and its proofs, the
-sign-off of both grades, the views, and the review of the change
-(`doc/design_review.rst`, ER-1 to ER-7). Release 1.1's record in
-`doc/release.rst` now matches its manifest.
+release run of both grades (r24), the views repeating from a clean checkout
+(r23), and the review of the change (`doc/design_review.rst`, ER-1 to ER-7).
+The bench also checks every register against the model (`LEVELS`, unlisted
+addresses, `MISMATCH_COUNT` up to its saturation, clears that meet a
+mismatch, resets during a test and during a start's wait), and mutant draws
+held to the register file (`make mutants-regs` and 16 further seeds) left no
+survivor that can change a port. Release 1.1's record in `doc/release.rst`
+now matches its manifest.
 
 Open: nothing is listed in `signoff/pending`. Known limits are in
-`doc/release.rst` and `doc/verification.rst`. Among them: no mutant of the
-sign-off command's draws falls on the new read terms, so damaged copies of
-those reads stand in (`make bench-faults`); the project's equivalence step
-ends a damaged patch as inconclusive, not as not equivalent; the 1 GHz power
-takes the memory macros' full-load figures given for 850 MHz; and 1,300 hold
-buffers remain behind the input ports (runs r14 and r16).
+`doc/release.rst` and `doc/verification.rst`. Among them: the sign-off
+command's whole-design draws put no mutant on the new read terms; of the 20
+register-file draws one reached the `STATUS` read term and was caught, and
+damaged copies of the new reads stand in as well (`make bench-faults`). The
+survivors of those draws (bit slices of the `LEVELS` compare, a set term of
+the test-end flag, an extra BIST write, and the age matrices' clock and valid
+inputs) are argued there as changing no port, not tested. The project's
+equivalence step ends a damaged patch as inconclusive, not as not equivalent;
+the 1 GHz power takes the memory macros' full-load figures given for 850 MHz;
+and 1,300 hold buffers remain behind the input ports (runs r14 and r16).
 
 ## Use
 
