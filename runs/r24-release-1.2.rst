@@ -92,3 +92,5 @@ CI (``.ci/run``) on a clean clone of ``b501f6e`` with an empty home passed in
 The function checks took 729 s, 432 s more than on ``a7c296c`` (run r23),
 most of it in the mutants check (614 s), whose runs repeat the longer
 ``payload`` run.
+CI on a clean clone of ``638a939``, the commit that records this run, passed
+alone in 10 min 52 s (``2 passed, 0 failed``).
