@@ -13,7 +13,7 @@ SIGNOFF_FLAGS ?=
 # Entries per list, from the RTL's own default, which the sign-off command elaborates too
 # ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the
 # netlist holds.
-RTL_ENTRIES := $(shell sed -n 's/^ *parameter *int *ENTRIES *= *\([0-9][0-9]*\).*/\1/p' rtl/tmu.sv)
+RTL_ENTRIES := $(shell sed -n 's/^ *`define *TMU_ENTRIES *\([0-9][0-9]*\).*/\1/p' rtl/tmu.sv)
 ENTRIES ?= $(RTL_ENTRIES)
 ifeq ($(ENTRIES),)
 $(error no default of ENTRIES found in rtl/tmu.sv)

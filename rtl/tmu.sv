@@ -1,8 +1,15 @@
 // Hunedoara-TMU top
+
+// Entries per list
+// A derivative sets TMU_ENTRIES in its own design file. Above 32 the descriptors move to 64x64 macros.
+`ifndef TMU_ENTRIES
+`define TMU_ENTRIES 39
+`endif
+
 module tmu
   import tmu_pkg::*;
 #(
-  parameter  int ENTRIES = 39,
+  parameter  int ENTRIES = `TMU_ENTRIES,
   localparam int IW      = $clog2(ENTRIES)
 ) (
   input  logic         clk,
