@@ -1,20 +1,40 @@
 # Hunedoara-TMU build
 
 export FLOW_HOME ?= /opt/orfs/flow
-BUILD := build/tmu
 RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-# The release layout: release 1.3, a new layout of the RTL by the flow (synth to finish)
-LAYOUT := $(BUILD)
-SIGNOFF_CONFIG ?= signoff/tmu.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
 SIGNOFF_FLAGS ?=
 
-# Entries per list, from the RTL's own default, which the sign-off command elaborates too
+# Products of the one RTL
+# tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz. tmu32 is the 32-entry
+# derivative of release 1.4 on an outline of its own: DESIGN=tmu32 gives its build folder, settings,
+# sign-off configuration and release.
+DESIGN ?= tmu
+ifeq ($(DESIGN),tmu)
+BUILD := build/tmu
+DESIGN_FILE := design.json
+DESIGN_SETTINGS :=
+SIGNOFF_CONFIG ?= signoff/tmu.toml
+RELEASE_VERSION := 1.3
+else ifeq ($(DESIGN),tmu32)
+BUILD := build/tmu32
+DESIGN_FILE := design_tmu32.json
+DESIGN_SETTINGS := flow/settings_tmu32.tcl
+SIGNOFF_CONFIG ?= signoff/tmu32.toml
+RELEASE_VERSION := 1.4
+else
+$(error DESIGN is tmu or tmu32, not $(DESIGN))
+endif
+export FLOW_DESIGN := $(DESIGN)
+LAYOUT := $(BUILD)
+
+# Entries per list: the design file's TMU_ENTRIES, else the RTL's own default
 # ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the
 # netlist holds.
 RTL_ENTRIES := $(shell sed -n 's/^ *`define *TMU_ENTRIES *\([0-9][0-9]*\).*/\1/p' rtl/tmu.sv)
-ENTRIES ?= $(RTL_ENTRIES)
+DESIGN_ENTRIES := $(shell sed -n 's/.*"TMU_ENTRIES": *"\{0,1\}\([0-9][0-9]*\).*/\1/p' $(DESIGN_FILE))
+ENTRIES ?= $(or $(DESIGN_ENTRIES),$(RTL_ENTRIES))
 ifeq ($(ENTRIES),)
 $(error no default of ENTRIES found in rtl/tmu.sv)
 endif
@@ -25,7 +45,7 @@ endif
 content_hash = $(firstword $(shell { printf '%s\n' $(2); sha256sum $(1); } | sha256sum))
 
 SYNTH_HASH := $(call content_hash,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,ENTRIES=$(ENTRIES))
-FLOORPLAN_HASH := $(call content_hash,flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_HASH := $(call content_hash,flow/settings.tcl $(DESIGN_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
     constraints/pin_order.txt,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl,$(FLOORPLAN_HASH))
 
@@ -177,7 +197,6 @@ check-views-self-test: views
 
 # Release: the checked views packed into the build, and the text views and manifest into the repository
 # Earlier releases stay in the repository as they were delivered.
-RELEASE_VERSION := 1.3
 RELEASE_DIR := release/$(RELEASE_VERSION)
 release: check-views equivalence-final
 	$(PYTHON) scripts/release.py --views $(LAYOUT)/views --out $(LAYOUT)/release --commit $(RELEASE_DIR) \

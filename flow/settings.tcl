@@ -129,3 +129,9 @@ set spare_grid {20 8}
 # 0.15 the inner pin edges of the two middle banks had 62 to 76 gcell edges one track over in trial
 # routes, and at 0.10 twelve.
 set routing_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.10 M7 0.15}
+
+# Derivative
+# A product other than tmu reads its own settings over these.
+if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne "tmu"} {
+    source flow/settings_$::env(FLOW_DESIGN).tcl
+}

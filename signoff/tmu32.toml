@@ -1,0 +1,47 @@
+include = "signoff/tmu32.limits.toml"
+design = "design_tmu32.json"
+
+# The 32-entry derivative, laid out by the flow in build/tmu32 (make DESIGN=tmu32). A trial layout can
+# replace it with -D build=FOLDER.
+[vars]
+build = "build/tmu32"
+
+[files]
+synth = "$build/synth/tmu.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Functional and BIST modes run at speed; shift runs the chains at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit ships no usable models of these macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# Scan is stitched by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en is low in functional operation"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["post_data[65]", "post_data[66]", "post_data[67]", "post_data[68]", "post_data[69]", "post_data[70]", "post_data[71]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "post command bits 71:65 are reserved and ignored, and no register has a writable field above bit 1"
