@@ -54,7 +54,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function mutants-regs model ci signoff hold-buffers hold-buffers-self-test check-grades check-views \
+    ci-flow function mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
     check-views-self-test release release-1.0-layout release-1.1-layout release-1.2-layout release-1.2-rtl \
     equivalence-release-1.2 utilization-of eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
 
@@ -80,19 +80,33 @@ check-floorplan: place
 	CHECK_DEF=$(BUILD)/place.def CHECK_CHAINS=1 $(CHECK_TCL) scripts/check_floorplan.tcl
 
 # Starting utilization at the floorplan, judged, and the utilization of each later stage that exists
+# The floorplan's DEF must be there. A miss of the starting target goes to the pending list only when
+# every stage was read and that target's line is the one failure (utilization.miss); a missing or
+# unread DEF or a crash fails outright.
 UTILIZATION_STAGES = floorplan place route final
 UTILIZATION_BUILD = $(BUILD)
 utilization: place
-	$(MAKE) --no-print-directory utilization-of || $(call listed_miss,utilization)
+	rm -f $(UTILIZATION_BUILD)/utilization.miss
+	$(MAKE) --no-print-directory utilization-of \
+	    || { test -f $(UTILIZATION_BUILD)/utilization.miss && $(call listed_miss,utilization); }
 utilization-of:
-	@for stage in $(UTILIZATION_STAGES); do \
-	    test -f $(UTILIZATION_BUILD)/$$stage.def || continue; \
+	@rm -f $(UTILIZATION_BUILD)/utilization.miss; missed=0; \
+	test -f $(UTILIZATION_BUILD)/floorplan.def || { echo "FAIL  no floorplan DEF in $(UTILIZATION_BUILD)"; exit 1; }; \
+	for stage in $(UTILIZATION_STAGES); do \
+	    test $$stage = floorplan -o -f $(UTILIZATION_BUILD)/$$stage.def || continue; \
 	    UTILIZATION_DEF=$(UTILIZATION_BUILD)/$$stage.def UTILIZATION_STAGE=$$stage $(CHECK_TCL) \
 	        scripts/report_utilization.tcl > $(UTILIZATION_BUILD)/utilization_$$stage.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(utilization|PASS|FAIL)" $(UTILIZATION_BUILD)/utilization_$$stage.log; \
-	    test $$status -eq 0 || { tail -3 $(UTILIZATION_BUILD)/utilization_$$stage.log; exit 1; }; \
-	done
+	    if test $$status -eq 3 -a $$stage = floorplan \
+	        && test "`grep -c '^FAIL' $(UTILIZATION_BUILD)/utilization_$$stage.log`" = 1 \
+	        && grep -q "^FAIL  starting utilization" $(UTILIZATION_BUILD)/utilization_$$stage.log; then \
+	        missed=1; \
+	    elif test $$status -ne 0; then \
+	        tail -3 $(UTILIZATION_BUILD)/utilization_$$stage.log; exit 1; \
+	    fi; \
+	done; \
+	test $$missed -eq 0 || { touch $(UTILIZATION_BUILD)/utilization.miss; exit 1; }
 
 # The utilization check seen to fail on a target that the floorplan does not meet
 utilization-self-test: place
@@ -100,11 +114,29 @@ utilization-self-test: place
 	    $(CHECK_TCL) scripts/report_utilization.tcl > $(BUILD)/utilization_self_test.log 2>&1
 	grep "^FAIL  starting utilization" $(BUILD)/utilization_self_test.log
 
-# A missed target that the pending list does not name fails the check
+# The listed-miss rule on the utilization check, with the target moved out of reach: the miss fails
+# without its row and is open with it. A check that can't judge fails even with the row: no floorplan
+# DEF, and a DEF that can't be read.
+UTILIZATION_FAULTS := $(BUILD)/utilization_faults
+UTILIZATION_ROW := tests/cases/pending_utilization.txt
 listed-miss-self-test: place
-	! $(MAKE) --no-print-directory utilization PENDING=/dev/null > $(BUILD)/listed_miss_self_test.log 2>&1
-	grep -q "^utilization: FAIL, and /dev/null does not list it" $(BUILD)/listed_miss_self_test.log
+	rm -rf $(UTILIZATION_FAULTS) && mkdir -p $(UTILIZATION_FAULTS)/missing $(UTILIZATION_FAULTS)/unread
+	! UTILIZATION_TARGET=0.60 $(MAKE) --no-print-directory utilization PENDING=/dev/null \
+	    > $(UTILIZATION_FAULTS)/no_row.log 2>&1
+	grep -q "^utilization: FAIL, and /dev/null does not list it" $(UTILIZATION_FAULTS)/no_row.log
 	@echo "listed-miss-self-test: the utilization miss fails without its row"
+	UTILIZATION_TARGET=0.60 $(MAKE) --no-print-directory utilization PENDING=$(UTILIZATION_ROW) \
+	    > $(UTILIZATION_FAULTS)/row.log 2>&1
+	grep -q "^utilization: OPEN, listed in $(UTILIZATION_ROW)" $(UTILIZATION_FAULTS)/row.log
+	@echo "listed-miss-self-test: the utilization miss is open with its row"
+	echo "VERSION 5.8 ;" > $(UTILIZATION_FAULTS)/unread/floorplan.def
+	for fault in missing unread; do \
+	    ! $(MAKE) --no-print-directory utilization UTILIZATION_BUILD=$(UTILIZATION_FAULTS)/$$fault \
+	        PENDING=$(UTILIZATION_ROW) > $(UTILIZATION_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	    ! grep -q "^utilization: OPEN" $(UTILIZATION_FAULTS)/$$fault.log || exit 1; \
+	    echo "listed-miss-self-test: $$fault floorplan DEF fails with the row in place"; \
+	done
+	grep -q "^FAIL  no floorplan DEF" $(UTILIZATION_FAULTS)/missing.log
 
 # Hold buffers of the release layout by the kind of path that each one serves, against their bars
 hold-buffers: finish
@@ -150,20 +182,48 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# The whole sign-off: the new layout of the RTL, release 1.2's layout as the frozen start, the views,
-# the sign-off command at both grades, and the project's own checks on the new layout
-# Every check runs even when one before it fails, and the target fails at the end. The sign-off runs
-# stay off the line of the recursive make, which make -n would run.
-SIGNOFF_FAILED := $(BUILD)/signoff.failed
-signoff: finish release-1.2-layout views
-	rm -f $(SIGNOFF_FAILED)
-	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ); do \
-	    signoff run $$config -j 12 $(SIGNOFF_FLAGS) || echo "$$config" >> $(SIGNOFF_FAILED); \
-	done
-	$(MAKE) -k check-floorplan utilization backend-checks hold-buffers equivalence-final equivalence-release-1.2 \
-	    || echo "project checks" >> $(SIGNOFF_FAILED)
+# The whole sign-off: release 1.3 and the derivative tmu32, each built from its RTL to GDS with its views,
+# signed off by the sign-off command, and held to the project's own checks
+# Release 1.3 is signed off at both grades against release 1.2's layout as its frozen start, tmu32 at
+# 850 MHz. Every check runs even when one before it fails, and the target fails at the end. make -j2
+# signoff builds and judges the two products side by side.
+SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_JOBS ?= 12
+signoff: signoff-tmu signoff-tmu32
 	@! test -s $(PENDING) || echo "signoff: open, listed in $(PENDING): `cut -d' ' -f1 $(PENDING) | tr '\n' ' '`"
-	@! test -e $(SIGNOFF_FAILED) || { echo "signoff: failed: `cat $(SIGNOFF_FAILED) | tr '\n' ' '`"; exit 1; }
+	@! cat $(SIGNOFF_FAILED).* 2> /dev/null | grep . || { echo "signoff: failed"; exit 1; }
+	@echo "signoff: tmu and tmu32 signed off, or open only where $(PENDING) lists them"
+signoff-tmu signoff-tmu32: signoff-%:
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED).$*
+	$(MAKE) --no-print-directory DESIGN=$* signoff-design || echo "$* failed" > $(SIGNOFF_FAILED).$*
+
+# One product's sign-off: its layout and views, the sign-off command on each of its configurations, and
+# the project's checks. The sign-off runs stay off the line of the recursive make, which make -n would run.
+ifeq ($(DESIGN),tmu)
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ)
+SIGNOFF_LAYOUTS := finish release-1.2-layout views
+PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final equivalence-release-1.2 \
+    release-1.3-netlist
+else
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG)
+SIGNOFF_LAYOUTS := finish views
+PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final
+endif
+DESIGN_FAILED := $(BUILD)/signoff.failed
+signoff-design: $(SIGNOFF_LAYOUTS)
+	rm -f $(DESIGN_FAILED)
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$$config" >> $(DESIGN_FAILED); \
+	done
+	$(MAKE) -k $(PROJECT_CHECKS) || echo "project checks of $(DESIGN)" >> $(DESIGN_FAILED)
+	@! test -e $(DESIGN_FAILED) || { echo "signoff: $(DESIGN) failed: `cat $(DESIGN_FAILED) | tr '\n' ' '`"; exit 1; }
+
+# Release 1.3's synthesized netlist, which later commits of the RTL leave as it was
+# Synthesis at the default of 39 entries must give the netlist of release 1.3's layout bit for bit.
+RELEASE_1_3_SYNTH_SHA256 := 748a4c936fb40e4633a278cda6a5af6b804def64160beb125cc72ea3ffd9823c
+release-1.3-netlist: synth
+	@echo "$(RELEASE_1_3_SYNTH_SHA256)  $(BUILD)/synth/tmu.v" | sha256sum --check \
+	    || { echo "release-1.3-netlist: the synthesized netlist differs from release 1.3's"; exit 1; }
 
 # Every check of a landing, with a count of those that passed
 ci:

@@ -2,7 +2,8 @@
 
 # The starting utilization of the specification is the synthesized cells, with every flop counted as
 # its scan twin, plus the macros, over the core. Later stages add cells of their own, which are counted
-# apart by the names that the flow gives them. Filler and decap cells are left out.
+# apart by the names that the flow gives them. Filler and decap cells are left out. A miss of the
+# starting target exits with status 3, any other failure with 1.
 set target_utilization 0.52
 set starting_tolerance 0.005
 if {[info exists ::env(UTILIZATION_TARGET)]} { set target_utilization $::env(UTILIZATION_TARGET) }
@@ -78,6 +79,6 @@ if {$stage eq "floorplan"} {
     } else {
         puts [format "FAIL  starting utilization %.2f%%, target %.1f%% +- %.1f" [expr {100 * $starting}] \
             [expr {100 * $target_utilization}] [expr {100 * $starting_tolerance}]]
-        exit 1
+        exit 3
     }
 }
