@@ -62,6 +62,7 @@ PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 # The row's first word is the check's name; the rest gives the figure, the cause and the runs. Without
 # the row the check fails (make listed-miss-self-test).
 PENDING ?= signoff/pending
+MISS_PREFIX := $(if $(filter tmu32,$(DESIGN)),tmu32_)
 listed_miss = { row=`grep -E "^$(1)[[:space:]]" $(PENDING)` \
     && echo "$(1): OPEN, listed in $(PENDING):$${row\#$(1)}" \
     || { echo "$(1): FAIL, and $(PENDING) does not list it"; exit 1; }; }
@@ -88,7 +89,7 @@ UTILIZATION_BUILD = $(BUILD)
 utilization: place
 	rm -f $(UTILIZATION_BUILD)/utilization.miss
 	$(MAKE) --no-print-directory utilization-of \
-	    || { test -f $(UTILIZATION_BUILD)/utilization.miss && $(call listed_miss,utilization); }
+	    || { test -f $(UTILIZATION_BUILD)/utilization.miss && $(call listed_miss,$(MISS_PREFIX)utilization); }
 utilization-of:
 	@rm -f $(UTILIZATION_BUILD)/utilization.miss; missed=0; \
 	test -f $(UTILIZATION_BUILD)/floorplan.def || { echo "FAIL  no floorplan DEF in $(UTILIZATION_BUILD)"; exit 1; }; \
@@ -123,17 +124,17 @@ listed-miss-self-test: place
 	rm -rf $(UTILIZATION_FAULTS) && mkdir -p $(UTILIZATION_FAULTS)/missing $(UTILIZATION_FAULTS)/unread
 	! UTILIZATION_TARGET=0.60 $(MAKE) --no-print-directory utilization PENDING=/dev/null \
 	    > $(UTILIZATION_FAULTS)/no_row.log 2>&1
-	grep -q "^utilization: FAIL, and /dev/null does not list it" $(UTILIZATION_FAULTS)/no_row.log
+	grep -q "^$(MISS_PREFIX)utilization: FAIL, and /dev/null does not list it" $(UTILIZATION_FAULTS)/no_row.log
 	@echo "listed-miss-self-test: the utilization miss fails without its row"
 	UTILIZATION_TARGET=0.60 $(MAKE) --no-print-directory utilization PENDING=$(UTILIZATION_ROW) \
 	    > $(UTILIZATION_FAULTS)/row.log 2>&1
-	grep -q "^utilization: OPEN, listed in $(UTILIZATION_ROW)" $(UTILIZATION_FAULTS)/row.log
+	grep -q "^$(MISS_PREFIX)utilization: OPEN, listed in $(UTILIZATION_ROW)" $(UTILIZATION_FAULTS)/row.log
 	@echo "listed-miss-self-test: the utilization miss is open with its row"
 	echo "VERSION 5.8 ;" > $(UTILIZATION_FAULTS)/unread/floorplan.def
 	for fault in missing unread; do \
 	    ! $(MAKE) --no-print-directory utilization UTILIZATION_BUILD=$(UTILIZATION_FAULTS)/$$fault \
 	        PENDING=$(UTILIZATION_ROW) > $(UTILIZATION_FAULTS)/$$fault.log 2>&1 || exit 1; \
-	    ! grep -q "^utilization: OPEN" $(UTILIZATION_FAULTS)/$$fault.log || exit 1; \
+	    ! grep -q "^$(MISS_PREFIX)utilization: OPEN" $(UTILIZATION_FAULTS)/$$fault.log || exit 1; \
 	    echo "listed-miss-self-test: $$fault floorplan DEF fails with the row in place"; \
 	done
 	grep -q "^FAIL  no floorplan DEF" $(UTILIZATION_FAULTS)/missing.log
@@ -143,7 +144,7 @@ hold-buffers: finish
 	BUILD_DIR=$(LAYOUT) $(CHECK_TCL) scripts/hold_buffers.tcl > $(LAYOUT)/hold_buffers.log 2>&1; \
 	    status=$$?; grep "^hold_buffers:" $(LAYOUT)/hold_buffers.log || tail -3 $(LAYOUT)/hold_buffers.log; \
 	    test $$status -eq 0 || { grep -q "^hold_buffers: FAIL: over the bar" $(LAYOUT)/hold_buffers.log \
-	        && $(call listed_miss,hold_buffers); }
+	        && $(call listed_miss,$(MISS_PREFIX)hold_buffers); }
 
 # The hold-buffer check seen to fail on release 1.2's layout, which carries 2,596
 hold-buffers-self-test: release-1.2-layout
@@ -247,12 +248,13 @@ ci-flow:
 
 # Views against each other, the DEF, the pin order and the RTL
 check-views: views
-	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def
+	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def --modes $(VIEW_MODES)
 
 # Each view check seen to fail on a damaged copy of the views, and the comparison of the timing models
 # of the two clock periods seen to fail on a changed model
 check-views-self-test: views
-	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def --self-test --work $(LAYOUT)
+	$(PYTHON) scripts/check_views.py --views $(LAYOUT)/views --def $(LAYOUT)/final.def --modes $(VIEW_MODES) \
+	    --self-test --work $(LAYOUT)
 	$(PYTHON) scripts/compare_liberty.py --views $(LAYOUT)/views --other $(LAYOUT)/period_check --self-test --work $(LAYOUT)
 
 # Release: the checked views packed into the build, and the text views and manifest into the repository
@@ -260,7 +262,7 @@ check-views-self-test: views
 RELEASE_DIR := release/$(RELEASE_VERSION)
 release: check-views equivalence-final
 	$(PYTHON) scripts/release.py --views $(LAYOUT)/views --out $(LAYOUT)/release --commit $(RELEASE_DIR) \
-	    --version $(RELEASE_VERSION)
+	    --version $(RELEASE_VERSION) --modes $(VIEW_MODES)
 
 # Layout of release 1.0, rebuilt from its own commit in a build folder of its own
 # The sources are taken from the commit, not from the working tree, so the DEF does not move with later

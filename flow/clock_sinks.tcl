@@ -76,6 +76,27 @@ proc pin_arrivals {name} {
     list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
 }
 
+# Late slow and early fast arrival at the output of a net's driver
+proc feed_arrivals {net} {
+    pin_arrivals "[[[net_driver $net] getInst] getName]/Y"
+}
+
+# Register clock pins on a net and on the buffers below it
+proc gated_register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set below [[$inst findITerm Y] getNet]
+            if {$below ne "NULL"} { lappend pins {*}[gated_register_pins $below] }
+        } elseif {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 # Mean late slow and early fast arrival over the register clock pins, as the port budgets count them
 proc register_means {} {
     set late 0.0
@@ -144,3 +165,18 @@ proc size_drivers {drivers cells slew_limit arrival_margin} {
     }
     estimate_parasitics -placement
 }
+
+# Report the spread and mean of the late SS arrival at the register clock pins
+proc report_tree {label} {
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} continue
+        set late [get_property $pin arrival_max_rise]
+        if {abs($late) < 1e6} { lappend times $late }
+    }
+    puts [format "cts: tree %s, %d registers at %.1f to %.1f ps at SS, mean %.1f ps" $label [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+

@@ -27,13 +27,16 @@ source flow/clock_sinks.tcl
 # Take the input port registers off the clock
 # The tree would clock them near the mean arrival, and with the minimum input delay of 0 counted from
 # the mean every input bit would then need hold buffers. They get buffers of their own after the tree.
+# At the mean they stay on the tree.
 set port_clock_pins {}
-foreach name [input_port_registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "cts: no instance $name in the database" }
-    set iterm [$inst findITerm CLK]
-    lappend port_clock_pins $iterm
-    $iterm disconnect
+if {$port_clock_offset eq "ahead"} {
+    foreach name [input_port_registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "cts: no instance $name in the database" }
+        set iterm [$inst findITerm CLK]
+        lappend port_clock_pins $iterm
+        $iterm disconnect
+    }
 }
 puts "cts: [llength $port_clock_pins] input port registers taken off the clock"
 
@@ -52,9 +55,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock"
 
+# Give the clock gates the threshold voltage of the clock cells
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx([0-9]+)_} [[$inst getMaster] getName] -> size]} continue
+    set cell [lsearch -inline $clock_gate_cells "ICGx${size}_*"]
+    if {$cell eq "" || $cell eq [[$inst getMaster] getName]} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $cell] 0]
+    incr gates_swapped
+}
+puts "cts: $gates_swapped clock gates given [lindex $clock_gate_cells 0] and its sizes"
+
 # Build the tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+set top_clock_buffer [lindex $clock_buffers end]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $top_clock_buffer -sink_clustering_enable
 
 # Give every buffer above the leaves the largest cell
 # The tree builder takes the smallest cell that meets its slew target on each net, and two BUFx4 on
@@ -62,7 +76,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -sink
 # them. Only the leaves are sized for their loads, below.
 set upper_sized 0
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_R"} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $top_clock_buffer} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     set drives_buffer 0
@@ -70,10 +84,11 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set drives_buffer 1 }
     }
     if {!$drives_buffer} continue
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells BUFx12_ASAP7_75t_R] 0]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $top_clock_buffer] 0]
     incr upper_sized
 }
-puts "cts: $upper_sized buffers above the leaves sized to BUFx12"
+puts "cts: $upper_sized buffers above the leaves sized to $top_clock_buffer"
+report_tree "as built"
 
 # Move each clock gate beside the cells on its gated clock
 # The tree takes the gates as sinks and builds the gated branch below each one, so a gate that stands
@@ -151,7 +166,7 @@ puts "cts: [dict size $leaves] ungated leaf nets"
 # two levels above the leaf, the payload macros were clocked up to 50 ps after those registers at FF,
 # and their address and write-data inputs took most of the functional hold buffers. One level
 # higher clocks them ahead of the registers, which the read and write paths can afford.
-set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer $top_clock_buffer
 set macros {}
 foreach entry $macro_clock_pins {
     dict lappend macros [[lindex $entry 0] getInst] [lindex $entry 0]
@@ -228,8 +243,12 @@ proc report_leaf_sizes {label} {
     puts "cts: leaf buffers $label: [join [lmap {cell count} [lsort -stride 2 $sizes] { string cat $count " " $cell }] {, }]"
 }
 report_leaf_sizes "as built"
-size_drivers [leaf_drivers] $clock_buffers $leaf_slew_limit $leaf_delay_margin
-report_leaf_sizes "sized for their loads"
+report_tree "with the gates moved and the macros fed"
+if {$size_clock_leaves} {
+    size_drivers [leaf_drivers] $clock_buffers $leaf_slew_limit $leaf_delay_margin
+    report_leaf_sizes "sized for their loads"
+    report_tree "with the leaves sized"
+}
 
 # Even out the tree under the macros' buffers and the sized leaves
 # The buffers load the nets that feed them, which the tree was built without. Left so, the registers
@@ -238,13 +257,9 @@ repair_clock_tree -max_skew $clock_skew_limit
 detailed_placement
 estimate_parasitics -placement
 report_leaf_sizes "evened out"
+report_tree "evened out"
 
-# Hang the input port registers on a branch of their own
-# Nearby port registers are grouped under a leaf buffer of their own, and nearby groups under a branch
-# buffer, which is fed from the net that feeds the branch buffers of the nearest register leaf. The
-# private branch has as many levels as the tree but short, light nets, so it clocks the port registers
-# ahead of the registers around them. Higher nets are left alone, because long wires from them slow
-# the whole tree below.
+# Add a placed clock buffer on a new net below a feed
 set dbu [$block getDbUnitsPerMicron]
 proc centre {sinks} {
     list [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}] \
@@ -260,120 +275,21 @@ proc add_clock_buffer {cell name feed x y} {
     $buffer setPlacementStatus PLACED
     return $buffer
 }
-set port_sinks {}
-foreach iterm $port_clock_pins {
-    set box [[$iterm getInst] getBBox]
-    lappend port_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set port_groups [split_sinks $port_sinks $port_group_size [expr {$port_group_span * $dbu}]]
-set port_leaves {}
-foreach group $port_groups {
-    lassign [centre $group] x y
-    lappend port_leaves [list $group $x $y]
-}
-set port_branches [split_sinks $port_leaves $port_branch_size [expr {$port_branch_span * $dbu}]]
 
-# Find the net two levels above each register leaf
-set branch_feeds {}
-foreach inst [leaf_drivers] {
-    set net [[$inst findITerm A] getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {![ungated_leaf $net $clock_root]} continue
-    lassign [$inst getLocation] x y
-    lappend branch_feeds [list [[[$driver getInst] findITerm A] getNet] $x $y]
+# Feed each clock gate from higher in the tree where its registers stand late
+# The tree counts a gate as one sink at its clock pin, and the gate's delay and the branch below it
+# come on top. A gate whose registers come later than the tolerance after the ungated registers at SS
+# moves up the tree by the levels that make up the difference, to a buffer within reach. Buffers left
+# without loads are removed.
+if {$balance_clock_gates} {
+    source flow/clock_gates.tcl
+    report_tree "with the gates balanced"
 }
 
-# Build the branches
+# Hang the input port registers on branches of their own, ahead of the mean
 set port_buffers {}
-set branch_index 0
-set leaf_index 0
-foreach branch $port_branches {
-    lassign [centre $branch] x y
-    set best ""
-    foreach entry $branch_feeds {
-        lassign $entry feed feed_x feed_y
-        set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $feed
-            set best_distance $distance
-        }
-    }
-    set branch_buffer [add_clock_buffer $port_branch_cell "clkbuf_port_branch_[incr branch_index]" $best $x $y]
-    lappend port_buffers $branch_buffer
-    foreach leaf $branch {
-        lassign $leaf group leaf_x leaf_y
-        set leaf_buffer [add_clock_buffer $port_leaf_cell "clkbuf_port_leaf_[incr leaf_index]" \
-            [[$branch_buffer findITerm Y] getNet] $leaf_x $leaf_y]
-        lappend port_buffers $leaf_buffer
-        foreach sink $group { [lindex $sink 0] connect [[$leaf_buffer findITerm Y] getNet] }
-    }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "cts: [llength $port_clock_pins] input port registers on $leaf_index leaf buffers under $branch_index branch buffers"
-
-# Move each branch that misses the window to another feed, or size its buffer
-# A feed's arrival at its driver, against that of the branch's present feed, tells how far the move
-# shifts the branch. A smaller branch buffer delays it where no feed fits.
-proc branch_offsets {branch mean_late mean_early} {
-    set sinks {}
-    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        foreach sink [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
-            if {[$sink isInputSignal]} { lappend sinks $sink }
-        }
-    }
-    lassign [group_arrivals $sinks] late early
-    list [expr {$late - $mean_late}] [expr {$early - $mean_early}]
-}
-proc feed_arrivals {net} {
-    pin_arrivals "[[[net_driver $net] getInst] getName]/Y"
-}
-set feed_nets [lsort -unique [lmap entry $branch_feeds { lindex $entry 0 }]]
-set branches [lmap buffer $port_buffers { if {![string match clkbuf_port_branch_* [$buffer getName]]} continue; set buffer }]
-for {set round 1} {$round <= 3} {incr round} {
-    lassign [register_means] mean_late mean_early
-    set moved 0
-    foreach branch $branches {
-        lassign [branch_offsets $branch $mean_late $mean_early] off_late off_early
-        set late_miss [expr {max($off_late, $off_early) > $port_clock_window_late}]
-        set early_miss [expr {min($off_late, $off_early) < $port_clock_window_early}]
-        if {!$late_miss && !$early_miss} continue
-        set current [[$branch findITerm A] getNet]
-        lassign [feed_arrivals $current] current_late current_early
-        lassign [$branch getLocation] x y
-        set best $current
-        set best_cost [expr {max(abs($off_late - $port_clock_aim_late), abs($off_early - $port_clock_aim_early))}]
-        foreach net $feed_nets {
-            set driver [net_driver $net]
-            lassign [$driver getAvgXY] ok feed_x feed_y
-            if {abs($feed_x - $x) + abs($feed_y - $y) > $port_feed_reach * $dbu} continue
-            lassign [feed_arrivals $net] late early
-            set cost [expr {max(abs($off_late + $late - $current_late - $port_clock_aim_late), \
-                abs($off_early + $early - $current_early - $port_clock_aim_early))}]
-            if {$cost < $best_cost - 3} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        set size [lsearch $clock_buffers [[$branch getMaster] getName]]
-        if {$best ne $current} {
-            [$branch findITerm A] disconnect
-            [$branch findITerm A] connect $best
-        } elseif {$early_miss && !$late_miss && $size > 0} {
-            replace_cell [get_cells [$branch getName]] [lindex [get_lib_cells [lindex $clock_buffers $size-1]] 0]
-        } elseif {$late_miss && !$early_miss && $size < [llength $clock_buffers] - 1} {
-            replace_cell [get_cells [$branch getName]] [lindex [get_lib_cells [lindex $clock_buffers $size+1]] 0]
-        } else {
-            continue
-        }
-        incr moved
-    }
-    estimate_parasitics -placement
-    puts "cts: round $round, $moved port register branches moved or sized"
-    if {$moved == 0} break
+if {$port_clock_offset eq "ahead"} {
+    source flow/port_branches.tcl
 }
 
 # Even out the tree again under the port branches' load
@@ -389,21 +305,7 @@ estimate_parasitics -placement
 # registers come more than the bound after it is sized up, one size a round. The bound keeps 8 ps
 # for routing.
 set register_bound 42
-set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
-proc gated_register_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set below [[$inst findITerm Y] getNet]
-            if {$below ne "NULL"} { lappend pins {*}[gated_register_pins $below] }
-        } elseif {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins $iterm
-        }
-    }
-    return $pins
-}
+set gate_cells $clock_gate_cells
 set delay_index 0
 for {set round 1} {$round <= 3} {incr round} {
     lassign [register_means] mean_late mean_early
@@ -420,7 +322,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$low >= -$register_bound} continue
         set feed [[$buffer findITerm A] getNet]
         lassign [$buffer getLocation] x y
-        set delay [add_clock_buffer BUFx4_ASAP7_75t_R "clkbuf_port_delay_[incr delay_index]" $feed $x $y]
+        set delay [add_clock_buffer [lindex $clock_buffers 0] "clkbuf_port_delay_[incr delay_index]" $feed $x $y]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect [[$delay findITerm Y] getNet]
         lappend port_buffers $delay
@@ -457,10 +359,13 @@ foreach buffer $port_buffers {
     lappend offsets_late [expr {$late - $mean_late}]
     lappend offsets_early [expr {$early - $mean_early}]
 }
-puts [format "cts: port register groups from %+.1f to %+.1f ps of the late SS mean, %+.1f to %+.1f ps of the early FF mean" \
-    [tcl::mathfunc::min {*}$offsets_late] [tcl::mathfunc::max {*}$offsets_late] \
-    [tcl::mathfunc::min {*}$offsets_early] [tcl::mathfunc::max {*}$offsets_early]]
+if {[llength $offsets_late] > 0} {
+    puts [format "cts: port register groups from %+.1f to %+.1f ps of the late SS mean, %+.1f to %+.1f ps of the early FF mean" \
+        [tcl::mathfunc::min {*}$offsets_late] [tcl::mathfunc::max {*}$offsets_late] \
+        [tcl::mathfunc::min {*}$offsets_early] [tcl::mathfunc::max {*}$offsets_early]]
+}
 report_leaf_sizes "with the port buffers"
+report_tree "with the port branches"
 foreach buffer $port_buffers { set_dont_touch [get_cells [$buffer getName]] }
 
 # Constrain every mode again against the built tree

@@ -92,8 +92,25 @@ set place_density 0.62
 # skew is held to that.
 set clock_skew_limit 50
 
+# Clock cells, smallest first
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
+# Clock gates fed from higher in the tree where their registers stand late against the ungated ones:
+# 0 leaves each gate where the tree put it. A gate later than the tolerance (ps) at SS moves up to a
+# buffer within reach (um).
+set balance_clock_gates 0
+set gate_balance_tolerance 8
+set gate_feed_reach 60
+
+# Input port registers on branches of their own, ahead of the mean (ahead), or left on the register
+# tree at the mean (mean)
+set port_clock_offset ahead
+
 # Leaf buffers are sized against the sign-off limit of 60 ps at TT, applied at SS, where slews run
-# about a third above TT. A smaller cell may delay its leaf by the margin (ps) at SS.
+# about a third above TT. A smaller cell may delay its leaf by the margin (ps) at SS. 0 keeps the
+# tree builder's cells.
+set size_clock_leaves 1
 set leaf_slew_limit 60
 set leaf_delay_margin 5
 
@@ -131,7 +148,10 @@ set spare_grid {20 8}
 set routing_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.10 M7 0.15}
 
 # Derivative
-# A product other than tmu reads its own settings over these.
+# A product other than tmu reads its own settings over these, and a trial run its own over both.
 if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne "tmu"} {
     source flow/settings_$::env(FLOW_DESIGN).tcl
+}
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)] && $::env(FLOW_TRIAL_SETTINGS) ne ""} {
+    source $::env(FLOW_TRIAL_SETTINGS)
 }

@@ -37,7 +37,7 @@ class Views:
         self.netlist = os.path.join(folder, "tmu.v")
         self.lvs_netlist = os.path.join(folder, "tmu_lvs.v")
         self.libraries = [os.path.join(folder, "tmu_%s.lib" % corner) for corner in CORNERS]
-        self.constraints = [os.path.join(folder, "tmu_%s.sdc" % mode) for mode in MODES]
+        self.constraints = [os.path.join(folder, "tmu_%s.sdc" % mode) for mode in args.modes]
         self.scan_chains = os.path.join(folder, "tmu_scan_chains.txt")
         self.cell_lefs = args.cell_lef
         self.def_file = args.def_file
@@ -698,7 +698,7 @@ def self_test(args):
         check = "register names without synthesis tags"
         what = "the tags stripped from every view, then one flop of the scan chain list tagged again"
         print("check_views: self-test, %s" % what)
-        named = ["tmu.v", "tmu_lvs.v", "tmu_scan_chains.txt"] + ["tmu_%s.sdc" % mode for mode in MODES]
+        named = ["tmu.v", "tmu_lvs.v", "tmu_scan_chains.txt"] + ["tmu_%s.sdc" % mode for mode in args.modes]
         for name in named:
             os.unlink(os.path.join(folder, name))
             strip_tags(os.path.join(args.views, name), os.path.join(folder, name))
@@ -717,6 +717,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
     parser.add_argument("--rtl", default="rtl/tmu.sv")
+    parser.add_argument("--modes", nargs="+", default=list(MODES), help="modes that have a constraints view")
     parser.add_argument("--pin-order", default="constraints/pin_order.txt")
     parser.add_argument("--layer-map", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms/asap7/KLayout/asap7.lyt"))

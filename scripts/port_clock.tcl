@@ -143,6 +143,7 @@ proc clock_driver {net} {
 }
 set gate_count 0
 set gated_names {}
+set gate_members {}
 set above_total 0
 set below_total 0
 set spans {}
@@ -175,7 +176,9 @@ foreach inst [$block getInsts] {
                     incr sum_x $x
                     incr sum_y $y
                     incr sinks
-                    lappend gated_names [[$iterm getInst] getName]
+                    set name [get_full_name [get_cells [[$iterm getInst] getName]]]
+                    lappend gated_names $name
+                    dict lappend gate_members [$inst getName] $name
                 }
             }
         }
@@ -200,6 +203,41 @@ foreach name $gated_names {
     if {[dict exists $registers $name]} { dict set gated_registers $name [dict get $registers $name] }
 }
 if {[dict size $gated_registers] > 0} { offsets gated $gated_registers $mean }
+
+# Compare the gated registers with their ungated neighbours off the port paths, gate by gate
+set ungated_registers {}
+dict for {name pin} $registers {
+    if {[dict exists $gated_registers $name] || [dict exists $input_registers $name] || [dict exists $output_registers $name]} continue
+    dict set ungated_registers $name $pin
+}
+set ungated_gaps [offsets ungated $ungated_registers $mean]
+set ungated_mean [expr {[tcl::mathop::+ {*}$ungated_gaps] / [llength $ungated_gaps]}]
+set gate_offsets {}
+dict for {gate names} $gate_members {
+    set pins [lmap name $names { if {![dict exists $registers $name]} continue; dict get $registers $name }]
+    if {[llength $pins] == 0} continue
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [arrival $pin] - $mean}] }
+    lappend gate_offsets [expr {$total / [llength $pins] - $ungated_mean}]
+}
+if {[llength $gate_offsets] > 0} {
+    set late_gates [llength [lmap offset $gate_offsets { if {$offset <= 20} continue; set offset }]]
+    puts [format "port_clock: clock gates' registers against the ungated ones, %+.1f to %+.1f ps, average %+.1f ps, %d more than 20 ps late" \
+        [tcl::mathfunc::min {*}$gate_offsets] [tcl::mathfunc::max {*}$gate_offsets] \
+        [expr {[tcl::mathop::+ {*}$gate_offsets] / [llength $gate_offsets]}] $late_gates]
+}
+
+# Give the macros' clock pins against the mean
+set macro_gaps {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} continue
+    lappend macro_gaps [expr {[arrival $pin] - $mean}]
+}
+if {[llength $macro_gaps] > 0} {
+    puts [format "port_clock: macro clock pins %d, from the mean %+.1f to %+.1f ps, average %+.1f ps" [llength $macro_gaps] \
+        [tcl::mathfunc::min {*}$macro_gaps] [tcl::mathfunc::max {*}$macro_gaps] \
+        [expr {[tcl::mathop::+ {*}$macro_gaps] / [llength $macro_gaps]}]]
+}
 
 # Setup and hold of the port paths under the functional constraints of the 1 GHz grade
 # Clocking the input registers ahead of the mean takes their time from the input budget, so the worst

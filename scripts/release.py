@@ -9,9 +9,12 @@ import subprocess
 import sys
 
 # Small text views, kept in the repository
-TEXT_VIEWS = ["tmu.lef", "tmu_slow.lib", "tmu_typical.lib", "tmu_fast.lib", "tmu_func.sdc", "tmu_bist.sdc",
-              "tmu_shift.sdc", "tmu_func_1ghz.sdc", "tmu_bist_1ghz.sdc", "tmu_pin_order.txt", "tmu_scan_chains.txt",
-              "tmu_spares.txt", "tmu_timing_model_check.txt"]
+MODES = ["func", "bist", "shift", "func_1ghz", "bist_1ghz"]
+
+
+def text_views(modes):
+    return (["tmu.lef", "tmu_slow.lib", "tmu_typical.lib", "tmu_fast.lib"] + ["tmu_%s.sdc" % mode for mode in modes]
+            + ["tmu_pin_order.txt", "tmu_scan_chains.txt", "tmu_spares.txt", "tmu_timing_model_check.txt"])
 
 # Large views, delivered compressed and listed in the manifest only
 LARGE_VIEWS = ["tmu.gds", "tmu.v", "tmu_lvs.v", "tmu_slow.spef", "tmu_typical.spef", "tmu_fast.spef"]
@@ -41,14 +44,16 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the whole release, in the build")
     parser.add_argument("--commit", help="repository folder that receives the text views and the manifest")
     parser.add_argument("--version", required=True)
+    parser.add_argument("--modes", nargs="+", default=MODES, help="modes that have a constraints view")
     args = parser.parse_args()
+    kept = text_views(args.modes)
 
     # Keep each release in the folder of its own version, so that a later one never writes over it
     if args.commit and os.path.basename(os.path.normpath(args.commit)) != args.version:
         print("release: FAIL: release %s does not belong in %s" % (args.version, args.commit))
         return 1
 
-    missing = [name for name in TEXT_VIEWS + LARGE_VIEWS if not os.path.isfile(os.path.join(args.views, name))]
+    missing = [name for name in kept + LARGE_VIEWS if not os.path.isfile(os.path.join(args.views, name))]
     if missing:
         print("release: FAIL: %s missing in %s" % (" ".join(missing), args.views))
         return 1
@@ -57,7 +62,7 @@ def main():
 
     # Copy the text views and compress the large ones without name or time, so the checksums repeat
     rows = []
-    for name in TEXT_VIEWS:
+    for name in kept:
         shutil.copyfile(os.path.join(args.views, name), os.path.join(args.out, name))
         rows.append((name, name))
     for name in LARGE_VIEWS:
@@ -88,9 +93,9 @@ def main():
     # Copy the text views and the manifest into the repository
     if args.commit:
         os.makedirs(args.commit, exist_ok=True)
-        for name in TEXT_VIEWS + ["MANIFEST"]:
+        for name in kept + ["MANIFEST"]:
             shutil.copyfile(os.path.join(args.out, name), os.path.join(args.commit, name))
-        print("release: %d files copied to %s" % (len(TEXT_VIEWS) + 1, args.commit))
+        print("release: %d files copied to %s" % (len(kept) + 1, args.commit))
     return 0
 
 
