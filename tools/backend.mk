@@ -4,8 +4,23 @@ POPPY ?= poppy
 PYTHON ?= python3
 BACKEND_TIME = /usr/bin/time -f "%e s wall, %M KB peak" -o
 
+# View corners and modes
+# tmu32 is delivered at 850 MHz alone, so its models come from the 850 MHz constraints and the 1 GHz
+# ones give the second set.
+VIEW_CORNERS := slow typical fast
+ifeq ($(DESIGN),tmu32)
+VIEW_MODES := func bist shift
+VIEW_MODEL_MODE := func
+VIEW_PERIOD_MODE := func_1ghz
+else
+VIEW_MODES := func bist shift func_1ghz bist_1ghz
+VIEW_MODEL_MODE := func_1ghz
+VIEW_PERIOD_MODE := func
+endif
+
 # Stage hashes, each taking in the one before
-CTS_HASH := $(call content_hash,flow/cts.tcl flow/clock_sinks.tcl flow/scenes.tcl flow/scan_restitch.tcl,$(PLACE_HASH))
+CTS_HASH := $(call content_hash,flow/cts.tcl flow/clock_sinks.tcl flow/clock_gates.tcl flow/port_branches.tcl flow/scenes.tcl \
+    flow/scan_restitch.tcl,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
 ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
@@ -13,7 +28,7 @@ PATCH_HASH := $(call content_hash,flow/patch.tcl $(PATCH_FILE) flow/settings.tcl
     $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_DEF_SHA256))
 VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py scripts/spare_cells.py \
     scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/compare_liberty.py scripts/timing_model_slack.tcl \
-    scripts/view_files.py,$(FINISH_HASH))
+    scripts/view_files.py,$(FINISH_HASH) $(VIEW_MODES) $(VIEW_MODEL_MODE) $(VIEW_PERIOD_MODE))
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
 ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
@@ -103,10 +118,6 @@ patch-self-test: release-1.1-layout
 # the views come from the 1 GHz functional constraints; a second set from the 850 MHz ones, each in a
 # session of its own, shows that the clock period does not enter the arcs. The text views then get
 # their headers, and the open timer compares each model with the routed netlist.
-VIEW_CORNERS := slow typical fast
-VIEW_MODES := func bist shift func_1ghz bist_1ghz
-VIEW_MODEL_MODE := func_1ghz
-VIEW_PERIOD_MODE := func
 VIEW_THREADS := 4
 VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_spares.txt \
     tmu_timing_model_check.txt \
