@@ -54,7 +54,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow function mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
+    ci-flow ci-flow-tmu32 function function-tmu32 mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
     check-views-self-test release release-1.0-layout release-1.1-layout release-1.2-layout release-1.2-rtl \
     equivalence-release-1.2 utilization-of eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
 
@@ -166,8 +166,12 @@ doc-picture: finish
 
 # Testbench, coverage and mutants, by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j 8 --out build/ci/function_1ghz
+
+# The derivative's bench, coverage and mutants at 32 entries
+function-tmu32:
+	signoff run signoff/tmu32.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_tmu32
 
 
 # Mutant draws held to the register file, the default draw and seeds 1 to 3, outside CI
@@ -228,7 +232,7 @@ release-1.3-netlist: synth
 
 # Every check of a landing, with a count of those that passed
 ci:
-	scripts/ci.sh function ci-flow
+	scripts/ci.sh function ci-flow function-tmu32 ci-flow-tmu32
 
 # The 1 GHz grade's limits, design file, configuration and constraints against the 850 MHz ones, and the
 # check seen to fail on damaged copies
@@ -236,9 +240,12 @@ check-grades:
 	$(PYTHON) scripts/check_grades.py
 	$(PYTHON) scripts/check_grades.py --self-test
 
-# Flow checks run on every landing
+# Flow checks run on every landing, for release 1.3 and for the derivative
+# The 1 GHz grade's checks belong to release 1.3 alone.
+ci-flow-tmu32:
+	$(MAKE) DESIGN=tmu32 ci-flow
 ci-flow:
-	$(MAKE) check-grades
+	$(if $(filter tmu,$(DESIGN)),$(MAKE) check-grades)
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) utilization

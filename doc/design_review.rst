@@ -451,3 +451,40 @@ step on a later layout (RR-1).
      - The specification describes both (Clock, reset and modes; Clock
        tree).
      - specification
+
+Review of release 1.3 as landed
+-------------------------------
+
+A clean checkout of release 1.3's last record commit, with an empty build,
+ran ``make signoff SIGNOFF_FLAGS=--release`` and passed; the README, the
+release notes, this table, runs r17, r24, r29 and r30, the Makefile and the
+layout picture were read beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - With no floorplan DEF the utilization check skipped the stage and
+       passed without judging, and any failure of its step (a crash, a DEF
+       that can't be read) met the pending row for the utilization miss.
+     - serious
+     - A missing floorplan DEF fails; the report exits with its own status
+       on the starting-utilization miss, and only that miss, with every
+       stage read, meets the pending row.
+     - ``make listed-miss-self-test`` (miss without and with the row, a
+       missing and an unread DEF with the row), in CI for both products
+   * - RV-2
+     - Functional hold buffers rose from 417 to 1,324, and no record named
+       the cause.
+     - minor
+     - The hold-buffer check groups them by launch and capture: most sit
+       between port registers and the gated registers that they feed.
+       The derivative's clock tree plan takes that in (specification, The
+       32-entry derivative).
+     - run r32; ``make hold-buffers`` on tmu32 (bar of 417)

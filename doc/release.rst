@@ -124,6 +124,17 @@ Those of release 1.2 hold, except the one of its patch. Added:
   ps): the gated subtrees and the port registers' own branches stand apart
   from the register tree. Only the registers on port paths are bounded, and
   they stand within 38.9 ps of the mean (sign-off, run r30).
+* The functional hold buffers rose from release 1.2's 417 to 1,324, and the
+  hold-buffer check's groups by launch and capture give the cause (run r32,
+  at FF on the routed layout). 713 of them lie between the input port
+  registers and the gated registers that these feed: gated registers are
+  clocked 8.8 ps after the ungated ones on average and the port registers
+  1.4 ps before them, which with the 5% derates asks 38.2 ps of data delay
+  of such a pair. Pairs of gated registers, and ungated registers feeding
+  gated ones, take 224 more. The 316 buffers at macro inputs were added
+  against the clock tree stage's estimate, which clocked the macros after
+  their registers; routed, the macros are clocked 12 to 45 ps ahead, and
+  these buffers are not needed.
 
 Release 1.2
 -----------

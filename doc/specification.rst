@@ -556,6 +556,114 @@ VSS pair. The narrow descriptor macros get M5 straps of their own every
 column and the drop there was 5.1%. The payload macros join the core's M5
 straps through their M4 pins.
 
+The 32-entry derivative
+-----------------------
+
+``tmu32`` is the same RTL at 32 entries a list, the size that the
+requirements plan, on an outline of its own. Its design file sets
+``TMU_ENTRIES`` to 32; the top module stays ``tmu``, and its ports,
+registers, version and every rule at the ports are release 1.3's. The
+descriptors sit in six 32x46 two-port macros (6.08 by 16.8 um), three a
+list, with the 138-bit entry laid over them as at 39 entries; the payload
+macros are the same eight 64x256. The derivative is signed off at 850 MHz
+against its own limits, which carry the same clock, modes and port budgets.
+Its layout is closed with the 850 MHz constraints, since no faster grade is
+asked of it.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Synthesis at 32 entries gives 38,573 cells, 12,345 of them registers (run
+r33). With every flop counted as its scan version the cells take 7,379.7
+um2, and the macros 13,061.7 um2, so a starting utilization of 52% asks a
+core of 39,310 um2. With the 2.7 um margin of the other layouts, 5,610 sites
+by 510 rows give a die of 302.940 by 137.700 um, 2.200 times as wide as tall,
+at a starting utilization of 51.93%. The outline is fixed at the
+derivative's RTL freeze (commit ``a78e1b1``).
+
+The pins keep the order, layers and edges of release 1.3 and are spread
+over the shorter edges in the same way, 5 um clear of the corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - From, to (um)
+   * - ``post_*``
+     - south
+     - x 5.00 to 63.23
+   * - ``header_*``
+     - south
+     - x 63.52 to 100.91
+   * - ``payload_in_*``
+     - south
+     - x 101.20 to 175.93
+   * - ``result_*``
+     - south
+     - x 176.22 to 222.88
+   * - ``payload_out_*``
+     - south
+     - x 223.16 to 297.90
+   * - ``scan_*``, ``rst_n``, ``clk``, ``reg_*``
+     - west
+     - y 5.00 to 132.68 (``clk`` at 57.71)
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script places the macros by query and by the rules below, so
+the same script gives each product its own arrangement.
+
+The eight payload macros keep their 4 x 2 array in the north-east, x 122.5
+to 299.9 um, because the payload-in, result and payload-out pins lie beneath
+it (x 101 to 298 um) and every bank takes the write stream and gives the read
+stream. The banks, their pin density and so the 19.116 um channels and the
+10.8 um corridor are those of release 1.3. The strip beneath the array, 27.5
+um high, holds the payload write and read registers and the bank arbiter,
+between the payload-in and payload-out pins that they serve.
+
+The six 32x46 macros are short enough to stand in one column (111.6 um with
+their halos, in a core 132.3 um high), at x 108.3 um between the match
+engine and the payload array, flush with the north core edge, the posted
+list's three above the unexpected list's. Their pin edges face west toward
+the match engine, which writes a descriptor in stage 3, and their read data
+leave at each macro's south end toward the result path. At 39 entries two
+columns with a shared collar channel were needed; one column leaves the
+match engine about 16 um more of the core's width.
+
+The match engine (both key stores, both age matrices, the free lists and the
+list controller) takes the south-west, above the post and header pins that
+feed it, because its one-cycle search cannot afford distance while the
+payload path can take pipeline stages. The BIST controller and the register
+block sit near the west edge with the register port.
+
+Clock tree
+~~~~~~~~~~
+
+The tree follows release 1.3's plan, with these changes, each from a run on
+the derivative's placement.
+
+* Release 1.3's registers stood 375.1 ps after the clock pin at SS on
+  average (run r30); this tree aims at 320 ps, release 1.2's figure on a
+  wider block. Its buffers and gates are LVT cells (BUFx4 to BUFx12,
+  ICGx1 to ICGx4), about a fifth faster than the RVT ones, and the leaves
+  keep the cells that the tree builder gave them (run r34).
+* The groups of release 1.3's hold buffers (run r32) put most functional
+  buffers between port registers and the gated registers that they feed, as
+  the gated registers stood after their ungated neighbours. Each gate whose
+  registers stand more than 8 ps after the ungated registers' mean at SS is
+  moved up the tree to the buffer, within 60 um, whose arrival makes up the
+  difference nearest, where that is at least 2 ps nearer than where it is;
+  buffers left without loads are removed (``flow/clock_gates.tcl``).
+* The port registers' offset from the mean is chosen by the hold buffers in
+  all. Both were laid out to the routed ECO: on branches of their own, ahead
+  of the mean as in release 1.3, and left on the register tree at the mean
+  (run r35).
+
+The scan chains are built from whole clock leaves as in release 1.3, and
+the hold repair margins are the same.
+
 Budgets
 -------
 

@@ -45,3 +45,9 @@ reason = "the scan chains are stitched after global placement, and scan_en is lo
 what = "unread_input"
 names = ["post_data[65]", "post_data[66]", "post_data[67]", "post_data[68]", "post_data[69]", "post_data[70]", "post_data[71]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "post command bits 71:65 are reserved and ignored, and no register has a writable field above bit 1"
+
+# The outline fixed at the derivative's RTL freeze: 302.940 by 137.700 um, for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 41297.7
+max = 42131.9
