@@ -488,3 +488,66 @@ layout picture were read beside it.
        The derivative's clock tree plan takes that in (specification, The
        32-entry derivative).
      - run r32; ``make hold-buffers`` on tmu32 (bar of 417)
+
+Review of the 32-entry derivative
+---------------------------------
+
+The derivative's plan (specification, The 32-entry derivative) was reviewed
+from the requirements, the specification and tmu32's limits alone, by
+working its outline, pins, floorplan, clock tree and budgets through with
+the macro and site sizes. Macro area and spacing, the pin spans, latency,
+BIST length, descriptor width and the grid were worked and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - The limits give the scan ports 3 ns budgets in every mode, so in
+       func and bist a chain's last flop misses setup to ``scan_out`` by
+       about 1.9 ns at 850 MHz.
+     - note
+     - None needed: the functional and BIST constraints leave setup from
+       ``scan_in`` and to ``scan_out`` untimed, with the reason written in
+       them (scan shifts only under ``scan_en``, which those modes hold
+       low), and keep hold.
+     - sign-off ``slack``, ``sdc`` and ``exceptions`` checks on tmu32
+   * - DV-2
+     - Closed with the 850 MHz constraints and a 15 ps setup margin, a
+       macro path could end above 15 ps and below the 40 ps target, which
+       release 1.3 met through the 176 ps that its 1 GHz closure left.
+     - serious
+     - The plan says so; the macro-path check judges the final layout.
+       Trial b of run r35 left every path at +162.8 ps or more at SS.
+     - ``make DESIGN=tmu32 check-macro-slack``, run r36
+   * - DV-3
+     - The plan had the descriptor read data leave at the macros' south
+       ends; all pins are on the west edge, and the result path had no
+       stated place.
+     - minor
+     - The text gives the pins and the read path down the column's west
+       face to the result logic, which the placer puts at the column's foot.
+     - specification; ``make DESIGN=tmu32 check-macro-slack``
+   * - DV-4
+     - The outline paragraph gave 5,610 sites by 510 rows without saying
+       that this is the die; a core of that size would give 49.0%.
+     - minor
+     - The text gives the die and the core (5,510 sites by 490 rows).
+     - ``make DESIGN=tmu32 utilization`` (51.93%)
+   * - DV-5
+     - The budget table gave release 1.0's flops, chains, gates and spare
+       cells only.
+     - minor
+     - The table gives tmu32's as well.
+     - specification, Budgets
+   * - DV-6
+     - The clock tree plan did not say which offset of the port registers
+       it kept, nor the counts.
+     - minor
+     - The plan gives both counts and the choice.
+     - run r35

@@ -576,9 +576,10 @@ Outline and pins
 Synthesis at 32 entries gives 38,573 cells, 12,345 of them registers (run
 r33). With every flop counted as its scan version the cells take 7,379.7
 um2, and the macros 13,061.7 um2, so a starting utilization of 52% asks a
-core of 39,310 um2. With the 2.7 um margin of the other layouts, 5,610 sites
-by 510 rows give a die of 302.940 by 137.700 um, 2.200 times as wide as tall,
-at a starting utilization of 51.93%. The outline is fixed at the
+core of 39,310 um2. A die of 5,610 sites by 510 rows, 302.940 by 137.700 um
+and 2.200 times as wide as tall, leaves a core of 5,510 sites by 490 rows
+(297.540 by 132.300 um) inside the 2.7 um margin of the other layouts, at a
+starting utilization of 51.93%. The outline is fixed at the
 derivative's RTL freeze (commit ``a78e1b1``).
 
 The pins keep the order, layers and edges of release 1.3 and are spread
@@ -626,11 +627,17 @@ between the payload-in and payload-out pins that they serve.
 The six 32x46 macros are short enough to stand in one column (111.6 um with
 their halos, in a core 132.3 um high), at x 108.3 um between the match
 engine and the payload array, flush with the north core edge, the posted
-list's three above the unexpected list's. Their pin edges face west toward
-the match engine, which writes a descriptor in stage 3, and their read data
-leave at each macro's south end toward the result path. At 39 entries two
-columns with a shared collar channel were needed; one column leaves the
-match engine about 16 um more of the core's width.
+list's three above the unexpected list's. All their pins are on the west
+edge, facing the match engine, which writes a descriptor in stage 3; the
+read data pins lie at the south end of that edge, so the read data run down
+the west face of the column to the result path. The parity check, the
+result format and the result queue are left to the placer, which puts them
+between the column's foot and the result pins. These read paths are macro
+paths, held to the 40 ps setup target by the project's macro-path check. At
+39 entries two columns with a shared collar channel were needed; one column
+leaves the match engine about 16 um more of the core's width. The column
+gets the M5 straps of its own every 1.08 um that the descriptor macros have
+at 39 entries.
 
 The match engine (both key stores, both age matrices, the free lists and the
 list controller) takes the south-west, above the post and header pins that
@@ -658,8 +665,13 @@ the derivative's placement.
   buffers left without loads are removed (``flow/clock_gates.tcl``).
 * The port registers' offset from the mean is chosen by the hold buffers in
   all. Both were laid out to the routed ECO: on branches of their own, ahead
-  of the mean as in release 1.3, and left on the register tree at the mean
-  (run r35).
+  of the mean as in release 1.3, took 1,520 (scan 55, port 1,230,
+  functional 235), and left on the register tree at the mean 1,584 (31,
+  1,288, 265) (run r35). The branches are kept.
+* The layout is closed with the 850 MHz constraints and the same setup
+  margin of 15 ps, so the 176 ps that the 1 GHz constraints left every path
+  of release 1.3 at 850 MHz is not built in. The macro paths' 40 ps is
+  judged on the final layout by the macro-path check.
 
 The scan chains are built from whole clock leaves as in release 1.3, and
 the hold repair margins are the same.
@@ -673,12 +685,16 @@ Budgets
    * - Item
      - Figure
    * - cells
-     - about 48,000; 48,047 after synthesis at 39 entries
+     - about 48,000; 48,047 after synthesis at 39 entries in release 1.0,
+       42,967 in release 1.3, 38,573 at 32 entries (tmu32)
    * - flops
-     - 13,834, so 16 chains of 864 to 866
+     - 13,834 in release 1.0, so 16 chains of 864 to 866; 12,345 in tmu32,
+       16 chains of 771 to 773
+   * - clock gates
+     - 192 in release 1.3, 168 in tmu32 (fewer entries and age blocks)
    * - spare cells
      - about 1% of the cells: 90 groups of NAND2, NOR2, INV, BUF and AO22,
-       each with a tie cell (540 cells)
+       each with a tie cell (540 cells); 69 groups (414 cells) in tmu32
    * - setup slack on every functional macro path, collars in
      - 40 ps at SS
    * - SLVT
