@@ -17,12 +17,14 @@ DESIGN_FILE := design.json
 DESIGN_SETTINGS :=
 SIGNOFF_CONFIG ?= signoff/tmu.toml
 RELEASE_VERSION := 1.3
+DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tmu32)
 BUILD := build/tmu32
 DESIGN_FILE := design_tmu32.json
 DESIGN_SETTINGS := flow/settings_tmu32.tcl
 SIGNOFF_CONFIG ?= signoff/tmu32.toml
 RELEASE_VERSION := 1.4
+DOC_PICTURE := doc/layout_tmu32.png
 else
 $(error DESIGN is tmu or tmu32, not $(DESIGN))
 endif
@@ -162,7 +164,7 @@ picture: place
 doc-picture: finish
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/final.def PICTURE_PNG=$(LAYOUT)/final.png \
 	    openroad -exit -no_init flow/picture.tcl > $(LAYOUT)/picture_final.log 2>&1
-	convert $(LAYOUT)/final.png -resize 800x -colors 64 doc/layout.png
+	convert $(LAYOUT)/final.png -resize 800x -colors 64 $(DOC_PICTURE)
 
 # Testbench, coverage and mutants, by the sign-off command
 function:

@@ -384,6 +384,96 @@ group's inverter serves as one), with every input on the group's own TIELOx1
 cell. They are named ``spare_N_CELL`` and are kept from optimization.
 ``tmu_spares.txt`` gives every spare cell's group, cell and place.
 
+The 32-entry derivative
+-----------------------
+
+Release 1.4 is ``tmu32``, the same unit at 32 entries a list, on an outline of
+its own. It is a second product beside release 1.3, not a replacement, and
+is signed off at 850 MHz only. Everything above holds for it except what
+this table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tmu32 (release 1.4)
+     - tmu (release 1.3)
+   * - Top cell
+     - ``tmu``
+     - ``tmu``
+   * - Entries a list, ``ID`` register
+     - 32, 0x544D2002
+     - 39, 0x544D2702
+   * - Outline
+     - 302.940 by 137.700 um (41,714.8 um2)
+     - 318.384 by 144.720 um (46,077 um2)
+   * - Descriptor macros
+     - six fakeregfile_32x46, 1 mW each at full load
+     - six fakeregfile_64x64, 2 mW each (taken, see the specification)
+   * - Payload macros
+     - eight fakeram7_64x256, 4 mW each
+     - the same
+   * - Macro power at full load
+     - 38 mW
+     - 44 mW
+   * - Speed grades
+     - 850 MHz
+     - 850 MHz and 1 GHz
+   * - Views
+     - ``release/1.4/``, constraints for func, bist and shift
+     - ``release/1.3/``, also func_1ghz and bist_1ghz
+
+Both products name their top cell ``tmu``, so a chip that holds both must
+rename one of them when it is assembled (its GDS cell, LEF macro, Liberty
+cell and netlist module together).
+
+The pins keep the order, layers and edges of release 1.3 and are spread
+over the narrower edges in the same way, 5 um clear of the corners, so each
+bus starts and ends at other places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - tmu32 (um)
+     - tmu (um)
+   * - ``post_*``
+     - south, M5
+     - x 5.00 to 63.23
+     - x 5.00 to 66.30
+   * - ``header_*``
+     - south, M5
+     - x 63.52 to 100.91
+     - x 66.64 to 105.95
+   * - ``payload_in_*``
+     - south, M5
+     - x 101.20 to 175.93
+     - x 106.28 to 184.96
+   * - ``result_*``
+     - south, M5
+     - x 176.22 to 222.88
+     - x 185.24 to 234.35
+   * - ``payload_out_*``
+     - south, M5
+     - x 223.16 to 297.90
+     - x 234.68 to 313.36
+   * - ``scan_*``, ``rst_n``, ``reg_*``
+     - west, M4
+     - y 5.00 to 132.68
+     - y 5.00 to 139.69
+   * - ``clk``
+     - west, M4
+     - y 57.71
+     - y 60.59
+
+tmu32's clock tree is built from LVT cells. On its final layout (run r35,
+trial b, the layout of release 1.4) the registers stand 285.5 ps after
+``clk`` at SS on average (257.0 to 312.2 ps, skew 55.2 ps), 205.9 ps at TT
+(skew 39.9 ps) and 161.3 ps at FF (skew 34.0 ps), and the registers at the
+ports within 28.5 ps of the mean. Balance the message engine's clock to that
+mean, since the port budgets count from it.
+
 What integration must still do
 ------------------------------
 

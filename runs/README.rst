@@ -365,3 +365,47 @@ trial rows give the flow's own final timing.
      - 0
      - 9,208
      - `r31 <r31-release-1.3.rst>`_
+   * - r32
+     - release 1.3's final layout, hold buffers grouped by launch and capture
+     - 39
+     - 42,967
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r32 <r32-hold-groups-1.3.rst>`_
+   * - r33
+     - tmu32: synthesis, floorplan, placement (850 MHz), bench
+     - 32
+     - 38,573
+     - +79.9 (850 MHz)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 7,380
+     - `r33 <r33-tmu32-synthesis.rst>`_
+   * - r34
+     - tmu32: clock tree trials
+     - 32
+     - 38,573
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r34 <r34-tmu32-clock-tree.rst>`_
+   * - r35
+     - tmu32: routed layouts with the port registers ahead of the mean (b) and at it (m)
+     - 32
+     - 38,573
+     - +162.8 (b), +160.1 (m), 850 MHz
+     - 0
+     - +11.4 (b), +11.1 (m)
+     - \-
+     - \-
+     - \-
+     - `r35 <r35-tmu32-port-offset.rst>`_
