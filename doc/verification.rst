@@ -1229,6 +1229,17 @@ registers' inputs swapped (``make equivalence-final-self-test``).
 Known weaknesses
 ----------------
 
+* At 32 entries (``tmu32``) the ``match`` run fails by a fault of its own:
+  its tag-mask phase drains the lists when fewer than two entries of either
+  are free before a tag bit, but the post half of a bit needs three free
+  unexpected entries, so the sixteenth bit finds that list full, the header
+  is returned as the interface document says, and the run reports its case
+  as not reached (run r33). The model agrees with every result. The bench is
+  locked, so the run stays failing and is listed, and with it the coverage
+  and mutant checks and the gate-level runs of ``match``, which need every
+  run to pass with no mutant on. At 32 entries the bench's other eleven runs
+  pass on the RTL and on both netlists; coverage and mutants are judged at
+  39 entries only.
 * The drawn ``written_now`` mutant of the earlier RTL removed the second
   holding place's term for slot 29 only, because the loop over slots is
   unrolled before the draw. The held-beat case of the ``chase`` run caught

@@ -20,6 +20,26 @@ tmu,setup_slack_ns,0.223299
 tmu,synth_cells,42967
 tmu,timed_endpoints,92531
 tmu,wire_length_um,743140
+tmu32,bench_bist_cycles,644
+tmu32,bench_header_latency_cycles,6
+tmu32,bench_payload_in_gbps,217.69
+tmu32,bench_payload_out_chase_gbps,217.69
+tmu32,bench_payload_out_gbps,217.69
+tmu32,bench_post_latency_cycles,6
+tmu32,bench_searches_per_cycle,2
+tmu32,cell_area_um2,8155.82
+tmu32,core_area_um2,39364.5
+tmu32,die_area_um2,41714.8
+tmu32,die_aspect,2.2
+tmu32,excepted_endpoints,64
+tmu32,exceptions,7
+tmu32,hold_slack_ns,0.010078
+tmu32,period_ns,1.176
+tmu32,power_mw,109.313
+tmu32,setup_slack_ns,0.165206
+tmu32,synth_cells,38559
+tmu32,timed_endpoints,83225
+tmu32,wire_length_um,708392
 tmu_1ghz,bench_bist_cycles,644
 tmu_1ghz,bench_header_latency_cycles,6
 tmu_1ghz,bench_payload_in_gbps,256
