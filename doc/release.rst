@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Hunedoara-TMU is ``tmu32``, a derivative of release 1.3 at the
+size that the requirements plan: 32 entries a list, its descriptors in six
+32x46 two-port macros, on an outline of its own (302.940 by 137.700 um,
+2.2 times as wide as tall, starting utilization 51.93%). Its function is
+release 1.3's at 32 entries, with the same ports, pin order, register map
+and version; ``ID`` reads 0x544D2002. It is signed off at 850 MHz at the
+slow corner (SS, 0.63 V, 100 C) only. Release 1.3 stays as it was released,
+and ``make signoff`` still builds and signs it off.
+
+The RTL freeze is commit ``a78e1b1``, which takes the entries from the
+``TMU_ENTRIES`` define of the design file and leaves release 1.3's netlist
+unchanged. The layout is built by ``make DESIGN=tmu32 finish`` in
+``build/tmu32/``; the views in ``release/1.4/`` come from the layout of
+commit ``bd73ad5`` (final DEF sha256 beginning ``33fea2d3e4f0``). Run r36
+gives the sign-off figures and run r37 the release run from a clean
+checkout.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.3, with constraints for the functional, BIST and
+shift modes at 850 MHz. The text views are in ``release/1.4/``; the GDS, the
+two netlists and the SPEF are gzip files in the build folder, listed with
+their sizes and sha256 in ``release/1.4/MANIFEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - sha256 (first 16 digits)
+   * - ``tmu.gds.gz``
+     - 12,930,502
+     - ecd4e9c8062a528d
+   * - ``tmu.v.gz`` (simulation netlist)
+     - 742,750
+     - b153c8005f82b2d9
+   * - ``tmu_lvs.v.gz`` (LVS netlist)
+     - 1,101,481
+     - cae678c4d8419c91
+   * - ``tmu.lef``
+     - 183,730
+     - 77b7198e8f3109da
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - 2,865,477, 2,895,863, 2,869,451
+     - da187d49c281bdbd, a3f36ddabf4ec11c, a04543c364062ed1
+   * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
+     - about 28.6 MB each
+     - see the manifest
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
+     - 518,830, 518,831, 517,511
+     - 2c7d3b8fa06166ca, 8868c484ff9a8406, 11812f75b0d0cc74
+   * - ``tmu_pin_order.txt``
+     - 779
+     - 776e1e2e316a4d4a
+   * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
+     - 512,551, 22,817
+     - 75eaae3fed75ece5, 96dd0e15923d869d
+   * - ``tmu_timing_model_check.txt``
+     - 9,406
+     - 9416f27d79b14771
+
+The pin order file equals release 1.3's. The LEF has the new outline and pin
+places (integration notes, The 32-entry derivative). The timing models are
+written from the 850 MHz constraints; the 1 GHz ones give the second set,
+which shows that the period does not enter the arcs.
+
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* GDS: DRC and LVS by the sign-off command (run r36).
+* Abstract, pin order, SDC: ``make DESIGN=tmu32 check-views``, 10 of 10.
+* Netlists: the final netlist is proved equal to the RTL at 32 entries by
+  ``make DESIGN=tmu32 equivalence-final`` (equivalent, register by register)
+  and by the sign-off command's ``equiv`` check against the synthesized
+  netlist.
+* Timing models: timed against the routed block by ``make DESIGN=tmu32
+  views`` (``tmu_timing_model_check.txt``; largest difference 5.80 ps, on
+  the hold of ``payload_out_ready`` at SS).
+* Every view in ``release/1.4/`` equals the one that ``make views`` built in
+  the sign-off runs (the ``rebuilt`` check).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.3 that concern the function hold. Added:
+
+* Release 1.4 is not signed off. The sign-off run gives SIGNOFF FAIL on
+  the ``rtl`` check and leaves the bench, coverage, mutant and gate-level
+  checks open; under ``--release`` the open items fail too (runs r36, r37).
+* The bench's ``match`` run fails at 32 entries by a fault of its own, not
+  of the design (run r33): its tag-mask phase keeps two free entries a list
+  where its post half takes three from the unexpected list, so the
+  sixteenth tag bit finds that list full and the bench reports its case as
+  not reached. The bench is locked. The coverage and mutant checks and the
+  gate-level runs of ``match`` cannot pass while it fails; at 32 entries the
+  other eleven runs pass on the RTL and on both netlists, and coverage and
+  mutants are judged at 39 entries only.
+* The sign-off command's ``rtl`` check reports ``u_payload_out.buffer_last``
+  and ``payload_out_last`` as differing from the RTL, where the final
+  netlist, read at those registers, has what the RTL has, the project's
+  register-by-register equivalence passes and the same RTL at 39 entries
+  passes the check. It is listed as a fault of the check (run r36).
+* The layout carries 1,520 hold buffers: 1,230 behind the input ports, 55 on
+  scan links and 235 on functional paths (release 1.2's 417 and release
+  1.3's 2,300 are the bars that it meets).
+* Both products name their top cell ``tmu``; a chip that holds both must
+  rename one when it is assembled.
+* The macros' power is the specification's full-load figure, 1 mW a 32x46
+  macro and 4 mW a 64x256 macro; the power and IR figures are estimates on
+  it.
+
 Release 1.3
 -----------
 

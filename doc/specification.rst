@@ -645,6 +645,15 @@ feed it, because its one-cycle search cannot afford distance while the
 payload path can take pipeline stages. The BIST controller and the register
 block sit near the west edge with the register port.
 
+.. image:: layout_tmu32.png
+   :alt: tmu32's routed layout, run r36
+
+The routed layout (run r36): the payload array in the north-east, the
+column of six descriptor macros west of it, the match engine in the west
+and the buses along the south edge. Against release 1.3's layout (the
+README's picture), the descriptor macros take one narrow column in place of
+two, and the payload array and its corridor are the same.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -675,6 +684,15 @@ the derivative's placement.
 
 The scan chains are built from whole clock leaves as in release 1.3, and
 the hold repair margins are the same.
+
+On the final layout (runs r35 and r36) the registers stand 285.1 ps after
+the clock pin at SS on average, with 54.4 ps of skew (TT 205.9 and 39.9 ps,
+FF 161.3 and 34.0 ps), the registers at the ports within 27.6 ps of the
+mean, and the gated registers 1.9 ps after the ungated ones on average at SS
+(-23.0 to +21.7 ps by gate). The layout has 1,520 hold buffers, 235 of them
+functional. The pairs from port registers into gated registers need 23.6 ps
+of data delay with the derates, where release 1.3's needed 38.2, and take
+142 buffers where release 1.3's took 713.
 
 Budgets
 -------

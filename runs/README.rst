@@ -409,3 +409,14 @@ trial rows give the flow's own final timing.
      - \-
      - \-
      - `r35 <r35-tmu32-port-offset.rst>`_
+   * - r36
+     - tmu32: sign-off with --record, project checks
+     - 32
+     - 38,559
+     - +165.2 (850 MHz)
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 8,156
+     - `r36 <r36-signoff-tmu32.rst>`_

@@ -2,21 +2,27 @@
 
 Hunedoara-TMU is the MPI tag-matching unit of an HPC NIC, one unit for each
 of the NIC's two 200 Gb/s ports. It keeps the posted-receive list and the
-unexpected-message list (39 entries each) in MPI's non-overtaking order,
-searches one header and one post every cycle, holds the descriptors of both
-lists in six 64x64 two-port SRAM macros and buffers eager payloads of up to
-512 bytes in eight 64x256 single-port macros, moving 256 bits in and 256 bits
-out every cycle. It is one flat ASAP7 block, top module `tmu`, with memory
-BIST and 16 scan chains. One layout comes in two speed grades at the slow
-corner (SS, 0.63 V, 100 C): 850 MHz, and 1 GHz with the same port budgets in
-picoseconds.
+unexpected-message list in MPI's non-overtaking order, searches one header
+and one post every cycle, holds the descriptors of both lists in six
+two-port SRAM macros and buffers eager payloads of up to 512 bytes in eight
+64x256 single-port macros, moving 256 bits in and 256 bits out every cycle.
+It is one flat ASAP7 block, top module `tmu`, with memory BIST and 16 scan
+chains, in two products of the one RTL:
+
+- release 1.3 (`tmu`), 39 entries a list with 64x64 descriptor macros, one
+  layout in two speed grades at the slow corner (SS, 0.63 V, 100 C): 850 MHz,
+  and 1 GHz with the same port budgets in picoseconds;
+- release 1.4 (`tmu32`), the 32-entry derivative with 32x46 descriptor
+  macros on an outline of its own, at 850 MHz.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the routed block of release 1.3 (run r30): the payload
 macros in two rows in the north-east with a routing corridor between them,
 the two descriptor columns west of them, the match engine in the west, and
-the message-engine buses along the south edge.
+the message-engine buses along the south edge. Release 1.4's layout, with
+its one column of six small descriptor macros, is in
+`doc/layout_tmu32.png` (run r36).
 
 **Release 1.3 is signed off at both grades, with two project targets
 open.** It is a new layout of release 1.2's function at the same ports, pin
@@ -26,7 +32,18 @@ Its RTL (freeze `765ddee`) gates the clocks of the data registers that load
 in few cycles, 192 clock gates in all, and its clock tree follows the plan
 in the specification (Clock tree). The final netlist is proved against
 release 1.2's RTL by the sign-off command's `rtl` check. The layout is built
-by `make finish` at commit `aee2032`; its views are in `release/1.3/`.
+by `make finish` at commit `aee2032`, and rebuilt with the same final DEF
+by later commits; its views are in `release/1.3/`.
+
+**Release 1.4 is not signed off.** Its layout meets every target that the
+sign-off command and the project's checks judge on it, but the sign-off run
+ends in SIGNOFF FAIL on the `rtl` check, which reports the payload-out
+buffer's `last` flags as differing from the RTL where the project's own
+register-by-register proof finds them equal, and the locked bench fails its
+`match` run at 32 entries for a reason of its own, which leaves the bench,
+coverage, mutant and gate-level checks open (runs r33 and r36). Its views
+are in `release/1.4/`.
+
 Release 1.2 (run r24) stays in `release/1.2/`, and releases 1.1 and 1.0 in
 `release/1.1/` and `release/1.0/`, as delivered; `make release-1.2-layout`
 and `make release-1.1-layout` rebuild their layouts and check them against
@@ -63,6 +80,34 @@ from a clean checkout. Release 1.2's come from its release run r24.
 | Hold | met at every corner | +10.7 ps at FF | +10.7 ps at FF | +12.1 ps | sign-off, r30 |
 | South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | same | project checks, r30; frozen check |
 
+Release 1.4's figures come from run r36: the sign-off run with `--record` on
+the layout of commit `bd73ad5` (final DEF sha256 beginning `33fea2d3e4f0`),
+whose figures commit `73cfa7a` records, and the project's checks on the same
+layout. The release run r37 repeats them from a clean checkout.
+
+| Target | Specification or bar | tmu32 (release 1.4), 850 MHz | Release 1.3, 850 MHz (r30) | Source |
+| --- | --- | --- | --- | --- |
+| Clock | 850 MHz at SS, every mode | setup +165.2 ps, hold +10.1 ps | setup +223.3 ps, hold +10.7 ps | sign-off, r36 |
+| Entries, macros | 32 a list; six 32x46 and eight 64x256 | 32; six 32x46, eight 64x256 | 39; six 64x64, eight 64x256 | r36 |
+| Cells | about 48,000 at 32 entries | 38,559 after synthesis | 42,967 at 39 | sign-off size, r36 |
+| Outline | 2.2 times as wide as tall, fixed at RTL freeze, for 52% | 302.940 x 137.700 um (2.200), die area goal within 1% met | 318.384 x 144.720 um | sign-off goals, r36 |
+| Starting utilization | 52% | 51.93% | 50.69%: open | project checks, r36 |
+| Hold buffers (`make DESIGN=tmu32 hold-buffers`) | at most 417 functional, fewer than 2,300 in all | 235 functional, 1,520 in all (port 1,230, scan 55) | 1,324 and 2,300 | project checks, r36 |
+| Mean insertion delay at SS | at most 320 ps | 285.1 ps (skew 54.4 ps; TT 205.9 and 39.9 ps; FF 161.3 and 34.0 ps) | 375.1 ps (112.4 ps) | sign-off `clocks`, project clock check, r36 |
+| Port registers from the mean arrival | within 5% of the period | 27.6 ps | 38.9 ps | sign-off `clocks`, r36 |
+| SLVT share | at most 32% of cells | 0.35% | 1.96% | project checks, r36 |
+| Static IR drop | at most 3% a rail | 1.50% VDD, 1.21% VSS | 1.17% VDD, 1.15% VSS | sign-off, r36 |
+| Setup slack on macro paths | 40 ps, collars in | +257.6 ps | +307.3 ps | project checks, r36 |
+| Power at full load, TT | none set | 109.3 mW, logic 23.09 mW, macros 38 mW at full load | 116.5 mW, logic 24.32 mW | sign-off, `make power-table`, r36 |
+| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | bench `latency`, r36 |
+| Payload throughput, and out while chasing | 217 Gb/s each way | 217.69 in, 217.69 out, 217.69 chasing | the same | bench `workload`, `chase`, r36 |
+| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 | bench `workload`, r36 |
+| BIST over all 14 macros | at most 10,000 cycles | 644 | 644 | bench `bist`, r36 |
+| Scan chains | 16, within 5% | 16 of 771 to 773 flops | 863 to 866 | project checks, r36 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r36 |
+| Function | release 1.3's at 32 entries | final netlist equal to the RTL (`equiv`; `make equivalence-final`); `rtl` check: **fails** on 4 registers and 1 output, listed as a fault of the check | equal | sign-off, project checks, r36 |
+| Bench, coverage, mutants | every run passes; 90% coverage; 26 of 30 and 14 of 20 mutants | 11 of 12 runs pass; `match` fails (bench fault at 32 entries): **open**; coverage, mutants: **open** | pass | sign-off, r33, r36 |
+
 The outline is release 1.0's, kept so that each release drops in where the
 last one sits. The clock gates took the load-enable multiplexers out of the
 gated registers, so synthesis gives 42,967 cells where release 1.2 had
@@ -91,11 +136,20 @@ pairs every register of the final netlist with release 1.2's. The south pin
 order in `constraints/pin_order.txt` is unchanged since the first freeze at
 `2f159fd`.
 
+RTL freeze for release 1.4: commit `a78e1b1`. It takes the entries a list
+from the `TMU_ENTRIES` define, 39 unless the design file sets it, and
+changes nothing else; synthesis at 39 entries still gives release 1.3's
+netlist bit for bit (`make release-1.3-netlist`, sha256 beginning
+`748a4c936fb4`). tmu32's design file, `design_tmu32.json`, sets 32.
+
 Which target builds which layout: `make finish` builds release 1.3's layout
-in `build/tmu/`; `make release-1.2-layout` builds release 1.2's (release
-1.1's layout from its commit with the metal-only patch) in
-`build/release-1.2/tmu/`, which both sign-off configurations take as the
-frozen start.
+in `build/tmu/`; `make DESIGN=tmu32 finish` builds release 1.4's in
+`build/tmu32/`, and every other flow and check target takes `DESIGN=tmu32`
+the same way; `make release-1.2-layout` builds release 1.2's (release 1.1's
+layout from its commit with the metal-only patch) in
+`build/release-1.2/tmu/`, which both of release 1.3's sign-off
+configurations take as the frozen start. `make signoff` runs both products
+(`make -j2 signoff` side by side).
 
 Closed: the clock gates and their specification, the proof against release
 1.2's RTL, the new layout at release 1.0's outline with the same ports and
@@ -114,7 +168,7 @@ against release 1.2's final layout, every view equal to `release/1.3/`, and
 every figure within the record of run r30; the project's checks then passed
 but for the two listed below, and the target ended naming them.
 
-Open, in `signoff/pending`:
+Open for release 1.3, in `signoff/pending`:
 
 - `hold_buffers`: 2,300 hold buffers, over the bar of 1,000, with 905 behind
   the input ports (bar 130) and 1,324 on functional paths; the scan links'
@@ -131,6 +185,34 @@ Open, in `signoff/pending`:
 - `utilization`: 50.69% at the floorplan, below the 52% band, for the reason
   above.
 
+Release 1.4 closed: the derivative's RTL freeze and design file, its
+outline fixed for 51.93% starting utilization, its floorplan and clock tree
+plan (specification, The 32-entry derivative) with LVT clock cells and the
+builder's leaves (run r34), the port registers' offset chosen by the hold
+buffers in all (run r35: 1,520 ahead of the mean against 1,584 at it), the
+hold-buffer bars of 417 functional and fewer than 2,300 in all, the mean
+insertion delay of 285.1 ps at SS against 320, every timing, power, IR,
+scan, BIST, throughput and latency target (run r36), the views of release
+1.4 and the review of the plan (`doc/design_review.rst`, DV-1 to DV-6).
+The cause of release 1.3's functional hold buffers is named (run r32,
+release 1.3's known limitations), and the utilization check now judges or
+fails (RV-1).
+
+Open for release 1.4, in `signoff/pending`:
+
+- `tmu32:bench:run/test=match`, with `tmu32:coverage`, `tmu32:mutants` and
+  `tmu32:gatesim:*test=match*`: the locked bench's tag-mask phase needs
+  three free unexpected entries where it keeps two, so at 32 entries its
+  match run reports a case as not reached; the model agrees with every
+  result (run r33). Coverage and mutants cannot run while that run fails.
+- `tmu32:rtl:outputs` and `tmu32:rtl:registers`, rows that start with
+  `tool:`: the sign-off command's `rtl` check reports
+  `u_payload_out.buffer_last[0..3]` and `payload_out_last` as differing
+  from the RTL; the final netlist has `buffer_last[k] <= return_last` as
+  the RTL has, and `make DESIGN=tmu32 equivalence-final`, which proves the
+  final netlist equal to the RTL register by register, stands in for the
+  check (run r36).
+
 Known limits are in `doc/release.rst` and `doc/verification.rst`. The 1 GHz
 grade's macro power is the 850 MHz full-load figure scaled with the clock,
 so its power and IR figures err high.
@@ -142,11 +224,13 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz, the bench at 1 GHz, the grade files check, then the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz, the bench at 1 GHz, the grade files check, then the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off; then the same for tmu32 (`make function-tmu32`, `make ci-flow-tmu32`) without the grade files |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
-| `make signoff` | the release layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check (`SIGNOFF_FLAGS=--release` for the release run); it ends naming what failed and the rows of `signoff/pending` |
-| `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
+| `make signoff` | both products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check, and tmu32's layout, views, sign-off run and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j2 signoff` runs the two side by side); it ends naming what failed and the rows of `signoff/pending` |
+| `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.4/`) |
+| `make release-1.3-netlist` | synthesis at 39 entries, held to release 1.3's netlist checksum |
+| `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (tmu32: 417 functional, fewer than 2,300 in all), and the functional ones grouped by launch and capture at FF (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
 | `make equivalence-final` | the final netlist against the RTL (`equivalence-final-self-test` shows it failing on a netlist with two registers' inputs swapped) |
 | `make equivalence-release-1.2` | the final netlist against release 1.2's RTL, by the sign-off command's `rtl` check |
 | `make power-table BEFORE=.. BEFORE_RUN=.. AFTER=.. AFTER_RUN=..` | the power of two sign-off runs by unit and by kind of cell, from their per-instance figures (`power-table-self-test` shows it failing on a malformed file) |
@@ -180,5 +264,5 @@ committed files.
 - `doc/integration.rst`: what chip integration and the message engine need
 - `doc/verification.rst`: bench runs, figures and known weaknesses
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
+- `doc/release.rst`: releases 1.4, 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
 - `runs/README.rst`: the table of runs and their records
