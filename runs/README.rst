@@ -420,3 +420,14 @@ trial rows give the flow's own final timing.
      - 0
      - 8,156
      - `r36 <r36-signoff-tmu32.rst>`_
+   * - r37
+     - release run of releases 1.4 and 1.3 from a clean checkout
+     - 32 and 39
+     - 38,559 and 42,967
+     - +165.2 (tmu32), +223.3 and +47.3 (1.3)
+     - 0
+     - +10.1, +10.7
+     - \-
+     - 0
+     - 8,156 and 9,208
+     - `r37 <r37-release-1.4.rst>`_

@@ -36,8 +36,9 @@ by `make finish` at commit `aee2032`, and rebuilt with the same final DEF
 by later commits; its views are in `release/1.3/`.
 
 **Release 1.4 is not signed off.** Its layout meets every target that the
-sign-off command and the project's checks judge on it, but the sign-off run
-ends in SIGNOFF FAIL on the `rtl` check, which reports the payload-out
+sign-off command and the project's checks judge on it (runs r36 and r37, the
+release run from a clean checkout), but the sign-off run ends in SIGNOFF
+FAIL on the `rtl` check, which reports the payload-out
 buffer's `last` flags as differing from the RTL where the project's own
 register-by-register proof finds them equal, and the locked bench fails its
 `match` run at 32 entries for a reason of its own, which leaves the bench,
@@ -54,7 +55,9 @@ the signed-off DEFs.
 Release 1.3's figures come from run r30: the sign-off runs of both grades on
 the layout of commit `aee2032`, whose figures commit `e2b480e` records, and
 the project's checks on the same layout. The release run r31 repeats them
-from a clean checkout. Release 1.2's come from its release run r24.
+from a clean checkout, and run r37 again at commit `5a4b3da`, after the
+derivative's changes to the RTL and the flow, with the same final DEF.
+Release 1.2's come from its release run r24.
 
 | Target | Specification or bar | Release 1.3, 850 MHz | Release 1.3, 1 GHz | Release 1.2 (r24), 850 MHz and 1 GHz | Source |
 | --- | --- | --- | --- | --- | --- |
