@@ -17,8 +17,8 @@ The paths showed where the time goes: the root and the first two levels took
 tree builder reported its own latency as 355.0 to 390.7 ps before any step of
 the plan. The gated registers did not stand after the ungated ones here.
 
-Two trials on the placement closed at 850 MHz (commit ``bd73ad5`` less the
-leaf setting), both with LVT clock buffers and gates:
+Two trials on the placement closed at 850 MHz, with the scripts of commit
+``64171b2`` (LVT clock buffers and gates) and a trial settings file each:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,11 @@ r35: tmu32, port registers ahead of the mean or at it
 Trial b of run r34 was laid out to the routed ECO and the final layout twice:
 with the input port registers on branches of their own aimed ahead of the
 mean, as in release 1.3 (b), and with the port registers left on the
-register tree at the mean (m). Both used 8 threads from the same placement.
+register tree at the mean (m). Both used 8 threads from the same placement,
+with the scripts of commit ``64171b2`` and a trial settings file each
+(``FLOW_TRIAL_SETTINGS``); commit ``bd73ad5`` puts trial b's settings into
+tmu32's own, and ``make DESIGN=tmu32 finish`` there gives trial b's final
+DEF (sha256 beginning ``33fea2d3e4f0``).
 Hold buffers are counted by ``scripts/hold_buffers.tcl`` on each final
 layout, clock figures by ``scripts/port_clock.tcl`` on its routed parasitics.
 
