@@ -56,7 +56,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow ci-flow-tmu32 function function-tmu32 mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
+    ci-flow ci-flow-tmu32 function function-tmu32 bench-sizes mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
     check-views-self-test release release-1.0-layout release-1.1-layout release-1.2-layout release-1.2-rtl \
     equivalence-release-1.2 utilization-of eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
 
@@ -175,6 +175,14 @@ function:
 function-tmu32:
 	signoff run signoff/tmu32.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_tmu32
 
+
+# The testbench at the ends of the accepted range and at both products' sizes, outside CI
+# Each size runs every bench run on the RTL, with the descriptor macros that the size takes.
+BENCH_SIZES ?= 24 32 39 40
+bench-sizes: $(addprefix bench-size-,$(BENCH_SIZES))
+bench-size-%:
+	python3 scripts/bench_config.py $* build/bench-sizes
+	signoff run build/bench-sizes/tmu_$*.toml --only lock,design,bench -j 4 --out build/bench-sizes/$*
 
 # Mutant draws held to the register file, the default draw and seeds 1 to 3, outside CI
 mutants-regs:
