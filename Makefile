@@ -23,7 +23,8 @@ BUILD := build/tmu32
 DESIGN_FILE := design_tmu32.json
 DESIGN_SETTINGS := flow/settings_tmu32.tcl
 SIGNOFF_CONFIG ?= signoff/tmu32.toml
-RELEASE_VERSION := 1.4
+RELEASE_VERSION := 1.5
+RELEASE_LAYOUT_OF := 1.4
 DOC_PICTURE := doc/layout_tmu32.png
 else
 $(error DESIGN is tmu or tmu32, not $(DESIGN))
@@ -279,7 +280,7 @@ check-views-self-test: views
 RELEASE_DIR := release/$(RELEASE_VERSION)
 release: check-views equivalence-final
 	$(PYTHON) scripts/release.py --views $(LAYOUT)/views --out $(LAYOUT)/release --commit $(RELEASE_DIR) \
-	    --version $(RELEASE_VERSION) --modes $(VIEW_MODES)
+	    --version $(RELEASE_VERSION) --modes $(VIEW_MODES) $(if $(RELEASE_LAYOUT_OF),--layout-of $(RELEASE_LAYOUT_OF))
 
 # Layout of release 1.0, rebuilt from its own commit in a build folder of its own
 # The sources are taken from the commit, not from the working tree, so the DEF does not move with later
