@@ -431,3 +431,14 @@ trial rows give the flow's own final timing.
      - 0
      - 8,156 and 9,208
      - `r37 <r37-release-1.4.rst>`_
+   * - r38
+     - the ``rtl`` check's report on tmu32 traced (no run; r37's outputs read)
+     - 32
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r38 <r38-rtl-check-tmu32.rst>`_
