@@ -133,6 +133,17 @@ module tmu_tb;
     longint not_before;
   } reg_op_t;
 
+  // Messages of a fill that a held-beat case claims, by their place in the fill, and the slot that C takes
+  typedef struct packed {
+    int message_a;
+    int message_b;
+    int message_c;
+    int read_1;
+    int read_2;
+    int read_3;
+    int slot_c;
+  } held_beat_case_t;
+
   tmu_ref_model model;
   string test_name;
 
@@ -1198,6 +1209,25 @@ module tmu_tb;
       wait_quiet();
     endtask
 
+    // Unexpected entries keep at most 31 slots, or one for each entry of a shorter list
+    function automatic int kept_slots();
+      return entries < UNEXPECTED_SLOT_LIMIT ? entries : UNEXPECTED_SLOT_LIMIT;
+    endfunction
+
+    // Above 31 entries an eager miss meets the slot limit while the list has room. At 31 entries or fewer the
+    // list is full first, and the full list returns the miss.
+    function automatic bit slot_limit_apart();
+      return entries > UNEXPECTED_SLOT_LIMIT;
+    endfunction
+
+    function automatic string eager_return_cause();
+      return slot_limit_apart() ? "the slot limit" : "a full list of eager messages";
+    endfunction
+
+    function automatic int eager_returns();
+      return slot_limit_apart() ? model.eager_limit_returns : model.full_list_returns;
+    endfunction
+
     // Claim every held entry with a command of its own key
     task automatic drain_lists();
       for (int round = 0; round < 4 && (model.posted.size() != 0 || model.unexpected.size() != 0); round++) begin
@@ -1431,6 +1461,10 @@ module tmu_tb;
       bit probed;
       bit built_one;
       int built;
+      logic [31:0] planned;
+      int messages;
+      held_beat_case_t picked;
+      int wanted;
 
       beats_wanted = 300;
       void'($value$plusargs("beats=%d", beats_wanted));
@@ -1468,17 +1502,28 @@ module tmu_tb;
       for (int i = 0; i < 32; i++) begin
         keys[i] = make_key(170 + i, i, i);
       end
-      bank_probe(keys, slot, probed);
+      planned = lowest_slots();
+      messages = $countones(planned);
+
+      // Count the cases that the planned slots give, 30 where the list keeps 31 messages
+      planned_slots(planned, slot);
+      wanted = 0;
+      for (int target = 0; target < 32; target++) begin
+        wanted += held_beat_case(target, slot, messages, picked);
+      end
+
+      bank_probe(keys, planned, slot, probed);
       built = 0;
       for (int target = 0; target < 32 && probed; target++) begin
-        held_beat_meeting(target, keys, slot, built_one);
+        held_beat_meeting(target, keys, planned, slot, built_one);
         if (built_one) begin
           built++;
         end else begin
           phase($sformatf("no held-beat case with B in slot %0d", target));
         end
       end
-      require(built >= 30, "held-beat cases for at least 30 slots");
+      phase($sformatf("held-beat cases with B in %0d slots, %0d of them given by the planned slots", built, wanted));
+      require(built >= wanted, $sformatf("held-beat cases for the %0d slots that the fill gives", wanted));
       finish_run();
     endtask
 
@@ -1652,6 +1697,7 @@ module tmu_tb;
       longint at;
       longint accepted;
       beat_item_t beat_item;
+      int messages;
 
       phase("STATUS read at every edge of a single command's way: port register, stages 2 to 4, result");
       for (int kind = 0; kind < 4; kind++) begin
@@ -1708,8 +1754,6 @@ module tmu_tb;
       read_status(data);
       expect_status(data, 1'b1, 1'b1, "stream sent");
 
-      // 30 eager messages and two held streams own every slot, so an eager header that misses waits in its
-      // port register with no result due, and the commands after it wait behind it
       phase("STATUS around the last beat of a dropped payload and of a payload longer than its header");
       for (int kind = 0; kind < 2; kind++) begin
         for (int offset = -1; offset <= 2; offset++) begin
@@ -1718,10 +1762,14 @@ module tmu_tb;
       end
       clear_status_when_quiet();
 
+      // Eager messages and held streams own every slot, so an eager header that misses waits in its port
+      // register with no result due, and the commands after it wait behind it. Up to 30 messages are held,
+      // leaving room in the list for the three headers.
       phase("STATUS with commands waiting for a slot in the port registers and skid buffers");
-      fill_unexpected(30, 1030, 1'b1);
+      messages = entries - 3 < 30 ? entries - 3 : 30;
+      fill_unexpected(messages, 1030, 1'b1);
       payload_out_ready_rate = 0;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < SLOTS - messages; i++) begin
         key = make_key(1031, 0, i);
         send_post(make_post(key, 16'hffff, 1'b0));
         send_header(make_header(key, 1'b1, 512));
@@ -1742,6 +1790,7 @@ module tmu_tb;
       wait_quiet();
       read_status(data);
       expect_status(data, 1'b1, 1'b0, "waiting commands inserted");
+      require(!model.overflow && model.unexpected.size() == messages + 3, "waiting commands inserted");
       drain_lists();
       read_status(data);
       expect_status(data, 1'b1, 1'b1, "lists drained");
@@ -1947,8 +1996,8 @@ module tmu_tb;
     endtask
 
     // For each tag bit, a command whose tag differs from a held entry's in that bit alone must miss where the
-    // mask bit is set and claim where it is clear. Receives and headers of earlier bits stay held, so that
-    // the cases land on different entries.
+    // mask bit is set and claim where it is clear. Receives and headers of earlier bits stay held while the
+    // lists have room for the next bit, so that the cases land on different entries.
     task automatic mask_bits(int context_id);
       logic [15:0] tag;
       logic [15:0] flip;
@@ -1957,7 +2006,9 @@ module tmu_tb;
       int unexpected_before;
 
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        if (model.posted.size() + 2 > entries || model.unexpected.size() + 2 > entries) begin
+        // A bit holds two more receives before its claim. Its post half holds three more messages before
+        // its claim, the header that the receive half left unmatched and its own two headers.
+        if (model.posted.size() + 2 > entries || model.unexpected.size() + 3 > entries) begin
           drain_lists();
         end
         tag = 16'(random32());
@@ -2167,6 +2218,11 @@ module tmu_tb;
       longint at;
       longint started;
       int kinds_before[KINDS];
+      int returns_before;
+      int length;
+      int eager_headers;
+      int eager_beats;
+      int bound;
 
       start_run();
 
@@ -2287,33 +2343,51 @@ module tmu_tb;
       drain_lists();
       clear_overflow_when_quiet();
 
-      phase("DR-2: 31 unexpected eager messages, then eager headers and no posts");
-      fill_unexpected(31, 60, 1'b1);
-      require(model.eager_unexpected() == 31, "31 slots owned by unexpected messages");
+      phase($sformatf("DR-2: %0d unexpected eager messages, then eager headers and no posts", kept_slots()));
+      fill_unexpected(kept_slots(), 60, 1'b1);
+      require(model.eager_unexpected() == kept_slots(),
+              $sformatf("%0d slots owned by unexpected messages", kept_slots()));
       check_idle_registers();
       kinds_before = model.kind_count;
+      returns_before = eager_returns();
       started = edge_count;
+      eager_headers = 0;
+      eager_beats = 0;
       for (int i = 0; i < 40; i++) begin
-        send_header(make_header(make_key(61, 0, i), i % 8 != 7, random_length(4)));
+        length = random_length(4);
+        send_header(make_header(make_key(61, 0, i), i % 8 != 7, length));
+        if (i % 8 != 7) begin
+          eager_headers++;
+          eager_beats += beats_of_length(length);
+        end
       end
       wait_quiet();
-      require(model.eager_limit_returns >= 1 && kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 40,
-              "every later header returned");
-      if (edge_count - started > 400) begin
-        bench_fail($sformatf("40 returned eager headers took %0d cycles", edge_count - started));
+      phase($sformatf("40 returned headers with %0d payload beats in %0d cycles", eager_beats, edge_count - started));
+      require(eager_returns() > returns_before && kind_total(KIND_HEADER_FULL) == kinds_before[KIND_HEADER_FULL] + 40,
+              $sformatf("every later header returned, the first by %s", eager_return_cause()));
+
+      // Where one slot is free, the eager headers take it in turn, so allow eight cycles for each of them, one
+      // for each beat of their payloads and 40 more, the settle included
+      bound = 8 * eager_headers + eager_beats + 40;
+      if (edge_count - started > bound) begin
+        bench_fail($sformatf("40 returned eager headers took %0d cycles, more than the %0d allowed for %0d beats",
+                             edge_count - started, bound, eager_beats));
       end
       check_idle_registers();
       drain_lists();
       clear_overflow_when_quiet();
 
+      // A pair's stream keeps its slot once the four beats of the output buffer are taken, so five pairs more
+      // than the free slots leave one waiting
       phase("eager headers while every slot is owned");
-      fill_unexpected(31, 62, 1'b1);
+      fill_unexpected(kept_slots(), 62, 1'b1);
       payload_out_ready_rate = 0;
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 6 + UNEXPECTED_SLOT_LIMIT - kept_slots(); i++) begin
         send_header(make_header(make_key(63, 0, i), 1'b1, random_length(2)));
         send_post(make_post(make_key(63, 0, i), 16'hffff, 1'b0));
       end
       wait_cycles(80);
+      require(model.results.size() != 0 && result_valid !== 1'b1, "a pair waits for a slot with no result out");
       payload_out_ready_rate = 100;
       wait_quiet();
       drain_lists();
@@ -2413,40 +2487,48 @@ module tmu_tb;
       longint at;
       longint taken;
       int kinds_before[KINDS];
+      int returns_before;
       logic [31:0] data;
 
       key_a = make_key(1, 1, 7);
       key_b = make_key(3, 4, 5);
       accept_logging = 1;
 
-      phase("pair check in the cycle after a return by the slot limit");
-      fill_eager(30);
+      phase($sformatf("pair check in the cycle after a return by %s", eager_return_cause()));
+      fill_eager(kept_slots() - 1);
       kinds_before = model.kind_count;
+      returns_before = eager_returns();
       header_accept_log.delete();
       post_accept_log.delete();
       at = soon(2);
-      send_header(make_header(make_key(1, 2, 31), 1'b1, 32), at);
+      send_header(make_header(make_key(1, 2, kept_slots()), 1'b1, 32), at);
       send_header(make_header(key_a, 1'b1, 32), at + 1);
       send_header(make_header(key_a, 1'b0, 0), at + 2);
       send_post(make_post(key_a, 16'hffff, 1'b0), at + 2);
       wait_quiet();
       require(accepted_at(header_accept_log, at) && accepted_at(header_accept_log, at + 1) &&
               accepted_at(header_accept_log, at + 2) && accepted_at(post_accept_log, at + 2),
-              "31st fill, H1, then H2 with P3 at consecutive edges");
-      require(model.eager_limit_returns > 0 && kinds_added(kinds_before, 0, 0, 0, 2, 1) && model.posted.size() == 0,
+              "last fill, H1, then H2 with P3 at consecutive edges");
+      require(eager_returns() > returns_before && kinds_added(kinds_before, 0, 0, 0, 2, 1) && model.posted.size() == 0,
               "H1 and H2 returned, P3 returned");
       check_idle_registers();
       leave_overflow();
 
       phase("overflow clear written while a pair waits for a slot");
-      fill_eager(31);
+      fill_eager(kept_slots());
       check_idle_registers();
       kinds_before = model.kind_count;
-      // Take a payload longer than the output and prefetch registers, so that H1's slot stays owned
+      // Take a payload longer than the output and prefetch registers, so that H1's slot stays owned. Where the
+      // list keeps fewer than 31 slots, headers returned after H1 own the others in the same way.
       payload_out_ready_rate = 0;
       send_header(make_header(key_a, 1'b1, 512));
+      for (int i = kept_slots(); i < UNEXPECTED_SLOT_LIMIT; i++) begin
+        send_header(make_header(make_key(1, 4, i), 1'b1, 512));
+      end
       wait_quiet_results();
-      require(model.overflow && model.streams.size() == 1, "H1 returned with its stream held");
+      require(model.overflow && model.streams.size() == SLOTS - kept_slots(),
+              $sformatf("H1 and %0d headers after it returned with their streams held",
+                        UNEXPECTED_SLOT_LIMIT - kept_slots()));
       at = soon(2);
       send_header(make_header(key_a, 1'b1, 32), at);
       send_post(make_post(key_a, 16'hffff, 1'b0), at);
@@ -2464,7 +2546,8 @@ module tmu_tb;
       require(model.results_taken == taken, "no result while the pair waits");
       payload_out_ready_rate = 100;
       wait_quiet();
-      require(kinds_added(kinds_before, 0, 0, 0, 2, 1), "H2 and P3 returned after the refused clear");
+      require(kinds_added(kinds_before, 0, 0, 0, 2 + UNEXPECTED_SLOT_LIMIT - kept_slots(), 1),
+              "H2 and P3 returned after the refused clear");
       check_idle_registers();
 
       phase("overflow clear written while only a payload stream is held");
@@ -2486,7 +2569,7 @@ module tmu_tb;
       leave_overflow();
 
       phase("overflow is sticky: header, post and header of one key");
-      fill_eager(31);
+      fill_eager(kept_slots());
       kinds_before = model.kind_count;
       send_header(make_header(key_a, 1'b1, 32));
       wait_quiet();
@@ -2498,13 +2581,15 @@ module tmu_tb;
       check_idle_registers();
       leave_overflow();
 
-      phase("the 31-slot rule with receives already posted");
+      phase($sformatf("return by %s with receives already posted", eager_return_cause()));
       send_post(make_post(key_a, 16'hffff, 1'b0));
       send_post(make_post(key_a, 16'hffff, 1'b0));
       wait_quiet();
       kinds_before = model.kind_count;
-      fill_eager(32);
-      require(kinds_added(kinds_before, 0, 0, 0, 1, 0) && model.eager_limit_returns > 0, "32nd eager header returned");
+      returns_before = eager_returns();
+      fill_eager(kept_slots() + 1);
+      require(kinds_added(kinds_before, 0, 0, 0, 1, 0) && eager_returns() > returns_before,
+              $sformatf("eager header %0d returned", kept_slots() + 1));
       send_header(make_header(key_a, 1'b1, 64));
       wait_quiet();
       for (int i = 0; i < 4; i++) begin
@@ -2561,7 +2646,7 @@ module tmu_tb;
       check_idle_registers();
       leave_overflow();
 
-      phase("a pair wins over a return for a full list and for the slot limit");
+      phase($sformatf("a pair wins over a return for a full list and for %s", eager_return_cause()));
       fill_unexpected(entries, 208, 1'b0);
       kinds_before = model.kind_count;
       at = soon(2);
@@ -2570,13 +2655,14 @@ module tmu_tb;
       wait_quiet();
       require(kinds_added(kinds_before, 0, 0, 1, 0, 0) && !model.overflow, "pair against a full unexpected list");
       drain_lists();
-      fill_eager(31);
+      fill_eager(kept_slots());
       kinds_before = model.kind_count;
       at = soon(2);
       send_header(make_header(make_key(210, 0, 0), 1'b1, 40), at);
       send_post(make_post(make_key(210, 0, 0), 16'h0000, 1'b1), at);
       wait_quiet();
-      require(kinds_added(kinds_before, 0, 0, 1, 0, 0) && !model.overflow, "pair against the slot limit");
+      require(kinds_added(kinds_before, 0, 0, 1, 0, 0) && !model.overflow,
+              $sformatf("pair against %s", eager_return_cause()));
       check_idle_registers();
       leave_overflow();
 
@@ -2589,13 +2675,13 @@ module tmu_tb;
       wait_quiet();
       require(kinds_added(kinds_before, 0, 1, 0, 1, 0), "claim of the cycle makes no room for its header");
       leave_overflow();
-      fill_eager(31);
+      fill_eager(kept_slots());
       kinds_before = model.kind_count;
       at = soon(2);
       send_post(make_post(make_key(1, 2, 5), 16'hffff, 1'b0), at);
       send_header(make_header(make_key(213, 0, 0), 1'b1, 70), at + 1);
       wait_quiet();
-      require(kinds_added(kinds_before, 0, 1, 0, 0, 0) && model.eager_unexpected() == 31,
+      require(kinds_added(kinds_before, 0, 1, 0, 0, 0) && model.eager_unexpected() == kept_slots(),
               "slot freed by a claim taken by the eager miss of the next cycle");
       check_idle_registers();
       leave_overflow();
@@ -2668,45 +2754,121 @@ module tmu_tb;
       expect_bist_fail = 14'h0;
     endtask
 
-    // Thirty eager messages, a matched header whose long stream holds slot 30 against payload_out_ready, and
-    // one more message, so that the messages keep every slot but that one.
-    task automatic bank_fill(int beats[32], logic [47:0] keys[32]);
-      wait_quiet();
-      send_post(make_post(keys[31], 16'hffff, 1'b0));
-      for (int i = 0; i < 30; i++) begin
-        send_header(make_header(keys[i], 1'b1, beats[i] * BEAT_BYTES));
+    // A fill's messages take every slot but 30, or the lowest slots where the list keeps fewer than 31
+    function automatic logic [31:0] lowest_slots();
+      if (kept_slots() == UNEXPECTED_SLOT_LIMIT) begin
+        return 32'hbfff_ffff;
       end
+      return (32'h1 << kept_slots()) - 32'h1;
+    endfunction
+
+    // The four slots of bank 7 and the lowest others, as many messages as the list keeps
+    function automatic logic [31:0] bank_seven_slots();
+      logic [31:0] planned;
+      planned = 32'h8080_8080;
+      for (int s = 0; s < 32 && $countones(planned) < kept_slots(); s++) begin
+        planned[s] = 1'b1;
+      end
+      return planned;
+    endfunction
+
+    // The slots that a fill gives its messages, in the order of the messages
+    function automatic void planned_slots(logic [31:0] planned, output int slot[32]);
+      int message;
+      message = 0;
+      for (int s = 0; s < 32; s++) begin
+        if (planned[s]) begin
+          slot[message] = s;
+          message++;
+        end
+      end
+    endfunction
+
+    function automatic int first_free(int slot[32], int messages);
+      bit kept[32];
+      for (int i = 0; i < messages; i++) begin
+        kept[slot[i]] = 1;
+      end
+      for (int s = 0; s < 32; s++) begin
+        if (!kept[s]) begin
+          return s;
+        end
+      end
+      return 32;
+    endfunction
+
+    // Key of the held stream with the given number, in the context of keys[31], which no message uses
+    function automatic logic [47:0] stream_key(logic [47:0] keys[32], int stream);
+      return {keys[31][47:16], keys[31][15:0] + 16'(stream)};
+    endfunction
+
+    // Eager messages in the planned slots, one header a slot in slot order. Each slot between them is held by
+    // a matched header whose long stream waits on payload_out_ready, so that the messages keep every planned
+    // slot and the others are free once the streams have left. With every slot but 30 planned, that is
+    // thirty messages, one stream and one more message.
+    task automatic bank_fill(int beats[32], logic [47:0] keys[32], logic [31:0] planned);
+      int message;
+      int stream;
+      int last;
+
       wait_quiet();
-      payload_out_ready_rate = 0;
-      send_header(make_header(keys[31], 1'b1, 16 * BEAT_BYTES));
-      wait_quiet_results();
-      send_header(make_header(keys[30], 1'b1, beats[30] * BEAT_BYTES));
+      last = 31;
+      while (!planned[last]) begin
+        last--;
+      end
+      stream = 0;
+      for (int s = 0; s < last; s++) begin
+        if (!planned[s]) begin
+          send_post(make_post(stream_key(keys, stream), 16'hffff, 1'b0));
+          stream++;
+        end
+      end
+
+      // Headers in slot order, payload-out held from the first stream on
+      message = 0;
+      stream = 0;
+      for (int s = 0; s <= last; s++) begin
+        if (planned[s]) begin
+          send_header(make_header(keys[message], 1'b1, beats[message] * BEAT_BYTES));
+          message++;
+        end else begin
+          if (stream == 0) begin
+            wait_quiet();
+            payload_out_ready_rate = 0;
+          end
+          send_header(make_header(stream_key(keys, stream), 1'b1, 16 * BEAT_BYTES));
+          wait_quiet_results();
+          stream++;
+        end
+      end
       wait_quiet_results();
       payload_out_ready_rate = 100;
       wait_quiet();
     endtask
 
     // Learn the slot of each message of the fill from the claims
-    task automatic bank_probe(logic [47:0] keys[32], output int slot[32], output bit probed);
+    task automatic bank_probe(logic [47:0] keys[32], logic [31:0] planned, output int slot[32], output bit probed);
       int beats[32];
+      int messages;
       for (int i = 0; i < 32; i++) begin
         beats[i] = 1;
       end
+      messages = $countones(planned);
       quiet_reset();
-      bank_fill(beats, keys);
+      bank_fill(beats, keys, planned);
       model.log_taken = 1;
       model.taken_log.delete();
-      for (int i = 0; i <= 30; i++) begin
+      for (int i = 0; i < messages; i++) begin
         send_post(make_post(keys[i], 16'hffff, 1'b0));
       end
       wait_quiet();
       model.log_taken = 0;
-      probed = model.taken_log.size() == 31;
+      probed = model.taken_log.size() == messages;
       if (!probed) begin
         bench_fail("bank meeting probe: every message claimed once");
         return;
       end
-      for (int i = 0; i <= 30; i++) begin
+      for (int i = 0; i < messages; i++) begin
         slot[i] = model.taken_log[i].slot;
       end
     endtask
@@ -2736,37 +2898,43 @@ module tmu_tb;
       int stalled_offsets;
       bit slots_right;
       bit probed;
+      logic [31:0] planned;
+      int messages;
 
       for (int i = 0; i < 32; i++) begin
         keys[i] = make_key(70 + i, i, i);
         beats[i] = 1;
       end
-      bank_probe(keys, slot, probed);
+      planned = bank_seven_slots();
+      messages = $countones(planned);
+      bank_probe(keys, planned, slot, probed);
       if (!probed) begin
         return;
       end
-      for (int i = 0; i <= 30; i++) begin
+      for (int i = 0; i < messages; i++) begin
         if (slot[i] % 8 == 7) begin
           sevens.push_back(i);
         end
       end
 
-      // Free slots are taken lowest first: A below B and C, and B and C the lowest two on bank 7
+      // Free slots are taken lowest first: A below B and C, and B and C the lowest two on bank 7, below every
+      // slot that the fill leaves free
       sevens.sort() with (slot[item]);
       message_a = 0;
-      for (int i = 1; i <= 30; i++) begin
+      for (int i = 1; i < messages; i++) begin
         if (slot[i] < slot[message_a]) begin
           message_a = i;
         end
       end
       // The first read walks all eight banks, so that B's stream is queued before the reads reach bank 7
       read_1 = -1;
-      for (int i = 0; i <= 30; i++) begin
+      for (int i = 0; i < messages; i++) begin
         if (slot[i] % 8 == 0 && i != message_a) begin
           read_1 = i;
         end
       end
-      if (sevens.size() < 4 || read_1 < 0 || slot[message_a] >= slot[sevens[0]]) begin
+      if (sevens.size() < 4 || read_1 < 0 || slot[message_a] >= slot[sevens[0]] ||
+          slot[sevens[1]] > first_free(slot, messages)) begin
         bench_fail("bank meeting probe: slots do not give the case");
         return;
       end
@@ -2801,7 +2969,7 @@ module tmu_tb;
         beats_a = ((pass == 3 ? 14 : 15) - slot[message_a]) % 8 + 1;
         for (int offset = -2; offset <= 14; offset++) begin
           quiet_reset();
-          bank_fill(beats, keys);
+          bank_fill(beats, keys, planned);
           if (matched) begin
             send_post(make_post(key_b, 16'hffff, 1'b0));
           end
@@ -2849,16 +3017,61 @@ module tmu_tb;
       require(stalled_offsets > 0, "payload_in_ready dropped with a beat waiting in some bank meeting");
     endtask
 
+    // Pick the messages of a held-beat case whose slots give it, or return 0 when the fill has none. C takes the
+    // lowest slot that the fill leaves free, or the slot above it where B takes that one.
+    function automatic bit held_beat_case(int target, int slot[32], int messages, output held_beat_case_t picked);
+      int bank;
+      int free_slot;
+
+      bank = target % 8;
+      free_slot = first_free(slot, messages);
+      picked.message_a = -1;
+      picked.message_b = -1;
+      picked.message_c = -1;
+      picked.read_1 = -1;
+      picked.read_2 = -1;
+      picked.read_3 = -1;
+      picked.slot_c = target == free_slot ? target + 1 : free_slot;
+      for (int i = 0; i < messages; i++) begin
+        if (slot[i] == picked.slot_c) begin
+          picked.message_c = i;
+        end
+      end
+      for (int i = 0; i < messages; i++) begin
+        if (slot[i] == target) begin
+          picked.message_b = i;
+        end else if (picked.message_a < 0 || slot[i] < slot[picked.message_a]) begin
+          picked.message_a = i;
+        end
+      end
+      for (int i = 0; i < messages; i++) begin
+        if (i == picked.message_a || i == picked.message_b || i == picked.message_c) begin
+          continue;
+        end
+        if (slot[i] % 8 == (bank + 1) % 8) begin
+          picked.read_1 = i;
+        end else if (slot[i] % 8 == bank && picked.read_2 < 0) begin
+          picked.read_2 = i;
+        end else if (slot[i] % 8 == bank) begin
+          picked.read_3 = i;
+        end
+      end
+      return (picked.message_b >= 0 || target == free_slot) && picked.message_a >= 0 && picked.read_1 >= 0 &&
+             picked.read_3 >= 0 && slot[picked.message_a] < target && target < picked.slot_c && picked.slot_c < 32;
+    endfunction
+
     // A one-beat payload B waits in the second holding place on its bank while three reads hold that bank, and its
     // own stream reaches the bank right after them. Payload A ends one bank earlier, on the bank that the first read
     // holds the cycle before, so that A's last beat takes the first holding place. B's stream must still return the
     // beat that arrived on payload-in, whichever slot B has.
-    task automatic held_beat_meeting(int target, logic [47:0] keys[32], int slot[32], output bit built);
+    task automatic held_beat_meeting(int target, logic [47:0] keys[32], logic [31:0] planned, int slot[32],
+                                     output bit built);
       logic [47:0] key_a;
       logic [47:0] key_b;
       logic [47:0] key_c;
       int beats[32];
       int bank;
+      held_beat_case_t picked;
       int message_a;
       int message_b;
       int message_c;
@@ -2871,46 +3084,18 @@ module tmu_tb;
       longint at;
       bit slots_right;
 
-      // Pick the messages whose slots give the case, or leave it when the fill has none. The fill leaves one slot
-      // free, which C takes unless B does.
-      bank = target % 8;
-      message_a = -1;
-      message_b = -1;
-      message_c = -1;
-      read_1 = -1;
-      read_2 = -1;
-      read_3 = -1;
-      slot_c = target == 30 ? 31 : 30;
-      for (int i = 0; i <= 30; i++) begin
-        if (target == 30 && slot[i] == slot_c) begin
-          message_c = i;
-        end
-      end
-      for (int i = 0; i <= 30; i++) begin
-        if (slot[i] == target) begin
-          message_b = i;
-        end else if (message_a < 0 || slot[i] < slot[message_a]) begin
-          message_a = i;
-        end
-      end
-      for (int i = 0; i <= 30; i++) begin
-        if (i == message_a || i == message_b || i == message_c) begin
-          continue;
-        end
-        if (slot[i] % 8 == (bank + 1) % 8) begin
-          read_1 = i;
-        end else if (slot[i] % 8 == bank && read_2 < 0) begin
-          read_2 = i;
-        end else if (slot[i] % 8 == bank) begin
-          read_3 = i;
-        end
-      end
-
-      built = (message_b >= 0 || target == 30) && message_a >= 0 && read_1 >= 0 && read_3 >= 0 &&
-              slot[message_a] < target && target < slot_c && (target != 30 || message_c >= 0);
+      built = held_beat_case(target, slot, $countones(planned), picked);
       if (!built) begin
         return;
       end
+      bank = target % 8;
+      message_a = picked.message_a;
+      message_b = picked.message_b;
+      message_c = picked.message_c;
+      read_1 = picked.read_1;
+      read_2 = picked.read_2;
+      read_3 = picked.read_3;
+      slot_c = picked.slot_c;
 
       for (int i = 0; i < 32; i++) begin
         beats[i] = 1;
@@ -2926,7 +3111,7 @@ module tmu_tb;
         beats_a = (bank + 7 - slot[message_a]) % 8 + 1 + (sweep < 9 ? 0 : 8);
         offset = 8 + sweep % 9 - beats_a + 1;
         quiet_reset();
-        bank_fill(beats, keys);
+        bank_fill(beats, keys, planned);
         send_post(make_post(key_b, 16'hffff, 1'b0));
         send_post(make_post(keys[message_a], 16'hffff, 1'b0));
         if (message_b >= 0) begin
@@ -3350,7 +3535,7 @@ module tmu_tb;
       phase("seven double hits with the result port stalled");
       double_hits(7, 80, 0, 40);
 
-      phase("DR-6: sixteen double hits, two results every cycle, result_ready low");
+      phase($sformatf("DR-6: %0d double hits, two results every cycle, result_ready low", entries / 2));
       double_hits(entries / 2, 82, 0, 60);
       require(header_stall_seen && post_stall_seen, "both inputs stall");
 
