@@ -442,3 +442,14 @@ trial rows give the flow's own final timing.
      - \-
      - \-
      - `r38 <r38-rtl-check-tmu32.rst>`_
+   * - r39
+     - bench on the RTL at 24, 32, 39 and 40 entries, before and after its fix
+     - 24 to 40
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r39 <r39-bench-sizes.rst>`_
