@@ -243,7 +243,7 @@ release-1.3-netlist: synth
 
 # Every check of a landing, with a count of those that passed
 ci:
-	scripts/ci.sh function ci-flow function-tmu32 ci-flow-tmu32
+	scripts/ci.sh function,function-tmu32 ci-flow,ci-flow-tmu32
 
 # The 1 GHz grade's limits, design file, configuration and constraints against the 850 MHz ones, and the
 # check seen to fail on damaged copies
