@@ -8,8 +8,8 @@ SIGNOFF_FLAGS ?=
 
 # Products of the one RTL
 # tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz. tmu32 is the 32-entry
-# derivative of release 1.4 on an outline of its own: DESIGN=tmu32 gives its build folder, settings,
-# sign-off configuration and release.
+# derivative on an outline of its own, laid out for release 1.4 and released again as 1.5 on the same
+# layout: DESIGN=tmu32 gives its build folder, settings, sign-off configuration and release.
 DESIGN ?= tmu
 ifeq ($(DESIGN),tmu)
 BUILD := build/tmu
