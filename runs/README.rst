@@ -453,3 +453,14 @@ trial rows give the flow's own final timing.
      - \-
      - \-
      - `r39 <r39-bench-sizes.rst>`_
+   * - r40
+     - release run of releases 1.5 and 1.3 from a clean checkout
+     - 32 and 39
+     - 38,559 and 42,967
+     - +165.2 (tmu32), +223.3 and +47.3 (1.3)
+     - 0
+     - +10.1, +10.7
+     - \-
+     - 0
+     - 8,156 and 9,208
+     - `r40 <r40-release-1.5.rst>`_
