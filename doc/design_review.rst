@@ -551,3 +551,46 @@ BIST length, descriptor width and the grid were worked and found correct.
      - minor
      - The plan gives both counts and the choice.
      - run r35
+
+Review of release 1.4 as landed
+-------------------------------
+
+The README, the pending list, tmu32's sign-off configuration, runs r33 to
+r37, the rows above and the derivative's layout picture were read. No run
+was made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-3
+     - The testbench cannot judge the planned size. Its tag-mask phase
+       leaves room for two entries of each list before each tag bit, but
+       the post half of a bit takes three from the unexpected list, so at
+       32 entries the sixteenth bit finds that list full and the ``match``
+       run stops with its scenario not reached (run r33).
+     - serious
+     - The phase drains the lists before a bit unless two posted and three
+       unexpected entries are free. Every other phase was run at 24, 32,
+       39 and 40 entries: fills, slot plans and slot-limit cases that
+       assumed 31 unexpected messages now follow the slots that the list
+       can keep, and a time bound follows the drawn payload lengths.
+     - run r39 (``make bench-sizes``, every run at four sizes); run r40
+       (bench, coverage and mutants at 32 and 39 entries)
+   * - RV-4
+     - The two ``tool:`` rows of tmu32's ``rtl`` check rested on a reading
+       of the netlist and the project's own proof, and did not say what the
+       check gets wrong, while release 1.3's netlist of the same RTL passes.
+     - minor
+     - The check's outputs, its reads of the RTL and both final netlists
+       were traced: the five points are what pairing element 3 of the
+       unpacked array ``buffer_last`` with the netlist's ``buffer_last[0]``
+       (and 2 with 1) gives, and RTL and netlist agree element by element.
+       Netlist and flow are unchanged; the rows say what the check
+       misjudges.
+     - runs r38 and r40; ``make DESIGN=tmu32 equivalence-final``

@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is ``tmu32`` again, on release 1.4's layout, with the testbench
+that judges it. Release 1.4 left the bench's ``match`` run failing at 32
+entries by a fault of the bench, and with it the coverage, mutant and
+gate-level checks; release 1.5 fixes the bench, judges all of them at 32
+entries, and traces the ``rtl`` check's report on release 1.4's netlist to
+its cause. The RTL, the flow and the layout are release 1.4's; the views
+are built again from commit ``c28840f`` and equal release 1.4's byte for
+byte. Release 1.3 stays as it was released.
+
+What changed in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench (commit ``16c7295``) now judges every size of the accepted range.
+Its tag-mask phase keeps room for three unexpected entries a tag bit, which
+the post half of a bit takes before its claim, and drains both lists
+before a bit that would not fit. Run at 24 and 40 entries, the old bench
+showed more assumptions of 39 or 32 entries: fills of 31 unexpected eager
+messages, slot plans built on such a fill, and a time bound that held only
+for the payload lengths drawn at 39 entries. Below 32 entries the list is
+full before the 31-slot limit acts, so those phases now fill as many
+messages as the list can keep and check the full list's return there.
+Every run passes at 24, 32, 39 and 40 entries (run r39), and at 39 entries
+the runs send the same commands as before. Coverage and mutants did not
+fall at 39 entries.
+
+The rtl check's report
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off ``rtl`` check reports ``u_payload_out.buffer_last[0]`` to
+``[3]`` and ``payload_out_last`` as differing from the RTL on tmu32's
+netlist (runs r36, r37). ``buffer_last`` is an unpacked array of single
+bits; the check's read of the RTL flattens it with element 0 at bit 3,
+while synthesis names element ``k`` ``buffer_last[k]``. The five points are
+what comparing element 3 with the netlist's ``buffer_last[0]``, and 2 with
+1, gives: with ``return_valid`` set, ``buffer_tail`` at 0001 and
+``return_last`` at 1, RTL and netlist both write element 0, and the check
+reports a difference. The netlist draws these registers as release 1.3's
+does, and the project's register-by-register proof finds it equal to the
+RTL (run r38). On release 1.3's layout the check proves every point; on
+tmu32's it leaves ten points of ``u_result_queue.store_q`` undecided and its
+ABC stage gives no counterexample, but its outputs do not show which of its
+stages pairs the array by name (run r40). The netlist and the flow are not
+changed; the item stays listed as a fault of the check.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.4, unchanged: ``release/1.5/`` holds the same text
+views, and its manifest lists the same files, sizes and sha256 as
+``release/1.4/MANIFEST`` (the GDS ``ecd4e9c8062a528d``, the simulation
+netlist ``b153c8005f82b2d9``, the LEF ``77b7198e8f3109da`` and the rest as
+in release 1.4's table below). ``make DESIGN=tmu32 release`` fails unless
+every view equals release 1.4's, and the ``rebuilt`` check of the sign-off
+runs holds the views to ``release/1.5/``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.4, but for its first two:
+
+* The sign-off runs of tmu32 end in SIGNOFF FAIL on the ``rtl`` check alone,
+  listed as a fault of the check (``tmu32:rtl:outputs`` and
+  ``tmu32:rtl:registers``); ``make DESIGN=tmu32 equivalence-final`` stands
+  in (runs r38, r40). On release 1.3's layout the same check proves every
+  point; on tmu32's it leaves ten points of ``u_result_queue.store_q``
+  undecided (run r40).
+* Coverage, mutants and the gate-level runs are judged at 32 and 39 entries,
+  and the bench alone at 24 and 40.
+
 Release 1.4
 -----------
 

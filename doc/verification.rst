@@ -30,7 +30,8 @@ entry below. A run passes when its last line is ``BENCH PASS``.
      - payload-out reads each slot while payload-in is still writing it, with
        ``payload_out_ready`` high throughout; prints the chase figure. Then a
        one-beat payload whose beat waits in the second holding place while
-       its own stream reaches it, with that payload in each of slots 1 to 30
+       its own stream reaches it, with that payload in each slot that the
+       fill gives (1 to 30 where the list keeps 31 messages)
    * - ``latency``
      - single commands without contention; prints the header and post
        latency. Then ``STATUS`` read along the way of single commands, as
@@ -41,7 +42,8 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        and each tag mask bit of a receive and of a post, set and clear
    * - ``overflow``
      - each list full in turn, the overflow rules and clear, the 31-slot
-       rule, the resend rule, and the five counterexamples of the protocol
+       rule (above 31 entries; at 31 or fewer the full list returns the
+       eager miss first, and that return is checked), the resend rule, and the five counterexamples of the protocol
        models; every clear is written after a ``STATUS`` read, and is
        honoured after ``drained`` read 1 and refused after it read 0. Then a
        clear, and a read, first sampled at each edge from two before to one
@@ -145,16 +147,21 @@ payload B waits in the second holding place on its bank while three reads
 hold that bank, and B's own stream reaches the bank right after them.
 Payload A ends one bank earlier, on the bank that the first read holds a
 cycle before, so A's last beat takes the first holding place. The run fills
-every slot but one with unexpected messages, learns each message's slot from
-its claim, and frees the slots that A and B are to take. It then sweeps the
-edge of A's last beat over nine edges, with A at two lengths that end on the
-same bank, because the holding place that a beat takes depends on the beats
-ahead of it. This is done with B in each of slots 1 to 30, and every beat of
-B's stream is checked against the beat that arrived on payload-in. The run
-takes the order in which free slots are handed out (lowest first) from what
-it sees, and fails if a payload lands in another slot than planned. Slot 0
-cannot hold B in this case, because A takes its slot first, and neither can
-slot 31, because the fill leaves slot 30 free.
+as many slots as the unexpected list can keep with messages, 31 of them (every
+slot but 30) from 31 entries up and the lowest slots below that, learns each
+message's slot from its claim, and frees the slots that A and B are to take.
+A slot between two messages is held during the fill by a matched header whose
+long stream waits on ``payload_out_ready``. The run then sweeps the edge of
+A's last beat over nine edges, with A at two lengths that end on the same
+bank, because the holding place that a beat takes depends on the beats ahead
+of it. This is done with B in each slot that the fill gives the case, and
+every beat of B's stream is checked against the beat that arrived on
+payload-in. From 31 entries up those are slots 1 to 30: slot 0 cannot hold B,
+because A takes its slot first, and neither can slot 31, because the fill
+leaves slot 30 free. At 24 entries they are 22 slots. The run counts the
+cases that its planned slots give and fails with fewer, and it takes the
+order in which free slots are handed out (lowest first) from what it sees,
+failing if a payload lands in another slot than planned.
 
 Drained and idle
 ----------------
@@ -425,7 +432,9 @@ then sends a header for each whose tag differs from the receive's in that bit
 alone. The first header must miss and be inserted, and the second must claim
 its receive. The same is then done on the unexpected list, with two headers
 held and two posts that carry the masks. Entries of earlier bits stay held,
-so the 16 bits land on different entries of each list.
+while the lists have room for the next bit, two posted and three
+unexpected entries, so the bits land on different entries. Where a list
+lacks that room, both are drained before the bit.
 
 Damaged register reads
 ----------------------
@@ -1226,20 +1235,44 @@ project's own proof of the final netlist against the RTL (``make
 equivalence-final``) is shown failing on a copy of the netlist with two
 registers' inputs swapped (``make equivalence-final-self-test``).
 
+Release 1.5
+~~~~~~~~~~~
+
+The bench of commit ``16c7295`` judges every size of the accepted range.
+The bench of release 1.2 assumed room for two entries of each list before
+each tag bit and, in several phases, 31 unexpected eager messages, which a
+list of 31 entries or fewer cannot hold because it is full before the
+31-slot limit acts. At 32 entries the ``match`` run stopped on the first
+(run r33), and at 24 entries five runs failed on both (run r39). The fixed
+bench drains the lists before a tag bit that would not fit, fills as many
+messages as the list can keep, checks the full list's return of an eager
+miss where the slot limit cannot act, and plans the bank-meeting and
+held-beat slots on that fill. Every run passes on the RTL at 24, 32, 39 and
+40 entries with the same figures (run r39). At 39 entries the runs send the
+same commands as before.
+
+Two checks were added and each was seen to fail on a bench changed back
+to the old case, in a scratch folder at 32 entries: the ``latency`` run's
+check that the three waiting headers are inserted ("scenario not reached:
+waiting commands inserted" with 30 messages held), and the ``overflow``
+run's check that a pair waits for a slot with no result out ("scenario not
+reached: a pair waits for a slot with no result out" with no pair beyond
+the free slots).
+
+In the release run r40 (clean checkout of commit ``9f696a3``, sign-off
+command with ``--release``) the bench passed 15 of 15 items at 32 entries
+and at 39 entries at both grades. At 32 entries coverage reached 735 of 735
+lines and 278 of 278 branches, the mutants check caught 30 of 30 over all
+modules (2 more proved equivalent) and 20 of 20 in the control logic, and
+the gate-level check passed 24 of 24 (every run on the synthesized and the
+final netlist, from three random starts and from all ones). At 39 entries
+the figures equal those of the bench before its change (run r31): 733 of
+733 lines, 278 of 278 branches, 30 of 30 (2 more proved equivalent) and 20
+of 20 mutants, and 24 of 24 gate-level items at 850 MHz and at 1 GHz.
+
 Known weaknesses
 ----------------
 
-* At 32 entries (``tmu32``) the ``match`` run fails by a fault of its own:
-  its tag-mask phase drains the lists when fewer than two entries of either
-  are free before a tag bit, but the post half of a bit needs three free
-  unexpected entries, so the sixteenth bit finds that list full, the header
-  is returned as the interface document says, and the run reports its case
-  as not reached (run r33). The model agrees with every result. The bench is
-  locked, so the run stays failing and is listed, and with it the coverage
-  and mutant checks and the gate-level runs of ``match``, which need every
-  run to pass with no mutant on. At 32 entries the bench's other eleven runs
-  pass on the RTL and on both netlists; coverage and mutants are judged at
-  39 entries only.
 * The drawn ``written_now`` mutant of the earlier RTL removed the second
   holding place's term for slot 29 only, because the loop over slots is
   unrolled before the draw. The held-beat case of the ``chase`` run caught
@@ -1249,9 +1282,10 @@ Known weaknesses
   bypass then removed ``written_now`` from the RTL; the case stays in.
 * The 32-entry draw left ``test_row`` inverted in the 32x46 collar of
   unexpected-list macro 1. The interface now gives the edge at which each
-  fail bit rises, and the ``bist`` run checks it, but only for the 64-word
-  collars: at 39 entries the 32x46 collar is not built, so no run reaches it,
-  and the 39-entry draw (run r10) has no survivor.
+  fail bit rises, and the ``bist`` run checks it. At 39 entries the 32x46
+  collar is not built, so only tmu32's runs reach it: at 32 entries the
+  ``bist`` run times the fail bit of descriptor macro 10, a 32x46 collar,
+  at the specified edges (run r39).
 * The bench reaches the holding-buffer bypass mainly in the ``payload`` run's
   bank-meeting sweep (8 bypassed reads there, almost none elsewhere), and
   three hand-made mutants of the bypass were caught by that run alone.

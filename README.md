@@ -12,8 +12,9 @@ chains, in two products of the one RTL:
 - release 1.3 (`tmu`), 39 entries a list with 64x64 descriptor macros, one
   layout in two speed grades at the slow corner (SS, 0.63 V, 100 C): 850 MHz,
   and 1 GHz with the same port budgets in picoseconds;
-- release 1.4 (`tmu32`), the 32-entry derivative with 32x46 descriptor
-  macros on an outline of its own, at 850 MHz.
+- release 1.5 (`tmu32`), the 32-entry derivative with 32x46 descriptor
+  macros on an outline of its own, at 850 MHz: release 1.4's layout, judged
+  by a testbench that now covers every size of the accepted range.
 
 ![Routed layout](doc/layout.png)
 
@@ -22,7 +23,7 @@ macros in two rows in the north-east with a routing corridor between them,
 the two descriptor columns west of them, the match engine in the west, and
 the message-engine buses along the south edge. Release 1.4's layout, with
 its one column of six small descriptor macros, is in
-`doc/layout_tmu32.png` (run r36).
+`doc/layout_tmu32.png` (run r36); release 1.5 keeps it.
 
 **Release 1.3 is signed off at both grades, with two project targets
 open.** It is a new layout of release 1.2's function at the same ports, pin
@@ -33,17 +34,23 @@ in few cycles, 192 clock gates in all, and its clock tree follows the plan
 in the specification (Clock tree). The final netlist is proved against
 release 1.2's RTL by the sign-off command's `rtl` check. The layout is built
 by `make finish` at commit `aee2032`, and rebuilt with the same final DEF
-by later commits; its views are in `release/1.3/`.
+by later commits; its views are in `release/1.3/`. The release run r40 (commit
+`9f696a3`) signs it off again at both grades with the bench of release 1.5
+(SIGNOFF PASS, 31 checks each).
 
-**Release 1.4 is not signed off.** Its layout meets every target that the
-sign-off command and the project's checks judge on it (runs r36 and r37, the
-release run from a clean checkout), but the sign-off run ends in SIGNOFF
-FAIL on the `rtl` check, which reports the payload-out
-buffer's `last` flags as differing from the RTL where the project's own
-register-by-register proof finds them equal, and the locked bench fails its
-`match` run at 32 entries for a reason of its own, which leaves the bench,
-coverage, mutant and gate-level checks open (runs r33 and r36). Its views
-are in `release/1.4/`.
+**Release 1.5 is not signed off, on one check that is listed as a fault of
+the sign-off command.** The release run r40 from a clean checkout gives
+tmu32 SIGNOFF FAIL with 29 checks passed and only the `rtl` check failing:
+it reports the payload-out buffer's `last` flags and `payload_out_last` as
+differing from the RTL. Run r38 traced this to the check's pairing of the
+unpacked array `buffer_last`, whose element 3 it compares with the
+netlist's element 0; RTL and netlist agree, and the project's
+register-by-register proof (`make DESIGN=tmu32 equivalence-final`) stands
+in. Every other check passes, bench, coverage, mutants and gate-level runs
+at 32 entries included, and so do the project's checks. The RTL, flow and
+layout are release 1.4's (final DEF sha256 beginning `33fea2d3e4f0`,
+rebuilt in run r40); the views in `release/1.5/` equal those in
+`release/1.4/`, and release 1.4 stays there as delivered.
 
 Release 1.2 (run r24) stays in `release/1.2/`, and releases 1.1 and 1.0 in
 `release/1.1/` and `release/1.0/`, as delivered; `make release-1.2-layout`
@@ -55,8 +62,9 @@ the signed-off DEFs.
 Release 1.3's figures come from run r30: the sign-off runs of both grades on
 the layout of commit `aee2032`, whose figures commit `e2b480e` records, and
 the project's checks on the same layout. The release run r31 repeats them
-from a clean checkout, and run r37 again at commit `5a4b3da`, after the
-derivative's changes to the RTL and the flow, with the same final DEF.
+from a clean checkout, run r37 again at commit `5a4b3da`, after the
+derivative's changes to the RTL and the flow, and run r40 at commit
+`9f696a3` with the changed bench, each with the same final DEF.
 Release 1.2's come from its release run r24.
 
 | Target | Specification or bar | Release 1.3, 850 MHz | Release 1.3, 1 GHz | Release 1.2 (r24), 850 MHz and 1 GHz | Source |
@@ -83,12 +91,15 @@ Release 1.2's come from its release run r24.
 | Hold | met at every corner | +10.7 ps at FF | +10.7 ps at FF | +12.1 ps | sign-off, r30 |
 | South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | same | project checks, r30; frozen check |
 
-Release 1.4's figures come from run r36: the sign-off run with `--record` on
-the layout of commit `bd73ad5` (final DEF sha256 beginning `33fea2d3e4f0`),
-whose figures commit `73cfa7a` records, and the project's checks on the same
-layout. The release run r37 repeats them from a clean checkout.
+The derivative's figures come from run r36: the sign-off run with `--record`
+on the layout of commit `bd73ad5` (final DEF sha256 beginning
+`33fea2d3e4f0`), whose figures commit `73cfa7a` records, and the project's
+checks on the same layout. The release runs r37 (release 1.4) and r40
+(release 1.5, commit `9f696a3`) repeat them from clean checkouts, within the
+record; the bench, coverage, mutant and gate-level figures at 32 entries
+are run r40's.
 
-| Target | Specification or bar | tmu32 (release 1.4), 850 MHz | Release 1.3, 850 MHz (r30) | Source |
+| Target | Specification or bar | tmu32 (releases 1.4 and 1.5), 850 MHz | Release 1.3, 850 MHz (r30) | Source |
 | --- | --- | --- | --- | --- |
 | Clock | 850 MHz at SS, every mode | setup +165.2 ps, hold +10.1 ps | setup +223.3 ps, hold +10.7 ps | sign-off, r36 |
 | Entries, macros | 32 a list; six 32x46 and eight 64x256 | 32; six 32x46, eight 64x256 | 39; six 64x64, eight 64x256 | r36 |
@@ -108,8 +119,9 @@ layout. The release run r37 repeats them from a clean checkout.
 | BIST over all 14 macros | at most 10,000 cycles | 644 | 644 | bench `bist`, r36 |
 | Scan chains | 16, within 5% | 16 of 771 to 773 flops | 863 to 866 | project checks, r36 |
 | South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r36 |
-| Function | release 1.3's at 32 entries | final netlist equal to the RTL (`equiv`; `make equivalence-final`); `rtl` check: **fails** on 4 registers and 1 output, listed as a fault of the check | equal | sign-off, project checks, r36 |
-| Bench, coverage, mutants | every run passes; 90% coverage; 26 of 30 and 14 of 20 mutants | 11 of 12 runs pass; `match` fails (bench fault at 32 entries): **open**; coverage, mutants: **open** | pass | sign-off, r33, r36 |
+| Function | release 1.3's at 32 entries | final netlist equal to the RTL (`equiv`; `make equivalence-final`); `rtl` check: **fails** on 4 registers and 1 output, listed as a fault of the check (r38) | equal | sign-off, project checks, r40 |
+| Bench, coverage, mutants | every run passes; 90% coverage; 26 of 30 and 14 of 20 mutants | 12 of 12 runs on the RTL and 24 of 24 on the netlists; 735 of 735 lines, 278 of 278 branches; 30 of 30 and 20 of 20 mutants | pass | sign-off, r40 |
+| Bench at the range's ends | every run passes at 24 to 40 entries | 12 of 12 runs at 24, 32, 39 and 40 entries | same bench | `make bench-sizes`, r39 |
 
 The outline is release 1.0's, kept so that each release drops in where the
 last one sits. The clock gates took the load-enable multiplexers out of the
@@ -201,20 +213,27 @@ The cause of release 1.3's functional hold buffers is named (run r32,
 release 1.3's known limitations), and the utilization check now judges or
 fails (RV-1).
 
-Open for release 1.4, in `signoff/pending`:
+Release 1.5 closed: the testbench judges every size of the accepted range
+(RV-3): every run passes on the RTL at 24, 32, 39 and 40 entries (run r39),
+and tmu32's bench, coverage (100% of lines and branches), mutants (30 of 30
+and 20 of 20) and gate-level runs (24 of 24) pass in the release run r40.
+At 39 entries coverage and mutants are as before. The `rtl` check's report
+is traced to its cause (RV-4, run r38).
 
-- `tmu32:bench:run/test=match`, with `tmu32:coverage`, `tmu32:mutants` and
-  `tmu32:gatesim:*test=match*`: the locked bench's tag-mask phase needs
-  three free unexpected entries where it keeps two, so at 32 entries its
-  match run reports a case as not reached; the model agrees with every
-  result (run r33). Coverage and mutants cannot run while that run fails.
+Open for release 1.5, in `signoff/pending`:
+
 - `tmu32:rtl:outputs` and `tmu32:rtl:registers`, rows that start with
   `tool:`: the sign-off command's `rtl` check reports
   `u_payload_out.buffer_last[0..3]` and `payload_out_last` as differing
-  from the RTL; the final netlist has `buffer_last[k] <= return_last` as
-  the RTL has, and `make DESIGN=tmu32 equivalence-final`, which proves the
-  final netlist equal to the RTL register by register, stands in for the
-  check (run r36).
+  from the RTL. Its read of the RTL flattens the unpacked array
+  `buffer_last [4]` with element 0 at bit 3, and the five points are what
+  comparing its element 3 with the netlist's `buffer_last[0]` (and 2 with
+  1) gives; RTL and netlist agree element by element (run r38). On release
+  1.3's layout the check proves every point, while on tmu32's it leaves ten
+  points of `u_result_queue.store_q` undecided; which of its stages pairs
+  the array by name is not shown in its outputs (run r40).
+  `make DESIGN=tmu32 equivalence-final`, which proves the final
+  netlist equal to the RTL register by register, stands in for the check.
 
 Known limits are in `doc/release.rst` and `doc/verification.rst`. The 1 GHz
 grade's macro power is the 850 MHz full-load figure scaled with the clock,
@@ -227,11 +246,12 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz, the bench at 1 GHz, the grade files check, then the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off; then the same for tmu32 (`make function-tmu32`, `make ci-flow-tmu32`) without the grade files |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, side by side, with the bench at 1 GHz; then, side by side for both products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check for release 1.3 |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
 | `make signoff` | both products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check, and tmu32's layout, views, sign-off run and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j2 signoff` runs the two side by side); it ends naming what failed and the rows of `signoff/pending` |
-| `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.4/`) |
+| `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.5/`, and fails unless every view equals release 1.4's) |
+| `make bench-sizes` | the bench on the RTL at 24, 32, 39 and 40 entries, each in `build/bench-sizes/N/` (`make bench-size-N` for one size; outside CI) |
 | `make release-1.3-netlist` | synthesis at 39 entries, held to release 1.3's netlist checksum |
 | `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (tmu32: 417 functional, fewer than 2,300 in all), and the functional ones grouped by launch and capture at FF (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
 | `make equivalence-final` | the final netlist against the RTL (`equivalence-final-self-test` shows it failing on a netlist with two registers' inputs swapped) |
@@ -267,5 +287,5 @@ committed files.
 - `doc/integration.rst`: what chip integration and the message engine need
 - `doc/verification.rst`: bench runs, figures and known weaknesses
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/release.rst`: releases 1.4, 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
+- `doc/release.rst`: releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
 - `runs/README.rst`: the table of runs and their records
