@@ -110,3 +110,12 @@ of 24, and the ``rtl`` check 6 of 6; these equal the figures of the bench
 before its change. The project's checks pass but for the two rows
 ``utilization`` and ``hold_buffers``, which are unchanged, and the rtl
 check of the new layout against release 1.2's RTL passes (6 of 6).
+
+CI
+--
+
+``.ci/run`` with an empty home, on a clean checkout of the same commit
+``9f696a3``, passed 4 of 4 targets in 214 s: ``function`` and
+``function-tmu32`` side by side (110 s each; at 32 entries the bench 15 of
+15, coverage 3 of 3 and mutants 2 of 2 items, with no listed miss), then
+``ci-flow`` and ``ci-flow-tmu32`` side by side (103 s).

@@ -246,7 +246,7 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, side by side, with the bench at 1 GHz; then, side by side for both products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check for release 1.3 |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, side by side, with the bench at 1 GHz; then, side by side for both products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check for release 1.3 (214 s on a clean checkout of commit `9f696a3`, run r40) |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
 | `make signoff` | both products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check, and tmu32's layout, views, sign-off run and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j2 signoff` runs the two side by side); it ends naming what failed and the rows of `signoff/pending` |
