@@ -99,6 +99,57 @@ Why the check pairs these registers correctly on release 1.3's layout,
 whose names and drawing are the same, was not found from its outputs:
 ``abc.aig`` carries no names, and the check writes no pairing.
 
+Run r40's outputs, read again
+-----------------------------
+
+The pairing above does not explain release 1.3 on its own. Release 1.3's
+netlist names and draws ``buffer_last`` the same way, and the check proves
+every point of it, against release 1.3's RTL and against release 1.2's
+(run r40, and the ``equivalence-release-1.2`` run in the same build). The
+check's folders of run r40 for tmu32 and release 1.3 were read again: the
+RTL read scripts, ``points.txt``, ``abc.aig``, ``abc.log.cmd``,
+``abc.cases``, ``report.json`` and the final netlists. No run was made.
+
+Two differences between the products show in those outputs.
+
+- At 32 entries the top bit of the result index (bit 136 of each result
+  queue entry) is constant 0. Synthesis ties the D input of the ten
+  clock-gated, unreset flops ``u_result_queue.store_q[0..9][136]`` to a
+  TIELO cell, and the check leaves them undecided. At 39 entries the bit is
+  live logic and is proved.
+- The check's ABC stage gets every point open on tmu32 and almost none on
+  release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC stage input (r40)
+     - tmu32
+     - release 1.3, both grades
+   * - outputs, of them not constant 0
+     - 14,500, 14,500
+     - 15,957, 1
+   * - conflict limit
+     - 100
+     - 3,000
+   * - counterexamples in ``abc.cases``
+     - none
+     - none
+
+ABC proves every point it is given on both products, so the five
+differences on tmu32 were judged in another stage: the proof that comes
+before ABC, or the random runs that the check's documentation gives for
+undecided points (64 runs of 20,000 cycles from matching start states).
+The check writes no log of its stages, no note of random runs and no
+pairing of registers, so its outputs do not show which stage reported
+the differences or what that stage pairs by. What they show is consistent
+with one account: on release 1.3 every point is proved before any random
+run, and on tmu32 the ten undecided flops send the check to a stage whose
+start states pair ``buffer_last`` by name, as its reads flatten it, so
+that the array's unreset elements start from different values in RTL and
+netlist. ``buffer_last`` has no reset, and ``payload_out_last`` reads it
+from the first beat.
+
 Outcome
 -------
 
