@@ -18,11 +18,14 @@ VIEW_MODEL_MODE := func_1ghz
 VIEW_PERIOD_MODE := func
 endif
 
+# Hooks that give the layout scripts laypnr's own options
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Stage hashes, each taking in the one before
 CTS_HASH := $(call content_hash,flow/cts.tcl flow/clock_sinks.tcl flow/clock_gates.tcl flow/port_branches.tcl flow/scenes.tcl \
-    flow/scan_restitch.tcl,$(PLACE_HASH))
+    flow/scan_restitch.tcl $(LAYOUT_HOOKS),$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/route.tcl,$(CTS_HASH))
-ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt,$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,flow/eco.tcl flow/eco_changes.txt $(LAYOUT_HOOKS),$(ROUTE_HASH))
 FINISH_HASH := $(call content_hash,flow/finish.tcl flow/gds_merge.py,$(ECO_HASH))
 PATCH_HASH := $(call content_hash,flow/patch.tcl $(PATCH_FILE) flow/settings.tcl flow/gds_merge.py $(SDC_FILES),\
     $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_DEF_SHA256))
@@ -57,7 +60,8 @@ backend: finish
 define backend_stage
 	@echo "$(1): laypnr"
 	@mkdir -p $(BUILD)/stamps
-	BUILD_DIR=$(BUILD) $(BACKEND_TIME) $(BUILD)/$(1).time $(LAYPNR) -exit $(2) > $(BUILD)/$(1).log 2>&1 \
+	BUILD_DIR=$(BUILD) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(BACKEND_TIME) $(BUILD)/$(1).time $(LAYPNR) -exit $(2) \
+	    > $(BUILD)/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1).log; exit 1; }
 	@grep -E "^$(1):" $(BUILD)/$(1).log || true
 	@echo "$(1): `cat $(BUILD)/$(1).time`"
