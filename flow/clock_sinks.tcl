@@ -4,7 +4,8 @@
 # The walk starts at every input but the clock and scan enable, goes through combinational cells and
 # stops at registers, clock gates and macros. Clock gates and macros are not returned, and neither are
 # registers behind a clock gate: their clock is the gate's, which a branch of the free clock would
-# replace, and the function with it.
+# replace, and the function with it. An output that drives nothing gives the timer's NULL net, which
+# is skipped.
 proc gated_clock_pin {pin} {
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
         if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_clock_gate]} { return 1 }
@@ -42,7 +43,9 @@ proc input_port_registers {} {
                 }
                 if {[get_property $cell is_sequential] || [get_property $cell is_macro]} continue
                 foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-                    lappend next {*}[get_nets -quiet -of_objects $output]
+                    foreach net [get_nets -quiet -of_objects $output] {
+                        if {$net ne "NULL"} { lappend next $net }
+                    }
                 }
             }
         }

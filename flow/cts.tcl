@@ -395,7 +395,7 @@ report_worst_slack -min -digits 1
 set setup_margin 15
 set hold_margin 4
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}[hold_repair_options]
 
 # Legalize
 detailed_placement

@@ -45,7 +45,7 @@ if {$extracted} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "eco: before, setup WNS %.1f, hold WNS %.1f over every mode and corner" $setup $hold]
-    set repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
+    set repair [expr {$setup < $setup_margin || $hold < $hold_margin || $recover_hold_buffers}]
 } else {
     error "eco: no routed parasitics in $build_dir/route.spef, and hold is repaired only here"
 }
@@ -79,6 +79,55 @@ if {$repair || [llength $changes] > 0} {
     remove_fillers
     global_route -start_incremental
 
+    # Take out the hold buffers that the routed clock no longer needs
+    # The tree stage repairs hold on placement estimates, before the routed clock and the final port
+    # branches settle, and its buffers stay where the routed paths have slack to spare. A buffer goes when
+    # the hold slack through it, less its own delay on that path, keeps the margin and the guard in every
+    # mode at both corners. The most spare go first, and timing is updated after each, so that a chain
+    # keeps the buffers that it needs. The repair below then adds where the routed design misses.
+    set recovered {}
+    set recovered_nets {}
+    if {$recover_hold_buffers} {
+        set scenes {}
+        foreach mode $timing_modes {
+            foreach corner $timing_corners { lappend scenes ${mode}_$corner }
+        }
+        proc spare_without {name scenes} {
+            set spare 1e9
+            foreach scene $scenes {
+                set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $scene] 0]
+                if {$path eq ""} continue
+                set entry ""
+                set delay 0.0
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_full_name $pin] eq "$name/A"} { set entry [get_property $point arrival] }
+                    if {[get_full_name $pin] eq "$name/Y" && $entry ne ""} { set delay [expr {[get_property $point arrival] - $entry}] }
+                }
+                set spare [expr {min($spare, [get_property $path slack] - $delay)}]
+            }
+            return $spare
+        }
+        set candidates {}
+        foreach cell [get_cells hold*] {
+            set name [get_full_name $cell]
+            set pin [get_pins $name/Y]
+            set quick [expr {[get_property $pin slack_min] - ([get_property $pin arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall])}]
+            if {$quick < $hold_margin + $hold_recovery_guard} continue
+            lappend candidates [list $name $quick]
+        }
+        foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+            set name [lindex $candidate 0]
+            if {[spare_without $name $scenes] < $hold_margin + $hold_recovery_guard} continue
+            set inst [$block findInst $name]
+            foreach pin {A Y} { lappend recovered_nets [[[$inst findITerm $pin] getNet] getName] }
+            remove_buffers [list $name]
+            lappend recovered $name
+        }
+        puts [format "eco: %d of %d hold buffers taken out, hold WNS %.1f after" [llength $recovered] \
+            [llength [get_cells hold*]] [worst_slack -min]]
+    }
+
     # Make the listed changes
     set reroute {}
     foreach change $changes {
@@ -105,7 +154,7 @@ if {$repair || [llength $changes] > 0} {
     # Repair on the routed parasitics, on the routing step's layers
     if {$repair} {
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}[hold_repair_options]
     }
 
     # Let only new and resized cells move
@@ -135,6 +184,10 @@ if {$repair || [llength $changes] > 0} {
         }
     }
     foreach net $reroute { dict set touched [$net getName] $net }
+    foreach name [lsort -unique $recovered_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }

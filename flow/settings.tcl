@@ -147,6 +147,21 @@ set spare_grid {20 8}
 # routes, and at 0.10 twelve.
 set routing_adjustments {M2-M3 0.25 M4-M5 0.15 M6 0.10 M7 0.15}
 
+# Hold repair
+# 1 mends only the ends that miss the hold margin; 0 lets the repair lengthen ends that meet it as
+# well. A router whose repair does the latter unless told gets its option from its own hook.
+set hold_repair_missed_only 0
+proc hold_repair_options {} { return {} }
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+    source $::env(FLOW_TOOL_HOOKS)
+}
+
+# ECO
+# Hold buffers that the routed design no longer needs are taken out before the ECO's repair (1), with
+# the guard (ps) kept over the hold margin for the wire that then joins driver and load.
+set recover_hold_buffers 0
+set hold_recovery_guard 2
+
 # Derivative
 # A product other than tmu reads its own settings over these, and a trial run its own over both.
 if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) ne "tmu"} {
