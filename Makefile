@@ -3,19 +3,21 @@
 export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
 SIGNOFF_FLAGS ?=
 
 # Products of the one RTL
 # tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz. tmu32 is the 32-entry
 # derivative on an outline of its own, laid out for release 1.4 and released again as 1.5 on the same
-# layout: DESIGN=tmu32 gives its build folder, settings, sign-off configuration and release.
+# layout: DESIGN=tmu32 gives its build folder, settings, sign-off configuration and release. tmu39 is release
+# 1.3's netlist on an outline of its own, sized for the specification's starting utilization, signed off
+# at both grades as release 1.6: DESIGN=tmu39.
 DESIGN ?= tmu
 ifeq ($(DESIGN),tmu)
 BUILD := build/tmu
 DESIGN_FILE := design.json
 DESIGN_SETTINGS :=
 SIGNOFF_CONFIG ?= signoff/tmu.toml
+SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
 RELEASE_VERSION := 1.3
 DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tmu32)
@@ -26,8 +28,16 @@ SIGNOFF_CONFIG ?= signoff/tmu32.toml
 RELEASE_VERSION := 1.5
 RELEASE_LAYOUT_OF := 1.4
 DOC_PICTURE := doc/layout_tmu32.png
+else ifeq ($(DESIGN),tmu39)
+BUILD := build/tmu39
+DESIGN_FILE := design.json
+DESIGN_SETTINGS := flow/settings_tmu39.tcl
+SIGNOFF_CONFIG ?= signoff/tmu39.toml
+SIGNOFF_CONFIG_1GHZ ?= signoff/tmu39_1ghz.toml
+RELEASE_VERSION := 1.6
+DOC_PICTURE := doc/layout_tmu39.png
 else
-$(error DESIGN is tmu or tmu32, not $(DESIGN))
+$(error DESIGN is tmu, tmu32 or tmu39, not $(DESIGN))
 endif
 export FLOW_DESIGN := $(DESIGN)
 LAYOUT := $(BUILD)
@@ -57,7 +67,7 @@ FLOORPLAN_STAMP := $(BUILD)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
-    ci-flow ci-flow-tmu32 function function-tmu32 bench-sizes mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
+    ci-flow ci-flow-tmu32 ci-flow-tmu39 function function-tmu32 function-tmu39 bench-sizes mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
     check-views-self-test release release-1.0-layout release-1.1-layout release-1.2-layout release-1.2-rtl \
     equivalence-release-1.2 utilization-of eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
 
@@ -65,7 +75,7 @@ PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 # The row's first word is the check's name; the rest gives the figure, the cause and the runs. Without
 # the row the check fails (make listed-miss-self-test).
 PENDING ?= signoff/pending
-MISS_PREFIX := $(if $(filter tmu32,$(DESIGN)),tmu32_)
+MISS_PREFIX := $(if $(filter tmu32 tmu39,$(DESIGN)),$(DESIGN)_)
 listed_miss = { row=`grep -E "^$(1)[[:space:]]" $(PENDING)` \
     && echo "$(1): OPEN, listed in $(PENDING):$${row\#$(1)}" \
     || { echo "$(1): FAIL, and $(PENDING) does not list it"; exit 1; }; }
@@ -170,11 +180,17 @@ doc-picture: finish
 # Testbench, coverage and mutants, by the sign-off command
 function:
 	signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
-	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench -j 8 --out build/ci/function_1ghz
+	signoff run signoff/tmu_1ghz.toml --only lock,design,bench -j 8 --out build/ci/function_1ghz
 
 # The derivative's bench, coverage and mutants at 32 entries
 function-tmu32:
 	signoff run signoff/tmu32.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_tmu32
+
+# tmu39's configurations at both grades, with the bench of release 1.3's design file
+# Its RTL and design files are release 1.3's, whose coverage and mutants the function target runs.
+function-tmu39:
+	signoff run signoff/tmu39.toml --only lock,design,bench -j 4 --out build/ci/function_tmu39
+	signoff run signoff/tmu39_1ghz.toml --only lock,design -j 4 --out build/ci/function_tmu39_1ghz
 
 
 # The testbench at the ends of the accepted range and at both products' sizes, outside CI
@@ -198,18 +214,18 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
-# The whole sign-off: release 1.3 and the derivative tmu32, each built from its RTL to GDS with its views,
-# signed off by the sign-off command, and held to the project's own checks
+# The whole sign-off: release 1.3, tmu32 and tmu39, each built from its RTL to GDS with its views, signed
+# off by the sign-off command, and held to the project's own checks
 # Release 1.3 is signed off at both grades against release 1.2's layout as its frozen start, tmu32 at
-# 850 MHz. Every check runs even when one before it fails, and the target fails at the end. make -j2
-# signoff builds and judges the two products side by side.
+# 850 MHz and tmu39 at both grades. Every check runs even when one before it fails, and the target fails
+# at the end. make -j3 signoff builds and judges the three products side by side.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_JOBS ?= 12
-signoff: signoff-tmu signoff-tmu32
+signoff: signoff-tmu signoff-tmu32 signoff-tmu39
 	@! test -s $(PENDING) || echo "signoff: open, listed in $(PENDING): `cut -d' ' -f1 $(PENDING) | tr '\n' ' '`"
 	@! cat $(SIGNOFF_FAILED).* 2> /dev/null | grep . || { echo "signoff: failed"; exit 1; }
-	@echo "signoff: tmu and tmu32 signed off, or open only where $(PENDING) lists them"
-signoff-tmu signoff-tmu32: signoff-%:
+	@echo "signoff: tmu, tmu32 and tmu39 signed off, or open only where $(PENDING) lists them"
+signoff-tmu signoff-tmu32 signoff-tmu39: signoff-%:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED).$*
 	$(MAKE) --no-print-directory DESIGN=$* signoff-design || echo "$* failed" > $(SIGNOFF_FAILED).$*
 
@@ -220,6 +236,10 @@ SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ)
 SIGNOFF_LAYOUTS := finish release-1.2-layout views
 PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final equivalence-release-1.2 \
     release-1.3-netlist
+else ifeq ($(DESIGN),tmu39)
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ)
+SIGNOFF_LAYOUTS := finish views
+PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final release-1.3-netlist
 else
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG)
 SIGNOFF_LAYOUTS := finish views
@@ -243,7 +263,7 @@ release-1.3-netlist: synth
 
 # Every check of a landing, with a count of those that passed
 ci:
-	scripts/ci.sh function,function-tmu32 ci-flow,ci-flow-tmu32
+	scripts/ci.sh function,function-tmu32,function-tmu39 ci-flow,ci-flow-tmu32,ci-flow-tmu39
 
 # The 1 GHz grade's limits, design file, configuration and constraints against the 850 MHz ones, and the
 # check seen to fail on damaged copies
@@ -255,6 +275,8 @@ check-grades:
 # The 1 GHz grade's checks belong to release 1.3 alone.
 ci-flow-tmu32:
 	$(MAKE) DESIGN=tmu32 ci-flow
+ci-flow-tmu39:
+	$(MAKE) DESIGN=tmu39 ci-flow
 ci-flow:
 	$(if $(filter tmu,$(DESIGN)),$(MAKE) check-grades)
 	$(MAKE) place

@@ -464,3 +464,25 @@ trial rows give the flow's own final timing.
      - 0
      - 8,156 and 9,208
      - `r40 <r40-release-1.5.rst>`_
+   * - r41
+     - tmu39, first layout on its own outline: sign-off at both grades
+     - 39
+     - 42,967
+     - +230.8 (850 MHz), +54.8
+     - 0
+     - +11.2
+     - \-
+     - 0
+     - 9,112
+     - `r41 <r41-tmu39-first-layout.rst>`_
+   * - r42
+     - tmu39, hold repair of the missed ends: sign-off at both grades
+     - 39
+     - 42,967
+     - +233.5 (850 MHz), +57.5
+     - 0
+     - +2.3
+     - \-
+     - 0
+     - 9,043
+     - `r42 <r42-tmu39-hold-repair.rst>`_

@@ -14,6 +14,8 @@ PAIRS = [
     ("signoff/tmu.limits.toml", "signoff/tmu_1ghz.limits.toml"),
     ("design.json", "design_1ghz.json"),
     ("signoff/tmu.toml", "signoff/tmu_1ghz.toml"),
+    ("signoff/tmu39.limits.toml", "signoff/tmu39_1ghz.limits.toml"),
+    ("signoff/tmu39.toml", "signoff/tmu39_1ghz.toml"),
     ("constraints/func.sdc", "constraints/func_1ghz.sdc"),
     ("constraints/bist.sdc", "constraints/bist_1ghz.sdc"),
 ]
@@ -22,10 +24,12 @@ PAIRS = [
 ALLOWED = {
     ".toml": [(r'^period_ns = 1\.176$', r'^period_ns = 1\.0$'),
               (r'^include = "signoff/tmu\.limits\.toml"$', r'^include = "signoff/tmu_1ghz\.limits\.toml"$'),
+              (r'^include = "signoff/tmu39\.limits\.toml"$', r'^include = "signoff/tmu39_1ghz\.limits\.toml"$'),
               (r'^design = "design\.json"$', r'^design = "design_1ghz\.json"$'),
               (r'^sdc = \["constraints/func\.sdc"\]$', r'^sdc = \["constraints/func_1ghz\.sdc"\]$'),
               (r'^sdc = \["constraints/bist\.sdc"\]$', r'^sdc = \["constraints/bist_1ghz\.sdc"\]$'),
-              (r'^max = 24\.5$', r'^max = 28\.9$')],
+              (r'^max = 24\.5$', r'^max = 28\.9$'),
+              (r'^max = 24\.32$', r'^max = 28\.60$')],
     ".sdc": [(r'^set clock_period 1176$', r'^set clock_period 1000$')],
 }
 
@@ -119,6 +123,9 @@ def self_test(root):
         ("design_1ghz.json", lambda text: text.replace('"rtl/tmu_regs.sv",\n', "")),
         ("constraints/func_1ghz.sdc", lambda text: text.replace("set_false_path -setup -to", "set_false_path -to")),
         ("signoff/tmu_1ghz.toml", lambda text: text.replace('name = "fakeram7_64x256"', 'name = "fakeram7_64x512"')),
+        ("signoff/tmu39_1ghz.limits.toml", lambda text: text.replace("input_ns = [0.0, 0.65]", "input_ns = [0.0, 0.55]")),
+        ("signoff/tmu39_1ghz.toml", lambda text: text.replace("max = 28.60", "max = 29.60")),
+        ("signoff/tmu39_1ghz.toml", lambda text: text.replace('committed = "release/1.6/tmu.lef"', 'committed = "release/1.3/tmu.lef"')),
     ]
     passed = True
     with tempfile.TemporaryDirectory() as folder:

@@ -318,8 +318,12 @@ if {!$extracted} {
 # Hold each count to its bar
 # Release 1.2's layout carried 2,596 hold buffers, 1,300 of them behind input ports (run r24). tmu32
 # is held to release 1.2's 417 functional buffers and to fewer in all than release 1.3's 2,300 (run r30).
-if {[info exists ::env(FLOW_DESIGN)] && $::env(FLOW_DESIGN) eq "tmu32"} {
+# tmu39 is held to the project's bars and to the 417 functional buffers as well.
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "tmu"}]
+if {$design eq "tmu32"} {
     set bars [dict create port {} scan {} functional 417 total 2299]
+} elseif {$design eq "tmu39"} {
+    set bars [dict create port 130 scan 440 functional 417 total 1000]
 } else {
     set bars [dict create port 130 scan 440 functional {} total 1000]
 }
