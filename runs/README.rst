@@ -486,3 +486,14 @@ trial rows give the flow's own final timing.
      - 0
      - 9,043
      - `r42 <r42-tmu39-hold-repair.rst>`_
+   * - r43
+     - tmu39: sign-off with --record at both grades, project checks
+     - 39
+     - 42,967
+     - +233.5 (850 MHz), +57.5
+     - 0
+     - +2.3
+     - \-
+     - 0
+     - 9,043
+     - `r43 <r43-signoff-tmu39.rst>`_

@@ -40,6 +40,48 @@ tmu32,setup_slack_ns,0.165206
 tmu32,synth_cells,38559
 tmu32,timed_endpoints,83225
 tmu32,wire_length_um,708392
+tmu39,bench_bist_cycles,644
+tmu39,bench_header_latency_cycles,6
+tmu39,bench_payload_in_gbps,217.69
+tmu39,bench_payload_out_chase_gbps,217.69
+tmu39,bench_payload_out_gbps,217.69
+tmu39,bench_post_latency_cycles,6
+tmu39,bench_searches_per_cycle,2
+tmu39,cell_area_um2,9043.33
+tmu39,core_area_um2,42442
+tmu39,die_area_um2,44880.9
+tmu39,die_aspect,2.2
+tmu39,excepted_endpoints,64
+tmu39,exceptions,7
+tmu39,hold_slack_ns,0.002293
+tmu39,logic_power_mw,23.9693
+tmu39,period_ns,1.176
+tmu39,power_mw,116.192
+tmu39,setup_slack_ns,0.233514
+tmu39,synth_cells,42967
+tmu39,timed_endpoints,92531
+tmu39,wire_length_um,743949
+tmu39_1ghz,bench_bist_cycles,644
+tmu39_1ghz,bench_header_latency_cycles,6
+tmu39_1ghz,bench_payload_in_gbps,256
+tmu39_1ghz,bench_payload_out_chase_gbps,256
+tmu39_1ghz,bench_payload_out_gbps,256
+tmu39_1ghz,bench_post_latency_cycles,6
+tmu39_1ghz,bench_searches_per_cycle,2
+tmu39_1ghz,cell_area_um2,9043.33
+tmu39_1ghz,core_area_um2,42442
+tmu39_1ghz,die_area_um2,44880.9
+tmu39_1ghz,die_aspect,2.2
+tmu39_1ghz,excepted_endpoints,64
+tmu39_1ghz,exceptions,7
+tmu39_1ghz,hold_slack_ns,0.002293
+tmu39_1ghz,logic_power_mw,28.1845
+tmu39_1ghz,period_ns,1
+tmu39_1ghz,power_mw,136.416
+tmu39_1ghz,setup_slack_ns,0.057514
+tmu39_1ghz,synth_cells,42967
+tmu39_1ghz,timed_endpoints,92531
+tmu39_1ghz,wire_length_um,743949
 tmu_1ghz,bench_bist_cycles,644
 tmu_1ghz,bench_header_latency_cycles,6
 tmu_1ghz,bench_payload_in_gbps,256
