@@ -594,3 +594,51 @@ was made for the review itself.
        Netlist and flow are unchanged; the rows say what the check
        misjudges.
      - runs r38 and r40; ``make DESIGN=tmu32 equivalence-final``
+
+Review of release 1.5 as landed
+-------------------------------
+
+The README, the pending list, runs r38 to r40, the bench change of commit
+``16c7295`` and the Makefile's sign-off and equivalence targets were read.
+No run was made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-5
+     - The ``tool:`` rows of tmu32's ``rtl`` check explain its five points
+       by a pairing of ``buffer_last`` by name, but the same names and
+       drawing pass on release 1.3's layout, which the account leaves open.
+       The one difference that run r40 shows is that tmu32 leaves ten points
+       of ``u_result_queue.store_q[*][136]`` undecided.
+     - minor
+     - Run r40's outputs were read again for both products. On tmu32 alone
+       the index's top bit is constant, its ten clock-gated flops are tied
+       low and undecided, and every point reaches the ABC stage at a
+       conflict limit of 100, where ABC proves each; on release 1.3 one
+       point of 15,957 does, at 3,000, and none is undecided. The
+       differences come from the proof before ABC or the random runs that
+       undecided points start; the check logs neither. Both rows and r38's
+       record now say so. No flow, netlist or RTL change.
+     - runs r38 and r40 (r38's record); ``make DESIGN=tmu32
+       equivalence-final`` stands in
+   * - RV-6
+     - The full-size product's latest release misses the specification's
+       starting utilization (50.69% against 52%), and its clock tree (375.1
+       ps mean insertion, 112.4 ps skew at SS, 1,324 functional hold
+       buffers, run r30) is release 1.3's, not the plan that brought tmu32
+       to 285.1 ps, 54.4 ps and 235.
+     - serious
+     - ``tmu39``: release 1.3's netlist on an outline sized for 52.08%, with
+       tmu32's tree plan (309.1 ps, 71.8 ps) and a hold repair of only the
+       missed ends (13 functional hold buffers, 536 in all). Released as
+       1.6; release 1.3 stays the drop-in.
+     - runs r41 to r44; ``make DESIGN=tmu39 utilization hold-buffers
+       check-clock``
+

@@ -474,6 +474,135 @@ trial b, the layout of release 1.4) the registers stand 285.5 ps after
 ports within 28.5 ps of the mean. Balance the message engine's clock to that
 mean, since the port budgets count from it.
 
+The 39-entry product on its own outline
+---------------------------------------
+
+Release 1.6 is ``tmu39``: release 1.3's netlist, the same function at 39
+entries a list, laid out on an outline sized for the specification's 52%
+starting utilization. Take it where the floorplan is not bound to release
+1.3's outline; release 1.3 stays the drop-in for a place that holds release
+1.0's outline. It is signed off at 850 MHz and 1 GHz from one layout.
+
+What stays as in release 1.3: the top cell ``tmu``, the ports, the south
+and west pin order (``tmu_pin_order.txt`` is equal byte for byte), the pin
+layers, the port budgets in picoseconds at both grades, the register map,
+``ID`` (0x544D2702), the function at every port, the macros and their
+full-load power, and the supply pins on M8 and M9.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tmu39 (release 1.6)
+     - tmu (release 1.3)
+   * - Outline
+     - 314.226 by 142.830 um (44,880.9 um2), 2.2000 to 1
+     - 318.384 by 144.720 um (46,077 um2)
+   * - Starting utilization
+     - 52.08%
+     - 50.69%
+   * - Mean clock insertion at SS, TT, FF (skew)
+     - 309.1 (71.8), 224.8 (52.4), 177.4 (45.4) ps
+     - 375.1 (112.4) ps at SS
+   * - Port registers from the mean, at SS
+     - within 31.9 ps
+     - within 38.9 ps
+   * - Power at full load, TT, 850 MHz and 1 GHz
+     - 116.19 and 136.42 mW; logic 23.97 and 28.19 mW
+     - 116.5 and 136.8 mW; logic 24.32 and 28.60 mW
+   * - Static IR drop, VDD and VSS, 850 MHz
+     - 0.91% and 0.90%
+     - 1.17% and 1.15%
+   * - Hold buffers (scan, port, functional)
+     - 536 (20, 503, 13)
+     - 2,300 (71, 905, 1,324)
+   * - Views
+     - ``release/1.6/``
+     - ``release/1.3/``
+
+The power, IR and hold figures are run r42's on the released layout; the
+clock figures are the project's clock check on it.
+
+The pins keep their order and are spread over the shorter edges in the same
+way, 5 um clear of the corners, so each bus starts and ends a little further
+west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - tmu39 (um)
+     - tmu (um)
+   * - ``post_*``
+     - south, M5
+     - x 5.00 to 65.48
+     - x 5.00 to 66.30
+   * - ``header_*``
+     - south, M5
+     - x 65.77 to 104.60
+     - x 66.64 to 105.95
+   * - ``payload_in_*``
+     - south, M5
+     - x 104.89 to 182.51
+     - x 106.28 to 184.96
+   * - ``result_*``
+     - south, M5
+     - x 182.80 to 231.28
+     - x 185.24 to 234.35
+   * - ``payload_out_*``
+     - south, M5
+     - x 231.56 to 309.18
+     - x 234.68 to 313.36
+   * - ``scan_*``, ``rst_n``, ``reg_*``
+     - west, M4
+     - y 5.00 to 137.82
+     - y 5.00 to 139.69
+   * - ``clk``
+     - west, M4
+     - y 59.82
+     - y 60.59
+
+The abstract (``tmu.lef``) has the new outline, pin places and obstructions.
+The timing models are written from the 1 GHz functional constraints, as
+release 1.3's, and their arcs count from the clock edge at ``clk``. The
+tree is 66 ps faster at SS on average than release 1.3's, so the worst arcs
+move by 53 to 57 ps at SS, 24 to 27 ps at TT and 7 to 13 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Worst model slack, release 1.6 (ps)
+     - Release 1.3 (ps)
+   * - slow, setup
+     - -201.34
+     - -258.21
+   * - slow, hold
+     - -267.62
+     - -320.45
+   * - typical, setup
+     - -51.24
+     - -78.16
+   * - typical, hold
+     - -197.33
+     - -221.44
+   * - fast, setup
+     - +33.03
+     - +19.70
+   * - fast, hold
+     - -158.18
+     - -164.66
+
+These are the model slacks of ``tmu_timing_model_check.txt`` with every
+port delay counted from the clock edge at ``clk``, not sign-off figures.
+Balance the message engine's clock to the new mean insertion delay, since
+the port budgets count from it. The largest difference between model and
+routed block is -12.73 ps at SS on the hold of ``payload_out_data[177]``,
+where the model is pessimistic.
+
 What integration must still do
 ------------------------------
 

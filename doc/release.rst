@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is ``tmu39``: release 1.3's netlist on an outline of its own,
+314.226 by 142.830 um, sized for the specification's 52% starting
+utilization (52.08%). Release 1.3 keeps release 1.0's outline for the
+drop-in and starts at 50.69%, the one target of the specification that it
+misses; release 1.6 meets it. The function, ports, pin order, register map,
+``ID`` and port budgets are release 1.3's, and it is signed off at 850 MHz
+and 1 GHz from one layout. Releases 1.3 and 1.5 stay as they were
+released, and ``make signoff`` builds and signs off all three products.
+
+What changed
+~~~~~~~~~~~~
+
+* The outline, computed from the synthesized netlist and fixed before the
+  first placement, and with it the pin places (integration notes, The
+  39-entry product on its own outline). The pins keep their order.
+* The clock tree follows tmu32's plan: LVT clock cells and gates, the
+  builder's leaves, late gates fed from higher in the tree, port registers
+  on branches of their own. The mean insertion delay at SS falls from
+  375.1 to 309.1 ps, and the skew from 112.4 to 71.8 ps.
+* Both hold repairs mend only the ends that miss the 4 ps margin, and the
+  ECO stage first takes out the hold buffers that the routed paths do not
+  need (run r42). The layout carries 536 hold buffers where release 1.3 has
+  2,300; 13 of them are functional where release 1.3 has 1,324.
+* Logic power falls from 24.32 to 23.97 mW at 850 MHz and from 28.60 to
+  28.19 mW at 1 GHz, and the cell area from 9,207.7 to 9,043.3 um2 (run r42;
+  both are goals of the configurations).
+
+The layout is built by ``make DESIGN=tmu39 finish`` in ``build/tmu39/``
+(final DEF sha256 beginning ``3d42e8e63ee2``); the views in ``release/1.6/``
+come from commit ``dba9e1e``. Run r42 gives the trial's sign-off figures,
+run r43 the sign-off with ``--record`` and run r44 the release run from a
+clean checkout.
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.3, with constraints for the functional, BIST and
+shift modes at 850 MHz and the functional and BIST modes at 1 GHz. The text
+views are in ``release/1.6/``; the GDS, the two netlists and the SPEF are
+gzip files in the build folder, listed with their sizes and sha256 in
+``release/1.6/MANIFEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - sha256 (first 16 digits)
+   * - ``tmu.gds.gz``
+     - 14,063,883
+     - 483c1639ea3ffa99
+   * - ``tmu.v.gz`` (simulation netlist)
+     - 825,219
+     - 8324a66f4afcb0fd
+   * - ``tmu_lvs.v.gz`` (LVS netlist)
+     - 1,219,673
+     - 6a59fcf3e45398b6
+   * - ``tmu.lef``
+     - 183,924
+     - da6fbd284c3bd616
+   * - ``tmu_slow.lib``, ``tmu_typical.lib``, ``tmu_fast.lib``
+     - 2,822,415, 2,905,771, 2,841,141
+     - 040587722ee56426, 39fde2ace124217b, 049b90ea07572527
+   * - ``tmu_slow.spef.gz``, ``tmu_typical.spef.gz``, ``tmu_fast.spef.gz``
+     - about 30.6 MB each
+     - see the manifest
+   * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
+     - 509,862, 509,863, 508,543
+     - 22c2bfcb5f5af8b2, 7aa2fee6154480d8, d61937d4998ba6f7
+   * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc``
+     - 509,865, 509,866
+     - b40a0d22424b81ed, 8bda171b536ec783
+   * - ``tmu_pin_order.txt``
+     - 779
+     - 776e1e2e316a4d4a
+   * - ``tmu_scan_chains.txt``, ``tmu_spares.txt``
+     - 585,596, 29,753
+     - df4cd073958257cc, 5cfda2de7c13a8b6
+   * - ``tmu_timing_model_check.txt``
+     - 9,799
+     - 88e93f77fe1bbc79
+
+The pin order file equals release 1.3's. The LEF has the new outline and
+pin places. The timing models are written from the 1 GHz functional
+constraints; the 850 MHz ones give the second set, which shows that the
+period does not enter the arcs.
+
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* GDS: DRC and LVS by the sign-off command at both grades (runs r43, r44).
+* Abstract, pin order, SDC: ``make DESIGN=tmu39 check-views``, 10 of 10.
+* Netlists: the final netlist is proved equal to the RTL by ``make
+  DESIGN=tmu39 equivalence-final`` (register by register) and by the
+  sign-off command's ``equiv`` and ``rtl`` checks.
+* Timing models: timed against the routed block by ``make DESIGN=tmu39
+  views`` (``tmu_timing_model_check.txt``; largest difference -12.73 ps, on
+  the hold of ``payload_out_data[177]`` at SS, where the model is
+  pessimistic).
+* Every view in ``release/1.6/`` equals the one that ``make views`` built in
+  the sign-off runs (the ``rebuilt`` check, 13 of 13).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* 503 hold buffers sit behind the input ports, against the project's bar
+  of 130 (``tmu39_hold_buffers`` in the pending list). A port register needs
+  its clock about 16 ps ahead of the mean at FF to go without one; three
+  attempts are in runs r41 and r42. The bars of 1,000 in all, 440 on scan
+  links and 417 functional are met.
+* The worst hold slack at sign-off is +2.3 ps, on a port path, where
+  release 1.3 has +10.7 ps: the repair no longer pads ends that meet the
+  margin.
+* Every product names its top cell ``tmu``; a chip that holds more than one
+  must rename all but one when it is assembled.
+* The macros' power is the specification's full-load figure, 4 mW a 64x256
+  macro, and 2 mW taken for a 64x64 macro, scaled with the clock at 1 GHz;
+  the power and IR figures are estimates on it.
+
 Release 1.5
 -----------
 

@@ -694,6 +694,90 @@ functional. The pairs from port registers into gated registers need 23.6 ps
 of data delay with the derates, where release 1.3's needed 38.2, and take
 142 buffers where release 1.3's took 713.
 
+The 39-entry product on its own outline
+---------------------------------------
+
+``tmu39`` is release 1.3's netlist, synthesized at the default 39 entries
+bit for bit, laid out on an outline sized for the starting utilization
+that the specification sets. Release 1.3 keeps release 1.0's outline so
+that it drops in where release 1.2 sits, and its starting utilization is
+50.69%; ``tmu39`` is for floorplans that are not bound to that outline. Its
+function, ports, pin order, registers and port budgets are release 1.3's,
+and it is signed off at 850 MHz and 1 GHz from one layout, closed with the
+1 GHz constraints as release 1.3 was.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+With every flop counted as its scan version the cells take 8,248.8 um2 and
+the macros 13,853.3 um2, so 52% asks a core of 42,504 um2. A die of 5,819
+sites by 529 rows, 314.226 by 142.830 um and 2.2000 times as wide as tall,
+leaves a core of 5,719 sites by 509 rows (308.826 by 137.430 um) inside the
+2.7 um margin, at a starting utilization of 52.08% (run r41). One row more
+gives 51.87%. The outline was fixed before the first placement.
+
+The pins keep release 1.3's order, layers and edges and are spread over the
+shorter edges in the same way, 5 um clear of the corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - From, to (um)
+   * - ``post_*``
+     - south
+     - x 5.00 to 65.48
+   * - ``header_*``
+     - south
+     - x 65.77 to 104.60
+   * - ``payload_in_*``
+     - south
+     - x 104.89 to 182.51
+   * - ``result_*``
+     - south
+     - x 182.80 to 231.28
+   * - ``payload_out_*``
+     - south
+     - x 231.56 to 309.18
+   * - ``scan_*``, ``rst_n``, ``clk``, ``reg_*``
+     - west
+     - y 5.00 to 137.82 (``clk`` at 59.82)
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script gives the same arrangement as release 1.3's on the
+smaller core: the payload array in the north-east from x 133.9 to 311.3 um
+with its rows at y 35.4 and 93.2 um, above the payload and result pins; the
+two descriptor columns west of it at x 98.2 and 117.4 um, between the array
+and the match engine; the match engine in the south-west above the post
+and header pins. The core is 4.2 um narrower and 1.9 um lower than release
+1.3's, 1,163 um2 less.
+
+.. image:: layout_tmu39.png
+   :alt: tmu39's routed layout, run r42
+
+Clock tree and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is tmu32's plan (LVT clock cells and gates, the builder's leaves,
+late gates fed from higher in the tree, port registers on branches of
+their own). On the larger netlist it puts the registers 309.1 ps after the
+clock pin at SS on average, with 71.8 ps of skew (TT 224.8 and 52.4 ps, FF
+177.4 and 45.4 ps), and the port registers within 31.9 ps of the mean.
+
+Both hold repairs, after the tree and at the ECO stage, mend only the ends
+that miss the 4 ps margin, and before its repair the ECO stage takes out
+each hold buffer that the routed paths do not need, keeping the margin and
+a 2 ps guard in every mode at both corners without it. With the repair
+that also lengthened ends that met the margin, the layout carried 1,399
+hold buffers, 343 of them on register paths, of which 16 were needed on
+the routed layout (run r41). It now carries 536: 503 behind input ports, 20
+on scan links and 13 functional (run r42). The 503 are listed against the
+bar of 130: each port register needs its clock about 16 ps ahead of the
+mean at FF to go without one.
+
 Budgets
 -------
 

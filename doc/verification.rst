@@ -1270,6 +1270,12 @@ the figures equal those of the bench before its change (run r31): 733 of
 733 lines, 278 of 278 branches, 30 of 30 (2 more proved equivalent) and 20
 of 20 mutants, and 24 of 24 gate-level items at 850 MHz and at 1 GHz.
 
+Release 1.6's layout of the 39-entry netlist, signed off with ``--record``
+in run r43 at both grades, passed the bench 15 of 15, coverage 733 of 733
+lines and 278 of 278 branches, 30 of 30 mutants (2 more proved equivalent)
+and 20 of 20 in the control logic, and 24 of 24 gate-level items at 850 MHz
+and at 1 GHz, the same figures as release 1.3's.
+
 Known weaknesses
 ----------------
 

@@ -7,23 +7,37 @@ and one post every cycle, holds the descriptors of both lists in six
 two-port SRAM macros and buffers eager payloads of up to 512 bytes in eight
 64x256 single-port macros, moving 256 bits in and 256 bits out every cycle.
 It is one flat ASAP7 block, top module `tmu`, with memory BIST and 16 scan
-chains, in two products of the one RTL:
+chains, in three products of the one RTL:
 
-- release 1.3 (`tmu`), 39 entries a list with 64x64 descriptor macros, one
-  layout in two speed grades at the slow corner (SS, 0.63 V, 100 C): 850 MHz,
-  and 1 GHz with the same port budgets in picoseconds;
+- release 1.6 (`tmu39`), 39 entries a list with 64x64 descriptor macros, on
+  an outline sized for the specification's 52% starting utilization, in two
+  speed grades at the slow corner (SS, 0.63 V, 100 C) from one layout:
+  850 MHz, and 1 GHz with the same port budgets in picoseconds. Take it for
+  a new floorplan;
+- release 1.3 (`tmu`), the same netlist on release 1.0's outline at both
+  grades, the drop-in for a floorplan that holds release 1.2;
 - release 1.5 (`tmu32`), the 32-entry derivative with 32x46 descriptor
-  macros on an outline of its own, at 850 MHz: release 1.4's layout, judged
-  by a testbench that now covers every size of the accepted range.
+  macros on an outline of its own, at 850 MHz.
 
-![Routed layout](doc/layout.png)
+![Routed layout](doc/layout_tmu39.png)
 
-The picture shows the routed block of release 1.3 (run r30): the payload
-macros in two rows in the north-east with a routing corridor between them,
-the two descriptor columns west of them, the match engine in the west, and
-the message-engine buses along the south edge. Release 1.4's layout, with
-its one column of six small descriptor macros, is in
-`doc/layout_tmu32.png` (run r36); release 1.5 keeps it.
+The picture shows the routed block of release 1.6 (run r42, the layout that
+runs r43 and r44 sign off): the payload macros in two rows in the
+north-east with a routing corridor between them, the two descriptor columns
+west of them, the match engine in the west, and the message-engine buses
+along the south edge. Release 1.3's layout is in `doc/layout.png` (run
+r30), and release 1.4's, which release 1.5 keeps, in `doc/layout_tmu32.png`
+(run r36).
+
+**Release 1.6 is signed off at both grades, with one project bar open.**
+It is release 1.3's netlist (`make release-1.3-netlist`) on an outline of
+314.226 by 142.830 um, fixed before the first placement for a starting
+utilization of 52.08%, with tmu32's clock tree plan and a hold repair that
+mends only the ends that miss its margin (runs r41 and r42). The sign-off
+run with `--record` (run r43) and the release run from a clean checkout
+(run r44) give SIGNOFF PASS at 850 MHz and at 1 GHz. The project's checks
+pass but for 503 hold buffers behind the input ports, against the bar of
+130, listed in `signoff/pending`. The views are in `release/1.6/`.
 
 **Release 1.3 is signed off at both grades, with two project targets
 open.** It is a new layout of release 1.2's function at the same ports, pin
@@ -34,23 +48,18 @@ in few cycles, 192 clock gates in all, and its clock tree follows the plan
 in the specification (Clock tree). The final netlist is proved against
 release 1.2's RTL by the sign-off command's `rtl` check. The layout is built
 by `make finish` at commit `aee2032`, and rebuilt with the same final DEF
-by later commits; its views are in `release/1.3/`. The release run r40 (commit
-`9f696a3`) signs it off again at both grades with the bench of release 1.5
-(SIGNOFF PASS, 31 checks each).
+by later commits; its views are in `release/1.3/`. Its starting utilization
+on release 1.0's outline is 50.69%; release 1.6 meets the 52% on its own
+outline.
 
 **Release 1.5 is not signed off, on one check that is listed as a fault of
-the sign-off command.** The release run r40 from a clean checkout gives
-tmu32 SIGNOFF FAIL with 29 checks passed and only the `rtl` check failing:
-it reports the payload-out buffer's `last` flags and `payload_out_last` as
-differing from the RTL. Run r38 traced this to the check's pairing of the
-unpacked array `buffer_last`, whose element 3 it compares with the
-netlist's element 0; RTL and netlist agree, and the project's
-register-by-register proof (`make DESIGN=tmu32 equivalence-final`) stands
-in. Every other check passes, bench, coverage, mutants and gate-level runs
-at 32 entries included, and so do the project's checks. The RTL, flow and
-layout are release 1.4's (final DEF sha256 beginning `33fea2d3e4f0`,
-rebuilt in run r40); the views in `release/1.5/` equal those in
-`release/1.4/`, and release 1.4 stays there as delivered.
+the sign-off command.** tmu32 passes every check but the `rtl` check, which
+reports the payload-out buffer's `last` flags and `payload_out_last` as
+differing from the RTL. RTL and netlist agree element by element, and the
+project's register-by-register proof (`make DESIGN=tmu32
+equivalence-final`) stands in (runs r38, r40). The RTL, flow and layout are
+release 1.4's (final DEF sha256 beginning `33fea2d3e4f0`); the views in
+`release/1.5/` equal those in `release/1.4/`.
 
 Release 1.2 (run r24) stays in `release/1.2/`, and releases 1.1 and 1.0 in
 `release/1.1/` and `release/1.0/`, as delivered; `make release-1.2-layout`
@@ -58,6 +67,35 @@ and `make release-1.1-layout` rebuild their layouts and check them against
 the signed-off DEFs.
 
 ## Targets
+
+Release 1.6's figures come from run r43, the sign-off runs with `--record`
+at both grades on the layout of commit `dba9e1e` (final DEF sha256
+beginning `3d42e8e63ee2`), whose figures commit `5d090f9` records, and the
+project's checks on the same layout at that commit; the release run r44
+repeats them from a clean checkout.
+
+| Target | Specification or bar | Release 1.6, 850 MHz | Release 1.6, 1 GHz | Release 1.3 (r30), 850 MHz and 1 GHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Clock | 850 MHz, and 1 GHz for the faster grade, at SS, every mode | setup +233.5 ps, hold +2.3 ps | setup +57.5 ps, hold +2.3 ps | setup +223.3 and +47.3 ps, hold +10.7 ps | sign-off, r43 |
+| Starting utilization | 52% | 52.08% at the floorplan | same layout | 50.69%: open | project checks, r43 |
+| Outline | 2.2 times as wide as tall, long side south, fixed before placement | 314.226 x 142.830 um (2.2000), die area goal within 1% met | same | 318.384 x 144.720 um | sign-off goals, r43 |
+| Logic power, `power_mw - macro_power_mw` | at most release 1.3's 24.32 mW at 850 MHz and 28.60 mW at 1 GHz | 23.97 mW | 28.19 mW | 24.32 and 28.60 mW | sign-off goal, r43 |
+| Cell area | at most release 1.3's 9,207.7 um2 | 9,043.3 um2 | same layout | 9,207.7 um2 | sign-off goal, r43 |
+| Mean insertion delay at SS | at most 320 ps | 309.1 ps (skew 71.8 ps; TT 224.8 and 52.4 ps; FF 177.4 and 45.4 ps) | same layout | 375.1 ps (112.4 ps) | project clock check, r43 |
+| Hold buffers (`make DESIGN=tmu39 hold-buffers`) | at most 417 functional, 130 behind input ports, 440 on scan links, 1,000 in all | 13, 503, 20 and 536: ports **open** | same layout | 1,324, 905, 71 and 2,300 | project checks, r43 |
+| Cells | about 48,000 | 42,967 after synthesis at 39 entries, release 1.3's netlist bit for bit | same | 42,967 | sign-off size, r43 |
+| SLVT share | at most 32% of cells | 0.91% | same layout | 1.96% | project checks, r43 |
+| Static IR drop | at most 3% a rail | 0.91% VDD, 0.90% VSS | 1.07% VDD, 1.06% VSS | 1.17% and 1.38% (VDD) | sign-off, r43 |
+| Setup slack on macro paths | 40 ps, collars in | +317.1 ps | +141.1 ps | +307.3 and +131.3 ps | project checks, r43 |
+| Port registers from the mean arrival | within 5% of the period (50 ps at 1 GHz) | 34.8 ps | 34.8 ps | 38.9 ps | sign-off `clocks`, r43 |
+| Header or post to result | at most 6 cycles | 6 and 6 | 6 and 6 | 6 and 6 | bench `latency`, r43 |
+| Payload throughput, and out while chasing | 217 Gb/s each way | 217.69 in, 217.69 out, 217.69 chasing | 256.0 each | the same | bench `workload`, `chase`, r43 |
+| Searches | a header and a post a cycle | 2.0 a cycle | 2.0 a cycle | the same | bench `workload`, r43 |
+| BIST over all 14 macros | at most 10,000 cycles, at speed | 644 | 644 | 644 | bench `bist`, r43 |
+| Scan chains | 16, within 5% | 16 of 864 to 866 flops (0.46%) | same layout | 863 to 866 | project checks, r43 |
+| South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt`, pin order view equal to release 1.3's | same | same | project checks, r43 |
+| Function | release 1.3's | final netlist equal to the RTL (`equiv`, `rtl`, `make DESIGN=tmu39 equivalence-final`) | same layout | equal | sign-off, project checks, r43 |
+| Bench, coverage, mutants | every run passes; 90% coverage; 26 of 30 and 14 of 20 mutants | 12 of 12 runs on the RTL, 24 of 24 on the netlists; 733 of 733 lines, 278 of 278 branches; 30 of 30 and 20 of 20 mutants | 12 of 12 runs, 24 of 24 | the same | sign-off, r43 |
 
 Release 1.3's figures come from run r30: the sign-off runs of both grades on
 the layout of commit `aee2032`, whose figures commit `e2b480e` records, and
@@ -157,14 +195,19 @@ changes nothing else; synthesis at 39 entries still gives release 1.3's
 netlist bit for bit (`make release-1.3-netlist`, sha256 beginning
 `748a4c936fb4`). tmu32's design file, `design_tmu32.json`, sets 32.
 
+Release 1.6 has no RTL freeze of its own: its netlist is release 1.3's,
+which synthesis at 39 entries gives bit for bit. Its outline was computed
+from that netlist and fixed before the first placement (run r41).
+
 Which target builds which layout: `make finish` builds release 1.3's layout
 in `build/tmu/`; `make DESIGN=tmu32 finish` builds release 1.4's in
-`build/tmu32/`, and every other flow and check target takes `DESIGN=tmu32`
-the same way; `make release-1.2-layout` builds release 1.2's (release 1.1's
-layout from its commit with the metal-only patch) in
-`build/release-1.2/tmu/`, which both of release 1.3's sign-off
-configurations take as the frozen start. `make signoff` runs both products
-(`make -j2 signoff` side by side).
+`build/tmu32/`, and `make DESIGN=tmu39 finish` release 1.6's in
+`build/tmu39/`; every other flow and check target takes `DESIGN` the same
+way. `make release-1.2-layout` builds release 1.2's (release 1.1's layout
+from its commit with the metal-only patch) in `build/release-1.2/tmu/`,
+which both of release 1.3's sign-off configurations take as the frozen
+start. `make signoff` runs the three products (`make -j3 signoff` side by
+side).
 
 Closed: the clock gates and their specification, the proof against release
 1.2's RTL, the new layout at release 1.0's outline with the same ports and
@@ -198,7 +241,27 @@ Open for release 1.3, in `signoff/pending`:
   the plan's aim of each port register no later than the mean is met on
   average only.
 - `utilization`: 50.69% at the floorplan, below the 52% band, for the reason
-  above.
+  above. Release 1.6 closes the target on its own outline (52.08%, run
+  r41); release 1.3 keeps release 1.0's outline for the drop-in.
+
+Release 1.6 closed: the outline for 52.08% starting utilization, the
+floorplan of release 1.3 on it, tmu32's clock tree plan at 39 entries
+(309.1 ps mean insertion at SS against 320), the hold repair of only the
+missed ends with the routed layout's spare hold buffers taken out (13
+functional against 417, 536 in all against 1,000), logic power and cell
+area below release 1.3's at both grades, every target of the specification
+at 850 MHz and 1 GHz, the views of release 1.6, and the review rows RV-5
+and RV-6 (`doc/design_review.rst`).
+
+Open for release 1.6, in `signoff/pending`:
+
+- `tmu39_hold_buffers`: 503 hold buffers behind the input ports, over the
+  bar of 130. A port register needs its clock about 16 ps ahead of the mean
+  at FF to go without one, and the port branches stand from -21.4 to +20.9
+  ps of the mean at FF; those fed over long wires are late at FF while
+  early at SS. Attempts: tmu32's plan (1,003, run r41), the repair of only
+  the missed ends (503, run r42), the branches aimed 6 to 8 ps earlier (454,
+  with the skew up to 80.5 ps, run r42, not kept).
 
 Release 1.4 closed: the derivative's RTL freeze and design file, its
 outline fixed for 51.93% starting utilization, its floorplan and clock tree
@@ -225,15 +288,17 @@ Open for release 1.5, in `signoff/pending`:
 - `tmu32:rtl:outputs` and `tmu32:rtl:registers`, rows that start with
   `tool:`: the sign-off command's `rtl` check reports
   `u_payload_out.buffer_last[0..3]` and `payload_out_last` as differing
-  from the RTL. Its read of the RTL flattens the unpacked array
-  `buffer_last [4]` with element 0 at bit 3, and the five points are what
-  comparing its element 3 with the netlist's `buffer_last[0]` (and 2 with
-  1) gives; RTL and netlist agree element by element (run r38). On release
-  1.3's layout the check proves every point, while on tmu32's it leaves ten
-  points of `u_result_queue.store_q` undecided; which of its stages pairs
-  the array by name is not shown in its outputs (run r40).
-  `make DESIGN=tmu32 equivalence-final`, which proves the final
-  netlist equal to the RTL register by register, stands in for the check.
+  from the RTL, while RTL and netlist agree element by element (run r38).
+  Its reads flatten the unpacked array `buffer_last [4]` with element 0 at
+  bit 3, and the five points are what pairing that by name gives; release
+  1.3's netlist names and draws the array the same way and passes. Only on
+  tmu32 are points left undecided (ten tied-low flops of
+  `u_result_queue.store_q`, whose index bit is constant at 32 entries), and
+  only there does every point reach the check's ABC stage, which proves
+  them all; the differences come from the proof before it or from the
+  random runs that undecided points start, and the check logs neither
+  (run r40, RV-5). `make DESIGN=tmu32 equivalence-final`, which proves the
+  final netlist equal to the RTL register by register, stands in.
 
 Known limits are in `doc/release.rst` and `doc/verification.rst`. The 1 GHz
 grade's macro power is the 850 MHz full-load figure scaled with the clock,
@@ -246,14 +311,15 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, side by side, with the bench at 1 GHz; then, side by side for both products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check for release 1.3 (214 s on a clean checkout of commit `9f696a3`, run r40) |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
-| `make signoff` | both products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check, and tmu32's layout, views, sign-off run and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j2 signoff` runs the two side by side); it ends naming what failed and the rows of `signoff/pending` |
+| `make signoff` | the three products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
 | `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.5/`, and fails unless every view equals release 1.4's) |
+| `make DESIGN=tmu39 TARGET` | any flow, check, view or release target for tmu39, in `build/tmu39/` (`release` writes `release/1.6/`) |
 | `make bench-sizes` | the bench on the RTL at 24, 32, 39 and 40 entries, each in `build/bench-sizes/N/` (`make bench-size-N` for one size; outside CI) |
 | `make release-1.3-netlist` | synthesis at 39 entries, held to release 1.3's netlist checksum |
-| `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (tmu32: 417 functional, fewer than 2,300 in all), and the functional ones grouped by launch and capture at FF (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
+| `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (tmu32: 417 functional, fewer than 2,300 in all; tmu39: all four), and the functional ones grouped by launch and capture at FF (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
 | `make equivalence-final` | the final netlist against the RTL (`equivalence-final-self-test` shows it failing on a netlist with two registers' inputs swapped) |
 | `make equivalence-release-1.2` | the final netlist against release 1.2's RTL, by the sign-off command's `rtl` check |
 | `make power-table BEFORE=.. BEFORE_RUN=.. AFTER=.. AFTER_RUN=..` | the power of two sign-off runs by unit and by kind of cell, from their per-instance figures (`power-table-self-test` shows it failing on a malformed file) |
@@ -270,7 +336,7 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make equivalence-views` | the simulation netlist of the views against the RTL |
 | `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.3/` |
 | `make utilization` | the starting utilization at the floorplan, judged against 52%, and the utilization of each later stage |
-| `make check-grades` | the 1 GHz limits, design file, configuration and constraints against the 850 MHz ones |
+| `make check-grades` | the 1 GHz limits, design file, configurations and constraints of release 1.3 and tmu39 against the 850 MHz ones |
 | `make model` | the protocol models (outside CI; installs Rumur) |
 
 A project check that misses its target fails unless `signoff/pending` has a
@@ -287,5 +353,5 @@ committed files.
 - `doc/integration.rst`: what chip integration and the message engine need
 - `doc/verification.rst`: bench runs, figures and known weaknesses
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/release.rst`: releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
+- `doc/release.rst`: releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their views, checksums and known limitations
 - `runs/README.rst`: the table of runs and their records
