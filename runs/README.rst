@@ -497,3 +497,14 @@ trial rows give the flow's own final timing.
      - 0
      - 9,043
      - `r43 <r43-signoff-tmu39.rst>`_
+   * - r44
+     - release run of releases 1.6, 1.5 and 1.3 from a clean checkout
+     - 39, 32 and 39
+     - 42,967, 38,559 and 42,967
+     - +233.5 (850 MHz) and +57.5 (1.6); +165.2 (tmu32, 850 MHz); +223.3 (850 MHz) and +47.3 (1.3)
+     - 0
+     - +2.3, +10.1, +10.7
+     - \-
+     - 0
+     - 9,043, 8,156 and 9,208
+     - `r44 <r44-release-1.6.rst>`_
