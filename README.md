@@ -57,7 +57,7 @@ the sign-off command.** tmu32 passes every check but the `rtl` check, which
 reports the payload-out buffer's `last` flags and `payload_out_last` as
 differing from the RTL. RTL and netlist agree element by element, and the
 project's register-by-register proof (`make DESIGN=tmu32
-equivalence-final`) stands in (runs r38, r40). The RTL, flow and layout are
+equivalence-final`) stands in (runs r38, r40, r44). The RTL, flow and layout are
 release 1.4's (final DEF sha256 beginning `33fea2d3e4f0`); the views in
 `release/1.5/` equal those in `release/1.4/`.
 
@@ -72,7 +72,8 @@ Release 1.6's figures come from run r43, the sign-off runs with `--record`
 at both grades on the layout of commit `dba9e1e` (final DEF sha256
 beginning `3d42e8e63ee2`), whose figures commit `5d090f9` records, and the
 project's checks on the same layout at that commit; the release run r44
-repeats them from a clean checkout.
+repeats them from a clean checkout of commit `2e149c0` with the same final
+DEFs for all three products, recorded by commit `fa8e488`.
 
 | Target | Specification or bar | Release 1.6, 850 MHz | Release 1.6, 1 GHz | Release 1.3 (r30), 850 MHz and 1 GHz | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -311,7 +312,7 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check; 6 of 6 targets passed in 301 s with an empty home on a clean checkout of commit `fa8e488` |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
 | `make signoff` | the three products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
