@@ -626,8 +626,8 @@ No run was made for the review itself.
        differences come from the proof before ABC or the random runs that
        undecided points start; the check logs neither. Both rows and r38's
        record now say so. No flow, netlist or RTL change.
-     - runs r38 and r40 (r38's record); ``make DESIGN=tmu32
-       equivalence-final`` stands in
+     - runs r38, r40 and r44 (r38's record; r44 gives the same five
+       points); ``make DESIGN=tmu32 equivalence-final`` stands in
    * - RV-6
      - The full-size product's latest release misses the specification's
        starting utilization (50.69% against 52%), and its clock tree (375.1
