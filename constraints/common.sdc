@@ -19,8 +19,10 @@ if {[llength $macro_cells] == 0} { error "no memory macro is linked" }
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
-# Scan enable, fixed for each mode
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable: held low in the functional and BIST modes. In shift mode it is data, since every scan
+# pattern switches it between the last shift edge and the capture edge: its tree to the scan enables
+# and to the clock gates' test enables is timed there for setup and hold against its budget below.
+if {$scan_enable ne "data"} { set_case_analysis $scan_enable [get_ports scan_en] }
 
 # Drive and load at every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

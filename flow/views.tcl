@@ -36,6 +36,10 @@ read_spef $model_dir/tmu_$corner.spef
 set ::clock_tree_built 1
 set model_sdc $::env(VIEW_MODEL_SDC)
 read_sdc $model_sdc
+# The functional constraints hold scan_en low. The model is written with the pin free, so that it has
+# scan_en's setup and hold arcs to clk for the chip's shift mode; the chip's functional mode holds the
+# pin low again, which turns the arcs off.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 puts [format "views: %s corner, %s, setup WNS %.1f, hold WNS %.1f" $corner [file tail $model_sdc] \
     [worst_slack -max] [worst_slack -min]]

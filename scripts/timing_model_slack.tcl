@@ -26,6 +26,9 @@ if {[catch {
     # The block reads the functional constraints before its clock is propagated, so every port delay
     # counts from the clock edge at the clk port, as it does at the model.
     read_sdc $::env(SLACK_SDC)
+    # The model is written with scan_en free of the functional constraints' hold, so its arcs are
+    # compared with the pin free on both sides; the model's side takes the block's constraints as written.
+    if {$side eq "block"} { unset_case_analysis [get_ports scan_en] }
     set_propagated_clock [all_clocks]
     if {$side eq "block"} { write_sdc -digits 6 $work/block.sdc }
 } message]} {
