@@ -345,8 +345,9 @@ never enters the search ahead of a command of the other stream that was
 accepted at an earlier edge. A header and a post accepted at the same edge
 are ordered header first, and they always enter the search together, in one
 cycle; such a pair waits until two result places are free. While one command
-waits (for a result place or an eager slot), every command accepted after it
-waits too. The unit keeps MPI's non-overtaking rule in this order:
+waits (for a result place, an eager slot or the payloads of earlier eager
+headers), every command accepted after it waits too. The unit keeps MPI's
+non-overtaking rule in this order:
 
 * A header claims the oldest posted receive that matches it.
 * A post claims the oldest unexpected message that matches it.
@@ -360,9 +361,11 @@ waits too. The unit keeps MPI's non-overtaking rule in this order:
 An entry that has been claimed can never be claimed again, and an inserted
 entry is seen by every command that enters the search after it.
 
-Each list holds ``ENTRIES`` entries (39 in this design). Each result
-leaves the unit at most five cycles after the edge that accepted its command,
-when the result port is not held back and no other result is waiting.
+Each list holds ``ENTRIES`` entries (39 in this design). Each result is on
+the port (``result_valid`` high) at most five edges after the edge that
+accepted its command, when the result port is not held back, no other result
+is waiting and no command accepted at that edge or earlier waits to enter the
+search.
 
 Full lists and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,9 +425,15 @@ Eager payloads
 An eager header with a length of 1 to 512 bytes owns ``ceil(length/32)``
 payload beats. It takes an eager slot when it enters the search, and waits
 (``header_ready`` low while the skid buffer behind it fills) only while all 32
-slots are owned. An eager header with a length over 512 owns one payload but
-no slot; that payload is taken and dropped. An eager header with length 0
-owns no payload. Both of these are returned with ``HEADER_LENGTH``.
+slots are owned, or while 32 eager headers that have entered the search,
+headers over 512 bytes included, still wait for their payloads to begin. The
+oldest of them is not counted while no payload is under way. A payload is
+under way from the edge that accepts its first beat until its last beat has
+left the payload-in port register. An eager header with a length over 512
+owns one payload but no slot, and waits only while 32 eager headers wait for
+their payloads as above. That payload is taken and dropped. An eager header
+with length 0 owns no payload. Both of these are returned with
+``HEADER_LENGTH``.
 
 Payloads on the payload-in bus belong to the eager headers that own one, in
 the order in which those headers were accepted. ``payload_in_last`` ends each
