@@ -389,8 +389,10 @@ honours the write only when it holds no command in flight and no result:
 nothing in the post and header port registers or skid buffers, none in the
 search pipeline, and the result queue and result port empty. Payload streams
 do not block the clear. Otherwise the write sets
-``STATUS.clear_refused`` and changes nothing else. The clear acts for every
-command that is accepted after the write's ``reg_ack``.
+``STATUS.clear_refused`` and changes nothing else. When the same write sets
+``CONTROL.clear_status``, the sticky bits are cleared first and the refusal is
+then recorded, so ``STATUS.clear_refused`` reads 1 after the write. The clear
+acts for every command that is accepted after the write's ``reg_ack``.
 
 The overflow state is a register. A return sets it at the end of the search
 cycle, and it acts from the next one; the other command of the same cycle is
@@ -476,14 +478,17 @@ The management block raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, and holds all four until it sees ``reg_ack`` high. It then
 lowers ``reg_req`` for at least one cycle before the next request. The unit
 answers each request with ``reg_ack`` high for exactly one cycle, at most four
-cycles after the edge that first samples ``reg_req`` high. For a read,
-``reg_rdata`` is valid in the cycle of ``reg_ack``, and it reads 0 in every
-other cycle, a write's ``reg_ack`` cycle included. The one exception is the
-first cycles of a reset, in which ``reg_rdata`` can carry the data of a read
-that the reset cut short. A write takes effect by the edge that ends the
-``reg_ack`` cycle. The unit takes a new request only after
-it has sampled ``reg_req`` low. Reads of unlisted addresses return 0, and
-writes to them or to read-only fields are ignored.
+cycles after the edge that first samples ``reg_req`` high. A read returns the
+register as it stands after the edge that first samples ``reg_req`` high, and
+its ``reg_ack`` follows one cycle later. ``reg_rdata`` is valid in the cycle
+of a read's ``reg_ack``, and it reads 0 in every other cycle, a write's
+``reg_ack`` cycle included. The one exception is the cycle after edge *e+1*
+of a reset, in which ``reg_rdata`` can carry the data of a read that the
+reset cut short. A write takes effect by the edge that ends the ``reg_ack``
+cycle. The unit takes a new request only after it has sampled ``reg_req``
+low. A request that is still held when a reset ends is taken as a new
+request, first sampled at edge *f+1*. Reads of unlisted addresses return 0,
+and writes to them or to read-only fields are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -525,8 +530,8 @@ writes to them or to read-only fields are ignored.
      - [7:0] posted entries held, [15:8] unexpected entries held,
        [23:16] eager slots owned
 
-``STATUS.parity_error`` is set by every result whose ``parity_error`` bit is
-set.
+Bits that no field occupies read 0. ``STATUS.parity_error`` is set by every
+result whose ``parity_error`` bit is set.
 
 Drained and idle
 ~~~~~~~~~~~~~~~~
@@ -547,9 +552,7 @@ Neither is sticky, and neither changes any state.
   a payload's last beat, dropped payloads included, and can read 1 from the
   next edge on.
 
-A read of ``STATUS`` returns both bits as they stand after the edge that first
-samples its ``reg_req`` high, like every field of the register, and its
-``reg_ack`` follows one cycle later.
+A read of ``STATUS`` lines up with a clear or a test start as follows.
 
 * A write of ``CONTROL.clear_overflow`` whose ``reg_req`` is first sampled at
   edge *E* takes ``drained`` as it stands after edge *E*. A read first sampled
@@ -600,8 +603,10 @@ register reads work, and register writes are ignored. The test ends within
 10,000 cycles of the write's ``reg_ack`` (642 in this design, as counted
 below). Then ``done`` is 1, each ``fail`` bit tells whether its macro failed,
 and the unit is as after reset, except that the BIST results, the sticky
-status bits and ``MISMATCH_COUNT`` are kept. A new start clears ``done`` and
-``fail``. The macros' contents are not kept.
+status bits and ``MISMATCH_COUNT`` are kept. ``header_ready`` and
+``post_ready`` rise at edge 644 of the count below, two edges after ``done``,
+so the first command after the test can be accepted at edge 645. A new start
+clears ``done`` and ``fail``. The macros' contents are not kept.
 
 Fail bit timing
 ~~~~~~~~~~~~~~~
@@ -655,13 +660,11 @@ is seen in element 1, and one stuck at 0 in element 2. A coupling fault is
 seen at the victim's address, at the first read after the aggressor's write
 has changed the victim.
 
-A read of ``BIST_STATUS`` returns the bits as they stand after the edge that
-first samples its ``reg_req`` high, and its ``reg_ack`` follows one cycle
-later. A bit that rises at edge *E* is therefore seen by every read first
-sampled at edge *E* or later, and by none sampled earlier. Because
-``reg_req`` must be sampled low between requests, the first read after the
-start is sampled at edge 2 at the earliest, so no read sees a ``fail`` bit of
-the previous test.
+A bit that rises at edge *E* is seen by every read of ``BIST_STATUS`` first
+sampled at edge *E* or later, and by none sampled earlier (see Register port).
+Because ``reg_req`` must be sampled low between requests, the first read after
+the start is sampled at edge 2 at the earliest, so no read sees a ``fail`` bit
+of the previous test.
 
 With 32-word descriptor macros (``ENTRIES`` of 32 or less), those macros skip
 addresses 32 to 63, and the edges of addresses 0 to 31 are as above.
