@@ -82,7 +82,7 @@ DEFs for all three products, recorded by commit `fa8e488`.
 | Outline | 2.2 times as wide as tall, long side south, fixed before placement | 314.226 x 142.830 um (2.2000), die area goal within 1% met | same | 318.384 x 144.720 um | sign-off goals, r43 |
 | Logic power, `power_mw - macro_power_mw` | at most release 1.3's 24.32 mW at 850 MHz and 28.60 mW at 1 GHz | 23.97 mW | 28.19 mW | 24.32 and 28.60 mW | sign-off goal, r43 |
 | Cell area | at most release 1.3's 9,207.7 um2 | 9,043.3 um2 | same layout | 9,207.7 um2 | sign-off goal, r43 |
-| Mean insertion delay at SS | at most 320 ps | 309.1 ps (skew 71.8 ps; TT 224.8 and 52.4 ps; FF 177.4 and 45.4 ps) | same layout | 375.1 ps (112.4 ps) | project clock check, r43 |
+| Mean insertion delay at SS | an aim of 320 ps, reported and not judged | 309.1 ps (skew 71.8 ps; TT 224.8 and 52.4 ps; FF 177.4 and 45.4 ps) | same layout | 375.1 ps (112.4 ps), over the aim | project clock check, r43 |
 | Hold buffers (`make DESIGN=tmu39 hold-buffers`) | at most 417 functional, 130 behind input ports, 440 on scan links, 1,000 in all | 13, 503, 20 and 536: ports **open** | same layout | 1,324, 905, 71 and 2,300 | project checks, r43 |
 | Cells | about 48,000 | 42,967 after synthesis at 39 entries, release 1.3's netlist bit for bit | same | 42,967 | sign-off size, r43 |
 | SLVT share | at most 32% of cells | 0.91% | same layout | 1.96% | project checks, r43 |
@@ -146,7 +146,7 @@ are run r40's.
 | Outline | 2.2 times as wide as tall, fixed at RTL freeze, for 52% | 302.940 x 137.700 um (2.200), die area goal within 1% met | 318.384 x 144.720 um | sign-off goals, r36 |
 | Starting utilization | 52% | 51.93% | 50.69%: open | project checks, r36 |
 | Hold buffers (`make DESIGN=tmu32 hold-buffers`) | at most 417 functional, fewer than 2,300 in all | 235 functional, 1,520 in all (port 1,230, scan 55) | 1,324 and 2,300 | project checks, r36 |
-| Mean insertion delay at SS | at most 320 ps | 285.1 ps (skew 54.4 ps; TT 205.9 and 39.9 ps; FF 161.3 and 34.0 ps) | 375.1 ps (112.4 ps) | sign-off `clocks`, project clock check, r36 |
+| Mean insertion delay at SS | an aim of 320 ps, reported and not judged | 285.1 ps (skew 54.4 ps; TT 205.9 and 39.9 ps; FF 161.3 and 34.0 ps) | 375.1 ps (112.4 ps), over the aim | sign-off `clocks`, project clock check, r36 |
 | Port registers from the mean arrival | within 5% of the period | 27.6 ps | 38.9 ps | sign-off `clocks`, r36 |
 | SLVT share | at most 32% of cells | 0.35% | 1.96% | project checks, r36 |
 | Static IR drop | at most 3% a rail | 1.50% VDD, 1.21% VSS | 1.17% VDD, 1.15% VSS | sign-off, r36 |
@@ -247,9 +247,9 @@ Open for release 1.3, in `signoff/pending`:
 
 Release 1.6 closed: the outline for 52.08% starting utilization, the
 floorplan of release 1.3 on it, tmu32's clock tree plan at 39 entries
-(309.1 ps mean insertion at SS against 320), the hold repair of only the
-missed ends with the routed layout's spare hold buffers taken out (13
-functional against 417, 536 in all against 1,000), logic power and cell
+(309.1 ps mean insertion at SS against the aim of 320), the hold repair of
+only the missed ends with the routed layout's spare hold buffers taken out
+(13 functional against 417, 536 in all against 1,000), logic power and cell
 area below release 1.3's at both grades, every target of the specification
 at 850 MHz and 1 GHz, the views of release 1.6, and the review rows RV-5
 and RV-6 (`doc/design_review.rst`).
@@ -270,9 +270,10 @@ plan (specification, The 32-entry derivative) with LVT clock cells and the
 builder's leaves (run r34), the port registers' offset chosen by the hold
 buffers in all (run r35: 1,520 ahead of the mean against 1,584 at it), the
 hold-buffer bars of 417 functional and fewer than 2,300 in all, the mean
-insertion delay of 285.1 ps at SS against 320, every timing, power, IR,
-scan, BIST, throughput and latency target (run r36), the views of release
-1.4 and the review of the plan (`doc/design_review.rst`, DV-1 to DV-6).
+insertion delay of 285.1 ps at SS against the aim of 320, every timing,
+power, IR, scan, BIST, throughput and latency target (run r36), the views
+of release 1.4 and the review of the plan (`doc/design_review.rst`, DV-1 to
+DV-6).
 The cause of release 1.3's functional hold buffers is named (run r32,
 release 1.3's known limitations), and the utilization check now judges or
 fails (RV-1).
