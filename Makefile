@@ -6,11 +6,12 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_FLAGS ?=
 
 # Products of the one RTL
-# tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz. tmu32 is the 32-entry
-# derivative on an outline of its own, laid out for release 1.4 and released again as 1.5 on the same
-# layout: DESIGN=tmu32 gives its build folder, settings, sign-off configuration and release. tmu39 is release
+# tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz, released again as 1.3.1 on
+# the same layout. tmu32 is the 32-entry derivative on an outline of its own, laid out for release 1.4
+# and released again as 1.5 and 1.5.1 on the same layout: DESIGN=tmu32 gives its build folder,
+# settings, sign-off configuration and release. tmu39 is release
 # 1.3's netlist on an outline of its own, sized for the specification's starting utilization, signed off
-# at both grades as release 1.6: DESIGN=tmu39.
+# at both grades as release 1.6 and again, with the same layout, as 1.6.1: DESIGN=tmu39.
 DESIGN ?= tmu
 ifeq ($(DESIGN),tmu)
 BUILD := build/tmu
@@ -18,15 +19,16 @@ DESIGN_FILE := design.json
 DESIGN_SETTINGS :=
 SIGNOFF_CONFIG ?= signoff/tmu.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
-RELEASE_VERSION := 1.3
+RELEASE_VERSION := 1.3.1
+RELEASE_LAYOUT_OF := 1.3
 DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tmu32)
 BUILD := build/tmu32
 DESIGN_FILE := design_tmu32.json
 DESIGN_SETTINGS := flow/settings_tmu32.tcl
 SIGNOFF_CONFIG ?= signoff/tmu32.toml
-RELEASE_VERSION := 1.5
-RELEASE_LAYOUT_OF := 1.4
+RELEASE_VERSION := 1.5.1
+RELEASE_LAYOUT_OF := 1.5
 DOC_PICTURE := doc/layout_tmu32.png
 else ifeq ($(DESIGN),tmu39)
 BUILD := build/tmu39
@@ -34,7 +36,8 @@ DESIGN_FILE := design.json
 DESIGN_SETTINGS := flow/settings_tmu39.tcl
 SIGNOFF_CONFIG ?= signoff/tmu39.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu39_1ghz.toml
-RELEASE_VERSION := 1.6
+RELEASE_VERSION := 1.6.1
+RELEASE_LAYOUT_OF := 1.6
 DOC_PICTURE := doc/layout_tmu39.png
 else
 $(error DESIGN is tmu, tmu32 or tmu39, not $(DESIGN))
@@ -69,7 +72,7 @@ PLACE_STAMP := $(BUILD)/stamps/place.$(PLACE_HASH)
 .PHONY: synth floorplan place equivalence early check-floorplan utilization utilization-self-test picture doc-picture \
     ci-flow ci-flow-tmu32 ci-flow-tmu39 function function-tmu32 function-tmu39 bench-sizes mutants-regs model ci signoff signoff-tmu signoff-tmu32 signoff-design release-1.3-netlist hold-buffers hold-buffers-self-test check-grades check-views \
     check-views-self-test release release-1.0-layout release-1.1-layout release-1.2-layout release-1.2-rtl \
-    equivalence-release-1.2 utilization-of eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
+    equivalence-release-1.2 utilization-of scan-enable-paths scan-enable-paths-self-test eco-sources eco-diff power-table power-table-self-test listed-miss-self-test clean
 
 # A project check that misses its target passes only where the pending list names it, and says so
 # The row's first word is the check's name; the rest gives the figure, the cause and the runs. Without
@@ -235,15 +238,17 @@ ifeq ($(DESIGN),tmu)
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ)
 SIGNOFF_LAYOUTS := finish release-1.2-layout views
 PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final equivalence-release-1.2 \
-    release-1.3-netlist
+    release-1.3-netlist scan-enable-paths scan-enable-paths-self-test
 else ifeq ($(DESIGN),tmu39)
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1GHZ)
 SIGNOFF_LAYOUTS := finish views
-PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final release-1.3-netlist
+PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final release-1.3-netlist \
+    scan-enable-paths scan-enable-paths-self-test
 else
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG)
 SIGNOFF_LAYOUTS := finish views
-PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final
+PROJECT_CHECKS := check-floorplan utilization backend-checks hold-buffers equivalence-final \
+    scan-enable-paths scan-enable-paths-self-test
 endif
 DESIGN_FAILED := $(BUILD)/signoff.failed
 signoff-design: $(SIGNOFF_LAYOUTS)
@@ -253,6 +258,26 @@ signoff-design: $(SIGNOFF_LAYOUTS)
 	done
 	$(MAKE) -k $(PROJECT_CHECKS) || echo "project checks of $(DESIGN)" >> $(DESIGN_FAILED)
 	@! test -e $(DESIGN_FAILED) || { echo "signoff: $(DESIGN) failed: `cat $(DESIGN_FAILED) | tr '\n' ' '`"; exit 1; }
+
+# Paths from scan_en in shift mode at each corner
+# A report for the run records, whose slacks the sign-off timing judges. It fails when the constraints
+# leave scan_en no timed end. PARASITICS=FOLDER reads the SS, TT and FF SPEF files of a sign-off run in
+# place of the flow's extraction.
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+scan-enable-paths: finish
+	for corner in slow typical fast; do \
+	    tag=`echo $$corner | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/'`; \
+	    BUILD_DIR=$(LAYOUT) CORNER=$$corner SCAN_SDC=$(SCAN_ENABLE_SDC) \
+	        CHECK_SPEF=$(if $(PARASITICS),$(PARASITICS)/$$tag.spef) $(CHECK_TCL) scripts/scan_enable_paths.tcl \
+	        > $(LAYOUT)/scan_enable_paths_$$corner.txt 2>&1; \
+	    status=$$?; grep "^scan_enable_paths:" $(LAYOUT)/scan_enable_paths_$$corner.txt; test $$status -eq 0 || exit 1; \
+	done
+
+# The scan_en report seen to fail on shift constraints that hold the pin
+scan-enable-paths-self-test: finish
+	! BUILD_DIR=$(LAYOUT) CORNER=fast SCAN_SDC=tests/cases/shift_scan_enable_held.sdc $(CHECK_TCL) \
+	    scripts/scan_enable_paths.tcl > $(LAYOUT)/scan_enable_paths_self_test.txt 2>&1
+	grep "^scan_enable_paths: FAIL: scan_en is timed for no setup or hold" $(LAYOUT)/scan_enable_paths_self_test.txt
 
 # Release 1.3's synthesized netlist, which later commits of the RTL leave as it was
 # Synthesis at the default of 39 entries must give the netlist of release 1.3's layout bit for bit.
@@ -298,11 +323,15 @@ check-views-self-test: views
 	$(PYTHON) scripts/compare_liberty.py --views $(LAYOUT)/views --other $(LAYOUT)/period_check --self-test --work $(LAYOUT)
 
 # Release: the checked views packed into the build, and the text views and manifest into the repository
-# Earlier releases stay in the repository as they were delivered.
+# Earlier releases stay in the repository as they were delivered. A release on an earlier release's
+# layout may differ from it only in the mended views: the shift constraints, which time scan_en, and the
+# timing models with their check, which carry its arcs.
 RELEASE_DIR := release/$(RELEASE_VERSION)
+RELEASE_MENDED := tmu_shift.sdc tmu_slow.lib tmu_typical.lib tmu_fast.lib tmu_timing_model_check.txt
 release: check-views equivalence-final
 	$(PYTHON) scripts/release.py --views $(LAYOUT)/views --out $(LAYOUT)/release --commit $(RELEASE_DIR) \
-	    --version $(RELEASE_VERSION) --modes $(VIEW_MODES) $(if $(RELEASE_LAYOUT_OF),--layout-of $(RELEASE_LAYOUT_OF))
+	    --version $(RELEASE_VERSION) --modes $(VIEW_MODES) $(if $(RELEASE_LAYOUT_OF),--layout-of $(RELEASE_LAYOUT_OF) \
+	    --mended $(RELEASE_MENDED))
 
 # Layout of release 1.0, rebuilt from its own commit in a build folder of its own
 # The sources are taken from the commit, not from the working tree, so the DEF does not move with later

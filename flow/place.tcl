@@ -34,8 +34,8 @@ source flow/spares.tcl
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
-# The functional constraints hold scan_en by case analysis, and a held net keeps all its loads in repair,
-# so the hold is lifted here to give its scan inputs a buffer tree and its port a buffer.
+# scan_en is held by case analysis in every mode, and a held net keeps all its loads in repair, so the
+# hold is lifted here to give its scan inputs a buffer tree and its port a buffer.
 unset_case_analysis [get_ports scan_en]
 
 # Put a buffer at every port, so that no port meets logic directly

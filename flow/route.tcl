@@ -41,18 +41,16 @@ set_mode func
 estimate_parasitics -global_routing
 
 # Repair against the routes
-# scan_en is held by case analysis in the functional and BIST modes, and a held net keeps all its loads
-# in repair, so the hold is lifted while its tree is repaired. In shift mode it is data already.
+# scan_en is held by case analysis in every mode, and a held net keeps all its loads in repair, so the
+# hold is lifted while its tree is repaired.
 foreach mode $timing_modes {
-    if {$mode eq "shift"} continue
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
 }
 repair_design
 foreach mode $timing_modes {
-    if {$mode eq "shift"} continue
     set_mode $mode
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
 set_mode func
 # Hold waits for the routed parasitics. Global-route estimates read the input ports' hold 20 to 50 ps

@@ -2,7 +2,7 @@
 
 # Constrain each mode and time it at each corner
 # Every mode is repaired together: functional paths into the macros in func, the BIST controller's in
-# bist, and the scan enable tree, the shift paths and the capture paths in shift.
+# bist, and the scan enable tree and shift paths in shift.
 set timing_modes {func bist shift}
 set macro_libs [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]
 foreach mode $timing_modes {

@@ -34,7 +34,7 @@ set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLI
 # Constraints by mode
 # The layout is closed at the 1 GHz grade. Hold does not depend on the period, and every setup path has
 # 176 ps more at 850 MHz, so the 1 GHz constraints cover the 850 MHz grade as well.
-set mode_constraints {func constraints/func_1ghz.sdc bist constraints/bist_1ghz.sdc shift constraints/shift.sdc}
+set mode_constraints {func constraints/func_1ghz.sdc bist constraints/bist_1ghz.sdc shift constraints/shift_layout.sdc}
 set func_sdc [dict get $mode_constraints func]
 set bist_sdc [dict get $mode_constraints bist]
 

@@ -2,7 +2,7 @@
 
 # Constraints by mode
 # The derivative is signed off at 850 MHz alone, so its layout is closed against those constraints.
-set mode_constraints {func constraints/func.sdc bist constraints/bist.sdc shift constraints/shift.sdc}
+set mode_constraints {func constraints/func.sdc bist constraints/bist.sdc shift constraints/shift_layout.sdc}
 set func_sdc [dict get $mode_constraints func]
 set bist_sdc [dict get $mode_constraints bist]
 

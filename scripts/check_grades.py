@@ -125,7 +125,7 @@ def self_test(root):
         ("signoff/tmu_1ghz.toml", lambda text: text.replace('name = "fakeram7_64x256"', 'name = "fakeram7_64x512"')),
         ("signoff/tmu39_1ghz.limits.toml", lambda text: text.replace("input_ns = [0.0, 0.65]", "input_ns = [0.0, 0.55]")),
         ("signoff/tmu39_1ghz.toml", lambda text: text.replace("max = 28.60", "max = 29.60")),
-        ("signoff/tmu39_1ghz.toml", lambda text: text.replace('committed = "release/1.6/tmu.lef"', 'committed = "release/1.3/tmu.lef"')),
+        ("signoff/tmu39_1ghz.toml", lambda text: text.replace('committed = "release/1.6.1/tmu.lef"', 'committed = "release/1.3/tmu.lef"')),
     ]
     passed = True
     with tempfile.TemporaryDirectory() as folder:

@@ -67,29 +67,29 @@ max = 9207.7
 
 # Committed release views, each equal to the one that make views has just built
 [[rebuilt]]
-committed = "release/1.6/tmu.lef"
+committed = "release/1.6.1/tmu.lef"
 built = "$build/views/tmu.lef"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_*.lib"
+committed = "release/1.6.1/tmu_*.lib"
 built = "$build/views/tmu_*.lib"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_*.sdc"
+committed = "release/1.6.1/tmu_*.sdc"
 built = "$build/views/tmu_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_pin_order.txt"
+committed = "release/1.6.1/tmu_pin_order.txt"
 built = "$build/views/tmu_pin_order.txt"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_scan_chains.txt"
+committed = "release/1.6.1/tmu_scan_chains.txt"
 built = "$build/views/tmu_scan_chains.txt"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_spares.txt"
+committed = "release/1.6.1/tmu_spares.txt"
 built = "$build/views/tmu_spares.txt"
 
 [[rebuilt]]
-committed = "release/1.6/tmu_timing_model_check.txt"
+committed = "release/1.6.1/tmu_timing_model_check.txt"
 built = "$build/views/tmu_timing_model_check.txt"
