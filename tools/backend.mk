@@ -31,7 +31,19 @@ PATCH_HASH := $(call content_hash,flow/patch.tcl $(PATCH_FILE) flow/settings.tcl
     $(RELEASE_1_1_COMMIT) $(RELEASE_1_1_DEF_SHA256))
 VIEWS_HASH := $(call content_hash,flow/views.tcl constraints/pin_order.txt scripts/stamp_views.py scripts/spare_cells.py \
     scripts/scan_chain_order.py scripts/compare_timing_model.py scripts/compare_liberty.py scripts/timing_model_slack.tcl \
-    scripts/view_files.py,$(FINISH_HASH) $(VIEW_MODES) $(VIEW_MODEL_MODE) $(VIEW_PERIOD_MODE))
+    scripts/view_files.py,$(LAYOUT_HASH) $(VIEW_MODES) $(VIEW_MODEL_MODE) $(VIEW_PERIOD_MODE))
+
+
+# Final layout: the build's, or an ECO of it in a folder of its own
+# A design that names an ECO script in LAYOUT_ECO, and another folder in LAYOUT, gets its final layout
+# by that script on the build's final database and a finishing stage of its own.
+ifneq ($(LAYOUT_ECO),)
+LAYOUT_HASH := $(call content_hash,$(LAYOUT_ECO) flow/finish.tcl flow/gds_merge.py $(SDC_FILES),$(FINISH_HASH))
+LAYOUT_STAMP := $(LAYOUT)/stamps/layout.$(LAYOUT_HASH)
+else
+LAYOUT_HASH := $(FINISH_HASH)
+LAYOUT_STAMP = $(FINISH_STAMP)
+endif
 
 CTS_STAMP := $(BUILD)/stamps/cts.$(CTS_HASH)
 ROUTE_STAMP := $(BUILD)/stamps/route.$(ROUTE_HASH)
@@ -85,6 +97,24 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 $(FINISH_STAMP): | $(ECO_STAMP)
 	$(call backend_stage,finish,flow/finish.tcl)
 
+# ECO of the final layout into its own folder, and the finishing stage there
+ifneq ($(LAYOUT_ECO),)
+finish: $(LAYOUT_STAMP)
+$(LAYOUT_STAMP): | $(FINISH_STAMP)
+	@echo "layout ECO: laypnr, $(LAYOUT_ECO) on $(BUILD)/final.odb"
+	rm -rf $(LAYOUT) && mkdir -p $(LAYOUT)/stamps
+	cp $(BUILD)/scan_chains.json $(LAYOUT)/
+	ECO_START=$(BUILD) BUILD_DIR=$(LAYOUT) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(BACKEND_TIME) $(LAYOUT)/layout_eco.time \
+	    $(LAYPNR) -exit $(LAYOUT_ECO) > $(LAYOUT)/layout_eco.log 2>&1 || { tail -20 $(LAYOUT)/layout_eco.log; exit 1; }
+	@grep -E "^[a-z_]+: " $(LAYOUT)/layout_eco.log | grep -v "^wrote" || true
+	@echo "layout ECO: `cat $(LAYOUT)/layout_eco.time`"
+	BUILD_DIR=$(LAYOUT) FLOW_TOOL_HOOKS=$(LAYOUT_HOOKS) $(BACKEND_TIME) $(LAYOUT)/finish.time $(LAYPNR) -exit flow/finish.tcl \
+	    > $(LAYOUT)/finish.log 2>&1 || { tail -20 $(LAYOUT)/finish.log; exit 1; }
+	@grep -E "^finish:" $(LAYOUT)/finish.log || true
+	@! grep -E "$(SDC_MISS)" $(LAYOUT)/layout_eco.log $(LAYOUT)/finish.log || { echo "layout ECO: a constraint matches nothing"; exit 1; }
+	rm -f $(LAYOUT)/stamps/layout.* && touch $@
+endif
+
 # Metal-only patch of release 1.1's routed layout: the layout of release 1.2
 # The start is rebuilt from its release commit, and the patch's own checks stop the stage if a cell
 # moves or changes, a spare is not free, or the router leaves a violation. Scan chains are unchanged.
@@ -126,7 +156,7 @@ VIEW_THREADS := 4
 VIEW_FILES := tmu.lef tmu.v tmu_lvs.v tmu.gds tmu_pin_order.txt tmu_scan_chains.txt tmu_spares.txt \
     tmu_timing_model_check.txt \
     $(foreach corner,$(VIEW_CORNERS),tmu_$(corner).lib tmu_$(corner).spef) $(foreach mode,$(VIEW_MODES),tmu_$(mode).sdc)
-$(VIEWS_STAMP): | $(FINISH_STAMP)
+$(VIEWS_STAMP): | $(LAYOUT_STAMP)
 	@echo "views: laypnr, corners $(VIEW_CORNERS), modes $(VIEW_MODES)"
 	rm -rf $(LAYOUT)/views $(LAYOUT)/undriven_sdc $(LAYOUT)/model_check $(LAYOUT)/period_check
 	mkdir -p $(LAYOUT)/views $(LAYOUT)/undriven_sdc $(LAYOUT)/period_check $(LAYOUT)/stamps

@@ -114,7 +114,7 @@ equivalence-views: views
 .PHONY: equivalence-final equivalence-netlist equivalence-final-self-test
 equivalence-final: finish
 	@echo "eqcheck: final netlist against the RTL"
-	$(call eqcheck_run,eqcheck_final,$(BUILD)/final.v)
+	$(call eqcheck_run,eqcheck_final,$(LAYOUT)/final.v)
 
 # Equivalence of any netlist, for the self-test below
 equivalence-netlist: | $(SYNTH_STAMP)
