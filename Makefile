@@ -6,21 +6,23 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_FLAGS ?=
 
 # Products of the one RTL
-# tmu is release 1.3, the 39-entry layout signed off at 850 MHz and 1 GHz, released again as 1.3.1 on
-# the same layout. tmu32 is the 32-entry derivative on an outline of its own, laid out for release 1.4
-# and released again as 1.5 and 1.5.1 on the same layout: DESIGN=tmu32 gives its build folder,
-# settings, sign-off configuration and release. tmu39 is release
-# 1.3's netlist on an outline of its own, sized for the specification's starting utilization, signed off
-# at both grades as release 1.6 and again, with the same layout, as 1.6.1: DESIGN=tmu39.
+# tmu is release 1.3.1: release 1.3's 39-entry layout, built in build/tmu, with delay buffers on scan_en
+# put in by an ECO on the routed database in build/tmu-scan-eco, signed off at 850 MHz and 1 GHz. tmu32
+# is the 32-entry derivative on an outline of its own, laid out for release 1.4 and released again as
+# 1.5 and 1.5.1 on the same layout: DESIGN=tmu32 gives its build folder, settings, sign-off
+# configuration and release. tmu39 is release 1.3's netlist on an outline of its own, sized for the
+# specification's starting utilization, signed off at both grades as release 1.6 and again, with the
+# same layout, as 1.6.1: DESIGN=tmu39.
 DESIGN ?= tmu
 ifeq ($(DESIGN),tmu)
 BUILD := build/tmu
+ECO_LAYOUT := build/tmu-scan-eco
+LAYOUT_ECO := flow/scan_enable_eco.tcl
 DESIGN_FILE := design.json
 DESIGN_SETTINGS :=
-SIGNOFF_CONFIG ?= signoff/tmu.toml
-SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_1ghz.toml
+SIGNOFF_CONFIG ?= signoff/tmu_scan_eco.toml
+SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_scan_eco_1ghz.toml
 RELEASE_VERSION := 1.3.1
-RELEASE_LAYOUT_OF := 1.3
 DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tmu32)
 BUILD := build/tmu32
@@ -43,7 +45,7 @@ else
 $(error DESIGN is tmu, tmu32 or tmu39, not $(DESIGN))
 endif
 export FLOW_DESIGN := $(DESIGN)
-LAYOUT := $(BUILD)
+LAYOUT := $(or $(ECO_LAYOUT),$(BUILD))
 
 # Entries per list: the design file's TMU_ENTRIES, else the RTL's own default
 # ENTRIES=N on the command line gives a trial synthesis. The layout stages take the macros that the

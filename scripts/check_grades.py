@@ -14,6 +14,7 @@ PAIRS = [
     ("signoff/tmu.limits.toml", "signoff/tmu_1ghz.limits.toml"),
     ("design.json", "design_1ghz.json"),
     ("signoff/tmu.toml", "signoff/tmu_1ghz.toml"),
+    ("signoff/tmu_scan_eco.toml", "signoff/tmu_scan_eco_1ghz.toml"),
     ("signoff/tmu39.limits.toml", "signoff/tmu39_1ghz.limits.toml"),
     ("signoff/tmu39.toml", "signoff/tmu39_1ghz.toml"),
     ("constraints/func.sdc", "constraints/func_1ghz.sdc"),

@@ -2,8 +2,9 @@
 include = "signoff/tmu_1ghz.limits.toml"
 design = "design_1ghz.json"
 
-# The release layout, a new layout of the RTL by the flow in build/tmu. A trial layout can replace it
-# with -D build=FOLDER.
+# Release 1.3's layout, a new layout of the RTL by the flow in build/tmu, and the start of release
+# 1.3.1's ECO (signoff/tmu_scan_eco.toml). With scan_en timed as data it misses hold at FF on two scan
+# enables, which the ECO mends. A trial layout can replace it with -D build=FOLDER.
 [vars]
 build = "build/tmu"
 
@@ -71,29 +72,29 @@ max = 9800.64
 
 # Committed release views, each equal to the one that make views has just built
 [[rebuilt]]
-committed = "release/1.3.1/tmu.lef"
+committed = "release/1.3/tmu.lef"
 built = "$build/views/tmu.lef"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_*.lib"
+committed = "release/1.3/tmu_*.lib"
 built = "$build/views/tmu_*.lib"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_*.sdc"
+committed = "release/1.3/tmu_*.sdc"
 built = "$build/views/tmu_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_pin_order.txt"
+committed = "release/1.3/tmu_pin_order.txt"
 built = "$build/views/tmu_pin_order.txt"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_scan_chains.txt"
+committed = "release/1.3/tmu_scan_chains.txt"
 built = "$build/views/tmu_scan_chains.txt"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_spares.txt"
+committed = "release/1.3/tmu_spares.txt"
 built = "$build/views/tmu_spares.txt"
 
 [[rebuilt]]
-committed = "release/1.3.1/tmu_timing_model_check.txt"
+committed = "release/1.3/tmu_timing_model_check.txt"
 built = "$build/views/tmu_timing_model_check.txt"
