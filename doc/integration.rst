@@ -117,7 +117,17 @@ the payload-out buffer. Every output comes straight from a register except
 of that four-entry buffer through a one-hot select.
 
 Scan shifts at 100 MHz on ``clk`` with ``scan_en`` high; hold ``scan_en``
-low in functional operation and during memory BIST.
+low in functional operation and during memory BIST. In scan mode ``scan_en``
+is data, since every pattern switches it between the last shift edge and the
+capture edge. Its 3 ns budget holds for both switches: it must reach the pin
+at most 3 ns after the mean clock arrival at the registers and, for hold, not
+before that arrival. Inside the block it drives a buffer tree to the scan
+enable of every flop and the test enable of every clock gate. From releases
+1.3.1, 1.5.1 and 1.6.1 on, ``tmu_shift.sdc`` times ``scan_en`` as data, and
+the timing models carry its setup and hold arcs to ``clk``, so time the pin
+in your shift mode. Your functional and BIST constraints hold it at 0, which
+turns those arcs off. Earlier releases hold ``scan_en`` high in
+``tmu_shift.sdc`` and give it no arc, so nothing times it there.
 
 Register port
 -------------
@@ -188,7 +198,7 @@ compressed and appear in the manifest with their size and sha256 only.
      - Extracted parasitics
    * - ``tmu_func.sdc``, ``tmu_bist.sdc``, ``tmu_shift.sdc``
      - Constraints of each mode, functional and BIST at 850 MHz, shift at
-       100 MHz
+       100 MHz with ``scan_en`` timed as data
    * - ``tmu_func_1ghz.sdc``, ``tmu_bist_1ghz.sdc``
      - Constraints of the functional and BIST modes at 1 GHz
    * - ``tmu_pin_order.txt``
@@ -219,9 +229,11 @@ describes the functional mode. The clock pin carries the insertion delay to
 the registers (minimum and maximum clock tree path), every input that reaches
 a register carries setup and hold arcs, and every output carries its
 clock-to-output arcs. The reserved inputs ``post_data[71:65]`` and
-``reg_wdata[31:2]`` reach no register and have no arcs, and neither has
-``scan_en``, which the functional mode holds at 0. In the functional mode
-``scan_in`` has hold arcs only and ``scan_out`` has no setup arc.
+``reg_wdata[31:2]`` reach no register and have no arcs. ``scan_en`` has setup and hold arcs to
+``clk`` (releases 1.3.1, 1.5.1 and 1.6.1 on), because the models are written
+with the pin free of the functional mode's hold. Keep it at 0 in your
+functional constraints. In the functional mode ``scan_in`` has hold arcs
+only and ``scan_out`` has no setup arc.
 
 The models are written from the functional constraints of the 1 GHz grade
 (``constraints/func_1ghz.sdc``) without ``set_driving_cell``, so add the

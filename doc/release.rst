@@ -1,6 +1,87 @@
 Releases
 ========
 
+Releases 1.6.1, 1.3.1 and 1.5.1
+-------------------------------
+
+Releases 1.6.1, 1.3.1 and 1.5.1 are the layouts of releases 1.6
+(``tmu39``), 1.3 (``tmu``) and 1.5 (``tmu32``), unchanged, with shift
+constraints that time ``scan_en`` and timing models that carry its arcs.
+Earlier shift constraints held ``scan_en`` high by case analysis, so the
+path from the pin to the scan enables of the flops and the test enables of
+the clock gates, which every pattern uses between the last shift edge and
+the capture edge, was timed in no mode, by the block or by the chip. Take
+these releases in place of 1.6, 1.3 and 1.5.
+
+What changed
+~~~~~~~~~~~~
+
+* ``tmu_shift.sdc`` times ``scan_en`` as data against its 3 ns budget, for
+  setup and hold at every corner. The functional and BIST constraints still
+  hold it at 0.
+* The timing models are written with ``scan_en`` free, so each has setup and
+  hold arcs from ``scan_en`` to ``clk``. Your functional and BIST modes hold
+  the pin at 0, which turns them off. ``tmu_timing_model_check.txt`` compares
+  the pin with the block too.
+* Every other view equals the earlier release's byte for byte, which ``make
+  release`` checks against the earlier manifest. The final DEFs are those of
+  releases 1.6, 1.3 and 1.5 (sha256 beginning ``3d42e8e63ee2``,
+  ``81f0ff9a5249`` and ``33fea2d3e4f0``).
+
+The layout stages keep ``scan_en`` held in the shift scene that they repair
+(``constraints/shift_layout.sdc``), so that they rebuild these layouts.
+With the pin free there the flow moved every layout, and tmu32's functional
+hold buffers rose from 235 to 743, over their bar (run r45).
+
+What is delivered
+~~~~~~~~~~~~~~~~~
+
+The views in ``release/1.6.1/``, ``release/1.3.1/`` and ``release/1.5.1/``,
+each with a manifest. The mended views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.6.1, bytes and sha256 (first 16 digits)
+     - 1.3.1
+     - 1.5.1
+   * - ``tmu_shift.sdc``
+     - 508,501, ea13ca880c42571c
+     - 524,195, 3996492f999ffa51
+     - 517,469, 52fd0c03182fec73
+   * - ``tmu_slow.lib``
+     - 2,824,486, 2b7866154387b5ff
+     - 2,823,035, 97c25ca7b080b9e8
+     - 2,867,565, a1334201da02d9f8
+   * - ``tmu_typical.lib``
+     - 2,907,722, 4773a98c6679882c
+     - 2,793,495, 1bd494484ad6aeef
+     - 2,897,908, 0d897a928e6d94f5
+   * - ``tmu_fast.lib``
+     - 2,843,023, 59e456d306e73cc8
+     - 2,830,889, d19414126676cfb4
+     - 2,871,344, 02f8ad0e85fb4be2
+   * - ``tmu_timing_model_check.txt``
+     - 10,104, 997b42c6897c2fad
+     - 9,947, 2bb4372f502f09af
+     - 9,865, a95919e928bb1e74
+
+How each view was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SCAN_ENABLE_CHECKED
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of releases 1.6, 1.3 and 1.5, and:
+
+* The layout stages do not repair the paths from ``scan_en``, because they
+  hold the pin in their shift scene to rebuild the signed-off layouts. Sign-off
+  times the paths on every layout, and a new layout must be held to it
+  there.
+
 Release 1.6
 -----------
 

@@ -283,7 +283,8 @@ interface document.
    * - ``shift``
      - 10 ns, same pin
      - ``scan_en`` high
-     - scan chains only
+     - scan chains, the capture paths, and ``scan_en`` as data to every scan
+       enable and clock gate test enable
 
 The BIST start check lowers every ready first, then waits two cycles for
 transfers that were under way, so that a header or beat accepted in the cycle

@@ -53,8 +53,6 @@ reason = "post command bits 71:65 are reserved and ignored, and no register has 
 start = "build/tmu/final.def"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out and placed again around the new buffers"
 
 # Power of the logic, macros aside, at the workload's activity
 # Release 1.2 drew 28.87 mW at 850 MHz and 33.95 mW at 1 GHz (run r24). The clock gates of release 1.3

@@ -9,15 +9,19 @@ two-port SRAM macros and buffers eager payloads of up to 512 bytes in eight
 It is one flat ASAP7 block, top module `tmu`, with memory BIST and 16 scan
 chains, in three products of the one RTL:
 
-- release 1.6 (`tmu39`), 39 entries a list with 64x64 descriptor macros, on
-  an outline sized for the specification's 52% starting utilization, in two
-  speed grades at the slow corner (SS, 0.63 V, 100 C) from one layout:
+- release 1.6.1 (`tmu39`), 39 entries a list with 64x64 descriptor macros,
+  on an outline sized for the specification's 52% starting utilization, in
+  two speed grades at the slow corner (SS, 0.63 V, 100 C) from one layout:
   850 MHz, and 1 GHz with the same port budgets in picoseconds. Take it for
   a new floorplan;
-- release 1.3 (`tmu`), the same netlist on release 1.0's outline at both
+- release 1.3.1 (`tmu`), the same netlist on release 1.0's outline at both
   grades, the drop-in for a floorplan that holds release 1.2;
-- release 1.5 (`tmu32`), the 32-entry derivative with 32x46 descriptor
+- release 1.5.1 (`tmu32`), the 32-entry derivative with 32x46 descriptor
   macros on an outline of its own, at 850 MHz.
+
+Each is the layout of release 1.6, 1.3 or 1.5, unchanged, with shift
+constraints that time `scan_en` as data and timing models that carry its
+arcs (run r46).
 
 ![Routed layout](doc/layout_tmu39.png)
 
@@ -317,8 +321,9 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
 | `make signoff` | the three products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
-| `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.5/`, and fails unless every view equals release 1.4's) |
-| `make DESIGN=tmu39 TARGET` | any flow, check, view or release target for tmu39, in `build/tmu39/` (`release` writes `release/1.6/`) |
+| `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.5.1/`, and fails unless every view but the mended shift constraints, timing models and model check equals release 1.5's) |
+| `make DESIGN=tmu39 TARGET` | any flow, check, view or release target for tmu39, in `build/tmu39/` (`release` writes `release/1.6.1/`, held to release 1.6's views in the same way) |
+| `make scan-enable-paths` | the paths from `scan_en` in shift mode at SS, TT and FF, with their ends and worst slacks, on the flow's extraction or with `PARASITICS=FOLDER` on a sign-off run's; fails when no path from the pin is timed (`scan-enable-paths-self-test` shows that on shift constraints that hold the pin) |
 | `make bench-sizes` | the bench on the RTL at 24, 32, 39 and 40 entries, each in `build/bench-sizes/N/` (`make bench-size-N` for one size; outside CI) |
 | `make release-1.3-netlist` | synthesis at 39 entries, held to release 1.3's netlist checksum |
 | `make hold-buffers` | the release layout's hold buffers by the kind of path they serve, against the bars of 130 behind input ports, 440 on scan links and 1,000 in all (tmu32: 417 functional, fewer than 2,300 in all; tmu39: all four), and the functional ones grouped by launch and capture at FF (`hold-buffers-self-test` shows it failing on release 1.2's layout) |
@@ -336,7 +341,7 @@ The project also needs the `signoff` command, which is its sign-off.
 | `make views` | the hand-off views of the release layout in `build/tmu/views/` |
 | `make check-views` | the views against each other, the DEF, the pin order and the RTL (`check-views-self-test` shows each check failing on a damaged copy) |
 | `make equivalence-views` | the simulation netlist of the views against the RTL |
-| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.3/` |
+| `make release` | the checked views packed into `build/tmu/release/`, and the text views and their manifest into `release/1.3.1/`, held to release 1.3's views but the mended ones |
 | `make utilization` | the starting utilization at the floorplan, judged against 52%, and the utilization of each later stage |
 | `make check-grades` | the 1 GHz limits, design file, configurations and constraints of release 1.3 and tmu39 against the 850 MHz ones |
 | `make model` | the protocol models (outside CI; installs Rumur) |
