@@ -4,7 +4,8 @@ BUILD ?= ../build/model
 THREADS ?= 4
 LIMIT ?= 300
 # a finished run has no rule left to fire, so the stuck-state check is off and
-# the liveness property of each model stands for deadlock
+# the liveness property of each model stands for deadlock, and in the message
+# model for livelock too
 RUMUR_FLAGS := --deadlock-detection off
 CFLAGS := -O2 -mcx16
 
@@ -16,13 +17,17 @@ FAULTS := \
   tmu_messages.FAULT_CLEAR_IN_FLIGHT \
   tmu_messages.FAULT_OVERFLOW_NOT_STICKY \
   tmu_messages.FAULT_NO_SLOT_RULE \
+  tmu_messages.FAULT_STOP_AT_FIRST_RETURN \
+  tmu_messages.FAULT_NEW_AHEAD_OF_RETURNS \
   tmu_stage2.FAULT_PAIR_IN_OVERFLOW \
   tmu_stage2.FAULT_FREE_FROM_STAGE1
 
 expect.tmu_messages.FAULT_PAIR_IN_OVERFLOW := match differs from the ideal matcher
 expect.tmu_messages.FAULT_CLEAR_IN_FLIGHT := match differs from the ideal matcher
-expect.tmu_messages.FAULT_OVERFLOW_NOT_STICKY := command returned while its match is held
-expect.tmu_messages.FAULT_NO_SLOT_RULE := liveness property "traffic can drain" violated
+expect.tmu_messages.FAULT_OVERFLOW_NOT_STICKY := match differs from the ideal matcher
+expect.tmu_messages.FAULT_NO_SLOT_RULE := liveness property "every command settles" violated
+expect.tmu_messages.FAULT_STOP_AT_FIRST_RETURN := liveness property "every command settles" violated
+expect.tmu_messages.FAULT_NEW_AHEAD_OF_RETURNS := match differs from the ideal matcher
 expect.tmu_stage2.FAULT_PAIR_IN_OVERFLOW := match differs from the ideal matcher
 expect.tmu_stage2.FAULT_FREE_FROM_STAGE1 := insert into a held entry
 
@@ -60,11 +65,13 @@ $(BUILD)/%.pass: %.m | rumur
 
 # switch one fault on in a copy and require the expected counterexample; one
 # thread keeps the search breadth first, so the run stops on the shortest
-# counterexample and its error is the same every time
+# counterexample and its error is the same every time. The copy drops its cover
+# statements, because a fault can leave a case unreached and Rumur checks no
+# liveness after a cover miss.
 $(BUILD)/%.caught: | rumur
 	@mkdir -p $(BUILD)
 	@echo "model: checking $(call model_of,$*) with $(call fault_of,$*)"
-	sed 's/^\(  $(call fault_of,$*)\) : 0;/\1 : 1;/' $(call model_of,$*).m > $(BUILD)/$*.m
+	sed -e 's/^\(  $(call fault_of,$*)\) : 0;/\1 : 1;/' -e '/^ *cover "/d' $(call model_of,$*).m > $(BUILD)/$*.m
 	@grep -q '^  $(call fault_of,$*) : 1;' $(BUILD)/$*.m || { echo "model: $(call fault_of,$*) not found in $(call model_of,$*).m"; exit 1; }
 	rumur $(RUMUR_FLAGS) --threads 1 --output $(BUILD)/$*.c $(BUILD)/$*.m
 	cc $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread

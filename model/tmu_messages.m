@@ -1,22 +1,26 @@
 -- Hunedoara-TMU message model
 
 -- Cut down to finish within five minutes: two entries a list, two eager slots
--- (so unexpected entries keep at most one), two key values, three headers and
--- three posts a run, one resend a stream, two result places and two command
--- groups between the ports and the search. Left out: tag masks (the source
--- wildcard stands for them), payloads longer than one beat, a payload_in_last
--- that disagrees with the length, zero-length eager headers, sequence counts
--- past 255, reset, BIST and the timing of the stages.
+-- (so unexpected entries keep at most one), two key values, two result places
+-- and one command group between the ports and the search. A run starts from
+-- empty lists and sends three headers and three posts, or starts with both
+-- lists full of entries that match nothing held and sends four plain headers
+-- and four posts without wildcard, a header and a post together while both
+-- streams have one. Left out: sequence counts (the stage-2 model checks them),
+-- tag masks (the source wildcard stands for them), payloads longer than one
+-- beat, a payload_in_last that disagrees with the length, zero-length eager
+-- headers, reset, BIST and the timing of the stages.
 
 const
   ENTRIES : 2;
   SLOTS : 2;
   KEYS : 2;
-  HEADERS : 3;
-  POSTS : 3;
-  RESENDS : 1;
+  RUN : 3;
+  FULL_RUN : 4;
+  HEADERS : ENTRIES + FULL_RUN;
+  POSTS : ENTRIES + FULL_RUN;
   PLACES : 2;
-  DEPTH : 2;
+  DEPTH : 1;
   BEATS : 1;
   OWNERS : 2;
 
@@ -25,6 +29,8 @@ const
   FAULT_CLEAR_IN_FLIGHT : 0;
   FAULT_NO_SLOT_RULE : 0;
   FAULT_OVERFLOW_NOT_STICKY : 0;
+  FAULT_STOP_AT_FIRST_RETURN : 0;
+  FAULT_NEW_AHEAD_OF_RETURNS : 0;
 
 type
   command_t : 0 .. HEADERS + POSTS - 1;
@@ -32,14 +38,13 @@ type
   entry_t : 0 .. ENTRIES - 1;
   slot_t : 0 .. SLOTS - 1;
   key_t : scalarset(KEYS);
-  seq_t : 0 .. HEADERS + POSTS + RESENDS;
   beat_t : 1 .. BEATS;
   written_t : 0 .. BEATS;
   class_t : enum { PLAIN, EAGER, LONG };
   kind_t : enum { HEADER_MATCH, POST_MATCH, PAIR_MATCH, HEADER_FULL, POST_FULL, HEADER_LENGTH };
-  fate_t : enum { UNSENT, PENDING, RETURNED, DONE };
+  fate_t : enum { UNSENT, PENDING, RETURNED, RETURNED_BEFORE_CLEAR, DONE };
   slot_state_t : enum { SLOT_FREE, SLOT_FLIGHT, SLOT_HELD, SLOT_STREAM };
-  mode_t : enum { NORMAL, RECOVER, RESEND };
+  mode_t : enum { NORMAL, RECOVER };
 
   -- message engine view of each command, with the ideal matcher's pairing
   command_r : record
@@ -49,14 +54,12 @@ type
     wildcard : boolean;
     class : class_t;
     beats : beat_t;
-    seq : seq_t;
     partner : command_t;
   end;
 
   entry_r : record
     valid : boolean;
     command : command_t;
-    seq : seq_t;
     slot : slot_t;
   end;
 
@@ -65,17 +68,16 @@ type
 
   group_r : record
     header : command_t;
-    header_seq : seq_t;
     post : command_t;
-    post_seq : seq_t;
     entered : boolean;
+    header_resent : boolean;
+    post_resent : boolean;
     slot : slot_t;
   end;
 
   result_r : record
     kind : kind_t;
-    command_seq : seq_t;
-    entry_seq : seq_t;
+    command : command_t;
     descriptor : command_t;
     eager : boolean;
     slot : slot_t;
@@ -112,13 +114,12 @@ var
   commands : array [command_t] of command_r;
   issued : count_t;
   headers_issued : 0 .. HEADERS;
+  full_start : boolean;
   mode : mode_t;
   due : array [0 .. OWNERS - 1] of due_r;
   due_count : 0 .. OWNERS;
 
   -- unit
-  header_count : seq_t;
-  post_count : seq_t;
   posted : list_t;
   unexpected : list_t;
   posted_older : older_t;
@@ -239,19 +240,19 @@ end;
 procedure accept_header(c : command_t);
 begin
   commands[c].fate := PENDING;
-  commands[c].seq := header_count;
   if commands[c].class = EAGER | commands[c].class = LONG then
     due[due_count].command := c;
     due[due_count].beats := commands[c].beats;
     due[due_count].sent := 0;
     due_count := due_count + 1;
   end;
+  pipe[pipe_count - 1].header := c;
 end;
 
 procedure accept_post(c : command_t);
 begin
   commands[c].fate := PENDING;
-  commands[c].seq := post_count;
+  pipe[pipe_count - 1].post := c;
 end;
 
 procedure retire(c : command_t);
@@ -264,6 +265,8 @@ procedure new_group();
 begin
   undefine pipe[pipe_count];
   pipe[pipe_count].entered := false;
+  pipe[pipe_count].header_resent := false;
+  pipe[pipe_count].post_resent := false;
   pipe_count := pipe_count + 1;
 end;
 
@@ -280,9 +283,6 @@ begin
     commands[c].beats := beats;
   end;
   accept_header(c);
-  pipe[pipe_count - 1].header := c;
-  pipe[pipe_count - 1].header_seq := header_count;
-  header_count := header_count + 1;
   ideal_header(c);
 end;
 
@@ -297,45 +297,171 @@ begin
     commands[c].key := k;
   end;
   accept_post(c);
-  pipe[pipe_count - 1].post := c;
-  pipe[pipe_count - 1].post_seq := post_count;
-  post_count := post_count + 1;
   ideal_post(c);
 end;
 
 function header_ready(class : class_t) : boolean;
 begin
-  return pipe_count < DEPTH & header_count < HEADERS + RESENDS
-         & ((class != EAGER & class != LONG) | due_count < OWNERS);
+  return pipe_count < DEPTH & ((class != EAGER & class != LONG) | due_count < OWNERS);
 end;
 
 function post_ready() : boolean;
 begin
-  return pipe_count < DEPTH & post_count < POSTS + RESENDS;
+  return pipe_count < DEPTH;
 end;
 
-function can_issue_header() : boolean;
+function is_returned(c : command_t) : boolean;
 begin
-  return mode = NORMAL & issued < HEADERS + POSTS & headers_issued < HEADERS;
+  return commands[c].fate = RETURNED | commands[c].fate = RETURNED_BEFORE_CLEAR;
 end;
 
-function can_issue_post() : boolean;
+-- oldest command of a stream returned before the last clear, HEADERS + POSTS for none
+function oldest_returned(header : boolean) : count_t;
+var n : count_t;
 begin
-  return mode = NORMAL & issued < HEADERS + POSTS & issued - headers_issued < POSTS & post_ready();
+  n := HEADERS + POSTS;
+  for c : command_t do
+    if n = HEADERS + POSTS & commands[c].fate = RETURNED_BEFORE_CLEAR then
+      if commands[c].header = header then
+        n := c;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function returned_count(header : boolean) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for c : command_t do
+    if is_returned(c) then
+      if commands[c].header = header then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Each stream sends, in order, its commands returned before the last clear and then its new ones, in
+-- overflow too, where each claims a held entry or is returned. Commands returned since the last clear
+-- wait for the next. A new command must not go ahead of an older return, because an entry inserted
+-- since the clear can match that return.
+function resend_due(header : boolean) : boolean;
+begin
+  return oldest_returned(header) < HEADERS + POSTS
+         & (mode = NORMAL | (FAULT_STOP_AT_FIRST_RETURN = 0 & FAULT_NEW_AHEAD_OF_RETURNS = 0));
+end;
+
+function new_allowed(header : boolean) : boolean;
+begin
+  return (oldest_returned(header) = HEADERS + POSTS | (mode = RECOVER & FAULT_NEW_AHEAD_OF_RETURNS = 1))
+         & (mode = NORMAL | FAULT_STOP_AT_FIRST_RETURN = 0);
+end;
+
+-- headers, and as many posts, that a run sends, those held at the start included
+function run_length() : count_t;
+begin
+  if full_start then
+    return HEADERS;
+  end;
+  return RUN;
+end;
+
+function new_left() : boolean;
+begin
+  return issued < 2 * run_length();
+end;
+
+-- the next header, resent with its own fields or new with these
+function header_can_go(k : key_t; class : class_t; beats : beat_t) : boolean;
+var c : command_t;
+begin
+  if resend_due(true) then
+    c := oldest_returned(true);
+    return k = commands[c].key & class = commands[c].class
+           & (class = EAGER | beats = 1) & (class != EAGER | beats = commands[c].beats) & header_ready(class);
+  end;
+  return new_allowed(true) & headers_issued < run_length() & (class = EAGER | beats = 1) & header_ready(class)
+         & (!full_start | class = PLAIN);
+end;
+
+function post_can_go(k : key_t; wildcard : boolean) : boolean;
+var c : command_t;
+begin
+  if resend_due(false) then
+    c := oldest_returned(false);
+    return wildcard = commands[c].wildcard & (wildcard | k = commands[c].key) & post_ready();
+  end;
+  return new_allowed(false) & issued - headers_issued < run_length() & post_ready() & (!full_start | !wildcard);
+end;
+
+-- In a run from full lists both streams send together, as at the ports, and one alone only while the
+-- other has nothing to send
+function header_sendable() : boolean;
+begin
+  return pipe_count < DEPTH
+         & (resend_due(true) | (new_allowed(true) & headers_issued < run_length()));
+end;
+
+function post_sendable() : boolean;
+begin
+  return pipe_count < DEPTH
+         & (resend_due(false) | (new_allowed(false) & issued - headers_issued < run_length()));
+end;
+
+procedure send_header(k : key_t; class : class_t; beats : beat_t);
+begin
+  if resend_due(true) then
+    accept_header(oldest_returned(true));
+    pipe[pipe_count - 1].header_resent := true;
+  else
+    issue_header(k, class, beats);
+  end;
+end;
+
+procedure send_post(k : key_t; wildcard : boolean);
+begin
+  if resend_due(false) then
+    accept_post(oldest_returned(false));
+    pipe[pipe_count - 1].post_resent := true;
+  else
+    issue_post(k, wildcard);
+  end;
+end;
+
+-- commands that the ideal matcher pairs with nothing, which the lists must keep at the end of a run
+function unpaired(header : boolean; eager_only : boolean) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for c : command_t do
+    if commands[c].fate = PENDING | is_returned(c) then
+      if commands[c].header = header & isundefined(commands[c].partner) then
+        if !eager_only | commands[c].class = EAGER then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function leftover_exceeds_lists() : boolean;
+begin
+  return unpaired(true, false) > ENTRIES | unpaired(false, false) > ENTRIES | unpaired(true, true) > SLOTS - 1;
 end;
 
 -- unit side
-procedure push_result(kind : kind_t; command_seq : seq_t; entry_seq : seq_t; descriptor : command_t);
+procedure push_result(kind : kind_t; command : command_t; descriptor : command_t);
 begin
   if result_count = PLACES then
     error "result without a reserved place";
   end;
   undefine results[result_count];
   results[result_count].kind := kind;
-  results[result_count].command_seq := command_seq;
-  if kind = HEADER_MATCH | kind = POST_MATCH | kind = PAIR_MATCH then
-    results[result_count].entry_seq := entry_seq;
-  end;
+  results[result_count].command := command;
   results[result_count].descriptor := descriptor;
   results[result_count].eager := false;
   result_count := result_count + 1;
@@ -357,7 +483,7 @@ begin
   stream_count := stream_count + 1;
 end;
 
-procedure insert(var list : list_t; var older : older_t; c : command_t; seq : seq_t);
+procedure insert(var list : list_t; var older : older_t; c : command_t);
 var free : entry_t;
     found : boolean;
 begin
@@ -379,7 +505,6 @@ begin
   end;
   list[free].valid := true;
   list[free].command := c;
-  list[free].seq := seq;
 end;
 
 procedure invalidate(var list : list_t; var older : older_t; i : entry_t);
@@ -402,66 +527,37 @@ begin
   return forall i : entry_t do list[i].valid end;
 end;
 
+-- The message engine takes every result before it sends again, as it does at the ports, where a
+-- result is taken in the cycle it appears. The unit then accepts no more than DEPTH groups before
+-- the message engine sees a return.
 ruleset k : key_t; class : class_t; beats : beat_t do
-  rule "issue header"
-    can_issue_header() & header_ready(class) & (class = EAGER | beats = 1)
+  rule "send header"
+    result_count = 0 & header_can_go(k, class, beats) & (!full_start | !post_sendable())
   ==>
   begin
     new_group();
-    issue_header(k, class, beats);
+    send_header(k, class, beats);
   end;
 end;
 
 ruleset k : key_t; wildcard : boolean do
-  rule "issue post"
-    can_issue_post()
+  rule "send post"
+    result_count = 0 & post_can_go(k, wildcard) & (!full_start | !header_sendable())
   ==>
   begin
     new_group();
-    issue_post(k, wildcard);
+    send_post(k, wildcard);
   end;
 end;
 
 ruleset hk : key_t; class : class_t; beats : beat_t; pk : key_t; wildcard : boolean do
-  rule "issue header and post at one edge"
-    can_issue_header() & header_ready(class) & post_ready()
-    & issued + 1 < HEADERS + POSTS & issued - headers_issued < POSTS & (class = EAGER | beats = 1)
+  rule "send header and post at one edge"
+    result_count = 0 & header_can_go(hk, class, beats) & post_can_go(pk, wildcard)
   ==>
   begin
     new_group();
-    issue_header(hk, class, beats);
-    issue_post(pk, wildcard);
-  end;
-end;
-
--- send the oldest returned command again
-rule "resend"
-  mode = RESEND
-==>
-var c : command_t;
-    found : boolean;
-begin
-  found := false;
-  for i : command_t do
-    if !found & commands[i].fate = RETURNED then
-      c := i;
-      found := true;
-    end;
-  end;
-  if !found then
-    mode := NORMAL;
-  elsif commands[c].header & header_ready(commands[c].class) then
-    new_group();
-    accept_header(c);
-    pipe[pipe_count - 1].header := c;
-    pipe[pipe_count - 1].header_seq := header_count;
-    header_count := header_count + 1;
-  elsif !commands[c].header & post_ready() then
-    new_group();
-    accept_post(c);
-    pipe[pipe_count - 1].post := c;
-    pipe[pipe_count - 1].post_seq := post_count;
-    post_count := post_count + 1;
+    send_header(hk, class, beats);
+    send_post(pk, wildcard);
   end;
 end;
 
@@ -540,6 +636,7 @@ var h : command_t;
     return_header : boolean;
     return_post : boolean;
     slot_limit : boolean;
+    posted_full : boolean;
 begin
   has_header := !isundefined(pipe[0].header);
   has_post := !isundefined(pipe[0].post);
@@ -548,6 +645,9 @@ begin
   pair := false;
   return_header := false;
   return_post := false;
+
+  -- a claim of this cycle makes room only for the next one
+  posted_full := list_full(posted);
 
   -- search the posted list with the header
   if has_header then
@@ -604,29 +704,32 @@ begin
   -- header outcome
   if has_header then
     if !searchable(h) then
-      push_result(HEADER_LENGTH, pipe[0].header_seq, 0, h);
+      push_result(HEADER_LENGTH, h, h);
       cover "length error returned" true;
     elsif header_hit then
       claimed := posted[header_entry].command;
-      push_result(HEADER_MATCH, pipe[0].header_seq, posted[header_entry].seq, claimed);
+      push_result(HEADER_MATCH, h, claimed);
       invalidate(posted, posted_older, header_entry);
       if commands[h].class = EAGER then
         push_stream(pipe[0].slot, h);
       end;
     elsif pair then
-      push_result(PAIR_MATCH, pipe[0].post_seq, pipe[0].header_seq, h);
+      push_result(PAIR_MATCH, p, h);
       if commands[h].class = EAGER then
         push_stream(pipe[0].slot, h);
       end;
       cover "pair match" true;
     elsif overflow | list_full(unexpected) | (slot_limit & FAULT_NO_SLOT_RULE = 0) then
       return_header := true;
-      push_result(HEADER_FULL, pipe[0].header_seq, 0, h);
+      push_result(HEADER_FULL, h, h);
       if commands[h].class = EAGER then
         push_stream(pipe[0].slot, h);
       end;
     else
-      insert(unexpected, unexpected_older, h, pipe[0].header_seq);
+      insert(unexpected, unexpected_older, h);
+      if full_start & pipe[0].header_resent then
+        cover "returned command held after both lists were full" true;
+      end;
       if commands[h].class = EAGER then
         for i : entry_t do
           if unexpected[i].valid then
@@ -651,7 +754,7 @@ begin
       if eager then
         header_slot := unexpected[post_entry].slot;
       end;
-      push_result(POST_MATCH, pipe[0].post_seq, unexpected[post_entry].seq, claimed);
+      push_result(POST_MATCH, p, claimed);
       invalidate(unexpected, unexpected_older, post_entry);
       if eager then
         if slots[header_slot].state != SLOT_HELD then
@@ -659,11 +762,14 @@ begin
         end;
         push_stream(header_slot, claimed);
       end;
-    elsif overflow | list_full(posted) then
+    elsif overflow | posted_full then
       return_post := true;
-      push_result(POST_FULL, pipe[0].post_seq, 0, p);
+      push_result(POST_FULL, p, p);
     else
-      insert(posted, posted_older, p, pipe[0].post_seq);
+      insert(posted, posted_older, p);
+      if full_start & pipe[0].post_resent then
+        cover "returned command held after both lists were full" true;
+      end;
     end;
   end;
 
@@ -674,15 +780,17 @@ begin
     if list_full(unexpected) & return_header then
       cover "header returned by a full unexpected list" true;
     end;
-    if list_full(posted) & return_post then
+    if posted_full & return_post then
       cover "post returned by a full posted list" true;
     end;
     overflow := FAULT_OVERFLOW_NOT_STICKY = 0;
   end;
 
   -- shift the pipe
-  for i : 0 .. DEPTH - 2 do
-    pipe[i] := pipe[i + 1];
+  for i : 0 .. DEPTH - 1 do
+    if i + 1 < DEPTH then
+      pipe[i] := pipe[i + 1];
+    end;
   end;
   undefine pipe[DEPTH - 1];
   pipe_count := pipe_count - 1;
@@ -695,22 +803,16 @@ rule "take result"
 var r : result_r;
     c : command_t;
     d : command_t;
-    found : boolean;
     header_kind : boolean;
 begin
   r := results[0];
   header_kind := r.kind = HEADER_MATCH | r.kind = HEADER_FULL | r.kind = HEADER_LENGTH;
-  found := false;
-  for i : command_t do
-    if !found & commands[i].fate = PENDING then
-      if commands[i].header = header_kind & commands[i].seq = r.command_seq then
-        c := i;
-        found := true;
-      end;
-    end;
-  end;
-  if !found then
+  c := r.command;
+  if commands[c].fate != PENDING then
     error "result for no pending command";
+  end;
+  if commands[c].header != header_kind then
+    error "result kind of the other stream";
   end;
 
   switch r.kind
@@ -721,9 +823,6 @@ begin
     end;
     if commands[d].header = commands[c].header then
       error "result pairs two commands of one stream";
-    end;
-    if commands[d].seq != r.entry_seq then
-      error "entry sequence count is wrong";
     end;
     if isundefined(commands[c].partner) then
       error "match that the ideal matcher does not make";
@@ -756,6 +855,9 @@ begin
     end;
     commands[c].fate := RETURNED;
     mode := RECOVER;
+    if list_full(posted) & list_full(unexpected) & returned_count(true) > DEPTH & returned_count(false) > DEPTH then
+      cover "both lists full, more returns a stream than groups in flight" true;
+    end;
   case HEADER_LENGTH:
     if searchable(c) then
       error "length error for a header of valid length";
@@ -770,7 +872,8 @@ begin
   result_count := result_count - 1;
 end;
 
--- software clears overflow once it has seen a return
+-- Software clears overflow once it has seen a return and holds no new command. New commands reach the
+-- message engine at any time, so it can hold none at any point of overflow.
 rule "write clear_overflow"
   mode = RECOVER
 ==>
@@ -780,7 +883,12 @@ begin
   end;
   if (pipe_count = 0 & result_count = 0) | FAULT_CLEAR_IN_FLIGHT = 1 then
     overflow := false;
-    mode := RESEND;
+    mode := NORMAL;
+    for c : command_t do
+      if commands[c].fate = RETURNED then
+        commands[c].fate := RETURNED_BEFORE_CLEAR;
+      end;
+    end;
   end;
 end;
 
@@ -846,7 +954,7 @@ begin
   end;
 end;
 
-startstate
+procedure empty_unit();
 begin
   undefine commands;
   for c : command_t do
@@ -858,8 +966,6 @@ begin
   undefine due;
   due_count := 0;
 
-  header_count := 0;
-  post_count := 0;
   undefine posted;
   undefine unexpected;
   for i : entry_t do
@@ -883,6 +989,44 @@ begin
   owner_count := 0;
   undefine streams;
   stream_count := 0;
+end;
+
+startstate "empty lists"
+begin
+  empty_unit();
+  full_start := false;
+end;
+
+-- Receives of one key fill the posted list and plain messages of the other the unexpected list, so
+-- nothing held matches. The run then sends plain headers and posts without wildcard.
+ruleset receive_key : key_t do
+  startstate "both lists full"
+  var message_key : key_t;
+  begin
+    empty_unit();
+    full_start := true;
+    for k : key_t do
+      if k != receive_key then
+        message_key := k;
+      end;
+    end;
+    for c : 0 .. ENTRIES - 1 do
+      commands[c].fate := PENDING;
+      commands[c].header := false;
+      commands[c].wildcard := false;
+      commands[c].key := receive_key;
+      insert(posted, posted_older, c);
+    end;
+    for c : ENTRIES .. 2 * ENTRIES - 1 do
+      commands[c].fate := PENDING;
+      commands[c].header := true;
+      commands[c].class := PLAIN;
+      commands[c].key := message_key;
+      insert(unexpected, unexpected_older, c);
+    end;
+    issued := 2 * ENTRIES;
+    headers_issued := ENTRIES;
+  end;
 end;
 
 -- order: held entries keep the ideal order
@@ -927,6 +1071,9 @@ invariant "an unexpected eager entry keeps its slot"
     (unexpected[i].valid & !isundefined(unexpected[i].slot)) -> slots[unexpected[i].slot].state = SLOT_HELD
   end;
 
--- deadlock: from every state the unit can drain every command, result and stream
-liveness "traffic can drain"
-  pipe_count = 0 & result_count = 0 & stream_count = 0 & owner_count = 0 & due_count = 0;
+-- deadlock and livelock: from every state the unit can drain every command, result and stream, and the
+-- run can end with every command sent, matched or held, and none returned, unless the ideal matcher
+-- leaves more unmatched commands than the lists keep
+liveness "every command settles"
+  !new_left() & pipe_count = 0 & result_count = 0 & stream_count = 0 & owner_count = 0 & due_count = 0
+  & (returned_count(true) = 0 & returned_count(false) = 0 | leftover_exceeds_lists());

@@ -6,7 +6,9 @@
 -- masks, length errors, the payload buses (a payload-out stream ends in any
 -- cycle the model chooses, which stands for payload_out_ready), the port
 -- registers and skid buffers (a command offered in a cycle either enters
--- stage 1 or is not sent), sequence counts past 255, reset and BIST.
+-- stage 1 or is not sent), sequence counts past 255, reset and BIST. The
+-- message engine sends every command of its run before it clears overflow, so
+-- commands that reach it after a clear are left to the message model.
 
 const
   ENTRIES : 2;
@@ -28,9 +30,9 @@ type
   slot_t : 0 .. SLOTS - 1;
   key_t : scalarset(KEYS);
   seq_t : 0 .. HEADERS + POSTS + RESENDS;
-  fate_t : enum { UNSENT, PENDING, RETURNED, DONE };
+  fate_t : enum { UNSENT, PENDING, RETURNED, RETURNED_BEFORE_CLEAR, DONE };
   slot_state_t : enum { SLOT_FREE, SLOT_FLIGHT, SLOT_HELD, SLOT_STREAM };
-  mode_t : enum { NORMAL, RECOVER, RESEND };
+  mode_t : enum { NORMAL, RECOVER };
   offer_t : enum { NO_COMMAND, HEADER_ONLY, POST_ONLY, HEADER_AND_POST };
   action_t : enum { ACT_CLAIM, ACT_PAIR, ACT_INSERT, ACT_RETURN };
   kind_t : enum { HEADER_MATCH, POST_MATCH, PAIR_MATCH, HEADER_FULL, POST_FULL };
@@ -594,7 +596,7 @@ var n : count_t;
 begin
   n := HEADERS + POSTS;
   for c : command_t do
-    if n = HEADERS + POSTS & commands[c].fate = RETURNED then
+    if n = HEADERS + POSTS & commands[c].fate = RETURNED_BEFORE_CLEAR then
       n := c;
     end;
   end;
@@ -610,9 +612,19 @@ begin
          & post_count + posts <= POSTS + RESENDS;
 end;
 
+-- A stream sends its commands returned before the last clear ahead of its new ones, in overflow too.
+-- Commands returned since the last clear wait for the next.
+function stream_waits(header : boolean) : boolean;
+begin
+  return exists c : command_t do
+           commands[c].fate = RETURNED_BEFORE_CLEAR & commands[c].header = header
+         end;
+end;
+
 function can_issue(headers : 0 .. 1; posts : 0 .. 1; eager : boolean) : boolean;
 begin
-  return mode = NORMAL
+  return (headers = 0 | !stream_waits(true))
+         & (posts = 0 | !stream_waits(false))
          & headers_issued + headers <= HEADERS
          & issued - headers_issued + posts <= POSTS
          & can_enter(headers, posts, eager);
@@ -785,12 +797,13 @@ begin
       cover "clear refused" true;
     else
       overflow := false;
-      mode := RESEND;
+      mode := NORMAL;
+      for i : command_t do
+        if commands[i].fate = RETURNED then
+          commands[i].fate := RETURNED_BEFORE_CLEAR;
+        end;
+      end;
     end;
-  end;
-
-  if mode = RESEND & oldest_returned() = HEADERS + POSTS then
-    mode := NORMAL;
   end;
 
   for i : command_t do
@@ -800,7 +813,8 @@ end;
 
 ruleset take : boolean; release : boolean; clear_write : boolean do
   rule "cycle without a command"
-    (!take | queue_count > 0) & (!release | stream_count > 0) & (!clear_write | mode = RECOVER)
+    (!take | queue_count > 0) & (!release | stream_count > 0)
+    & (!clear_write | (mode = RECOVER & issued = HEADERS + POSTS))
   ==>
   var k : key_t;
   begin
@@ -835,7 +849,7 @@ ruleset take : boolean; release : boolean; clear_write : boolean do
   end;
 
   rule "cycle with a returned command sent again"
-    (!take | queue_count > 0) & (!release | stream_count > 0) & !clear_write & mode = RESEND
+    (!take | queue_count > 0) & (!release | stream_count > 0) & !clear_write
     & oldest_returned() < HEADERS + POSTS
     & can_enter(commands[oldest_returned()].header ? 1 : 0, commands[oldest_returned()].header ? 0 : 1,
                 commands[oldest_returned()].header & commands[oldest_returned()].eager)
