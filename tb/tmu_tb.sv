@@ -37,6 +37,17 @@ module tmu_tb;
   // MISMATCH_COUNT saturates here
   localparam int MISMATCH_COUNT_MAX = 16'hffff;
 
+  // Both lists full: misses at the head of each stream, more than the command groups that the unit accepts
+  // before software sees the first return
+  localparam int FULL_CASE_MISSES = 12;
+
+  // What became of a command of that case
+  localparam int COMMAND_NEW = 0;
+  localparam int COMMAND_SENT = 1;
+  localparam int COMMAND_RETURNED = 2;
+  localparam int COMMAND_RETURNED_BEFORE_CLEAR = 3;
+  localparam int COMMAND_MATCHED = 4;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_CONTROL = 8'h02;
@@ -261,6 +272,10 @@ module tmu_tb;
   longint beat_accept_edge;
   longint reset_ready_checks;
   longint reg_ack_worst;
+
+  // Accepted commands by their sequence counts, so that a test can tie results to them
+  logic [127:0] header_by_seq[256];
+  logic [199:0] post_by_seq[256];
 
   // Figures over a window of edges
   longint window_from;
@@ -664,6 +679,12 @@ module tmu_tb;
       model.payload_in(at_edge, beat_current.data, beat_current.last);
       beat_busy = 0;
       beat_accept_edge = at_edge;
+    end
+    if (header_fire) begin
+      header_by_seq[model.header_seq] = header_current.data;
+    end
+    if (post_fire) begin
+      post_by_seq[model.post_seq] = post_current.data;
     end
     if (header_fire || post_fire) begin
       model.accept(at_edge, header_fire, header_current.data, post_fire, post_current.data);
@@ -2223,7 +2244,9 @@ module tmu_tb;
       int eager_headers;
       int eager_beats;
       int bound;
+      bit stop_at_first_return;
 
+      stop_at_first_return = $test$plusargs("stop_at_first_return");
       start_run();
 
       phase("DR-1: unexpected list full, then a header, a post and a header of one key");
@@ -2405,6 +2428,7 @@ module tmu_tb;
       model.log_taken = 0;
 
       protocol_cases();
+      both_lists_full(stop_at_first_return);
       finish_run();
     endtask
 
@@ -2738,6 +2762,258 @@ module tmu_tb;
               "returned headers inserted once posts drained the list");
       leave_overflow();
       accept_logging = 0;
+    endtask
+
+    // Both lists full, then a header and a post offered in every cycle. The misses at the head of each stream
+    // outnumber the command groups that are accepted before software sees the first return, and the commands
+    // that drain each list stand behind them. Software follows the overflow sequence: each stream sends its
+    // commands returned before the last clear and then its new ones, also while overflow is set, and clears
+    // overflow once it has nothing left to send. With +stop_at_first_return it stops at the first return
+    // instead, which makes no progress here, so the case must fail.
+    task automatic both_lists_full(bit stop_at_first_return);
+      logic [127:0] headers[$];
+      logic [199:0] posts[$];
+      int header_state[$];
+      int post_state[$];
+      int header_partner[$];
+      int post_partner[$];
+      int header_of_key[logic [47:0]];
+      int post_of_key[logic [47:0]];
+      int order[$];
+      bit open[$];
+      tmu_taken taken;
+      int group_count;
+      int log_next;
+      int header_next;
+      int post_next;
+      int pairs;
+      int matched;
+      int returns;
+      int round_returns;
+      int clears;
+      int seen_before_return;
+      bit overflow_seen;
+      bit done;
+      longint edge_a;
+      longint header_accepts_at_a;
+      longint bound;
+      int h;
+      int p;
+
+      quiet_reset();
+      learn_entries();
+      model.log_taken = 1;
+      model.taken_log.delete();
+
+      // Build both streams: the fills, then per stream the misses, the commands that drain the other list and
+      // the commands that match the other stream's misses. Every command has a key of its own.
+      for (int i = 0; i < entries; i++) begin
+        posts.push_back(make_post(make_key(70, i, 16'h77), 16'hffff, 1'b0));
+        headers.push_back(make_header(make_key(71, i, 16'h66), 1'b0, 0));
+      end
+      for (int i = 0; i < FULL_CASE_MISSES; i++) begin
+        headers.push_back(make_header(make_key(72, i, 0), 1'b0, 0));
+        posts.push_back(make_post(make_key(73, i, 0), 16'hffff, 1'b0));
+      end
+      for (int i = 0; i < entries; i++) begin
+        headers.push_back(make_header(make_key(70, i, 16'h77), 1'b0, 0));
+        posts.push_back(make_post(make_key(71, i, 16'h66), 16'hffff, 1'b0));
+      end
+      for (int i = 0; i < FULL_CASE_MISSES; i++) begin
+        headers.push_back(make_header(make_key(73, i, 0), 1'b0, 0));
+        posts.push_back(make_post(make_key(72, i, 0), 16'hffff, 1'b0));
+      end
+      group_count = headers.size() - entries;
+
+      // Name each post by its key in its descriptor, as a returned post carries only that
+      foreach (posts[i]) begin
+        posts[i][119:72] = posts[i][47:0];
+        post_of_key[posts[i][47:0]] = i;
+        post_state.push_back(COMMAND_NEW);
+        post_partner.push_back(-1);
+      end
+      foreach (headers[i]) begin
+        header_of_key[headers[i][47:0]] = i;
+        header_state.push_back(COMMAND_NEW);
+        header_partner.push_back(-1);
+      end
+
+      // Pair them as a matcher with unbounded lists does, in the order of first sending: the posted fill, the
+      // unexpected fill, then each group header first. Posts are numbered from 0 and headers from 1000.
+      for (int i = 0; i < entries; i++) begin
+        order.push_back(i);
+      end
+      for (int i = 0; i < entries; i++) begin
+        order.push_back(1000 + i);
+      end
+      for (int g = 0; g < group_count; g++) begin
+        order.push_back(1000 + entries + g);
+        order.push_back(entries + g);
+      end
+      foreach (order[i]) begin
+        open.push_back(1'b1);
+        for (int j = 0; j < i; j++) begin
+          if (open[j] && (order[j] >= 1000) != (order[i] >= 1000)) begin
+            h = order[i] >= 1000 ? order[i] - 1000 : order[j] - 1000;
+            p = order[i] >= 1000 ? order[j] : order[i];
+            if (key_match(posts[p][47:0], posts[p][63:48], posts[p][64], headers[h][47:0])) begin
+              open[j] = 0;
+              open[i] = 0;
+              header_partner[h] = p;
+              post_partner[p] = h;
+              pairs++;
+              break;
+            end
+          end
+        end
+      end
+      require(pairs == headers.size() && pairs == posts.size(), "every command of the case pairs");
+
+      // Fill both lists
+      for (int i = 0; i < entries; i++) begin
+        send_post(posts[i]);
+        post_state[i] = COMMAND_SENT;
+      end
+      wait_quiet();
+      for (int i = 0; i < entries; i++) begin
+        send_header(headers[i]);
+        header_state[i] = COMMAND_SENT;
+      end
+      wait_quiet();
+      require(model.posted.size() == entries && model.unexpected.size() == entries && !model.overflow,
+              "both lists full");
+      check_idle_registers();
+
+      // Run software against the unit, one step an edge
+      log_next = 0;
+      overflow_seen = 0;
+      seen_before_return = -1;
+      done = 0;
+      edge_a = edge_count + 1;
+      header_accepts_at_a = header_accepts;
+      // Each group gives up to two results, which leave at one a cycle, in the first round and in the round
+      // that sends the misses again; allow 200 edges more for the clear and the results in flight
+      bound = 2 * (group_count + 2 * FULL_CASE_MISSES) + 200;
+      while (!done && edge_count - edge_a <= bound) begin
+
+        // Take the results: returns wait, matches must be the pairs of the unbounded matcher
+        while (log_next < model.taken_log.size()) begin
+          taken = model.taken_log[log_next];
+          log_next++;
+          case (taken.kind)
+            KIND_HEADER_FULL, KIND_POST_FULL: begin
+              if (!overflow_seen && seen_before_return < 0) begin
+                seen_before_return = int'(header_accepts - header_accepts_at_a);
+              end
+              overflow_seen = 1;
+              returns++;
+              round_returns++;
+              if (taken.kind == KIND_HEADER_FULL) begin
+                header_state[header_of_key[taken.descriptor[47:0]]] = COMMAND_RETURNED;
+              end else begin
+                post_state[post_of_key[taken.descriptor[47:0]]] = COMMAND_RETURNED;
+              end
+            end
+            KIND_HEADER_MATCH, KIND_POST_MATCH, KIND_PAIR_MATCH: begin
+              if (taken.kind == KIND_HEADER_MATCH) begin
+                h = header_of_key[header_by_seq[taken.command_seq][47:0]];
+                p = post_of_key[taken.descriptor[47:0]];
+              end else begin
+                h = header_of_key[taken.descriptor[47:0]];
+                p = post_of_key[post_by_seq[taken.command_seq][47:0]];
+              end
+              if (header_partner[h] != p || header_state[h] == COMMAND_MATCHED || post_state[p] == COMMAND_MATCHED) begin
+                bench_fail($sformatf("%s paired header %0d with post %0d, out of MPI order (header %0d expects post %0d)",
+                                     kind_name(taken.kind), h, p, h, header_partner[h]));
+              end
+              header_state[h] = COMMAND_MATCHED;
+              post_state[p] = COMMAND_MATCHED;
+              matched++;
+            end
+            default: begin
+              bench_fail($sformatf("unexpected %s in the both-lists-full case", kind_name(taken.kind)));
+            end
+          endcase
+        end
+        done = matched == pairs;
+
+        // Each stream sends its returns from before the last clear first, then its new commands
+        header_next = -1;
+        post_next = -1;
+        if (!(stop_at_first_return && overflow_seen)) begin
+          foreach (header_state[i]) begin
+            if (header_next < 0 && header_state[i] == COMMAND_RETURNED_BEFORE_CLEAR) begin
+              header_next = i;
+            end
+          end
+          foreach (header_state[i]) begin
+            if (header_next < 0 && header_state[i] == COMMAND_NEW) begin
+              header_next = i;
+            end
+          end
+          foreach (post_state[i]) begin
+            if (post_next < 0 && post_state[i] == COMMAND_RETURNED_BEFORE_CLEAR) begin
+              post_next = i;
+            end
+          end
+          foreach (post_state[i]) begin
+            if (post_next < 0 && post_state[i] == COMMAND_NEW) begin
+              post_next = i;
+            end
+          end
+        end
+        if (header_next >= 0 && !header_busy && header_queue.size() == 0) begin
+          push_header(headers[header_next], 0);
+          header_state[header_next] = COMMAND_SENT;
+        end
+        if (post_next >= 0 && !post_busy && post_queue.size() == 0) begin
+          push_post(posts[post_next], 0);
+          post_state[post_next] = COMMAND_SENT;
+        end
+
+        // With nothing left to send, take every result, poll drained and clear; the returns then go first
+        if (overflow_seen && header_next < 0 && post_next < 0 && stimulus_empty()) begin
+          wait_quiet();
+          if (log_next == model.taken_log.size()) begin
+            clear_overflow_when_quiet();
+            clears++;
+            phase($sformatf("clear %0d: %0d returns before it, lists hold %0d posted and %0d unexpected, %0d of %0d matches out",
+                            clears, round_returns, model.posted.size(), model.unexpected.size(), matched, pairs));
+            round_returns = 0;
+            overflow_seen = 0;
+            foreach (header_state[i]) begin
+              if (header_state[i] == COMMAND_RETURNED) begin
+                header_state[i] = COMMAND_RETURNED_BEFORE_CLEAR;
+              end
+            end
+            foreach (post_state[i]) begin
+              if (post_state[i] == COMMAND_RETURNED) begin
+                post_state[i] = COMMAND_RETURNED_BEFORE_CLEAR;
+              end
+            end
+          end
+        end
+        if (!done) begin
+          @(tick);
+        end
+      end
+
+      // Both lists must empty and every match come out within the bound
+      require(seen_before_return >= 0 && seen_before_return < FULL_CASE_MISSES,
+              $sformatf("first return seen after %0d headers accepted, fewer than the %0d misses",
+                        seen_before_return, FULL_CASE_MISSES));
+      if (!done || model.posted.size() != 0 || model.unexpected.size() != 0) begin
+        bench_fail($sformatf("no progress with both lists full: %0d edges from edge A, %0d of %0d matches out, lists hold %0d posted and %0d unexpected, %0d clears, %0d returns",
+                             edge_count - edge_a, matched, pairs, model.posted.size(), model.unexpected.size(), clears,
+                             returns));
+        flush_stimulus();
+      end else begin
+        phase($sformatf("both lists empty and %0d matches in MPI order by edge A + %0d (bound %0d), %0d clears, %0d returns, first return seen after %0d groups",
+                        pairs, edge_count - edge_a, bound, clears, returns, seen_before_return));
+      end
+      wait_quiet();
+      check_idle_registers();
+      model.log_taken = 0;
     endtask
 
     // DR-3: a write payload and one-beat read streams meeting in one bank
