@@ -2245,8 +2245,10 @@ module tmu_tb;
       int eager_beats;
       int bound;
       bit stop_at_first_return;
+      bit new_ahead_of_returns;
 
       stop_at_first_return = $test$plusargs("stop_at_first_return");
+      new_ahead_of_returns = $test$plusargs("new_ahead_of_returns");
       start_run();
 
       phase("DR-1: unexpected list full, then a header, a post and a header of one key");
@@ -2429,6 +2431,7 @@ module tmu_tb;
 
       protocol_cases();
       both_lists_full(stop_at_first_return);
+      return_before_clear(new_ahead_of_returns);
       finish_run();
     endtask
 
@@ -3014,6 +3017,74 @@ module tmu_tb;
       wait_quiet();
       check_idle_registers();
       model.log_taken = 0;
+    endtask
+
+    // A header returned before the last clear and a receive posted after it. While overflow is set again, the
+    // header stream must send that header before a new one of the same key, or the new one claims the
+    // receive out of MPI order. With +new_ahead_of_returns the new header goes first, so the case must fail.
+    task automatic return_before_clear(bit new_ahead_of_returns);
+      logic [127:0] returned_header;
+      logic [127:0] new_header;
+      logic [199:0] receive;
+      logic [127:0] claimed_by;
+      int kinds_before[KINDS];
+      tmu_taken taken;
+
+      phase("a header returned before the last clear, and a receive posted after it");
+      quiet_reset();
+      learn_entries();
+      fill_unexpected(entries, 80, 1'b0);
+
+      // Return H1 and clear, with nothing else to send
+      returned_header = make_header(make_key(81, 0, 1), 1'b0, 0);
+      new_header = make_header(make_key(81, 0, 1), 1'b0, 0);
+      kinds_before = model.kind_count;
+      send_header(returned_header);
+      wait_quiet();
+      require(model.overflow && kinds_added(kinds_before, 0, 0, 0, 1, 0), "H1 returned by the full list");
+      clear_overflow_when_quiet();
+
+      // Post R, which H1 matches, fill the posted list and return one more post
+      receive = make_post(make_key(81, 0, 1), 16'hffff, 1'b0);
+      send_post(receive);
+      for (int i = 1; i < entries; i++) begin
+        send_post(make_post(make_key(82, i, 0), 16'hffff, 1'b0));
+      end
+      wait_quiet();
+      kinds_before = model.kind_count;
+      send_post(make_post(make_key(83, 0, 0), 16'hffff, 1'b0));
+      wait_quiet();
+      require(model.overflow && model.posted.size() == entries && kinds_added(kinds_before, 0, 0, 0, 0, 1),
+              "R held, posted list full, overflow set again by a post");
+
+      // Send H1 again and then the new header H2 of the same key, in overflow
+      kinds_before = model.kind_count;
+      model.log_taken = 1;
+      model.taken_log.delete();
+      if (new_ahead_of_returns) begin
+        send_header(new_header);
+        send_header(returned_header);
+      end else begin
+        send_header(returned_header);
+        send_header(new_header);
+      end
+      wait_quiet();
+      require(kinds_added(kinds_before, 1, 0, 0, 1, 0), "one header claims R, the other is returned");
+      claimed_by = 128'h0;
+      foreach (model.taken_log[i]) begin
+        taken = model.taken_log[i];
+        if (taken.kind == KIND_HEADER_MATCH) begin
+          claimed_by = header_by_seq[taken.command_seq];
+        end
+      end
+      model.log_taken = 0;
+      if (claimed_by !== returned_header) begin
+        bench_fail("R claimed by the header sent after H1 was returned, out of MPI order");
+      end else begin
+        phase("R claimed by H1, which was returned before the last clear");
+      end
+      check_idle_registers();
+      leave_overflow();
     endtask
 
     // DR-3: a write payload and one-beat read streams meeting in one bank
