@@ -816,8 +816,10 @@ Protocol models
 
 Two Murphi models check the matching protocol at the smallest size at which
 requests collide: two entries a list, two eager slots (so unexpected entries
-keep at most one), two key values, and three headers and three posts with one
-resend a stream. ``make model`` runs them with Rumur, outside CI.
+keep at most one) and two key values. The message model also reaches both
+lists full with more returned commands in each stream than the command
+groups in flight between the ports and the search, of which it keeps one.
+``make model`` runs them with Rumur, outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -827,27 +829,112 @@ resend a stream. ``make model`` runs them with Rumur, outside CI.
      - What it leaves out
    * - ``model/tmu_messages.m``
      - headers and posts against both lists, overflow and its clear, eager
-       slots and the 31-slot rule, beside an ideal in-order matcher; a
-       message that a state does not expect is an error
-     - tag masks (the source wildcard stands for them), payloads over one
-       beat, length mismatches, zero-length eager headers, sequence counts
-       past 255, reset, BIST and stage timing
+       slots and the 31-slot rule, and the message engine's sequence for
+       overflow, beside an ideal in-order matcher; a message that a state
+       does not expect is an error. A run starts from empty lists and sends
+       three headers and three posts, or starts with receives of one key
+       and plain messages of the other filling both lists and sends four
+       plain headers and four posts without wildcard
+     - sequence counts, tag masks (the source wildcard stands for them),
+       payloads over one beat, length mismatches, zero-length eager
+       headers, reset, BIST and stage timing. The message engine takes
+       every result before it sends again, and in a run from full lists
+       it sends a header and a post together while both streams have one
    * - ``model/tmu_stage2.m``
      - the stage-2 pipeline cycle by cycle: both lists with valid bits, age
-       matrices and descriptor stores, stages 1 to 4, result places, slots,
-       overflow and the clear, with the stage-1 stall as the only stall
+       matrices and descriptor stores, stages 1 to 4, four result places,
+       slots, overflow and the clear, with the stage-1 stall as the only
+       stall. A run sends three headers and three posts, with one resend a
+       stream
      - tag masks, length errors, the payload buses (a stream may end in any
        cycle), port registers and skid buffers, sequence counts past 255,
-       reset and BIST
+       reset, BIST, and commands that reach the message engine after it has
+       cleared overflow, since it sends its whole run first
 
 Both check ownership (an entry claimed once, a slot owned once), data (the
-descriptor and sequence counts of each result), order (against the ideal
-matcher) and deadlock. Neither found a fault in the design as specified.
+descriptor of each result, and in the stage-2 model the sequence counts),
+order (against the ideal matcher) and deadlock. The message model checks
+progress with the liveness property "every command settles". From every
+state the run must be able to end with every command sent, matched or held,
+and none returned. A run whose ideal matcher leaves more unmatched commands
+than the lists keep is excused, because no sequence can place them. Neither
+model found a fault in the unit as specified.
+
+The message engine of both models follows one order. Each stream sends its
+commands returned before the last clear, oldest first, and then its new
+ones, also while overflow is set, where each claims a held entry or is
+returned. Commands returned since the last clear wait for the next clear,
+which the engine writes once it holds no command to send. Commands reach the
+engine at any time, so the message model lets it clear at any point of
+overflow. The order is needed both ways. An engine that stops at the first
+return makes no progress with both lists full, because the commands that
+drain each list stand behind its own returns. An engine that sends only new
+commands while overflow is set breaks MPI order once a command has waited
+through a clear, because an entry inserted after that clear can match it.
+
 Each model also carries fault switches that ``make model`` turns on one at a
 time, and each is caught: the pair check left on during overflow, the clear
 honoured while busy, an overflow state that is not sticky, no 31-slot limit
-(deadlock), and the free entry chosen from stage-1 valid bits. Each of these
-counterexamples is a directed case of the testbench.
+(deadlock), the free entry chosen from stage-1 valid bits, a message engine
+that stops sending at the first return (``FAULT_STOP_AT_FIRST_RETURN``, a
+livelock with both lists full), and one that sends new commands ahead of
+commands returned before the last clear (``FAULT_NEW_AHEAD_OF_RETURNS``, a
+header that claims a receive posted after the clear ahead of an older
+returned header). Each of these counterexamples is a directed case of the
+testbench.
+
+The figures of ``make model THREADS=4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Seconds
+     - Result
+   * - ``tmu_messages``
+     - 704,199
+     - 92
+     - no error
+   * - ``tmu_stage2``
+     - 663,657
+     - 152
+     - no error
+   * - ``tmu_messages`` with ``FAULT_PAIR_IN_OVERFLOW``
+     - 17,294
+     - 1
+     - match differs from the ideal matcher
+   * - ``tmu_messages`` with ``FAULT_CLEAR_IN_FLIGHT``
+     - 28,884
+     - 2
+     - match differs from the ideal matcher
+   * - ``tmu_messages`` with ``FAULT_OVERFLOW_NOT_STICKY``
+     - 17,329
+     - 1
+     - match differs from the ideal matcher
+   * - ``tmu_messages`` with ``FAULT_NO_SLOT_RULE``
+     - 439,662
+     - 102
+     - liveness property "every command settles" violated
+   * - ``tmu_messages`` with ``FAULT_STOP_AT_FIRST_RETURN``
+     - 240,281
+     - 48
+     - liveness property "every command settles" violated
+   * - ``tmu_messages`` with ``FAULT_NEW_AHEAD_OF_RETURNS``
+     - 300,546
+     - 27
+     - match differs from the ideal matcher
+   * - ``tmu_stage2`` with ``FAULT_PAIR_IN_OVERFLOW``
+     - 107,564
+     - 7
+     - match differs from the ideal matcher
+   * - ``tmu_stage2`` with ``FAULT_FREE_FROM_STAGE1``
+     - 1,844
+     - 0
+     - insert into a held entry
+
+The fault runs use one thread, so each stops on the shortest
+counterexample, and the times depend on the other load of the machine.
 
 Writing the models settled the rules now in the interface document: the
 overflow state acts from the cycle after the return, a pair wins over a

@@ -43,11 +43,12 @@ entry below. A run passes when its last line is ``BENCH PASS``.
    * - ``overflow``
      - each list full in turn, the overflow rules and clear, the 31-slot
        rule (above 31 entries; at 31 or fewer the full list returns the
-       eager miss first, and that return is checked), the resend rule, and the five counterexamples of the protocol
+       eager miss first, and that return is checked), the resend rule, and the counterexamples of the protocol
        models; every clear is written after a ``STATUS`` read, and is
        honoured after ``drained`` read 1 and refused after it read 0. Then a
        clear, and a read, first sampled at each edge from two before to one
-       after the edge that takes the last result
+       after the edge that takes the last result. Last, the two cases of
+       software in overflow (see Software in overflow)
    * - ``payload``
      - long, short, zero-length and over-length eager payloads, a long
        payload whose slot is freed and taken again while its extra beats
@@ -162,6 +163,92 @@ leaves slot 30 free. At 24 entries they are 22 slots. The run counts the
 cases that its planned slots give and fails with fewer, and it takes the
 order in which free slots are handed out (lowest first) from what it sees,
 failing if a payload lands in another slot than planned.
+
+Software in overflow
+--------------------
+
+The ``overflow`` run ends with the two counterexamples of the message model
+that concern the software's sequence for overflow. In both cases the bench's
+software follows that sequence as the Hunedoara-TMU specification gives it
+under Protocol models. Each stream sends its commands returned before the
+last clear, in order, and then its new ones, also while overflow is set.
+Commands returned since the last clear wait. Once software has nothing left
+to send, it takes every result, polls ``STATUS.drained`` until it reads 1 and
+writes the clear. A plusarg switches each case to the sequence that the
+model caught, and the case must then fail.
+
+Both lists full
+~~~~~~~~~~~~~~~
+
+After a reset, posts of context 70 (sources 0 to ``ENTRIES`` - 1, tag 0x77,
+mask 0xFFFF) fill the posted list and headers of context 71 (tag 0x66) fill
+the unexpected list. From edge *A* on, a header and a post are offered in
+every cycle. The header stream sends 12 headers of context 72 that match no
+receive, then the headers of context 70 that match the held receives, then
+12 headers of context 73. The post stream sends 12 posts of context 73, then
+the posts of context 71 that match the held messages, then 12 posts of
+context 72. Each command has a key of its own, and none is eager.
+
+The first return is taken at edge *A* + 6, when seven groups have been
+accepted. The 12 misses at the head of each stream must outnumber those
+groups, and the case fails if they do not. The commands that would drain
+each list stand behind them. With the sequence above, the first round
+returns 24 commands of each stream and drains both lists, and the round
+after the clear inserts the returned misses and matches them.
+
+The case pairs every command as a matcher with unbounded lists would, in
+the order in which the commands were first sent, and fails on a match result
+that names any other pair. It fails unless both lists are empty and every
+match is out within 2 (*G* + 24) + 200 edges of edge *A*, where *G* is the
+number of groups from edge *A* (``ENTRIES`` + 24). Each group can give two
+results, which leave at one a cycle, in the first round and in the round
+after the clear, and the 200 edges cover the clear and the results in flight.
+
+With ``+stop_at_first_return`` the software stops sending at the first return
+it sees and, after each clear, sends the returned commands again before any
+new one. Only the seven returned groups are then sent in every round, and
+the case fails.
+
+A return before the last clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the unexpected list full, header H1 is returned, and overflow is cleared
+while software holds nothing else to send. Receive R, which H1 matches, is
+then posted, the posted list is filled and one more post is returned, so
+overflow is set again while H1 waits. The header stream sends H1 and then a
+new header H2 of the same key. H1 must claim R and H2 must be returned.
+With ``+new_ahead_of_returns`` the software sends only new commands while
+overflow is set, so H2 goes first and claims R, and the case fails.
+
+Runs
+~~~~
+
+You can repeat a switched run with the bench that the sign-off command
+built, from the line in its ``run.test=overflow.log.cmd`` with the plusarg
+added. The switched runs below were made that way, and their logs are kept
+beside the sign-off logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result of the two cases
+   * - ``signoff run signoff/tmu.toml --only lock,design,bench -j 4 --out
+       build/bench35`` (39 entries)
+     - both lists empty and 102 matches in MPI order by edge *A* + 245
+       (bound 374), after one clear; R claimed by H1; ``BENCH PASS``
+   * - the same bench with ``+test=overflow +stop_at_first_return``
+     - "no progress with both lists full: 403 edges from edge A, 0 of 102
+       matches out, lists hold 39 posted and 39 unexpected, 4 clears, 57
+       returns"; ``BENCH FAIL``
+   * - the same bench with ``+test=overflow +new_ahead_of_returns``
+     - "R claimed by the header sent after H1 was returned, out of MPI
+       order"; ``BENCH FAIL``
+
+Each of the four clears of the switched run follows 14 returns, seven of
+each stream. Both cases pass at 24, 32 and 40 entries as well (runs
+``build/bench35_32``, ``build/bench-sizes/24`` and ``build/bench-sizes/40``),
+and each switched run fails there in the same way.
 
 Drained and idle
 ----------------
@@ -1279,6 +1366,10 @@ and at 1 GHz, the same figures as release 1.3's.
 Known weaknesses
 ----------------
 
+* Each command of the both-lists-full case has a key of its own, so there
+  the pairing check can only catch a match with the wrong key or a second
+  match. Order among commands of one key in overflow is judged by the case
+  of a return before the last clear alone, and in the message model.
 * The drawn ``written_now`` mutant of the earlier RTL removed the second
   holding place's term for slot 29 only, because the loop over slots is
   unrolled before the draw. The held-beat case of the ``chase`` run caught
