@@ -248,7 +248,11 @@ beside the sign-off logs.
 Each of the four clears of the switched run follows 14 returns, seven of
 each stream. Both cases pass at 24, 32 and 40 entries as well (runs
 ``build/bench35_32``, ``build/bench-sizes/24`` and ``build/bench-sizes/40``),
-and each switched run fails there in the same way.
+and each switched run fails there in the same way. With both cases in the bench,
+``signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/function35`` reached 733 of 733 lines and 278 of 278 branches, and
+the mutants check caught 30 of 30 over all modules (2 more proved
+equivalent) and 20 of 20 in the control logic, as before the cases.
 
 Drained and idle
 ----------------
