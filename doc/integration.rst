@@ -151,14 +151,15 @@ Behaviour that the message engine must keep
   a header can wait for a slot.
 * Send each eager payload after its header, in header order, ending each
   payload with ``payload_in_last``.
-* While overflow is set, keep sending the new commands that you hold, on both
-  streams. Then leave overflow by the sequence in the interface document: stop
-  the commands, take every result, clear, then send the returned commands of
-  each stream before its new ones. Begun at the first return, that sequence
-  makes no progress when both lists are full. From release 1.2 on,
-  ``STATUS.drained`` (bit 4) reads 1 once a clear would be honoured, so the
-  clear need not be tried and ``STATUS.clear_refused`` need not be cleared
-  with ``CONTROL.clear_status``, which would also clear the error record.
+* Keep one order on each stream, in overflow too: first the commands returned
+  before the last clear, oldest first, then the new ones. Commands returned
+  since the last clear wait for the next clear, which you write once you have
+  no command left to send, after taking every result (interface document,
+  Full lists and overflow). Stopping at the first return makes no progress
+  when both lists are full. From release 1.2 on, ``STATUS.drained`` (bit 4)
+  reads 1 once a clear would be honoured, so the clear need not be tried and
+  ``STATUS.clear_refused`` need not be cleared with ``CONTROL.clear_status``,
+  which would also clear the error record.
 * Start memory BIST only through the register port. The unit refuses a start
   while it holds any traffic. From release 1.2 on, ``STATUS.idle`` (bit 5)
   reads 1 when a start would find the unit idle, provided no command or

@@ -405,21 +405,24 @@ room only for later cycles. A header returned with ``HEADER_LENGTH`` is not
 searched, takes no part in the pair check, never sets overflow, and is
 returned with ``HEADER_LENGTH`` during overflow too.
 
-While overflow is set, software goes on sending the new commands that it
-holds, on both streams. Each one claims a held entry or is returned behind the
-earlier returns. Only then does it leave overflow as follows. It stops sending
-headers and posts, takes every result, and writes the clear. With the
-commands stopped, it can poll ``STATUS.drained`` until it reads 1 and then
-write the clear, which is then honoured (see Drained and idle). It then sends
-each stream's returned commands again, in their original order, before any
-new command of that stream. New commands of the other stream may go first,
-and must be allowed to, since with a full list the posts that drain it can
-stand behind the returned headers. A sequence begun at the first return can
-make no progress when both lists are full, because the commands that drain
-each list then stand behind their own stream's returned commands. A command
-that is sent again is a new command with a new sequence count. A header and a
-post first accepted at one edge may be sent again at different edges, and then
-give ``POST_MATCH`` where they gave ``PAIR_MATCH`` before.
+Software keeps one order on each stream: it first sends again, oldest first,
+the commands returned before the last clear, and then its new commands. It
+keeps to that order while overflow is set too, where each command claims a
+held entry or is returned behind the earlier returns. Commands returned since
+the last clear wait for the next clear. Software leaves overflow once it has
+no command left to send: it takes every result, polls ``STATUS.drained`` until
+it reads 1 and writes the clear, which is then honoured (see Drained and
+idle). New commands of the other stream may go ahead of a stream's returned
+commands, and must be allowed to, since with a full list the posts that drain
+it can stand behind the returned headers. Software that stops sending at the
+first return makes no progress when both lists are full, because the commands
+that drain each list then stand behind their own stream's returned commands.
+Software that sends new commands ahead of commands returned before the last
+clear breaks MPI order, because a new command can then claim an entry inserted
+after that clear which an older returned command matches. A command that is
+sent again is a new command with a new sequence count. A header and a post
+first accepted at one edge may be sent again at different edges, and then give
+``POST_MATCH`` where they gave ``PAIR_MATCH`` before.
 
 Eager payloads
 ~~~~~~~~~~~~~~

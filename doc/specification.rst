@@ -944,7 +944,7 @@ length-error headers are not searched, payload streams do not block the
 clear, and returned commands are sent again before new commands of their own
 stream only. The stricter rule, all returned commands before any new command,
 can livelock with a full list, because the posts that would drain it stand
-behind the returned headers. The per-stream rule avoids that only together
-with sending the held new commands while overflow is set, since with both
-lists full the commands that drain each list stand behind their own stream's
-returned commands.
+behind the returned headers. The per-stream rule avoids that only while the
+message engine goes on sending in overflow, in the order given above, since
+with both lists full the commands that drain each list stand behind their
+own stream's returned commands.

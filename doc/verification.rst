@@ -1472,18 +1472,17 @@ Known weaknesses
   (runs ``build/gatesim850`` above).
 * ``reg_rdata`` is not judged in the cycles after the edges that reset the
   unit, where the RTL can drive the data of a read whose ``reg_ack`` the
-  reset removed, which the interface allows in the first cycles of a
-  reset.
+  reset removed, which the interface allows in the cycle after edge *e+1*.
+  The bench does not narrow that window to the one cycle.
 * The mask cases place each tag bit on the entry that the free list hands
   out next, so each bit is tried on one entry of each list. Tag, key and
   mask bits of other single entries are reached only by other traffic.
-* The interface document does not say what becomes of a register request
-  that is still waiting for its ``reg_ack`` when a reset comes. The
-  ``reset`` run holds such reads through the reset, and the unit answers
-  them after it. The resets while a start waits withdraw the start instead.
-  As the RTL is written, a start held through the reset is taken as a new
-  request after it, and the test then runs on the idle unit. The interface
-  neither asks for this nor forbids it, so that case is not run.
+* A register request still held when a reset ends is taken as a new
+  request, first sampled at edge *f+1* (interface document, Register port).
+  The ``reset`` run holds reads through the reset, and the unit answers them
+  after it. The resets while a start waits withdraw the start instead, so a
+  start held through a reset, which the unit takes as a new request and then
+  runs on the idle unit, is not run.
 * The eight addresses beside ``MISMATCH_COUNT`` are read only with the count
   at 0x3FF, where bits 10 to 15 are 0. A compare of a read slice that holds
   only bits above 9 (bits 15:14 in the synthesis of the seed 8 draw) and
