@@ -22,6 +22,7 @@ DESIGN_FILE := design.json
 DESIGN_SETTINGS :=
 SIGNOFF_CONFIG ?= signoff/tmu_scan_eco.toml
 SIGNOFF_CONFIG_1GHZ ?= signoff/tmu_scan_eco_1ghz.toml
+EARLY_CONFIG := signoff/tmu.toml
 RELEASE_VERSION := 1.3.1
 DOC_PICTURE := doc/layout.png
 else ifeq ($(DESIGN),tmu32)
@@ -45,6 +46,7 @@ else
 $(error DESIGN is tmu, tmu32 or tmu39, not $(DESIGN))
 endif
 export FLOW_DESIGN := $(DESIGN)
+EARLY_CONFIG ?= $(SIGNOFF_CONFIG)
 LAYOUT := $(or $(ECO_LAYOUT),$(BUILD))
 
 # Entries per list: the design file's TMU_ENTRIES, else the RTL's own default
@@ -91,8 +93,9 @@ floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 
 # Constraints and taps of the placed design, by the sign-off command
+# Release 1.3.1's ECO comes after routing, so its placed design is release 1.3's.
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/place.def
 
 # Floorplan and scan targets of the placed design
 check-floorplan: place
