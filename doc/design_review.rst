@@ -642,3 +642,28 @@ No run was made for the review itself.
      - runs r41 to r44; ``make DESIGN=tmu39 utilization hold-buffers
        check-clock``
 
+   * - RV-7
+     - The shift constraints hold ``scan_en`` at 1, so the path from the pin
+       to 14,057 scan and test enables, which every pattern switches between
+       the last shift edge and the capture edge, is timed in no mode, and
+       the timing models have no ``scan_en`` arc. Timed as data, release
+       1.3's layout misses hold at FF by 2.1 ps on two scan enables.
+     - serious
+     - ``scan_en`` is data in shift mode in the sign-off and delivered
+       constraints, and the models carry its arcs. Release 1.3.1 is an ECO
+       of release 1.3 with one delay buffer; releases 1.6.1 and 1.5.1 keep
+       their layouts. The layout stages still hold the pin (run r45).
+     - runs r45 and r46; ``make scan-enable-paths`` and its self-test
+   * - RV-8
+     - The documented way out of overflow, begun at the first return, sends
+       only the returned commands again when both lists are full, so the
+       commands that would drain the lists never reach the unit (368 rounds
+       in 10,000 cycles at 39 entries). Sending only new commands in
+       overflow instead breaks MPI order after a clear.
+     - serious
+     - The interface gives one order a stream, in overflow too: commands
+       returned before the last clear, then new ones; the clear once
+       nothing is left to send. No RTL change.
+     - ``make model`` (``FAULT_STOP_AT_FIRST_RETURN``,
+       ``FAULT_NEW_AHEAD_OF_RETURNS``); the ``overflow`` run's two cases
+       and their plusargs

@@ -4,14 +4,17 @@ Releases
 Releases 1.6.1, 1.3.1 and 1.5.1
 -------------------------------
 
-Releases 1.6.1, 1.3.1 and 1.5.1 are the layouts of releases 1.6
-(``tmu39``), 1.3 (``tmu``) and 1.5 (``tmu32``), unchanged, with shift
-constraints that time ``scan_en`` and timing models that carry its arcs.
-Earlier shift constraints held ``scan_en`` high by case analysis, so the
-path from the pin to the scan enables of the flops and the test enables of
-the clock gates, which every pattern uses between the last shift edge and
-the capture edge, was timed in no mode, by the block or by the chip. Take
-these releases in place of 1.6, 1.3 and 1.5.
+Releases 1.6.1, 1.3.1 and 1.5.1 succeed releases 1.6 (``tmu39``), 1.3
+(``tmu``) and 1.5 (``tmu32``) with shift constraints that time ``scan_en``
+and timing models that carry its arcs. Earlier shift constraints held
+``scan_en`` high by case analysis, so the path from the pin to the scan
+enables of the flops and the test enables of the clock gates, which every
+pattern uses between the last shift edge and the capture edge, was timed in
+no mode, by the block or by the chip. Releases 1.6.1 and 1.5.1 keep the
+layouts of 1.6 and 1.5, which meet the new check. Release 1.3's layout
+missed hold at FF on two scan enables, so release 1.3.1 is that layout with
+one delay buffer put in by an ECO. Take these releases in place of 1.6, 1.3
+and 1.5.
 
 What changed
 ~~~~~~~~~~~~
@@ -23,21 +26,32 @@ What changed
   hold arcs from ``scan_en`` to ``clk``. Your functional and BIST modes hold
   the pin at 0, which turns them off. ``tmu_timing_model_check.txt`` compares
   the pin with the block too.
-* Every other view equals the earlier release's byte for byte, which ``make
-  release`` checks against the earlier manifest. The final DEFs are those of
-  releases 1.6, 1.3 and 1.5 (sha256 beginning ``3d42e8e63ee2``,
-  ``81f0ff9a5249`` and ``33fea2d3e4f0``).
+* Releases 1.6.1 and 1.5.1: every other view equals the earlier release's
+  byte for byte, which ``make release`` checks against the earlier manifest.
+  The final DEFs are those of releases 1.6 and 1.5 (sha256 beginning
+  ``3d42e8e63ee2`` and ``33fea2d3e4f0``).
+* Release 1.3.1: on release 1.3's routed database (final DEF sha256
+  beginning ``81f0ff9a5249``), ``flow/scan_enable_eco.tcl`` finds the scan
+  enables under an 8 ps hold margin in shift mode at FF, two flops of
+  ``u_posted_list`` fed by the port buffer ``rebuffer2`` (-2.1 ps on the
+  sign-off parasitics), and puts one BUFx2 ahead of them. No other cell moves,
+  and only the two changed nets are routed again. The LEF, pin order, scan
+  chains, spare list and functional and BIST constraints equal release
+  1.3's. The sign-off configurations ``signoff/tmu_scan_eco.toml`` and
+  ``signoff/tmu_scan_eco_1ghz.toml`` freeze release 1.3's logic, placement,
+  clock tree, ports, pins, pin order, outline and the chip grid's M8, V8
+  and M9.
 
 The layout stages keep ``scan_en`` held in the shift scene that they repair
-(``constraints/shift_layout.sdc``), so that they rebuild these layouts.
-With the pin free there the flow moved every layout, and tmu32's functional
-hold buffers rose from 235 to 743, over their bar (run r45).
+(``constraints/shift_layout.sdc``), so that they rebuild the released
+layouts. With the pin free there, the flow moved every layout, and tmu32's
+functional hold buffers rose from 235 to 743, over their bar (run r45).
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
 
 The views in ``release/1.6.1/``, ``release/1.3.1/`` and ``release/1.5.1/``,
-each with a manifest. The mended views are:
+each with its manifest. The views that differ from the earlier release are:
 
 .. list-table::
    :header-rows: 1
@@ -52,25 +66,46 @@ each with a manifest. The mended views are:
      - 517,469, 52fd0c03182fec73
    * - ``tmu_slow.lib``
      - 2,824,486, 2b7866154387b5ff
-     - 2,823,035, 97c25ca7b080b9e8
+     - 2,823,051, a30568759e3ad55b
      - 2,867,565, a1334201da02d9f8
    * - ``tmu_typical.lib``
      - 2,907,722, 4773a98c6679882c
-     - 2,793,495, 1bd494484ad6aeef
+     - 2,793,487, 9ee30f7785676030
      - 2,897,908, 0d897a928e6d94f5
    * - ``tmu_fast.lib``
      - 2,843,023, 59e456d306e73cc8
-     - 2,830,889, d19414126676cfb4
+     - 2,830,884, caa848ef969e6416
      - 2,871,344, 02f8ad0e85fb4be2
    * - ``tmu_timing_model_check.txt``
      - 10,104, 997b42c6897c2fad
-     - 9,947, 2bb4372f502f09af
+     - 10,024, 7c3c629244b594ca
      - 9,865, a95919e928bb1e74
+   * - ``tmu.gds.gz``
+     - as release 1.6
+     - 14,073,316, 4fa09fc93c3d254a
+     - as release 1.5
+   * - ``tmu.v.gz``, ``tmu_lvs.v.gz``
+     - as release 1.6
+     - 848,049, 3889109ce4cff203 and 1,260,266, 60a8eecaf9bc681a
+     - as release 1.5
+
+The SPEF files of release 1.3.1 are listed in its manifest.
 
 How each view was checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SCAN_ENABLE_CHECKED
+* Sign-off with ``--record`` (run r46): SIGNOFF PASS for releases 1.6.1
+  and 1.3.1 at both grades, and SIGNOFF OPEN for release 1.5.1 on its two
+  listed ``rtl`` rows. Release 1.3.1's configurations pass the ``frozen``
+  check against release 1.3's layout.
+* The paths from ``scan_en`` at SS, TT and FF (``make scan-enable-paths``
+  on the sign-off parasitics): worst hold +34.7 ps (1.6.1), +56.6 ps
+  (1.5.1) and +14.4 ps (1.3.1, -2.1 ps before the ECO), all at FF.
+* ``make release`` for each, which holds the views of 1.6.1 and 1.5.1 to
+  the earlier release, and the ``rebuilt`` check of the sign-off runs
+  against ``release/1.6.1/``, ``release/1.3.1/`` and ``release/1.5.1/``.
+* Timing models against the routed block (``tmu_timing_model_check.txt``),
+  with ``scan_en`` compared on both sides.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -78,9 +113,9 @@ Known limitations
 Those of releases 1.6, 1.3 and 1.5, and:
 
 * The layout stages do not repair the paths from ``scan_en``, because they
-  hold the pin in their shift scene to rebuild the signed-off layouts. Sign-off
-  times the paths on every layout, and a new layout must be held to it
-  there.
+  hold the pin in their shift scene to rebuild the signed-off layouts.
+  Sign-off times the paths on every layout, and a new layout must be held to
+  it there.
 
 Release 1.6
 -----------

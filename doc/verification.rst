@@ -244,6 +244,14 @@ beside the sign-off logs.
    * - the same bench with ``+test=overflow +new_ahead_of_returns``
      - "R claimed by the header sent after H1 was returned, out of MPI
        order"; ``BENCH FAIL``
+   * - ``signoff run signoff/tmu39.toml --only gatesim -j 4`` on release
+       1.6's final netlist
+     - 24 of 24 gate-level runs, with the same two lines as on the RTL in
+       each ``overflow`` run
+   * - ``signoff run signoff/tmu32.toml --only gatesim -j 4`` on tmu32's
+       final netlist
+     - 24 of 24, with 88 matches by edge *A* + 231 (bound 360) and R
+       claimed by H1
 
 Each of the four clears of the switched run follows 14 returns, seven of
 each stream. Both cases pass at 24, 32 and 40 entries as well (runs

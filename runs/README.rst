@@ -508,3 +508,25 @@ trial rows give the flow's own final timing.
      - 0
      - 9,043, 8,156 and 9,208
      - `r44 <r44-release-1.6.rst>`_
+   * - r45
+     - the three layouts rebuilt with scan_en free in the layout's shift scene; stopped
+     - 39, 32 and 39
+     - 42,967, 38,559 and 42,967
+     - +107.2 (tmu32, 850 MHz)
+     - 0
+     - +12.8 (tmu32)
+     - \-
+     - \-
+     - 8,187 (tmu32)
+     - `r45 <r45-scan-enable-layouts.rst>`_
+   * - r46
+     - sign-off with --record of releases 1.6.1, 1.5.1 and 1.3.1 (ECO), scan_en timed
+     - 39, 32 and 39
+     - 42,967, 38,559 and 42,967
+     - +233.5 (850 MHz) and +57.5 (1.6.1); +165.2 (1.5.1, 850 MHz); +223.3 (850 MHz) and +47.3 (1.3.1)
+     - 0
+     - +2.3, +10.1, +10.7
+     - \-
+     - 0
+     - 9,043, 8,156 and 9,208
+     - `r46 <r46-scan-enable-signoff.rst>`_

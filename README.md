@@ -19,19 +19,39 @@ chains, in three products of the one RTL:
 - release 1.5.1 (`tmu32`), the 32-entry derivative with 32x46 descriptor
   macros on an outline of its own, at 850 MHz.
 
-Each is the layout of release 1.6, 1.3 or 1.5, unchanged, with shift
-constraints that time `scan_en` as data and timing models that carry its
-arcs (run r46).
+Releases 1.6.1 and 1.5.1 are the layouts of releases 1.6 and 1.5,
+unchanged, and release 1.3.1 is release 1.3's layout with one delay buffer
+on `scan_en` put in by an ECO. All three come with shift constraints that
+time `scan_en` as data and timing models that carry its arcs (run r46).
 
 ![Routed layout](doc/layout_tmu39.png)
 
 The picture shows the routed block of release 1.6 (run r42, the layout that
-runs r43 and r44 sign off): the payload macros in two rows in the
+runs r43, r44 and r46 sign off): the payload macros in two rows in the
 north-east with a routing corridor between them, the two descriptor columns
 west of them, the match engine in the west, and the message-engine buses
 along the south edge. Release 1.3's layout is in `doc/layout.png` (run
 r30), and release 1.4's, which release 1.5 keeps, in `doc/layout_tmu32.png`
 (run r36).
+
+**Releases 1.6.1, 1.3.1 and 1.5.1 time `scan_en` in shift mode.** The
+shift constraints of the earlier releases held `scan_en` high, so the path
+from the pin to the scan enables of the flops and the test enables of the
+clock gates (14,057 ends at 39 entries, 12,541 at 32), which every scan
+pattern uses between the last shift edge and the capture edge, was timed in
+no mode. Sign-off now times it as data against its 3 ns budget, for setup
+and hold at every corner. The layouts of releases 1.6 and 1.5 meet it
+(worst hold +34.7 and +56.6 ps at FF on the sign-off parasitics), so
+releases 1.6.1 and 1.5.1 keep them and change only the shift constraints,
+the timing models and the model check. Release 1.3's layout missed hold at
+FF on two scan enables behind the port buffer (-2.1 ps). Release 1.3.1 is
+an ECO on its routed database (`flow/scan_enable_eco.tcl`) that puts one
+delay buffer ahead of them and moves no cell, signed off by
+`signoff/tmu_scan_eco.toml` and `signoff/tmu_scan_eco_1ghz.toml` with
+release 1.3's layout as the frozen start (worst hold from `scan_en` then
++14.4 ps at FF). Run r46, with `--record`, gives SIGNOFF PASS for releases 1.6.1 and 1.3.1 at both grades (29 and 30 checks passed) and SIGNOFF OPEN for release 1.5.1 on its two listed `rtl` rows (28 passed), with the project's checks passing but for their listed rows. The
+layout stages still hold `scan_en` in the shift scene that they repair, so
+that they rebuild these layouts (Known limits below).
 
 **Release 1.6 is signed off at both grades, with one project bar open.**
 It is release 1.3's netlist (`make release-1.3-netlist`) on an outline of
@@ -61,7 +81,7 @@ the sign-off command.** tmu32 passes every check but the `rtl` check, which
 reports the payload-out buffer's `last` flags and `payload_out_last` as
 differing from the RTL. RTL and netlist agree element by element, and the
 project's register-by-register proof (`make DESIGN=tmu32
-equivalence-final`) stands in (runs r38, r40, r44). The RTL, flow and layout are
+equivalence-final`) stands in (runs r38, r40, r44, r46). The RTL, flow and layout are
 release 1.4's (final DEF sha256 beginning `33fea2d3e4f0`); the views in
 `release/1.5/` equal those in `release/1.4/`.
 
@@ -77,7 +97,10 @@ at both grades on the layout of commit `dba9e1e` (final DEF sha256
 beginning `3d42e8e63ee2`), whose figures commit `5d090f9` records, and the
 project's checks on the same layout at that commit; the release run r44
 repeats them from a clean checkout of commit `2e149c0` with the same final
-DEFs for all three products, recorded by commit `fa8e488`.
+DEFs for all three products, recorded by commit `fa8e488`. Run r46 signs off
+the same layout again as release 1.6.1, with `scan_en` timed in shift mode,
+and gives the same figures but the count of timed ends, which the shift
+mode's new paths raise from 92,531 to 106,588 (`runs/signoff.csv`).
 
 | Target | Specification or bar | Release 1.6, 850 MHz | Release 1.6, 1 GHz | Release 1.3 (r30), 850 MHz and 1 GHz | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -108,7 +131,8 @@ the project's checks on the same layout. The release run r31 repeats them
 from a clean checkout, run r37 again at commit `5a4b3da`, after the
 derivative's changes to the RTL and the flow, and run r40 at commit
 `9f696a3` with the changed bench, each with the same final DEF.
-Release 1.2's come from its release run r24.
+Release 1.2's come from its release run r24. Release 1.3.1, release 1.3's
+layout with one delay buffer on `scan_en` (run r46), has setup +223.3 and +47.3 ps, hold +10.7 ps, logic power 24.32 and 28.60 mW and a cell area of 9,207.8 um2 at sign-off, release 1.3's figures but for the buffer's 0.1 um2.
 
 | Target | Specification or bar | Release 1.3, 850 MHz | Release 1.3, 1 GHz | Release 1.2 (r24), 850 MHz and 1 GHz | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -140,7 +164,9 @@ on the layout of commit `bd73ad5` (final DEF sha256 beginning
 checks on the same layout. The release runs r37 (release 1.4) and r40
 (release 1.5, commit `9f696a3`) repeat them from clean checkouts, within the
 record; the bench, coverage, mutant and gate-level figures at 32 entries
-are run r40's.
+are run r40's. Run r46 signs off the same layout again as release 1.5.1,
+with `scan_en` timed in shift mode, and gives the same figures but the
+count of timed ends (83,225 to 95,766).
 
 | Target | Specification or bar | tmu32 (releases 1.4 and 1.5), 850 MHz | Release 1.3, 850 MHz (r30) | Source |
 | --- | --- | --- | --- | --- |
@@ -205,13 +231,13 @@ which synthesis at 39 entries gives bit for bit. Its outline was computed
 from that netlist and fixed before the first placement (run r41).
 
 Which target builds which layout: `make finish` builds release 1.3's layout
-in `build/tmu/`; `make DESIGN=tmu32 finish` builds release 1.4's in
+in `build/tmu/` and release 1.3.1's ECO of it in `build/tmu-scan-eco/`; `make DESIGN=tmu32 finish` builds release 1.4's in
 `build/tmu32/`, and `make DESIGN=tmu39 finish` release 1.6's in
 `build/tmu39/`; every other flow and check target takes `DESIGN` the same
 way. `make release-1.2-layout` builds release 1.2's (release 1.1's layout
 from its commit with the metal-only patch) in `build/release-1.2/tmu/`,
 which both of release 1.3's sign-off configurations take as the frozen
-start. `make signoff` runs the three products (`make -j3 signoff` side by
+start; release 1.3.1's configurations take release 1.3's layout. `make signoff` runs the three products (`make -j3 signoff` side by
 side).
 
 Closed: the clock gates and their specification, the proof against release
@@ -306,6 +332,14 @@ Open for release 1.5, in `signoff/pending`:
   (run r40, RV-5). `make DESIGN=tmu32 equivalence-final`, which proves the
   final netlist equal to the RTL register by register, stands in.
 
+The layout stages repair shift mode with `scan_en` held high
+(`constraints/shift_layout.sdc`), as the released layouts were built, so
+that they rebuild those layouts with the same final DEFs. With the pin free
+there, repair moved every layout and tmu32's functional hold buffers rose
+from 235 to 743, over their bar (run r45). The paths from `scan_en` are
+therefore not repaired by the flow; sign-off times them on every layout,
+and release 1.3.1's ECO mends the two that missed.
+
 Known limits are in `doc/release.rst` and `doc/verification.rst`. The 1 GHz
 grade's macro power is the 850 MHz full-load figure scaled with the clock,
 so its power and IR figures err high.
@@ -319,8 +353,8 @@ The project also needs the `signoff` command, which is its sign-off.
 | --- | --- |
 | `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check; 6 of 6 targets passed in 301 s with an empty home on a clean checkout of commit `fa8e488` |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
-| `make finish` | the release layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/` |
-| `make signoff` | the three products: release 1.3's layout, release 1.2's layout as the frozen start, the views, the sign-off run of both grades and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
+| `make finish` | the layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/`; then release 1.3.1's ECO on it (`flow/scan_enable_eco.tcl`) and its final netlist and GDS in `build/tmu-scan-eco/` |
+| `make signoff` | the three products: release 1.3.1's layout (release 1.3's and its ECO), release 1.2's layout, the views, the sign-off runs of both grades with release 1.3's layout as the frozen start, and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
 | `make DESIGN=tmu32 TARGET` | any flow, check, view or release target below for tmu32, in `build/tmu32/` (`release` writes `release/1.5.1/`, and fails unless every view but the mended shift constraints, timing models and model check equals release 1.5's) |
 | `make DESIGN=tmu39 TARGET` | any flow, check, view or release target for tmu39, in `build/tmu39/` (`release` writes `release/1.6.1/`, held to release 1.6's views in the same way) |
 | `make scan-enable-paths` | the paths from `scan_en` in shift mode at SS, TT and FF, with their ends and worst slacks, on the flow's extraction or with `PARASITICS=FOLDER` on a sign-off run's; fails when no path from the pin is timed (`scan-enable-paths-self-test` shows that on shift constraints that hold the pin) |
