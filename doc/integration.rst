@@ -175,6 +175,11 @@ Views
 repository in a folder of each release (``release/1.0/`` and on), which later
 releases leave as it is. The GDS, the netlists and the SPEF are delivered
 compressed and appear in the manifest with their size and sha256 only.
+Releases 1.6.1, 1.3.1 and 1.5.1 supersede 1.6, 1.3 and 1.5 with the shift
+constraints and timing models that time ``scan_en`` (Timing), so
+take their folders where this document names the earlier ones. For release
+1.3.1 the views come from ``build/tmu-scan-eco/``, release 1.3's layout with
+one delay buffer on ``scan_en``.
 
 .. list-table::
    :header-rows: 1
