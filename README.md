@@ -34,24 +34,27 @@ along the south edge. Release 1.3's layout is in `doc/layout.png` (run
 r30), and release 1.4's, which release 1.5 keeps, in `doc/layout_tmu32.png`
 (run r36).
 
-**Releases 1.6.1, 1.3.1 and 1.5.1 time `scan_en` in shift mode.** The
-shift constraints of the earlier releases held `scan_en` high, so the path
-from the pin to the scan enables of the flops and the test enables of the
-clock gates (14,057 ends at 39 entries, 12,541 at 32), which every scan
-pattern uses between the last shift edge and the capture edge, was timed in
-no mode. Sign-off now times it as data against its 3 ns budget, for setup
-and hold at every corner. The layouts of releases 1.6 and 1.5 meet it
-(worst hold +34.7 and +56.6 ps at FF on the sign-off parasitics), so
-releases 1.6.1 and 1.5.1 keep them and change only the shift constraints,
-the timing models and the model check. Release 1.3's layout missed hold at
-FF on two scan enables behind the port buffer (-2.1 ps). Release 1.3.1 is
-an ECO on its routed database (`flow/scan_enable_eco.tcl`) that puts one
-delay buffer ahead of them and moves no cell, signed off by
-`signoff/tmu_scan_eco.toml` and `signoff/tmu_scan_eco_1ghz.toml` with
-release 1.3's layout as the frozen start (worst hold from `scan_en` then
-+14.4 ps at FF). Run r46, with `--record`, gives SIGNOFF PASS for releases 1.6.1 and 1.3.1 at both grades (29 and 30 checks passed) and SIGNOFF OPEN for release 1.5.1 on its two listed `rtl` rows (28 passed), with the project's checks passing but for their listed rows. The
-layout stages still hold `scan_en` in the shift scene that they repair, so
-that they rebuild these layouts (Known limits below).
+**Releases 1.6.1, 1.3.1 and 1.5.1 time `scan_en` in shift mode.** The shift
+constraints of the earlier releases held `scan_en` high, so the path from
+the pin to the scan enables of the flops and the test enables of the clock
+gates (14,057 ends at 39 entries, 12,541 at 32), which every scan pattern
+uses between the last shift edge and the capture edge, was timed in no mode.
+Sign-off now times it as data against its 3 ns budget, for setup and hold at
+every corner. The layouts of releases 1.6 and 1.5 meet it (worst hold +34.7
+and +56.6 ps at FF on the sign-off parasitics), so releases 1.6.1 and 1.5.1
+keep them and change only the shift constraints, the timing models and the
+model check. Release 1.3's layout missed hold at FF on two scan enables
+behind the port buffer (-2.1 ps). Release 1.3.1 is an ECO on its routed
+database (`flow/scan_enable_eco.tcl`) that puts one delay buffer ahead of
+them and moves no cell, signed off by `signoff/tmu_scan_eco.toml` and
+`signoff/tmu_scan_eco_1ghz.toml` with release 1.3's layout as the frozen
+start (worst hold from `scan_en` then +14.4 ps at FF). Run r46, with
+`--record` on the trees of commits `fd02769` (1.6.1, 1.5.1) and `05ed579`
+(1.3.1), gives SIGNOFF PASS for releases 1.6.1 and 1.3.1 at both grades (29
+and 30 checks passed) and SIGNOFF OPEN for release 1.5.1 on its two listed
+`rtl` rows (28 passed), with the project's checks passing but for their
+listed rows. The layout stages still hold `scan_en` in the shift scene that
+they repair, so that they rebuild these layouts (end of Status).
 
 **Release 1.6 is signed off at both grades, with one project bar open.**
 It is release 1.3's netlist (`make release-1.3-netlist`) on an outline of
