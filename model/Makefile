@@ -19,6 +19,7 @@ FAULTS := \
   tmu_messages.FAULT_NO_SLOT_RULE \
   tmu_messages.FAULT_STOP_AT_FIRST_RETURN \
   tmu_messages.FAULT_NEW_AHEAD_OF_RETURNS \
+  tmu_messages.FAULT_CLEAR_WHEN_NOTHING_LEFT \
   tmu_stage2.FAULT_PAIR_IN_OVERFLOW \
   tmu_stage2.FAULT_FREE_FROM_STAGE1
 
@@ -28,6 +29,7 @@ expect.tmu_messages.FAULT_OVERFLOW_NOT_STICKY := match differs from the ideal ma
 expect.tmu_messages.FAULT_NO_SLOT_RULE := liveness property "every command settles" violated
 expect.tmu_messages.FAULT_STOP_AT_FIRST_RETURN := liveness property "every command settles" violated
 expect.tmu_messages.FAULT_NEW_AHEAD_OF_RETURNS := match differs from the ideal matcher
+expect.tmu_messages.FAULT_CLEAR_WHEN_NOTHING_LEFT := command sent in overflow past those held at the first return
 expect.tmu_stage2.FAULT_PAIR_IN_OVERFLOW := match differs from the ideal matcher
 expect.tmu_stage2.FAULT_FREE_FROM_STAGE1 := insert into a held entry
 

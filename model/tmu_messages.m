@@ -6,10 +6,11 @@
 -- empty lists and sends three headers and three posts, or starts with both
 -- lists full of entries that match nothing held and sends four plain headers
 -- and four posts without wildcard, a header and a post together while both
--- streams have one. Left out: sequence counts (the stage-2 model checks them),
--- tag masks (the source wildcard stands for them), payloads longer than one
--- beat, a payload_in_last that disagrees with the length, zero-length eager
--- headers, reset, BIST and the timing of the stages.
+-- streams have one. The commands of a run reach the message engine one at a
+-- time, at any point, overflow included. Left out: sequence counts (the
+-- stage-2 model checks them), tag masks (the source wildcard stands for them),
+-- payloads longer than one beat, a payload_in_last that disagrees with the
+-- length, zero-length eager headers, reset, BIST and the timing of the stages.
 
 const
   ENTRIES : 2;
@@ -31,6 +32,7 @@ const
   FAULT_OVERFLOW_NOT_STICKY : 0;
   FAULT_STOP_AT_FIRST_RETURN : 0;
   FAULT_NEW_AHEAD_OF_RETURNS : 0;
+  FAULT_CLEAR_WHEN_NOTHING_LEFT : 0;
 
 type
   command_t : 0 .. HEADERS + POSTS - 1;
@@ -114,6 +116,10 @@ var
   commands : array [command_t] of command_r;
   issued : count_t;
   headers_issued : 0 .. HEADERS;
+  header_arrivals : 0 .. HEADERS;
+  post_arrivals : 0 .. POSTS;
+  noted_headers : 0 .. HEADERS;
+  noted_posts : 0 .. POSTS;
   full_start : boolean;
   mode : mode_t;
   due : array [0 .. OWNERS - 1] of due_r;
@@ -344,20 +350,72 @@ begin
   return n;
 end;
 
--- Each stream sends, in order, its commands returned before the last clear and then its new ones, in
--- overflow too, where each claims a held entry or is returned. Commands returned since the last clear
--- wait for the next. A new command must not go ahead of an older return, because an entry inserted
--- since the clear can match that return.
+-- new commands of a stream that have reached the message engine and wait to be sent
+function waiting(header : boolean) : count_t;
+begin
+  if header then
+    return header_arrivals - headers_issued;
+  end;
+  return post_arrivals - (issued - headers_issued);
+end;
+
+function noted(header : boolean) : count_t;
+begin
+  if header then
+    return noted_headers;
+  end;
+  return noted_posts;
+end;
+
+-- Each stream sends, in order, its commands returned before the last clear and then its new ones. At the
+-- first return since the last clear the engine notes what it holds, sends only that while overflow is set
+-- and then clears, so later arrivals cannot put the clear off. Commands returned since the last clear wait
+-- for the next. A new command must not go ahead of an older return, because an entry inserted since the
+-- clear can match that return.
+function more_in_overflow(header : boolean) : boolean;
+begin
+  if FAULT_STOP_AT_FIRST_RETURN = 1 then
+    return false;
+  end;
+  if FAULT_CLEAR_WHEN_NOTHING_LEFT = 1 then
+    return oldest_returned(header) < HEADERS + POSTS | waiting(header) > 0;
+  end;
+  if FAULT_NEW_AHEAD_OF_RETURNS = 1 then
+    return noted(header) > 0 & waiting(header) > 0;
+  end;
+  return noted(header) > 0;
+end;
+
+function stream_may_send(header : boolean) : boolean;
+begin
+  return mode = NORMAL | more_in_overflow(header);
+end;
+
 function resend_due(header : boolean) : boolean;
 begin
-  return oldest_returned(header) < HEADERS + POSTS
-         & (mode = NORMAL | (FAULT_STOP_AT_FIRST_RETURN = 0 & FAULT_NEW_AHEAD_OF_RETURNS = 0));
+  return oldest_returned(header) < HEADERS + POSTS & stream_may_send(header)
+         & (mode = NORMAL | FAULT_NEW_AHEAD_OF_RETURNS = 0);
 end;
 
 function new_allowed(header : boolean) : boolean;
 begin
-  return (oldest_returned(header) = HEADERS + POSTS | (mode = RECOVER & FAULT_NEW_AHEAD_OF_RETURNS = 1))
-         & (mode = NORMAL | FAULT_STOP_AT_FIRST_RETURN = 0);
+  return waiting(header) > 0 & stream_may_send(header)
+         & (oldest_returned(header) = HEADERS + POSTS | (mode = RECOVER & FAULT_NEW_AHEAD_OF_RETURNS = 1));
+end;
+
+-- count a send against what the engine noted at the first return
+procedure count_send(header : boolean);
+begin
+  if mode = RECOVER then
+    if noted(header) = 0 then
+      error "command sent in overflow past those held at the first return";
+    end;
+    if header then
+      noted_headers := noted_headers - 1;
+    else
+      noted_posts := noted_posts - 1;
+    end;
+  end;
 end;
 
 -- headers, and as many posts, that a run sends, those held at the start included
@@ -374,6 +432,19 @@ begin
   return issued < 2 * run_length();
 end;
 
+-- what the engine holds and has still to send on a stream, the returned commands ahead of the new ones
+function held_to_send(header : boolean) : count_t;
+var n : count_t;
+begin
+  n := waiting(header);
+  for c : command_t do
+    if commands[c].fate = RETURNED_BEFORE_CLEAR & commands[c].header = header then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- the next header, resent with its own fields or new with these
 function header_can_go(k : key_t; class : class_t; beats : beat_t) : boolean;
 var c : command_t;
@@ -383,8 +454,7 @@ begin
     return k = commands[c].key & class = commands[c].class
            & (class = EAGER | beats = 1) & (class != EAGER | beats = commands[c].beats) & header_ready(class);
   end;
-  return new_allowed(true) & headers_issued < run_length() & (class = EAGER | beats = 1) & header_ready(class)
-         & (!full_start | class = PLAIN);
+  return new_allowed(true) & (class = EAGER | beats = 1) & header_ready(class) & (!full_start | class = PLAIN);
 end;
 
 function post_can_go(k : key_t; wildcard : boolean) : boolean;
@@ -394,26 +464,27 @@ begin
     c := oldest_returned(false);
     return wildcard = commands[c].wildcard & (wildcard | k = commands[c].key) & post_ready();
   end;
-  return new_allowed(false) & issued - headers_issued < run_length() & post_ready() & (!full_start | !wildcard);
+  return new_allowed(false) & post_ready() & (!full_start | !wildcard);
 end;
 
 -- In a run from full lists both streams send together, as at the ports, and one alone only while the
 -- other has nothing to send
 function header_sendable() : boolean;
 begin
-  return pipe_count < DEPTH
-         & (resend_due(true) | (new_allowed(true) & headers_issued < run_length()));
+  return pipe_count < DEPTH & (resend_due(true) | new_allowed(true));
 end;
 
 function post_sendable() : boolean;
 begin
-  return pipe_count < DEPTH
-         & (resend_due(false) | (new_allowed(false) & issued - headers_issued < run_length()));
+  return pipe_count < DEPTH & (resend_due(false) | new_allowed(false));
 end;
 
 procedure send_header(k : key_t; class : class_t; beats : beat_t);
+var resend : boolean;
 begin
-  if resend_due(true) then
+  resend := resend_due(true);
+  count_send(true);
+  if resend then
     accept_header(oldest_returned(true));
     pipe[pipe_count - 1].header_resent := true;
   else
@@ -422,8 +493,11 @@ begin
 end;
 
 procedure send_post(k : key_t; wildcard : boolean);
+var resend : boolean;
 begin
-  if resend_due(false) then
+  resend := resend_due(false);
+  count_send(false);
+  if resend then
     accept_post(oldest_returned(false));
     pipe[pipe_count - 1].post_resent := true;
   else
@@ -525,6 +599,27 @@ end;
 function list_full(list : list_t) : boolean;
 begin
   return forall i : entry_t do list[i].valid end;
+end;
+
+-- commands reach the message engine at any point of the run
+rule "header reaches the engine"
+  header_arrivals < run_length()
+==>
+begin
+  if mode = RECOVER then
+    cover "header held back until the clear" true;
+  end;
+  header_arrivals := header_arrivals + 1;
+end;
+
+rule "post reaches the engine"
+  post_arrivals < run_length()
+==>
+begin
+  if mode = RECOVER then
+    cover "post held back until the clear" true;
+  end;
+  post_arrivals := post_arrivals + 1;
 end;
 
 -- The message engine takes every result before it sends again, as it does at the ports, where a
@@ -854,7 +949,11 @@ begin
       end;
     end;
     commands[c].fate := RETURNED;
-    mode := RECOVER;
+    if mode = NORMAL then
+      mode := RECOVER;
+      noted_headers := held_to_send(true);
+      noted_posts := held_to_send(false);
+    end;
     if list_full(posted) & list_full(unexpected) & returned_count(true) > DEPTH & returned_count(false) > DEPTH then
       cover "both lists full, more returns a stream than groups in flight" true;
     end;
@@ -872,10 +971,10 @@ begin
   result_count := result_count - 1;
 end;
 
--- Software clears overflow once it has seen a return and holds no new command. New commands reach the
--- message engine at any time, so it can hold none at any point of overflow.
+-- Software clears overflow once it has sent what it noted at the first return. The write is also tried
+-- while the unit is busy, where it must be refused.
 rule "write clear_overflow"
-  mode = RECOVER
+  mode = RECOVER & !more_in_overflow(true) & !more_in_overflow(false)
 ==>
 begin
   if pipe_count > 0 | result_count > 0 then
@@ -884,6 +983,8 @@ begin
   if (pipe_count = 0 & result_count = 0) | FAULT_CLEAR_IN_FLIGHT = 1 then
     overflow := false;
     mode := NORMAL;
+    noted_headers := 0;
+    noted_posts := 0;
     for c : command_t do
       if commands[c].fate = RETURNED then
         commands[c].fate := RETURNED_BEFORE_CLEAR;
@@ -962,6 +1063,10 @@ begin
   end;
   issued := 0;
   headers_issued := 0;
+  header_arrivals := 0;
+  post_arrivals := 0;
+  noted_headers := 0;
+  noted_posts := 0;
   mode := NORMAL;
   undefine due;
   due_count := 0;
@@ -1026,6 +1131,8 @@ ruleset receive_key : key_t do
     end;
     issued := 2 * ENTRIES;
     headers_issued := ENTRIES;
+    header_arrivals := ENTRIES;
+    post_arrivals := ENTRIES;
   end;
 end;
 
