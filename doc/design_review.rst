@@ -662,8 +662,22 @@ No run was made for the review itself.
        overflow instead breaks MPI order after a clear.
      - serious
      - The interface gives one order a stream, in overflow too: commands
-       returned before the last clear, then new ones; the clear once
-       nothing is left to send. No RTL change.
+       returned before the last clear, then new ones. When the clear is
+       written is settled by RV-9. No RTL change.
      - ``make model`` (``FAULT_STOP_AT_FIRST_RETURN``,
        ``FAULT_NEW_AHEAD_OF_RETURNS``); the ``overflow`` run's two cases
        and their plusargs
+   * - RV-9
+     - The clear that RV-8's order waited for, once software has nothing
+       left to send, never comes under sustained traffic. With the posted
+       list full and a header and a post reaching software every cycle,
+       both lists empty, every later command is returned, the unit takes
+       one group every second cycle and software never runs out of
+       commands, so nothing is matched.
+     - serious
+     - At the first return since the last clear, software notes the
+       commands that it holds, sends only those, holds back later arrivals
+       and then clears. No RTL change.
+     - ``make model`` (``FAULT_CLEAR_WHEN_NOTHING_LEFT``); the ``overflow``
+       run's sustained-arrival case and ``+clear_when_nothing_left``
+       (run r47)

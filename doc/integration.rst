@@ -153,10 +153,14 @@ Behaviour that the message engine must keep
   payload with ``payload_in_last``.
 * Keep one order on each stream, in overflow too: first the commands returned
   before the last clear, oldest first, then the new ones. Commands returned
-  since the last clear wait for the next clear, which you write once you have
-  no command left to send, after taking every result (interface document,
-  Full lists and overflow). Stopping at the first return makes no progress
-  when both lists are full. From release 1.2 on, ``STATUS.drained`` (bit 4)
+  since the last clear wait for the next clear. At the first return since
+  the last clear or reset, note the commands that you hold and have still to
+  send, send only those and hold back the ones that reach you later. Then take
+  every result and write the clear, after which the held-back commands
+  follow the returned ones (interface document, Full lists and overflow).
+  Stopping at the first return makes no progress when both lists are full,
+  and a clear that waits until nothing is left to send never comes under
+  sustained traffic. From release 1.2 on, ``STATUS.drained`` (bit 4)
   reads 1 once a clear would be honoured, so the clear need not be tried and
   ``STATUS.clear_refused`` need not be cleared with ``CONTROL.clear_status``,
   which would also clear the error record.

@@ -409,20 +409,32 @@ Software keeps one order on each stream: it first sends again, oldest first,
 the commands returned before the last clear, and then its new commands. It
 keeps to that order while overflow is set too, where each command claims a
 held entry or is returned behind the earlier returns. Commands returned since
-the last clear wait for the next clear. Software leaves overflow once it has
-no command left to send: it takes every result, polls ``STATUS.drained`` until
+the last clear wait for the next clear.
+
+When software sees the first return since the last clear or reset, it notes
+the commands that it holds and has still to send. It goes on sending those,
+in this order, and holds back the commands that reach it later. Once it has
+sent the noted commands, it takes every result, polls ``STATUS.drained`` until
 it reads 1 and writes the clear, which is then honoured (see Drained and
-idle). New commands of the other stream may go ahead of a stream's returned
+idle). The held-back commands follow the commands returned before that clear.
+New commands of the other stream may go ahead of a stream's returned
 commands, and must be allowed to, since with a full list the posts that drain
-it can stand behind the returned headers. Software that stops sending at the
-first return makes no progress when both lists are full, because the commands
-that drain each list then stand behind their own stream's returned commands.
-Software that sends new commands ahead of commands returned before the last
-clear breaks MPI order, because a new command can then claim an entry inserted
-after that clear which an older returned command matches. A command that is
-sent again is a new command with a new sequence count. A header and a post
-first accepted at one edge may be sent again at different edges, and then give
-``POST_MATCH`` where they gave ``PAIR_MATCH`` before.
+it can stand behind the returned headers.
+
+Three other sequences fail. Software that stops sending at the first return
+makes no progress when both lists are full, because the commands that drain
+each list then stand behind their own stream's returned commands. Software
+that sends new commands ahead of commands returned before the last clear
+breaks MPI order, because a new command can then claim an entry inserted
+after that clear which an older returned command matches. Software that
+clears only once it has nothing left to send never clears under sustained
+traffic. In overflow every miss is returned and the result port takes one
+result a cycle, so the unit then takes at most one command a cycle, and
+software that receives commands faster than that never runs out of them.
+
+A command that is sent again is a new command with a new sequence count. A
+header and a post first accepted at one edge may be sent again at different
+edges, and then give ``POST_MATCH`` where they gave ``PAIR_MATCH`` before.
 
 Eager payloads
 ~~~~~~~~~~~~~~

@@ -835,7 +835,9 @@ groups in flight between the ports and the search, of which it keeps one.
        does not expect is an error. A run starts from empty lists and sends
        three headers and three posts, or starts with receives of one key
        and plain messages of the other filling both lists and sends four
-       plain headers and four posts without wildcard
+       plain headers and four posts without wildcard. The commands of a run
+       reach the message engine one at a time, at any point, overflow
+       included
      - sequence counts, tag masks (the source wildcard stands for them),
        payloads over one beat, length mismatches, zero-length eager
        headers, reset, BIST and stage timing. The message engine takes
@@ -858,33 +860,47 @@ order (against the ideal matcher) and deadlock. The message model checks
 progress with the liveness property "every command settles". From every
 state the run must be able to end with every command sent, matched or held,
 and none returned. A run whose ideal matcher leaves more unmatched commands
-than the lists keep is excused, because no sequence can place them. Neither
-model found a fault in the unit as specified.
+than the lists keep is excused, because no sequence can place them. The
+message model also stops with an error on any command sent while overflow is
+set beyond those that the engine held at the first return, so the clear
+comes after a bounded number of sends whatever arrives later. Neither model
+found a fault in the unit as specified.
 
 The message engine of both models follows one order. Each stream sends its
 commands returned before the last clear, oldest first, and then its new
 ones, also while overflow is set, where each claims a held entry or is
-returned. Commands returned since the last clear wait for the next clear,
-which the engine writes once it holds no command to send. Commands reach the
-engine at any time, so the message model lets it clear at any point of
-overflow. The order is needed both ways. An engine that stops at the first
-return makes no progress with both lists full, because the commands that
-drain each list stand behind its own returns. An engine that sends only new
-commands while overflow is set breaks MPI order once a command has waited
-through a clear, because an entry inserted after that clear can match it.
+returned. Commands returned since the last clear wait for the next clear. At
+the first return since the last clear the engine notes the commands that it
+holds and has still to send, sends only those and holds back later arrivals,
+and then writes the clear. The stage-2 model's engine holds its whole run
+from the start and may write the clear once it has sent every new command of
+it, its returned commands sent again or not. Each part of the order is
+needed. An engine that stops at the first return makes no progress with both
+lists full, because the commands that drain each list stand behind its own
+returns. An engine that sends only new commands while overflow is set breaks
+MPI order once a command has waited through a clear, because an entry
+inserted after that clear can match it. An engine that clears only once it
+holds nothing to send never clears while commands keep arriving, because in
+overflow the unit takes at most one command a cycle.
 
 Each model also carries fault switches that ``make model`` turns on one at a
 time, and each is caught: the pair check left on during overflow, the clear
 honoured while busy, an overflow state that is not sticky, no 31-slot limit
-(deadlock), the free entry chosen from stage-1 valid bits, a message engine
-that stops sending at the first return (``FAULT_STOP_AT_FIRST_RETURN``, a
-livelock with both lists full), and one that sends new commands ahead of
-commands returned before the last clear (``FAULT_NEW_AHEAD_OF_RETURNS``, a
-header that claims a receive posted after the clear ahead of an older
-returned header). Each of these counterexamples is a directed case of the
-testbench.
+(deadlock) and the free entry chosen from stage-1 valid bits. Three more
+switch the message engine to a sequence that fails:
 
-The figures of ``make model THREADS=4``:
+* ``FAULT_STOP_AT_FIRST_RETURN`` stops sending at the first return, a
+  livelock with both lists full;
+* ``FAULT_NEW_AHEAD_OF_RETURNS`` sends new commands ahead of commands
+  returned before the last clear, so a header claims a receive posted after
+  the clear ahead of an older returned header;
+* ``FAULT_CLEAR_WHEN_NOTHING_LEFT`` clears only once it holds nothing to
+  send, so a header that reached the engine after the first return is sent
+  while overflow is set.
+
+Each of these counterexamples is a directed case of the testbench.
+
+The figures of ``make model THREADS=4`` (run r47):
 
 .. list-table::
    :header-rows: 1
@@ -894,37 +910,41 @@ The figures of ``make model THREADS=4``:
      - Seconds
      - Result
    * - ``tmu_messages``
-     - 704,199
-     - 92
+     - 1,712,830
+     - 155
      - no error
    * - ``tmu_stage2``
      - 663,657
-     - 152
+     - 145
      - no error
    * - ``tmu_messages`` with ``FAULT_PAIR_IN_OVERFLOW``
-     - 17,294
-     - 1
+     - 47,075
+     - 3
      - match differs from the ideal matcher
    * - ``tmu_messages`` with ``FAULT_CLEAR_IN_FLIGHT``
-     - 28,884
-     - 2
+     - 73,066
+     - 5
      - match differs from the ideal matcher
    * - ``tmu_messages`` with ``FAULT_OVERFLOW_NOT_STICKY``
-     - 17,329
-     - 1
+     - 47,075
+     - 3
      - match differs from the ideal matcher
    * - ``tmu_messages`` with ``FAULT_NO_SLOT_RULE``
-     - 439,662
-     - 102
+     - 1,367,372
+     - 193
      - liveness property "every command settles" violated
    * - ``tmu_messages`` with ``FAULT_STOP_AT_FIRST_RETURN``
-     - 240,281
-     - 48
+     - 399,494
+     - 62
      - liveness property "every command settles" violated
    * - ``tmu_messages`` with ``FAULT_NEW_AHEAD_OF_RETURNS``
-     - 300,546
-     - 27
+     - 685,347
+     - 48
      - match differs from the ideal matcher
+   * - ``tmu_messages`` with ``FAULT_CLEAR_WHEN_NOTHING_LEFT``
+     - 1,056
+     - 0
+     - command sent in overflow past those held at the first return
    * - ``tmu_stage2`` with ``FAULT_PAIR_IN_OVERFLOW``
      - 107,564
      - 7
@@ -947,4 +967,6 @@ can livelock with a full list, because the posts that would drain it stand
 behind the returned headers. The per-stream rule avoids that only while the
 message engine goes on sending in overflow, in the order given above, since
 with both lists full the commands that drain each list stand behind their
-own stream's returned commands.
+own stream's returned commands. The engine clears once it has sent what it
+held at the first return, because under sustained traffic it would otherwise
+never run out of commands to send.
