@@ -41,7 +41,11 @@ module tmu_tb;
   // before software sees the first return
   localparam int FULL_CASE_MISSES = 12;
 
-  // What became of a command of that case
+  // Sequences of the message engine in overflow: the one that the bench follows, and one that fails
+  localparam int SOFTWARE_NOTED_THEN_CLEAR = 0;
+  localparam int SOFTWARE_STOP_AT_FIRST_RETURN = 1;
+
+  // What became of a command of the cases with software in overflow
   localparam int COMMAND_NEW = 0;
   localparam int COMMAND_SENT = 1;
   localparam int COMMAND_RETURNED = 2;
@@ -240,6 +244,7 @@ module tmu_tb;
   longint drained_read[2];
   longint idle_read[2];
   int last_clear_drained;
+  longint last_clear_edge;
   longint clears_honoured;
   longint clears_refused;
   longint clears_ignored;
@@ -553,6 +558,7 @@ module tmu_tb;
     case (last_clear_drained)
       STATE_SET: begin
         model.clear_overflow();
+        last_clear_edge = request_edge;
         clears_honoured++;
       end
       STATE_CLEAR: begin
@@ -816,6 +822,272 @@ module tmu_tb;
       ->tick;
     end
   end
+
+  // One command stream of the message engine in overflow, in order of arrival, headers in the low bits
+  class software_stream;
+    logic [199:0] commands[$];
+    longint arrival[$];
+    int state[$];
+    int partner[$];
+    int of_key[logic [47:0]];
+
+    // Commands before `fresh` have been sent, those before `arrived` have reached the software, and those
+    // before `noted` were held at the first return since the last clear
+    int fresh;
+    int arrived;
+    int noted;
+
+    // Returned before the last clear, oldest first, and returned since it
+    int resend[$];
+    int returned[$];
+
+    function void add(logic [199:0] command, longint arrival_offset);
+      of_key[command[47:0]] = commands.size();
+      commands.push_back(command);
+      arrival.push_back(arrival_offset);
+      state.push_back(COMMAND_NEW);
+      partner.push_back(-1);
+    endfunction
+
+    function void arrive_until(longint offset);
+      while (arrived < commands.size() && arrival[arrived] <= offset) begin
+        arrived++;
+      end
+    endfunction
+
+    function int next(int rule, bit overflow_seen);
+      if (overflow_seen && rule == SOFTWARE_STOP_AT_FIRST_RETURN) begin
+        return -1;
+      end
+      if (resend.size() != 0) begin
+        return resend[0];
+      end
+      if (fresh < arrived && !(overflow_seen && rule == SOFTWARE_NOTED_THEN_CLEAR && fresh >= noted)) begin
+        return fresh;
+      end
+      return -1;
+    endfunction
+
+    function void sent(int i);
+      if (resend.size() != 0 && resend[0] == i) begin
+        void'(resend.pop_front());
+      end else begin
+        fresh++;
+      end
+      state[i] = COMMAND_SENT;
+    endfunction
+
+    // Arrived and not yet sent, and returned and waiting
+    function int held();
+      return arrived - fresh + resend.size() + returned.size();
+    endfunction
+
+    function void take_return(int i);
+      state[i] = COMMAND_RETURNED;
+      returned.push_back(i);
+    endfunction
+
+    function void cleared();
+      foreach (returned[i]) begin
+        state[returned[i]] = COMMAND_RETURNED_BEFORE_CLEAR;
+        resend.push_back(returned[i]);
+      end
+      returned.delete();
+      resend.sort();
+    endfunction
+  endclass
+
+  // The message engine's software in overflow, for the cases that keep both streams busy. Each stream sends
+  // its commands returned before the last clear, oldest first, and then its new ones, also while overflow is
+  // set. Commands returned since the last clear wait for the next clear. At the first return since the last
+  // clear or reset, the software notes the commands that it holds and has still to send, sends them and holds
+  // back those that reach it later. Once the noted ones are sent, it takes every result, polls
+  // STATUS.drained until it reads 1 and clears, and the held-back commands follow the returned ones.
+  class overflow_software;
+    int rule;
+    software_stream headers;
+    software_stream posts;
+
+    // Pairs of a matcher with unbounded lists, in the order of first sending
+    int open_headers[$];
+    int open_posts[$];
+
+    longint edge_a;
+    longint header_accepts_at_a;
+    int log_next;
+    bit overflow_seen;
+    longint first_return_edge;
+    int headers_before_return;
+    int matched;
+    int returns;
+    int round_returns;
+    int held_peak;
+    longint done_edge;
+    bit held_over;
+    bit clear_late;
+    longint return_edges[$];
+    longint clear_edges[$];
+
+    function new(int rule);
+      this.rule = rule;
+      headers = new();
+      posts = new();
+      first_return_edge = -1;
+      headers_before_return = -1;
+    endfunction
+
+    function void add_header(logic [127:0] header, longint arrival);
+      headers.add(200'(header), arrival);
+    endfunction
+
+    // Name each post by its key in its descriptor, as a returned post carries only that
+    function void add_post(logic [199:0] post, longint arrival);
+      post[119:72] = post[47:0];
+      posts.add(post, arrival);
+    endfunction
+
+    function logic [127:0] header(int h);
+      return headers.commands[h][127:0];
+    endfunction
+
+    function logic [199:0] post(int p);
+      return posts.commands[p];
+    endfunction
+
+    function int messages();
+      return headers.commands.size();
+    endfunction
+
+    function bit done();
+      return matched == messages();
+    endfunction
+
+    function int held();
+      return headers.held() + posts.held();
+    endfunction
+
+    function longint last_arrival();
+      longint header_last;
+      longint post_last;
+      header_last = headers.arrival.size() != 0 ? headers.arrival[headers.arrival.size() - 1] : 0;
+      post_last = posts.arrival.size() != 0 ? posts.arrival[posts.arrival.size() - 1] : 0;
+      return header_last > post_last ? header_last : post_last;
+    endfunction
+
+    // A command arriving at an edge may be on the pins at that edge
+    function void arrive_until(longint offset);
+      headers.arrive_until(offset);
+      posts.arrive_until(offset);
+    endfunction
+
+    // At its first sending a header takes the oldest open post that matches it, and a post the oldest open
+    // header that it matches
+    function void header_sent(int h);
+      int p;
+      if (headers.state[h] == COMMAND_NEW) begin
+        for (int i = 0; i < open_posts.size(); i++) begin
+          p = open_posts[i];
+          if (key_match(posts.commands[p][47:0], posts.commands[p][63:48], posts.commands[p][64],
+                        headers.commands[h][47:0])) begin
+            headers.partner[h] = p;
+            posts.partner[p] = h;
+            open_posts.delete(i);
+            break;
+          end
+        end
+        if (headers.partner[h] < 0) begin
+          open_headers.push_back(h);
+        end
+      end
+      headers.sent(h);
+    endfunction
+
+    function void post_sent(int p);
+      int h;
+      if (posts.state[p] == COMMAND_NEW) begin
+        for (int i = 0; i < open_headers.size(); i++) begin
+          h = open_headers[i];
+          if (key_match(posts.commands[p][47:0], posts.commands[p][63:48], posts.commands[p][64],
+                        headers.commands[h][47:0])) begin
+            headers.partner[h] = p;
+            posts.partner[p] = h;
+            open_headers.delete(i);
+            break;
+          end
+        end
+        if (posts.partner[p] < 0) begin
+          open_posts.push_back(p);
+        end
+      end
+      posts.sent(p);
+    endfunction
+
+    // Note the commands held and still to send
+    function void first_return(longint at_edge);
+      overflow_seen = 1;
+      first_return_edge = at_edge;
+      return_edges.push_back(at_edge - edge_a);
+      headers.noted = headers.arrived;
+      posts.noted = posts.arrived;
+      if (headers_before_return < 0) begin
+        headers_before_return = int'(header_accepts - header_accepts_at_a);
+      end
+    endfunction
+
+    // Returns wait; matches must be the pairs of the unbounded matcher
+    function void take_results();
+      tmu_taken taken;
+      int h;
+      int p;
+      while (log_next < model.taken_log.size()) begin
+        taken = model.taken_log[log_next];
+        log_next++;
+        case (taken.kind)
+          KIND_HEADER_FULL, KIND_POST_FULL: begin
+            if (!overflow_seen) begin
+              first_return(taken.at_edge);
+            end
+            returns++;
+            round_returns++;
+            if (taken.kind == KIND_HEADER_FULL) begin
+              headers.take_return(headers.of_key[taken.descriptor[47:0]]);
+            end else begin
+              posts.take_return(posts.of_key[taken.descriptor[47:0]]);
+            end
+          end
+          KIND_HEADER_MATCH, KIND_POST_MATCH, KIND_PAIR_MATCH: begin
+            if (taken.kind == KIND_HEADER_MATCH) begin
+              h = headers.of_key[header_by_seq[taken.command_seq][47:0]];
+              p = posts.of_key[taken.descriptor[47:0]];
+            end else begin
+              h = headers.of_key[taken.descriptor[47:0]];
+              p = posts.of_key[post_by_seq[taken.command_seq][47:0]];
+            end
+            if (headers.partner[h] != p || headers.state[h] == COMMAND_MATCHED || posts.state[p] == COMMAND_MATCHED) begin
+              bench_fail($sformatf("%s paired header %0d with post %0d, out of MPI order (header %0d expects post %0d)",
+                                   kind_name(taken.kind), h, p, h, headers.partner[h]));
+            end
+            headers.state[h] = COMMAND_MATCHED;
+            posts.state[p] = COMMAND_MATCHED;
+            matched++;
+            if (done()) begin
+              done_edge = taken.at_edge;
+            end
+          end
+          default: begin
+            bench_fail($sformatf("unexpected %s with software in overflow", kind_name(taken.kind)));
+          end
+        endcase
+      end
+    endfunction
+
+    function void cleared(longint at_edge);
+      clear_edges.push_back(at_edge - edge_a);
+      overflow_seen = 0;
+      headers.cleared();
+      posts.cleared();
+    endfunction
+  endclass
 
   // Test steps, kept in a class so that each compiles as a function of its own
   class tmu_steps;
@@ -2767,252 +3039,153 @@ module tmu_tb;
       accept_logging = 0;
     endtask
 
-    // Both lists full, then a header and a post offered in every cycle. The misses at the head of each stream
-    // outnumber the command groups that are accepted before software sees the first return, and the commands
-    // that drain each list stand behind them. Software follows the overflow sequence: each stream sends its
-    // commands returned before the last clear and then its new ones, also while overflow is set, and clears
-    // overflow once it has nothing left to send. With +stop_at_first_return it stops at the first return
-    // instead, which makes no progress here, so the case must fail.
-    task automatic both_lists_full(bit stop_at_first_return);
-      logic [127:0] headers[$];
-      logic [199:0] posts[$];
-      int header_state[$];
-      int post_state[$];
-      int header_partner[$];
-      int post_partner[$];
-      int header_of_key[logic [47:0]];
-      int post_of_key[logic [47:0]];
-      int order[$];
-      bit open[$];
-      tmu_taken taken;
-      int group_count;
-      int log_next;
-      int header_next;
-      int post_next;
-      int pairs;
-      int matched;
-      int returns;
-      int round_returns;
-      int clears;
-      int seen_before_return;
-      bit overflow_seen;
-      bit done;
-      longint edge_a;
-      longint header_accepts_at_a;
-      longint bound;
+    // Send the commands that reach the software before edge A, posts first
+    task automatic fill_lists(overflow_software software);
+      software.arrive_until(-1);
+      while (software.posts.fresh < software.posts.arrived) begin
+        send_post(software.post(software.posts.fresh));
+        software.post_sent(software.posts.fresh);
+      end
+      wait_quiet();
+      while (software.headers.fresh < software.headers.arrived) begin
+        send_header(software.header(software.headers.fresh));
+        software.header_sent(software.headers.fresh);
+      end
+      wait_quiet();
+    endtask
+
+    // Run the software against the unit from edge A, one step an edge, until every message is matched or
+    // `bound` edges have passed since the last arrival. A negative clear or held bound is not checked. The
+    // run stops when a first return is clear_bound edges old and no clear has followed it, and the commands
+    // on the pins then go on with their payloads.
+    task automatic run_software(overflow_software software, longint clear_bound, longint held_bound,
+                                longint bound);
       int h;
       int p;
+      longint last_arrival;
+      bit arrivals_ended;
+
+      software.edge_a = edge_count + 1;
+      software.header_accepts_at_a = header_accepts;
+      last_arrival = software.last_arrival();
+      while (!software.done() && edge_count - software.edge_a <= last_arrival + bound) begin
+        software.arrive_until(edge_count + 1 - software.edge_a);
+        software.take_results();
+        if (last_arrival > 0 && !arrivals_ended && edge_count + 1 - software.edge_a >= last_arrival) begin
+          arrivals_ended = 1;
+          phase($sformatf("last arrival at edge A + %0d: %0d commands held, %0d of %0d messages matched", last_arrival,
+                          software.held(), software.matched, software.messages()));
+        end
+
+        // Commands held and the age of the first return
+        if (software.held() > software.held_peak) begin
+          software.held_peak = software.held();
+        end
+        if (held_bound >= 0 && software.held() > held_bound && !software.held_over) begin
+          software.held_over = 1;
+          bench_fail($sformatf("software holds %0d commands at edge A + %0d, more than the %0d allowed", software.held(),
+                               edge_count - software.edge_a, held_bound));
+        end
+        if (clear_bound >= 0 && software.overflow_seen && edge_count - software.first_return_edge > clear_bound) begin
+          software.clear_late = 1;
+          break;
+        end
+
+        // Each stream sends as the sequence allows
+        h = software.headers.next(software.rule, software.overflow_seen);
+        p = software.posts.next(software.rule, software.overflow_seen);
+        if (h >= 0 && !header_busy && header_queue.size() == 0) begin
+          send_header(software.header(h));
+          software.header_sent(h);
+        end
+        if (p >= 0 && !post_busy && post_queue.size() == 0) begin
+          send_post(software.post(p));
+          software.post_sent(p);
+        end
+
+        // Take every result, poll drained and clear
+        if (software.overflow_seen && h < 0 && p < 0 && stimulus_empty()) begin
+          wait_quiet();
+          if (software.log_next == model.taken_log.size()) begin
+            clear_overflow_when_quiet();
+            software.cleared(last_clear_edge);
+            phase($sformatf("clear %0d at edge A + %0d: %0d returns before it, lists hold %0d posted and %0d unexpected, %0d of %0d matches out",
+                            software.clear_edges.size(), last_clear_edge - software.edge_a, software.round_returns,
+                            model.posted.size(), model.unexpected.size(), software.matched, software.messages()));
+            if (clear_bound >= 0 && last_clear_edge - software.first_return_edge > clear_bound) begin
+              bench_fail($sformatf("clear at edge A + %0d, more than %0d edges after the first return at edge A + %0d",
+                                   last_clear_edge - software.edge_a, clear_bound,
+                                   software.first_return_edge - software.edge_a));
+            end
+            software.round_returns = 0;
+          end
+        end
+        if (!software.done()) begin
+          @(tick);
+        end
+      end
+    endtask
+
+    // Both lists full, then a header and a post offered in every cycle. The misses at the head of each stream
+    // outnumber the command groups that are accepted before software sees the first return, and the commands
+    // that drain each list stand behind them. Every command reaches the software at edge A, so it notes all
+    // it has not sent at the first return. With +stop_at_first_return it stops at the first return instead,
+    // which makes no progress here, so the case must fail.
+    task automatic both_lists_full(bit stop_at_first_return);
+      overflow_software software;
+      int group_count;
+      longint bound;
 
       quiet_reset();
       learn_entries();
       model.log_taken = 1;
       model.taken_log.delete();
+      software = new(stop_at_first_return ? SOFTWARE_STOP_AT_FIRST_RETURN : SOFTWARE_NOTED_THEN_CLEAR);
 
       // Build both streams: the fills, then per stream the misses, the commands that drain the other list and
       // the commands that match the other stream's misses. Every command has a key of its own.
       for (int i = 0; i < entries; i++) begin
-        posts.push_back(make_post(make_key(70, i, 16'h77), 16'hffff, 1'b0));
-        headers.push_back(make_header(make_key(71, i, 16'h66), 1'b0, 0));
+        software.add_post(make_post(make_key(70, i, 16'h77), 16'hffff, 1'b0), -1);
+        software.add_header(make_header(make_key(71, i, 16'h66), 1'b0, 0), -1);
       end
       for (int i = 0; i < FULL_CASE_MISSES; i++) begin
-        headers.push_back(make_header(make_key(72, i, 0), 1'b0, 0));
-        posts.push_back(make_post(make_key(73, i, 0), 16'hffff, 1'b0));
+        software.add_header(make_header(make_key(72, i, 0), 1'b0, 0), 0);
+        software.add_post(make_post(make_key(73, i, 0), 16'hffff, 1'b0), 0);
       end
       for (int i = 0; i < entries; i++) begin
-        headers.push_back(make_header(make_key(70, i, 16'h77), 1'b0, 0));
-        posts.push_back(make_post(make_key(71, i, 16'h66), 16'hffff, 1'b0));
+        software.add_header(make_header(make_key(70, i, 16'h77), 1'b0, 0), 0);
+        software.add_post(make_post(make_key(71, i, 16'h66), 16'hffff, 1'b0), 0);
       end
       for (int i = 0; i < FULL_CASE_MISSES; i++) begin
-        headers.push_back(make_header(make_key(73, i, 0), 1'b0, 0));
-        posts.push_back(make_post(make_key(72, i, 0), 16'hffff, 1'b0));
+        software.add_header(make_header(make_key(73, i, 0), 1'b0, 0), 0);
+        software.add_post(make_post(make_key(72, i, 0), 16'hffff, 1'b0), 0);
       end
-      group_count = headers.size() - entries;
-
-      // Name each post by its key in its descriptor, as a returned post carries only that
-      foreach (posts[i]) begin
-        posts[i][119:72] = posts[i][47:0];
-        post_of_key[posts[i][47:0]] = i;
-        post_state.push_back(COMMAND_NEW);
-        post_partner.push_back(-1);
-      end
-      foreach (headers[i]) begin
-        header_of_key[headers[i][47:0]] = i;
-        header_state.push_back(COMMAND_NEW);
-        header_partner.push_back(-1);
-      end
-
-      // Pair them as a matcher with unbounded lists does, in the order of first sending: the posted fill, the
-      // unexpected fill, then each group header first. Posts are numbered from 0 and headers from 1000.
-      for (int i = 0; i < entries; i++) begin
-        order.push_back(i);
-      end
-      for (int i = 0; i < entries; i++) begin
-        order.push_back(1000 + i);
-      end
-      for (int g = 0; g < group_count; g++) begin
-        order.push_back(1000 + entries + g);
-        order.push_back(entries + g);
-      end
-      foreach (order[i]) begin
-        open.push_back(1'b1);
-        for (int j = 0; j < i; j++) begin
-          if (open[j] && (order[j] >= 1000) != (order[i] >= 1000)) begin
-            h = order[i] >= 1000 ? order[i] - 1000 : order[j] - 1000;
-            p = order[i] >= 1000 ? order[j] : order[i];
-            if (key_match(posts[p][47:0], posts[p][63:48], posts[p][64], headers[h][47:0])) begin
-              open[j] = 0;
-              open[i] = 0;
-              header_partner[h] = p;
-              post_partner[p] = h;
-              pairs++;
-              break;
-            end
-          end
-        end
-      end
-      require(pairs == headers.size() && pairs == posts.size(), "every command of the case pairs");
+      group_count = software.messages() - entries;
 
       // Fill both lists
-      for (int i = 0; i < entries; i++) begin
-        send_post(posts[i]);
-        post_state[i] = COMMAND_SENT;
-      end
-      wait_quiet();
-      for (int i = 0; i < entries; i++) begin
-        send_header(headers[i]);
-        header_state[i] = COMMAND_SENT;
-      end
-      wait_quiet();
+      fill_lists(software);
       require(model.posted.size() == entries && model.unexpected.size() == entries && !model.overflow,
               "both lists full");
       check_idle_registers();
 
-      // Run software against the unit, one step an edge
-      log_next = 0;
-      overflow_seen = 0;
-      seen_before_return = -1;
-      done = 0;
-      edge_a = edge_count + 1;
-      header_accepts_at_a = header_accepts;
       // Each group gives up to two results, which leave at one a cycle, in the first round and in the round
       // that sends the misses again; allow 200 edges more for the clear and the results in flight
       bound = 2 * (group_count + 2 * FULL_CASE_MISSES) + 200;
-      while (!done && edge_count - edge_a <= bound) begin
-
-        // Take the results: returns wait, matches must be the pairs of the unbounded matcher
-        while (log_next < model.taken_log.size()) begin
-          taken = model.taken_log[log_next];
-          log_next++;
-          case (taken.kind)
-            KIND_HEADER_FULL, KIND_POST_FULL: begin
-              if (!overflow_seen && seen_before_return < 0) begin
-                seen_before_return = int'(header_accepts - header_accepts_at_a);
-              end
-              overflow_seen = 1;
-              returns++;
-              round_returns++;
-              if (taken.kind == KIND_HEADER_FULL) begin
-                header_state[header_of_key[taken.descriptor[47:0]]] = COMMAND_RETURNED;
-              end else begin
-                post_state[post_of_key[taken.descriptor[47:0]]] = COMMAND_RETURNED;
-              end
-            end
-            KIND_HEADER_MATCH, KIND_POST_MATCH, KIND_PAIR_MATCH: begin
-              if (taken.kind == KIND_HEADER_MATCH) begin
-                h = header_of_key[header_by_seq[taken.command_seq][47:0]];
-                p = post_of_key[taken.descriptor[47:0]];
-              end else begin
-                h = header_of_key[taken.descriptor[47:0]];
-                p = post_of_key[post_by_seq[taken.command_seq][47:0]];
-              end
-              if (header_partner[h] != p || header_state[h] == COMMAND_MATCHED || post_state[p] == COMMAND_MATCHED) begin
-                bench_fail($sformatf("%s paired header %0d with post %0d, out of MPI order (header %0d expects post %0d)",
-                                     kind_name(taken.kind), h, p, h, header_partner[h]));
-              end
-              header_state[h] = COMMAND_MATCHED;
-              post_state[p] = COMMAND_MATCHED;
-              matched++;
-            end
-            default: begin
-              bench_fail($sformatf("unexpected %s in the both-lists-full case", kind_name(taken.kind)));
-            end
-          endcase
-        end
-        done = matched == pairs;
-
-        // Each stream sends its returns from before the last clear first, then its new commands
-        header_next = -1;
-        post_next = -1;
-        if (!(stop_at_first_return && overflow_seen)) begin
-          foreach (header_state[i]) begin
-            if (header_next < 0 && header_state[i] == COMMAND_RETURNED_BEFORE_CLEAR) begin
-              header_next = i;
-            end
-          end
-          foreach (header_state[i]) begin
-            if (header_next < 0 && header_state[i] == COMMAND_NEW) begin
-              header_next = i;
-            end
-          end
-          foreach (post_state[i]) begin
-            if (post_next < 0 && post_state[i] == COMMAND_RETURNED_BEFORE_CLEAR) begin
-              post_next = i;
-            end
-          end
-          foreach (post_state[i]) begin
-            if (post_next < 0 && post_state[i] == COMMAND_NEW) begin
-              post_next = i;
-            end
-          end
-        end
-        if (header_next >= 0 && !header_busy && header_queue.size() == 0) begin
-          push_header(headers[header_next], 0);
-          header_state[header_next] = COMMAND_SENT;
-        end
-        if (post_next >= 0 && !post_busy && post_queue.size() == 0) begin
-          push_post(posts[post_next], 0);
-          post_state[post_next] = COMMAND_SENT;
-        end
-
-        // With nothing left to send, take every result, poll drained and clear; the returns then go first
-        if (overflow_seen && header_next < 0 && post_next < 0 && stimulus_empty()) begin
-          wait_quiet();
-          if (log_next == model.taken_log.size()) begin
-            clear_overflow_when_quiet();
-            clears++;
-            phase($sformatf("clear %0d: %0d returns before it, lists hold %0d posted and %0d unexpected, %0d of %0d matches out",
-                            clears, round_returns, model.posted.size(), model.unexpected.size(), matched, pairs));
-            round_returns = 0;
-            overflow_seen = 0;
-            foreach (header_state[i]) begin
-              if (header_state[i] == COMMAND_RETURNED) begin
-                header_state[i] = COMMAND_RETURNED_BEFORE_CLEAR;
-              end
-            end
-            foreach (post_state[i]) begin
-              if (post_state[i] == COMMAND_RETURNED) begin
-                post_state[i] = COMMAND_RETURNED_BEFORE_CLEAR;
-              end
-            end
-          end
-        end
-        if (!done) begin
-          @(tick);
-        end
-      end
+      run_software(software, -1, -1, bound);
 
       // Both lists must empty and every match come out within the bound
-      require(seen_before_return >= 0 && seen_before_return < FULL_CASE_MISSES,
+      require(software.headers_before_return >= 0 && software.headers_before_return < FULL_CASE_MISSES,
               $sformatf("first return seen after %0d headers accepted, fewer than the %0d misses",
-                        seen_before_return, FULL_CASE_MISSES));
-      if (!done || model.posted.size() != 0 || model.unexpected.size() != 0) begin
+                        software.headers_before_return, FULL_CASE_MISSES));
+      if (!software.done() || model.posted.size() != 0 || model.unexpected.size() != 0) begin
         bench_fail($sformatf("no progress with both lists full: %0d edges from edge A, %0d of %0d matches out, lists hold %0d posted and %0d unexpected, %0d clears, %0d returns",
-                             edge_count - edge_a, matched, pairs, model.posted.size(), model.unexpected.size(), clears,
-                             returns));
+                             edge_count - software.edge_a, software.matched, software.messages(), model.posted.size(),
+                             model.unexpected.size(), software.clear_edges.size(), software.returns));
         flush_stimulus();
       end else begin
         phase($sformatf("both lists empty and %0d matches in MPI order by edge A + %0d (bound %0d), %0d clears, %0d returns, first return seen after %0d groups",
-                        pairs, edge_count - edge_a, bound, clears, returns, seen_before_return));
+                        software.messages(), edge_count - software.edge_a, bound, software.clear_edges.size(),
+                        software.returns, software.headers_before_return));
       end
       wait_quiet();
       check_idle_registers();
@@ -3035,7 +3208,7 @@ module tmu_tb;
       learn_entries();
       fill_unexpected(entries, 80, 1'b0);
 
-      // Return H1 and clear, with nothing else to send
+      // Return H1 and clear, with no other command held
       returned_header = make_header(make_key(81, 0, 1), 1'b0, 0);
       new_header = make_header(make_key(81, 0, 1), 1'b0, 0);
       kinds_before = model.kind_count;
@@ -5160,6 +5333,7 @@ module tmu_tb;
     drained_read = '{0, 0};
     idle_read = '{0, 0};
     last_clear_drained = STATE_EITHER;
+    last_clear_edge = -1;
     clears_honoured = 0;
     clears_refused = 0;
     clears_ignored = 0;
