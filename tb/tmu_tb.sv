@@ -41,9 +41,13 @@ module tmu_tb;
   // before software sees the first return
   localparam int FULL_CASE_MISSES = 12;
 
-  // Sequences of the message engine in overflow: the one that the bench follows, and one that fails
+  // Sustained arrivals: edges in which a header and a post reach the message engine
+  localparam int ARRIVAL_EDGES = 3000;
+
+  // Sequences of the message engine in overflow: the one that the bench follows, and two that fail
   localparam int SOFTWARE_NOTED_THEN_CLEAR = 0;
   localparam int SOFTWARE_STOP_AT_FIRST_RETURN = 1;
+  localparam int SOFTWARE_CLEAR_WHEN_NOTHING_LEFT = 2;
 
   // What became of a command of the cases with software in overflow
   localparam int COMMAND_NEW = 0;
@@ -2518,9 +2522,11 @@ module tmu_tb;
       int bound;
       bit stop_at_first_return;
       bit new_ahead_of_returns;
+      bit clear_when_nothing_left;
 
       stop_at_first_return = $test$plusargs("stop_at_first_return");
       new_ahead_of_returns = $test$plusargs("new_ahead_of_returns");
+      clear_when_nothing_left = $test$plusargs("clear_when_nothing_left");
       start_run();
 
       phase("DR-1: unexpected list full, then a header, a post and a header of one key");
@@ -2704,6 +2710,7 @@ module tmu_tb;
       protocol_cases();
       both_lists_full(stop_at_first_return);
       return_before_clear(new_ahead_of_returns);
+      sustained_arrivals(clear_when_nothing_left);
       finish_run();
     endtask
 
@@ -3258,6 +3265,103 @@ module tmu_tb;
       end
       check_idle_registers();
       leave_overflow();
+    endtask
+
+    // Sustained arrivals with the posted list full. From edge A on, a header and a post reach the software in
+    // every edge. In overflow every miss is returned, so each group gives two results and the unit takes a
+    // group every second edge while one arrives every edge. With +clear_when_nothing_left the software sends
+    // every command it holds and clears only with nothing left to send, which never happens here, so the
+    // case must fail.
+    task automatic sustained_arrivals(bit clear_when_nothing_left);
+      overflow_software software;
+      logic [47:0] unmatched_key;
+      longint first_return_most;
+      longint clear_most;
+      longint clear_bound;
+      longint held_bound;
+      longint bound;
+      string clears;
+      int messages;
+      bit eager;
+
+      phase($sformatf("sustained arrivals: posted list full, then a header and a post reach software in each of %0d edges",
+                      ARRIVAL_EDGES));
+      quiet_reset();
+      learn_entries();
+      model.log_taken = 1;
+      model.taken_log.delete();
+      software = new(clear_when_nothing_left ? SOFTWARE_CLEAR_WHEN_NOTHING_LEFT : SOFTWARE_NOTED_THEN_CLEAR);
+
+      // Build both streams: the receives that fill the posted list, the headers that claim them and then
+      // message k, and a post that matches nothing followed by the receive of message k. The post stream
+      // ends with the last message whose header arrives, so every receive has its message.
+      unmatched_key = make_key(73, 0, 0);
+      messages = ARRIVAL_EDGES - entries;
+      for (int i = 0; i < entries; i++) begin
+        software.add_post(make_post(make_key(70, i, 16'h77), 16'hffff, 1'b0), -1);
+        software.add_header(make_header(make_key(70, i, 16'h77), 1'b0, 0), i);
+      end
+      software.add_post(make_post(unmatched_key, 16'hffff, 1'b0), 0);
+      for (int k = 0; k < messages; k++) begin
+        eager = k % 4 == 3;
+        software.add_header(make_header(make_key(80, k, 7 * k), eager, eager ? random_length(2) : 0), entries + k);
+        software.add_post(make_post(make_key(80, k, 7 * k), 16'hffff, 1'b0), 1 + k);
+      end
+
+      fill_lists(software);
+      require(model.posted.size() == entries && model.unexpected.size() == 0 && !model.overflow, "posted list full");
+      check_idle_registers();
+
+      // The first return is the post that arrives at edge A. It is sampled at A + 1 and taken behind its
+      // group's header match.
+      first_return_most = RESULT_EDGES + 2;
+
+      // Software notes at most first_return_most + 2 groups. They leave at one every second edge, two results
+      // each, then come three waits of 17 edges for quiet, the STATUS read and the write.
+      clear_most = 2 * (first_return_most + 2) + RESULT_EDGES + 3 * 17 + REG_ACK_LIMIT + 3;
+      clear_bound = clear_most - first_return_most;
+
+      // Software holds at most what arrives until its check of four registers after the clear. From then on it
+      // sends a group every edge while one arrives, so each stream's share stays, and once arrivals end the
+      // header stream sends its share at one an edge.
+      held_bound = 2 * (clear_most + 4 * (REG_ACK_LIMIT + 2) + 2);
+      bound = held_bound / 2 + RESULT_EDGES + 16;
+      run_software(software, clear_bound, held_bound, bound);
+
+      // Stop at the clear bound, or judge the whole run
+      if (software.clear_late) begin
+        bench_fail($sformatf("no clear within %0d edges of the first return while commands kept arriving: %0d commands held, %0d of %0d messages matched",
+                             clear_bound, software.held(), software.matched, software.messages()));
+      end else begin
+        require(software.return_edges.size() != 0 && software.return_edges[0] <= first_return_most &&
+                software.clear_edges.size() != 0, $sformatf("first return taken by edge A + %0d and a clear",
+                                                            first_return_most));
+        if (!software.done()) begin
+          bench_fail($sformatf("%0d of %0d messages matched by edge A + %0d, %0d edges after the last arrival",
+                               software.matched, software.messages(), edge_count - software.edge_a,
+                               edge_count - software.edge_a - software.last_arrival()));
+        end
+        wait_quiet();
+        if (model.posted.size() != 1 || model.posted[0].key != unmatched_key || model.unexpected.size() != 0) begin
+          bench_fail($sformatf("lists hold %0d posted and %0d unexpected, expected only the post of context 73",
+                               model.posted.size(), model.unexpected.size()));
+        end
+        clears = "";
+        foreach (software.clear_edges[i]) begin
+          if (i != 0) begin
+            clears = {clears, ";"};
+          end
+          clears = {clears, $sformatf(" at A + %0d, %0d edges after the first return at A + %0d", software.clear_edges[i],
+                                      software.clear_edges[i] - software.return_edges[i], software.return_edges[i])};
+        end
+        phase($sformatf("%0d clears%s (bound %0d edges); %0d of %0d messages matched in MPI order by edge A + %0d (bound A + %0d); %0d returns; peak of %0d commands held (bound %0d)",
+                        software.clear_edges.size(), clears, clear_bound, software.matched, software.messages(),
+                        software.done_edge - software.edge_a, software.last_arrival() + bound, software.returns,
+                        software.held_peak, held_bound));
+      end
+      wait_quiet();
+      check_idle_registers();
+      model.log_taken = 0;
     endtask
 
     // DR-3: a write payload and one-beat read streams meeting in one bank
