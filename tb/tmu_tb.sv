@@ -3340,6 +3340,7 @@ module tmu_tb;
           bench_fail($sformatf("%0d of %0d messages matched by edge A + %0d, %0d edges after the last arrival",
                                software.matched, software.messages(), edge_count - software.edge_a,
                                edge_count - software.edge_a - software.last_arrival()));
+          software.done_edge = edge_count;
         end
         wait_quiet();
         if (model.posted.size() != 1 || model.posted[0].key != unmatched_key || model.unexpected.size() != 0) begin
