@@ -47,8 +47,9 @@ entry below. A run passes when its last line is ``BENCH PASS``.
        models; every clear is written after a ``STATUS`` read, and is
        honoured after ``drained`` read 1 and refused after it read 0. Then a
        clear, and a read, first sampled at each edge from two before to one
-       after the edge that takes the last result. Last, the two cases of
-       software in overflow (see Software in overflow)
+       after the edge that takes the last result. Last, the three cases of
+       software in overflow: both lists full, a return before the last clear
+       and sustained arrivals (see Software in overflow)
    * - ``payload``
      - long, short, zero-length and over-length eager payloads, a long
        payload whose slot is freed and taken again while its extra beats
@@ -167,15 +168,23 @@ failing if a payload lands in another slot than planned.
 Software in overflow
 --------------------
 
-The ``overflow`` run ends with the two counterexamples of the message model
-that concern the software's sequence for overflow. In both cases the bench's
-software follows that sequence as the Hunedoara-TMU specification gives it
-under Protocol models. Each stream sends its commands returned before the
-last clear, in order, and then its new ones, also while overflow is set.
-Commands returned since the last clear wait. Once software has nothing left
-to send, it takes every result, polls ``STATUS.drained`` until it reads 1 and
-writes the clear. A plusarg switches each case to the sequence that the
-model caught, and the case must then fail.
+The ``overflow`` run ends with three cases of the software's sequence for
+overflow: the two counterexamples of the message model that concern it, and
+sustained arrivals. In all three the bench's software keeps one order on each
+stream. It sends the commands returned before the last clear, oldest first,
+and then its new ones, also while overflow is set. Commands returned since
+the last clear wait for the next clear, and then go ahead of every command
+that reached the software after them.
+
+When the software sees the first return since the last clear or reset, it
+notes the commands that it holds and has still to send. It goes on sending
+those, in the order above, and holds back the commands that reach it later.
+Once it has sent the noted commands, it takes every result, polls
+``STATUS.drained`` until it reads 1 and writes the clear, which is then
+honoured. The held-back commands follow the commands returned before that
+clear. Software that clears only once it has nothing left to send never
+clears under sustained traffic, as the third case shows. A plusarg switches
+each case to a sequence that fails, and the case must then fail.
 
 Both lists full
 ~~~~~~~~~~~~~~~
@@ -189,12 +198,14 @@ receive, then the headers of context 70 that match the held receives, then
 the posts of context 71 that match the held messages, then 12 posts of
 context 72. Each command has a key of its own, and none is eager.
 
-The first return is taken at edge *A* + 6, when seven groups have been
+The first return is taken at edge *A* + 7, when seven groups have been
 accepted. The 12 misses at the head of each stream must outnumber those
 groups, and the case fails if they do not. The commands that would drain
-each list stand behind them. With the sequence above, the first round
-returns 24 commands of each stream and drains both lists, and the round
-after the clear inserts the returned misses and matches them.
+each list stand behind them. Every command reaches the software at edge
+*A*, so at the first return the software notes every command that it has not
+sent. The first round returns 24 commands of each stream and drains both
+lists, and the round after the clear inserts the returned misses and matches
+them.
 
 The case pairs every command as a matcher with unbounded lists would, in
 the order in which the commands were first sent, and fails on a match result
@@ -220,6 +231,65 @@ new header H2 of the same key. H1 must claim R and H2 must be returned.
 With ``+new_ahead_of_returns`` the software sends only new commands while
 overflow is set, so H2 goes first and claims R, and the case fails.
 
+Sustained arrivals
+~~~~~~~~~~~~~~~~~~
+
+After a reset, posts of context 70 (sources 0 to ``ENTRIES`` - 1, tag 0x77,
+mask 0xFFFF) fill the posted list. From edge *A* on, a header and a post reach
+the software in every edge, and it offers at most one of each an edge, with
+``result_ready`` high. The header stream brings ``ENTRIES`` headers that match
+the held receives, then message *k* (context 80, source *k*, tag 7 *k*) for
+*k* from 0. Every fourth message is eager, with a payload of one or two beats
+that follows its header. The post stream brings one post of context 73, which
+matches nothing, and then the receive of message *k* with the same key.
+Headers arrive for 3,000 edges. The post stream ends with the receive of the
+last message, ``ENTRIES`` - 1 edges earlier, so that every receive has its
+message.
+
+The post of context 73 is returned and sets overflow. In overflow every miss
+is returned, so each group gives two results and the unit takes a group every
+second edge while a group arrives every edge. Software that sends every
+command it holds never runs out of commands, so it never clears, and no
+message after the held receives is matched. With the sequence above the case
+fails unless all of the following hold:
+
+* The first return is taken by edge *A* + 8, and each clear follows its first
+  return within 76 edges.
+* The software never holds more than 220 commands, counting those that have
+  arrived and are not yet sent and those returned and waiting.
+* Every match result names the pair that a matcher with unbounded lists makes
+  in the order of first sending.
+* Every message is matched within 132 edges of the last arrival. The posted
+  list then holds only the post of context 73, and the unexpected list is
+  empty.
+
+The bounds follow from the case, and none depends on ``ENTRIES``. The bench
+drives a quarter period after the edge, so the post that arrives at edge *A*
+is sampled at *A* + 1. Its return is taken at *A* + 8, behind its group's
+header match. At that step at most 10 groups have arrived, and the software
+notes them. They are accepted at one every second edge or faster, and the
+last of their results is taken by edge *A* + 26. The software then waits
+three times for 16 quiet edges, twice while results still come in and once
+before it reads ``STATUS``, and a step of one edge follows each wait. The
+read and the write of the clear take 7 edges (``REG_ACK_LIMIT`` + 3), so the
+clear comes by edge *A* + 84, which is 76 edges after the first return.
+
+Until the bench has read four registers after the clear, which takes at most
+24 edges, the software holds at most what has reached it, two commands for
+each of 110 edges, 220 in all. From then on it sends a group every edge while
+a group arrives, so neither stream's share grows. When arrivals end, the
+header stream holds at most 110 commands and sends them at one an edge, and
+22 edges cover the last results and payloads (``RESULT_EDGES`` + 16), which
+gives 132 edges.
+
+With ``+clear_when_nothing_left`` the software keeps the earlier sequence. It
+sends every command that it holds, those that reached it after the first
+return included, and clears only when it has nothing left to send. It never
+gets there, so the case fails at the clear bound with "no clear within 76
+edges of the first return while commands kept arriving". The software then
+stops sending, the commands on the pins go on with their payloads, and the run
+goes on to its end.
+
 Runs
 ~~~~
 
@@ -232,9 +302,46 @@ beside the sign-off logs.
    :header-rows: 1
 
    * - Run
-     - Result of the two cases
+     - Result
    * - ``signoff run signoff/tmu.toml --only lock,design,bench -j 4 --out
-       build/bench35`` (39 entries)
+       build/bench39`` (39 entries)
+     - ``BENCH PASS``, with these lines of the three cases:
+
+       * "both lists empty and 102 matches in MPI order by edge A + 245
+         (bound 374), 1 clears, 48 returns, first return seen after 7
+         groups"
+       * "R claimed by H1, which was returned before the last clear"
+       * "1 clears at A + 77, 69 edges after the first return at A + 8
+         (bound 76 edges); 3000 of 3000 messages matched in MPI order by
+         edge A + 3093 (bound A + 3131); 9 returns; peak of 185 commands
+         held (bound 220)"
+   * - the same bench with ``+test=overflow +clear_when_nothing_left``, log
+       ``build/bench39/overflow_clear_when_nothing_left.log``
+     - "no clear within 76 edges of the first return while commands kept
+       arriving: 121 commands held, 39 of 3000 messages matched", then
+       ``BENCH FAIL: 1 errors in overflow``
+   * - the same bench with ``+test=overflow +stop_at_first_return``, log
+       ``build/bench39/overflow_stop_at_first_return.log``
+     - the same line as with ``build/bench35`` below, after clears at edges
+       *A* + 73, 165, 257 and 349, then ``BENCH FAIL: 1 errors in overflow``
+   * - the same bench with ``+test=overflow +new_ahead_of_returns``, log
+       ``build/bench39/overflow_new_ahead_of_returns.log``
+     - "R claimed by the header sent after H1 was returned, out of MPI
+       order", then ``BENCH FAIL: 1 errors in overflow``
+   * - ``make bench-size-24``, ``make bench-size-32`` and ``make
+       bench-size-40`` (out folders ``build/bench-sizes/24``, ``32`` and
+       ``40``)
+     - ``BENCH PASS`` in every run. Both lists full gives 72, 88 and 104
+       matches by edge *A* + 215, 231 and 247 after one clear. Sustained
+       arrivals gives the same line as at 39 entries
+   * - each of those benches with ``+test=overflow
+       +clear_when_nothing_left``, log ``overflow_clear_when_nothing_left.log``
+       in its out folder
+     - "no clear within 76 edges of the first return while commands kept
+       arriving", with 136, 128 and 120 commands held and 24, 32 and 40 of
+       3000 messages matched, then ``BENCH FAIL: 1 errors in overflow``
+   * - ``signoff run signoff/tmu.toml --only lock,design,bench -j 4 --out
+       build/bench35`` (39 entries), before the case of sustained arrivals
      - both lists empty and 102 matches in MPI order by edge *A* + 245
        (bound 374), after one clear; R claimed by H1; ``BENCH PASS``
    * - the same bench with ``+test=overflow +stop_at_first_return``
@@ -261,6 +368,17 @@ and each switched run fails there in the same way. With both cases in the bench,
 --out build/function35`` reached 733 of 733 lines and 278 of 278 branches, and
 the mutants check caught 30 of 30 over all modules (2 more proved
 equivalent) and 20 of 20 in the control logic, as before the cases.
+
+Sustained arrivals gives the same line at every size, since none of its
+steps or bounds depends on ``ENTRIES``. Its clear comes at edge *A* + 77 and
+its count of held commands peaks at 185, within the bounds of *A* + 84 and
+220. The ``overflow`` run now takes 9,805 edges at 39 entries. With all three cases in the bench,
+``signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/function39`` reached 733 of 733 lines and 278 of 278 branches,
+and the mutants check caught 30 of 30 over all modules (2 more proved
+equivalent) and 20 of 20 in the control logic. The gate-level runs in the
+table were made before sustained arrivals was added and have not been
+repeated with it.
 
 Drained and idle
 ----------------
