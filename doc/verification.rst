@@ -372,13 +372,13 @@ equivalent) and 20 of 20 in the control logic, as before the cases.
 Sustained arrivals gives the same line at every size, since none of its
 steps or bounds depends on ``ENTRIES``. Its clear comes at edge *A* + 77 and
 its count of held commands peaks at 185, within the bounds of *A* + 84 and
-220. The ``overflow`` run now takes 9,805 edges at 39 entries. With all three cases in the bench,
-``signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j 4
---out build/function39`` reached 733 of 733 lines and 278 of 278 branches,
-and the mutants check caught 30 of 30 over all modules (2 more proved
-equivalent) and 20 of 20 in the control logic. The gate-level runs in the
-table were made before sustained arrivals was added and have not been
-repeated with it.
+220. The ``overflow`` run now takes 9,805 edges at 39 entries. With all
+three cases in the bench, ``signoff run signoff/tmu.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/function39`` reached 733
+of 733 lines and 278 of 278 branches, and the mutants check caught 30 of 30
+over all modules (2 more proved equivalent) and 20 of 20 in the control
+logic. The gate-level runs in the table were made before sustained arrivals
+was added and have not been repeated with it.
 
 Drained and idle
 ----------------
@@ -1496,10 +1496,11 @@ and at 1 GHz, the same figures as release 1.3's.
 Known weaknesses
 ----------------
 
-* Each command of the both-lists-full case has a key of its own, so there
-  the pairing check can only catch a match with the wrong key or a second
-  match. Order among commands of one key in overflow is judged by the case
-  of a return before the last clear alone, and in the message model.
+* Each command of the both-lists-full and sustained-arrival cases has a key
+  of its own, so there the pairing check can only catch a match with the
+  wrong key or a second match. Order among commands of one key in overflow
+  is judged by the case of a return before the last clear alone, and in the
+  message model.
 * The drawn ``written_now`` mutant of the earlier RTL removed the second
   holding place's term for slot 29 only, because the loop over slots is
   unrolled before the draw. The held-beat case of the ``chase`` run caught
