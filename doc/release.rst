@@ -42,6 +42,16 @@ What changed
   clock tree, ports, pins, pin order, outline and the chip grid's M8, V8
   and M9.
 
+The sequence that the message engine follows to leave overflow is corrected
+for these releases and every earlier one, since the unit is unchanged. At
+the first return since the last clear or reset, note the commands that you
+hold and have still to send, send only those, then take every result and
+write the clear once ``STATUS.drained`` reads 1. Commands that reach you
+later follow the commands returned before that clear. The earlier sequence,
+which cleared only once nothing was left to send, never clears under
+sustained traffic (interface document, Full lists and overflow; Design
+review, RV-9). No view changes with it.
+
 The layout stages keep ``scan_en`` held in the shift scene that they repair
 (``constraints/shift_layout.sdc``), so that they rebuild the released
 layouts. With the pin free there, the flow moved every layout, and tmu32's
@@ -98,6 +108,11 @@ How each view was checked
   and 1.3.1 at both grades, and SIGNOFF OPEN for release 1.5.1 on its two
   listed ``rtl`` rows. Release 1.3.1's configurations pass the ``frozen``
   check against release 1.3's layout.
+* The release run from a clean checkout of commit ``3e0d82e`` (run r47),
+  with the bench of the three overflow cases: SIGNOFF PASS with
+  ``--release`` for releases 1.6.1 and 1.3.1 at both grades, the same final
+  DEFs and figures as run r46, and SIGNOFF FAIL for release 1.5.1 on its two
+  listed ``rtl`` rows alone, which ``--release`` does not let stay open.
 * The paths from ``scan_en`` at SS, TT and FF (``make scan-enable-paths``
   on the sign-off parasitics): worst hold +34.7 ps (1.6.1), +56.6 ps
   (1.5.1) and +14.4 ps (1.3.1, -2.1 ps before the ECO), all at FF.

@@ -378,7 +378,9 @@ lock,design,bench,coverage,mutants -j 4 --out build/function39`` reached 733
 of 733 lines and 278 of 278 branches, and the mutants check caught 30 of 30
 over all modules (2 more proved equivalent) and 20 of 20 in the control
 logic. The gate-level runs in the table were made before sustained arrivals
-was added and have not been repeated with it.
+was added. The release run r47, from a clean checkout of commit ``3e0d82e``,
+repeats the bench (15 of 15) and the gate-level runs (24 of 24) with all
+three cases on every configuration of the three products.
 
 Drained and idle
 ----------------

@@ -530,3 +530,14 @@ trial rows give the flow's own final timing.
      - 0
      - 9,043, 8,156 and 9,208
      - `r46 <r46-scan-enable-signoff.rst>`_
+   * - r47
+     - message model and overflow run with the bounded way out of overflow; release run of releases 1.6.1, 1.5.1 and 1.3.1 from a clean checkout
+     - 39, 32 and 39
+     - 42,967, 38,559 and 42,967
+     - +233.5 (850 MHz) and +57.5 (1.6.1); +165.2 (1.5.1, 850 MHz); +223.3 (850 MHz) and +47.3 (1.3.1)
+     - 0
+     - +2.3, +10.1, +10.7
+     - \-
+     - 0
+     - 9,043, 8,156 and 9,208
+     - `r47 <r47-overflow-clear-bound.rst>`_

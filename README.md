@@ -53,8 +53,26 @@ start (worst hold from `scan_en` then +14.4 ps at FF). Run r46, with
 (1.3.1), gives SIGNOFF PASS for releases 1.6.1 and 1.3.1 at both grades (29
 and 30 checks passed) and SIGNOFF OPEN for release 1.5.1 on its two listed
 `rtl` rows (28 passed), with the project's checks passing but for their
-listed rows. The layout stages still hold `scan_en` in the shift scene that
+listed rows. The release run from a clean checkout of commit `3e0d82e`
+(run r47), with the bench of the three overflow cases, rebuilds the same
+final DEFs and gives SIGNOFF PASS with `--release` for releases 1.6.1 and
+1.3.1 at both grades (30 and 31 passed), the same figures, and SIGNOFF FAIL
+for release 1.5.1 on the same two `rtl` rows alone, which `--release` does
+not let stay open. The layout stages still hold `scan_en` in the shift scene that
 they repair, so that they rebuild these layouts (end of Status).
+
+**Software leaves overflow within a bounded time under sustained
+traffic.** The interface's sequence for leaving overflow had software clear
+once it had nothing left to send, which never happens while commands reach
+it faster than the unit takes them in overflow, one a cycle. At the first
+return since the last clear or reset, software now notes the commands that
+it holds, sends only those, holds back later arrivals and then clears
+(interface document, Full lists and overflow). The unit is unchanged, so the
+sequence holds for every release. The message model checks it with
+commands arriving at any point and catches the earlier sequence
+(`FAULT_CLEAR_WHEN_NOTHING_LEFT`). The `overflow` run's sustained-arrival
+case clears 69 edges after the first return and matches all 3,000 messages
+in MPI order, and fails with `+clear_when_nothing_left` (run r47, RV-9).
 
 **Release 1.6 is signed off at both grades, with one project bar open.**
 It is release 1.3's netlist (`make release-1.3-netlist`) on an outline of
@@ -103,7 +121,9 @@ repeats them from a clean checkout of commit `2e149c0` with the same final
 DEFs for all three products, recorded by commit `fa8e488`. Run r46 signs off
 the same layout again as release 1.6.1, with `scan_en` timed in shift mode,
 and gives the same figures but the count of timed ends, which the shift
-mode's new paths raise from 92,531 to 106,588 (`runs/signoff.csv`).
+mode's new paths raise from 92,531 to 106,588 (`runs/signoff.csv`). The
+release run r47, from a clean checkout of commit `3e0d82e` with the bench
+of the three overflow cases, gives the same figures for all three products.
 
 | Target | Specification or bar | Release 1.6, 850 MHz | Release 1.6, 1 GHz | Release 1.3 (r30), 850 MHz and 1 GHz | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -193,7 +213,7 @@ count of timed ends (83,225 to 95,766).
 | South pin order | unchanged since RTL freeze | as in `constraints/pin_order.txt` | same | project checks, r36 |
 | Function | release 1.3's at 32 entries | final netlist equal to the RTL (`equiv`; `make equivalence-final`); `rtl` check: **fails** on 4 registers and 1 output, listed as a fault of the check (r38) | equal | sign-off, project checks, r40 |
 | Bench, coverage, mutants | every run passes; 90% coverage; 26 of 30 and 14 of 20 mutants | 12 of 12 runs on the RTL and 24 of 24 on the netlists; 735 of 735 lines, 278 of 278 branches; 30 of 30 and 20 of 20 mutants | pass | sign-off, r40 |
-| Bench at the range's ends | every run passes at 24 to 40 entries | 12 of 12 runs at 24, 32, 39 and 40 entries | same bench | `make bench-sizes`, r39 |
+| Bench at the range's ends | every run passes at 24 to 40 entries | 15 of 15 bench items at 24, 32, 39 and 40 entries, with the three overflow cases | same bench | `make bench-size-N`, r47 |
 
 The outline is release 1.0's, kept so that each release drops in where the
 last one sits. The clock gates took the load-enable multiplexers out of the
