@@ -374,7 +374,7 @@ The project also needs the `signoff` command, which is its sign-off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check; 6 of 6 targets passed in 620 s with an empty home on a clean checkout of commit `d927468` |
+| `.ci/run` | the test command of every landing: bench, coverage and mutants by `signoff` at 850 MHz and at 32 entries, the bench at 1 GHz and tmu39's configurations, side by side; then, side by side for the three products, the flow from the RTL through placement, the floorplan and utilization checks, the listed-miss self-test, equivalence and the early sign-off, with the grade files check; 6 of 6 targets passed in 557 s with an empty home on a clean checkout of commit `5e241cc` |
 | `make place` | synthesis, floorplan and placement of the current RTL into `build/tmu/` |
 | `make finish` | the layout of release 1.3: clock tree, scan chains, routing, ECO, final netlist and GDS of the current RTL in `build/tmu/`; then release 1.3.1's ECO on it (`flow/scan_enable_eco.tcl`) and its final netlist and GDS in `build/tmu-scan-eco/` |
 | `make signoff` | the three products: release 1.3.1's layout (release 1.3's and its ECO), release 1.2's layout, the views, the sign-off runs of both grades with release 1.3's layout as the frozen start, and every project check; tmu32's layout, views, sign-off run and project checks; and tmu39's layout, views, sign-off runs of both grades and project checks (`SIGNOFF_FLAGS=--release` for the release run; `make -j3 signoff` runs the three side by side); it ends naming what failed and the rows of `signoff/pending` |
